@@ -1,0 +1,41 @@
+{
+  "top": "dir_slice",
+  "files": [
+    "rtl/dir_sync.sv",
+    "rtl/dir_clock_gate.sv",
+    "rtl/dir_sram_256x128.sv",
+    "rtl/dir_multicast.sv",
+    "rtl/dir_pending_table.sv",
+    "rtl/dir_tag_array.sv",
+    "rtl/dir_sharer_array.sv",
+    "rtl/dir_bank_pipe.sv",
+    "rtl/dir_bank.sv",
+    "rtl/dir_reset.sv",
+    "rtl/dir_csr.sv",
+    "rtl/dir_ingress.sv",
+    "rtl/dir_egress.sv",
+    "rtl/dir_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.1765, "target_ns": 1.1765},
+    {"port": "cfg_clk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "dir_slice_tb",
+    "files": ["tb/dir_ref_model.sv", "tb/dir_slice_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=latency", "+test=protocol", "+test=hazards", "+test=errors", "+test=resets", "+test=registers"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/dir_ref_model.sv",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/dir_slice/config.mk", "sdc": ["constraints/dir_slice/func.sdc", "constraints/dir_slice/shift.sdc"]},
+  "goal": {"figure": "bench_requests_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

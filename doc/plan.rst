@@ -1,0 +1,373 @@
+dolomite-dir specification
+==========================
+
+dolomite-dir is one of the 32 directory slices of a 64-core server
+processor. It tracks the lines of its 1/32 of physical memory that the cores
+hold, with a full 64-bit sharer vector for each line, and issues one
+multicast invalidation flit whenever sharers must be removed. The slice sits
+in a 1:7 strip between a core tile's mesh stop on its north edge and the LLC
+data slice on its south edge. The RTL is SystemVerilog, the process is
+ASAP7, and the core clock runs at 850 MHz at the SS corner.
+
+The ports, flits, registers and the outcomes of colliding requests are in
+the interface description (doc/interface.rst). This document describes how
+the slice is built: its units, the bank pipeline cycle by cycle, the pending
+table, the memories, the resets, the floorplan and the timing budgets.
+
+Units
+-----
+
+=====================  ===========  ====================================================
+Unit                   Level        Function
+=====================  ===========  ====================================================
+``dir_ingress``        dir_slice    request buffer (8 deep, flow-through when empty),
+                                    bank steering, bank-conflict stall, rejection of
+                                    requests for another slice, ack and completion
+                                    routing to the banks
+``dir_egress``         dir_slice    per-bank output queues, three round-robin arbiters,
+                                    flit assembly, output credit counters, output
+                                    registers
+``dir_csr``            dir_slice    register port, clock-domain crossing, counters,
+                                    error captures, error injection
+``dir_reset``          dir_slice    reset synchronizers and the pipelined reset to the
+                                    banks
+``dir_bank_pipe``      dir_bank     request input slots and credits, slot scheduling,
+                                    replay arbitration, output credits
+``dir_tag_array``      dir_bank     two tag SRAMs, SEC-DED check and correct, 8-way
+                                    compare, victim choice, read-modify-write
+``dir_sharer_array``   dir_bank     four sharer SRAMs, way select, read-modify-write
+``dir_pending_table``  dir_bank     ``PENDING_ENTRIES`` entries in flip-flops, line and
+                                    set compare, ack and completion tracking
+``dir_multicast``      dir_bank     sharer vector to invalidation mask, popcount of the
+                                    expected acks
+``dir_sram_256x128``   wrapper      one fakeram_256x128 macro
+``dir_clock_gate``     wrapper      ICGx1 clock gate with test enable
+``dir_sync``           wrapper      two-stage synchronizer
+=====================  ===========  ====================================================
+
+The bank is hardened once and placed eight times as ``u_bank_0`` to
+``u_bank_7``.
+
+Bank ports
+----------
+
+The bus between a bank and the hub carries only the fields that the bank
+owns. The hub adds the bank and slice bits of the line address and the
+reserved bits of each flit. Line addresses on these ports are bits [39:8] of
+the line address, so bits [7:0] of the bus are the set and bits [31:8] the
+tag. Entries are numbered from 0 to ``PENDING_ENTRIES`` - 1.
+
+====================  ===  =====  =====================================================
+Port                  Dir  Width  Description
+====================  ===  =====  =====================================================
+``core_clk``          in   1      core clock
+``core_rst_n``        in   1      synchronous reset, active low, from the hub's reset
+                                  pipeline
+``req_valid``         in   1      request valid
+``req_addr``          in   32     line address bits [39:8]
+``req_core``          in   6      source core
+``req_opcode``        in   2      0 GetS, 1 GetM, 2 PutS, 3 PutM
+``req_txn``           in   8      requester transaction ID
+``req_inject``        in   2      error injection: 0 none, 1 single, 2 double
+``req_credit``        out  1      one input slot freed (4 slots)
+``ack_valid``         in   1      merged ack valid
+``ack_entry``         in   5      entry of the directory transaction ID
+``ack_count``         in   7      ack count
+``cpl_valid``         in   1      LLC completion valid
+``cpl_entry``         in   5      entry of the directory transaction ID
+``inv_valid``         out  1      invalidation valid
+``inv_mask``          out  64     destination mask
+``inv_addr``          out  32     line address bits [39:8]
+``inv_entry``         out  5      entry
+``inv_owner``         out  1      1 for an owner invalidation (opcode 1)
+``inv_credit``        in   1      one slot of the hub's invalidation queue freed
+``gnt_valid``         out  1      grant valid
+``gnt_addr``          out  32     line address bits [39:8]
+``gnt_core``          out  6      destination core
+``gnt_txn``           out  8      requester transaction ID
+``gnt_type``          out  2      0 S, 1 M, 2 put ack
+``gnt_credit``        in   1      one slot of the hub's grant queue freed
+``fwd_valid``         out  1      read to core valid
+``fwd_addr``          out  32     line address bits [39:8]
+``fwd_core``          out  6      core that receives the data
+``fwd_entry``         out  5      entry
+``fwd_credit``        in   1      one slot of the hub's forward queue freed
+``event_ecc_single``  out  1      a corrected single-bit tag error, one cycle
+``event_ecc_double``  out  1      an uncorrectable tag error, one cycle
+``event_ecc_index``   out  11     {set, way} of the error
+``event_ready``       out  1      the tags have been cleared since reset
+``scan_en``           in   1      scan shift enable, also the clock gates' test enable
+``scan_in``           in   2      scan chain inputs
+``scan_out``          out  2      scan chain outputs
+====================  ===  =====  =====================================================
+
+The links between a bank and the hub follow the credit rules of the external
+links. Each of the hub's per-bank queues (4 deep) returns its depth as credit
+pulses starting 8 cycles after its own release, and the bank returns its
+4 request slots only after it has cleared its tags.
+
+Bank pipeline
+-------------
+
+A bank handles one request every two cycles on average, because both the tag
+and the sharer SRAM are read and then written for every lookup. Each row of
+the table is the cycle in which that work is done, and each ends in a
+register. Cycle 0 is the cycle in which the request is valid on
+``mesh_req_*``.
+
+=====  =====  ==========================================================================
+Cycle  Where  Work, ending in a register
+=====  =====  ==========================================================================
+0      hub    input register at the pins
+1      hub    buffer head, steering, conflict check, request bus register
+2      wire   hub to bank, ending in the bank's input slot
+3      bank   stage A: slot choice, line and set compare, entry allocation, tag SRAM
+              address
+4      bank   stage B: tag data, SEC-DED and compare of 8 ways, hit or victim
+5      bank   stage C: sharer SRAM address of the hit or victim way, tag SRAM write
+6      bank   stage D: sharer data, invalidation mask, output register
+7      wire   bank to hub, ending in the hub's per-bank queue
+8      hub    queue head, arbitration, flit register at the pins
+9      pins   invalidation flit valid on ``mesh_inv_*``
+=====  =====  ==========================================================================
+
+The sharer SRAM is written in cycle 7. A lookup that starts in cycle t
+therefore uses the tag SRAM in cycles t (read) and t+2 (write), and the
+sharer SRAMs in cycles t+2 (read) and t+4 (write).
+
+Slot rule
+~~~~~~~~~
+
+A lookup may start in any cycle in which no tag write of the bank is due,
+that is in a cycle t when no lookup started in t-2. Lookups can therefore
+start in two adjacent cycles and then wait two. Because the sharer accesses
+follow the tag accesses by two cycles, they never collide either.
+
+A lookup may not start in the cycle after a lookup of the same set, because
+the first one's tag write lands only in the cycle after. The second waits
+until the write has landed. No data is bypassed between lookups. A lone
+request that arrives in a cycle with a write due starts one cycle later,
+which is the tenth cycle of the latency count.
+
+In each cycle that the slot rule allows, the bank starts the first of:
+
+1. a tag clear of an entry (see Puts below),
+2. a replay of an entry that has been woken, lowest entry first,
+3. the request in the oldest input slot, if an entry is free.
+
+A lookup starts only when the bank holds one credit for each of its three
+output links, and it keeps those credits until stage D. The candidate of
+the highest class is the only one tried in a cycle. If it cannot start, the
+slot stays empty.
+
+Stage A
+~~~~~~~
+
+A new request is given the lowest free entry. The request's line is compared
+with the line of every valid entry, and its set with the set of every entry
+that holds a way. The entry allocated in the previous cycle is already in the
+table, and a lookup in stage B is of another set, so the compare is complete.
+
+If the line matches an entry, the request's entry waits behind the youngest
+entry of that line and does nothing else in this lookup. The tag write of
+stage C writes the row back unchanged. The entries of one line therefore form
+a chain in arrival order, and each entry wakes only the one behind it when it
+ends.
+
+The set compare gives an 8-bit mask of the ways that entries of the same set
+hold.
+
+Stage B
+~~~~~~~
+
+Both tag SRAMs return their row of four ways each. Every way is checked by
+its (32,26) SEC-DED code. A single-bit error is corrected, the corrected way
+is used and written back, and ``event_ecc_single`` is raised. A double-bit
+error raises ``event_ecc_double``, and the way is treated as neither a hit
+nor a victim and written back unchanged. With several errors in one lookup
+the event is raised once and ``event_ecc_index`` names the lowest way.
+
+A way hits when its state is S or M and its tag equals the request's. If no
+way hits, a request that needs a way (GetS or GetM) takes a victim: the
+lowest way in state I that no entry holds, otherwise the first way at or
+after the bank's rotating pointer that is neither held nor uncorrectable.
+The pointer then moves to the way after the victim. If no way can be taken,
+the request is parked in its entry until an entry of its set ends.
+
+A victim in S or M needs a second entry for its back-invalidation. If no
+entry is free, the request is parked until any entry ends. Otherwise the
+second entry is allocated with the victim's line and way and waits for the
+acks of the back-invalidation. The victim's way is given to the new line at
+once: the request does not wait for the back-invalidation, because the two
+lines are different and requests to the victim's line wait on the second
+entry.
+
+Stage C
+~~~~~~~
+
+The tag row is written with the new state of the way, which follows from the
+request and the old state alone (GetS gives S, GetM gives M, and the row of
+a put is unchanged). The codeword of every way is regenerated. The sharer
+SRAM that holds the way is read.
+
+Stage D
+~~~~~~~
+
+The sharer data of the way arrives. The bank works out the rest of the
+protocol table from the old state, the old sharer vector and the request,
+and issues at most one invalidation, one read to core and one grant. The new
+sharer vector is written in the next cycle. The invalidation mask is the old
+vector for an owner invalidation or a back-invalidation, and the old vector
+without the requester for an upgrade. The entry records the number of acks
+that it expects, which is the number of bits of the mask.
+
+Puts
+~~~~
+
+A PutS that removes the last sharer, or a PutM from the owner, must set the
+way to I. Its tag write in stage C came before the sharer vector was known,
+so the entry stays in the table after its put ack, marked for a tag clear.
+The clear is a lookup of its own, ahead of replays and new requests, that
+writes the way back in state I. The entry ends with the clear, so a request
+to the line waits until the way is free.
+
+Ending an entry
+~~~~~~~~~~~~~~~
+
+The table counts the acks and notes the completion of every entry. An ack
+and a completion may arrive in the same cycle. An entry that waits for an
+owner's ack issues its read to core when the ack is in. An entry ends with
+its grant, which leaves when every expected ack and, if it sent a read to
+core, its completion are in. A back-invalidation entry ends when its acks
+are in, and sends no grant. Grants and reads to core from the table use the
+output links in cycles that no lookup uses.
+
+When an entry ends it wakes the entry that waits behind it on its line,
+every entry parked on its set, and every entry parked for a free entry.
+
+Memories and bit fields
+-----------------------
+
+Each bank has six fakeram_256x128 macros (16.72 um by 84 um, no write mask,
+typical-only Liberty). Every write is a whole row, so each array keeps the
+row it read for its read-modify-write.
+
+=======  =======  =====================================================================
+Array    Macros   Row contents
+=======  =======  =====================================================================
+Tag      2        four ways of {tag 24, state 2, check 6}, a (32,26) Hsiao code; tag
+                  SRAM 0 holds ways 0 to 3 and tag SRAM 1 ways 4 to 7
+Sharer   4        two ways of a 64-bit sharer vector, no ECC; sharer SRAM k holds ways
+                  2k and 2k+1
+=======  =======  =====================================================================
+
+A way's 32 bits are ``{check[5:0], state[1:0], tag[23:0]}`` with the tag in
+the low bits. The states are encoded 0 I, 1 S and 2 M, and 3 is never
+written. The all-zero codeword is valid, so the tag clear after reset writes
+zeros. The sharer vectors carry no ECC, which is a known weakness: a flipped
+sharer bit sends an invalidation to a core that does not hold the line, or
+misses one that does.
+
+After reset each bank writes all 256 rows of both tag SRAMs with zeros, one
+row per cycle, before it returns its request credits. The sharer SRAMs are
+not cleared, because a way in state I is never read.
+
+Hub
+---
+
+Ingress
+~~~~~~~
+
+The request input register at the pins feeds an 8-deep buffer. When the
+buffer is empty the registered flit flows through to the buffer head in the
+same cycle. The head is decoded and steered in cycle 1:
+
+* A rejected request (wrong slice bits or a reserved opcode) leaves the
+  buffer into the hub's 2-deep reject queue, which feeds the grant arbiter.
+  It is captured and counted by ``dir_csr``. A full reject queue stalls the
+  buffer.
+* Any other request goes to the bank in bits [7:5] if the hub holds a
+  request credit of that bank, and stalls the buffer otherwise (a bank
+  conflict). The hub's credit counter of each bank starts at zero and counts
+  the bank's ``req_credit`` pulses.
+
+A request that leaves the buffer returns one ``mesh_req_credit`` pulse. An
+armed error injection rides on the first request steered to its bank.
+
+Acks and completions are registered at the pins, decoded by their
+transaction ID's bank bits in cycle 1, and registered again at the bank's
+port in cycle 2. They return their credit one cycle after arrival, so the
+mesh stop and the LLC each see 4 free slots at all times.
+
+Egress
+~~~~~~
+
+Every bank output (invalidation, grant and forward) lands in a 4-deep queue
+of the hub in cycle 7. Each of the three output links has a round-robin
+arbiter over its eight bank queues, and the grant link's arbiter also serves
+the reject queue. In cycle 8 the arbiter picks one head whose link holds a
+credit, assembles the flit with the bank and slice bits, and loads the
+flit register at the pins. A queue returns a credit pulse to its bank for
+every entry taken.
+
+Register port
+~~~~~~~~~~~~~
+
+The registers at 0x000 to 0x00C are answered in the ``cfg_clk`` domain. All
+others live in the ``core_clk`` domain. An access crosses with a four-phase
+handshake: the ``cfg_clk`` side holds the address, write data and direction
+in registers and raises a request level, the ``core_clk`` side samples it
+through a synchronizer, performs the access in one cycle, holds the read
+data in a register and raises an acknowledge level, which returns through a
+synchronizer. The read data register is stable from the acknowledge until
+the next access, so the ``cfg_clk`` side can capture it directly.
+
+A core reset drops the acknowledge. The ``cfg_clk`` side sees the core
+domain's reset through a synchronizer. If it is waiting for an acknowledge
+when it sees the reset, it drops its request, waits until the reset has
+ended and the acknowledge is low, and then raises the request again. The
+``core_clk`` side leaves reset waiting for a low request before it serves
+one, so it never serves an access twice from one request level. A core reset
+must last long enough for the ``cfg_clk`` side to observe it, which sets the
+minimum length below.
+
+A ``cfg_clk`` reset drops the request. The ``core_clk`` side completes an
+access that it had begun, raises its acknowledge, sees the low request and
+drops it. The ``cfg_clk`` side leaves reset waiting for a low acknowledge
+before it takes an access.
+
+Resets
+------
+
+Each reset is asserted asynchronously at its pin and released through a
+two-stage synchronizer on its own clock. Every other flip-flop has a
+synchronous reset, because ASAP7 has no scan flip-flop with an asynchronous
+reset. In test mode the synchronizers are bypassed, so that scan controls the
+reset.
+
+``core_rst_n`` reaches the hub's logic from the synchronizer's output, and
+the banks through two more pipeline stages that are placed in the spine band.
+Each bank's queues in ``dir_egress`` take their reset from the same stage as
+the bank, so a bank and its queues leave reset in the same cycle.
+
+=================  ==============================  ====================================
+Reset              Minimum length                  What sets it
+=================  ==============================  ====================================
+``core_rst_n``     96 ``core_clk`` cycles          the register port's synchronizer of
+                                                   the core reset, which needs up to 3
+                                                   ``cfg_clk`` cycles (60 ns, 51
+                                                   cycles), plus the synchronizer and
+                                                   the two pipeline stages
+``cfg_rst_n``      4 ``cfg_clk`` cycles            the synchronizer and the handshake's
+                                                   low request
+=================  ==============================  ====================================
+
+A core reset alone clears the pending tables, buffers, queues, credit
+counters and counters, and the banks clear their tags again afterwards. The
+register port keeps running and holds a core-register access until the
+reset has ended. A register port reset alone leaves the core domain running
+and its counters intact.
+
+Every receiver of a credit link starts returning credits 8 cycles after its
+own release. The largest release skew allowed between the two ends of a link
+is 4 cycles, so the delay exceeds it with margin.

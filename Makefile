@@ -1,0 +1,36 @@
+# dolomite-dir build
+
+SHELL := /bin/bash
+export ROOT := $(CURDIR)
+BUILD := build
+
+.PHONY: all help check ci bench-bank bench-slice early-bank early-slice signoff-bank signoff-slice
+
+all: bank-place slice-place
+
+help:
+	@echo "model        Murphi models of the protocol and the bank pipeline"
+	@echo "sim          testbench runs in Verilator"
+	@echo "xcheck       four-state reset check in Icarus"
+	@echo "bank-synth bank-floorplan bank-gpl bank-place"
+	@echo "slice-synth slice-floorplan slice-place"
+	@echo "check        what CI runs"
+
+-include model/model.mk
+-include tb/bench.mk
+-include flow/flow.mk
+
+# Sign-off runs of the function group, each level in its own folder
+bench-bank:
+	signoff run signoff/dir_bank.toml --only lock,design,bench --out $(BUILD)/signoff/dir_bank.bench
+
+bench-slice:
+	signoff run signoff/dir_slice.toml --only lock,design,bench --out $(BUILD)/signoff/dir_slice.bench
+
+# What CI runs, in this order
+CI_STEPS ?= bench-bank bench-slice xcheck bank-gpl check-placed check-floorplan early-bank early-slice
+
+ci:
+	CI_STEPS="$(CI_STEPS)" scripts/ci_steps.sh
+
+check: ci

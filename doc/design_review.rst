@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan of dolomite-dir was reviewed before any design work. The reviewers
+received only the requirements and the plan, worked concrete cases through
+them (area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, the design's own
+hazards) and reported only faults that they could show with a failing case.
+Every fix below is part of the specification. The last column gives the test
+or run that covers the finding and its state in this repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 32
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and its state
+   * - 1
+     - A GetS hits way 5 of set 17 and waits for a slow LLC. A miss to the
+       full set 17 two cycles later evicts way 5 and reuses it, and the
+       completion then grants S to a core that is no longer tracked.
+     - high
+     - Each pending entry holds its set and way, and the lookup masks the
+       ways held by entries of its set out of victim choice.
+     - Pipeline model (model/pipeline.m). Bench run ``hazards``: a hit on a
+       slow LLC followed by eight misses to its set. State: written, not yet
+       run on the RTL.
+   * - 2
+     - Eight misses to one set hold all eight ways while their reads are
+       out, and a ninth miss stalls the pipeline. The completions that would
+       free the ways need slots behind it, so nothing ends. A
+       back-invalidation that needs a second entry in a full table does the
+       same.
+     - high
+     - Such a miss waits in its own entry and is looked up again when an
+       entry of its set ends (or any entry, when it needed a free one).
+       Completions need no pipeline slot, and tag clears and replays go
+       ahead of new requests.
+     - Pipeline model with a full table and one hot set. Bench run
+       ``hazards``: nine misses to one set with a slow LLC and a full
+       table. State: written, not yet run on the RTL.
+   * - 3
+     - Core 4 holds X in M and core 7 sends GetS. A PutM from core 4 waits
+       behind the GetS and the line deadlocks, and an ack sent before its
+       data would let the LLC read overtake the data.
+     - high
+     - A core that gives up dirty data writes it to the LLC and waits for the
+       LLC's acknowledgement before it acks or sends PutM. A put that crossed
+       an invalidation receives a put ack and changes nothing.
+     - Message model (model/messages.m) with data values. Bench run
+       ``protocol`` with an LLC model that checks the data of every read.
+       State: written, not yet run.
+   * - 4
+     - A GetM to a line in I, the most common write, had no row in the
+       protocol table.
+     - medium
+     - The row GetM in I allocates a way, reads to core and grants M on
+       completion.
+     - Message model. Bench run ``protocol``: a write miss to a full set.
+       State: written, not yet run.
+   * - 5
+     - Cores 5 and 9 share V, and core 5's miss chooses V as its victim.
+       Removing the requester from every mask invalidates only core 9 and
+       leaves core 5 holding V untracked.
+     - medium
+     - Only the upgrade (GetM to a line in S) leaves the requester out of the
+       mask. An empty mask is never sent.
+     - Bench run ``protocol``: a back-invalidation whose victim the requester
+       shares, with the scoreboard checking the destination mask. State:
+       written, not yet run.
+   * - 6
+     - With the FIFO read, steering and the wire to the bank in one cycle and
+       a fixed read parity, half of the banks took 11 cycles from request to
+       invalidation.
+     - medium
+     - Every pipeline cycle ends in a register, the request buffer flows
+       through when empty, and a bank starts a lookup in any cycle with no
+       write of its own due. This gives 9 cycles, or 10 with a write due.
+     - Bench run ``latency``: a lone GetM to an S line in every bank and
+       both slot phases, failing above 10 cycles. State: written, not yet
+       run.
+   * - 7
+     - A receiver that returns credits in its first cycle out of reset loses
+       a pulse for each cycle that its sender is still held. One cycle of
+       skew leaves the mesh stop with 7 of 8 credits, and a bank released
+       two cycles after its queue never sends.
+     - high
+     - Every receiver starts its credit return 8 cycles after its own
+       release, against an allowed skew of 4 cycles, and each bank's queues
+       leave reset in the same cycle as the bank.
+     - Bench run ``resets``: partners released 0 to 4 cycles before and
+       after the slice, each returning exactly its depth, at power-up and
+       after a minimum-length core reset. State: written, not yet run.
+   * - 8
+     - The tag holds only bits [39:16], so a misrouted GetM hits the line
+       with the same upper bits, invalidates its sharers and records a false
+       owner.
+     - medium
+     - A request whose slice bits differ from ``slice_id`` changes no state
+       and reaches no LLC. Its address is captured and its requester
+       receives an error grant.
+     - Bench run ``errors``: a request that aliases a cached line, with the
+       line's state, sharers, LLC link and grant checked. State: written,
+       not yet run.
+   * - 9
+     - A layout built only to the A0 figures would need several thousand
+       repeaters resized for 80 ps and a change at each of a bank's 828
+       SRAM inputs for 10 ps of hold, beyond the ECO's 5% budget.
+     - high
+     - The A0 flow repairs transition and hold against the B0 figures while
+       A0 signs off against its own, and leaves whitespace for the ECO.
+     - Timing of the routed A0 databases against the B0 constraints, and the
+       ECO's changed-cell count. State: not run (the A0 layout is not
+       routed yet).
+   * - 10
+     - Six macros in a 125 um bank leave 8.2 um pin channels. A pair's 256
+       write-data nets need about 300 vertical tracks there, against about
+       277.
+     - high
+     - Each pin channel holds its pair's datapath and is at least 11 um
+       wide, which sets the bank's width. A spine band keeps the slice at
+       1:7.
+     - Global route of the placed bank with no overflow in the pin channels,
+       and the floorplan script's utilization check. State: not run yet.
+   * - 11
+     - With no area west of B0 and buffers only in 137 um channels, the top
+       clock could not reach the B0 clock transition of 50 ps, and about
+       1,600 bus wires on M6 at the hub's edge took 87% of its tracks.
+     - high
+     - The spine band holds the clock root, the trunk and the bus buffers at
+       any spacing, with double-width trunk wires, and the bank buses carry
+       only the bank's own fields.
+     - Clock slew script on the A0 layout at every corner against 50 ps, and
+       the top's global route overflow. State: not run (no clock tree yet).
+   * - 12
+     - A bank has 828 SRAM inputs that need 50 ps of hold at every corner.
+       About five hold buffers each would take about 12.6% of the bank's
+       cell area.
+     - medium
+     - The SRAMs are clocked about 50 ps ahead of the bank's registers, with
+       the reason in the constraints, and hold-delay cells are allowed.
+     - Hold-buffer area script and fast-corner hold at the SRAM pins. State:
+       not run (no clock tree yet).
+   * - 13
+     - An SRAM draws about 4.3 mA, and an M5 strap fed from one end drops
+       about 12% of the supply over 84 um. Full-length supply pins would hide
+       this in the bank's own drop analysis.
+     - medium
+     - The bank's supply pins are short M5 shapes where the top's via rows
+       land, at most 45 um apart and over the SRAMs too.
+     - The bank's IR run with those pins (at most 1%) and the top's (at most
+       2%). State: not run (needs the routed layouts).

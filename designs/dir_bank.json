@@ -46,7 +46,8 @@
       "+test=hazards",
       "+test=errors",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=tables"
     ]
   },
   "spec": "doc/plan.rst",

@@ -29,7 +29,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=protocol", "+test=hazards", "+test=errors", "+test=resets", "+test=registers"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=protocol", "+test=hazards", "+test=errors", "+test=resets", "+test=registers", "+test=tables"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/dir_ref_model.sv",

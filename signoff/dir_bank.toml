@@ -8,3 +8,20 @@ gds = "build/dir_bank/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dir_bank/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dir_bank/shift.sdc"]
+
+# Every port is a cycle of the band's wire between a register of the hub and
+# one of the bank. These are the bank's share of it, as the bank's SDC derives.
+[[timing.port]]
+name = "*"
+input_ns = [0.035, 0.770]
+output_ns = [0.0, 0.730]
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 5

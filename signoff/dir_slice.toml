@@ -8,3 +8,60 @@ gds = "build/dir_slice/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dir_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dir_slice/shift.sdc"]
+
+# Scan chain ends in function mode, where scan_en holds them still
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 5
+
+# Scan shift at 100 MHz. The mesh and LLC links keep their budgets, the
+# register port keeps 45% of its cycle and the scan chain ends get 40%.
+[[timing.port]]
+name = "mesh_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "llc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 5
+
+# Clocks, resets and the strap are driven like the links
+[[timing.port]]
+name = "*"
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 5

@@ -1,0 +1,104 @@
+# dir_bank flow settings
+
+export DESIGN_NAME = dir_bank
+export DESIGN_NICKNAME = dir_bank
+export PLATFORM = asap7
+
+CONFIG_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+ROOT ?= $(abspath $(CONFIG_DIR)/../..)
+FLOW_DIR = $(ROOT)/flow/dir_bank
+COMMON_DIR = $(ROOT)/flow/common
+FAKERAM = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Sources, in the order of the design's file list
+BANK_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/designs/dir_bank.json)
+export VERILOG_FILES = $(addprefix $(ROOT)/,$(BANK_FILES))
+export SDC_FILE = $(ROOT)/constraints/dir_bank/func.sdc
+
+# The SDC states the A0 figures. Repair works to the B0 stepping's.
+export REPAIR_STEPPING = B0
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(FAKERAM)
+
+# Synthesis
+# Synthesis maps at the slow corner. LVT gives the flops and clock buffers,
+# RVT the rest where timing allows, and SLVT is left out so that the limit
+# of 28% SLVT cells holds whatever repair does. The stock adder map (FAx1,
+# HAxp5) and the generic ABC pass are slower than ABC's own mapping here.
+# The slang reader takes the arrays of parameters that the RTL uses.
+export CORNER = WC
+export SYNTH_HDL_FRONTEND = slang
+export ASAP7_USE_VT = LVT RVT
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Corners
+# The SRAM's one typical view serves both corners, derated in the SDC.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FAKERAM)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAKERAM)
+
+# Outline
+#
+# Width. The six SRAMs (16.72 x 84 um) stand in one row as three pairs with
+# their pin edges facing, and the pairs abut back to back. Each pin channel
+# is 14.008 um, which leaves 12 um rows between 1 um keep-outs for the
+# pair's row registers and write data, and makes the width a whole number
+# of sites (0.054 um):
+#
+#   6 x 16.72 + 3 x 14.008 = 142.344 um
+#
+# Height. Measured on the placed bank with PENDING_ENTRIES at 16, with scan
+# flops, port buffers and placement repair in, and its taps:
+#
+#   standard cells    3044.4 um2
+#   taps                87.8 um2
+#   SRAMs           6 x 1404.48 = 8426.9 um2
+#
+# The clock tree and hold repair are allowed 5% of the cell area on top:
+#
+#   core   = (1.05 x 3044.4 + 87.8 + 8426.9) / 0.54 = 21688 um2
+#   height = 21688 / 142.344 = 152.36 um, so 565 rows of 0.27 um, 152.55 um
+#
+# The outline must be derived again when PENDING_ENTRIES changes.
+export SRAM_CHANNEL = 14.008
+export DIE_AREA = 0 0 142.344 152.55
+export CORE_AREA = 0 0 142.344 152.55
+
+# Floorplan
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PRE_TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+
+# Placement
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export PRE_RESIZE_TCL = $(COMMON_DIR)/free_scan_enable.tcl
+export POST_RESIZE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+export SCAN_CHAINS = 2
+
+# Buffer the ports with a plain buffer. buffer_ports would take an HB delay
+# cell, which the list of cells now allows for hold repair.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx4f_ASAP7_75t_L
+
+# Repair
+# Hold inside a block reads a few ps worse in flat timing of the slice, so
+# the bank repairs hold to 5 ps above the B0 uncertainty.
+export HOLD_SLACK_MARGIN = 5

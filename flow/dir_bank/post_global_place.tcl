@@ -1,0 +1,7 @@
+# After global placement
+
+# Stitch the scan chains by location
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]
+
+# Join the new cells to the supplies
+source [file join [file dirname [info script]] .. common connect_supplies.tcl]

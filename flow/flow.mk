@@ -1,0 +1,73 @@
+# Physical flow of the partitions
+
+ROOT ?= $(CURDIR)
+
+# ORFS runs of dir_bank
+# Every stage keeps its database under build/dir_bank, and make restarts
+# from the first stage whose inputs changed. The run is pinned to eight CPUs
+# with eight threads so that it repeats.
+BANK_WORK = $(ROOT)/build/dir_bank
+BANK_RESULTS = $(BANK_WORK)/results/asap7/dir_bank/base
+BANK_CPUS ?= 0-7
+
+# The platform's list, given on the command line because the platform sets
+# it with a plain assignment. ICG cells and the HB hold cells come off it,
+# and DFFHQx4, which has no scan twin, goes on.
+BANK_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* HAxp*_ASAP7* SDF* DFFHQx4*
+
+BANK_ORFS = taskset -c $(BANK_CPUS) $(MAKE) --no-print-directory \
+  -f $(FLOW_HOME)/Makefile -f $(ROOT)/flow/dir_bank/stages.mk \
+  DESIGN_CONFIG=$(ROOT)/flow/dir_bank/config.mk WORK_HOME=$(BANK_WORK) \
+  NUM_CORES=8 DONT_USE_CELLS="$(BANK_DONT_USE)"
+
+# Stage of the checks and the early sign-off run: gpl or placed
+BANK_STAGE ?= gpl
+BANK_ODB = $(BANK_WORK)/$(BANK_STAGE).odb
+
+.PHONY: bank-synth bank-floorplan bank-gpl bank-place bank-report check-placed check-floorplan early-bank
+
+# Remove a stage's results after a change of its settings, so that make
+# restarts there: bank-clean-synth, bank-clean-floorplan, bank-clean-place
+bank-clean-%:
+	$(BANK_ORFS) clean_$*
+
+bank-synth:
+	$(BANK_ORFS) synth
+	cp $(BANK_RESULTS)/1_2_yosys.v $(BANK_WORK)/synth.v
+	@awk '/=== design hierarchy ===/ { found = 1 } found && / cells$$/ { print "bank-synth: " $$1 " cells, SRAMs included"; exit }' \
+	  $(BANK_WORK)/reports/asap7/dir_bank/base/synth_stat.txt
+
+bank-floorplan:
+	$(BANK_ORFS) floorplan
+	cp $(BANK_RESULTS)/2_floorplan.odb $(BANK_WORK)/floorplan.odb
+
+bank-gpl:
+	$(BANK_ORFS) 3_3_place_gp
+	cp $(BANK_RESULTS)/3_3_place_gp.odb $(BANK_WORK)/gpl.odb
+
+bank-place:
+	$(BANK_ORFS) place
+	cp $(BANK_RESULTS)/2_floorplan.odb $(BANK_WORK)/floorplan.odb
+	cp $(BANK_RESULTS)/3_3_place_gp.odb $(BANK_WORK)/gpl.odb
+	cp $(BANK_RESULTS)/3_place.odb $(BANK_WORK)/placed.odb
+	$(MAKE) --no-print-directory bank-report
+
+# Slow-corner setup, the worst paths and a picture of the placed bank
+bank-report:
+	$(BANK_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report \
+	  REPORT_ODB=$(BANK_WORK)/placed.odb REPORT_DIR=$(BANK_WORK)
+
+# Constraints, macros and supplies of the placed bank, one mode at a time
+check-placed:
+	for mode in func shift; do \
+	  $(BANK_ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_$$mode \
+	    CHECK_ODB=$(BANK_ODB) CHECK_SDC=$(ROOT)/constraints/dir_bank/$$mode.sdc || exit 1; \
+	done
+
+# Floorplan and scan targets of the placed bank
+check-floorplan:
+	$(BANK_ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(BANK_ODB)
+
+early-bank:
+	signoff run signoff/dir_bank.toml --early $(BANK_ODB) --out $(BANK_WORK)/early

@@ -1,6 +1,7 @@
 {
   "top": "dir_bank",
   "files": [
+    "rtl/dir_pkg.sv",
     "rtl/dir_sync.sv",
     "rtl/dir_clock_gate.sv",
     "rtl/dir_sram_256x128.sv",

@@ -1,6 +1,7 @@
 {
   "top": "dir_slice",
   "files": [
+    "rtl/dir_pkg.sv",
     "rtl/dir_sync.sv",
     "rtl/dir_clock_gate.sv",
     "rtl/dir_sram_256x128.sv",
@@ -18,24 +19,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.1765, "target_ns": 1.1765},
-    {"port": "cfg_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.1765,
+      "target_ns": 1.1765
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dir_slice_tb",
-    "files": ["tb/dir_ref_model.sv", "tb/dir_slice_tb.sv"],
+    "files": [
+      "tb/dir_ref_model.sv",
+      "tb/dir_slice_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=protocol", "+test=hazards", "+test=errors", "+test=resets", "+test=registers", "+test=tables"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=protocol",
+      "+test=hazards",
+      "+test=errors",
+      "+test=resets",
+      "+test=registers",
+      "+test=tables"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/dir_ref_model.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/dir_slice/config.mk", "sdc": ["constraints/dir_slice/func.sdc", "constraints/dir_slice/shift.sdc"]},
-  "goal": {"figure": "bench_requests_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/dir_slice/config.mk",
+    "sdc": [
+      "constraints/dir_slice/func.sdc",
+      "constraints/dir_slice/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_requests_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -45,9 +45,8 @@ module dir_slice (
   output logic [31:0]  csr_rdata
 );
 
-  // Must equal the default of PENDING_ENTRIES in dir_bank, which the banks
-  // keep because they are instantiated without an override.
-  localparam int PENDING_ENTRIES = 16;
+  // Report the banks' own default, since they take no override
+  localparam int PENDING_ENTRIES = dir_pkg::PENDING_ENTRIES;
 
   logic       core_reset_n;
   logic [7:0] bank_reset_n;

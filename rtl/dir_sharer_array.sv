@@ -1,0 +1,133 @@
+// Directory sharer array
+
+module dir_sharer_array (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        scan_en,
+
+  input  logic        read,
+  input  logic [2:0]  read_way,
+  input  logic [7:0]  read_set,
+
+  input  logic [5:0]  core,
+  input  logic        replace,
+  input  logic        add,
+  input  logic        remove,
+  output logic [63:0] sharers,
+  output logic        empty
+);
+
+  // Stage D and write-back registers
+  logic       stage_d_read;
+  logic [2:0] stage_d_way;
+  logic [7:0] stage_d_set;
+  logic       stage_e_write;
+  logic [1:0] stage_e_sram;
+  logic [7:0] stage_e_set;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      stage_d_read <= 1'b0;
+      stage_e_write <= 1'b0;
+    end else begin
+      stage_d_read <= read;
+      stage_e_write <= stage_d_read;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    stage_d_way <= read_way;
+    stage_d_set <= read_set;
+    stage_e_sram <= stage_d_way[2:1];
+    stage_e_set <= stage_d_set;
+  end
+
+  // Sharer SRAM k holds ways 2k and 2k+1
+  logic [3:0][127:0] read_data;
+  logic [127:0]      write_row;
+  logic [127:0]      selected_row;
+  logic [127:0]      new_row;
+  logic [63:0]       requester;
+  logic [63:0]       base;
+  logic [63:0]       updated;
+
+  logic [3:0] sram_read;
+  logic [3:0] sram_write;
+  logic [7:0] sram_address;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      sram_read[k] = read & (read_way[2:1] == 2'(k));
+      sram_write[k] = stage_e_write & (stage_e_sram == 2'(k));
+    end
+  end
+
+  assign sram_address = stage_e_write ? stage_e_set : read_set;
+
+  dir_sram_256x128 u_sharer_sram_0 (
+    .clk(core_clk),
+    .chip_enable(sram_read[0] | sram_write[0]),
+    .write_enable(sram_write[0]),
+    .address(sram_address),
+    .write_data(write_row),
+    .read_data(read_data[0])
+  );
+
+  dir_sram_256x128 u_sharer_sram_1 (
+    .clk(core_clk),
+    .chip_enable(sram_read[1] | sram_write[1]),
+    .write_enable(sram_write[1]),
+    .address(sram_address),
+    .write_data(write_row),
+    .read_data(read_data[1])
+  );
+
+  dir_sram_256x128 u_sharer_sram_2 (
+    .clk(core_clk),
+    .chip_enable(sram_read[2] | sram_write[2]),
+    .write_enable(sram_write[2]),
+    .address(sram_address),
+    .write_data(write_row),
+    .read_data(read_data[2])
+  );
+
+  dir_sram_256x128 u_sharer_sram_3 (
+    .clk(core_clk),
+    .chip_enable(sram_read[3] | sram_write[3]),
+    .write_enable(sram_write[3]),
+    .address(sram_address),
+    .write_data(write_row),
+    .read_data(read_data[3])
+  );
+
+  // Select the row that was read; the other macros drive unknown data
+  always_comb begin
+    selected_row = '0;
+    for (int k = 0; k < 4; k++) begin
+      selected_row = selected_row | ({128{stage_d_read & (stage_d_way[2:1] == 2'(k))}} & read_data[k]);
+    end
+  end
+
+  assign sharers = stage_d_way[0] ? selected_row[127:64] : selected_row[63:0];
+
+  // New vector of the way
+  assign requester = 64'b1 << core;
+  assign base = replace ? '0 : sharers;
+  assign updated = (base & ~({64{remove}} & requester)) | ({64{replace | add}} & requester);
+  assign empty = ~|updated;
+  assign new_row = stage_d_way[0] ? {updated, selected_row[63:0]} : {selected_row[127:64], updated};
+
+  logic row_clk;
+
+  dir_clock_gate u_row_gate (
+    .clk(core_clk),
+    .enable(stage_d_read),
+    .test_enable(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    write_row <= new_row;
+  end
+
+endmodule

@@ -218,7 +218,9 @@ These are the outcomes where requests meet:
   invalidation is fixed. Grants and invalidations of different transactions
   leave in any order.
 * A put that crossed an invalidation. A PutS or PutM from a core that the
-  line no longer lists is answered with a put ack and changes nothing.
+  line no longer lists is answered with a put ack and changes nothing. So is
+  every put that the protocol table does not list, such as a PutS from the
+  owner of a line in M or a PutM from a sharer.
 
 Register port
 -------------
@@ -243,7 +245,8 @@ answered in the ``cfg_clk`` domain in 2 cycles. The others cross into the
 ``core_clk`` domain and take about 6 ``cfg_clk`` cycles.
 
 Reads of an address without a register return zero, and writes to it are
-ignored. Writes to a read-only field are ignored.
+ignored. The decode uses all 16 address bits, so an address that is not a
+multiple of 4 has no register. Writes to a read-only field are ignored.
 
 =======  ====================  ======  =============================================
 Address  Name                  Access  Fields
@@ -272,9 +275,18 @@ Address  Name                  Access  Fields
 =======  ====================  ======  =============================================
 
 The counters are 32 bits wide, wrap at the top, and are cleared by a core
-reset. Writing 1 to bit 31 of ``ECC_CAPTURE`` or ``REJECT_INFO`` clears the
-capture, and ``REJECT_ADDRESS`` belongs to ``REJECT_INFO``. A new error is
-captured only while the valid bit is clear. ``ECC_SINGLE`` and
+reset, as is every other core-domain register, ``ECC_INJECT`` included.
+``REQUESTS`` counts every request flit received, rejected ones too.
+``LLC_ERRORS`` counts completions with a non-zero status, whose grants are
+sent as usual. ``STATUS`` bit 1 is low while the core domain is in reset and
+until the banks have cleared their tags again. Writing 1 to bit 31 of ``ECC_CAPTURE`` or ``REJECT_INFO`` clears the
+whole capture, so its fields read as zero, and ``REJECT_ADDRESS`` belongs to
+``REJECT_INFO``. A new error is captured only while the valid bit is clear,
+so an error in the cycle of a clear is lost unless the capture was already
+clear. When several banks report a double-bit error in one cycle, the lowest
+bank is captured and every one is counted. Writing 0 to ``ECC_INJECT`` bit 0
+disarms it, and a write in the cycle that a request takes the injection
+wins. ``ECC_SINGLE`` and
 ``ECC_DOUBLE`` count each detection, so an uncorrectable way is counted again
 at every lookup of its set.
 

@@ -181,21 +181,39 @@ Stage B
 ~~~~~~~
 
 Both tag SRAMs return their row of four ways each. Every way is checked by
-its (32,26) SEC-DED code. A single-bit error is corrected, the corrected way
-is used and written back, and ``event_ecc_single`` is raised. A double-bit
-error raises ``event_ecc_double``, and the way is treated as neither a hit
-nor a victim and written back unchanged. With several errors in one lookup
-the event is raised once and ``event_ecc_index`` names the lowest way.
+its (32,26) SEC-DED code. A syndrome of odd weight is a single-bit error: it
+is corrected, the corrected way is used and written back, and
+``event_ecc_single`` is raised. A non-zero syndrome of even weight is a
+double-bit error: it raises ``event_ecc_double``, and the way is treated as
+neither a hit nor a victim and is always written back as read, also by a tag
+clear. Both events can pulse in one cycle, once each, and
+``event_ecc_index`` names the lowest way with an error. A triple error that
+matches no column is reported as single and left uncorrected, which is the
+usual limit of a Hsiao code.
 
 A way hits when its state is S or M and its tag equals the request's. If no
 way hits, a request that needs a way (GetS or GetM) takes a victim: the
 lowest way in state I that no entry holds, otherwise the first way at or
 after the bank's rotating pointer that is neither held nor uncorrectable.
-The pointer then moves to the way after the victim. If no way can be taken,
-the request is parked in its entry until an entry of its set ends.
+The pointer moves to the way after the victim only when it chose the
+victim, and it moves even if the request then parks for lack of an entry.
+If no way can be taken, the request is parked in its entry until an entry
+of its set ends.
+
+An entry that waits behind another of its line also holds that line's way.
+It takes the way over when it is allocated, and every lookup that writes a
+line's way refreshes the way held by the entries of that line. Without this,
+a waiter whose predecessor has just ended holds nothing, and a replay of
+another line in the same set could evict its line while the waiter still
+has to replay. The waiter would then miss and read the LLC while the
+back-invalidation of its own line is still out, which returns stale data
+for a line in M.
 
 A victim in S or M needs a second entry for its back-invalidation. If no
-entry is free, the request is parked until any entry ends. Otherwise the
+entry is free, the request is parked until any entry ends. A new request
+therefore starts from its input slot only when two entries are free while
+a GetS or GetM is in stage B, so that the lookup ahead of it keeps the
+entry it may need. The second entry is the lowest free one. Otherwise the
 second entry is allocated with the victim's line and way and waits for the
 acks of the back-invalidation. The victim's way is given to the new line at
 once: the request does not wait for the back-invalidation, because the two
@@ -228,7 +246,7 @@ A PutS that removes the last sharer, or a PutM from the owner, must set the
 way to I. Its tag write in stage C came before the sharer vector was known,
 so the entry stays in the table after its put ack, marked for a tag clear.
 The clear is a lookup of its own, ahead of replays and new requests, that
-writes the way back in state I. The entry ends with the clear, so a request
+writes the way back in state I with its tag and fresh check bits. The entry ends with the clear, so a request
 to the line waits until the way is free.
 
 Ending an entry
@@ -242,8 +260,17 @@ core, its completion are in. A back-invalidation entry ends when its acks
 are in, and sends no grant. Grants and reads to core from the table use the
 output links in cycles that no lookup uses.
 
-When an entry ends it wakes the entry that waits behind it on its line,
-every entry parked on its set, and every entry parked for a free entry.
+The table takes a lookup's results two cycles after stage D (cycle 8), and
+an entry that ends in its own lookup, or with its tag clear, ends there.
+The table sends at most one grant or back-invalidation end per cycle,
+grants first, and only in cycles with no lookup in stage D. Acks and
+completions for an entry number at or above ``PENDING_ENTRIES`` are
+ignored.
+
+When an entry ends it wakes, in the next cycle, the entry that waits behind
+it on its line, every entry parked on its set, and every entry parked for a
+free entry. A request that arrives in the cycle its predecessor ends still
+waits and is replayed.
 
 Memories and bit fields
 -----------------------

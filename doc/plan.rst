@@ -169,7 +169,12 @@ that holds a way. The entry allocated in the previous cycle is already in the
 table, and a lookup in stage B is of another set, so the compare is complete.
 
 If the line matches an entry, the request's entry waits behind the youngest
-entry of that line and does nothing else in this lookup. The tag write of
+entry of that line and does nothing else in this lookup. A replay does no
+line compare, because a woken entry already heads its line. If the entry
+that a lookup would wait on ends before the wait is registered, the lookup
+is woken at once, and a miss that parks on a set is woken at once if an
+entry of its set ended during its stages A and B. Without these two rules a
+wake-up is lost and the request is never granted. The tag write of
 stage C writes the row back unchanged. The entries of one line therefore form
 a chain in arrival order, and each entry wakes only the one behind it when it
 ends.
@@ -213,7 +218,8 @@ A victim in S or M needs a second entry for its back-invalidation. If no
 entry is free, the request is parked until any entry ends. A new request
 therefore starts from its input slot only when two entries are free while
 a GetS or GetM is in stage B, so that the lookup ahead of it keeps the
-entry it may need. The second entry is the lowest free one. Otherwise the
+entry it may need. The second entry is the lowest free one other than the
+entry that a new request takes in the same cycle. Otherwise the
 second entry is allocated with the victim's line and way and waits for the
 acks of the back-invalidation. The victim's way is given to the new line at
 once: the request does not wait for the back-invalidation, because the two
@@ -398,3 +404,50 @@ and its counters intact.
 Every receiver of a credit link starts returning credits 8 cycles after its
 own release. The largest release skew allowed between the two ends of a link
 is 4 cycles, so the delay exceeds it with margin.
+
+Model checking
+--------------
+
+The protocol and the bank pipeline were model-checked with rumur before
+and while the RTL was written (``make model``, outside CI). The message
+model has three cores, two lines in one set of one way, three pending
+entries and unordered networks, and checks single ownership, the data value
+that every read to core returns, per-line order and deadlock. The pipeline
+model runs one bank cycle by cycle with two cores, two sets of two ways,
+three entries, two input slots and two credits per link, and checks one
+grant per request, victim choice, deadlock with a hot set and a full
+table, and the tag and sharer state after every transaction.
+
+=========  ==========  =========  ======  ========
+Model      States      Rules      Time    Result
+=========  ==========  =========  ======  ========
+messages   11,809,558  64,374,950  173 s  no error
+pipeline   14,058,168  57,340,695  182 s  no error
+=========  ==========  =========  ======  ========
+
+The first text of this specification failed four times. Each fix is now in
+the sections above, and each counterexample is a testbench case:
+
+* A lost wake-up, when the entry that a lookup would wait on ends before the
+  wait is registered (Stage A).
+* One entry taken twice, by a back-invalidation in stage B and a new request
+  in stage A of the same cycle (Stage B).
+* A replay that waits behind its own waiter, because its line compare found
+  the entries chained behind it (Stage A).
+* A woken entry that holds no way, so that another replay evicts its line
+  (Stage B).
+
+The models leave out ECC, error injection, the hub and reset. The message
+model allows one outstanding request per core and treats a lookup as one
+step, and never reaches parking for a free entry. The pipeline model runs
+three requests from 32 start states, sends whole ack counts, and lets
+requests arrive faster than the hub's credit loop allows.
+
+Decisions that the protocol leaves open were made in the models as
+follows. The networks are unordered and the protocol needs no order on any
+link. A core that waits for a grant S acks an invalidation at once and uses
+its fill once. A core that waits for a grant M holds an owner invalidation
+until its grant. A core that has sent PutM acks an invalidation at once, and
+during an eviction write-back it acks after the LLC's acknowledgement and
+drops the PutM. A core takes a line only when it has both the data and the
+grant.

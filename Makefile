@@ -19,13 +19,16 @@ help:
 -include model/model.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include flow/slice.mk
 
 # Sign-off runs of the function group, each level in its own folder
+SIGNOFF_JOBS ?= 12
+
 bench-bank:
-	signoff run signoff/dir_bank.toml --only lock,design,bench --out $(BUILD)/signoff/dir_bank.bench
+	signoff run signoff/dir_bank.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dir_bank.bench
 
 bench-slice:
-	signoff run signoff/dir_slice.toml --only lock,design,bench --out $(BUILD)/signoff/dir_slice.bench
+	signoff run signoff/dir_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dir_slice.bench
 
 # What CI runs, in this order
 CI_STEPS ?= bench-bank bench-slice xcheck bank-gpl check-placed check-floorplan early-bank early-slice

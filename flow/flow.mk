@@ -24,7 +24,7 @@ BANK_ORFS = taskset -c $(BANK_CPUS) $(MAKE) --no-print-directory \
 BANK_STAGE ?= gpl
 BANK_ODB = $(BANK_WORK)/$(BANK_STAGE).odb
 
-.PHONY: bank-synth bank-floorplan bank-gpl bank-place bank-report check-placed check-floorplan early-bank
+.PHONY: bank-synth bank-floorplan bank-gpl bank-place bank-report bank-route check-placed check-floorplan early-bank
 
 # Remove a stage's results after a change of its settings, so that make
 # restarts there: bank-clean-synth, bank-clean-floorplan, bank-clean-place
@@ -45,17 +45,25 @@ bank-gpl:
 	$(BANK_ORFS) 3_3_place_gp
 	cp $(BANK_RESULTS)/3_3_place_gp.odb $(BANK_WORK)/gpl.odb
 
+# Setup repair follows detailed placement and writes placed.odb. The repair
+# is bounded to 30 minutes.
 bank-place:
 	$(BANK_ORFS) place
 	cp $(BANK_RESULTS)/2_floorplan.odb $(BANK_WORK)/floorplan.odb
 	cp $(BANK_RESULTS)/3_3_place_gp.odb $(BANK_WORK)/gpl.odb
-	cp $(BANK_RESULTS)/3_place.odb $(BANK_WORK)/placed.odb
+	timeout 30m $(BANK_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/repair_place.tcl RUN_LOG_NAME_STEM=3_6_place_repair \
+	  REPAIR_INPUT_ODB=$(BANK_RESULTS)/3_place.odb REPAIR_OUTPUT_ODB=$(BANK_WORK)/placed.odb REPORT_DIR=$(BANK_WORK)
 	$(MAKE) --no-print-directory bank-report
 
 # Slow-corner setup, the worst paths and a picture of the placed bank
 bank-report:
 	$(BANK_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report \
 	  REPORT_ODB=$(BANK_WORK)/placed.odb REPORT_DIR=$(BANK_WORK)
+
+# Global route of the placed bank, with the congestion in the SRAM pin channels
+bank-route:
+	timeout 30m $(BANK_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/route_global.tcl RUN_LOG_NAME_STEM=3_route \
+	  ROUTE_ODB=$(BANK_WORK)/placed.odb REPORT_DIR=$(BANK_WORK)
 
 # Constraints, macros and supplies of the placed bank, one mode at a time
 check-placed:

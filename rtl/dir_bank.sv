@@ -103,7 +103,8 @@ module dir_bank #(
   logic        sharer_add;
   logic        sharer_remove;
   logic [63:0] sharers;
-  logic        sharers_empty;
+  logic        sharers_listed;
+  logic        sharers_others;
   logic        stage_f_update;
   logic [4:0]  stage_f_entry;
   logic [7:0]  stage_f_set;
@@ -184,7 +185,8 @@ module dir_bank #(
     .sharer_add(sharer_add),
     .sharer_remove(sharer_remove),
     .sharers(sharers),
-    .sharers_empty(sharers_empty),
+    .sharers_listed(sharers_listed),
+    .sharers_others(sharers_others),
     .stage_f_update(stage_f_update),
     .stage_f_entry(stage_f_entry),
     .stage_f_set(stage_f_set),
@@ -342,7 +344,8 @@ module dir_bank #(
     .add(sharer_add),
     .remove(sharer_remove),
     .sharers(sharers),
-    .empty(sharers_empty)
+    .listed(sharers_listed),
+    .others(sharers_others)
   );
 
 endmodule

@@ -60,7 +60,8 @@ module dir_bank_pipe (
   output logic        sharer_add,
   output logic        sharer_remove,
   input  logic [63:0] sharers,
-  input  logic        sharers_empty,
+  input  logic        sharers_listed,
+  input  logic        sharers_others,
 
   output logic        stage_f_update,
   output logic [4:0]  stage_f_entry,
@@ -348,7 +349,6 @@ module dir_bank_pipe (
   logic        put;
   logic        hit_s;
   logic        upgrade;
-  logic        listed;
   logic [63:0] mask;
   logic        mask_valid;
   logic        fwd_wait;
@@ -369,11 +369,12 @@ module dir_bank_pipe (
 
   dir_multicast u_multicast (
     .sharers(sharers),
+    .sharers_listed(sharers_listed),
+    .sharers_others(sharers_others),
     .core(stage_d_core),
     .invalidate_all(live & stage_d_back_inv),
     .invalidate_owner(get & stage_d_hit_m),
     .invalidate_others(upgrade),
-    .requester_listed(listed),
     .mask(mask),
     .mask_valid(mask_valid),
     .sent_mask(inv_mask),
@@ -383,12 +384,12 @@ module dir_bank_pipe (
   );
 
   assign inv_now = mask_valid;
-  assign fwd_now = get & (~stage_d_hit | (hit_s & ~(stage_d_opcode[0] & listed)) | (stage_d_hit_m & listed));
-  assign fwd_wait = get & stage_d_hit_m & ~listed;
-  assign gnt_now = put | (upgrade & listed & ~mask_valid);
+  assign fwd_now = get & (~stage_d_hit | (hit_s & ~(stage_d_opcode[0] & sharers_listed)) | (stage_d_hit_m & sharers_listed));
+  assign fwd_wait = get & stage_d_hit_m & ~sharers_listed;
+  assign gnt_now = put | (upgrade & sharers_listed & ~mask_valid);
 
   // A put that empties the line keeps its entry for the tag clear
-  assign clear = sharer_remove & sharers_empty;
+  assign clear = sharer_remove & ~sharers_others;
   assign grant_end = gnt_now & ~clear;
 
   // Results for the table, applied two cycles after stage D. The clear ends

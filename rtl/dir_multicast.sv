@@ -2,11 +2,12 @@
 
 module dir_multicast (
   input  logic [63:0]      sharers,
+  input  logic             sharers_listed,
+  input  logic             sharers_others,
   input  logic [5:0]       core,
   input  logic             invalidate_all,
   input  logic             invalidate_owner,
   input  logic             invalidate_others,
-  output logic             requester_listed,
   output logic [63:0]      mask,
   output logic             mask_valid,
 
@@ -20,12 +21,13 @@ module dir_multicast (
   logic        whole;
 
   assign requester = 64'b1 << core;
-  assign requester_listed = |(sharers & requester);
 
   // An owner that asks again keeps its line, so nothing is invalidated
-  assign whole = invalidate_all | (invalidate_owner & ~requester_listed);
+  assign whole = invalidate_all | (invalidate_owner & ~sharers_listed);
   assign mask = ({64{whole}} & sharers) | ({64{invalidate_others}} & sharers & ~requester);
-  assign mask_valid = |mask;
+
+  // Take the mask's validity from the array's flags, not from the wide mux
+  assign mask_valid = (whole & (sharers_listed | sharers_others)) | (invalidate_others & sharers_others);
 
   // Population count as a tree of adders. The byte sums are registered
   // outside, so the count takes two cycles.

@@ -14,7 +14,8 @@ module dir_sharer_array (
   input  logic        add,
   input  logic        remove,
   output logic [63:0] sharers,
-  output logic        empty
+  output logic        listed,
+  output logic        others
 );
 
   // Stage D and write-back registers
@@ -25,13 +26,24 @@ module dir_sharer_array (
   logic [1:0] stage_e_sram;
   logic [7:0] stage_e_set;
 
+  // Way selects of stage D. The flag selects and the per-SRAM halves keep
+  // the late flags off the loads of the 64-bit muxes. They are built from
+  // other terms than the row selects, so that synthesis cannot merge them.
+  logic [3:0] stage_d_sram;
+  logic [3:0] stage_d_flag_sram;
+  logic [3:0] stage_d_upper;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       stage_d_read <= 1'b0;
       stage_e_write <= 1'b0;
+      stage_d_sram <= '0;
     end else begin
       stage_d_read <= read;
       stage_e_write <= stage_d_read;
+      for (int k = 0; k < 4; k++) begin
+        stage_d_sram[k] <= read & (read_way[2:1] == 2'(k));
+      end
     end
   end
 
@@ -40,6 +52,12 @@ module dir_sharer_array (
     stage_d_set <= read_set;
     stage_e_sram <= stage_d_way[2:1];
     stage_e_set <= stage_d_set;
+    for (int k = 0; k < 4; k++) begin
+      stage_d_flag_sram[k] <= read_way[2:1] == 2'(k);
+      if (read_way[2:1] == 2'(k)) begin
+        stage_d_upper[k] <= read_way[0];
+      end
+    end
   end
 
   // Sharer SRAM k holds ways 2k and 2k+1
@@ -100,21 +118,52 @@ module dir_sharer_array (
     .read_data(read_data[3])
   );
 
-  // Select the row that was read; the other macros drive unknown data
-  always_comb begin
-    selected_row = '0;
-    for (int k = 0; k < 4; k++) begin
-      selected_row = selected_row | ({128{stage_d_read & (stage_d_way[2:1] == 2'(k))}} & read_data[k]);
-    end
+  // Select the row that was read, one pair of SRAMs at a time, so that one
+  // row leaves each pin channel. The other macros drive unknown data.
+  logic [1:0][127:0] pair_row;
+
+  for (genvar p = 0; p < 2; p++) begin : g_pair
+    assign pair_row[p] = ({128{stage_d_sram[2 * p]}} & read_data[2 * p]) | ({128{stage_d_sram[2 * p + 1]}} & read_data[2 * p + 1]);
   end
 
+  assign selected_row = pair_row[0] | pair_row[1];
   assign sharers = stage_d_way[0] ? selected_row[127:64] : selected_row[63:0];
+  assign requester = 64'b1 << core;
+
+  // Flag a vector with two or more bits set
+  function automatic logic several(input logic [63:0] vector);
+    logic [63:0] any_level;
+    logic [63:0] many_level;
+    any_level = vector;
+    many_level = '0;
+    for (int width = 32; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        many_level[i] = many_level[2 * i] | many_level[2 * i + 1] | (any_level[2 * i] & any_level[2 * i + 1]);
+        any_level[i] = any_level[2 * i] | any_level[2 * i + 1];
+      end
+    end
+    several = many_level[0];
+  endfunction
+
+  // Flag each SRAM's way beside the SRAM, and select only the flags. The
+  // flags take the requester's number rather than its decoded vector, so that
+  // six wires reach each channel instead of 64.
+  logic [3:0][63:0] sram_vector;
+  logic [3:0]       sram_listed;
+  logic [3:0]       sram_others;
+
+  for (genvar k = 0; k < 4; k++) begin : g_flag
+    assign sram_vector[k] = stage_d_upper[k] ? read_data[k][127:64] : read_data[k][63:0];
+    assign sram_listed[k] = sram_vector[k][core];
+    assign sram_others[k] = several(sram_vector[k]) | (|sram_vector[k] & ~sram_listed[k]);
+  end
+
+  assign listed = stage_d_read & |(stage_d_flag_sram & sram_listed);
+  assign others = stage_d_read & |(stage_d_flag_sram & sram_others);
 
   // New vector of the way
-  assign requester = 64'b1 << core;
   assign base = replace ? '0 : sharers;
   assign updated = (base & ~({64{remove}} & requester)) | ({64{replace | add}} & requester);
-  assign empty = ~|updated;
   assign new_row = stage_d_way[0] ? {updated, selected_row[63:0]} : {selected_row[127:64], updated};
 
   logic row_clk;

@@ -19,6 +19,22 @@ set wns [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]
 puts $report "slow corner setup: WNS [format %.1f $wns] ps, TNS [format %.1f $tns] ps"
 
+# Count the cells, SRAMs and taps apart
+set cells 0
+set taps 0
+set macros 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    incr macros
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    incr taps
+  } elseif {![$master isFiller]} {
+    incr cells
+  }
+}
+puts $report "instances: $cells cells, $taps taps, $macros SRAMs"
+
 # List the five worst endpoints
 puts $report "\nfive worst paths (slack ps, start, end)"
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {

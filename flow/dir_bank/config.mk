@@ -53,22 +53,23 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAKERAM)
 #
 #   6 x 16.72 + 3 x 14.008 = 142.344 um
 #
-# Height. Measured on the placed bank with PENDING_ENTRIES at 16, with scan
-# flops, port buffers and placement repair in, and its taps:
+# Height. Measured on the placed bank with PENDING_ENTRIES at 22, with scan
+# flops, port buffers and placement repair in, and its taps, on a trial
+# outline 160.92 um high:
 #
-#   standard cells    3044.4 um2
-#   taps                87.8 um2
+#   standard cells    3785.9 um2
+#   taps                91.8 um2
 #   SRAMs           6 x 1404.48 = 8426.9 um2
 #
 # The clock tree and hold repair are allowed 5% of the cell area on top:
 #
-#   core   = (1.05 x 3044.4 + 87.8 + 8426.9) / 0.54 = 21688 um2
-#   height = 21688 / 142.344 = 152.36 um, so 565 rows of 0.27 um, 152.55 um
+#   core   = (1.05 x 3785.9 + 91.8 + 8426.9) / 0.54 = 23137 um2
+#   height = 23137 / 142.344 = 162.54 um, so 603 rows of 0.27 um, 162.81 um
 #
 # The outline must be derived again when PENDING_ENTRIES changes.
 export SRAM_CHANNEL = 14.008
-export DIE_AREA = 0 0 142.344 152.55
-export CORE_AREA = 0 0 142.344 152.55
+export DIE_AREA = 0 0 142.344 162.81
+export CORE_AREA = 0 0 142.344 162.81
 
 # Floorplan
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl

@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export ROOT := $(CURDIR)
 BUILD := build
 
-.PHONY: all help check ci bench-bank bench-slice early-bank early-slice signoff-bank signoff-slice
+.PHONY: all help check ci pictures bench-bank bench-slice early-bank early-slice signoff-bank signoff-slice
 
 all: bank-place slice-place
 
@@ -37,3 +37,10 @@ ci:
 	CI_STEPS="$(CI_STEPS)" scripts/ci_steps.sh
 
 check: ci
+
+# Small layout pictures of the placed levels, committed under runs/
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 2 scripts/layout_picture.tcl
+
+pictures:
+	PICTURE_ODB=$(BUILD)/dir_bank/placed.odb PICTURE_PNG=runs/dir_bank_placed.png PICTURE_WIDTH=400 $(PICTURE)
+	PICTURE_ODB=$(BUILD)/dir_slice/placed.odb PICTURE_PNG=runs/dir_slice_placed.png PICTURE_WIDTH=1000 $(PICTURE)

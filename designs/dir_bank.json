@@ -48,7 +48,8 @@
       "+test=errors",
       "+test=resets",
       "+test=registers",
-      "+test=tables"
+      "+test=tables",
+      "+test=races"
     ]
   },
   "spec": "doc/plan.rst",

@@ -23,6 +23,9 @@ module dir_slice_tb;
 
   localparam bit [31:0] ID_VALUE = 32'h4449_5201;
 
+  // Held reads of the race cases hit the same lines every time, so their sets never fill
+  localparam int FILLER_TAG = 24'h7000;
+
   // Pins
   logic         core_clk;
   logic         core_rst_n;
@@ -211,6 +214,22 @@ module dir_slice_tb;
   longint       csr_begin_core[int];
   int           csr_local_max;
   int           csr_remote_max;
+
+  // Flits of the directed race cases
+  typedef struct {
+    int        link;
+    bit [39:0] addr;
+    bit [7:0]  id;
+    bit [63:0] mask;
+    int        core;
+    int        kind;
+    longint    cycle;
+  } flit_record;
+
+  bit           log_flits;
+  flit_record   flit_log[$];
+  bit           ack_hold;
+  int           lone_latency;
 
   // Counter histories for reads under traffic
   longint       history_request_left[$];
@@ -542,6 +561,8 @@ module dir_slice_tb;
         fail("invalidation flit while the mesh stop is in reset");
       end else begin
         rx_flit(INV);
+        if (log_flits)
+          record_flit(INV);
         t = model.invalidation(mesh_inv_flit);
         check_after_clear(t, "invalidation");
         if (keep_history)
@@ -553,6 +574,8 @@ module dir_slice_tb;
         fail("grant flit while the mesh stop is in reset");
       end else begin
         rx_flit(GNT);
+        if (log_flits)
+          record_flit(GNT);
         t = model.grant(mesh_gnt_flit);
         check_after_clear(t, "grant");
         if (keep_history) begin
@@ -567,6 +590,8 @@ module dir_slice_tb;
         fail("forward flit while the LLC is in reset");
       end else begin
         rx_flit(FWD);
+        if (log_flits)
+          record_flit(FWD);
         t = model.forward(llc_fwd_flit);
         check_after_clear(t, "forward");
         if (t != null)
@@ -637,7 +662,7 @@ module dir_slice_tb;
     end
 
     // Merged acks
-    if (!partner_in_reset(MESH) && tx_credits[ACK] > 0) begin
+    if (!ack_hold && !partner_in_reset(MESH) && tx_credits[ACK] > 0) begin
       t = model.next_ack();
       if (t != null) begin
         count = t.acks_ready - t.acks_sent;
@@ -1084,6 +1109,9 @@ module dir_slice_tb;
     llc_error_rate = 0;
     llc_pair_ack = 0;
     llc_hold_addr.delete();
+    ack_hold = 0;
+    log_flits = 0;
+    flit_log.delete();
     for (int bank = 0; bank < 8; bank++)
       pool[bank].delete();
     traffic_cores.delete();
@@ -2414,6 +2442,441 @@ module dir_slice_tb;
     check_registers("tables");
   endtask
 
+  // Record a flit from the slice for the directed race cases
+  function automatic void record_flit(int link);
+    flit_record r;
+    r.link = link;
+    r.cycle = cycle;
+    r.mask = 0;
+    r.core = 0;
+    r.kind = 0;
+    if (link == INV) begin
+      r.addr = mesh_inv_flit[103:64];
+      r.id = mesh_inv_flit[111:104];
+      r.mask = mesh_inv_flit[63:0];
+    end else if (link == GNT) begin
+      r.addr = mesh_gnt_flit[39:0];
+      r.id = mesh_gnt_flit[53:46];
+      r.core = int'(mesh_gnt_flit[45:40]);
+      r.kind = int'(mesh_gnt_flit[56:54]);
+    end else begin
+      r.addr = llc_fwd_flit[39:0];
+      r.id = llc_fwd_flit[53:46];
+      r.core = int'(llc_fwd_flit[45:40]);
+    end
+    flit_log.push_back(r);
+  endfunction
+
+  // First logged flit of a link and line at or after a cycle, or -1
+  function automatic int find_flit(int link, bit [39:0] addr, longint after = 0);
+    foreach (flit_log[i])
+      if (flit_log[i].link == link && flit_log[i].addr == addr && flit_log[i].cycle >= after)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic wait_forward(int ticket, string what, int timeout = 2000);
+    longint start = cycle;
+    while (!(sent_txn.exists(ticket) && sent_txn[ticket].fwd_seen)) begin
+      @(posedge core_clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("%s: no read to core after %0d cycles", what, timeout));
+        abort_run("read to core missing");
+      end
+    end
+  endtask
+
+  function automatic bit granted(int ticket);
+    return sent_txn.exists(ticket) && sent_txn[ticket].gnt_seen;
+  endfunction
+
+  function automatic void expect_order(int first, int second, string what);
+    if (!granted(first) || !granted(second))
+      fail($sformatf("%s: grants %0d and %0d, both expected", what, granted(first), granted(second)));
+    else if (sent_txn[first].gnt_cycle >= sent_txn[second].gnt_cycle)
+      fail($sformatf("%s: %s granted in cycle %0d, not before %s in cycle %0d", what,
+                     sent_txn[first].describe(), sent_txn[first].gnt_cycle, sent_txn[second].describe(),
+                     sent_txn[second].gnt_cycle));
+  endfunction
+
+  // Eight lines of one set in S of core 1, nothing left in flight
+  task automatic fill_set(ref bit [39:0] lines[$], input int tag_base, int set, int bank);
+    lines.delete();
+    for (int i = 0; i < 8; i++) begin
+      lines.push_back(line_addr(tag_base + i, set, bank));
+      send(lines[i], 1, OP_GETS);
+    end
+    wait_idle("set fill");
+  endtask
+
+  // Hits of core 2 on held reads, one per line given
+  task automatic hold_hits(bit [39:0] lines[$], output int last);
+    foreach (lines[i]) begin
+      llc_hold_addr.push_back(lines[i]);
+      last = enqueue(lines[i], 2, OP_GETS);
+    end
+    wait_forward(last, "held hits");
+  endtask
+
+  task automatic release_reads(string what);
+    llc_hold_addr.delete();
+    llc_release(0, 1);
+    wait_idle(what, 10000);
+  endtask
+
+  // PutS of a core that does not hold the line, and a GetS a few cycles behind it
+  task automatic put_then_get(int bank, int set, int tag, int gap, bit tracked);
+    bit [39:0] x = line_addr(tag, set, bank);
+    int        put;
+    int        get;
+    longint    start;
+    int        k;
+    if (tracked)
+      one(x, 5, OP_GETS, k);
+    start = cycle + 4;
+    put = enqueue(x, 1, OP_PUTS, start);
+    get = enqueue(x, 2, OP_GETS, start + gap);
+    wait_idle($sformatf("PutS and a GetS %0d cycles later", gap));
+    if (sent_cycle[get] - sent_cycle[put] != gap)
+      fail($sformatf("PutS and GetS left the bench %0d cycles apart, not %0d", sent_cycle[get] - sent_cycle[put],
+                     gap));
+    row(put, "PutS of a non-sharer", 0, 0, 0, 0, GNT_PUT);
+    row(get, "GetS behind a PutS that ends in its lookup", 0, 0, 0, 1, GNT_S);
+    expect_order(put, get, "PutS then GetS");
+  endtask
+
+  // Second request to a line whose head ends a swept number of cycles from its stage A
+  task automatic grant_sweep(int bank, int opcode, int tag_base, int set_base);
+    bit [39:0] x;
+    int        head;
+    int        second;
+    int        lead = 10;
+    int        low = 1000;
+    int        high = -1000;
+    int        distance;
+    $display("bench: races: bank %0d, %s behind a GetS whose grant is swept across its stage A", bank,
+             opcode_name(opcode));
+    for (int delay = 0; delay <= 20; delay++) begin
+      x = line_addr(tag_base + delay, set_base + delay, bank);
+      set_delays(2, 2, delay, delay, 0);
+      head = enqueue(x, 1, OP_GETS);
+      wait_forward(head, "swept head");
+      second = enqueue(x, 3, opcode, sent_txn[head].fwd_cycle + lead);
+      wait_idle($sformatf("%s behind a head with completion delay %0d", opcode_name(opcode), delay));
+      expect_order(head, second, "head and second request");
+      if (opcode == OP_GETS)
+        row(second, "GetS behind a GetS", 0, 0, 0, 1, GNT_S);
+      else
+        row(second, "GetM behind a GetS", 1, cores_mask('{1}), 0, 1, GNT_M);
+      distance = int'(sent_txn[head].gnt_cycle - sent_cycle[second]);
+      low = distance < low ? distance : low;
+      high = distance > high ? distance : high;
+    end
+    $display("bench: races: head grants from %0d to %0d cycles after the second request", low, high);
+    if (low > -1 || high < 14)
+      fail($sformatf("grant sweep covered %0d to %0d cycles only", low, high));
+    set_delays(3, 2, 0, 3, 0);
+  endtask
+
+  // A miss parks on a set whose last free way is released around its stages A and B
+  task automatic park_sweep(int bank, bit by_upgrade, int tag_base, int set_base);
+    bit [39:0] lines[$];
+    bit [39:0] others[$];
+    bit [39:0] miss_line;
+    int        ender;
+    int        miss;
+    int        last;
+    int        steps = by_upgrade ? 10 : 17;
+    string     ender_name = by_upgrade ? "an upgrade" : "a hit";
+    $display("bench: races: bank %0d, a miss parks while %s ends around its stages A and B", bank, ender_name);
+    for (int step_index = 0; step_index < steps; step_index++) begin
+      fill_set(lines, tag_base + step_index * 16, set_base + step_index, bank);
+      others = lines[1:7];
+      hold_hits(others, last);
+      miss_line = line_addr(tag_base + step_index * 16 + 8, set_base + step_index, bank);
+      if (by_upgrade) begin
+        ender = enqueue(lines[0], 1, OP_GETM, cycle + 2 + step_index);
+        miss = enqueue(miss_line, 3, OP_GETS, cycle + 12);
+      end else begin
+        set_delays(2, 2, step_index, step_index, 0);
+        ender = enqueue(lines[0], 2, OP_GETS);
+        wait_forward(ender, "swept hit");
+        miss = enqueue(miss_line, 3, OP_GETS, sent_txn[ender].fwd_cycle + 6);
+      end
+      wait_cycles(120);
+      if (!granted(miss) && !(sent_txn.exists(miss) && sent_txn[miss].fwd_seen))
+        fail($sformatf("%s: the miss to a set with one way freed was not looked up again",
+                       by_upgrade ? "upgrade sweep" : "hit sweep"));
+      release_reads("parked miss");
+      set_delays(3, 2, 0, 3, 0);
+      if (by_upgrade)
+        row(ender, "upgrade of the only sharer", 0, 0, 0, 0, GNT_M);
+      if (!granted(miss))
+        fail("parked miss never granted");
+    end
+  endtask
+
+  // A miss with a victim in S and a new request of another set in the next cycle, every read held
+  task automatic double_allocation(int bank, int fillers, int opcode, int tag_base, int set);
+    bit [39:0] lines[$];
+    bit [39:0] ninth = line_addr(tag_base + 8, set, bank);
+    bit [39:0] other = line_addr(tag_base + 9, set + 1, bank);
+    bit        room = fillers <= model.entries - 3;
+    int        first;
+    int        second;
+    int        victim;
+    int        forward;
+    $display("bench: races: bank %0d, a %s victim and a new request take entries in one cycle, %0d entries held",
+             bank, opcode_name(opcode), fillers);
+    fill_set(lines, tag_base, set, bank);
+    hold_fillers(bank, fillers, FILLER_TAG, 8'hc0);
+    flit_log.delete();
+    llc_hold_addr.push_back(ninth);
+    llc_hold_addr.push_back(other);
+    first = enqueue(ninth, 2, opcode, cycle + 4);
+    second = enqueue(other, 3, OP_GETS, cycle + 5);
+    wait_cycles(100);
+    victim = -1;
+    foreach (flit_log[i])
+      if (flit_log[i].link == INV && flit_log[i].addr[15:5] == ninth[15:5])
+        victim = i;
+    forward = find_flit(FWD, other);
+    if (victim < 0) begin
+      fail("the ninth miss to a full set sent no back-invalidation while the reads were held");
+    end else if (!sent_txn[first].fwd_seen) begin
+      fail("the ninth miss to a full set sent no read to core while the reads were held");
+    end else if (forward < 0) begin
+      fail("the request in the cycle after the miss was not looked up");
+    end else if (room) begin
+      if (flit_log[victim].id == flit_log[forward].id || flit_log[victim].id == sent_txn[first].fwd_id)
+        fail($sformatf("back-invalidation ID %02h is also the ID of a read to core (%02h, %02h)",
+                       flit_log[victim].id, sent_txn[first].fwd_id, flit_log[forward].id));
+    end else if (flit_log[forward].cycle <= flit_log[victim].cycle) begin
+      fail("with one entry free the new request was looked up ahead of the back-invalidation");
+    end
+    release_reads("double allocation");
+    row(first, "ninth miss to a full set", 0, 0, 0, 1, opcode == OP_GETM ? GNT_M : GNT_S);
+    row(second, "miss of another set in the next cycle", 0, 0, 0, 1, GNT_S);
+  endtask
+
+  // Two requests chained behind a back-invalidation whose ack is held
+  task automatic chain_behind_victim(int bank, int fillers, int tag_base, int set);
+    bit [39:0] lines[$];
+    bit [39:0] others[$];
+    bit [39:0] victim_line;
+    bit [39:0] new_line = line_addr(tag_base + 8, set, bank);
+    int        last;
+    int        evict;
+    int        first;
+    int        second;
+    int        k;
+    int        previous_backinvs;
+    $display("bench: races: bank %0d, a replay with its own waiter behind it, %0d entries held", bank, fillers);
+    lines.delete();
+    for (int i = 0; i < 8; i++)
+      lines.push_back(line_addr(tag_base + i, set, bank));
+    victim_line = lines[0];
+    one(victim_line, 0, OP_GETS, k);
+    for (int i = 1; i < 8; i++)
+      send(lines[i], 1, OP_GETS);
+    wait_idle("victim set fill");
+    hold_fillers(bank, fillers, FILLER_TAG, 8'hc0);
+    others = lines[1:7];
+    hold_hits(others, last);
+
+    // Hold way 0 of every set one address bit away, which the victim choice must ignore
+    if (fillers == 0) begin
+      for (int b = 0; b < 8 && b < model.entries - 12; b++) begin
+        llc_hold_addr.push_back(line_addr(tag_base + 9, set ^ (1 << b), bank));
+        last = enqueue(llc_hold_addr[llc_hold_addr.size() - 1], 13, OP_GETS);
+      end
+      wait_forward(last, "neighbour sets");
+    end
+
+    ack_hold = 1;
+    previous_backinvs = model.backinvs;
+    evict = enqueue(new_line, 1, OP_GETS);
+    wait_backinvs(previous_backinvs + 1, "eviction of the only unheld way");
+    if (find_flit(INV, victim_line) < 0)
+      fail("the miss did not evict the only way that no entry holds");
+    first = enqueue(victim_line, 1, OP_GETS);
+    second = enqueue(victim_line, 0, OP_GETS, cycle + 3);
+    wait_cycles(60);
+    if (granted(first) || granted(second))
+      fail("a request behind a back-invalidation was granted before its ack");
+    ack_hold = 0;
+    release_reads("chain behind a back-invalidation");
+    expect_order(first, second, "requests chained behind a back-invalidation");
+    row(evict, "miss that evicted the held-back line", 0, 0, 0, 1, GNT_S);
+  endtask
+
+  // A put chained behind a hit while a parked miss replays first
+  task automatic put_behind_hit(int bank, int fillers, int tag_base, int set);
+    bit [39:0] lines[$];
+    bit [39:0] others[$];
+    bit [39:0] x;
+    bit [39:0] y = line_addr(tag_base + 8, set, bank);
+    int        last;
+    int        hit;
+    int        getm;
+    int        put;
+    int        backinv;
+    $display("bench: races: bank %0d, a woken put keeps its line's way, %0d entries held", bank, fillers);
+    fill_set(lines, tag_base, set, bank);
+    x = lines[(bank + 3) % 8];
+    others.delete();
+    foreach (lines[i])
+      if (lines[i] != x)
+        others.push_back(lines[i]);
+    hold_fillers(bank, fillers, FILLER_TAG, 8'hc0);
+    llc_hold_addr.push_back(x);
+    hit = enqueue(x, 2, OP_GETS);
+    wait_forward(hit, "hit on a slow LLC");
+    hold_hits(others, last);
+    flit_log.delete();
+    getm = enqueue(y, 3, OP_GETM);
+    put = enqueue(x, 1, OP_PUTS, cycle + 20);
+    wait_cycles(60);
+    if (granted(getm) || granted(put) || flit_log.size() != 0)
+      fail("the miss to a held set or the put behind a held hit did not wait");
+    llc_release(x, 0);
+    wait_cycles(120);
+    backinv = find_flit(INV, x);
+    if (!granted(put))
+      fail("the put behind the held hit got no put ack");
+    else if (backinv >= 0 && flit_log[backinv].cycle <= sent_txn[put].gnt_cycle)
+      fail($sformatf("back-invalidation of the put's line in cycle %0d, ahead of its put ack in cycle %0d",
+                     flit_log[backinv].cycle, sent_txn[put].gnt_cycle));
+    if (backinv >= 0 && flit_log[backinv].mask != cores_mask('{2}))
+      fail($sformatf("back-invalidation of the put's line has mask %016h, core 2 alone holds it",
+                     flit_log[backinv].mask));
+    release_reads("put behind a held hit");
+    row(put, "PutS behind a held hit", 0, 0, 0, 0, GNT_PUT);
+    row(getm, "GetM parked on a held set", 0, 0, 0, 1, GNT_M);
+  endtask
+
+  // Read to core latency of a lone miss, the reference for the cases below
+  task automatic measure_lone_miss(int bank);
+    int k;
+    one(line_addr(24'h6f0, 8'hf0, bank), 4, OP_GETS, k);
+    lone_latency = int'(sent_txn[k].fwd_cycle - sent_txn[k].arrival);
+    $display("bench: races: a lone miss reads to core %0d cycles after its request", lone_latency);
+  endtask
+
+  function automatic void expect_lone_latency(int ticket, string what);
+    int latency;
+    if (!sent_txn.exists(ticket) || !sent_txn[ticket].fwd_seen) begin
+      fail($sformatf("%s: no read to core", what));
+      return;
+    end
+    latency = int'(sent_txn[ticket].fwd_cycle - sent_txn[ticket].arrival);
+    if (latency != lone_latency)
+      fail($sformatf("%s: read to core after %0d cycles, a lone miss takes %0d", what, latency, lone_latency));
+  endfunction
+
+  // A put that misses holds no way, so a miss right behind it takes the last usable way at once
+  task automatic put_miss_then_miss(int bank, int extra, int tag_base, int set);
+    bit [39:0] lines[$];
+    bit [39:0] others[$];
+    int        last;
+    int        put;
+    int        miss;
+    longint    start;
+    fill_set(lines, tag_base, set, bank);
+    others = lines[1:7];
+    hold_hits(others, last);
+    hold_fillers(bank, extra, FILLER_TAG, 8'hc0);
+    flit_log.delete();
+    start = cycle + 4;
+    put = enqueue(line_addr(tag_base + 9, set, bank), 9, OP_PUTS, start);
+    miss = enqueue(line_addr(tag_base + 8, set, bank), 3, OP_GETS, start + 3);
+    wait_cycles(40);
+    expect_lone_latency(miss, $sformatf("miss behind a put that missed, in entry %0d of bank %0d", 7 + extra, bank));
+    if (find_flit(INV, lines[0]) < 0)
+      fail("the miss behind a put did not evict the only way that no entry holds");
+    release_reads("miss behind a put");
+    row(put, "PutS of an untracked line", 0, 0, 0, 0, GNT_PUT);
+  endtask
+
+  // With one entry free, a put in stage B lets a new request start behind it
+  task automatic put_beside_last_entry(int bank, int opcode, int tag_base, int set);
+    int put;
+    int miss;
+    longint start;
+    hold_fillers(bank, model.entries - 2, FILLER_TAG, 8'hc0);
+    start = cycle + 4;
+    put = enqueue(line_addr(tag_base, set, bank), 9, opcode, start);
+    miss = enqueue(line_addr(tag_base + 1, set + 1, bank), 3, OP_GETS, start + 1);
+    wait_cycles(40);
+    expect_lone_latency(miss, $sformatf("bank %0d, miss beside a %s with one entry free", bank, opcode_name(opcode)));
+    release_reads("put beside the last entry");
+    row(put, "put of an untracked line", 0, 0, 0, 0, GNT_PUT);
+  endtask
+
+  // Reads to core from the table, after owner acks, against a held forward link
+  task automatic table_forwards_held(int bank, int tag_base, int set_base);
+    int count = model.entries - 4 < 16 ? model.entries - 4 : 16;
+    $display("bench: races: bank %0d, %0d reads to core after owner acks against a held forward link", bank, count);
+    for (int i = 0; i < count; i++)
+      send(line_addr(tag_base + i, set_base + i % 4, bank), 1, OP_GETM);
+    wait_idle("owned lines");
+    rx_hold[FWD] = 1;
+    for (int i = 0; i < count; i++)
+      send(line_addr(tag_base + i, set_base + i % 4, bank), 2, OP_GETS);
+    wait_stopped("table forwards");
+    if (rx_available[FWD] != 0 || rx_held[FWD] != rx_depth[FWD])
+      fail($sformatf("table forwards: the slice sent %0d flits on %0d credits", rx_held[FWD], rx_depth[FWD]));
+    release_hold(FWD);
+    wait_idle("table forwards");
+  endtask
+
+  task automatic test_races();
+    int entries;
+    reset_knobs();
+    set_delays(3, 2, 0, 3, 0);
+    log_flits = 1;
+    entries = model.entries;
+
+    $display("bench: races: PutS of a non-sharer, then a GetS of the same line");
+    put_then_get(1, 8'h11, 24'ha00, 3, 0);
+    put_then_get(6, 8'h12, 24'ha01, 3, 1);
+    for (int gap = 1; gap <= 10; gap++)
+      put_then_get(gap % 8, 8'h20 + gap, 24'ha10 + gap, gap, gap % 2);
+
+    grant_sweep(2, OP_GETS, 24'hb00, 8'h30);
+    grant_sweep(5, OP_GETM, 24'hb40, 8'h30);
+    park_sweep(3, 0, 24'hc00, 8'h50);
+    park_sweep(0, 0, 24'hc00, 8'h50);
+    for (int bank = 0; bank < 8; bank++)
+      park_sweep(bank, 1, 24'hd00, 8'h50 - 8'h20 * (bank == 0 || bank == 3));
+
+    for (int bank = 0; bank < 8; bank += 3)
+      for (int opcode = OP_GETS; opcode <= OP_GETM; opcode++) begin
+        double_allocation(bank, 0, opcode, 24'he00 + bank * 64 + opcode * 32, 8'h70 + opcode * 8);
+        double_allocation(bank, entries - 3, opcode, 24'he10 + bank * 64 + opcode * 32, 8'h72 + opcode * 8);
+        double_allocation(bank, entries - 2, opcode, 24'he20 + bank * 64 + opcode * 32, 8'h74 + opcode * 8);
+      end
+    chain_behind_victim(0, 0, 24'hf00, 8'h96);
+    chain_behind_victim(7, entries - 11, 24'hf40, 8'h84);
+    put_behind_hit(1, 0, 24'hf80, 8'h88);
+    put_behind_hit(6, entries - 11, 24'hfc0, 8'h8c);
+
+    measure_lone_miss(6);
+    $display("bench: races: a put that missed in every entry position, then a miss to its set");
+    for (int extra = 0; extra <= entries - 10; extra++) begin
+      put_miss_then_miss(6, extra, 24'h1000 + extra * 16, 8'ha0 + extra);
+      put_miss_then_miss(1, extra, 24'h1000 + extra * 16, 8'ha0 + extra);
+    end
+    $display("bench: races: a put in stage B with one entry free, and a new request behind it");
+    for (int bank = 0; bank < 8; bank++) begin
+      put_beside_last_entry(bank, OP_PUTS, 24'h1200, 8'he0);
+      put_beside_last_entry(bank, OP_PUTM, 24'h1210, 8'he4);
+    end
+    for (int bank = 0; bank < 8; bank++)
+      table_forwards_held(bank, 24'h1300, 8'hf4);
+    check_registers("races");
+  endtask
+
   // Test settings that the power-up reset already needs
   task automatic configure_test();
     tx_depth[REQ] = 8;
@@ -2455,6 +2918,10 @@ module dir_slice_tb;
       "tables": begin
         set_depths(6, 8, 6);
         watchdog_cycles = 40000;
+      end
+      "races": begin
+        set_depths(6, 8, 6);
+        watchdog_cycles = 60000;
       end
       default: begin
         set_depths(8, 8, 8);
@@ -2563,6 +3030,7 @@ module dir_slice_tb;
       "resets": test_resets();
       "registers": test_registers();
       "tables": test_tables();
+      "races": test_races();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle("end of run");

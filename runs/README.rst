@@ -1,0 +1,34 @@
+Runs
+====
+
+Every run below was made on this machine with the flow in this repository.
+The commit is the one whose files the run used. A run on files that were
+not committed yet is marked "work tree", with the commit it started from.
+Timing is setup at the slow corner with the sign-off constraints (A0
+figures), ideal clocks, scan flip-flops, clock gates, 5% OCV and 35 ps of
+uncertainty, from placement parasitics. Hold is not judged before the clock
+tree exists, and no level has been detailed-routed yet, so the DRC column is
+empty.
+
+=====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
+Run    Level and change              Commit       Stage       WNS (ps)   TNS (ps)    Hold      Overflow      DRC  Area (um2)        Record
+=====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
+B1     dir_bank, first RTL, 16       work tree    placed      -574.8     -10,906.5   not run   GPL 0.10      --   142.3 x 150.1     bank_placement.rst
+       entries                       (1ace779)
+B2     dir_bank, credits counted     work tree    placed      -410.6     -4,321.2    not run   GPL 0.10      --   142.3 x 152.6     bank_placement.rst
+       from registers                (51a4696)
+B3     B2 with repair_timing         work tree    placed      -106.7     -490.5      not run   --            --   same              bank_placement.rst
+       (scratch)                     (51a4696)
+B4     dir_bank, 21 entries          5a3aa42      placed      -176.2     -512.6      not run   GPL 0.19      --   142.3 x 152.6,    bank_placement.rst
+                                                                                                                    55% (too full)
+B5     dir_bank, 22 entries, flags   9e0b7ab      placed and  +1.7       0.0         not run   GPL 0.195,    --   142.3 x 162.8,    bank_placement.rst
+       beside the sharer SRAMs,                   repaired                                     GRT 42,992          53.1%
+       repair step
+S1     dir_slice, first floorplan    work tree    placed      -5,925.6   --          not run   --            --   --                slice_placement.rst
+                                     (1ace779)
+=====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
+
+B5 is the bank's current result. Its global route (GRT) overflow is the
+router's total after `make bank-route`, most of it in gcells over the SRAMs;
+the pin channels hold 209 (sharer 0 and 1), 2,816 (tag) and 0 (sharer 2 and
+3). The target of no overflow in the pin channels is not met.

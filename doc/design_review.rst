@@ -26,8 +26,8 @@ or run that covers the finding and its state in this repository.
      - Each pending entry holds its set and way, and the lookup masks the
        ways held by entries of its set out of victim choice.
      - Pipeline model (model/pipeline.m). Bench run ``hazards``: a hit on a
-       slow LLC followed by eight misses to its set. State: written, not yet
-       run on the RTL.
+       slow LLC followed by eight misses to its set, and run ``races``.
+       State: both pass, and the model finds no error.
    * - 2
      - Eight misses to one set hold all eight ways while their reads are
        out, and a ninth miss stalls the pipeline. The completions that would
@@ -41,7 +41,7 @@ or run that covers the finding and its state in this repository.
        ahead of new requests.
      - Pipeline model with a full table and one hot set. Bench run
        ``hazards``: nine misses to one set with a slow LLC and a full
-       table. State: written, not yet run on the RTL.
+       table. State: passes, and the model finds no error.
    * - 3
      - Core 4 holds X in M and core 7 sends GetS. A PutM from core 4 waits
        behind the GetS and the line deadlocks, and an ack sent before its
@@ -52,7 +52,7 @@ or run that covers the finding and its state in this repository.
        an invalidation receives a put ack and changes nothing.
      - Message model (model/messages.m) with data values. Bench run
        ``protocol`` with an LLC model that checks the data of every read.
-       State: written, not yet run.
+       State: passes, and the model finds no error.
    * - 4
      - A GetM to a line in I, the most common write, had no row in the
        protocol table.
@@ -60,7 +60,7 @@ or run that covers the finding and its state in this repository.
      - The row GetM in I allocates a way, reads to core and grants M on
        completion.
      - Message model. Bench run ``protocol``: a write miss to a full set.
-       State: written, not yet run.
+       State: passes, and the model finds no error.
    * - 5
      - Cores 5 and 9 share V, and core 5's miss chooses V as its victim.
        Removing the requester from every mask invalidates only core 9 and
@@ -70,7 +70,7 @@ or run that covers the finding and its state in this repository.
        mask. An empty mask is never sent.
      - Bench run ``protocol``: a back-invalidation whose victim the requester
        shares, with the scoreboard checking the destination mask. State:
-       written, not yet run.
+       passes.
    * - 6
      - With the FIFO read, steering and the wire to the bank in one cycle and
        a fixed read parity, half of the banks took 11 cycles from request to
@@ -80,8 +80,8 @@ or run that covers the finding and its state in this repository.
        through when empty, and a bank starts a lookup in any cycle with no
        write of its own due. This gives 9 cycles, or 10 with a write due.
      - Bench run ``latency``: a lone GetM to an S line in every bank and
-       both slot phases, failing above 10 cycles. State: written, not yet
-       run.
+       both slot phases, failing above 10 cycles. State: passes at 10
+       cycles (9 with no write due).
    * - 7
      - A receiver that returns credits in its first cycle out of reset loses
        a pulse for each cycle that its sender is still held. One cycle of
@@ -93,7 +93,7 @@ or run that covers the finding and its state in this repository.
        leave reset in the same cycle as the bank.
      - Bench run ``resets``: partners released 0 to 4 cycles before and
        after the slice, each returning exactly its depth, at power-up and
-       after a minimum-length core reset. State: written, not yet run.
+       after a minimum-length core reset. State: passes.
    * - 8
      - The tag holds only bits [39:16], so a misrouted GetM hits the line
        with the same upper bits, invalidates its sharers and records a false
@@ -103,8 +103,7 @@ or run that covers the finding and its state in this repository.
        and reaches no LLC. Its address is captured and its requester
        receives an error grant.
      - Bench run ``errors``: a request that aliases a cached line, with the
-       line's state, sharers, LLC link and grant checked. State: written,
-       not yet run.
+       line's state, sharers, LLC link and grant checked. State: passes.
    * - 9
      - A layout built only to the A0 figures would need several thousand
        repeaters resized for 80 ps and a change at each of a bank's 828
@@ -124,7 +123,9 @@ or run that covers the finding and its state in this repository.
        wide, which sets the bank's width. A spine band keeps the slice at
        1:7.
      - Global route of the placed bank with no overflow in the pin channels,
-       and the floorplan script's utilization check. State: not run yet.
+       and the floorplan script's utilization check. State: utilization
+       passes (53.1%). Global route fails, with an overflow of 209, 2,816
+       and 0 in the three channels and 42,992 in all.
    * - 11
      - With no area west of B0 and buffers only in 137 um channels, the top
        clock could not reach the B0 clock transition of 50 ps, and about

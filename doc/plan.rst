@@ -405,6 +405,157 @@ Every receiver of a credit link starts returning credits 8 cycles after its
 own release. The largest release skew allowed between the two ends of a link
 is 4 cycles, so the delay exceeds it with margin.
 
+Floorplan
+---------
+
+The slice is a strip between the mesh stop on its north edge and the LLC
+slice on its south edge. The eight banks stand in one row along the south
+edge, ``u_bank_0`` (B0) in the west to ``u_bank_7`` (B7) in the east, with a
+plain channel of at most 12 um between neighbours. A spine band runs along
+the whole north edge above them. Its middle third, under the mesh pins,
+holds the hub's logic, and the rest of it holds the repeaters, pipeline
+registers and clock buffers of the buses to the banks, which can therefore
+be placed at any spacing. The top routes M1 to M7, over the banks on M6 and
+M7, and M8 and M9 carry its power.
+
+Bank outline
+~~~~~~~~~~~~
+
+Inside a bank the six SRAMs stand upright in one row along the south edge
+as three pairs whose pin edges face each other: sharer 0 and 1, tag 0 and
+1, and sharer 2 and 3, in R0 and MY orientation only. Each pin channel
+holds its pair's row registers and read-modify-write datapath, because the
+256 write-data nets of a pair would not fit through a narrower one. The
+pending table, control and port registers fill the region north of the
+SRAMs, and every port is on the north edge, on M5 and M3.
+
+The width follows from the channels. Each is 14.008 um, which leaves 12 um
+of rows between 1 um keep-outs and puts the width on the 0.054 um site
+grid::
+
+  width  = 6 x 16.72 + 3 x 14.008 = 142.344 um
+
+The height follows from the utilization of 54% (cells, taps and SRAMs over
+the core). A trial placement with 22 pending entries measured 3,785.9 um2
+of cells and 91.8 um2 of taps, and 5% of the cell area is kept for the clock
+tree and hold repair::
+
+  core   = (1.05 x 3785.9 + 91.8 + 6 x 1404.48) / 0.54 = 23,137 um2
+  height = 23,137 / 142.344 = 162.54 um, so 603 rows of 0.27 um = 162.81 um
+
+Slice outline
+~~~~~~~~~~~~~
+
+The bank pitch is the bank and one channel, rounded down to the 0.432 um
+grid that keeps the bank's pins on the top's tracks, and the band's height
+is the hub's area, grown by 28% for scan flops, the clock tree and repair,
+over the middle third at a placement density of 60%::
+
+  pitch  = 0.432 x floor((142.344 + 12) / 0.432) = 154.224 um
+  width  = 7 x 154.224 + 142.344 = 1,221.9 um
+  band   = 1.28 x 3,611 / (1,221.9 / 3 x 0.60) = 18.9 um, 70 rows, plus
+           a 1.08 um halo over the banks = 19.98 um
+  height = 162.81 + 19.98 = 182.8 um
+
+The strip is therefore 1,221.9 um by 182.8 um, an aspect ratio of 6.7 to 1.
+The channels are 11.88 um wide.
+
+Pins
+~~~~
+
+=======================================  =============================================
+Pins                                     Side
+=======================================  =============================================
+``mesh_req_*``, ``mesh_ack_*``,          north edge, middle third, each link
+``mesh_inv_*``, ``mesh_gnt_*``           contiguous
+``llc_fwd_*``, ``llc_cpl_*``             south edge, in the channel between B3 and B4
+``csr_*``, clocks, resets, ``slice_id``,  west edge
+``scan_*``, ``test_mode``
+none                                     east edge
+=======================================  =============================================
+
+Clocks
+------
+
+``core_clk`` enters on the west edge at the band. Its trunk runs along the
+band to the middle, and a binary tree along the band feeds the eight bank
+clock pins. The trunk and tree buffers stand in the band at a spacing chosen
+for the B0 clock transition of 50 ps, with double-width trunk wires. Each
+bank builds its own tree from its clock pin. The SRAMs are clocked about
+50 ps ahead of the bank's registers, because their inputs need 50 ps of hold
+at every corner and a hold buffer at each of a bank's 828 SRAM inputs would
+break the hold-buffer budget. Before the tree exists the constraints give
+the SRAM clock pins a latency of -50 ps for the same reason. The hub's own
+tree is delayed to match the banks' insertion, so that skew across the
+hierarchy stays within 100 ps. ``cfg_clk`` clocks the register port only and
+has a tree of its own.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop but the synchronizers is a scan flip-flop. ASAP7's only scan
+cell, SDFH, has no asynchronous reset and only an inverted output, so the
+RTL uses synchronous resets and every chain inverts at each stage. The flow
+maps plain flip-flops (DFFHQx4 is not used, because it has no scan twin),
+swaps them for SDFH cells after the floorplan and stitches the chains by
+location after global placement. Each bank has two chains. The top has 16
+chains on ``core_clk``, each passing through one bank chain (top chains 2b
+and 2b+1 through bank b's chains 0 and 1), and one on ``cfg_clk``. No chain
+crosses a clock domain or ends on a synchronizer's first stage, and lockup
+latches join a chain where it passes between the top's tree and a bank's.
+
+Wide register groups that load rarely sit behind ``dir_clock_gate``, an
+ICGx1 cell whose test enable is ``scan_en``, so shift clocks every flip-flop.
+At 22 entries a bank has 34 gates (one per pending entry, one per input
+slot, the stage B, C and D groups, the row registers and the three output
+groups) and the hub has 110 (buffer, queue and capture entries).
+
+Timing budgets
+--------------
+
+The period is 1176 ps, with 35 ps of setup uncertainty, 5% OCV on cells and
+nets, and 10% on the SRAMs, which have a typical view only. The SRAM's
+clock-to-output of 218 ps plus SEC-DED, the 8-way compare and victim choice
+set the bank's longest stage. The flow repairs transition and hold against
+the B0 figures (80 ps data, 50 ps clock, 10 ps hold uncertainty) while
+sign-off reads the A0 figures, so that the B0 ECO stays within its budget of
+5% of the cells.
+
+The mesh links have 470 ps outside the slice and the LLC link 530 ps, both
+counted from the mean clock arrival at the port registers, which sit in the
+band under the pins. The register port has 9 ns of its 20 ns period.
+
+The buses between the hub and a bank have a whole cycle each way. The
+hub's register drives up to 600 um of band wire repeated every 100 um. A
+timed RC chain of that wire (M6, six BUFx4f, slow corner, late derate) takes
+573 ps from the hub's clock to the bank's pin and 525 ps from the bank's pin
+into the hub's register with its setup. Inside the bank a port needs a
+buffer and at most 150 um of wire, about 170 ps in and 210 ps out with the
+clock-to-output. Each side gets its need and half of the 1141 ps that
+remain after the uncertainty:
+
+============  =========================================  ========  ========
+Bank port     Derivation                                 Maximum   Minimum
+============  =========================================  ========  ========
+input         573 + (1141 - 573 - 170) / 2 = 772         770 ps    35 ps
+output        525 + (1141 - 525 - 210) / 2 = 728         730 ps    0 ps
+============  =========================================  ========  ========
+
+The input minimum is the hub register's fast-corner clock-to-output of
+39 ps, rounded down.
+
+Power and IR drop
+-----------------
+
+The bank routes and straps M1 to M5, with M5 straps over the SRAMs joining
+their M4 rails. Its supply pins are short M5 shapes only where the top's
+via rows land, four rows 40.7 um apart, the lower two over the SRAMs, so that
+the bank's own IR run sees its real feed points. The top feeds the banks
+from M7 straps through stacked vias in those rows, whose M6 tracks are
+reserved, and carries M8 and M9 above. The static IR-drop limit of 3% is
+shared as 1% in the bank and 2% at the top, because the drops of the two
+levels add, with 3 mW assumed for each SRAM.
+
 Model checking
 --------------
 

@@ -25,3 +25,11 @@ input_ns = [0.035, 0.770]
 output_ns = [0.0, 0.730]
 driver = "BUFx4f_ASAP7_75t_R"
 load_ff = 5
+
+# The chains are stitched by the flow, and scan_en drives the clock gates'
+# test enables, which function mode holds low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low"

@@ -65,3 +65,12 @@ load_ff = 5
 name = "*"
 driver = "BUFx4f_ASAP7_75t_R"
 load_ff = 5
+
+# The chains are stitched by the flow, scan_en drives the clock gates' test
+# enables, and test_mode bypasses the reset synchronizers; function mode
+# holds both low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low"

@@ -60,7 +60,8 @@
       "+test=resets",
       "+test=registers",
       "+test=tables",
-      "+test=races"
+      "+test=races",
+      "+test=holds"
     ]
   },
   "spec": "doc/plan.rst",

@@ -453,11 +453,11 @@ over the middle third at a placement density of 60%::
 
   pitch  = 0.432 x floor((142.344 + 12) / 0.432) = 154.224 um
   width  = 7 x 154.224 + 142.344 = 1,221.9 um
-  band   = 1.28 x 3,611 / (1,221.9 / 3 x 0.60) = 18.9 um, 70 rows, plus
-           a 1.08 um halo over the banks = 19.98 um
-  height = 162.81 + 19.98 = 182.8 um
+  band   = 1.28 x 3,611 / (1,221.9 / 3 x 0.60) = 18.91 um, so 71 rows
+           (19.17 um) plus a 1.08 um halo over the banks = 20.25 um
+  height = 162.81 + 20.25 = 183.06 um
 
-The strip is therefore 1,221.9 um by 182.8 um, an aspect ratio of 6.7 to 1.
+The strip is therefore 1,221.9 um by 183.1 um, an aspect ratio of 6.7 to 1.
 The channels are 11.88 um wide.
 
 Pins

@@ -26,6 +26,8 @@ B5     dir_bank, 22 entries, flags   9e0b7ab      placed and  +1.7       0.0    
        repair step
 S1     dir_slice, first floorplan    work tree    placed      -5,925.6   --          not run   --            --   --                slice_placement.rst
                                      (1ace779)
+S2     dir_slice on the B5 views     work tree    global      not timed  --          not run   GPL 0.0989    --   1,221.9 x 183.1   slice_placement.rst
+                                     (fd04f42)    placement
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 B5 is the bank's current result. Its global route (GRT) overflow is the

@@ -1980,6 +1980,24 @@ module dir_slice_tb;
       csr_expect(16'h024, model.ecc_double, $sformatf("ECC_DOUBLE after bank %0d", bank));
     end
 
+    $display("bench: errors: a double error in bank 0 and the tag that its flipped bits spell");
+    way0 = line_addr(24'hd40, 33, 0);
+    alias_addr = line_addr(24'hd40 ^ 24'h3, 33, 0);
+    share_line(way0, '{1, 2});
+    wait_idle("bank 0 double error setup");
+    arm_injection(1, 0);
+    one(way0, 9, OP_PUTS, k);
+    model.ecc_inject = 32'h02;
+    model.lose_way(way0, 1, way0);
+    lookup_with_error(1, 0, 33, alias_addr, 3, OP_GETM, k);
+    row(k, "GetM to the tag of the uncorrectable way", 0, 0, 0, 1, GNT_M);
+    csr_expect(16'h028, capture_value(0, 33, 0), "ECC_CAPTURE of bank 0");
+    lookup_with_error(1, 0, 33, way0, 4, OP_GETS, k);
+    row(k, "GetS to the line lost in the uncorrectable way", 0, 0, 0, 1, GNT_S);
+    csr_expect(16'h024, model.ecc_double, "ECC_DOUBLE after bank 0");
+    csr_write_register(16'h028, 32'h8000_0000);
+    model.ecc_capture = 0;
+
     $display("bench: errors: core reset returns the uncorrectable way");
     core_reset(CORE_RESET_CYCLES, 0, 0);
     wait_links_up("errors reset");
@@ -2877,6 +2895,109 @@ module dir_slice_tb;
     check_registers("races");
   endtask
 
+  // Set lines one tag bit from a parked miss, a waiter behind it and a second parked miss
+  task automatic waiter_refresh(int bank, int fillers, int offset, int tag_base, int set);
+    bit [39:0] x = line_addr(tag_base, set, bank);
+    bit [39:0] y = line_addr(tag_base ^ 24'h5a_5a5a, set, bank);
+    bit [39:0] z = line_addr(tag_base + 1, set ^ 8'h80, bank);
+    bit [39:0] lines[$];
+    int        freed = (fillers + offset + 3) % 8;
+    int        bits[8];
+    int        last;
+    int        parked;
+    int        second;
+    int        waiter;
+    int        other;
+    int        previous;
+    longint    start;
+
+    // Pick each line's differing bit from its entry and the round
+    for (int j = 0; j < 8; j++)
+      bits[j] = (2 * fillers + j + 8 * offset) % 24;
+    $display("bench: holds: bank %0d, waiter in entry %0d, held ways in entries %0d to %0d, way %0d freed",
+             bank, fillers + 10, fillers, fillers + 7, freed);
+    lines.delete();
+    for (int j = 0; j < 8; j++) begin
+      lines.push_back(line_addr(tag_base ^ (1 << bits[j]), set, bank));
+      send(lines[j], 1, OP_GETS);
+    end
+    wait_idle("set fill");
+
+    // Hold every way, then park two misses and chain a waiter behind the first
+    hold_fillers(bank, fillers, FILLER_TAG, 8'hc0);
+    hold_hits(lines, last);
+    flit_log.delete();
+    llc_hold_addr.push_back(x);
+    parked = enqueue(x, 3, OP_GETS);
+    second = enqueue(y, 4, OP_GETS);
+    waiter = enqueue(x, 5, OP_GETS);
+    wait_cycles(40);
+    if (flit_log.size() != 0 || granted(parked) || granted(second) || granted(waiter))
+      fail("a miss to a set whose ways are all held, or the request behind it, did not wait");
+
+    // Look up another set past the parked misses
+    if (fillers + 12 <= model.entries) begin
+      other = enqueue(z, 6, OP_GETS);
+      wait_cycles(40);
+      expect_lone_latency(other, "miss to another set while two misses are parked");
+    end
+
+    // Free one way for the first parked miss
+    previous = model.backinvs;
+    foreach (llc_hold_addr[i])
+      if (llc_hold_addr[i] == lines[freed]) begin
+        llc_hold_addr.delete(i);
+        break;
+      end
+    llc_release(lines[freed], 0);
+    wait_backinvs(previous + 1, "eviction of the freed way");
+    wait_forward(parked, "replay of the parked miss");
+    wait_cycles(60);
+
+    // End the first miss while its waiter still holds the way
+    foreach (llc_hold_addr[i])
+      if (llc_hold_addr[i] == x) begin
+        llc_hold_addr.delete(i);
+        break;
+      end
+    llc_release(x, 0);
+    start = cycle;
+    while (!granted(waiter) && cycle - start < 400)
+      @(posedge core_clk);
+    if (!granted(waiter))
+      fail("the request behind the replayed miss was not granted");
+    foreach (flit_log[i])
+      if (flit_log[i].link == INV && flit_log[i].addr != lines[freed] &&
+          flit_log[i].cycle < sent_txn[waiter].gnt_cycle)
+        fail($sformatf("back-invalidation of %010h, a line that an entry still holds or waits on",
+                       flit_log[i].addr));
+    if (find_flit(FWD, y) >= 0 && sent_txn[second].fwd_cycle < sent_txn[waiter].gnt_cycle)
+      fail("the second parked miss took a way before the waiter on the held line ended");
+    release_reads("held set and parked misses");
+    row(parked, "GetS miss replayed into the freed way", 0, 0, 0, 1, GNT_S);
+    row(waiter, "GetS behind the replayed miss", 0, 0, 0, 1, GNT_S);
+    row(second, "GetS miss parked behind both", 0, 0, 0, 1, GNT_S);
+  endtask
+
+  task automatic test_holds();
+    int k;
+    reset_knobs();
+    set_delays(3, 2, 0, 3, 0);
+    log_flits = 1;
+
+    $display("bench: holds: a lone miss in bank 0");
+    one(line_addr(24'h6f0, 8'hf0, 0), 4, OP_GETS, k);
+    lone_latency = int'(sent_txn[k].fwd_cycle - sent_txn[k].arrival);
+    $display("bench: holds: a lone miss reads to core %0d cycles after its request", lone_latency);
+
+    // Sweep the waiter and the held entries over the table
+    for (int offset = 0; offset < 3; offset++)
+      for (int fillers = 0; fillers <= model.entries - 11; fillers++)
+        waiter_refresh(0, fillers, offset, 24'h2000 + offset * 24'h100 + fillers * 24'h10,
+                       8'h10 + offset * 16 + fillers);
+    check_registers("holds");
+  endtask
+
   // Test settings that the power-up reset already needs
   task automatic configure_test();
     tx_depth[REQ] = 8;
@@ -2920,6 +3041,10 @@ module dir_slice_tb;
         watchdog_cycles = 40000;
       end
       "races": begin
+        set_depths(6, 8, 6);
+        watchdog_cycles = 60000;
+      end
+      "holds": begin
         set_depths(6, 8, 6);
         watchdog_cycles = 60000;
       end
@@ -3031,6 +3156,7 @@ module dir_slice_tb;
       "registers": test_registers();
       "tables": test_tables();
       "races": test_races();
+      "holds": test_holds();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle("end of run");

@@ -1,0 +1,66 @@
+# dir_slice flow settings
+
+SLICE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+SLICE_FLOW := $(SLICE_ROOT)/flow/dir_slice
+SLICE_VIEWS ?= $(SLICE_ROOT)/build/bank_views
+
+export PLATFORM = asap7
+export DESIGN_NAME = dir_slice
+export DESIGN_NICKNAME = dir_slice
+
+# Synthesis
+# Sources, in the order of the design's file list, without the bank's own
+# top, which comes from its Liberty view as a black box
+SLICE_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_ROOT)/designs/dir_slice.json)
+export VERILOG_FILES = $(addprefix $(SLICE_ROOT)/,$(filter-out rtl/dir_bank.sv,$(SLICE_FILES)))
+export SDC_FILE = $(SLICE_ROOT)/constraints/dir_slice/func.sdc
+export CORNER = WC
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/dir_bank.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/dir_bank_slow.lib
+
+# Keep the units' names on their cells, which the hub's fence selects by
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# ABC maps the counters' adders with carry lookahead. The stock adder map
+# gives ripple chains of HAxp5, 1 ns long for the 32-bit counters.
+export ADDER_MAP_FILE =
+
+# The SDC states the A0 figures. Repair works to the B0 stepping's.
+export REPAIR_STEPPING = B0
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/dir_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/dir_bank_fast.lib
+
+# Wires
+export LAYER_PARASITICS_FILE = $(SLICE_FLOW)/wire_rc.tcl
+
+# Floorplan
+SLICE_OUTLINE := $(shell tclsh $(SLICE_FLOW)/plan.tcl $(SLICE_VIEWS)/dir_bank.lef 2>/dev/null)
+export DIE_AREA = $(SLICE_OUTLINE)
+export CORE_AREA = $(SLICE_OUTLINE)
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/banks.tcl
+export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/after_floorplan.tcl
+export IO_CONSTRAINTS = $(SLICE_FLOW)/pins.tcl
+export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
+export PRE_FINAL_REPORT_TCL = $(SLICE_FLOW)/supply_rc.tcl
+
+# No rows in the channels, which carry wires only
+export MACRO_ROWS_HALO_X = 6.5
+export MACRO_ROWS_HALO_Y = 1.08
+
+# Placement
+export PLACE_DENSITY = 0.60
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/ports.tcl
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/after_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(SLICE_FLOW)/hub_members.tcl
+
+# Place for wire length and routability only. The placer's timing-driven
+# rounds ran repair_design on the unbuffered buses for 15 minutes.
+export GPL_TIMING_DRIVEN = 0

@@ -1,0 +1,113 @@
+# Physical flow of the slice top
+
+ROOT ?= $(CURDIR)
+
+# ORFS runs of dir_slice
+# Every stage keeps its database under build/dir_slice, and make restarts
+# from the first stage whose inputs changed, new bank views included. The
+# run is pinned to six CPUs with six threads, apart from the bank's.
+SLICE_WORK = $(ROOT)/build/dir_slice
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/dir_slice/base
+SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/dir_slice/base
+SLICE_CPUS ?= 9-14
+SLICE_VIEWS = $(ROOT)/build/bank_views
+SLICE_VIEW_FILES = dir_bank.lef dir_bank_slow.lib dir_bank_typical.lib dir_bank_fast.lib
+
+# The platform's list, given on the command line because the platform sets
+# it with a plain assignment. ICG and SDF cells come off it, and DFFHQx4,
+# which has no scan twin, goes on. The HB hold cells stay on it up to
+# placement, because repair_design otherwise strings them as repeaters on
+# the buses. Hold repair after the tree must take them off again.
+SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+
+SLICE_ORFS = taskset -c $(SLICE_CPUS) $(MAKE) --no-print-directory \
+  -f $(FLOW_HOME)/Makefile -f $(ROOT)/flow/dir_slice/stages.mk \
+  DESIGN_CONFIG=$(ROOT)/flow/dir_slice/config.mk WORK_HOME=$(SLICE_WORK) \
+  NUM_CORES=6 DONT_USE_CELLS="$(SLICE_DONT_USE)"
+
+.PHONY: slice-synth slice-floorplan slice-place slice-report bank-abstract early-slice
+
+define slice_synth
+	@for view in $(SLICE_VIEW_FILES); do \
+	  test -s $(SLICE_VIEWS)/$$view || { echo "slice: $(SLICE_VIEWS)/$$view is missing, run make bank-abstract"; exit 1; }; \
+	done
+	$(SLICE_ORFS) synth
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_WORK)/synth.v
+	@awk '/ cells$$/ { count = $$1 } END { print "slice-synth: " count - 8 " cells in the top, without the eight banks" }' $(SLICE_REPORTS)/synth_stat.txt
+endef
+
+slice-synth:
+	$(slice_synth)
+
+slice-floorplan: slice-synth
+	$(SLICE_ORFS) floorplan
+	cp $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_WORK)/floorplan.odb
+
+# Slow-corner setup, the worst paths, the buses, the scan chains and a
+# picture of the top
+define slice_report
+	QT_QPA_PLATFORM=offscreen $(SLICE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/dir_slice/report.tcl \
+	  RUN_LOG_NAME_STEM=3_report REPORT_DIR=$(SLICE_WORK) REPORT_STAGE=3_6_place_repaired
+endef
+
+# Setup repair follows detailed placement and writes placed.odb. The repair
+# is bounded to 40 minutes.
+slice-place: slice-floorplan
+	$(SLICE_ORFS) place
+	timeout 40m $(SLICE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/dir_slice/repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
+	cp $(SLICE_RESULTS)/3_6_place_repaired.odb $(SLICE_WORK)/placed.odb
+	$(slice_report)
+
+slice-report:
+	$(slice_report)
+
+# Views of the bank for the top
+#
+# Each corner's Liberty is written in a session of its own, because with
+# several corners loaded the fast view takes the slow clock-to-output. The
+# source is the bank's furthest stage that is not older than its floorplan,
+# the placed database after its setup repair ahead of ORFS's own.
+SLICE_BANK_WORK = $(ROOT)/build/dir_bank
+SLICE_BANK_RESULTS = $(SLICE_BANK_WORK)/results/asap7/dir_bank/base
+SLICE_BANK_STAGES = 6:$(SLICE_BANK_WORK)/final.odb 6:$(SLICE_BANK_RESULTS)/6_final.odb \
+  5:$(SLICE_BANK_RESULTS)/5_route.odb 4:$(SLICE_BANK_RESULTS)/4_cts.odb \
+  3:$(SLICE_BANK_WORK)/placed.odb 3:$(SLICE_BANK_RESULTS)/3_place.odb \
+  3:$(SLICE_BANK_RESULTS)/3_3_place_gp.odb 2:$(SLICE_BANK_RESULTS)/2_floorplan.odb
+SLICE_BANK_VIEWS = taskset -c $(SLICE_CPUS) $(MAKE) --no-print-directory \
+  -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/dir_bank/config.mk \
+  WORK_HOME=$(SLICE_VIEWS) NUM_CORES=6 REPAIR_STEPPING= run \
+  RUN_SCRIPT=$(ROOT)/flow/dir_slice/bank_views.tcl \
+  BANK_SDC=$(ROOT)/constraints/dir_bank/func.sdc VIEW_DIR=$(SLICE_VIEWS)
+
+define bank_abstract
+	@mkdir -p $(SLICE_VIEWS)
+	rm -f $(addprefix $(SLICE_VIEWS)/,$(SLICE_VIEW_FILES))
+	@floorplan=$(SLICE_BANK_RESULTS)/2_floorplan.odb; \
+	test -s $$floorplan || { echo "bank-abstract: $$floorplan is missing, run make bank-floorplan"; exit 1; }; \
+	for candidate in $(SLICE_BANK_STAGES); do \
+	  stage=$${candidate%%:*}; odb=$${candidate#*:}; \
+	  if [ -s $$odb ] && [ ! $$odb -ot $$floorplan ]; then break; fi; \
+	done; \
+	echo "bank-abstract: views from $$odb, stage $$stage"; \
+	$(SLICE_BANK_VIEWS) RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow VIEW_LEF=1 BANK_ODB=$$odb VIEW_STAGE=$$stage && \
+	$(SLICE_BANK_VIEWS) RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical VIEW_LEF=0 BANK_ODB=$$odb VIEW_STAGE=$$stage && \
+	$(SLICE_BANK_VIEWS) RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast VIEW_LEF=0 BANK_ODB=$$odb VIEW_STAGE=$$stage
+	@for view in $(SLICE_VIEW_FILES); do \
+	  test -s $(SLICE_VIEWS)/$$view || { echo "bank-abstract: $$view was not written"; exit 1; }; \
+	done
+	@echo "bank-abstract: $$(grep -m1 SIZE $(SLICE_VIEWS)/dir_bank.lef | tr -s ' ')"
+endef
+
+bank-abstract:
+	$(bank_abstract)
+
+# Constraints and taps of the top before routing, from the synthesized
+# netlist where CI does not place the top, or from SLICE_EARLY
+SLICE_EARLY ?= $(SLICE_WORK)/synth.v
+
+early-slice:
+ifeq ($(SLICE_EARLY),$(SLICE_WORK)/synth.v)
+	$(bank_abstract)
+	$(slice_synth)
+endif
+	signoff run signoff/dir_slice.toml --early $(SLICE_EARLY) --out $(SLICE_WORK)/early

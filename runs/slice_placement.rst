@@ -1,0 +1,46 @@
+Slice placement
+===============
+
+These runs took dir_slice, with the eight banks as the bank's abstract and
+Liberty views, through synthesis and global placement. None has reached a
+placed database that meets the target yet.
+
+First floorplan (S1)
+--------------------
+
+The first placement (bank views from the bank's floorplan, 16 entries)
+allowed the HB hold-delay cells during placement. repair_design then used
+them as repeaters on the long buses to the banks, and the top grew to
+69,854 cells with strings of 60 HB cells on single nets::
+
+  cells: 69854 of the top's own, 7836.1 um2, without the banks, taps and fill
+  -5925.6  u_ingress.read_pointer[0]$_SDFFE_PN0P_/QN  u_ingress.bank_req_valid[6]$_DFF_P_/D
+
+The HB cells are now barred up to placement (SLICE_DONT_USE in
+flow/slice.mk), and hold repair after the clock tree must free them again.
+
+Strip of 1,221.9 by 183.1 um (S2)
+---------------------------------
+
+With the bank's placed views of run B5 (142.344 by 162.81 um), the top
+synthesized to 19,849 cells without the banks, 32% over the planned 15,000.
+Global placement converged at an overflow of 0.0989 in 500 iterations, with
+the hub's cells at 32.9% of the free area. The resize stage that follows
+(repair_design on the unbuffered buses between the hub and the banks) had
+repaired 23,000 of its 34,877 nets after 16 minutes and then made no
+progress for another 16 minutes, so the run was stopped::
+
+  Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
+      23000 |     +0.7% |    2838 |   10466 |          3918 |     11877
+
+Open
+----
+
+* The buses must be buffered by a script of the flow (flow/dir_slice/
+  repeaters.tcl places repeaters in the band) before repair_design, so that
+  repair has only local work left.
+* The top's cell count is 32% above the plan. Most of it is dir_egress,
+  whose 24 four-deep queues hold about 6,200 flip-flops.
+* Placed timing, the layout picture and the early sign-off run on a placed
+  top are not available yet. CI runs the early sign-off run on the
+  synthesized netlist.

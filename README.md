@@ -1,0 +1,73 @@
+# dolomite-dir
+
+dolomite-dir is one of the 32 directory slices of a 64-core server
+processor. It tracks the lines of its 1/32 of memory with a full 64-bit
+sharer vector per line, in eight banks of 256 sets by 8 ways, and turns
+every invalidation into one multicast mesh flit. The slice is written in
+SystemVerilog and implemented in ASAP7 at 850 MHz: the top level `dir_slice`
+and eight copies of the hardened bank `dir_bank`, each with six
+fakeram_256x128 SRAMs, in a strip about 1:7 between a mesh stop and an LLC
+slice.
+
+![Placed dir_bank](runs/dir_bank_placed.png)
+
+The placed bank (run B5 of runs/README.rst): six SRAMs as three facing pairs
+along the south edge, ports on the north edge.
+
+## Targets and results
+
+| Target | Specification | Measured | Run | Commit |
+| --- | --- | --- | --- | --- |
+| Throughput, spread traffic | at least 990 requests per 1000 cycles | 1000 | bench `workload` | fd04f42 |
+| Invalidation latency, no contention | at most 10 cycles | 10 (9 with no write due) | bench `latency` | fd04f42 |
+| Bank size | about 22,000 cells | 22,424 at synthesis with 22 entries (23,633 after the timing change), 28,515 placed | B5 | 9e0b7ab |
+| Bank placed setup, SS | WNS no worse than -59 ps | +1.7 ps, TNS 0 | B5 | 9e0b7ab |
+| Bank utilization | 54% | 53.1% | B5 | 9e0b7ab |
+| Bank pin channels | at least 11 um | 14.008 um | B5 | 9e0b7ab |
+| Bank global route in the pin channels | no overflow | 209, 2,816 and 0 (fails) | B5 | 9e0b7ab |
+| Top size | about 15,000 cells | 19,849 at synthesis | S2 | fd04f42 |
+| Top placed setup, SS | WNS no worse than -59 ps | not reached: global placement only | S2 | fd04f42 |
+| Slice outline | about 1:7 | 1,221.9 by 183.1 um (6.7 to 1), channels 11.88 um | S2 | fd04f42 |
+| Mutants, slice level | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` | fd04f42 |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` | fd04f42 |
+
+Hold, clock skew, transition after the tree, the Vt mix, hold-buffer area,
+IR drop, DRC and LVS are not measured yet, because neither level has a clock
+tree or routing.
+
+## State
+
+Closed: the specification (doc/plan.rst, doc/interface.rst), the review
+table (doc/design_review.rst), the Murphi models of the protocol and the
+bank pipeline (`make model`, no error), the RTL at full size, the testbench
+(10 runs, every one passing under the sign-off harness), the constraints of
+both levels and modes, and the bank's placement on its designed floorplan.
+
+Open: the top level's placement, the bank's global-route congestion in its
+tag pin channel, and everything from the clock tree on (scan chain flush
+simulation, clock trees, routing, GDS, views, full sign-off runs). Nothing
+is signed off. signoff/pending lists what stands open.
+
+## Using the repository
+
+You need the tools of this machine: `signoff` (the project's sign-off
+command, which the checks below call and whose verdict alone signs a level
+off), OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
+read_slang, Verilator, Icarus Verilog, and rumur for the models (Debian
+package `rumur`).
+
+| Command | What it does |
+| --- | --- |
+| `make ci` | the test command: what CI runs, below |
+| `make sim` | the testbench runs in Verilator |
+| `make xcheck` | four-state check in Icarus that no control output is unknown after reset |
+| `make model` | both Murphi models (outside CI) |
+| `make bank-synth bank-floorplan bank-gpl bank-place bank-route` | the bank's flow stages |
+| `make bank-abstract slice-synth slice-floorplan slice-place` | the top's flow stages on the bank's views |
+| `make pictures` | the layout pictures in runs/ |
+
+`make ci` runs `signoff run --only lock,design,bench,mutants` at both
+levels, the Icarus check, the bank's flow through global placement with its
+constraint, macro and supply checks and its floorplan and scan check, and
+`signoff run --early` on the bank's placed database and the top's netlist.
+It ends with a line "N passed, N failed".

@@ -67,7 +67,8 @@
   "spec": "doc/plan.rst",
   "model": "tb/dir_ref_model.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "dir_bank"
   ],
   "platform": "asap7",
   "flow": {

@@ -47,14 +47,15 @@ slice-floorplan: slice-synth
 # picture of the top
 define slice_report
 	QT_QPA_PLATFORM=offscreen $(SLICE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/dir_slice/report.tcl \
-	  RUN_LOG_NAME_STEM=3_report REPORT_DIR=$(SLICE_WORK) REPORT_STAGE=3_6_place_repaired
+	  RUN_LOG_NAME_STEM=3_report REPORT_DIR=$(SLICE_WORK) REPORT_STAGE=$(SLICE_REPORT_STAGE)
 endef
+SLICE_REPORT_STAGE ?= 3_6_place_repaired
 
 # Setup repair follows detailed placement and writes placed.odb. The repair
-# is bounded to 40 minutes.
+# is bounded to 30 minutes.
 slice-place: slice-floorplan
 	$(SLICE_ORFS) place
-	timeout 40m $(SLICE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/dir_slice/repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
+	timeout 30m $(SLICE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/dir_slice/repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
 	cp $(SLICE_RESULTS)/3_6_place_repaired.odb $(SLICE_WORK)/placed.odb
 	$(slice_report)
 

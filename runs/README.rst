@@ -28,6 +28,8 @@ S1     dir_slice, first floorplan    work tree    placed      -5,925.6   --     
                                      (1ace779)
 S2     dir_slice on the B5 views     work tree    global      not timed  --          not run   GPL 0.0989    --   1,221.9 x 183.1   slice_placement.rst
                                      (fd04f42)    placement
+S3     dir_slice, hub region and     work tree    placed      -2,454.2   -618,324.2  not run   --            --   1,221.9 x 183.1   slice_placement.rst
+       band repeaters                (fd04f42)
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 B5 is the bank's current result. Its global route (GRT) overflow is the

@@ -33,6 +33,25 @@ progress for another 16 minutes, so the run was stopped::
   Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
       23000 |     +0.7% |    2838 |   10466 |          3918 |     11877
 
+Placed top (S3)
+---------------
+
+A run with the hub's cells kept in a region of the band and repeaters on the
+buses reached detailed placement with 38,538 cells of the top's own. It
+misses by 2.45 ns. The worst paths start at the invalidation arbiter's
+round-robin pointer (``u_egress.inv_priority``) and end in the invalidation
+flit register, through about 35 cells, most of them buffers, because the
+arbiter's select fans out over the 8 queue heads of 113 bits each along the
+band::
+
+  slow corner setup: WNS -2454.2 ps, TNS -618324.2 ps
+  -2454.2  u_egress.inv_priority[0]$_SDFFE_PN1P_/QN  u_egress.inv_flit[44]$_DFF_P_/D
+
+The picture is runs/dir_slice_placed.png. The arbiter and flit assembly of
+dir_egress must be restructured (for example a registered one-hot grant and
+an AND-OR select placed under the mesh pins), or the queue heads brought to
+the middle third, before the top can meet its target.
+
 Open
 ----
 

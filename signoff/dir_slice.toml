@@ -74,3 +74,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# The hardened bank, by the views that make bank-abstract writes
+[[macro]]
+name = "dir_bank"
+lef = "build/bank_views/dir_bank.lef"
+lib = { slow = "build/bank_views/dir_bank_slow.lib", typical = "build/bank_views/dir_bank_typical.lib", fast = "build/bank_views/dir_bank_fast.lib" }

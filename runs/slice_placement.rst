@@ -52,6 +52,35 @@ dir_egress must be restructured (for example a registered one-hot grant and
 an AND-OR select placed under the mesh pins), or the queue heads brought to
 the middle third, before the top can meet its target.
 
+Setup repair after placement (S4)
+---------------------------------
+
+The same flow with a setup repair step after detailed placement, and the
+detailed placer allowed to move the LLC link's buffers out from under the
+hub's fence, ends at -977.4 ps (-1,444.3 ps before the repair step), with
+479 failing endpoints and 40,090 cells of the top's own (8,065 scan
+flip-flops, 6,003 bus repeaters and about 9,900 repair buffers), above the
+ceiling of 30,000 in the limits. repair_design took 71 minutes of the run.
+
+===============================================  ==============
+Path group (slow corner)                         Worst slack
+===============================================  ==============
+invalidation arbiter head to ``inv_flit``        -977 ps
+``slice_id`` to the reject counters              -358 ps
+``llc_cpl_valid`` to the completion credits      -298.5 ps
+hub to bank request bus                          +404.1 ps
+hub to bank ack and completion                   +351.6 ps
+mesh inputs and outputs                          +340.0, +227.6 ps
+===============================================  ==============
+
+The buses between the hub and the banks meet timing. The egress
+arbitration (head select, round-robin choice and the 8:1 flit mux in one
+cycle across a hub 400 um wide) does not. The one-cycle bound on the static
+strap ``slice_id`` reaches through the reject compare into the 32-bit
+counters and must be cut at a register. The flow reads the function-mode
+SDC, which holds ``scan_en`` and ``test_mode`` by case analysis, so shift
+paths will get no hold repair until a flow SDC leaves them free.
+
 Open
 ----
 

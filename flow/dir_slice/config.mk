@@ -61,6 +61,10 @@ export PRE_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/ports.tcl
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/after_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(SLICE_FLOW)/hub_members.tcl
 
+# Let the detailed placer move the LLC link's buffers, which repair leaves
+# over B3 and B4, out from under the hub's fence
+export DETAIL_PLACEMENT_ARGS = -max_displacement {8000 400}
+
 # Place for wire length and routability only. The placer's timing-driven
 # rounds ran repair_design on the unbuffered buses for 15 minutes.
 export GPL_TIMING_DRIVEN = 0

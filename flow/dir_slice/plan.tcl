@@ -6,8 +6,8 @@ set ::slice_grid 0.432
 set ::slice_row 0.27
 set ::slice_row_halo 1.08
 
-# The hub's own cells after synthesis, in um2, and what scan flops (16%)
-# and the clock tree and repair (10%) add to them
+# The top's own cells at the first, flat synthesis, in um2, and what scan
+# flops (16%) and the clock tree and repair (10%) add to them
 set ::slice_hub_area 3611
 set ::slice_growth 1.28
 set ::slice_density 0.60

@@ -8,10 +8,9 @@ report_worst_slack -max -digits 1
 
 # Repair setup at the slow corner, then legalize what repair added
 repair_timing_helper -setup
-source [file join [file dirname [info script]] hub_members.tcl]
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 optimize_mirroring
 set violations [check_placement -verbose]
 puts "repair: $violations placement violations"

@@ -25,8 +25,8 @@ along the south edge, ports on the north edge.
 | Bank utilization | 54% | 53.1% | B5 | 9e0b7ab |
 | Bank pin channels | at least 11 um | 14.008 um | B5 | 9e0b7ab |
 | Bank global route in the pin channels | no overflow | 209, 2,816 and 0 (fails) | B5 | 9e0b7ab |
-| Top size | about 15,000 cells | 19,849 at synthesis | S2 | fd04f42 |
-| Top placed setup, SS | WNS no worse than -59 ps | -2,454.2 ps (fails), set by the invalidation arbiter | S3 | fd04f42 (work tree) |
+| Top size | about 15,000 cells (ceiling 30,000) | 24,233 at hierarchical synthesis, 40,090 placed (over the ceiling) | S4 | this commit |
+| Top placed setup, SS | WNS no worse than -59 ps | -977.4 ps after repair (fails), set by the invalidation arbiter | S4 | this commit |
 | Slice outline | about 1:7 | 1,221.9 by 183.1 um (6.7 to 1), channels 11.88 um | S2 | fd04f42 |
 | Mutants, slice level | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` | fd04f42 |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` | fd04f42 |
@@ -43,7 +43,7 @@ bank pipeline (`make model`, no error), the RTL at full size, the testbench
 (10 runs, every one passing under the sign-off harness), the constraints of
 both levels and modes, and the bank's placement on its designed floorplan.
 
-Open: the top level's placed timing (S3 misses by 2.45 ns in dir_egress), the bank's global-route congestion in its
+Open: the top level's placed timing (S4 misses by 977 ps in dir_egress) and cell count, the bank's global-route congestion in its
 tag pin channel, and everything from the clock tree on (scan chain flush
 simulation, clock trees, routing, GDS, views, full sign-off runs). Nothing
 is signed off. signoff/pending lists what stands open.

@@ -30,7 +30,7 @@ S2     dir_slice on the B5 views     work tree    global      not timed  --     
                                      (fd04f42)    placement
 S3     dir_slice, hub region and     work tree    placed      -2,454.2   -618,324.2  not run   --            --   1,221.9 x 183.1   slice_placement.rst
        band repeaters                (fd04f42)
-S4     dir_slice, S3 with setup      this commit  placed and  -977.4     -132,036    not run   GPL 0.098     --   1,221.9 x 183.1   slice_placement.rst
+S4     dir_slice, S3 with setup      e56111a      placed and  -977.4     -132,036    not run   GPL 0.098     --   1,221.9 x 183.1   slice_placement.rst
        repair after placement                     repaired
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 

@@ -25,8 +25,8 @@ along the south edge, ports on the north edge.
 | Bank utilization | 54% | 53.1% | B5 | 9e0b7ab |
 | Bank pin channels | at least 11 um | 14.008 um | B5 | 9e0b7ab |
 | Bank global route in the pin channels | no overflow | 209, 2,816 and 0 (fails) | B5 | 9e0b7ab |
-| Top size | about 15,000 cells (ceiling 30,000) | 24,233 at hierarchical synthesis, 40,090 placed (over the ceiling) | S4 | this commit |
-| Top placed setup, SS | WNS no worse than -59 ps | -977.4 ps after repair (fails), set by the invalidation arbiter | S4 | this commit |
+| Top size | about 15,000 cells (ceiling 30,000) | 24,233 at hierarchical synthesis, 40,090 placed (over the ceiling) | S4 | e56111a |
+| Top placed setup, SS | WNS no worse than -59 ps | -977.4 ps after repair (fails), set by the invalidation arbiter | S4 | e56111a |
 | Slice outline | about 1:7 | 1,221.9 by 183.1 um (6.7 to 1), channels 11.88 um | S2 | fd04f42 |
 | Mutants, slice level | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` | fd04f42 |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` | fd04f42 |

@@ -338,10 +338,22 @@ Egress
 Every bank output (invalidation, grant and forward) lands in a 4-deep queue
 of the hub in cycle 7. Each of the three output links has a round-robin
 arbiter over its eight bank queues, and the grant link's arbiter also serves
-the reject queue. In cycle 8 the arbiter picks one head whose link holds a
-credit, assembles the flit with the bank and slice bits, and loads the
-flit register at the pins. A queue returns a credit pulse to its bank for
+the reject queue. The arbiter picks one head whose link holds a credit for
+cycle 8, but it works from the next state of the queue pointers, link
+credits and priority in cycle 7, as the bank's output lands, and registers
+its grant and a one-hot select of the head entry. In cycle 8 the registered
+select takes the granted head through one AND-OR level of the 32 entries,
+the flit is assembled with the bank and slice bits, and the flit register
+at the pins is loaded. The grant is the one that the queues' state in
+cycle 8 gives, so the order of service is the same as if it were chosen in
+cycle 8; only the round-robin choice has moved ahead of the 8:1 selection,
+whose wires span the hub. A queue returns a credit pulse to its bank for
 every entry taken.
+
+The request decode and the flit assembly read ``slice_id`` through one
+register on ``core_clk``, loaded every cycle, so no path runs from the strap
+pins through the logic. The strap holds still while ``core_rst_n`` is high,
+and the core reset's minimum length covers the register's one cycle.
 
 Register port
 ~~~~~~~~~~~~~

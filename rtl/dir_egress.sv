@@ -57,9 +57,9 @@ module dir_egress (
 
   logic [2:0][7:0]      queue_push;
   logic [2:0][7:0]      queue_pop;
-  logic [2:0][7:0]      queue_pending;
+  logic [2:0][7:0]      queue_pending_next;
   logic [2:0][7:0][1:0] queue_tail;
-  logic [2:0][7:0][1:0] queue_head;
+  logic [2:0][7:0][1:0] queue_head_next;
   logic [2:0][7:0]      queue_credit;
   logic [7:0]           credit_start;
 
@@ -78,38 +78,53 @@ module dir_egress (
 
   logic [1:0]       reject_tail;
   logic [1:0]       reject_head;
-  logic             reject_pending;
+  logic [1:0]       reject_tail_next;
+  logic [1:0]       reject_head_next;
+  logic             reject_pending_next;
+  logic             reject_select;
   logic [1:0][53:0] reject_entry;
 
-  logic         inv_credit_in;
-  logic [4:0]   inv_credits;
-  logic [7:0]   inv_request;
-  logic [7:0]   inv_priority;
-  logic [7:0]   inv_masked;
-  logic [7:0]   inv_candidates;
-  logic [7:0]   inv_grant;
-  logic         inv_send;
+  logic        inv_credit_in;
+  logic [4:0]  inv_credits;
+  logic [4:0]  inv_credits_next;
+  logic [7:0]  inv_request_next;
+  logic [7:0]  inv_priority;
+  logic [7:0]  inv_priority_next;
+  logic [7:0]  inv_masked_next;
+  logic [7:0]  inv_candidates_next;
+  logic [7:0]  inv_grant_next;
+  logic [7:0]  inv_grant;
+  logic [31:0] inv_select;
+  logic        inv_send;
   logic [112:0] inv_data;
   logic [112:0] inv_flit;
 
   logic        gnt_credit_in;
   logic [4:0]  gnt_credits;
-  logic [8:0]  gnt_request;
+  logic [4:0]  gnt_credits_next;
+  logic [8:0]  gnt_request_next;
   logic [8:0]  gnt_priority;
-  logic [8:0]  gnt_masked;
-  logic [8:0]  gnt_candidates;
+  logic [8:0]  gnt_priority_next;
+  logic [8:0]  gnt_masked_next;
+  logic [8:0]  gnt_candidates_next;
+  logic [8:0]  gnt_grant_next;
   logic [8:0]  gnt_grant;
+  logic [31:0] gnt_select;
   logic        gnt_send;
   logic [55:0] gnt_data;
   logic [55:0] gnt_flit;
 
   logic        fwd_credit_in;
   logic [4:0]  fwd_credits;
-  logic [7:0]  fwd_request;
+  logic [4:0]  fwd_credits_next;
+  logic [7:0]  fwd_request_next;
   logic [7:0]  fwd_priority;
-  logic [7:0]  fwd_masked;
-  logic [7:0]  fwd_candidates;
+  logic [7:0]  fwd_priority_next;
+  logic [7:0]  fwd_masked_next;
+  logic [7:0]  fwd_candidates_next;
+  logic [7:0]  fwd_grant_next;
   logic [7:0]  fwd_grant;
+  logic [31:0] fwd_select;
   logic        fwd_send;
   logic [53:0] fwd_data;
   logic [53:0] fwd_flit;
@@ -140,10 +155,13 @@ module dir_egress (
       end
     end
 
-    // Queue pointers and credit return
+    // Queue pointers and credit return. The arbiters read the pointers'
+    // next state, a cycle ahead of the queue.
     for (genvar l = 0; l < 3; l++) begin : g_link
       logic [2:0] tail;
       logic [2:0] head;
+      logic [2:0] tail_next;
+      logic [2:0] head_next;
       logic [2:0] owed;
       logic       pulse;
       logic       credit;
@@ -159,9 +177,7 @@ module dir_egress (
           if (queue_push[l][b]) begin
             tail <= tail + 3'd1;
           end
-          if (queue_pop[l][b]) begin
-            head <= head + 3'd1;
-          end
+          head <= head_next;
           owed <= owed + {2'd0, queue_pop[l][b]} - {2'd0, pulse};
         end
       end
@@ -172,9 +188,11 @@ module dir_egress (
         credit <= pulse;
       end
 
-      assign queue_pending[l][b] = tail != head;
+      assign tail_next = tail + {2'd0, queue_push[l][b]};
+      assign head_next = head + {2'd0, queue_pop[l][b]};
+      assign queue_pending_next[l][b] = bank_reset_n[b] && tail_next != head_next;
       assign queue_tail[l][b] = tail[1:0];
-      assign queue_head[l][b] = head[1:0];
+      assign queue_head_next[l][b] = head_next[1:0];
       assign queue_credit[l][b] = credit;
     end
 
@@ -220,10 +238,18 @@ module dir_egress (
         fwd_entry <= {bank_fwd_entry[b], bank_fwd_core[b], bank_fwd_addr[b]};
       end
 
-      // Gate each entry with the grant of its queue and its head pointer
-      assign inv_term[4 * b + e] = {INV_BITS{inv_grant[b] && queue_head[INV][b] == 2'(e)}} & inv_entry;
-      assign gnt_term[4 * b + e] = {GNT_BITS{gnt_grant[b] && queue_head[GNT][b] == 2'(e)}} & gnt_entry;
-      assign fwd_term[4 * b + e] = {FWD_BITS{fwd_grant[b] && queue_head[FWD][b] == 2'(e)}} & fwd_entry;
+      // Gate each entry with its registered select
+      assign inv_term[4 * b + e] = {INV_BITS{inv_select[4 * b + e]}} & inv_entry;
+      assign gnt_term[4 * b + e] = {GNT_BITS{gnt_select[4 * b + e]}} & gnt_entry;
+      assign fwd_term[4 * b + e] = {FWD_BITS{fwd_select[4 * b + e]}} & fwd_entry;
+
+      // Select the entry that the next grant takes: its queue is granted
+      // and its head pointer will stand on it
+      always_ff @(posedge core_clk) begin
+        inv_select[4 * b + e] <= inv_grant_next[b] && queue_head_next[INV][b] == 2'(e);
+        gnt_select[4 * b + e] <= gnt_grant_next[b] && queue_head_next[GNT][b] == 2'(e);
+        fwd_select[4 * b + e] <= fwd_grant_next[b] && queue_head_next[FWD][b] == 2'(e);
+      end
     end
 
     assign inv_code[b] = {3{inv_grant[b]}} & 3'(b);
@@ -232,21 +258,24 @@ module dir_egress (
   end
 
   // Reject queue, two entries
+  assign reject_tail_next = reject_tail + {1'd0, reject_valid};
+  assign reject_head_next = reject_head + {1'd0, gnt_grant[8]};
+  assign reject_pending_next = core_reset_n && reject_tail_next != reject_head_next;
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       reject_tail <= 2'd0;
       reject_head <= 2'd0;
     end else begin
-      if (reject_valid) begin
-        reject_tail <= reject_tail + 2'd1;
-      end
-      if (gnt_grant[8]) begin
-        reject_head <= reject_head + 2'd1;
-      end
+      reject_tail <= reject_tail_next;
+      reject_head <= reject_head_next;
     end
   end
 
-  assign reject_pending = reject_tail != reject_head;
+  // The entry that the next grant of the reject queue takes
+  always_ff @(posedge core_clk) begin
+    reject_select <= reject_head_next[0];
+  end
   assign reject_ready = reject_tail != {!reject_head[1], reject_head[0]};
 
   for (genvar e = 0; e < 2; e++) begin : g_reject
@@ -268,6 +297,10 @@ module dir_egress (
   end
 
   // Output credit counters
+  assign inv_credits_next = inv_credits + {4'd0, inv_credit_in} - {4'd0, inv_send};
+  assign gnt_credits_next = gnt_credits + {4'd0, gnt_credit_in} - {4'd0, gnt_send};
+  assign fwd_credits_next = fwd_credits + {4'd0, fwd_credit_in} - {4'd0, fwd_send};
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       inv_credit_in <= 1'b0;
@@ -280,51 +313,59 @@ module dir_egress (
       inv_credit_in <= mesh_inv_credit;
       gnt_credit_in <= mesh_gnt_credit;
       fwd_credit_in <= llc_fwd_credit;
-      inv_credits <= inv_credits + {4'd0, inv_credit_in} - {4'd0, inv_send};
-      gnt_credits <= gnt_credits + {4'd0, gnt_credit_in} - {4'd0, gnt_send};
-      fwd_credits <= fwd_credits + {4'd0, fwd_credit_in} - {4'd0, fwd_send};
+      inv_credits <= inv_credits_next;
+      gnt_credits <= gnt_credits_next;
+      fwd_credits <= fwd_credits_next;
     end
   end
 
-  // Round robin over the queues that have a flit and a link credit
-  assign inv_request = queue_pending[INV] & {8{inv_credits != 5'd0}};
-  assign inv_masked = inv_request & inv_priority;
-  assign inv_candidates = inv_masked != 8'd0 ? inv_masked : inv_request;
-  assign inv_grant = inv_candidates & (~inv_candidates + 8'd1);
-  assign inv_send = inv_request != 8'd0;
+  // Round robin over the queues that have a flit and a link credit. Each
+  // arbiter works on the next state of the queues, credits and priority, so
+  // that its grant comes from a register in the cycle that it serves. The
+  // core reset clears the credits, which holds the requests low.
+  assign inv_request_next = queue_pending_next[INV] & {8{core_reset_n && inv_credits_next != 5'd0}};
+  assign inv_masked_next = inv_request_next & inv_priority_next;
+  assign inv_candidates_next = inv_masked_next != 8'd0 ? inv_masked_next : inv_request_next;
+  assign inv_grant_next = inv_candidates_next & (~inv_candidates_next + 8'd1);
+  assign inv_send = inv_grant != 8'd0;
 
-  assign gnt_request = {reject_pending, queue_pending[GNT]} & {9{gnt_credits != 5'd0}};
-  assign gnt_masked = gnt_request & gnt_priority;
-  assign gnt_candidates = gnt_masked != 9'd0 ? gnt_masked : gnt_request;
-  assign gnt_grant = gnt_candidates & (~gnt_candidates + 9'd1);
-  assign gnt_send = gnt_request != 9'd0;
+  assign gnt_request_next = {reject_pending_next, queue_pending_next[GNT]} & {9{core_reset_n && gnt_credits_next != 5'd0}};
+  assign gnt_masked_next = gnt_request_next & gnt_priority_next;
+  assign gnt_candidates_next = gnt_masked_next != 9'd0 ? gnt_masked_next : gnt_request_next;
+  assign gnt_grant_next = gnt_candidates_next & (~gnt_candidates_next + 9'd1);
+  assign gnt_send = gnt_grant != 9'd0;
 
-  assign fwd_request = queue_pending[FWD] & {8{fwd_credits != 5'd0}};
-  assign fwd_masked = fwd_request & fwd_priority;
-  assign fwd_candidates = fwd_masked != 8'd0 ? fwd_masked : fwd_request;
-  assign fwd_grant = fwd_candidates & (~fwd_candidates + 8'd1);
-  assign fwd_send = fwd_request != 8'd0;
+  assign fwd_request_next = queue_pending_next[FWD] & {8{core_reset_n && fwd_credits_next != 5'd0}};
+  assign fwd_masked_next = fwd_request_next & fwd_priority_next;
+  assign fwd_candidates_next = fwd_masked_next != 8'd0 ? fwd_masked_next : fwd_request_next;
+  assign fwd_grant_next = fwd_candidates_next & (~fwd_candidates_next + 8'd1);
+  assign fwd_send = fwd_grant != 8'd0;
+
+  // The grants need no reset: in reset their next state is zero
+  always_ff @(posedge core_clk) begin
+    inv_grant <= inv_grant_next;
+    gnt_grant <= gnt_grant_next;
+    fwd_grant <= fwd_grant_next;
+  end
 
   // Give priority to the queues above the last one served
+  assign inv_priority_next = inv_send ? ~(inv_grant | (inv_grant - 8'd1)) : inv_priority;
+  assign gnt_priority_next = gnt_send ? ~(gnt_grant | (gnt_grant - 9'd1)) : gnt_priority;
+  assign fwd_priority_next = fwd_send ? ~(fwd_grant | (fwd_grant - 8'd1)) : fwd_priority;
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       inv_priority <= 8'hff;
       gnt_priority <= 9'h1ff;
       fwd_priority <= 8'hff;
     end else begin
-      if (inv_send) begin
-        inv_priority <= ~(inv_grant | (inv_grant - 8'd1));
-      end
-      if (gnt_send) begin
-        gnt_priority <= ~(gnt_grant | (gnt_grant - 9'd1));
-      end
-      if (fwd_send) begin
-        fwd_priority <= ~(fwd_grant | (fwd_grant - 8'd1));
-      end
+      inv_priority <= inv_priority_next;
+      gnt_priority <= gnt_priority_next;
+      fwd_priority <= fwd_priority_next;
     end
   end
 
-  // Select the head of the granted queue in one AND-OR level per link
+  // Take the selected head of each link in one AND-OR level
   always_comb begin
     inv_head = '0;
     gnt_head = '0;
@@ -349,7 +390,7 @@ module dir_egress (
 
   // Assemble the flits with the bank and slice bits
   assign inv_data = {inv_head[101], inv_bank, inv_head[100:64], inv_bank, slice_id, inv_head[63:0]};
-  assign gnt_data = gnt_grant[8] ? {2'd3, reject_entry[reject_head[0]]} : {gnt_head[47:32], gnt_head[31:0], gnt_bank, slice_id};
+  assign gnt_data = gnt_grant[8] ? {2'd3, reject_entry[reject_select]} : {gnt_head[47:32], gnt_head[31:0], gnt_bank, slice_id};
   assign fwd_data = {fwd_bank, fwd_head[42:32], fwd_head[31:0], fwd_bank, slice_id};
 
   // Flit registers at the pins

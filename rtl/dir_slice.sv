@@ -107,8 +107,18 @@ module dir_slice (
   logic request_arrived;
   logic completion_error;
 
+  logic [4:0] slice_number;
+
   // Scan chains are stitched in the netlist
   assign scan_out = 17'd0;
+
+  // Register the strap once for the core_clk logic, so that no path runs
+  // from its pins through the request decode. It holds still while
+  // core_rst_n is high, and the core reset lasts many cycles longer than
+  // this register needs to settle.
+  always_ff @(posedge core_clk) begin
+    slice_number <= slice_id;
+  end
 
   dir_reset u_reset (
     .core_clk(core_clk),
@@ -125,7 +135,7 @@ module dir_slice (
     .core_clk(core_clk),
     .core_reset_n(core_reset_n),
     .scan_en(scan_en),
-    .slice_id(slice_id),
+    .slice_id(slice_number),
     .mesh_req_valid(mesh_req_valid),
     .mesh_req_flit(mesh_req_flit),
     .mesh_req_credit(mesh_req_credit),
@@ -166,7 +176,7 @@ module dir_slice (
     .core_reset_n(core_reset_n),
     .bank_reset_n(bank_reset_n),
     .scan_en(scan_en),
-    .slice_id(slice_id),
+    .slice_id(slice_number),
     .bank_inv_valid(bank_inv_valid),
     .bank_inv_mask(bank_inv_mask),
     .bank_inv_addr(bank_inv_addr),

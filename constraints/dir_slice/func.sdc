@@ -65,7 +65,8 @@ set_output_delay {*}$cfg -min 0 [get_ports {scan_out[16]}]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 # slice_id is a strap that holds still while core_rst_n is high, so it has
-# no clock. Bound its wires to one core_clk cycle and leave hold out.
+# no clock. It reaches one register on core_clk and the register port's read
+# data. Bound its wires to one core_clk cycle and leave hold out.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {slice_id[*]}]
 set_false_path -hold -from [get_ports {slice_id[*]}]
 

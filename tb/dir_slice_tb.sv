@@ -63,41 +63,7 @@ module dir_slice_tb;
   logic         csr_ack;
   logic [31:0]  csr_rdata;
 
-  dir_slice dut (
-    .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
-    .cfg_clk         (cfg_clk),
-    .cfg_rst_n       (cfg_rst_n),
-    .slice_id        (slice_id),
-    .test_mode       (test_mode),
-    .scan_en         (scan_en),
-    .scan_in         (scan_in),
-    .scan_out        (scan_out),
-    .mesh_req_valid  (mesh_req_valid),
-    .mesh_req_flit   (mesh_req_flit),
-    .mesh_req_credit (mesh_req_credit),
-    .mesh_ack_valid  (mesh_ack_valid),
-    .mesh_ack_flit   (mesh_ack_flit),
-    .mesh_ack_credit (mesh_ack_credit),
-    .mesh_inv_valid  (mesh_inv_valid),
-    .mesh_inv_flit   (mesh_inv_flit),
-    .mesh_inv_credit (mesh_inv_credit),
-    .mesh_gnt_valid  (mesh_gnt_valid),
-    .mesh_gnt_flit   (mesh_gnt_flit),
-    .mesh_gnt_credit (mesh_gnt_credit),
-    .llc_fwd_valid   (llc_fwd_valid),
-    .llc_fwd_flit    (llc_fwd_flit),
-    .llc_fwd_credit  (llc_fwd_credit),
-    .llc_cpl_valid   (llc_cpl_valid),
-    .llc_cpl_flit    (llc_cpl_flit),
-    .llc_cpl_credit  (llc_cpl_credit),
-    .csr_req         (csr_req),
-    .csr_write       (csr_write),
-    .csr_addr        (csr_addr),
-    .csr_wdata       (csr_wdata),
-    .csr_ack         (csr_ack),
-    .csr_rdata       (csr_rdata)
-  );
+  dir_slice dut (.*);
 
   // Run settings
   string        test_name;
@@ -286,6 +252,17 @@ module dir_slice_tb;
     return link == REQ ? "mesh_req_credit" : link == ACK ? "mesh_ack_credit" : "llc_cpl_credit";
   endfunction
 
+  function automatic void clear_history();
+    history_request_left.delete();
+    history_request_sent.delete();
+    history_inv.delete();
+    history_gnt.delete();
+    history_fwd.delete();
+    history_llc_error.delete();
+    history_reject.delete();
+    history_reject_grant.delete();
+  endfunction
+
   // Partners and bench state follow a core reset
   function automatic void on_core_reset();
     model.reset_core_domain();
@@ -311,14 +288,7 @@ module dir_slice_tb;
       tx_pulses[link] = 0;
       tx_sent[link] = 0;
     end
-    history_request_left.delete();
-    history_request_sent.delete();
-    history_inv.delete();
-    history_gnt.delete();
-    history_fwd.delete();
-    history_llc_error.delete();
-    history_reject.delete();
-    history_reject_grant.delete();
+    clear_history();
   endfunction
 
   function automatic void push_due(int link, longint due);
@@ -363,8 +333,12 @@ module dir_slice_tb;
     return link == INV ? rx_due_inv.size() : link == GNT ? rx_due_gnt.size() : rx_due_fwd.size();
   endfunction
 
-  // Take one flit from the slice against the credits it holds
-  function automatic void rx_flit(int link);
+  // Take one flit from the slice against the credits it holds, unless its partner is in reset
+  function automatic bit rx_flit(int link);
+    if (partner_in_reset(link == FWD ? LLC : MESH)) begin
+      fail($sformatf("%s flit while the %s is in reset", rx_name(link), link == FWD ? "LLC" : "mesh stop"));
+      return 0;
+    end
     rx_flits[link]++;
     rx_last_flit = cycle;
     if (rx_available[link] <= 0)
@@ -376,6 +350,9 @@ module dir_slice_tb;
       rx_held[link]++;
     else
       push_due(link, cycle + 1 + dir_ref_model::between(0, rx_delay_max[link]));
+    if (log_flits)
+      record_flit(link);
+    return 1;
   endfunction
 
   function automatic void release_hold(int link);
@@ -497,6 +474,25 @@ module dir_slice_tb;
       end
   endfunction
 
+  // Link inputs with nothing to send
+  function automatic void idle_links();
+    mesh_req_valid = 1'b0;
+    mesh_ack_valid = 1'b0;
+    llc_cpl_valid = 1'b0;
+    mesh_inv_credit = 1'b0;
+    mesh_gnt_credit = 1'b0;
+    llc_fwd_credit = 1'b0;
+    if (idle_garbage) begin
+      mesh_req_flit = {$urandom, $urandom};
+      mesh_ack_flit = $urandom;
+      llc_cpl_flit = $urandom;
+    end else begin
+      mesh_req_flit = '0;
+      mesh_ack_flit = '0;
+      llc_cpl_flit = '0;
+    end
+  endfunction
+
   // Core domain: sample the slice, answer as its partners, drive the next cycle
   function automatic void step();
     dir_txn      t;
@@ -530,22 +526,7 @@ module dir_slice_tb;
       core_rst_n = 1'b1;
     end
 
-    // Idle inputs
-    mesh_req_valid = 1'b0;
-    mesh_ack_valid = 1'b0;
-    llc_cpl_valid = 1'b0;
-    mesh_inv_credit = 1'b0;
-    mesh_gnt_credit = 1'b0;
-    llc_fwd_credit = 1'b0;
-    if (idle_garbage) begin
-      mesh_req_flit = {$urandom, $urandom};
-      mesh_ack_flit = $urandom;
-      llc_cpl_flit = $urandom;
-    end else begin
-      mesh_req_flit = '0;
-      mesh_ack_flit = '0;
-      llc_cpl_flit = '0;
-    end
+    idle_links();
 
     if (!core_rst_n) begin
       if (cycle >= core_assert_cycle + RESET_ACT_CYCLES &&
@@ -556,49 +537,28 @@ module dir_slice_tb;
     end
 
     // Flits from the slice
-    if (mesh_inv_valid) begin
-      if (partner_in_reset(MESH)) begin
-        fail("invalidation flit while the mesh stop is in reset");
-      end else begin
-        rx_flit(INV);
-        if (log_flits)
-          record_flit(INV);
-        t = model.invalidation(mesh_inv_flit);
-        check_after_clear(t, "invalidation");
-        if (keep_history)
-          history_inv.push_back(cycle);
+    if (mesh_inv_valid && rx_flit(INV)) begin
+      t = model.invalidation(mesh_inv_flit);
+      check_after_clear(t, "invalidation");
+      if (keep_history)
+        history_inv.push_back(cycle);
+    end
+    if (mesh_gnt_valid && rx_flit(GNT)) begin
+      t = model.grant(mesh_gnt_flit);
+      check_after_clear(t, "grant");
+      if (keep_history) begin
+        history_gnt.push_back(cycle);
+        if (t != null && t.rejected)
+          history_reject_grant.push_back(cycle);
       end
     end
-    if (mesh_gnt_valid) begin
-      if (partner_in_reset(MESH)) begin
-        fail("grant flit while the mesh stop is in reset");
-      end else begin
-        rx_flit(GNT);
-        if (log_flits)
-          record_flit(GNT);
-        t = model.grant(mesh_gnt_flit);
-        check_after_clear(t, "grant");
-        if (keep_history) begin
-          history_gnt.push_back(cycle);
-          if (t != null && t.rejected)
-            history_reject_grant.push_back(cycle);
-        end
-      end
-    end
-    if (llc_fwd_valid) begin
-      if (partner_in_reset(LLC)) begin
-        fail("forward flit while the LLC is in reset");
-      end else begin
-        rx_flit(FWD);
-        if (log_flits)
-          record_flit(FWD);
-        t = model.forward(llc_fwd_flit);
-        check_after_clear(t, "forward");
-        if (t != null)
-          llc_accept(t);
-        if (keep_history)
-          history_fwd.push_back(cycle);
-      end
+    if (llc_fwd_valid && rx_flit(FWD)) begin
+      t = model.forward(llc_fwd_flit);
+      check_after_clear(t, "forward");
+      if (t != null)
+        llc_accept(t);
+      if (keep_history)
+        history_fwd.push_back(cycle);
     end
 
     // Credits from the slice
@@ -873,16 +833,13 @@ module dir_slice_tb;
     endcase
   endfunction
 
-  // Counters against the model at a quiet time
+  // Registers against the model at a quiet time
   task automatic check_registers(string what);
-    bit [15:0] counters[$] = '{16'h010, 16'h014, 16'h018, 16'h01C, 16'h020, 16'h024, 16'h028, 16'h030,
-                               16'h034, 16'h038, 16'h040, 16'h044};
+    bit [15:0] addresses[$] = '{16'h000, 16'h004, 16'h008, 16'h010, 16'h014, 16'h018, 16'h01C, 16'h020,
+                                16'h024, 16'h028, 16'h030, 16'h034, 16'h038, 16'h040, 16'h044};
     $display("bench: %s: registers after %0d requests", what, model.requests_all);
-    csr_expect(16'h000, ID_VALUE, what);
-    csr_expect(16'h004, {19'd0, 5'(model.entries), 3'd0, slice_id}, what);
-    csr_expect(16'h008, 32'h2, what);
-    foreach (counters[i])
-      csr_expect(counters[i], model.register_value(counters[i]), what);
+    foreach (addresses[i])
+      csr_expect(addresses[i], expected_register(addresses[i]), what);
   endtask
 
   // Sequences act on posedges and the partners on negedges, so they never race
@@ -894,13 +851,14 @@ module dir_slice_tb;
     return {24'(tag), 8'(set), 3'(bank), slice_id};
   endfunction
 
-  function automatic int enqueue(bit [39:0] addr, int core, int opcode, longint not_before = 0);
+  // Queue a request and return its ticket
+  function automatic int enqueue_item(bit [39:0] addr, int core, int opcode, bit raw, longint not_before);
     request_item item;
     item.addr = addr;
     item.core = core;
     item.opcode = opcode;
-    item.raw = 0;
-    item.flit = 0;
+    item.raw = raw;
+    item.flit = raw ? {15'd0, 3'(opcode), 6'(core), addr} : 64'd0;
     item.not_before = not_before;
     tickets++;
     item.ticket = tickets;
@@ -908,18 +866,12 @@ module dir_slice_tb;
     return tickets;
   endfunction
 
+  function automatic int enqueue(bit [39:0] addr, int core, int opcode, longint not_before = 0);
+    return enqueue_item(addr, core, opcode, 0, not_before);
+  endfunction
+
   function automatic int enqueue_raw(bit [39:0] addr, int core, int opcode, longint not_before = 0);
-    request_item item;
-    item.addr = addr;
-    item.core = core;
-    item.opcode = opcode;
-    item.raw = 1;
-    item.flit = {15'd0, 3'(opcode), 6'(core), addr};
-    item.not_before = not_before;
-    tickets++;
-    item.ticket = tickets;
-    request_queue.push_back(item);
-    return tickets;
+    return enqueue_item(addr, core, opcode, 1, not_before);
   endfunction
 
   task automatic send(bit [39:0] addr, int core, int opcode);
@@ -1085,6 +1037,15 @@ module dir_slice_tb;
     wait_idle({what, " release"});
   endtask
 
+  // Check that the slice stopped on a held link after using exactly its depth, then release the link
+  task automatic drain_full_link(int link, string what);
+    wait_stopped(what);
+    if (rx_available[link] != 0 || rx_held[link] != rx_depth[link])
+      fail($sformatf("%s: the slice sent %0d flits on %0d credits", what, rx_held[link], rx_depth[link]));
+    release_hold(link);
+    wait_idle(what);
+  endtask
+
   // Wait until no flit has left the slice for a while
   task automatic wait_stopped(string what, int quiet = 80);
     longint start = cycle;
@@ -1129,6 +1090,17 @@ module dir_slice_tb;
     traffic_cores.delete();
     for (int c = 0; c < count; c++)
       traffic_cores.push_back(first + c);
+  endfunction
+
+  // Traffic of the first cores and the last two, with random reserved bits and idle flits
+  function automatic void noisy_traffic(int cores, int rate, int rejects);
+    use_cores(0, cores);
+    traffic_cores.push_back(62);
+    traffic_cores.push_back(63);
+    traffic_rate = rate;
+    reject_rate = rejects;
+    reserved_random = 1;
+    idle_garbage = 1;
   endfunction
 
   // Random traffic for a number of cycles, then quiet
@@ -1253,7 +1225,7 @@ module dir_slice_tb;
         @(posedge core_clk);
       wait_cycles(12);
       ticket = enqueue(addr, 3, OP_GETM, cycle + 2);
-      while (!(sent_txn.exists(ticket) && sent_txn[ticket].gnt_seen))
+      while (!granted(ticket))
         @(posedge core_clk);
       t = sent_txn[ticket];
       latency = int'(t.inv_cycle - t.arrival);
@@ -1262,9 +1234,7 @@ module dir_slice_tb;
         worst = latency;
       if (!t.inv_seen || latency > 10)
         fail($sformatf("latency: bank %0d takes %0d cycles with other entries in flight", bank, latency));
-      llc_hold_addr.delete();
-      llc_release(0, 1);
-      wait_idle("latency with reads in flight");
+      release_reads("latency with reads in flight", 5000);
     end
     $display("FIGURE invalidation_latency_cycles %0d", worst);
 
@@ -1463,13 +1433,7 @@ module dir_slice_tb;
     $display("bench: protocol: random traffic on hot sets");
     banks = '{2, 5};
     fill_pool(banks, 3, 11, 24'h080, 30);
-    use_cores(0, 6);
-    traffic_cores.push_back(62);
-    traffic_cores.push_back(63);
-    traffic_rate = 60;
-    reject_rate = 3;
-    reserved_random = 1;
-    idle_garbage = 1;
+    noisy_traffic(6, 60, 3);
     set_delays(8, 6, 0, 10, 3);
     run_traffic("protocol", 3000);
     $display("bench: protocol: %0d invalidations, %0d forwards, %0d grants", model.invalidations,
@@ -1510,11 +1474,7 @@ module dir_slice_tb;
     int        previous;
     $display("bench: hazards: bank %0d, a hit in entry %0d on a slow LLC and eight misses to its set", bank,
              fillers);
-    for (int i = 0; i < 8; i++) begin
-      lines.push_back(line_addr(24'h420 + i, 8'ha0 + bank, bank));
-      send(lines[i], 1, OP_GETS);
-    end
-    wait_idle("full set");
+    fill_set(lines, 24'h420, 8'ha0 + bank, bank, "full set");
     hold_fillers(bank, fillers, 24'h4a0, 8'hb0);
     hit = lines[(bank + 5) % 8];
     llc_hold_addr.push_back(hit);
@@ -1527,9 +1487,7 @@ module dir_slice_tb;
     wait_backinvs(previous + 8, "misses around a held way");
     if (sent_txn[k].gnt_seen)
       fail("the held hit was granted before its completion");
-    llc_hold_addr.delete();
-    llc_release(0, 1);
-    wait_idle("held hit");
+    release_reads("held hit", 5000);
     row(k, "GetS hit on a slow LLC", 0, 0, 0, 1, GNT_S);
     one(hit, 11, OP_GETM, k);
     row(k, "GetM on the held line", 1, cores_mask('{1, 2}), 0, 1, GNT_M);
@@ -1591,9 +1549,7 @@ module dir_slice_tb;
     foreach (cores[i])
       void'(enqueue(addr, cores[i], opcodes[i]));
     wait_cycles(60);
-    llc_hold_addr.delete();
-    llc_release(0, 1);
-    wait_idle("held chain");
+    release_reads("held chain", 5000);
     row(head, "GetM at the head of a chain", 0, 0, 0, 1, GNT_M);
   endtask
 
@@ -1623,36 +1579,29 @@ module dir_slice_tb;
     row(k2, "GetM behind a PutM", 0, 0, 0, 1, GNT_M);
   endtask
 
+  // Hold one link, send a burst from one bank over four sets, and check that the bank uses every credit
+  task automatic one_bank_held_link(int bank, int link, int count, int tag_base, int set_base, int core,
+                                    int opcode);
+    string what = {"one bank, ", rx_name(link), "s"};
+    rx_hold[link] = 1;
+    for (int i = 0; i < count; i++)
+      send(line_addr(tag_base + i, set_base + i % 4, bank), core, opcode);
+    wait_stopped(what);
+    if (rx_available[link] != 0)
+      fail($sformatf("bank %0d stopped with %0d %s credits unused", bank, rx_available[link], rx_name(link)));
+    release_hold(link);
+    wait_idle(what);
+  endtask
+
   // One bank fills its own output queue against each held link in turn
   task automatic one_bank_held_links(int bank);
     $display("bench: hazards: bank %0d alone against each held link", bank);
     for (int i = 0; i < 10; i++)
       send(line_addr(24'h5a0 + i, 8'hf4 + i % 4, bank), 1, OP_GETS);
     wait_idle("one bank setup");
-    rx_hold[INV] = 1;
-    for (int i = 0; i < 10; i++)
-      send(line_addr(24'h5a0 + i, 8'hf4 + i % 4, bank), 2, OP_GETM);
-    wait_stopped("one bank, invalidations");
-    if (rx_available[INV] != 0)
-      fail($sformatf("bank %0d stopped with %0d invalidation credits unused", bank, rx_available[INV]));
-    release_hold(INV);
-    wait_idle("one bank, invalidations");
-    rx_hold[GNT] = 1;
-    for (int i = 0; i < 12; i++)
-      send(line_addr(24'h5b0 + i, 8'hf8 + i % 4, bank), 3, OP_PUTS);
-    wait_stopped("one bank, grants");
-    if (rx_available[GNT] != 0)
-      fail($sformatf("bank %0d stopped with %0d grant credits unused", bank, rx_available[GNT]));
-    release_hold(GNT);
-    wait_idle("one bank, grants");
-    rx_hold[FWD] = 1;
-    for (int i = 0; i < 12; i++)
-      send(line_addr(24'h5c0 + i, 8'hfc + i % 4, bank), 4, OP_GETS);
-    wait_stopped("one bank, forwards");
-    if (rx_available[FWD] != 0)
-      fail($sformatf("bank %0d stopped with %0d forward credits unused", bank, rx_available[FWD]));
-    release_hold(FWD);
-    wait_idle("one bank, forwards");
+    one_bank_held_link(bank, INV, 10, 24'h5a0, 8'hf4, 2, OP_GETM);
+    one_bank_held_link(bank, GNT, 12, 24'h5b0, 8'hf8, 3, OP_PUTS);
+    one_bank_held_link(bank, FWD, 12, 24'h5c0, 8'hfc, 4, OP_GETS);
   endtask
 
   // A put needs no way, so it is answered while every way of its set is held
@@ -1684,9 +1633,7 @@ module dir_slice_tb;
       fail("a put to a set with every way held was not answered");
     if (!sent_txn.exists(miss) || sent_txn[miss].gnt_seen || sent_txn[miss].fwd_seen)
       fail("a miss to a set with every way held did not wait");
-    llc_hold_addr.delete();
-    llc_release(0, 1);
-    wait_idle("held set");
+    release_reads("held set", 5000);
     row(miss, "GetS miss that waited for a way", 0, 0, 0, 1, GNT_S);
   endtask
 
@@ -1779,11 +1726,7 @@ module dir_slice_tb;
     rx_hold[INV] = 1;
     for (int i = 0; i < 12; i++)
       send(spread_line(i, 24'h600, 60), 2, OP_GETM);
-    wait_stopped("invalidation link");
-    if (rx_available[INV] != 0 || rx_held[INV] != rx_depth[INV])
-      fail($sformatf("invalidation link: the slice sent %0d flits on %0d credits", rx_held[INV], rx_depth[INV]));
-    release_hold(INV);
-    wait_idle("invalidation link");
+    drain_full_link(INV, "invalidation link");
 
     $display("bench: hazards: grant credits withheld");
     rx_hold[GNT] = 1;
@@ -1791,21 +1734,13 @@ module dir_slice_tb;
       void'(enqueue_raw(spread_line(i, 24'h610, 60) ^ 40'h3, 5, OP_GETS));
     for (int i = 0; i < 6; i++)
       send(spread_line(i, 24'h620, 60), 6, OP_PUTS);
-    wait_stopped("grant link");
-    if (rx_available[GNT] != 0 || rx_held[GNT] != rx_depth[GNT])
-      fail($sformatf("grant link: the slice sent %0d flits on %0d credits", rx_held[GNT], rx_depth[GNT]));
-    release_hold(GNT);
-    wait_idle("grant link");
+    drain_full_link(GNT, "grant link");
 
     $display("bench: hazards: forward credits withheld");
     rx_hold[FWD] = 1;
     for (int i = 0; i < 14; i++)
       send(spread_line(i, 24'h630, 60), 7, OP_GETS);
-    wait_stopped("forward link");
-    if (rx_available[FWD] != 0 || rx_held[FWD] != rx_depth[FWD])
-      fail($sformatf("forward link: the slice sent %0d flits on %0d credits", rx_held[FWD], rx_depth[FWD]));
-    release_hold(FWD);
-    wait_idle("forward link");
+    drain_full_link(FWD, "forward link");
 
     credit_stop_check("hazards", 24'h640, 64, 12);
     check_registers("hazards");
@@ -1820,6 +1755,17 @@ module dir_slice_tb;
     csr_write_register(16'h044, value);
     model.ecc_inject = value;
     csr_expect(16'h044, value, "ECC_INJECT armed");
+  endtask
+
+  // Clear a capture register through its RW1C bit 31, in the slice and in the model
+  task automatic clear_ecc_capture();
+    csr_write_register(16'h028, 32'h8000_0000);
+    model.ecc_capture = 0;
+  endtask
+
+  task automatic clear_reject_info();
+    csr_write_register(16'h038, 32'h8000_0000);
+    model.clear_reject();
   endtask
 
   // A lookup of an injected set; the model learns of the error first
@@ -1900,8 +1846,7 @@ module dir_slice_tb;
     csr_expect(16'h028, capture_value(6, 60, 0), "ECC_CAPTURE keeps the first error");
     csr_write_register(16'h028, 32'h7fff_ffff);
     csr_expect(16'h028, capture_value(6, 60, 0), "ECC_CAPTURE after writing 0 to bit 31");
-    csr_write_register(16'h028, 32'h8000_0000);
-    model.ecc_capture = 0;
+    clear_ecc_capture();
     csr_expect(16'h028, 32'h0, "ECC_CAPTURE after the clear");
     lookup_with_error(1, 1, 70, line_addr(24'ha02, 70, 1), 4, OP_GETS, k);
     csr_expect(16'h028, capture_value(1, 70, 0), "ECC_CAPTURE of the next error");
@@ -1921,8 +1866,7 @@ module dir_slice_tb;
     way0 = line_addr(24'hb00, 80, 2);
     share_line(way0, '{1, 2});
     wait_idle("alias setup");
-    csr_write_register(16'h038, 32'h8000_0000);
-    model.clear_reject();
+    clear_reject_info();
     alias_addr = {way0[39:5], slice_id ^ 5'h10};
     k = enqueue_raw(alias_addr, 3, OP_GETM);
     wait_idle("alias GetM");
@@ -1937,8 +1881,7 @@ module dir_slice_tb;
     csr_expect(16'h038, model.reject_info, "REJECT_INFO keeps the first reject");
     csr_write_register(16'h038, 32'h7fff_ffff);
     csr_expect(16'h038, model.reject_info, "REJECT_INFO after writing 0 to bit 31");
-    csr_write_register(16'h038, 32'h8000_0000);
-    model.clear_reject();
+    clear_reject_info();
     csr_expect(16'h038, 32'h0, "REJECT_INFO after the clear");
     csr_expect(16'h034, 32'h0, "REJECT_ADDRESS after the clear");
     one(way0, 4, OP_GETM, k);
@@ -1956,8 +1899,7 @@ module dir_slice_tb;
     check_registers("errors");
 
     $display("bench: errors: an error in every bank, on sets of varied index bits");
-    csr_write_register(16'h028, 32'h8000_0000);
-    model.ecc_capture = 0;
+    clear_ecc_capture();
     for (int bank = 0; bank < 8; bank++) begin
       int        set = int'(8'ha5 ^ 8'(bank * 8'h3b));
       bit        double_error = bank % 2 == 1 || bank == 4;
@@ -1970,8 +1912,7 @@ module dir_slice_tb;
         model.lose_way(first, 1, first);
         lookup_with_error(1, bank, set, line_addr(24'he10 + bank, set, bank), 3, OP_GETS, k);
         csr_expect(16'h028, capture_value(bank, set, 0), $sformatf("ECC_CAPTURE of bank %0d", bank));
-        csr_write_register(16'h028, 32'h8000_0000);
-        model.ecc_capture = 0;
+        clear_ecc_capture();
       end else begin
         lookup_with_error(0, bank, set, first, 3, OP_GETS, k);
         row(k, "GetS hit on a corrected way", 0, 0, 0, 1, GNT_S);
@@ -1995,8 +1936,7 @@ module dir_slice_tb;
     lookup_with_error(1, 0, 33, way0, 4, OP_GETS, k);
     row(k, "GetS to the line lost in the uncorrectable way", 0, 0, 0, 1, GNT_S);
     csr_expect(16'h024, model.ecc_double, "ECC_DOUBLE after bank 0");
-    csr_write_register(16'h028, 32'h8000_0000);
-    model.ecc_capture = 0;
+    clear_ecc_capture();
 
     $display("bench: errors: core reset returns the uncorrectable way");
     core_reset(CORE_RESET_CYCLES, 0, 0);
@@ -2132,7 +2072,7 @@ module dir_slice_tb;
               @(posedge cfg_clk);
             repeat (4) @(posedge cfg_clk);
             csr_expect(16'h000, ID_VALUE, "ID in core reset");
-            csr_expect(16'h004, {19'd0, 5'(model.entries), 3'd0, slice_id}, "CONFIG in core reset");
+            csr_expect(16'h004, expected_register(16'h004), "CONFIG in core reset");
             csr_expect(16'h008, 32'h1, "STATUS in core reset");
             csr_read(16'h044, value);
             if (value != 0)
@@ -2156,7 +2096,7 @@ module dir_slice_tb;
       wait_links_up("core reset in traffic");
       if (i == 4) begin
         reset_traffic(24'h100 * (i + 1), 100);
-        csr_expect(16'h004, {19'd0, 5'(model.entries), 3'd0, slice_id}, "CONFIG after a new slice_id");
+        csr_expect(16'h004, expected_register(16'h004), "CONFIG after a new slice_id");
         traffic_on = 1;
       end else if (first_request_cycle != first_credit_cycle + 1) begin
         fail($sformatf("the first request after core reset left %0d cycles after the first credit",
@@ -2258,14 +2198,7 @@ module dir_slice_tb;
     base_forwards = model.forwards;
     base_rejects = model.rejects;
     base_llc_errors = model.llc_errors;
-    history_request_left.delete();
-    history_request_sent.delete();
-    history_inv.delete();
-    history_gnt.delete();
-    history_fwd.delete();
-    history_llc_error.delete();
-    history_reject.delete();
-    history_reject_grant.delete();
+    clear_history();
     keep_history = 1;
   endfunction
 
@@ -2420,14 +2353,12 @@ module dir_slice_tb;
     check_registers("registers after traffic");
 
     $display("bench: registers: reject capture cleared and taken again");
-    csr_write_register(16'h038, 32'h8000_0000);
-    model.clear_reject();
+    clear_reject_info();
     check_registers("after clearing REJECT_INFO");
     k = enqueue_raw(line_addr(24'h777, 9, 6) ^ 40'h8, 33, OP_PUTM);
     wait_idle("reject after the clear");
     check_registers("after a new reject");
-    csr_write_register(16'h038, 32'h8000_0000);
-    model.clear_reject();
+    clear_reject_info();
     llc_error_rate = 0;
     check_registers("registers at the end");
   endtask
@@ -2443,13 +2374,7 @@ module dir_slice_tb;
         for (int copy = 0; copy < 6; copy++)
           pool[bank].push_back(line_addr(24'h940 + l, 18, bank));
     end
-    use_cores(0, 24);
-    traffic_cores.push_back(62);
-    traffic_cores.push_back(63);
-    traffic_rate = 100;
-    reject_rate = 2;
-    reserved_random = 1;
-    idle_garbage = 1;
+    noisy_traffic(24, 100, 2);
     set_delays(12, 4, 0, 120, 2);
     run_traffic("tables with slow reads", 4000);
     set_delays(3, 2, 0, 6, 0);
@@ -2518,13 +2443,14 @@ module dir_slice_tb;
   endfunction
 
   // Eight lines of one set in S of core 1, nothing left in flight
-  task automatic fill_set(ref bit [39:0] lines[$], input int tag_base, int set, int bank);
+  task automatic fill_set(ref bit [39:0] lines[$], input int tag_base, int set, int bank,
+                          string what = "set fill");
     lines.delete();
     for (int i = 0; i < 8; i++) begin
       lines.push_back(line_addr(tag_base + i, set, bank));
       send(lines[i], 1, OP_GETS);
     end
-    wait_idle("set fill");
+    wait_idle(what);
   endtask
 
   // Hits of core 2 on held reads, one per line given
@@ -2536,10 +2462,10 @@ module dir_slice_tb;
     wait_forward(last, "held hits");
   endtask
 
-  task automatic release_reads(string what);
+  task automatic release_reads(string what, int timeout = 10000);
     llc_hold_addr.delete();
     llc_release(0, 1);
-    wait_idle(what, 10000);
+    wait_idle(what, timeout);
   endtask
 
   // PutS of a core that does not hold the line, and a GetS a few cycles behind it
@@ -2774,11 +2700,11 @@ module dir_slice_tb;
   endtask
 
   // Read to core latency of a lone miss, the reference for the cases below
-  task automatic measure_lone_miss(int bank);
+  task automatic measure_lone_miss(string test, int bank);
     int k;
     one(line_addr(24'h6f0, 8'hf0, bank), 4, OP_GETS, k);
     lone_latency = int'(sent_txn[k].fwd_cycle - sent_txn[k].arrival);
-    $display("bench: races: a lone miss reads to core %0d cycles after its request", lone_latency);
+    $display("bench: %s: a lone miss reads to core %0d cycles after its request", test, lone_latency);
   endtask
 
   function automatic void expect_lone_latency(int ticket, string what);
@@ -2841,11 +2767,7 @@ module dir_slice_tb;
     rx_hold[FWD] = 1;
     for (int i = 0; i < count; i++)
       send(line_addr(tag_base + i, set_base + i % 4, bank), 2, OP_GETS);
-    wait_stopped("table forwards");
-    if (rx_available[FWD] != 0 || rx_held[FWD] != rx_depth[FWD])
-      fail($sformatf("table forwards: the slice sent %0d flits on %0d credits", rx_held[FWD], rx_depth[FWD]));
-    release_hold(FWD);
-    wait_idle("table forwards");
+    drain_full_link(FWD, "table forwards");
   endtask
 
   task automatic test_races();
@@ -2879,7 +2801,7 @@ module dir_slice_tb;
     put_behind_hit(1, 0, 24'hf80, 8'h88);
     put_behind_hit(6, entries - 11, 24'hfc0, 8'h8c);
 
-    measure_lone_miss(6);
+    measure_lone_miss("races", 6);
     $display("bench: races: a put that missed in every entry position, then a miss to its set");
     for (int extra = 0; extra <= entries - 10; extra++) begin
       put_miss_then_miss(6, extra, 24'h1000 + extra * 16, 8'ha0 + extra);
@@ -2980,15 +2902,12 @@ module dir_slice_tb;
   endtask
 
   task automatic test_holds();
-    int k;
     reset_knobs();
     set_delays(3, 2, 0, 3, 0);
     log_flits = 1;
 
     $display("bench: holds: a lone miss in bank 0");
-    one(line_addr(24'h6f0, 8'hf0, 0), 4, OP_GETS, k);
-    lone_latency = int'(sent_txn[k].fwd_cycle - sent_txn[k].arrival);
-    $display("bench: holds: a lone miss reads to core %0d cycles after its request", lone_latency);
+    measure_lone_miss("holds", 0);
 
     // Sweep the waiter and the held entries over the table
     for (int offset = 0; offset < 3; offset++)
@@ -2998,6 +2917,12 @@ module dir_slice_tb;
     check_registers("holds");
   endtask
 
+  // Depths of the links into the bench and the watchdog of a run
+  function automatic void run_settings(int inv, int gnt, int fwd, longint watchdog);
+    set_depths(inv, gnt, fwd);
+    watchdog_cycles = watchdog;
+  endfunction
+
   // Test settings that the power-up reset already needs
   task automatic configure_test();
     tx_depth[REQ] = 8;
@@ -3006,52 +2931,21 @@ module dir_slice_tb;
     partner_skew[MESH] = 0;
     partner_skew[LLC] = 0;
     case (test_name)
-      "workload": begin
-        set_depths(20, 31, 24);
-        watchdog_cycles = 20000;
-      end
-      "latency": begin
-        set_depths(8, 8, 8);
-        watchdog_cycles = 12000;
-      end
-      "protocol": begin
-        set_depths(4, 6, 5);
-        watchdog_cycles = 40000;
-      end
-      "hazards": begin
-        set_depths(5, 9, 7);
-        watchdog_cycles = 40000;
-      end
-      "errors": begin
-        set_depths(6, 8, 6);
-        watchdog_cycles = 40000;
-      end
+      "workload": run_settings(20, 31, 24, 20000);
+      "latency": run_settings(8, 8, 8, 12000);
+      "protocol": run_settings(4, 6, 5, 40000);
+      "hazards": run_settings(5, 9, 7, 40000);
+      "errors": run_settings(6, 8, 6, 40000);
       "resets": begin
-        set_depths(3, 4, 2);
+        run_settings(3, 4, 2, 80000);
         partner_skew[MESH] = 3;
         partner_skew[LLC] = -2;
-        watchdog_cycles = 80000;
       end
-      "registers": begin
-        set_depths(8, 10, 8);
-        watchdog_cycles = 60000;
-      end
-      "tables": begin
-        set_depths(6, 8, 6);
-        watchdog_cycles = 40000;
-      end
-      "races": begin
-        set_depths(6, 8, 6);
-        watchdog_cycles = 60000;
-      end
-      "holds": begin
-        set_depths(6, 8, 6);
-        watchdog_cycles = 60000;
-      end
-      default: begin
-        set_depths(8, 8, 8);
-        watchdog_cycles = 1000;
-      end
+      "registers": run_settings(8, 10, 8, 60000);
+      "tables": run_settings(6, 8, 6, 40000);
+      "races": run_settings(6, 8, 6, 60000);
+      "holds": run_settings(6, 8, 6, 60000);
+      default: run_settings(8, 8, 8, 1000);
     endcase
   endtask
 
@@ -3115,15 +3009,7 @@ module dir_slice_tb;
     csr_write = 1'b0;
     csr_addr = '0;
     csr_wdata = '0;
-    mesh_req_valid = 1'b0;
-    mesh_req_flit = '0;
-    mesh_ack_valid = 1'b0;
-    mesh_ack_flit = '0;
-    llc_cpl_valid = 1'b0;
-    llc_cpl_flit = '0;
-    mesh_inv_credit = 1'b0;
-    mesh_gnt_credit = 1'b0;
-    llc_fwd_credit = 1'b0;
+    idle_links();
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     core_assert_cycle = 0;

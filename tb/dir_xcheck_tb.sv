@@ -40,39 +40,10 @@ module dir_xcheck_tb;
   wire [31:0]  csr_rdata;
 
   dir_slice dut (
-    .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
-    .cfg_clk         (cfg_clk),
-    .cfg_rst_n       (cfg_rst_n),
-    .slice_id        (slice_id),
-    .test_mode       (1'b0),
-    .scan_en         (1'b0),
-    .scan_in         (17'd0),
-    .scan_out        (scan_out),
-    .mesh_req_valid  (mesh_req_valid),
-    .mesh_req_flit   (mesh_req_flit),
-    .mesh_req_credit (mesh_req_credit),
-    .mesh_ack_valid  (mesh_ack_valid),
-    .mesh_ack_flit   (mesh_ack_flit),
-    .mesh_ack_credit (mesh_ack_credit),
-    .mesh_inv_valid  (mesh_inv_valid),
-    .mesh_inv_flit   (mesh_inv_flit),
-    .mesh_inv_credit (mesh_inv_credit),
-    .mesh_gnt_valid  (mesh_gnt_valid),
-    .mesh_gnt_flit   (mesh_gnt_flit),
-    .mesh_gnt_credit (mesh_gnt_credit),
-    .llc_fwd_valid   (llc_fwd_valid),
-    .llc_fwd_flit    (llc_fwd_flit),
-    .llc_fwd_credit  (llc_fwd_credit),
-    .llc_cpl_valid   (llc_cpl_valid),
-    .llc_cpl_flit    (llc_cpl_flit),
-    .llc_cpl_credit  (llc_cpl_credit),
-    .csr_req         (csr_req),
-    .csr_write       (csr_write),
-    .csr_addr        (csr_addr),
-    .csr_wdata       (csr_wdata),
-    .csr_ack         (csr_ack),
-    .csr_rdata       (csr_rdata)
+    .test_mode (1'b0),
+    .scan_en   (1'b0),
+    .scan_in   (17'd0),
+    .*
   );
 
   integer core_cycle;

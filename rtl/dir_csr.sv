@@ -116,6 +116,9 @@ module dir_csr #(
 
   logic        capture_valid;
   logic [2:0]  capture_select;
+  logic             double_seen;
+  logic [2:0]       double_bank;
+  logic [7:0][10:0] double_index;
   logic [13:0] capture_fields;
   logic        reject_seen;
   logic        reject_clk;
@@ -340,10 +343,18 @@ module dir_csr #(
     end
   end
 
+  // Register the choice and the indexes before the capture, because the
+  // landing registers stand apart across the hub
+  always_ff @(posedge core_clk) begin
+    double_seen <= ecc_double_landed != 8'd0;
+    double_bank <= capture_select;
+    double_index <= ecc_index_landed;
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       capture_valid <= 1'b0;
-    end else if (ecc_double_landed != 8'd0 && !capture_valid) begin
+    end else if (double_seen && !capture_valid) begin
       capture_valid <= 1'b1;
     end else if (write_strobe && hold_addr == ECC_CAPTURE && hold_clear) begin
       capture_valid <= 1'b0;
@@ -351,8 +362,8 @@ module dir_csr #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (ecc_double_landed != 8'd0 && !capture_valid) begin
-      capture_fields <= {capture_select, ecc_index_landed[capture_select]};
+    if (double_seen && !capture_valid) begin
+      capture_fields <= {double_bank, double_index[double_bank]};
     end
   end
 

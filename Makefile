@@ -20,6 +20,8 @@ help:
 -include tb/bench.mk
 -include flow/flow.mk
 -include flow/slice.mk
+-include flow/scan.mk
+-include flow/own_checks.mk
 
 # Sign-off runs of the function group, each level in its own folder
 SIGNOFF_JOBS ?= 12

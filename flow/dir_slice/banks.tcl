@@ -25,3 +25,4 @@ for { set index 1 } { $index < 8 } { incr index } {
     error "channel B[expr { $index - 1 }]-B$index is $channel um, outside 0 to $limit um"
   }
 }
+

@@ -47,9 +47,11 @@ export IO_CONSTRAINTS = $(SLICE_FLOW)/pins.tcl
 export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
 export PRE_FINAL_REPORT_TCL = $(SLICE_FLOW)/supply_rc.tcl
 
-# No rows in the channels, which carry wires only
+# No rows in the channels, which carry wires only, except under the LLC
+# pins between B3 and B4 for the link's repeaters
 export MACRO_ROWS_HALO_X = 6.5
 export MACRO_ROWS_HALO_Y = 1.08
+export POST_TAPCELL_TCL = $(SLICE_FLOW)/llc_rows.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -61,8 +63,11 @@ export PRE_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/ports.tcl
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/after_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(SLICE_FLOW)/hub_members.tcl
 
-# Let the detailed placer move the LLC link's buffers, which repair leaves
-# over B3 and B4, out from under the hub's fence
+# Buffer the scan enable's net, which the function-mode SDC holds at 0
+export PRE_RESIZE_TCL = $(SLICE_ROOT)/flow/common/free_scan_enable.tcl
+
+# Let the detailed placer move the buffers that repair leaves over the
+# banks into the band
 export DETAIL_PLACEMENT_ARGS = -max_displacement {8000 400}
 
 # Place for wire length and routability only. The placer's timing-driven

@@ -1,0 +1,77 @@
+# Own implementation checks
+
+OWN_WORK ?= $(BUILD)/own_checks
+OWN_THREADS ?= 2
+OWN_CHECKS = python3 scripts/own_checks.py
+
+# Final results of both levels
+OWN_BANK_RESULTS = $(BUILD)/dir_bank/results/asap7/dir_bank/base
+OWN_SLICE_RESULTS = $(BUILD)/dir_slice/results/asap7/dir_slice/base
+OWN_BANK_ODB ?= $(OWN_BANK_RESULTS)/6_final.odb
+OWN_BANK_NETLIST ?= $(OWN_BANK_RESULTS)/6_final.v
+OWN_BANK_SPEF ?= $(OWN_BANK_RESULTS)/6_final.spef
+OWN_TOP_ODB ?= $(OWN_SLICE_RESULTS)/6_final.odb
+OWN_TOP_NETLIST ?= $(OWN_SLICE_RESULTS)/6_final.v
+OWN_TOP_SPEF ?= $(OWN_SLICE_RESULTS)/6_final.spef
+
+# Liberty of each corner, every Vt, and the SRAM's one view
+OWN_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+OWN_VTS = R L SL
+OWN_LIB_NAMES = AO_*_211120.lib.gz INVBUF_*_220122.lib.gz OA_*_211120.lib.gz SEQ_*_220123.lib SIMPLE_*_211120.lib.gz
+own_libs = $(foreach vt,$(OWN_VTS),$(foreach name,$(OWN_LIB_NAMES),$(OWN_LIB_DIR)/asap7sc7p5t_$(subst *,$(vt)VT_$(1)_nldm,$(name))))
+OWN_SLOW_LIBS ?= $(call own_libs,SS) $(OWN_LIB_DIR)/fakeram_256x128.lib
+OWN_FAST_LIBS ?= $(call own_libs,FF) $(OWN_LIB_DIR)/fakeram_256x128.lib
+
+# Sessions and limits
+OWN_CORNERS ?= slow fast
+OWN_MODES ?= func shift
+OWN_FLAT_TIMEOUT ?= 2400
+OWN_FLAT_JOBS ?= 1
+OWN_CLOCK_TRANSITION ?= 70
+OWN_CLOCK_TRANSITION_B0 ?= 50
+OWN_SKEW ?= 100
+
+OWN_SESSIONS = --out $(OWN_WORK) --corners "$(OWN_CORNERS)" --modes "$(OWN_MODES)" \
+  --clock-transition $(OWN_CLOCK_TRANSITION) --clock-transition-b0 $(OWN_CLOCK_TRANSITION_B0)
+OWN_FLAT = $(OWN_CHECKS) flat $(OWN_SESSIONS) --jobs $(OWN_FLAT_JOBS) --threads $(OWN_THREADS) \
+  --timeout $(OWN_FLAT_TIMEOUT) --slow-libs "$(OWN_SLOW_LIBS)" --fast-libs "$(OWN_FAST_LIBS)" \
+  --top-netlist $(OWN_TOP_NETLIST) --bank-netlist $(OWN_BANK_NETLIST) \
+  --top-spef $(OWN_TOP_SPEF) --bank-spef $(OWN_BANK_SPEF)
+OWN_TIMING = $(OWN_CHECKS) timing $(OWN_SESSIONS)
+OWN_CLOCKS = $(OWN_CHECKS) clocks $(OWN_SESSIONS) --skew-limit $(OWN_SKEW)
+OWN_AREA_BANK = $(OWN_CHECKS) area --out $(OWN_WORK) --threads $(OWN_THREADS) --level bank --odb $(OWN_BANK_ODB)
+OWN_AREA_SLICE = $(OWN_CHECKS) area --out $(OWN_WORK) --threads $(OWN_THREADS) --level slice --odb $(OWN_TOP_ODB)
+
+.PHONY: own-flat own-timing own-clocks own-area own-area-bank own-area-slice own-checks own-checks-test
+
+# Flat sessions of the slice, one for each corner and mode
+own-flat:
+	$(OWN_FLAT)
+
+own-timing: own-flat
+	$(OWN_TIMING)
+
+own-clocks: own-flat
+	$(OWN_CLOCKS)
+
+own-area-bank:
+	$(OWN_AREA_BANK)
+
+own-area-slice:
+	$(OWN_AREA_SLICE)
+
+own-area: own-area-bank own-area-slice
+
+# Run every check to its verdict, even after a miss
+own-checks:
+	@status=0; \
+	$(OWN_FLAT) || status=1; \
+	$(OWN_TIMING) || status=1; \
+	$(OWN_CLOCKS) || status=1; \
+	$(OWN_AREA_BANK) || status=1; \
+	$(OWN_AREA_SLICE) || status=1; \
+	if [ $$status -ne 0 ]; then echo "own-checks: FAIL"; exit 1; fi; \
+	echo "own-checks: PASS"
+
+own-checks-test:
+	@OWN_WORK=$(OWN_WORK) OWN_SLOW_LIBS="$(OWN_SLOW_LIBS)" OWN_FAST_LIBS="$(OWN_FAST_LIBS)" scripts/own_checks_test.sh

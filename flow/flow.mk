@@ -11,20 +11,25 @@ BANK_RESULTS = $(BANK_WORK)/results/asap7/dir_bank/base
 BANK_CPUS ?= 0-7
 
 # The platform's list, given on the command line because the platform sets
-# it with a plain assignment. ICG cells and the HB hold cells come off it,
-# and DFFHQx4, which has no scan twin, goes on.
+# it with a plain assignment. ICG cells come off it, and DFFHQx4, which has
+# no scan twin, goes on. The HB delay cells stay on it up to placement,
+# where repair_design would take them for buffers, and come off it for
+# hold repair from the clock tree on.
 BANK_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* HAxp*_ASAP7* SDF* DFFHQx4*
+BANK_HOLD_CELLS = HB*_ASAP7*
 
-BANK_ORFS = taskset -c $(BANK_CPUS) $(MAKE) --no-print-directory \
+bank_orfs = taskset -c $(BANK_CPUS) $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile -f $(ROOT)/flow/dir_bank/stages.mk \
   DESIGN_CONFIG=$(ROOT)/flow/dir_bank/config.mk WORK_HOME=$(BANK_WORK) \
-  NUM_CORES=8 DONT_USE_CELLS="$(BANK_DONT_USE)"
+  NUM_CORES=8 DONT_USE_CELLS="$(1)"
+BANK_ORFS = $(call bank_orfs,$(BANK_DONT_USE) $(BANK_HOLD_CELLS))
+BANK_ORFS_CLOCKED = $(call bank_orfs,$(BANK_DONT_USE))
 
 # Stage of the checks and the early sign-off run: gpl or placed
 BANK_STAGE ?= gpl
 BANK_ODB = $(BANK_WORK)/$(BANK_STAGE).odb
 
-.PHONY: bank-synth bank-floorplan bank-gpl bank-place bank-report bank-route check-placed check-floorplan early-bank
+.PHONY: bank-synth bank-floorplan bank-gpl bank-place bank-report bank-route bank-cts bank-groute bank-droute bank-final check-placed check-floorplan early-bank
 
 # Remove a stage's results after a change of its settings, so that make
 # restarts there: bank-clean-synth, bank-clean-floorplan, bank-clean-place
@@ -45,14 +50,16 @@ bank-gpl:
 	$(BANK_ORFS) 3_3_place_gp
 	cp $(BANK_RESULTS)/3_3_place_gp.odb $(BANK_WORK)/gpl.odb
 
-# Setup repair follows detailed placement and writes placed.odb. The repair
-# is bounded to 30 minutes.
+# Setup repair follows detailed placement and writes placed.odb, which then
+# stands in for ORFS's 3_place.odb as the clock tree's input. The repair is
+# bounded to 30 minutes.
 bank-place:
 	$(BANK_ORFS) place
 	cp $(BANK_RESULTS)/2_floorplan.odb $(BANK_WORK)/floorplan.odb
 	cp $(BANK_RESULTS)/3_3_place_gp.odb $(BANK_WORK)/gpl.odb
 	timeout 30m $(BANK_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/repair_place.tcl RUN_LOG_NAME_STEM=3_6_place_repair \
-	  REPAIR_INPUT_ODB=$(BANK_RESULTS)/3_place.odb REPAIR_OUTPUT_ODB=$(BANK_WORK)/placed.odb REPORT_DIR=$(BANK_WORK)
+	  REPAIR_INPUT_ODB=$(BANK_RESULTS)/3_5_place_dp.odb REPAIR_OUTPUT_ODB=$(BANK_WORK)/placed.odb REPORT_DIR=$(BANK_WORK)
+	cp $(BANK_WORK)/placed.odb $(BANK_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory bank-report
 
 # Slow-corner setup, the worst paths and a picture of the placed bank
@@ -64,6 +71,24 @@ bank-report:
 bank-route:
 	timeout 30m $(BANK_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/route_global.tcl RUN_LOG_NAME_STEM=3_route \
 	  ROUTE_ODB=$(BANK_WORK)/placed.odb REPORT_DIR=$(BANK_WORK)
+
+# Clock tree, then setup and hold repair, from placed.odb
+bank-cts:
+	timeout 45m $(BANK_ORFS_CLOCKED) cts
+
+# Global route, detailed route and the GDS. Each stage keeps its database
+# in the results folder, and make restarts from the first one whose inputs
+# changed.
+bank-groute:
+	timeout 30m $(BANK_ORFS_CLOCKED) grt
+
+bank-droute:
+	timeout 90m $(BANK_ORFS_CLOCKED) route
+
+bank-final:
+	timeout 45m $(BANK_ORFS_CLOCKED) finish
+	cp $(BANK_RESULTS)/6_final.odb $(BANK_WORK)/final.odb
+	cp $(BANK_RESULTS)/6_final.gds $(BANK_WORK)/final.gds
 
 # Constraints, macros and supplies of the placed bank, one mode at a time
 check-placed:

@@ -32,6 +32,7 @@ module dir_sharer_array (
   logic [3:0] stage_d_sram;
   logic [3:0] stage_d_flag_sram;
   logic [3:0] stage_d_upper;
+  logic [1:0] stage_d_half;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -58,13 +59,16 @@ module dir_sharer_array (
         stage_d_upper[k] <= read_way[0];
       end
     end
+    for (int p = 0; p < 2; p++) begin
+      if (read_way[2] == 1'(p)) begin
+        stage_d_half[p] <= read_way[0];
+      end
+    end
   end
 
   // Sharer SRAM k holds ways 2k and 2k+1
   logic [3:0][127:0] read_data;
-  logic [127:0]      write_row;
-  logic [127:0]      selected_row;
-  logic [127:0]      new_row;
+  logic [1:0][127:0] write_row;
   logic [63:0]       requester;
   logic [63:0]       base;
   logic [63:0]       updated;
@@ -87,7 +91,7 @@ module dir_sharer_array (
     .chip_enable(sram_read[0] | sram_write[0]),
     .write_enable(sram_write[0]),
     .address(sram_address),
-    .write_data(write_row),
+    .write_data(write_row[0]),
     .read_data(read_data[0])
   );
 
@@ -96,7 +100,7 @@ module dir_sharer_array (
     .chip_enable(sram_read[1] | sram_write[1]),
     .write_enable(sram_write[1]),
     .address(sram_address),
-    .write_data(write_row),
+    .write_data(write_row[0]),
     .read_data(read_data[1])
   );
 
@@ -105,7 +109,7 @@ module dir_sharer_array (
     .chip_enable(sram_read[2] | sram_write[2]),
     .write_enable(sram_write[2]),
     .address(sram_address),
-    .write_data(write_row),
+    .write_data(write_row[1]),
     .read_data(read_data[2])
   );
 
@@ -114,20 +118,22 @@ module dir_sharer_array (
     .chip_enable(sram_read[3] | sram_write[3]),
     .write_enable(sram_write[3]),
     .address(sram_address),
-    .write_data(write_row),
+    .write_data(write_row[1]),
     .read_data(read_data[3])
   );
 
-  // Select the row that was read, one pair of SRAMs at a time, so that one
-  // row leaves each pin channel. The other macros drive unknown data.
+  // Select the row that was read and its way's half beside each pair, so
+  // that only one 64-bit vector leaves each pin channel. The other macros
+  // drive unknown data.
   logic [1:0][127:0] pair_row;
+  logic [1:0][63:0]  pair_vector;
 
   for (genvar p = 0; p < 2; p++) begin : g_pair
     assign pair_row[p] = ({128{stage_d_sram[2 * p]}} & read_data[2 * p]) | ({128{stage_d_sram[2 * p + 1]}} & read_data[2 * p + 1]);
+    assign pair_vector[p] = stage_d_half[p] ? pair_row[p][127:64] : pair_row[p][63:0];
   end
 
-  assign selected_row = pair_row[0] | pair_row[1];
-  assign sharers = stage_d_way[0] ? selected_row[127:64] : selected_row[63:0];
+  assign sharers = pair_vector[0] | pair_vector[1];
   assign requester = 64'b1 << core;
 
   // Flag a vector with two or more bits set
@@ -164,19 +170,25 @@ module dir_sharer_array (
   // New vector of the way
   assign base = replace ? '0 : sharers;
   assign updated = (base & ~({64{remove}} & requester)) | ({64{replace | add}} & requester);
-  assign new_row = stage_d_way[0] ? {updated, selected_row[63:0]} : {selected_row[127:64], updated};
 
-  logic row_clk;
+  // Write the row back from a register of its own pair, which keeps the
+  // half that did not change inside the pair's channel
+  for (genvar p = 0; p < 2; p++) begin : g_write
+    logic         row_clk;
+    logic [127:0] new_row;
 
-  dir_clock_gate u_row_gate (
-    .clk(core_clk),
-    .enable(stage_d_read),
-    .test_enable(scan_en),
-    .gated_clk(row_clk)
-  );
+    assign new_row = stage_d_half[p] ? {updated, pair_row[p][63:0]} : {pair_row[p][127:64], updated};
 
-  always_ff @(posedge row_clk) begin
-    write_row <= new_row;
+    dir_clock_gate u_row_gate (
+      .clk(core_clk),
+      .enable(stage_d_sram[2 * p] | stage_d_sram[2 * p + 1]),
+      .test_enable(scan_en),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      write_row[p] <= new_row;
+    end
   end
 
 endmodule

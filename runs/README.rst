@@ -32,9 +32,21 @@ S3     dir_slice, hub region and     work tree    placed      -2,454.2   -618,32
        band repeaters                (fd04f42)
 S4     dir_slice, S3 with setup      e56111a      placed and  -977.4     -132,036    not run   GPL 0.098     --   1,221.9 x 183.1   slice_placement.rst
        repair after placement                     repaired
+B6     dir_bank, one write-back      work tree    placed and  -0.1       -0.1        not run   GRT 26,078    --   142.3 x 162.8,    bank_placement.rst
+       register per SRAM pair        (5971b3e)    repaired                                                        53.4%
+S5     dir_slice, registered         work tree    placed and  -186.2     -1,319.1    not run   --            --   1,221.9 x 183.1   slice_placement.rst
+       egress grants, LLC            (0eeff5c)    repaired
+       channel repeaters
+S6     dir_slice, S5 with the        work tree    placed and  -37.1      -118.3      not run   --            --   1,221.9 x 183.1   slice_placement.rst
+       capture and scan port         (5971b3e)    repaired
+       fixes
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
-B5 is the bank's current result. Its global route (GRT) overflow is the
+S6 is the top's current placement and B6 the bank's, whose views the top
+has not used yet (S6 read the views of B5).
+
+B5 and B6 are the bank's placements. Its global route (GRT) overflow is the
 router's total after `make bank-route`, most of it in gcells over the SRAMs;
 the pin channels hold 209 (sharer 0 and 1), 2,816 (tag) and 0 (sharer 2 and
-3). The target of no overflow in the pin channels is not met.
+3) in B5, and 142, 2,155 and 0 in B6. The target of no overflow in the pin
+channels is not met.

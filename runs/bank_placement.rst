@@ -55,6 +55,50 @@ The outline of B5 was derived again for 22 entries from a trial placement:
 (1.05 x 3785.9 + 91.8 + 8426.9) / 0.54 = 23,137 um2, so 162.81 um at the
 fixed width of 142.344 um.
 
+Congestion of B5 and channel regions (scratch)
+----------------------------------------------
+
+Read by location, all of the overflow of B5 lies below 88 um, most of it
+over the four middle SRAMs, where M2 to M4 are blocked and the gcells have
+no horizontal capacity. About 280 nets join the two sharer channels to the
+tag channel in each direction, nearly all through repair buffers on the
+straight line between the sharer channels. The cause is in the RTL:
+``dir_sharer_array`` had one 128-bit write-back register for all four
+sharer SRAMs, so each row left its pair's channel, was merged with the
+other pair's in the middle, and came back to both channels. No placement
+could keep a pair's read-modify-write inside its channel.
+
+Fences that held each array's logic in its own channel (scratch runs on the
+work tree of 49fa51b) made this worse, and were taken out again:
+
+====================================================  =======================  ============================
+Trial                                                 WNS at placement         Global route overflow
+====================================================  =======================  ============================
+B5                                                    -216.5 ps before repair  42,992 (209 / 2,816 / 0)
+Tag cells in the tag channel, sharer cells in theirs  -1,548.6 ps              not run
+Sharer fences only, merge logic in the east channel   -503.2 ps after repair   68,452 (98 / 1,331 / 14,430)
+====================================================  =======================  ============================
+
+A trial clock tree on B5 (``make do-4_1_cts`` in a scratch folder, 4
+minutes) put the SRAMs' clock pins back on the tree after it was built,
+with one buffer at each channel mouth. The registers' insertion was 261.9 to
+359.1 ps (97.3 ps of skew, the gated branches not balanced) and the SRAMs
+came only 28.6 ps ahead of the registers' mean, against the 50 ps planned.
+Repair after the tree left setup at -361.5 ps. Neither figure is a result
+of the committed flow.
+
+One write-back register per pair (B6)
+-------------------------------------
+
+``dir_sharer_array`` now selects the way's half beside each pair and writes
+the row back from a register of the pair's own, so only one 64-bit vector
+leaves and enters each sharer channel. On the work tree of 5971b3e, with
+the HB cells barred up to placement, the bank placed at -96.1 ps and
+repaired to -0.1 ps (29,187 cells, utilization 53.4%). Global route
+overflow fell from 42,992 to 26,078, and in the pin channels to 142, 2,155
+and 0. The target of no overflow is still missed, and the tag channel is
+now the main one.
+
 Open
 ----
 

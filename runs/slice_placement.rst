@@ -81,14 +81,77 @@ counters and must be cut at a register. The flow reads the function-mode
 SDC, which holds ``scan_en`` and ``test_mode`` by case analysis, so shift
 paths will get no hold repair until a flow SDC leaves them free.
 
+Registered egress grants (S5)
+-----------------------------
+
+The egress arbiters now choose from the next state of the queues, credits
+and priority, and register their grant and a one-hot select of the head
+entry, so the 8:1 flit selection across the hub starts at a register
+(commit 0eeff5c). ``slice_id`` is read through one register. The LLC link's
+pins got rows in the channel between B3 and B4 with a buffer at each pin
+and two BUFx12f repeaters up the channel, because in S4 the port's own
+buffer sat in the hub and drove the whole channel (212 ps at the pins).
+The run was made on the work tree of 0eeff5c with those flow changes.
+
+The invalidation path no longer limits the top. Setup repair ended at
+-186.2 ps, with two families left::
+
+  cells: 36728 of the top's own, 7455.7 um2, without the banks, taps and fill
+  band: middle third 76.8% filled by cells
+  slow corner setup: WNS -186.2 ps, TNS -1319.1 ps
+  -186.2  scan_in[15]  u_egress/g_bank[3].g_entry[3].inv_entry[91]$_DFF_P_/SI
+  -151.9  u_csr/ecc_double_landed[1]$_DFF_P_/QN  u_csr/capture_fields[3]$_DFFE_PP_/D
+
+===============================================  ==========  ==========
+Path group (slow corner)                         S4          S5
+===============================================  ==========  ==========
+invalidation arbiter head to ``inv_flit``        -977 ps     met
+``slice_id`` to the reject counters              -358 ps     met
+``scan_in`` to the first flop of a chain         not listed  -186.2 ps
+double-bit error capture in ``dir_csr``          not listed  -151.9 ps
+bank to hub, worst functional path               above +480  +402.1 ps
+===============================================  ==========  ==========
+
+The scan inputs were timed in function mode against the mesh link's
+budget of 470 ps, although function mode holds ``scan_en`` low. The chains
+start up to 790 um from their west pins. The error capture's priority
+select and index mux joined landing registers that the placer had pulled
+to both ends of the hub.
+
+Two further faults showed in the slew report: the ``csr_rdata`` pins had
+up to 744 ps, because their port buffers stood in the hub and repair
+leaves a port's own net alone, and 2,900 egress pins were between 80 and
+115 ps, above the B0 figure that repair works to but below the A0 limit
+of 120 ps. repair_design took 90 minutes (5,377 s) for 9,457 buffers.
+
+Error capture and scan ports (S6)
+---------------------------------
+
+The double-bit error capture now registers its choice and the indexes a
+cycle ahead (commit f900a71), the function-mode SDC bounds the scan ports
+like the strap, and the west edge's port buffers are moved to their pins
+after global placement. Setup repair widened two of the LLC link's fixed
+pin buffers into each other, so repair.tcl now frees those cells for the
+legalizer, and only the repair step was run again. The placed top meets
+the target of -59 ps::
+
+  cells: 37165 of the top's own, 7589.0 um2, without the banks, taps and fill
+  band: middle third 77.6% filled by cells
+  slow corner setup: WNS -37.1 ps, TNS -118.3 ps
+  -37.1  u_reset/u_core_sync/q$_DFF_PN0_/QN  u_egress/inv_select[28]$_DFF_P_/D
+
+The worst paths run from the core reset synchronizer's output across the
+hub into the arbiters' next-state logic. The top holds 37,165 cells of its
+own, above the ceiling of 30,000: 7,873 bus repeaters, about 9,500 repair
+buffers and 8,192 scan flip-flops. The slew report, read against the B0
+figure of 80 ps that repair works to, still lists egress pins between 80
+and 115 ps. The picture is runs/dir_slice_placed.png.
+
 Open
 ----
 
-* The buses must be buffered by a script of the flow (flow/dir_slice/
-  repeaters.tcl places repeaters in the band) before repair_design, so that
-  repair has only local work left.
+* repair_design takes about 90 minutes of each run of the top.
 * The top's cell count is 32% above the plan. Most of it is dir_egress,
   whose 24 four-deep queues hold about 6,200 flip-flops.
-* Placed timing, the layout picture and the early sign-off run on a placed
-  top are not available yet. CI runs the early sign-off run on the
-  synthesized netlist.
+* The early sign-off run on the placed top has not been made on S6. CI runs
+  it on the synthesized netlist.

@@ -12,6 +12,9 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(FASTROUTE_TCL)
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
 set congestion_file $::env(REPORT_DIR)/route_congestion.rpt
 file delete -force $congestion_file
 set start [clock seconds]

@@ -103,3 +103,13 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx4f_ASAP7_75t_L
 # Hold inside a block reads a few ps worse in flat timing of the slice, so
 # the bank repairs hold to 5 ps above the B0 uncertainty.
 export HOLD_SLACK_MARGIN = 5
+
+# Clock tree
+# The SRAMs come off the clock net for the tree and go back on it after,
+# 50 ps ahead of the registers. Repair after the tree is the hook's, with
+# the sign-off constraints, which the hook reads from BANK_SDC because
+# SDC_FILE is unset in that stage.
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export BANK_SDC = $(ROOT)/constraints/dir_bank/func.sdc

@@ -8,6 +8,13 @@ report_worst_slack -max -digits 1
 
 # Repair setup at the slow corner, then legalize what repair added
 repair_timing_helper -setup
+# Free the LLC link's cells for the legalizer, since repair may have
+# widened them in place
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [$inst getPlacementStatus] eq "FIRM" } {
+    $inst setPlacementStatus PLACED
+  }
+}
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)

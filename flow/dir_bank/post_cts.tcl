@@ -1,0 +1,142 @@
+# dir_bank after the clock tree
+
+set block [ord::get_db_block]
+set flow_dir [file dirname [info script]]
+
+# Time the built tree with the sign-off constraints at the B0 figures
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  source $::env(BANK_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+read_constraints
+
+proc arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+# Find the mean clock arrival at the registers
+set total 0.0
+set registers 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set total [expr {$total + [arrival $pin]}]
+  incr registers
+}
+set register_mean [expr {$total / $registers}]
+
+# Hang each SRAM pair on the register tree
+# One buffer at the mouth of each pin channel drives the pair's clock pins,
+# which face each other there. It is fed from the tree net whose arrival,
+# plus the buffer, is closest to 50 ps ahead of the registers, and a net
+# 1 ps later is worth 0.5 um nearer.
+set lead 50.0
+set buffer_master ""
+set count [dict create]
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    dict incr count [[$inst getMaster] getName]
+  }
+}
+set most 0
+dict for {name number} $count {
+  if {$number > $most} {
+    set buffer_master $name
+    set most $number
+  }
+}
+if {$buffer_master eq ""} {
+  error "post_cts.tcl: the tree has no clkbuf_ buffers"
+}
+set buffer_delays {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $buffer_master && [string match clkbuf_* [$inst getName]]} {
+    lappend buffer_delays [expr {[arrival [get_pins [$inst getName]/Y]] - [arrival [get_pins [$inst getName]/A]]}]
+    if {[llength $buffer_delays] >= 20} break
+  }
+}
+set buffer_delay [expr {[tcl::mathop::+ {*}$buffer_delays] / [llength $buffer_delays]}]
+set target [expr {$register_mean - $lead - $buffer_delay}]
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend srams [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set srams [lsort -integer -index 0 $srams]
+set tree_nets {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set output [$inst findITerm Y]
+    if {[$output getNet] ne "NULL"} {
+      lappend tree_nets [list [$output getNet] [arrival [get_pins [$inst getName]/Y]] {*}[$inst getLocation]]
+    }
+  }
+}
+
+set odb_master [[ord::get_db] findMaster $buffer_master]
+foreach {west east} $srams channel {sharer_01 tag sharer_23} {
+  set west [lindex $west 1]
+  set east [lindex $east 1]
+  set pin_x [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
+  set pin_y [lindex [[$west findITerm clk] getAvgXY] 2]
+
+  set best ""
+  set best_cost 1e9
+  foreach candidate $tree_nets {
+    lassign $candidate net time x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set cost [expr {abs($time - $target) + 2.0 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $candidate
+    }
+  }
+  set source_net [lindex $best 0]
+
+  set buffer [odb::dbInst_create $block $odb_master clkbuf_sram_$channel]
+  $buffer setLocation [expr {$pin_x - [$odb_master getWidth] / 2}] [expr {$pin_y - [$odb_master getHeight]}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_sram_$channel]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $net
+  [$west findITerm clk] connect $net
+  [$east findITerm clk] connect $net
+  puts "post_cts.tcl: $channel SRAMs on [$net getName], fed from [$source_net getName] ([format %.1f [lindex $best 1]] ps)"
+}
+global_connect
+
+# Report the insertion delays
+read_constraints
+proc spread {pins} {
+  set times {}
+  foreach pin $pins {
+    lappend times [arrival $pin]
+  }
+  set times [lsort -real $times]
+  return [list [lindex $times 0] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end]]
+}
+lassign [spread [all_registers -edge_triggered -clock_pins]] low mean high
+puts [format "post_cts.tcl: register insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" $low $high $mean [expr {$high - $low}]]
+lassign [spread [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] -filter "name == clk"]] low sram_mean high
+puts [format "post_cts.tcl: SRAM insertion %.1f to %.1f ps, %.1f ps ahead of the register mean" $low $high [expr {$mean - $sram_mean}]]
+report_clock_skew -setup
+report_clock_skew -hold
+
+# Repair setup and hold with the scan shift paths in view
+source [file join $flow_dir .. common cts_scan_enable.tcl]
+repair_timing_helper
+
+# Legalize the new cells
+detailed_placement
+set violations [check_placement -verbose]
+if {$violations ne "" && $violations != 0} {
+  error "post_cts.tcl: $violations placement violations after repair"
+}
+global_connect
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min

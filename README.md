@@ -11,8 +11,9 @@ slice.
 
 ![Placed dir_bank](runs/dir_bank_placed.png)
 
-The placed bank (run B5 of runs/README.rst): six SRAMs as three facing pairs
-along the south edge, ports on the north edge.
+The placed bank (run B6 of runs/README.rst): six SRAMs as three facing pairs
+along the south edge, ports on the north edge. The placed top is
+runs/dir_slice_placed.png (run S6).
 
 ## Targets and results
 
@@ -20,13 +21,13 @@ along the south edge, ports on the north edge.
 | --- | --- | --- | --- | --- |
 | Throughput, spread traffic | at least 990 requests per 1000 cycles | 1000 | bench `workload` | fd04f42 |
 | Invalidation latency, no contention | at most 10 cycles | 10 (9 with no write due) | bench `latency` | fd04f42 |
-| Bank size | about 22,000 cells | 22,424 at synthesis with 22 entries (23,633 after the timing change), 28,515 placed | B5 | 9e0b7ab |
-| Bank placed setup, SS | WNS no worse than -59 ps | +1.7 ps, TNS 0 | B5 | 9e0b7ab |
-| Bank utilization | 54% | 53.1% | B5 | 9e0b7ab |
+| Bank size | about 22,000 cells | 22,424 at synthesis with 22 entries, 29,187 placed | B6 | work tree of 5971b3e |
+| Bank placed setup, SS | WNS no worse than -59 ps | -0.1 ps, TNS -0.1 ps | B6 | work tree of 5971b3e |
+| Bank utilization | 54% | 53.4% | B6 | work tree of 5971b3e |
 | Bank pin channels | at least 11 um | 14.008 um | B5 | 9e0b7ab |
-| Bank global route in the pin channels | no overflow | 209, 2,816 and 0 (fails) | B5 | 9e0b7ab |
-| Top size | about 15,000 cells (ceiling 30,000) | 24,233 at hierarchical synthesis, 40,090 placed (over the ceiling) | S4 | e56111a |
-| Top placed setup, SS | WNS no worse than -59 ps | -977.4 ps after repair (fails), set by the invalidation arbiter | S4 | e56111a |
+| Bank global route in the pin channels | no overflow | 142, 2,155 and 0 (fails), total 26,078 | B6 | work tree of 5971b3e |
+| Top size | about 15,000 cells (ceiling 30,000) | 19,309 at synthesis, 37,165 placed (over the ceiling) | S6 | work tree of 5971b3e |
+| Top placed setup, SS | WNS no worse than -59 ps | -37.1 ps, TNS -118.3 ps | S6 | work tree of 5971b3e |
 | Slice outline | about 1:7 | 1,221.9 by 183.1 um (6.7 to 1), channels 11.88 um | S2 | fd04f42 |
 | Mutants, slice level | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` | fd04f42 |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` | fd04f42 |
@@ -43,10 +44,15 @@ bank pipeline (`make model`, no error), the RTL at full size, the testbench
 (10 runs, every one passing under the sign-off harness), the constraints of
 both levels and modes, and the bank's placement on its designed floorplan.
 
-Open: the top level's placed timing (S4 misses by 977 ps in dir_egress) and cell count, the bank's global-route congestion in its
-tag pin channel, and everything from the clock tree on (scan chain flush
-simulation, clock trees, routing, GDS, views, full sign-off runs). Nothing
-is signed off. signoff/pending lists what stands open.
+Both levels are placed within the placed-timing target. The scan chains of
+both placed levels flush in simulation (`make scan-flush-bank
+scan-flush-slice`), and `make own-checks` holds the targets that `signoff`
+does not measure.
+
+Open: the top's cell count, the bank's global-route congestion in its tag
+pin channel, and everything from the clock tree on (clock trees, routing,
+GDS, views, full sign-off runs). Nothing is signed off, and no full
+sign-off run has been made yet, so there is no signoff/pending file.
 
 ## Using the repository
 
@@ -64,6 +70,8 @@ package `rumur`).
 | `make model` | both Murphi models (outside CI) |
 | `make bank-synth bank-floorplan bank-gpl bank-place bank-route` | the bank's flow stages |
 | `make bank-abstract slice-synth slice-floorplan slice-place` | the top's flow stages on the bank's views |
+| `make scan-flush-bank scan-flush-slice` | scan shift simulation of the placed levels |
+| `make own-checks` | flat timing, skew, clock transition and area targets beside sign-off |
 | `make pictures` | the layout pictures in runs/ |
 
 `make ci` runs `signoff run --only lock,design,bench,mutants` at both

@@ -124,8 +124,9 @@ or run that covers the finding and its state in this repository.
        1:7.
      - Global route of the placed bank with no overflow in the pin channels,
        and the floorplan script's utilization check. State: utilization
-       passes (53.1%). Global route fails, with an overflow of 209, 2,816
-       and 0 in the three channels and 42,992 in all.
+       passes (53.4%, run B6). Global route fails: with one write-back
+       register per SRAM pair (run B6) the overflow is 142, 2,155 and 0 in
+       the three channels and 26,078 in all (42,992 in run B5).
    * - 11
      - With no area west of B0 and buffers only in 137 um channels, the top
        clock could not reach the B0 clock transition of 50 ps, and about

@@ -140,6 +140,14 @@ the target of -59 ps::
   slow corner setup: WNS -37.1 ps, TNS -118.3 ps
   -37.1  u_reset/u_core_sync/q$_DFF_PN0_/QN  u_egress/inv_select[28]$_DFF_P_/D
 
+S6 was timed with the scan ports bounded to one cycle in function mode.
+That SDC change was taken back afterwards, because on the synthesized
+netlist, whose scan ports connect to nothing yet, sign-off's early run
+fails those four exceptions as matching no path. The committed function
+SDC gives the scan ports the link budget again, under which the first
+flops of chains 12 to 15 missed by up to 186.2 ps in S5; this stays open
+until the exceptions can apply to the stitched netlist only.
+
 The worst paths run from the core reset synchronizer's output across the
 hub into the arbiters' next-state logic. The top holds 37,165 cells of its
 own, above the ceiling of 30,000: 7,873 bus repeaters, about 9,500 repair

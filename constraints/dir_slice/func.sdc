@@ -46,14 +46,18 @@ set_output_delay {*}$cfg -max 9000 $csr_outputs
 set_output_delay {*}$cfg -min 0 $csr_outputs
 
 # Scan chains
-# Function mode holds scan_en low, so the tester holds the scan inputs still
-# and nothing samples the scan outputs. Neither end has a clock in this
-# mode: bound their wires to one core_clk cycle and leave hold out. The
-# shift mode times both ends against the tester's budgets.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay 1176 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]
+# Chains 0 to 15 shift on core_clk and chain 16 on cfg_clk, so each end
+# takes the budget of its clock's links.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$core -max 470 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 470 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$cfg -max 9000 [get_ports {scan_in[16]}]
+set_input_delay {*}$cfg -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$cfg -max 9000 [get_ports {scan_out[16]}]
+set_output_delay {*}$cfg -min 0 [get_ports {scan_out[16]}]
 
 # Resets and strap
 # Both resets are asserted asynchronously and released through the

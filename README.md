@@ -27,7 +27,7 @@ runs/dir_slice_placed.png (run S6).
 | Bank pin channels | at least 11 um | 14.008 um | B5 | 9e0b7ab |
 | Bank global route in the pin channels | no overflow | 142, 2,155 and 0 (fails), total 26,078 | B6 | work tree of 5971b3e |
 | Top size | about 15,000 cells (ceiling 30,000) | 19,309 at synthesis, 37,165 placed (over the ceiling) | S6 | work tree of 5971b3e |
-| Top placed setup, SS | WNS no worse than -59 ps | -37.1 ps, TNS -118.3 ps | S6 | work tree of 5971b3e |
+| Top placed setup, SS | WNS no worse than -59 ps | -37.1 ps, TNS -118.3 ps, with the scan ports bounded as static (the committed SDC gives them the link budget, under which S5 missed by 186.2 ps at the first scan flops) | S6 | work tree of 5971b3e |
 | Slice outline | about 1:7 | 1,221.9 by 183.1 um (6.7 to 1), channels 11.88 um | S2 | fd04f42 |
 | Mutants, slice level | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` | fd04f42 |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` | fd04f42 |

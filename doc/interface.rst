@@ -200,13 +200,21 @@ These are the outcomes where requests meet:
   waits two cycles, until the first one's tag write has landed. No data is
   bypassed between requests.
 * Full set. Victim choice never takes a way that a transaction in flight
-  holds, nor a way with an uncorrectable tag error. A miss that finds every
-  way of its set held waits in its pending entry and is looked up again when
-  a transaction of that set ends.
-* Full table. A bank with every pending entry in use takes no new request
-  from its input slots and returns no request credits until an entry ends. A
-  miss that needs a second entry for a back-invalidation when none is free
-  waits in its entry and is looked up again when any entry ends.
+  holds. A miss that finds every way of its set held waits in its pending
+  entry and is looked up again when a transaction of that set ends.
+* Uncorrectable way. A GetS or GetM that misses in a set with a way whose
+  tag has an uncorrectable error receives a grant of type 3 (error) with
+  its line address and transaction ID, changes no state and reaches no LLC.
+  The damaged way may have held the line in M at another core. This lasts
+  until the next core reset. A request that hits another way of the set is
+  served as usual.
+* Full table. A bank takes a new request from its input slots only while at
+  least two pending entries are free (three while a GetS or GetM is in its
+  tag compare), and returns no request credits while it cannot. A miss that
+  needs a second entry for a back-invalidation when none is free waits in
+  its entry and is looked up again when any entry ends. Every such wait
+  ends, because the last free entry can only be taken for a
+  back-invalidation, which ends on its acks alone.
 * Ack and completion together. A bank accepts one ack and one completion in
   the same cycle, also for the same transaction. The grant then follows as
   if they had arrived in either order.
@@ -299,7 +307,8 @@ its tag write-back flips bit 0 of way 0's codeword in the request's set, or
 bits 0 and 1 when bit 1 is set. The next
 lookup of that set reports a corrected single error, which is written back
 corrected, or an uncorrectable double error, after which way 0 of that set
-stays out of use until the next core reset. Bit 0 reads back as 1 until a
+stays out of use, and every GetS or GetM that misses in that set receives an
+error grant, until the next core reset. Bit 0 reads back as 1 until a
 request has taken the injection. A rejected request does not take it.
 
 Register access and resets

@@ -199,11 +199,19 @@ usual limit of a Hsiao code.
 A way hits when its state is S or M and its tag equals the request's. If no
 way hits, a request that needs a way (GetS or GetM) takes a victim: the
 lowest way in state I that no entry holds, otherwise the first way at or
-after the bank's rotating pointer that is neither held nor uncorrectable.
+after the bank's rotating pointer that is held by no entry.
 The pointer moves to the way after the victim only when it chose the
 victim, and it moves even if the request then parks for lack of an entry.
 If no way can be taken, the request is parked in its entry until an entry
 of its set ends.
+
+A GetS or GetM that hits no way in a set with an uncorrectable way takes no
+victim. The damaged way may have held the requested line, owned in M by a
+core, so a fresh grant could return stale data. The request receives an
+error grant (type 3) with its line address and transaction ID instead. It
+sends no invalidation and no read, changes no state, and its entry ends in
+its own lookup. This lasts until the next core reset clears the tags, so a
+set whose eight ways are all uncorrectable never parks a request either.
 
 An entry that waits behind another of its line also holds that line's way.
 It takes the way over when it is allocated, and every lookup that writes a
@@ -215,10 +223,17 @@ back-invalidation of its own line is still out, which returns stale data
 for a line in M.
 
 A victim in S or M needs a second entry for its back-invalidation. If no
-entry is free, the request is parked until any entry ends. A new request
-therefore starts from its input slot only when two entries are free while
-a GetS or GetM is in stage B, so that the lookup ahead of it keeps the
-entry it may need. The second entry is the lowest free one other than the
+entry is free, the request is parked until any entry ends, and it is woken
+at once if an entry ended during its stages A to C. One entry is kept for
+back-invalidations: a new request starts from its input slot only when two
+entries are free, or three while a GetS or GetM is in stage B, so that it
+and the lookup ahead of it each find the entry they may need. A new request
+therefore never parks for a free entry, and only a replay can. When the
+last free entry is taken by a back-invalidation, that entry ends on its
+acks alone, so some entry always ends and wakes the parked ones. Without
+the kept entry, every entry that ends could be taken by the next new miss,
+which then parks too, until every entry is parked and none can end. The
+second entry is the lowest free one other than the
 entry that a new request takes in the same cycle. Otherwise the
 second entry is allocated with the victim's line and way and waits for the
 acks of the back-invalidation. The victim's way is given to the new line at

@@ -88,9 +88,7 @@ module dir_slice (
   logic [7:0][10:0] bank_ecc_index;
   logic [7:0]       bank_ready;
 
-  // verilator lint_off UNUSEDSIGNAL
   logic [7:0][1:0]  bank_scan_out;
-  // verilator lint_on UNUSEDSIGNAL
 
   logic        reject_valid;
   logic [39:0] reject_addr;
@@ -109,8 +107,11 @@ module dir_slice (
 
   logic [4:0] slice_number;
 
-  // Scan chains are stitched in the netlist
-  assign scan_out = 17'd0;
+  // Chains 0 to 15 each run through one bank chain: chain 2b+c enters
+  // bank b's chain c. The netlist stitches the top's own flops in front of
+  // each bank chain and chain 16 through the register port's flops, so
+  // scan_in[16] is read only there.
+  assign scan_out = {1'b0, bank_scan_out};
 
   // Register the strap once for the core_clk logic, so that no path runs
   // from its pins through the request decode. It holds still while
@@ -282,7 +283,7 @@ module dir_slice (
     .event_ecc_index(bank_ecc_index[0]),
     .event_ready(bank_ready[0]),
     .scan_en(scan_en),
-    .scan_in(2'b00),
+    .scan_in(scan_in[1:0]),
     .scan_out(bank_scan_out[0])
   );
 
@@ -323,7 +324,7 @@ module dir_slice (
     .event_ecc_index(bank_ecc_index[1]),
     .event_ready(bank_ready[1]),
     .scan_en(scan_en),
-    .scan_in(2'b00),
+    .scan_in(scan_in[3:2]),
     .scan_out(bank_scan_out[1])
   );
 
@@ -364,7 +365,7 @@ module dir_slice (
     .event_ecc_index(bank_ecc_index[2]),
     .event_ready(bank_ready[2]),
     .scan_en(scan_en),
-    .scan_in(2'b00),
+    .scan_in(scan_in[5:4]),
     .scan_out(bank_scan_out[2])
   );
 
@@ -405,7 +406,7 @@ module dir_slice (
     .event_ecc_index(bank_ecc_index[3]),
     .event_ready(bank_ready[3]),
     .scan_en(scan_en),
-    .scan_in(2'b00),
+    .scan_in(scan_in[7:6]),
     .scan_out(bank_scan_out[3])
   );
 
@@ -446,7 +447,7 @@ module dir_slice (
     .event_ecc_index(bank_ecc_index[4]),
     .event_ready(bank_ready[4]),
     .scan_en(scan_en),
-    .scan_in(2'b00),
+    .scan_in(scan_in[9:8]),
     .scan_out(bank_scan_out[4])
   );
 
@@ -487,7 +488,7 @@ module dir_slice (
     .event_ecc_index(bank_ecc_index[5]),
     .event_ready(bank_ready[5]),
     .scan_en(scan_en),
-    .scan_in(2'b00),
+    .scan_in(scan_in[11:10]),
     .scan_out(bank_scan_out[5])
   );
 
@@ -528,7 +529,7 @@ module dir_slice (
     .event_ecc_index(bank_ecc_index[6]),
     .event_ready(bank_ready[6]),
     .scan_en(scan_en),
-    .scan_in(2'b00),
+    .scan_in(scan_in[13:12]),
     .scan_out(bank_scan_out[6])
   );
 
@@ -569,7 +570,7 @@ module dir_slice (
     .event_ecc_index(bank_ecc_index[7]),
     .event_ready(bank_ready[7]),
     .scan_en(scan_en),
-    .scan_in(2'b00),
+    .scan_in(scan_in[15:14]),
     .scan_out(bank_scan_out[7])
   );
 

@@ -46,14 +46,24 @@ set_output_delay {*}$cfg -max 9000 $csr_outputs
 set_output_delay {*}$cfg -min 0 $csr_outputs
 
 # Scan chains
-# Chains 0 to 15 shift on core_clk and chain 16 on cfg_clk, so each end
-# takes the budget of its clock's links.
+# Function mode holds scan_en low, so the tester holds the scan inputs still
+# and nothing samples the scan outputs. Chains 0 to 15 have no clock in this
+# mode: bound their wires to one core_clk cycle and leave hold out. Their
+# ports run through the banks' chains in the RTL, so the bounds apply to the
+# synthesized netlist as well as to the stitched one. The shift mode times
+# both ends against the tester's budgets.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay {*}$core -max 470 $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 470 $core_scan_out
-set_output_delay {*}$core -min 0 $core_scan_out
+# The scan inputs are static in function mode (reason above).
+set_max_delay 1176 -ignore_clock_latency -from $core_scan_in
+# Static scan inputs have no hold requirement (reason above).
+set_false_path -hold -from $core_scan_in
+# Nothing samples the scan outputs in function mode (reason above).
+set_max_delay 1176 -ignore_clock_latency -to $core_scan_out
+# Nothing samples the scan outputs in function mode, so no hold (reason above).
+set_false_path -hold -to $core_scan_out
+# Chain 16 shifts on cfg_clk through the register port's flops, which sit at
+# the west pins, so it keeps the register port's link budget.
 set_input_delay {*}$cfg -max 9000 [get_ports {scan_in[16]}]
 set_input_delay {*}$cfg -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$cfg -max 9000 [get_ports {scan_out[16]}]

@@ -530,6 +530,11 @@ chains on ``core_clk``, each passing through one bank chain (top chains 2b
 and 2b+1 through bank b's chains 0 and 1), and one on ``cfg_clk``. No chain
 crosses a clock domain or ends on a synchronizer's first stage, and lockup
 latches join a chain where it passes between the top's tree and a bank's.
+The RTL already joins each top chain's ports to its bank chain, and the
+flow stitches the top's own flip-flops in front of the bank. In function
+mode the tester holds the chains still, so the function-mode constraints
+bound only the wires of the 16 ``core_clk`` chains' ports, to one cycle,
+and shift mode times them against the tester's budget.
 
 Wide register groups that load rarely sit behind ``dir_clock_gate``, an
 ICGx1 cell whose test enable is ``scan_en``, so shift clocks every flip-flop.

@@ -6,3 +6,7 @@
 # again.
 unset_case_analysis [get_ports scan_en]
 puts "cts_scan_enable.tcl: scan_en is free for repair_timing"
+
+# scan_en itself is static in both modes, so its own paths to the SE pins
+# stay out of the repair
+set_false_path -from [get_ports scan_en]

@@ -16,10 +16,19 @@ proc arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
 
-# Find the mean clock arrival at the registers
+# Find the mean clock arrival at the registers, SRAMs left out
+proc flop_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "fakeram_256x128"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
 set total 0.0
 set registers 0
-foreach pin [all_registers -edge_triggered -clock_pins] {
+foreach pin [flop_clock_pins] {
   set total [expr {$total + [arrival $pin]}]
   incr registers
 }
@@ -65,23 +74,46 @@ foreach inst [$block getInsts] {
   }
 }
 set srams [lsort -integer -index 0 $srams]
+# Tell whether a tree buffer is on the ungated trunk. The SRAMs are
+# clocked at every lookup, so they must never hang behind a clock gate.
+proc ungated {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
 set tree_nets {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]]} {
+  if {[string match clkbuf_* [$inst getName]] && [ungated $inst]} {
     set output [$inst findITerm Y]
     if {[$output getNet] ne "NULL"} {
       lappend tree_nets [list [$output getNet] [arrival [get_pins [$inst getName]/Y]] {*}[$inst getLocation]]
     }
   }
 }
+if {[llength $tree_nets] == 0} {
+  error "post_cts.tcl: no ungated tree net to hang the SRAMs on"
+}
 
-set odb_master [[ord::get_db] findMaster $buffer_master]
-foreach {west east} $srams channel {sharer_01 tag sharer_23} {
-  set west [lindex $west 1]
-  set east [lindex $east 1]
-  set pin_x [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
-  set pin_y [lindex [[$west findITerm clk] getAvgXY] 2]
-
+# Pick the trunk net nearest the target time, 1 ps against 0.5 um
+proc pick {tree_nets target pin_x pin_y} {
   set best ""
   set best_cost 1e9
   foreach candidate $tree_nets {
@@ -93,7 +125,19 @@ foreach {west east} $srams channel {sharer_01 tag sharer_23} {
       set best $candidate
     }
   }
+  return $best
+}
+set odb_master [[ord::get_db] findMaster $buffer_master]
+set sources [dict create]
+foreach {west east} $srams channel {sharer_01 tag sharer_23} {
+  set west [lindex $west 1]
+  set east [lindex $east 1]
+  set pin_x [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
+  set pin_y [lindex [[$west findITerm clk] getAvgXY] 2]
+
+  set best [pick $tree_nets $target $pin_x $pin_y]
   set source_net [lindex $best 0]
+  dict set sources $channel [list $pin_x $pin_y]
 
   set buffer [odb::dbInst_create $block $odb_master clkbuf_sram_$channel]
   $buffer setLocation [expr {$pin_x - [$odb_master getWidth] / 2}] [expr {$pin_y - [$odb_master getHeight]}]
@@ -108,6 +152,54 @@ foreach {west east} $srams channel {sharer_01 tag sharer_23} {
 }
 global_connect
 
+# Move each channel's buffer to another trunk net once, now that its own
+# delay into the two SRAM clock pins is known
+read_constraints
+foreach channel {sharer_01 tag sharer_23} {
+  lassign [dict get $sources $channel] pin_x pin_y
+  set buffer [$block findInst clkbuf_sram_$channel]
+  set input [$buffer findITerm A]
+  set start [arrival [get_pins clkbuf_sram_$channel/A]]
+  set sram_pin [lindex [get_pins -of_objects [get_nets clknet_sram_$channel] -filter "direction == input"] 0]
+  set delay [expr {[arrival $sram_pin] - $start}]
+  set best [pick $tree_nets [expr {$register_mean - $lead - $delay}] $pin_x $pin_y]
+  $input disconnect
+  $input connect [lindex $best 0]
+  puts [format "post_cts.tcl: %s buffer takes %.1f ps to its SRAMs, now fed from %s (%.1f ps)" \
+    $channel $delay [[lindex $best 0] getName] [lindex $best 1]]
+}
+
+# Delay a channel's SRAMs by further buffers ahead of its own while they
+# lead the registers by more than 10 ps over the target. The ungated trunk
+# has few nets, all of them early.
+proc sram_lead {channel mean} {
+  set pin [lindex [get_pins -of_objects [get_nets clknet_sram_$channel] -filter "direction == input"] 0]
+  return [expr {$mean - [arrival $pin]}]
+}
+foreach channel {sharer_01 tag sharer_23} {
+  for {set stage 0} {$stage < 4} {incr stage} {
+    read_constraints
+    set ahead [sram_lead $channel $register_mean]
+    if {$ahead <= $lead + 10.0} {
+      break
+    }
+    set buffer [$block findInst clkbuf_sram_$channel]
+    set input [$buffer findITerm A]
+    set source_net [$input getNet]
+    set delay [odb::dbInst_create $block $odb_master clkbuf_sram_${channel}_delay_$stage]
+    $delay setLocation {*}[$buffer getLocation]
+    $delay setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_sram_${channel}_delay_$stage]
+    $net setSigType CLOCK
+    $input disconnect
+    [$delay findITerm A] connect $source_net
+    [$delay findITerm Y] connect $net
+    $input connect $net
+    puts [format "post_cts.tcl: %s SRAMs %.1f ps ahead, one more buffer in front" $channel $ahead]
+  }
+}
+global_connect
+
 # Report the insertion delays
 read_constraints
 proc spread {pins} {
@@ -118,7 +210,7 @@ proc spread {pins} {
   set times [lsort -real $times]
   return [list [lindex $times 0] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end]]
 }
-lassign [spread [all_registers -edge_triggered -clock_pins]] low mean high
+lassign [spread [flop_clock_pins]] low mean high
 puts [format "post_cts.tcl: register insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" $low $high $mean [expr {$high - $low}]]
 lassign [spread [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] -filter "name == clk"]] low sram_mean high
 puts [format "post_cts.tcl: SRAM insertion %.1f to %.1f ps, %.1f ps ahead of the register mean" $low $high [expr {$mean - $sram_mean}]]

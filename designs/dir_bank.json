@@ -50,7 +50,8 @@
       "+test=registers",
       "+test=tables",
       "+test=races",
-      "+test=holds"
+      "+test=holds",
+      "+test=parking"
     ]
   },
   "spec": "doc/plan.rst",

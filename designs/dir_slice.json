@@ -61,7 +61,8 @@
       "+test=registers",
       "+test=tables",
       "+test=races",
-      "+test=holds"
+      "+test=holds",
+      "+test=parking"
     ]
   },
   "spec": "doc/plan.rst",

@@ -155,3 +155,53 @@ or run that covers the finding and its state in this repository.
        land, at most 45 um apart and over the SRAMs too.
      - The bank's IR run with those pins (at most 1%) and the top's (at most
        2%). State: not run (needs the routed layouts).
+
+Cases from a second reading of the plan
+---------------------------------------
+
+Two more cases were found later by reading the plan and the requirements.
+Both held for the design as it then stood, and both are now fixed in the
+specification, the RTL, the reference model and the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 32
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and its state
+   * - A
+     - Every pending entry of a warm bank is in use, and misses to other
+       full sets wait. Each entry that ends is taken by the next miss, which
+       then needs a second entry for its back-invalidation and parks. In
+       the end every entry is parked for a free entry, none can end, and
+       request credits stop, so in-order ingress blocks the other banks.
+     - high
+     - One entry is kept for back-invalidations: a new request starts only
+       while two entries are free, or three while a GetS or GetM is in
+       stage B. A lookup that parks for a free entry is woken at once if an
+       entry ended during its stages A and B.
+     - Bench run ``parking``: a warm bank whose LLC reads are released one
+       every 100 cycles, and a sweep of the cycle at which an entry ends
+       around a lookup that needs a second entry. Pipeline model switch
+       ``ENTRY_KEPT_FOR_BACK_INV``. State: before the fix the warm bank
+       stopped after 19 reads with 48 requests waiting; after it, every
+       run passes and the model finds no error. The sweep passed before the
+       fix too, because an end in stage B is seen as a free entry in stage
+       C.
+   * - B
+     - Two bits flip in the tag of a line that a core owns in M. The next
+       GetS misses, takes another way and gets a normal grant with the
+       LLC's stale data, while the owner keeps writing.
+     - high
+     - A GetS or GetM that misses in a set with an uncorrectable way gets
+       an error grant and changes nothing until the next core reset. The
+       damaged codeword is written back unchanged.
+     - Bench run ``errors``: the owned line's GetS, a GetM miss, a hit on a
+       healthy way, a put, ECC_DOUBLE at every lookup, and the set after a
+       core reset. A set with eight uncorrectable ways cannot be made
+       through the register port, whose injection flips way 0 only.
+       State: before the fix the GetS got grant type 0 and stale data;
+       after it, the run passes.

@@ -85,7 +85,7 @@ Port                  Dir  Width  Description
 ``gnt_addr``          out  32     line address bits [39:8]
 ``gnt_core``          out  6      destination core
 ``gnt_txn``           out  8      requester transaction ID
-``gnt_type``          out  2      0 S, 1 M, 2 put ack
+``gnt_type``          out  2      0 S, 1 M, 2 put ack, 3 error
 ``gnt_credit``        in   1      one slot of the hub's grant queue freed
 ``fwd_valid``         out  1      read to core valid
 ``fwd_addr``          out  32     line address bits [39:8]
@@ -224,7 +224,8 @@ for a line in M.
 
 A victim in S or M needs a second entry for its back-invalidation. If no
 entry is free, the request is parked until any entry ends, and it is woken
-at once if an entry ended during its stages A to C. One entry is kept for
+at once if an entry ended during its stages A and B (an end in its stage C
+wakes it as usual). One entry is kept for
 back-invalidations: a new request starts from its input slot only when two
 entries are free, or three while a GetS or GetM is in stage B, so that it
 and the lookup ahead of it each find the entry they may need. A new request
@@ -290,7 +291,9 @@ ignored.
 
 When an entry ends it wakes, in the next cycle, the entry that waits behind
 it on its line, every entry parked on its set, and every entry parked for a
-free entry. A request that arrives in the cycle its predecessor ends still
+free entry. A woken entry replays from the cycle after that at the
+earliest, so a new request can start in between, which the kept entry
+allows for. A request that arrives in the cycle its predecessor ends still
 waits and is replayed.
 
 Memories and bit fields
@@ -597,19 +600,20 @@ model has three cores, two lines in one set of one way, three pending
 entries and unordered networks, and checks single ownership, the data value
 that every read to core returns, per-line order and deadlock. The pipeline
 model runs one bank cycle by cycle with two cores, two sets of two ways,
-three entries, two input slots and two credits per link, and checks one
+four entries, two input slots and two credits per link, and checks one
 grant per request, victim choice, deadlock with a hot set and a full
-table, and the tag and sharer state after every transaction.
+table, that no new request leaves the table without a free entry, and the
+tag and sharer state after every transaction.
 
 =========  ==========  =========  ======  ========
 Model      States      Rules      Time    Result
 =========  ==========  =========  ======  ========
-messages   11,809,558  64,374,950  173 s  no error
-pipeline   14,058,168  57,340,695  182 s  no error
+messages   11,809,558  64,374,950  193 s  no error
+pipeline   14,772,104  60,913,486  252 s  no error
 =========  ==========  =========  ======  ========
 
-The first text of this specification failed four times. Each fix is now in
-the sections above, and each counterexample is a testbench case:
+The specification failed five times. Each fix is now in the sections
+above, and each counterexample is a testbench case:
 
 * A lost wake-up, when the entry that a lookup would wait on ends before the
   wait is registered (Stage A).
@@ -619,10 +623,15 @@ the sections above, and each counterexample is a testbench case:
   the entries chained behind it (Stage A).
 * A woken entry that holds no way, so that another replay evicts its line
   (Stage B).
+* A new request that takes the last free entry and then needs a second one
+  for its back-invalidation. Repeated, every entry parks for a free entry
+  and none can end (Stage B). At the model's size the hang itself is out of
+  reach, so the model checks the step that leads to it.
 
 The models leave out ECC, error injection, the hub and reset. The message
 model allows one outstanding request per core and treats a lookup as one
-step, and never reaches parking for a free entry. The pipeline model runs
+step, never reaches parking for a free entry, and takes a request whenever
+any entry is free. The pipeline model runs
 three requests from 32 start states, sends whole ack counts, and lets
 requests arrive faster than the hub's credit loop allows.
 

@@ -3,7 +3,7 @@
 const
   CORE_COUNT: 2;
   WAY_COUNT: 2;
-  ENTRY_COUNT: 3;
+  ENTRY_COUNT: 4;
   SLOT_COUNT: 2;
   CREDIT_COUNT: 2;
 
@@ -33,6 +33,11 @@ const
   -- An entry woken from its line's chain takes over the way of the entry
   -- that ended, so victim choice cannot evict its line before the replay.
   WOKEN_ENTRY_HOLDS_WAY: true;
+
+  -- A new request starts only while two entries are free, or three while a
+  -- GetS or GetM is in stage B, so that the last free entry only ever goes
+  -- to a back-invalidation. False needs one, or two with a get in stage B.
+  ENTRY_KEPT_FOR_BACK_INV: true;
 
 type
   Core: scalarset(CORE_COUNT);
@@ -71,6 +76,7 @@ type
     PHASE_LINE,     -- waits behind an older entry of its line
     PHASE_SET,      -- parked until an entry of its set ends
     PHASE_FREE,     -- parked until any entry ends
+    PHASE_WAKING,   -- woken in this cycle, replay due from the next
     PHASE_WOKEN,    -- replay due
     PHASE_ACTIVE,   -- waits for acks, read to core or completion
     PHASE_CLEAR,    -- put acked, tag clear due
@@ -301,20 +307,21 @@ end;
 
 -- Ending an entry wakes the next entry of its line, the entries parked on
 -- its set and the entries parked for a free entry. Only entries whose wait
--- is already registered are woken.
+-- is already registered are woken. The wake lands in the next cycle, so
+-- the earliest replay starts two cycles after the end.
 procedure end_entry(e: EntryIndex; var ended: array[EntryIndex] of boolean);
 begin
   for f: EntryIndex do
     if entry_valid[f] & f != e then
       if entry[f].phase = PHASE_LINE & entry[f].behind = e then
-        entry[f].phase := PHASE_WOKEN;
+        entry[f].phase := PHASE_WAKING;
         undefine entry[f].behind;
         if WOKEN_ENTRY_HOLDS_WAY & entry[e].kind = KIND_REQUEST & holds_way(entry[e]) then
           entry[f].way := entry[e].way;
         end;
       elsif (entry[f].phase = PHASE_SET & set_of(entry[f].line) = set_of(entry[e].line))
             | entry[f].phase = PHASE_FREE then
-        entry[f].phase := PHASE_WOKEN;
+        entry[f].phase := PHASE_WAKING;
       end;
     end;
   end;
@@ -368,6 +375,8 @@ var
   start_line: Line;
   start_set: SetIndex;
   new_index: EntryOrNone;
+  free_count: 0..ENTRY_COUNT;
+  needed: 1..3;
   second: EntryOrNone;
   hit: WayOrNone;
   victim: WayOrNone;
@@ -382,6 +391,14 @@ begin
   start_valid := entry_valid;
   start_entry := entry;
   start_older := older;
+
+  -- land the wakes of the last cycle
+  for f: EntryIndex do
+    if start_valid[f] & start_entry[f].phase = PHASE_WAKING then
+      entry[f].phase := PHASE_WOKEN;
+    end;
+  end;
+
   for f: EntryIndex do ended[f] := false; end;
   for k: Link do link_used[k] := false; end;
   undefine start_kind;
@@ -542,9 +559,22 @@ begin
     end;
   end;
   if start_index = -1 & slot_count > 0 then
+    free_count := 0;
     for f: EntryIndex do
+      if !start_valid[f] then free_count := free_count + 1; end;
       if new_index = -1 & !start_valid[f] then new_index := f; end;
     end;
+
+    -- keep entries for the back-invalidations of this request and of a get
+    -- in stage B
+    needed := 1;
+    if ENTRY_KEPT_FOR_BACK_INV then needed := 2; end;
+    if !isundefined(pipe_b.kind) & isundefined(pipe_b.outcome)
+       & (start_entry[pipe_b.entry].opcode = GETS | start_entry[pipe_b.entry].opcode = GETM) then
+      needed := needed + 1;
+    end;
+    if free_count < needed then new_index := -1; end;
+
     if new_index != -1 then
       start_index := new_index;
       start_kind := LOOKUP_NEW;
@@ -685,14 +715,14 @@ begin
           undefine entry[e].way;
           if WAKE_IN_FLIGHT & (p.set_ended | exists f: EntryIndex do
                ended[f] & holds_way(start_entry[f]) & set_of(start_entry[f].line) = s end) then
-            entry[e].phase := PHASE_WOKEN;
+            entry[e].phase := PHASE_WAKING;
           else
             entry[e].phase := PHASE_SET;
           end;
         case OUT_PARK_FREE:
           undefine entry[e].way;
           if WAKE_IN_FLIGHT & exists f: EntryIndex do ended[f] end then
-            entry[e].phase := PHASE_WOKEN;
+            entry[e].phase := PHASE_WAKING;
           else
             entry[e].phase := PHASE_FREE;
           end;
@@ -710,6 +740,8 @@ begin
     e := start_index;
     if start_kind = LOOKUP_NEW then
       allocate(e, start_line);
+      assert exists f: EntryIndex do !entry_valid[f] end
+        "request from its input slot left no entry free";
       entry[e].kind := KIND_REQUEST;
       entry[e].core := slot[0].core;
       entry[e].opcode := slot[0].opcode;
@@ -752,7 +784,7 @@ begin
     if waits_on != -1 then
       a.outcome := OUT_WAIT;
       if WAKE_IN_FLIGHT & ended[waits_on] then
-        entry[e].phase := PHASE_WOKEN;
+        entry[e].phase := PHASE_WAKING;
       else
         entry[e].phase := PHASE_LINE;
         entry[e].behind := waits_on;
@@ -976,8 +1008,11 @@ cover "two lookups in flight"
 cover "miss parked on its set"
   exists e: EntryIndex do entry_valid[e] & entry[e].phase = PHASE_SET end;
 
-cover "miss parked for a free entry"
-  exists e: EntryIndex do entry_valid[e] & entry[e].phase = PHASE_FREE end;
+cover "request in its input slot while one entry is free"
+  slot_count > 0
+  & exists e: EntryIndex do
+      !entry_valid[e] & forall f: EntryIndex do f = e | entry_valid[f] end
+    end;
 
 cover "back-invalidation in flight"
   exists e: EntryIndex do

@@ -92,6 +92,7 @@ module dir_bank #(
   logic        stage_c_victim_m;
   logic        stage_c_park_set;
   logic        stage_c_park_free;
+  logic        stage_c_error;
   logic [2:0]  stage_c_way;
   logic [23:0] stage_c_victim_tag;
   logic        free_valid;
@@ -176,6 +177,7 @@ module dir_bank #(
     .stage_c_hold(stage_c_hold),
     .stage_c_back_inv(stage_c_back_inv),
     .stage_c_victim_m(stage_c_victim_m),
+    .stage_c_error(stage_c_error),
     .stage_c_victim_tag(stage_c_victim_tag),
     .free_entry(free_entry),
     .stage_d_valid(stage_d_valid),
@@ -324,6 +326,7 @@ module dir_bank #(
     .stage_c_victim_m(stage_c_victim_m),
     .stage_c_park_set(stage_c_park_set),
     .stage_c_park_free(stage_c_park_free),
+    .stage_c_error(stage_c_error),
     .stage_c_way(stage_c_way),
     .stage_c_victim_tag(stage_c_victim_tag),
     .tags_ready(tags_ready),

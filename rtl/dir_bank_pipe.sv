@@ -50,6 +50,7 @@ module dir_bank_pipe (
   input  logic        stage_c_hold,
   input  logic        stage_c_back_inv,
   input  logic        stage_c_victim_m,
+  input  logic        stage_c_error,
   input  logic [23:0] stage_c_victim_tag,
   input  logic [4:0]  free_entry,
 
@@ -305,6 +306,7 @@ module dir_bank_pipe (
   logic        stage_d_hit_m;
   logic        stage_d_back_inv;
   logic        stage_d_victim_m;
+  logic        stage_d_error;
   logic [31:0] stage_d_inv_line;
   logic [4:0]  stage_d_inv_entry;
   logic        stage_d_clear;
@@ -326,6 +328,7 @@ module dir_bank_pipe (
     stage_d_hit_m <= stage_c_hit_m;
     stage_d_back_inv <= stage_c_back_inv;
     stage_d_victim_m <= stage_c_victim_m;
+    stage_d_error <= stage_c_error;
     stage_d_inv_line <= stage_c_back_inv ? {stage_c_victim_tag, stage_c_line[7:0]} : stage_c_line;
     stage_d_inv_entry <= stage_c_back_inv ? free_entry : stage_c_entry;
     stage_d_clear <= stage_c_clear_q;
@@ -345,6 +348,7 @@ module dir_bank_pipe (
 
   // Protocol actions of stage D
   logic        live;
+  logic        error_grant;
   logic        get;
   logic        put;
   logic        hit_s;
@@ -358,6 +362,7 @@ module dir_bank_pipe (
   logic [7:0][3:0] stage_f_partial_count;
 
   assign live = stage_d_valid & stage_d_request;
+  assign error_grant = stage_d_valid & stage_d_error;
   assign get = live & ~stage_d_opcode[1];
   assign put = live & stage_d_opcode[1];
   assign hit_s = stage_d_hit & ~stage_d_hit_m;
@@ -386,7 +391,7 @@ module dir_bank_pipe (
   assign inv_now = mask_valid;
   assign fwd_now = get & (~stage_d_hit | (hit_s & ~(stage_d_opcode[0] & sharers_listed)) | (stage_d_hit_m & sharers_listed));
   assign fwd_wait = get & stage_d_hit_m & ~sharers_listed;
-  assign gnt_now = put | (upgrade & sharers_listed & ~mask_valid);
+  assign gnt_now = put | error_grant | (upgrade & sharers_listed & ~mask_valid);
 
   // A put that empties the line keeps its entry for the tag clear
   assign clear = sharer_remove & ~sharers_others;
@@ -412,7 +417,7 @@ module dir_bank_pipe (
       stage_f_back_inv <= 1'b0;
       stage_f_inv <= 1'b0;
     end else begin
-      stage_e_update <= live | (stage_d_valid & stage_d_clear);
+      stage_e_update <= live | error_grant | (stage_d_valid & stage_d_clear);
       stage_e_back_inv <= live & stage_d_back_inv;
       stage_f_update <= stage_e_update;
       stage_f_back_inv <= stage_e_back_inv;
@@ -473,7 +478,7 @@ module dir_bank_pipe (
 
   dir_clock_gate u_gnt_gate (
     .clk(core_clk),
-    .enable(put | upgrade | table_grant),
+    .enable(put | error_grant | upgrade | table_grant),
     .test_enable(scan_en),
     .gated_clk(gnt_clk)
   );
@@ -482,7 +487,7 @@ module dir_bank_pipe (
     gnt_addr <= grant_line;
     gnt_core <= grant_core;
     gnt_txn <= grant_txn;
-    gnt_type <= stage_d_valid ? {put, ~put} : {1'b0, grant_m};
+    gnt_type <= stage_d_valid ? {put | error_grant, ~put} : {1'b0, grant_m};
   end
 
   dir_clock_gate u_fwd_gate (

@@ -106,6 +106,24 @@ module dir_pending_table #(
     end
   endfunction
 
+  // Flag three or more and two or more set bits, as a tree of pair counts
+  function automatic logic [1:0] several(input entry_vector_t vector);
+    logic [31:0] one_level;
+    logic [31:0] two_level;
+    logic [31:0] three_level;
+    one_level = 32'(vector);
+    two_level = '0;
+    three_level = '0;
+    for (int width = 16; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        three_level[i] = three_level[2 * i] | three_level[2 * i + 1] | (two_level[2 * i] & one_level[2 * i + 1]) | (one_level[2 * i] & two_level[2 * i + 1]);
+        two_level[i] = two_level[2 * i] | two_level[2 * i + 1] | (one_level[2 * i] & one_level[2 * i + 1]);
+        one_level[i] = one_level[2 * i] | one_level[2 * i + 1];
+      end
+    end
+    several = {three_level[0], two_level[0]};
+  endfunction
+
   // Entry storage, one row per entry
   logic [ENTRIES-1:0][2:0]  phase;
   logic [ENTRIES-1:0][31:0] line;
@@ -184,6 +202,22 @@ module dir_pending_table #(
   assign any_ended = |ended;
   assign ended_index = 32'(ended);
 
+  // Ends during stages A and B of the lookup in stage C. An entry freed in
+  // stage A may have gone to the back-invalidation of the lookup ahead, so
+  // a lookup that parks for a free entry is woken at once after either.
+  logic any_ended_q;
+  logic ended_in_flight;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      any_ended_q <= 1'b0;
+    end else begin
+      any_ended_q <= any_ended;
+    end
+  end
+
+  assign ended_in_flight = any_ended_q | any_ended;
+
   function automatic logic set_ended(input logic [7:0] set);
     set_ended = (pipe_ended & (pipe_ended_set == set)) | (table_ended & (table_ended_set == set));
   endfunction
@@ -194,8 +228,9 @@ module dir_pending_table #(
   entry_vector_t free_select;
   entry_vector_t replay_select;
   entry_vector_t candidate_select;
+  logic          two_free;
+  logic          three_free;
   logic          table_pending;
-  logic          second_free;
   logic          new_ok;
 
   assign clear_select = lowest(clear_vector);
@@ -203,10 +238,14 @@ module dir_pending_table #(
   assign free_select = lowest(free_vector);
   assign table_pending = |(clear_vector | ready_vector);
   assign replay_select = |clear_vector ? clear_select : ready_select;
-  assign second_free = |(free_vector & ~free_select);
+  assign {three_free, two_free} = several(free_vector);
 
-  // Keep one entry back for a back-invalidation of the lookup in stage B
-  assign new_ok = slot_valid & |free_vector & (~stage_b_get | second_free);
+  // Start a new request only while two entries are free, or three while a
+  // get is in stage B. The new request and the get ahead of it then each
+  // find an entry for a back-invalidation in their stage C, and the last
+  // free entry is only ever taken by a back-invalidation, which ends on its
+  // acks alone. No lookup starts in a cycle in which stage C allocates.
+  assign new_ok = slot_valid & two_free & (~stage_b_get | three_free);
 
   assign candidate_valid = table_pending | new_ok;
   assign candidate_new = ~table_pending;
@@ -477,7 +516,7 @@ module dir_pending_table #(
             phase_next = set_ended(stage_c_set) ? READY : PARK_SET;
           end
           if (stage_c_select[i] & stage_c_park_free) begin
-            phase_next = PARK_FREE;
+            phase_next = ended_in_flight ? READY : PARK_FREE;
           end
           if (stage_f_select[i]) begin
             phase_next = stage_f_end ? FREE : (stage_f_clear ? CLEAR : ACTIVE);

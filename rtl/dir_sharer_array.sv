@@ -20,7 +20,7 @@ module dir_sharer_array (
 
   // Stage D and write-back registers
   logic       stage_d_read;
-  logic [2:0] stage_d_way;
+  logic [2:1] stage_d_way;
   logic [7:0] stage_d_set;
   logic       stage_e_write;
   logic [1:0] stage_e_sram;
@@ -49,9 +49,9 @@ module dir_sharer_array (
   end
 
   always_ff @(posedge core_clk) begin
-    stage_d_way <= read_way;
+    stage_d_way <= read_way[2:1];
     stage_d_set <= read_set;
-    stage_e_sram <= stage_d_way[2:1];
+    stage_e_sram <= stage_d_way;
     stage_e_set <= stage_d_set;
     for (int k = 0; k < 4; k++) begin
       stage_d_flag_sram[k] <= read_way[2:1] == 2'(k);

@@ -31,6 +31,7 @@ module dir_tag_array (
   output logic        stage_c_victim_m,
   output logic        stage_c_park_set,
   output logic        stage_c_park_free,
+  output logic        stage_c_error,
   output logic [2:0]  stage_c_way,
   output logic [23:0] stage_c_victim_tag,
 
@@ -152,11 +153,12 @@ module dir_tag_array (
     assign single_error[w] = ^word;
     assign double_error[w] = (bits != '0) & ~^word;
     assign way_hit[w] = ~double_error[w] & (fixed[25:24] != 2'd0) & (fixed[23:0] == stage_b_tag);
-    assign way_usable[w] = ~double_error[w] & ~held_ways[w];
+    assign way_usable[w] = ~held_ways[w];
     assign way_free[w] = way_usable[w] & (fixed[25:24] == 2'd0);
   end
 
-  // Victim: lowest free way, else the first usable way at or after the pointer
+  // Victim: lowest free way, else the first usable way at or after the
+  // pointer. A set with an uncorrectable way takes no victim.
   logic [7:0] victim_floor;
   logic [7:0] floor_now;
   logic [7:0] pointer_victim;
@@ -168,7 +170,7 @@ module dir_tag_array (
 
   assign pointer_victim = |(way_usable & floor_now) ? lowest(way_usable & floor_now) : lowest(way_usable);
   assign victim = |way_free ? lowest(way_free) : pointer_victim;
-  assign pointer_used = stage_b_get & ~|way_hit & ~|way_free & |way_usable;
+  assign pointer_used = stage_b_get & ~|way_hit & ~|double_error & ~|way_free & |way_usable;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -210,6 +212,7 @@ module dir_tag_array (
   logic [255:0] stage_c_row;
   logic [7:0]   stage_c_hit_way;
   logic         stage_c_found;
+  logic         stage_c_damaged;
 
   dir_clock_gate u_row_gate (
     .clk(core_clk),
@@ -223,6 +226,7 @@ module dir_tag_array (
     stage_c_hit_way <= way_hit;
     stage_c_victim <= victim;
     stage_c_found <= |way_usable;
+    stage_c_damaged <= |double_error;
   end
 
   always_ff @(posedge core_clk) begin
@@ -238,6 +242,7 @@ module dir_tag_array (
   logic [7:0]  way_m;
   logic        victim_occupied;
   logic        miss;
+  logic        healthy_miss;
   logic        take;
   logic [7:0]  target;
   logic [1:0]  new_state;
@@ -258,11 +263,16 @@ module dir_tag_array (
   assign stage_c_victim_m = |(stage_c_victim & way_m);
   assign miss = stage_c_get & ~stage_c_hit;
 
+  // A miss in a set with an uncorrectable way gets an error grant and
+  // changes nothing, because the lost way may have held its line in M
+  assign stage_c_error = miss & stage_c_damaged;
+  assign healthy_miss = miss & ~stage_c_damaged;
+
   // A victim in S or M needs a free entry for its back-invalidation
-  assign take = miss & stage_c_found & (~victim_occupied | free_valid);
-  assign stage_c_back_inv = miss & stage_c_found & victim_occupied & free_valid;
-  assign stage_c_park_set = miss & ~stage_c_found;
-  assign stage_c_park_free = miss & stage_c_found & victim_occupied & ~free_valid;
+  assign take = healthy_miss & stage_c_found & (~victim_occupied | free_valid);
+  assign stage_c_back_inv = healthy_miss & stage_c_found & victim_occupied & free_valid;
+  assign stage_c_park_set = healthy_miss & ~stage_c_found;
+  assign stage_c_park_free = healthy_miss & stage_c_found & victim_occupied & ~free_valid;
   assign stage_c_hold = ((stage_c_get | stage_c_put) & stage_c_hit) | take;
   assign stage_c_way = encode_way(stage_c_hit ? stage_c_hit_way : stage_c_victim);
 

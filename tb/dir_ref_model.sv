@@ -350,16 +350,14 @@ package dir_ref_pkg;
       dir_set s = set_of(addr);
       dir_line l = line(addr);
       int occupancy;
-      int capacity;
       if (s.pending_evictions > 0)
         return 0;
-      if (!((opcode == OP_GETS || opcode == OP_GETM) && l.state == ST_I))
+      if (!((opcode == OP_GETS || opcode == OP_GETM) && l.state == ST_I) || s.uncorrectable > 0)
         return 1;
       occupancy = s.tracked;
-      capacity = WAYS - s.uncorrectable;
-      if (occupancy >= capacity)
+      if (occupancy >= WAYS)
         return s.freeing == 0;
-      return occupancy + s.freeing < capacity;
+      return occupancy + s.freeing < WAYS;
     endfunction
 
     function bit set_quiet(bit [39:0] addr);
@@ -418,10 +416,9 @@ package dir_ref_pkg;
     local function void miss(dir_txn t);
       dir_set s = set_of(t.addr);
       int occupancy = s.tracked - s.pending_evictions;
-      int capacity = WAYS - s.uncorrectable;
-      if (occupancy < capacity && occupancy + s.freeing >= capacity)
+      if (occupancy < WAYS && occupancy + s.freeing >= WAYS)
         fail($sformatf("bench issued %s while a way of its set may still be freed", t.describe()));
-      if (occupancy >= capacity) begin
+      if (occupancy >= WAYS) begin
         t.needs_evict = 1;
         s.pending_evictions++;
       end
@@ -472,6 +469,14 @@ package dir_ref_pkg;
       l.pending[t.core] = t;
       mine = core_bit(t.core);
       t.was_sharer = (l.sharers & mine) != 0;
+
+      // A miss in a set with an uncorrectable way may name the lost line, so it gets an error grant
+      if ((t.opcode == OP_GETS || t.opcode == OP_GETM) && l.state == ST_I && set_of(t.addr).uncorrectable > 0) begin
+        t.exp_gnt = GNT_ERROR;
+        enqueue(l, t);
+        return t;
+      end
+
       case (t.opcode)
         OP_GETS: begin
           t.exp_gnt = GNT_S;
@@ -684,6 +689,23 @@ package dir_ref_pkg;
       return t;
     endfunction
 
+    // A flit that the model could not place is still answered by the partners, so that a run
+    // goes on to its next check after the failure
+    function dir_txn stray(bit [39:0] addr, bit [7:0] id, bit [63:0] mask);
+      dir_txn t = new;
+      t.addr = addr;
+      t.inv_id = id;
+      t.fwd_id = id;
+      t.exp_mask = mask;
+      t.acks_expected = $countones(mask);
+      t.acks_ready = t.acks_expected;
+      t.ack_ready_cycle = now;
+      t.retired = 1;
+      if (mask != 0)
+        acking.push_back(t);
+      return t;
+    endfunction
+
     // Attribute a read to core, which the LLC answers with what it holds now
     function dir_txn forward(bit [63:0] flit);
       bit [39:0] addr = flit[39:0];
@@ -848,7 +870,8 @@ package dir_ref_pkg;
         llc_errors++;
     endfunction
 
-    // A lookup found way 0 of the set uncorrectable and dropped its line
+    // A lookup found way 0 of the set uncorrectable, so the directory lost its line while the
+    // cores keep their copies
     function void lose_way(bit [39:0] addr, bit has_line, bit [39:0] lost);
       dir_set s = set_of(addr);
       dir_line l;
@@ -860,8 +883,6 @@ package dir_ref_pkg;
         s.tracked--;
       l.state = ST_I;
       l.sharers = 0;
-      for (int c = 0; c < CORES; c++)
-        l.view[c] = ST_I;
     endfunction
 
     function void ecc_event(bit double_error, bit [2:0] bank, bit [7:0] set, bit [2:0] way);

@@ -540,6 +540,8 @@ module dir_slice_tb;
     if (mesh_inv_valid && rx_flit(INV)) begin
       t = model.invalidation(mesh_inv_flit);
       check_after_clear(t, "invalidation");
+      if (t == null)
+        void'(model.stray(mesh_inv_flit[103:64], mesh_inv_flit[111:104], mesh_inv_flit[63:0]));
       if (keep_history)
         history_inv.push_back(cycle);
     end
@@ -555,8 +557,9 @@ module dir_slice_tb;
     if (llc_fwd_valid && rx_flit(FWD)) begin
       t = model.forward(llc_fwd_flit);
       check_after_clear(t, "forward");
-      if (t != null)
-        llc_accept(t);
+      if (t == null)
+        t = model.stray(llc_fwd_flit[39:0], llc_fwd_flit[53:46], 0);
+      llc_accept(t);
       if (keep_history)
         history_fwd.push_back(cycle);
     end
@@ -1493,42 +1496,45 @@ module dir_slice_tb;
     row(k, "GetM on the held line", 1, cores_mask('{1, 2}), 0, 1, GNT_M);
   endtask
 
-  // Nine misses to one set and a full table take exactly the entries, slots and buffer
-  task automatic full_table(int bank);
-    int     entries = model.entries;
-    int     other;
-    int     forwards_before = int'(model.forwards);
-    longint sent_before = requests_sent;
-    longint last_change;
-    longint last_count;
-    int     accepted;
-    $display("bench: hazards: bank %0d, nine misses to one set and a full table of %0d entries", bank, entries);
-    llc_slow = 1;
-    for (int i = 0; i < 9; i++)
-      send(line_addr(24'h430 + i, 40, bank), 1 + i, OP_GETS);
-    for (int i = 0; i < entries - 9 + 11; i++)
-      send(line_addr(24'h440 + i, 41 + i / 2, bank), 20 + i % 40, OP_GETS);
-    other = enqueue(line_addr(24'h4f0, 42, (bank + 1) % 8), 60, OP_PUTS);
-    for (int i = 0; i < 2; i++)
-      send(line_addr(24'h470 + i, 56 + i, bank), 61 + i, OP_GETS);
-    last_count = requests_sent;
-    last_change = cycle;
-    while (cycle - last_change < 150) begin
+  // Wait until the slice has taken no request for a number of cycles
+  task automatic wait_intake_stops(int quiet = 150);
+    longint last_count = requests_sent;
+    longint last_change = cycle;
+    while (cycle - last_change < quiet) begin
       @(posedge core_clk);
       if (requests_sent != last_count) begin
         last_count = requests_sent;
         last_change = cycle;
       end
     end
+  endtask
+
+  // Nine misses to one set and a full table take every entry but the kept one, the slots and the buffer
+  task automatic full_table(int bank);
+    int     entries = model.entries;
+    int     other;
+    int     forwards_before = int'(model.forwards);
+    longint sent_before = requests_sent;
+    int     accepted;
+    $display("bench: hazards: bank %0d, nine misses to one set and a full table of %0d entries", bank, entries);
+    llc_slow = 1;
+    for (int i = 0; i < 9; i++)
+      send(line_addr(24'h430 + i, 40, bank), 1 + i, OP_GETS);
+    for (int i = 0; i < entries - 10 + 11; i++)
+      send(line_addr(24'h440 + i, 41 + i / 2, bank), 20 + i % 40, OP_GETS);
+    other = enqueue(line_addr(24'h4f0, 42, (bank + 1) % 8), 60, OP_PUTS);
+    for (int i = 0; i < 2; i++)
+      send(line_addr(24'h470 + i, 56 + i, bank), 61 + i, OP_GETS);
+    wait_intake_stops();
     accepted = int'(requests_sent - sent_before);
-    if (accepted != entries + 12)
-      fail($sformatf("full table: the slice took %0d requests, expected %0d entries, 4 slots and 8 buffer places",
-                     accepted, entries + 12));
+    if (accepted != entries - 1 + 12)
+      fail($sformatf("full table: the slice took %0d requests, expected %0d (%0d entries less the kept one, 4 slots and 8 buffer places)",
+                     accepted, entries - 1 + 12, entries));
     if (!sent_txn.exists(other) || sent_txn[other].gnt_seen)
       fail("full table: a request to another bank passed the stalled buffer head");
-    if (int'(model.forwards) - forwards_before != entries - 1)
+    if (int'(model.forwards) - forwards_before != entries - 2)
       fail($sformatf("full table: %0d reads to core, expected %0d", int'(model.forwards) - forwards_before,
-                     entries - 1));
+                     entries - 2));
     llc_slow = 0;
     llc_release(0, 1);
     wait_idle("full table", 10000);
@@ -1776,6 +1782,96 @@ module dir_slice_tb;
     wait_idle("lookup of an injected set");
   endtask
 
+  // A double error strikes way 0 while core 1 owns its line. The register port can only
+  // damage way 0 of a set, so a set whose eight ways are all uncorrectable cannot be made here.
+  task automatic owned_line_lost(int bank, int set, int tag_base);
+    bit [39:0] owned = line_addr(tag_base, set, bank);
+    bit [39:0] shared = line_addr(tag_base + 1, set, bank);
+    bit [39:0] other = line_addr(tag_base + 2, set, bank);
+    bit [39:0] spare = line_addr(tag_base + 3, set, bank);
+    int        k;
+    int        previous;
+    $display("bench: errors: bank %0d, a double error in the way of a line that core 1 owns", bank);
+    log_flits = 1;
+
+    // Put the owned line in way 0 of an empty set and a shared line in way 1
+    one(owned, 1, OP_GETM, k);
+    row(k, "GetM of the first line of an empty set", 0, 0, 0, 1, GNT_M);
+    share_line(shared, '{2, 3});
+    wait_idle("shared way beside the owned line");
+    one(spare, 6, OP_GETM, k);
+    row(k, "GetM of a third line of the set", 0, 0, 0, 1, GNT_M);
+
+    // Flip bits 0 and 1 of way 0 with a put that changes nothing
+    arm_injection(1, bank);
+    one(shared, 4, OP_PUTS, k);
+    row(k, "PutS of a non-sharer that carries the injection", 0, 0, 0, 0, GNT_PUT);
+    model.ecc_inject = model.ecc_inject & 32'h1e;
+    model.lose_way(owned, 1, owned);
+    csr_expect(16'h024, model.ecc_double, "ECC_DOUBLE before the damaged set is looked up");
+
+    flit_log.delete();
+    lookup_with_error(1, bank, set, owned, 5, OP_GETS, k);
+    row(k, "GetS of the owned line in the uncorrectable way", 0, 0, 0, 0, GNT_ERROR);
+    if (find_flit(INV, owned) >= 0)
+      fail("the owner of the line in the uncorrectable way was invalidated");
+    if (find_flit(FWD, owned) >= 0)
+      fail($sformatf("a read to core was sent for the line in the uncorrectable way, whose LLC copy %08h is stale because core 1 holds %08h in M",
+                     model.llc_mem[owned], model.golden[owned]));
+    csr_expect(16'h024, model.ecc_double, "ECC_DOUBLE after the GetS of the owned line");
+    csr_expect(16'h028, capture_value(bank, set, 0), "ECC_CAPTURE of the owned line's way");
+
+    previous = model.backinvs;
+    lookup_with_error(1, bank, set, other, 7, OP_GETM, k);
+    row(k, "GetM miss to another line of the damaged set", 0, 0, 0, 0, GNT_ERROR);
+    csr_expect(16'h024, model.ecc_double, "ECC_DOUBLE after a GetM miss");
+
+    lookup_with_error(1, bank, set, shared, 8, OP_GETS, k);
+    row(k, "GetS hit on a healthy way of the damaged set", 0, 0, 0, 1, GNT_S);
+    lookup_with_error(1, bank, set, shared, 9, OP_GETM, k);
+    row(k, "GetM hit on a healthy way of the damaged set", 1, cores_mask('{2, 3, 8}), 0, 1, GNT_M);
+    csr_expect(16'h024, model.ecc_double, "ECC_DOUBLE after hits on a healthy way");
+
+    // Puts need no way, so they are answered as usual
+    lookup_with_error(1, bank, set, owned, 1, OP_PUTM, k);
+    row(k, "PutM of the line in the uncorrectable way", 0, 0, 0, 0, GNT_PUT);
+    lookup_with_error(1, bank, set, owned, 5, OP_GETS, k);
+    row(k, "GetS of the lost line after its owner's PutM", 0, 0, 0, 0, GNT_ERROR);
+
+    // The owner's PutM frees way 2 with a tag clear, which is a lookup of the set too
+    model.ecc_event(1, 3'(bank), 8'(set), 3'd0);
+    lookup_with_error(1, bank, set, spare, 6, OP_PUTM, k);
+    row(k, "PutM of the owner of a healthy way", 0, 0, 0, 0, GNT_PUT);
+    csr_expect(16'h024, model.ecc_double, "ECC_DOUBLE after a PutM and its tag clear");
+    lookup_with_error(1, bank, set, spare, 10, OP_GETS, k);
+    row(k, "GetS miss to a damaged set with a free way", 0, 0, 0, 0, GNT_ERROR);
+    if (model.backinvs != previous)
+      fail("a miss to a set with an uncorrectable way evicted a line");
+    csr_expect(16'h024, model.ecc_double, "ECC_DOUBLE after every lookup of the damaged set");
+    csr_expect(16'h020, model.ecc_single, "ECC_SINGLE after the damaged set");
+    clear_ecc_capture();
+    log_flits = 0;
+    check_registers("owned line lost");
+  endtask
+
+  // The set of owned_line_lost after a core reset
+  task automatic owned_set_after_reset(int bank, int set, int tag_base);
+    int k;
+    $display("bench: errors: bank %0d, the damaged set after core reset", bank);
+    one(line_addr(tag_base, set, bank), 5, OP_GETS, k);
+    row(k, "GetS of the once-owned line after core reset", 0, 0, 0, 1, GNT_S);
+    one(line_addr(tag_base + 2, set, bank), 7, OP_GETM, k);
+    row(k, "GetM miss after core reset", 0, 0, 0, 1, GNT_M);
+    for (int i = 3; i < 9; i++)
+      send(line_addr(tag_base + i, set, bank), 1, OP_GETS);
+    wait_idle("damaged set refilled");
+    one(line_addr(tag_base + 9, set, bank), 2, OP_GETS, k);
+    row(k, "GetS miss to the refilled set", 0, 0, 0, 1, GNT_S);
+    if (!sent_txn[k].needs_evict)
+      fail("the ninth line of the set after core reset took no victim");
+    csr_expect(16'h024, 32'h0, "ECC_DOUBLE after core reset and the refill");
+  endtask
+
   task automatic test_errors();
     bit [39:0] way0;
     bit [39:0] alias_addr;
@@ -1807,6 +1903,8 @@ module dir_slice_tb;
     one(way0, 5, OP_GETM, k);
     row(k, "GetM on the corrected line", 1, cores_mask('{1, 2, 3, 4}), 0, 1, GNT_M);
 
+    owned_line_lost(7, 8'h6c, 24'h1100);
+
     $display("bench: errors: double tag error in bank 6");
     way0 = line_addr(24'h900, 60, 6);
     share_line(way0, '{1, 2});
@@ -1821,17 +1919,17 @@ module dir_slice_tb;
       lines.push_back(line_addr(24'h900 + i, 60, 6));
     model.lose_way(way0, 1, way0);
     lookup_with_error(1, 6, 60, lines[0], 3, OP_GETS, k);
-    row(k, "GetS after a double error", 0, 0, 0, 1, GNT_S);
-    csr_expect(16'h024, 32'h1, "ECC_DOUBLE after the first detection");
-    csr_expect(16'h028, capture_value(6, 60, 0), "ECC_CAPTURE of the first double error");
+    row(k, "GetS miss after a double error", 0, 0, 0, 0, GNT_ERROR);
+    csr_expect(16'h024, model.ecc_double, "ECC_DOUBLE after the first detection in bank 6");
+    csr_expect(16'h028, capture_value(6, 60, 0), "ECC_CAPTURE of the first double error after a clear");
     lookup_with_error(1, 6, 60, way0, 4, OP_GETM, k);
-    row(k, "GetM to the line of the uncorrectable way", 0, 0, 0, 1, GNT_M);
-    for (int i = 1; i < 6; i++)
-      lookup_with_error(1, 6, 60, lines[i], 5, OP_GETS, k);
+    row(k, "GetM to the line of the uncorrectable way", 0, 0, 0, 0, GNT_ERROR);
     previous = model.backinvs;
-    lookup_with_error(1, 6, 60, lines[6], 6, OP_GETS, k);
-    if (model.backinvs != previous + 1)
-      fail("a set with an uncorrectable way did not evict when its seven other ways were full");
+    for (int i = 1; i < 7; i++)
+      lookup_with_error(1, 6, 60, lines[i], 5, OP_GETS, k);
+    row(k, "seventh miss to a set with an uncorrectable way", 0, 0, 0, 0, GNT_ERROR);
+    if (model.backinvs != previous)
+      fail("a miss to a set with an uncorrectable way evicted a line");
     csr_expect(16'h024, model.ecc_double, "ECC_DOUBLE after every lookup of the set");
     csr_expect(16'h020, 32'h1, "ECC_SINGLE during double errors");
 
@@ -1931,14 +2029,14 @@ module dir_slice_tb;
     model.ecc_inject = 32'h02;
     model.lose_way(way0, 1, way0);
     lookup_with_error(1, 0, 33, alias_addr, 3, OP_GETM, k);
-    row(k, "GetM to the tag of the uncorrectable way", 0, 0, 0, 1, GNT_M);
+    row(k, "GetM to the tag of the uncorrectable way", 0, 0, 0, 0, GNT_ERROR);
     csr_expect(16'h028, capture_value(0, 33, 0), "ECC_CAPTURE of bank 0");
     lookup_with_error(1, 0, 33, way0, 4, OP_GETS, k);
-    row(k, "GetS to the line lost in the uncorrectable way", 0, 0, 0, 1, GNT_S);
+    row(k, "GetS to the line lost in the uncorrectable way", 0, 0, 0, 0, GNT_ERROR);
     csr_expect(16'h024, model.ecc_double, "ECC_DOUBLE after bank 0");
     clear_ecc_capture();
 
-    $display("bench: errors: core reset returns the uncorrectable way");
+    $display("bench: errors: core reset returns the uncorrectable ways");
     core_reset(CORE_RESET_CYCLES, 0, 0);
     wait_links_up("errors reset");
     wait_status_ready("errors reset");
@@ -1949,6 +2047,7 @@ module dir_slice_tb;
     wait_idle("refill after reset");
     if (model.backinvs != previous)
       fail("a set filled after core reset evicted a line");
+    owned_set_after_reset(7, 8'h6c, 24'h1100);
     check_registers("errors refill");
   endtask
 
@@ -2565,7 +2664,7 @@ module dir_slice_tb;
     bit [39:0] lines[$];
     bit [39:0] ninth = line_addr(tag_base + 8, set, bank);
     bit [39:0] other = line_addr(tag_base + 9, set + 1, bank);
-    bit        room = fillers <= model.entries - 3;
+    bit        room = fillers <= model.entries - 4;
     int        first;
     int        second;
     int        victim;
@@ -2596,7 +2695,7 @@ module dir_slice_tb;
         fail($sformatf("back-invalidation ID %02h is also the ID of a read to core (%02h, %02h)",
                        flit_log[victim].id, sent_txn[first].fwd_id, flit_log[forward].id));
     end else if (flit_log[forward].cycle <= flit_log[victim].cycle) begin
-      fail("with one entry free the new request was looked up ahead of the back-invalidation");
+      fail("with two entries free the new request was looked up ahead of the back-invalidation");
     end
     release_reads("double allocation");
     row(first, "ninth miss to a full set", 0, 0, 0, 1, opcode == OP_GETM ? GNT_M : GNT_S);
@@ -2742,17 +2841,17 @@ module dir_slice_tb;
     row(put, "PutS of an untracked line", 0, 0, 0, 0, GNT_PUT);
   endtask
 
-  // With one entry free, a put in stage B lets a new request start behind it
+  // With two entries free, a put in stage B lets a new request start behind it
   task automatic put_beside_last_entry(int bank, int opcode, int tag_base, int set);
     int put;
     int miss;
     longint start;
-    hold_fillers(bank, model.entries - 2, FILLER_TAG, 8'hc0);
+    hold_fillers(bank, model.entries - 3, FILLER_TAG, 8'hc0);
     start = cycle + 4;
     put = enqueue(line_addr(tag_base, set, bank), 9, opcode, start);
     miss = enqueue(line_addr(tag_base + 1, set + 1, bank), 3, OP_GETS, start + 1);
     wait_cycles(40);
-    expect_lone_latency(miss, $sformatf("bank %0d, miss beside a %s with one entry free", bank, opcode_name(opcode)));
+    expect_lone_latency(miss, $sformatf("bank %0d, miss beside a %s with two entries free", bank, opcode_name(opcode)));
     release_reads("put beside the last entry");
     row(put, "put of an untracked line", 0, 0, 0, 0, GNT_PUT);
   endtask
@@ -2793,8 +2892,8 @@ module dir_slice_tb;
     for (int bank = 0; bank < 8; bank += 3)
       for (int opcode = OP_GETS; opcode <= OP_GETM; opcode++) begin
         double_allocation(bank, 0, opcode, 24'he00 + bank * 64 + opcode * 32, 8'h70 + opcode * 8);
-        double_allocation(bank, entries - 3, opcode, 24'he10 + bank * 64 + opcode * 32, 8'h72 + opcode * 8);
-        double_allocation(bank, entries - 2, opcode, 24'he20 + bank * 64 + opcode * 32, 8'h74 + opcode * 8);
+        double_allocation(bank, entries - 4, opcode, 24'he10 + bank * 64 + opcode * 32, 8'h72 + opcode * 8);
+        double_allocation(bank, entries - 3, opcode, 24'he20 + bank * 64 + opcode * 32, 8'h74 + opcode * 8);
       end
     chain_behind_victim(0, 0, 24'hf00, 8'h96);
     chain_behind_victim(7, entries - 11, 24'hf40, 8'h84);
@@ -2807,7 +2906,7 @@ module dir_slice_tb;
       put_miss_then_miss(6, extra, 24'h1000 + extra * 16, 8'ha0 + extra);
       put_miss_then_miss(1, extra, 24'h1000 + extra * 16, 8'ha0 + extra);
     end
-    $display("bench: races: a put in stage B with one entry free, and a new request behind it");
+    $display("bench: races: a put in stage B with two entries free, and a new request behind it");
     for (int bank = 0; bank < 8; bank++) begin
       put_beside_last_entry(bank, OP_PUTS, 24'h1200, 8'he0);
       put_beside_last_entry(bank, OP_PUTM, 24'h1210, 8'he4);
@@ -2857,8 +2956,8 @@ module dir_slice_tb;
     if (flit_log.size() != 0 || granted(parked) || granted(second) || granted(waiter))
       fail("a miss to a set whose ways are all held, or the request behind it, did not wait");
 
-    // Look up another set past the parked misses
-    if (fillers + 12 <= model.entries) begin
+    // Look up another set past the parked misses, while two entries are free for it
+    if (fillers + 13 <= model.entries) begin
       other = enqueue(z, 6, OP_GETS);
       wait_cycles(40);
       expect_lone_latency(other, "miss to another set while two misses are parked");
@@ -2917,6 +3016,197 @@ module dir_slice_tb;
     check_registers("holds");
   endtask
 
+  // Let the oldest held read complete, and return its transaction
+  function automatic dir_txn llc_release_oldest();
+    foreach (llc_txn[i])
+      if (llc_held[i]) begin
+        llc_held[i] = 0;
+        llc_due[i] = cycle + 1 + longint'(dir_ref_model::between(cpl_min, cpl_max));
+        return llc_txn[i];
+      end
+    return null;
+  endfunction
+
+  function automatic bit all_granted(int list[$]);
+    foreach (list[i])
+      if (!granted(list[i]))
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit llc_holds_read();
+    foreach (llc_held[i])
+      if (llc_held[i])
+        return 1;
+    return 0;
+  endfunction
+
+  // Clear a bank that has stopped with a core reset, so that the run goes on
+  task automatic reset_stopped_bank(string what);
+    $display("bench: %s: core reset to clear the stopped bank", what);
+    dump_state();
+    core_reset(CORE_RESET_CYCLES, 0, 0);
+    wait_links_up(what);
+    wait_status_ready(what);
+    reset_knobs();
+    set_delays(3, 2, 0, 3, 0);
+  endtask
+
+  // Misses to warm sets fill the table behind a slow LLC, whose reads are then released one at a time
+  task automatic warm_bank(int bank, int tag_base, int set_base);
+    int     entries = model.entries;
+    int     count = 3 * entries;
+    int     held_intake = entries - 1 + 12;
+    int     bound = 200;
+    int     spacing = 100;
+    int     misses[$];
+    int     waiting;
+    int     released = 0;
+    int     expected;
+    bit     intake_wrong = 0;
+    longint sent_before;
+    longint start;
+    dir_txn t;
+    $display("bench: parking: bank %0d, %0d misses to warm sets behind a slow LLC, %0d entries", bank, count,
+             entries);
+
+    // Warm every set with eight lines in S
+    for (int set = 0; set < count; set++)
+      for (int way = 0; way < 8; way++)
+        send(line_addr(tag_base + way, set_base + set, bank), 1, OP_GETS);
+    wait_idle("warm sets", 10000);
+
+    // Queue one miss per warm set and one request to the next bank behind them
+    llc_slow = 1;
+    sent_before = requests_sent;
+    for (int set = 0; set < count; set++)
+      misses.push_back(enqueue(line_addr(tag_base + 8, set_base + set, bank), 2 + set % 60, OP_GETS));
+    misses.push_back(enqueue(line_addr(tag_base + 8, set_base, (bank + 1) % 8), 62, OP_GETS));
+    wait_intake_stops();
+    if (requests_sent - sent_before != held_intake) begin
+      fail($sformatf("warm bank %0d: the slice took %0d requests with every read held, expected %0d (%0d entries less the kept one, 4 slots and 8 buffer places)",
+                     bank, requests_sent - sent_before, held_intake, entries));
+      intake_wrong = 1;
+    end
+    $display("bench: parking: bank %0d took %0d requests with every read held", bank, requests_sent - sent_before);
+
+    // Release the oldest read, wait for its grant, and check that exactly one more request came in
+    forever begin
+      waiting = 0;
+      foreach (misses[i])
+        if (!granted(misses[i]))
+          waiting++;
+      if (waiting == 0)
+        break;
+      start = cycle;
+      t = llc_release_oldest();
+      if (t == null) begin
+        while (!llc_holds_read() && !all_granted(misses) && cycle - start < bound)
+          @(posedge core_clk);
+        if (!llc_holds_read() && !all_granted(misses)) begin
+          fail($sformatf("warm bank %0d: %0d requests wait and no read reached the LLC in %0d cycles, so the bank has stopped after %0d reads",
+                         bank, waiting, bound, released));
+          if (!granted(misses[misses.size() - 1]))
+            fail($sformatf("warm bank %0d: the request to bank %0d waits behind the stopped bank", bank,
+                           (bank + 1) % 8));
+          reset_stopped_bank("warm bank");
+          return;
+        end
+        continue;
+      end
+      released++;
+      while (!t.gnt_seen && cycle - start < bound)
+        @(posedge core_clk);
+      if (!t.gnt_seen) begin
+        fail($sformatf("warm bank %0d: %s not granted %0d cycles after its read was released", bank, t.describe(),
+                       bound));
+        reset_stopped_bank("warm bank");
+        return;
+      end
+      wait_cycles(spacing);
+      expected = held_intake + released < misses.size() ? held_intake + released : misses.size();
+      if (!intake_wrong && requests_sent - sent_before != expected) begin
+        fail($sformatf("warm bank %0d: after %0d reads the slice had taken %0d requests, expected %0d", bank,
+                       released, requests_sent - sent_before, expected));
+        intake_wrong = 1;
+      end
+    end
+    $display("bench: parking: bank %0d granted every request over %0d released reads", bank, released);
+    llc_slow = 0;
+    wait_idle("warm bank");
+  endtask
+
+  // One entry ends at a swept cycle around the lookup of a miss that needs a second entry, while every
+  // other entry holds a read and no later request names the miss's set. The entry is a GetS that ends
+  // with its grant, swept by its completion delay, or a put that ends in its own lookup, swept by the
+  // cycles it leads the miss.
+  task automatic lookup_sweep(int bank, bit by_put, int tag_base, int set, int ender_set);
+    bit [39:0] lines[$];
+    int        entries = model.entries;
+    int        steps = by_put ? 12 : 21;
+    int        ender;
+    int        miss;
+    int        lead = 10;
+    int        bound = 200;
+    int        low = 1000;
+    int        high = -1000;
+    int        distance;
+    longint    start;
+    string     ender_name = by_put ? "a put that ends in its lookup" : "a read that ends with its grant";
+    $display("bench: parking: bank %0d, %s ends around the lookup of a miss that needs a second entry", bank,
+             ender_name);
+    fill_set(lines, tag_base, set, bank, "warm set");
+    for (int step_index = 0; step_index < steps; step_index++) begin
+      hold_fillers(bank, entries - 2, FILLER_TAG, 8'hc0);
+      if (by_put) begin
+        start = cycle + 4;
+        ender = enqueue(line_addr(tag_base + 32 + step_index, ender_set + step_index, bank), 9, OP_PUTS, start);
+        miss = enqueue(line_addr(tag_base + 8 + step_index, set, bank), 3, OP_GETS, start + 1 + step_index);
+      end else begin
+        set_delays(2, 2, step_index, step_index, 0);
+        ender = enqueue(line_addr(tag_base + 32 + step_index, ender_set + step_index, bank), 2, OP_GETS);
+        wait_forward(ender, "swept entry");
+        miss = enqueue(line_addr(tag_base + 8 + step_index, set, bank), 3, OP_GETS,
+                       sent_txn[ender].fwd_cycle + lead);
+      end
+      start = cycle;
+      while (!granted(miss) && cycle - start < bound)
+        @(posedge core_clk);
+      if (!granted(ender)) begin
+        fail($sformatf("lookup sweep, bank %0d, step %0d: %s was not granted", bank, step_index, ender_name));
+      end else if (!granted(miss)) begin
+        fail($sformatf("lookup sweep, bank %0d, step %0d: the miss was not granted in %0d cycles, and the other entry was granted %0d cycles after the miss arrived",
+                       bank, step_index, bound, sent_txn[ender].gnt_cycle - sent_cycle[miss]));
+      end else begin
+        distance = int'(sent_txn[ender].gnt_cycle - sent_cycle[miss]);
+        low = distance < low ? distance : low;
+        high = distance > high ? distance : high;
+        if (sent_txn[miss].fwd_cycle <= sent_txn[ender].gnt_cycle)
+          fail($sformatf("lookup sweep, bank %0d, step %0d: the miss read to core before the other entry ended, so it started with one entry free",
+                         bank, step_index));
+      end
+      release_reads("lookup sweep");
+      set_delays(3, 2, 0, 3, 0);
+      row(miss, "GetS miss that needs a second entry", 0, 0, 0, 1, GNT_S);
+    end
+    $display("bench: parking: bank %0d, the entry was granted from %0d to %0d cycles after the miss arrived", bank,
+             low, high);
+    if (!by_put && (low > -2 || high < 12))
+      fail($sformatf("lookup sweep covered %0d to %0d cycles only", low, high));
+  endtask
+
+  task automatic test_parking();
+    reset_knobs();
+    set_delays(3, 2, 0, 3, 0);
+    lookup_sweep(2, 0, 24'h3000, 8'h40, 8'h50);
+    lookup_sweep(5, 0, 24'h3100, 8'h41, 8'h70);
+    lookup_sweep(2, 1, 24'h3400, 8'h42, 8'h90);
+    lookup_sweep(5, 1, 24'h3500, 8'h43, 8'ha0);
+    warm_bank(3, 24'h3200, 8'h10);
+    warm_bank(6, 24'h3300, 8'h10);
+    check_registers("parking");
+  endtask
+
   // Depths of the links into the bench and the watchdog of a run
   function automatic void run_settings(int inv, int gnt, int fwd, longint watchdog);
     set_depths(inv, gnt, fwd);
@@ -2945,6 +3235,7 @@ module dir_slice_tb;
       "tables": run_settings(6, 8, 6, 40000);
       "races": run_settings(6, 8, 6, 60000);
       "holds": run_settings(6, 8, 6, 60000);
+      "parking": run_settings(6, 8, 6, 60000);
       default: run_settings(8, 8, 8, 1000);
     endcase
   endtask
@@ -3043,6 +3334,7 @@ module dir_slice_tb;
       "tables": test_tables();
       "races": test_races();
       "holds": test_holds();
+      "parking": test_parking();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle("end of run");

@@ -74,16 +74,16 @@ bank-route:
 
 # Clock tree, then setup and hold repair, from placed.odb
 bank-cts:
-	timeout 45m $(BANK_ORFS_CLOCKED) cts
+	timeout 60m $(BANK_ORFS_CLOCKED) cts
 
 # Global route, detailed route and the GDS. Each stage keeps its database
 # in the results folder, and make restarts from the first one whose inputs
 # changed.
 bank-groute:
-	timeout 30m $(BANK_ORFS_CLOCKED) grt
+	timeout 60m $(BANK_ORFS_CLOCKED) run RUN_SCRIPT=$(ROOT)/flow/dir_bank/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 bank-droute:
-	timeout 90m $(BANK_ORFS_CLOCKED) route
+	timeout 120m $(BANK_ORFS_CLOCKED) route
 
 bank-final:
 	timeout 45m $(BANK_ORFS_CLOCKED) finish

@@ -124,9 +124,11 @@ or run that covers the finding and its state in this repository.
        1:7.
      - Global route of the placed bank with no overflow in the pin channels,
        and the floorplan script's utilization check. State: utilization
-       passes (53.4%, run B6). Global route fails: with one write-back
-       register per SRAM pair (run B6) the overflow is 142, 2,155 and 0 in
-       the three channels and 26,078 in all (42,992 in run B5).
+       passes (53.74% placed, run B7). Global route fails: with one
+       write-back register per SRAM pair (run B6) the overflow is 142, 2,155
+       and 0 in the three channels and 26,078 in all (42,992 in run B5).
+       With the sharer merge lifted out of the tag channel and the clock
+       tree in (run B7) it is 90, 1,686 and 2, and 19,775 in all.
    * - 11
      - With no area west of B0 and buffers only in 137 um channels, the top
        clock could not reach the B0 clock transition of 50 ps, and about
@@ -145,7 +147,10 @@ or run that covers the finding and its state in this repository.
      - The SRAMs are clocked about 50 ps ahead of the bank's registers, with
        the reason in the constraints, and hold-delay cells are allowed.
      - Hold-buffer area script and fast-corner hold at the SRAM pins. State:
-       not run (no clock tree yet).
+       after the bank's tree (run B7) the SRAMs lead by 54.3 ps, hold
+       buffers take 4.28% of the standard-cell area, and the flow's repair
+       ends at +4.9 ps of hold from placement parasitics. Hold at the SRAM
+       pins from extracted parasitics is not run yet (no detailed route).
    * - 13
      - An SRAM draws about 4.3 mA, and an M5 strap fed from one end drops
        about 12% of the supply over 84 um. Full-length supply pins would hide

@@ -11,7 +11,7 @@ slice.
 
 ![Placed dir_bank](runs/dir_bank_placed.png)
 
-The placed bank (run B6 of runs/README.rst): six SRAMs as three facing pairs
+The placed bank (run B7 of runs/README.rst): six SRAMs as three facing pairs
 along the south edge, ports on the north edge. The placed top is
 runs/dir_slice_placed.png (run S6).
 
@@ -21,27 +21,30 @@ runs/dir_slice_placed.png (run S6).
 | --- | --- | --- | --- | --- |
 | Throughput, spread traffic | at least 990 requests per 1000 cycles | 1000 | bench `workload` | fd04f42 |
 | Invalidation latency, no contention | at most 10 cycles | 10 (9 with no write due) | bench `latency` | fd04f42 |
-| Bank size | about 22,000 cells | 22,424 at synthesis with 22 entries, 29,187 placed | B6 | work tree of 5971b3e |
-| Bank placed setup, SS | WNS no worse than -59 ps | -0.1 ps, TNS -0.1 ps | B6 | work tree of 5971b3e |
-| Bank utilization | 54% | 53.4% | B6 | work tree of 5971b3e |
+| Bank size | about 22,000 cells | 24,343 at synthesis with 22 entries, 29,732 placed | B7 | work tree of 2e5edfd, RTL of ff61812 |
+| Bank placed setup, SS | WNS no worse than -59 ps | +1.8 ps, TNS 0.0 ps | B7 | work tree of 2e5edfd, RTL of ff61812 |
+| Bank setup and hold after the clock tree | no negative slack at sign-off | setup -20.4 ps, TNS -106.2 ps, hold +4.9 ps (from placement parasitics) | B7 | b6ab1ca |
+| Bank clock tree | SRAMs about 50 ps ahead of the registers | 54.3 ps ahead, register skew 67.4 ps | B7 | b6ab1ca |
+| Bank hold-buffer area | under 10% of standard-cell area | 4.28% after the tree | B7 | b6ab1ca |
+| Bank utilization | 54% | 53.74% placed, 55.33% after the tree (over) | B7 | b6ab1ca |
 | Bank pin channels | at least 11 um | 14.008 um | B5 | 9e0b7ab |
-| Bank global route in the pin channels | no overflow | 142, 2,155 and 0 (fails), total 26,078 | B6 | work tree of 5971b3e |
+| Bank global route in the pin channels | no overflow | 90, 1,686 and 2 (fails), total 19,775; setup at global route -389.0 ps | B7 | b6ab1ca |
 | Top size | about 15,000 cells (ceiling 30,000) | 19,309 at synthesis, 37,165 placed (over the ceiling) | S6 | work tree of 5971b3e |
 | Top placed setup, SS | WNS no worse than -59 ps | -37.1 ps, TNS -118.3 ps, with the scan ports bounded as static (the committed SDC gives them the link budget, under which S5 missed by 186.2 ps at the first scan flops) | S6 | work tree of 5971b3e |
 | Slice outline | about 1:7 | 1,221.9 by 183.1 um (6.7 to 1), channels 11.88 um | S2 | fd04f42 |
 | Mutants, slice level | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` | fd04f42 |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` | fd04f42 |
 
-Hold, clock skew, transition after the tree, the Vt mix, hold-buffer area,
-IR drop, DRC and LVS are not measured yet, because neither level has a clock
-tree or routing.
+The bank has a clock tree and a congested global route (B7). Its detailed
+route, GDS and sign-off runs, the top's clock tree and routing, clock
+transition, flat skew, IR drop, DRC and LVS are not measured yet.
 
 ## State
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review
 table (doc/design_review.rst), the Murphi models of the protocol and the
 bank pipeline (`make model`, no error), the RTL at full size, the testbench
-(10 runs, every one passing under the sign-off harness), the constraints of
+(11 runs, every one passing under the sign-off harness), the constraints of
 both levels and modes, and the bank's placement on its designed floorplan.
 
 Both levels are placed within the placed-timing target. The scan chains of

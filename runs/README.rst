@@ -40,6 +40,8 @@ S5     dir_slice, registered         work tree    placed and  -186.2     -1,319.
 S6     dir_slice, S5 with the        work tree    placed and  -37.1      -118.3      not run   --            --   1,221.9 x 183.1   slice_placement.rst
        capture and scan port         (5971b3e)    repaired
        fixes
+S8     dir_slice, scan ports run     2e5edfd      placed and  -75.8      -1,495.1    not run   --            --   1,221.9 x 183.1   slice_placement.rst
+       through the banks                          repaired
 B7     dir_bank, kept back-inval.    work tree    placed and  +1.8       0.0         not run   --            --   142.3 x 162.8     bank_clock_route.rst
        entry, error grant, sharer    (2e5edfd),   repaired
        merge lifted                  RTL ff61812
@@ -48,8 +50,8 @@ B7     B7, global route              b6ab1ca      global      -389.0     -37,501
                                                   route
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
-S6 is the top's current placement and B7 the bank's. The top has not read
-the views of B6 or B7 yet (S6 read the views of B5).
+S8 is the top's current placement and B7 the bank's. The top has not read
+the views of B6 or B7 yet (S6 and S8 read the views of B5).
 
 B5 and B6 are the bank's placements. Its global route (GRT) overflow is the
 router's total after `make bank-route`, most of it in gcells over the SRAMs;

@@ -155,11 +155,41 @@ buffers and 8,192 scan flip-flops. The slew report, read against the B0
 figure of 80 ps that repair works to, still lists egress pins between 80
 and 115 ps. The picture is runs/dir_slice_placed.png.
 
+Scan ports through the banks (S8)
+---------------------------------
+
+The RTL now joins each of the 16 ``core_clk`` chains' ports to its bank
+chain, so the one-cycle bounds on those ports match paths on the
+synthesized netlist too (the early sign-off run in CI passes its
+``exceptions`` check, 0 of 24 matching no path), and the function SDC
+carries them again. S8 ran ``make slice-place`` in a clean checkout of
+2e5edfd with the bank views of B5, as S6 did, in 151 minutes::
+
+  cells: 38617 of the top's own, 7764.9 um2, without the banks, taps and fill
+  band: middle third 79.4% filled by cells
+  slow corner setup: WNS -75.8 ps, TNS -1495.1 ps
+  -75.8  u_csr/double_bank[0]$_SDFF_PP0_/QN  u_csr/capture_fields[5]$_DFFE_PP_/D
+  -74.4  llc_cpl_valid  u_ingress/cpl_owed[1]$_SDFF_PN0_/D
+  -50.1  u_ingress/read_pointer[2]$_SDFFE_PN0P_/QN  u_egress/gnt_select[5]$_DFF_P_/D
+
+The stitch script took the new port connections as they are: each of
+chains 0 to 15 holds 513 or 514 of the top's flip-flops and then enters its
+bank chain, and chain 16 holds 61. No scan port is among the ten worst
+paths. The two worst groups are new
+against S6 (-37.1 ps): the double-error capture, whose path from the
+registered bank number to the capture fields carries eleven buffers, and
+the LLC completion input, which crosses from the south pins between B3 and
+B4 into the hub's owed-completion count through five buffers. Both miss
+the placement target of -59 ps, so S8 does not meet it. Candidate changes
+are a register at the completion pins and a bank number registered next to
+the capture fields; neither has been made or run.
+
 Open
 ----
 
+* S8 misses the placed-timing target by 16.8 ps.
 * repair_design takes about 90 minutes of each run of the top.
-* The top's cell count is 32% above the plan. Most of it is dir_egress,
+* The top's cell count (38,617 in S8) is over the ceiling of 30,000. Most of it is dir_egress,
   whose 24 four-deep queues hold about 6,200 flip-flops.
 * The early sign-off run on the placed top has not been made on S6. CI runs
   it on the synthesized netlist.

@@ -13,7 +13,7 @@ slice.
 
 The placed bank (run B7 of runs/README.rst): six SRAMs as three facing pairs
 along the south edge, ports on the north edge. The placed top is
-runs/dir_slice_placed.png (run S6).
+runs/dir_slice_placed.png (run S8).
 
 ## Targets and results
 
@@ -29,8 +29,8 @@ runs/dir_slice_placed.png (run S6).
 | Bank utilization | 54% | 53.74% placed, 55.33% after the tree (over) | B7 | b6ab1ca |
 | Bank pin channels | at least 11 um | 14.008 um | B5 | 9e0b7ab |
 | Bank global route in the pin channels | no overflow | 90, 1,686 and 2 (fails), total 19,775; setup at global route -389.0 ps | B7 | b6ab1ca |
-| Top size | about 15,000 cells (ceiling 30,000) | 19,309 at synthesis, 37,165 placed (over the ceiling) | S6 | work tree of 5971b3e |
-| Top placed setup, SS | WNS no worse than -59 ps | -37.1 ps, TNS -118.3 ps, with the scan ports bounded as static (the committed SDC gives them the link budget, under which S5 missed by 186.2 ps at the first scan flops) | S6 | work tree of 5971b3e |
+| Top size | about 15,000 cells (ceiling 30,000) | 38,617 placed (over the ceiling) | S8 | 2e5edfd |
+| Top placed setup, SS | WNS no worse than -59 ps | -75.8 ps, TNS -1,495.1 ps (misses; worst paths the double-error capture and the LLC completion input) | S8 | 2e5edfd |
 | Slice outline | about 1:7 | 1,221.9 by 183.1 um (6.7 to 1), channels 11.88 um | S2 | fd04f42 |
 | Mutants, slice level | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` | fd04f42 |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` | fd04f42 |
@@ -47,15 +47,16 @@ bank pipeline (`make model`, no error), the RTL at full size, the testbench
 (11 runs, every one passing under the sign-off harness), the constraints of
 both levels and modes, and the bank's placement on its designed floorplan.
 
-Both levels are placed within the placed-timing target. The scan chains of
-both placed levels flush in simulation (`make scan-flush-bank
-scan-flush-slice`), and `make own-checks` holds the targets that `signoff`
-does not measure.
+The bank meets the placed-timing target (B7); the top misses it by 16.8 ps
+(S8). The scan chains of both placed levels flush in simulation (`make
+scan-flush-bank scan-flush-slice`, not yet run on B7 or S8), and `make
+own-checks` holds the targets that `signoff` does not measure.
 
-Open: the top's cell count, the bank's global-route congestion in its tag
-pin channel, and everything from the clock tree on (clock trees, routing,
-GDS, views, full sign-off runs). Nothing is signed off, and no full
-sign-off run has been made yet, so there is no signoff/pending file.
+Open: the top's placed timing and cell count, the bank's global-route
+congestion in its tag pin channel, and everything after the bank's global
+route (detailed routing, GDS, views, the top's clock tree and routing, full
+sign-off runs). Nothing is signed off, and no full sign-off run has been
+made yet, so there is no signoff/pending file.
 
 ## Using the repository
 

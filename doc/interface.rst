@@ -143,8 +143,8 @@ actions of one row happen in the order given.
 =============  ====================  ================================================  ==============
 Request        State                 Actions                                           Final state
 =============  ====================  ================================================  ==============
-GetS           I                     allocate a way (back-invalidate its line if the  S {requester}
-                                     set is full), read to core, grant S on
+GetS           I                     allocate a way (back-invalidate its line if       S {requester}
+                                     the set is full), read to core, grant S on
                                      completion
 GetS           S                     read to core, grant S on completion               S + requester
 GetM           I                     allocate a way as for GetS, read to core, grant   M {requester}

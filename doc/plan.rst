@@ -493,16 +493,16 @@ The channels are 11.88 um wide.
 Pins
 ~~~~
 
-=======================================  =============================================
-Pins                                     Side
-=======================================  =============================================
-``mesh_req_*``, ``mesh_ack_*``,          north edge, middle third, each link
-``mesh_inv_*``, ``mesh_gnt_*``           contiguous
-``llc_fwd_*``, ``llc_cpl_*``             south edge, in the channel between B3 and B4
-``csr_*``, clocks, resets, ``slice_id``,  west edge
+=========================================  =============================================
+Pins                                       Side
+=========================================  =============================================
+``mesh_req_*``, ``mesh_ack_*``,            north edge, middle third, each link
+``mesh_inv_*``, ``mesh_gnt_*``             contiguous
+``llc_fwd_*``, ``llc_cpl_*``               south edge, in the channel between B3 and B4
+``csr_*``, clocks, resets, ``slice_id``,   west edge
 ``scan_*``, ``test_mode``
-none                                     east edge
-=======================================  =============================================
+none                                       east edge
+=========================================  =============================================
 
 Clocks
 ------
@@ -605,12 +605,12 @@ grant per request, victim choice, deadlock with a hot set and a full
 table, that no new request leaves the table without a free entry, and the
 tag and sharer state after every transaction.
 
-=========  ==========  =========  ======  ========
-Model      States      Rules      Time    Result
-=========  ==========  =========  ======  ========
-messages   11,809,558  64,374,950  193 s  no error
-pipeline   14,772,104  60,913,486  252 s  no error
-=========  ==========  =========  ======  ========
+=========  ==========  ==========  ======  ========
+Model      States      Rules       Time    Result
+=========  ==========  ==========  ======  ========
+messages   11,809,558  64,374,950  193 s   no error
+pipeline   14,772,104  60,913,486  252 s   no error
+=========  ==========  ==========  ======  ========
 
 The specification failed five times. Each fix is now in the sections
 above, and each counterexample is a testbench case:

@@ -3195,6 +3195,81 @@ module dir_slice_tb;
       fail($sformatf("lookup sweep covered %0d to %0d cycles only", low, high));
   endtask
 
+  // Hold every entry but the named ones, then offer new requests. Reads hold entries 0 to 19,
+  // and a miss with its back-invalidation takes 20 and 21, because a new request never takes
+  // the last free entry.
+  task automatic kept_entry_sweep(int bank, int freed[$], bit behind_victim, int tag_base, int set_base);
+    bit [39:0] lines[$];
+    bit [39:0] fillers[$];
+    int        filler_tickets[$];
+    bit [39:0] first_line;
+    bit [39:0] second_line = line_addr(tag_base + 41, set_base + 33, bank);
+    int        held = model.entries - 2;
+    int        first;
+    int        second;
+    int        k;
+    int        previous;
+    longint    start;
+    string     pattern = "";
+    foreach (freed[i])
+      pattern = {pattern, $sformatf(" %0d", freed[i])};
+    $display("bench: parking: bank %0d, new requests while only entries%s are free", bank, pattern);
+
+    // Fill a set with shared lines so that a miss to it back-invalidates
+    fill_set(lines, tag_base, set_base, bank, "set to evict from");
+
+    // Take every entry with held reads and one held back-invalidation
+    for (int j = 0; j < held; j++) begin
+      fillers.push_back(line_addr(tag_base + 16 + j, set_base + 1 + j, bank));
+      llc_hold_addr.push_back(fillers[j]);
+      filler_tickets.push_back(enqueue(fillers[j], 12, OP_GETS));
+    end
+    wait_forward(filler_tickets[held - 1], "fillers of the table");
+    ack_hold = 1;
+    previous = model.backinvs;
+    llc_hold_addr.push_back(line_addr(tag_base + 8, set_base, bank));
+    k = enqueue(line_addr(tag_base + 8, set_base, bank), 2, OP_GETS);
+    wait_forward(k, "miss in the last entry but one");
+    wait_backinvs(previous + 1, "back-invalidation in the last entry");
+
+    // End the chosen fillers only
+    foreach (freed[i])
+      llc_release(fillers[freed[i]], 0);
+    start = cycle;
+    foreach (freed[i])
+      while (!granted(filler_tickets[freed[i]])) begin
+        @(posedge core_clk);
+        if (cycle - start > 2000) begin
+          fail($sformatf("kept entry: filler in entry %0d was not granted", freed[i]));
+          abort_run("filler grant missing");
+        end
+      end
+
+    // Offer two new requests. Two free entries take exactly one of them. With three free, a
+    // miss that back-invalidates takes two, so the request in the next cycle must wait.
+    first_line = behind_victim ? line_addr(tag_base + 9, set_base, bank) : line_addr(tag_base + 40, set_base + 32, bank);
+    llc_hold_addr.push_back(first_line);
+    llc_hold_addr.push_back(second_line);
+    start = cycle + 2;
+    first = enqueue(first_line, 3, OP_GETS, start);
+    second = enqueue(second_line, 4, OP_GETS, start + 1);
+    wait_forward(first, $sformatf("new request with only entries%s free", pattern));
+    if (behind_victim)
+      wait_backinvs(previous + 2, "back-invalidation of the first new request");
+    wait_cycles(200);
+    if (sent_cycle[first] != start || sent_cycle[second] != start + 1)
+      fail("kept entry: the bench could not send the two requests in adjacent cycles");
+    if (sent_txn.exists(second) && sent_txn[second].fwd_seen)
+      fail($sformatf("kept entry: with only entries%s free the bank took a second new request, which leaves no entry for a back-invalidation",
+                     pattern));
+    else
+      $display("bench: parking: bank %0d took exactly one new request with entries%s free", bank, pattern);
+
+    ack_hold = 0;
+    release_reads("kept entry sweep");
+    row(second, "request held back for the kept entry", 0, 0, 0, 1, GNT_S);
+  endtask
+
   task automatic test_parking();
     reset_knobs();
     set_delays(3, 2, 0, 3, 0);
@@ -3204,6 +3279,10 @@ module dir_slice_tb;
     lookup_sweep(5, 1, 24'h3500, 8'h43, 8'ha0);
     warm_bank(3, 24'h3200, 8'h10);
     warm_bank(6, 24'h3300, 8'h10);
+    kept_entry_sweep(0, '{5, 17}, 0, 24'h3800, 8'hc0);
+    kept_entry_sweep(1, '{4, 5}, 0, 24'h3900, 8'hc0);
+    kept_entry_sweep(2, '{3, 4}, 0, 24'h3a00, 8'hc0);
+    kept_entry_sweep(3, '{2, 9, 18}, 1, 24'h3b00, 8'hc0);
     check_registers("parking");
   endtask
 

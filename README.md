@@ -32,7 +32,8 @@ runs/dir_slice_placed.png (run S8).
 | Top size | about 15,000 cells (ceiling 30,000) | 38,617 placed (over the ceiling) | S8 | 2e5edfd |
 | Top placed setup, SS | WNS no worse than -59 ps | -75.8 ps, TNS -1,495.1 ps (misses; worst paths the double-error capture and the LLC completion input) | S8 | 2e5edfd |
 | Slice outline | about 1:7 | 1,221.9 by 183.1 um (6.7 to 1), channels 11.88 um | S2 | fd04f42 |
-| Mutants, slice level | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` | fd04f42 |
+| Mutants, slice level | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (survivors in runs/mutants.rst) | sign-off `mutants` | RTL ff61812 |
+| Mutants, bank level | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` | RTL ff61812 |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` | fd04f42 |
 
 The bank has a clock tree and a congested global route (B7). Its detailed

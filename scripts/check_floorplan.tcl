@@ -52,7 +52,10 @@ set tap_distance 30.0
 
 # Read the settings and the database
 set odb_file [setting CHECK_ODB string]
-set channel [setting SRAM_CHANNEL]
+set channels [setting SRAM_CHANNELS string]
+if {[llength $channels] != 3} {
+  error "check_floorplan: SRAM_CHANNELS = '$channels' is not three widths"
+}
 set halo_x [setting MACRO_ROWS_HALO_X]
 set halo_y [setting MACRO_ROWS_HALO_Y]
 set chains [setting SCAN_CHAINS integer]
@@ -125,6 +128,7 @@ foreach {name orientation} $sram_order {
   judge [expr {[$box yMin] == [$core yMin]}] "$name flush with the south edge"
   if {$index % 2} {
     set gap [um [expr {[$box xMin] - $x}]]
+    set channel [lindex $channels [expr {$index / 2}]]
     judge [expr {abs($gap - $channel) < 0.001 && $gap >= $channel_min}] \
       "pin channel before $name [format %.3f $gap] um (setting $channel, at least $channel_min)"
   } else {

@@ -46,30 +46,31 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAKERAM)
 # Outline
 #
 # Width. The six SRAMs (16.72 x 84 um) stand in one row as three pairs with
-# their pin edges facing, and the pairs abut back to back. Each pin channel
-# is 14.008 um, which leaves 12 um rows between 1 um keep-outs for the
-# pair's row registers and write data, and makes the width a whole number
-# of sites (0.054 um):
+# their pin edges facing, and the pairs abut back to back. The tag pair's
+# channel carries the tag check, compare and read-modify-write of eight
+# ways; at 14.008 um like the others it overflowed on global route (run B7).
+# The sharer channels are at the 11 um minimum and the tag channel takes the
+# rest of the width, which stays a whole number of sites (0.054 um):
 #
-#   6 x 16.72 + 3 x 14.008 = 142.344 um
+#   6 x 16.72 + 2 x 11.016 + 19.992 = 142.344 um
 #
-# Height. Measured on the placed bank with PENDING_ENTRIES at 22, with scan
-# flops, port buffers and placement repair in, and its taps, on a trial
-# outline 160.92 um high:
+# Height. Measured on the placed bank of run B7 (PENDING_ENTRIES at 22,
+# scan flops, port buffers and placement repair in):
 #
-#   standard cells    3785.9 um2
-#   taps                91.8 um2
+#   standard cells    3934.5 um2
+#   taps                92.8 um2
 #   SRAMs           6 x 1404.48 = 8426.9 um2
 #
-# The clock tree and hold repair are allowed 5% of the cell area on top:
+# The clock tree and its repair added 9.4% to the cell area of B7, so 10% is
+# allowed on top:
 #
-#   core   = (1.05 x 3785.9 + 91.8 + 8426.9) / 0.54 = 23137 um2
-#   height = 23137 / 142.344 = 162.54 um, so 603 rows of 0.27 um, 162.81 um
+#   core   = (1.10 x 3934.5 + 92.8 + 8426.9) / 0.54 = 23792 um2
+#   height = 23792 / 142.344 = 167.14 um, so 620 rows of 0.27 um, 167.4 um
 #
 # The outline must be derived again when PENDING_ENTRIES changes.
-export SRAM_CHANNEL = 14.008
-export DIE_AREA = 0 0 142.344 162.81
-export CORE_AREA = 0 0 142.344 162.81
+export SRAM_CHANNELS = 11.016 19.992 11.016
+export DIE_AREA = 0 0 142.344 167.4
+export CORE_AREA = 0 0 142.344 167.4
 
 # Floorplan
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl

@@ -25,7 +25,11 @@ set names [dict create \
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set channel $::env(SRAM_CHANNEL)
+# Pin channel widths, west to east: sharer 0 and 1, tag 0 and 1, sharer 2 and 3
+set channels $::env(SRAM_CHANNELS)
+if {[llength $channels] != 3} {
+  error "macros.tcl: SRAM_CHANNELS has [llength $channels] widths, not 3"
+}
 
 # Check that the query finds exactly the six SRAMs
 set found {}
@@ -42,6 +46,7 @@ if {[llength $found] != 6} {
 set x [ord::dbu_to_microns [$core xMin]]
 set y [ord::dbu_to_microns [$core yMin]]
 set previous ""
+set pair 0
 foreach sram $srams {
   lassign $sram role orientation
   set name [dict get $names $role]
@@ -51,7 +56,8 @@ foreach sram $srams {
   }
   set sram_width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
   if {$previous eq "MY" && $orientation eq "R0"} {
-    set x [expr {$x + $channel}]
+    set x [expr {$x + [lindex $channels $pair]}]
+    incr pair
   }
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM

@@ -118,7 +118,9 @@ module dir_csr #(
   logic [2:0]  capture_select;
   logic             double_seen;
   logic [2:0]       double_bank;
+  logic [7:0]       capture_onehot;
   logic [7:0][10:0] double_index;
+  logic [10:0]      double_merged;
   logic [13:0] capture_fields;
   logic        reject_seen;
   logic        reject_clk;
@@ -343,12 +345,30 @@ module dir_csr #(
     end
   end
 
-  // Register the choice and the indexes before the capture, because the
-  // landing registers stand apart across the hub
+  // Register the choice and the chosen bank's index before the capture,
+  // because the landing registers stand apart across the hub. Each bank's
+  // index is masked by its own bit of the choice where it lands, so that
+  // the capture only merges the eight masked indexes and no select fans out
+  // across the hub.
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      capture_onehot[b] = capture_select == 3'(b);
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     double_seen <= ecc_double_landed != 8'd0;
     double_bank <= capture_select;
-    double_index <= ecc_index_landed;
+    for (int b = 0; b < 8; b++) begin
+      double_index[b] <= ecc_index_landed[b] & {11{capture_onehot[b]}};
+    end
+  end
+
+  always_comb begin
+    double_merged = '0;
+    for (int b = 0; b < 8; b++) begin
+      double_merged = double_merged | double_index[b];
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -363,7 +383,7 @@ module dir_csr #(
 
   always_ff @(posedge core_clk) begin
     if (double_seen && !capture_valid) begin
-      capture_fields <= {double_bank, double_index[double_bank]};
+      capture_fields <= {double_bank, double_merged};
     end
   end
 

@@ -96,6 +96,8 @@ module dir_ingress (
   logic [3:0] request_owed;
   logic [3:0] owed_no_leave;
   logic [3:0] owed_leave;
+  logic [2:0] cpl_owed_arrived;
+  logic [2:0] cpl_owed_quiet;
   logic       request_pulse;
   logic [2:0] ack_owed;
   logic       ack_pulse;
@@ -279,6 +281,12 @@ module dir_ingress (
   assign owed_no_leave = request_owed - {3'd0, credit_start && request_owed != 4'd0};
   assign owed_leave = request_owed + {3'd0, !credit_start};
 
+  // Form both next counts of the completion credits ahead of the late
+  // completion valid, which comes from the south edge. With a completion,
+  // a returning credit cancels it; without one, a credit leaves the count.
+  assign cpl_owed_arrived = cpl_owed + {2'd0, !credit_start};
+  assign cpl_owed_quiet = cpl_owed - {2'd0, credit_start && cpl_owed != 3'd0};
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       request_owed <= 4'd8;
@@ -290,7 +298,7 @@ module dir_ingress (
     end else begin
       request_owed <= head_leave ? owed_leave : owed_no_leave;
       ack_owed <= ack_owed + {2'd0, mesh_ack_valid} - {2'd0, ack_pulse};
-      cpl_owed <= cpl_owed + {2'd0, llc_cpl_valid} - {2'd0, cpl_pulse};
+      cpl_owed <= llc_cpl_valid ? cpl_owed_arrived : cpl_owed_quiet;
       mesh_req_credit <= request_pulse;
       mesh_ack_credit <= ack_pulse;
       llc_cpl_credit <= cpl_pulse;

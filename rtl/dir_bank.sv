@@ -99,6 +99,7 @@ module dir_bank #(
   logic [4:0]  free_entry;
   logic        stage_d_valid;
   logic [4:0]  stage_d_entry;
+  logic [5:0]  stage_c_core;
   logic [5:0]  stage_d_core;
   logic        sharer_replace;
   logic        sharer_add;
@@ -171,6 +172,7 @@ module dir_bank #(
     .stage_c_getm(stage_c_getm),
     .stage_c_entry(stage_c_entry),
     .stage_c_line(stage_c_line),
+    .stage_c_core(stage_c_core),
     .stage_c_inject(stage_c_inject),
     .stage_c_hit(stage_c_hit),
     .stage_c_hit_m(stage_c_hit_m),
@@ -342,7 +344,7 @@ module dir_bank #(
     .read(stage_c_hold),
     .read_way(stage_c_way),
     .read_set(stage_c_line[7:0]),
-    .core(stage_d_core),
+    .read_core(stage_c_core),
     .replace(sharer_replace),
     .add(sharer_add),
     .remove(sharer_remove),

@@ -44,6 +44,7 @@ module dir_bank_pipe (
   output logic        stage_c_getm,
   output logic [4:0]  stage_c_entry,
   output logic [31:0] stage_c_line,
+  output logic [5:0]  stage_c_core,
   output logic [1:0]  stage_c_inject,
   input  logic        stage_c_hit,
   input  logic        stage_c_hit_m,
@@ -269,7 +270,6 @@ module dir_bank_pipe (
 
   // Stage C
   logic       stage_c_clk;
-  logic [5:0] stage_c_core;
   logic [1:0] stage_c_opcode;
   logic       stage_c_wait;
   logic       stage_c_clear_q;

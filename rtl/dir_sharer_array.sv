@@ -9,7 +9,7 @@ module dir_sharer_array (
   input  logic [2:0]  read_way,
   input  logic [7:0]  read_set,
 
-  input  logic [5:0]  core,
+  input  logic [5:0]  read_core,
   input  logic        replace,
   input  logic        add,
   input  logic        remove,
@@ -33,6 +33,12 @@ module dir_sharer_array (
   logic [3:0] stage_d_flag_sram;
   logic [3:0] stage_d_upper;
   logic [1:0] stage_d_half;
+
+  // The requester's number for stage D, one copy for each pair, loaded with
+  // the read so that it starts beside the pair's channel. The pipeline's
+  // own copy of the number stands north of the SRAMs, and from there the
+  // flags of stage D crossed the bank twice (run B8).
+  logic [1:0][5:0] stage_d_core;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -62,6 +68,7 @@ module dir_sharer_array (
     for (int p = 0; p < 2; p++) begin
       if (read_way[2] == 1'(p)) begin
         stage_d_half[p] <= read_way[0];
+        stage_d_core[p] <= read_core;
       end
     end
   end
@@ -69,9 +76,9 @@ module dir_sharer_array (
   // Sharer SRAM k holds ways 2k and 2k+1
   logic [3:0][127:0] read_data;
   logic [1:0][127:0] write_row;
-  logic [63:0]       requester;
-  logic [63:0]       base;
-  logic [63:0]       updated;
+  logic [1:0][63:0]  requester;
+  logic [1:0][63:0]  base;
+  logic [1:0][63:0]  updated;
 
   logic [3:0] sram_read;
   logic [3:0] sram_write;
@@ -134,7 +141,6 @@ module dir_sharer_array (
   end
 
   assign sharers = pair_vector[0] | pair_vector[1];
-  assign requester = 64'b1 << core;
 
   // Flag a vector with two or more bits set
   function automatic logic several(input logic [63:0] vector);
@@ -160,16 +166,22 @@ module dir_sharer_array (
 
   for (genvar k = 0; k < 4; k++) begin : g_flag
     assign sram_vector[k] = stage_d_upper[k] ? read_data[k][127:64] : read_data[k][63:0];
-    assign sram_listed[k] = sram_vector[k][core];
+    assign sram_listed[k] = sram_vector[k][stage_d_core[k / 2]];
     assign sram_others[k] = several(sram_vector[k]) | (|sram_vector[k] & ~sram_listed[k]);
   end
 
   assign listed = stage_d_read & |(stage_d_flag_sram & sram_listed);
   assign others = stage_d_read & |(stage_d_flag_sram & sram_others);
 
-  // New vector of the way
-  assign base = replace ? '0 : sharers;
-  assign updated = (base & ~({64{remove}} & requester)) | ({64{replace | add}} & requester);
+  // New vector of the way, from the pair's own vector and its own copy of
+  // the requester. Only the pair that was read writes back, and the other
+  // pair's vector is then zero, so this equals the merged vector and keeps
+  // each write-back inside its channel.
+  for (genvar p = 0; p < 2; p++) begin : g_update
+    assign requester[p] = 64'b1 << stage_d_core[p];
+    assign base[p] = replace ? '0 : pair_vector[p];
+    assign updated[p] = (base[p] & ~({64{remove}} & requester[p])) | ({64{replace | add}} & requester[p]);
+  end
 
   // Write the row back from a register of its own pair, which keeps the
   // half that did not change inside the pair's channel
@@ -177,7 +189,7 @@ module dir_sharer_array (
     logic         row_clk;
     logic [127:0] new_row;
 
-    assign new_row = stage_d_half[p] ? {updated, pair_row[p][63:0]} : {pair_row[p][127:64], updated};
+    assign new_row = stage_d_half[p] ? {updated[p], pair_row[p][63:0]} : {pair_row[p][127:64], updated[p]};
 
     dir_clock_gate u_row_gate (
       .clk(core_clk),

@@ -7,8 +7,19 @@ source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 load_design 4_cts.odb 4_cts.sdc
 
+# The SRAMs are timed on the built tree, not on the ideal latency of the
+# placement constraints (see post_cts.tcl)
+unset_clock_latency [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] -filter "name == clk"]
+
 log_cmd pin_access
-log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+set congestion_file $::env(REPORTS_DIR)/congestion.rpt
+file delete -force $congestion_file
+log_cmd global_route -congestion_report_file $congestion_file {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# Overflow in the pin channels and in all
+source [file join [file dirname [info script]] .. common channel_overflow.tcl]
+bank_channel_overflow [ord::get_db_block] $congestion_file $::env(REPORTS_DIR)/global_route_channels.rpt \
+  "global route after the clock tree"
 
 # Time the routed estimate
 set_propagated_clock [all_clocks]

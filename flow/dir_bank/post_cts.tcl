@@ -3,9 +3,17 @@
 set block [ord::get_db_block]
 set flow_dir [file dirname [info script]]
 
-# Time the built tree with the sign-off constraints at the B0 figures
+# Time the built tree with the sign-off constraints at the B0 figures. The
+# stage starts from ORFS's copy of the placement constraints, which still
+# holds the SRAMs' ideal latency of -50 ps; left in, it would time the SRAMs
+# against the ideal clock, some 300 ps ahead of the tree, and repair would
+# buffer their read paths for hold and their inputs for setup (run B8).
+proc sram_clock_pins {} {
+  return [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] -filter "name == clk"]
+}
 proc read_constraints {} {
   set ::clock_tree_built 1
+  unset_clock_latency [sram_clock_pins]
   source $::env(BANK_SDC)
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -212,7 +220,7 @@ proc spread {pins} {
 }
 lassign [spread [flop_clock_pins]] low mean high
 puts [format "post_cts.tcl: register insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" $low $high $mean [expr {$high - $low}]]
-lassign [spread [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] -filter "name == clk"]] low sram_mean high
+lassign [spread [sram_clock_pins]] low sram_mean high
 puts [format "post_cts.tcl: SRAM insertion %.1f to %.1f ps, %.1f ps ahead of the register mean" $low $high [expr {$mean - $sram_mean}]]
 report_clock_skew -setup
 report_clock_skew -hold

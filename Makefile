@@ -33,7 +33,7 @@ bench-slice:
 	signoff run signoff/dir_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dir_slice.bench
 
 # What CI runs, in this order
-CI_STEPS ?= bench-bank bench-slice xcheck bank-gpl check-placed check-floorplan early-bank early-slice
+CI_STEPS ?= bench-bank bench-slice xcheck bank-gpl check-placed check-floorplan check-floorplan-bad early-bank early-slice
 
 ci:
 	CI_STEPS="$(CI_STEPS)" scripts/ci_steps.sh

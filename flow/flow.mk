@@ -29,7 +29,7 @@ BANK_ORFS_CLOCKED = $(call bank_orfs,$(BANK_DONT_USE))
 BANK_STAGE ?= gpl
 BANK_ODB = $(BANK_WORK)/$(BANK_STAGE).odb
 
-.PHONY: bank-synth bank-floorplan bank-gpl bank-place bank-report bank-route bank-cts bank-groute bank-droute bank-final check-placed check-floorplan early-bank
+.PHONY: bank-synth bank-floorplan bank-gpl bank-place bank-report bank-route bank-cts bank-groute bank-droute bank-final check-placed check-floorplan check-floorplan-bad early-bank
 
 # Remove a stage's results after a change of its settings, so that make
 # restarts there: bank-clean-synth, bank-clean-floorplan, bank-clean-place
@@ -101,6 +101,19 @@ check-placed:
 check-floorplan:
 	$(BANK_ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$(BANK_ODB)
+
+# The same check on a bad input: settings that the placed bank does not
+# follow (equal 14.008 um channels, routing up to M6). It passes only when
+# the check reports missed targets, not when it cannot run.
+check-floorplan-bad:
+	@if $(BANK_ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	    CHECK_ODB=$(BANK_ODB) SRAM_CHANNELS="14.008 14.008 14.008" MAX_ROUTING_LAYER=M6 >$(BANK_WORK)/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a bad input"; exit 1; \
+	fi
+	@grep -c "check_floorplan: FAIL pin channel" $(BANK_WORK)/check_floorplan_bad.log | grep -qx 3 || { echo "check-floorplan-bad: the three channels were not failed"; exit 1; }
+	@grep -q "check_floorplan: FAIL routing layers" $(BANK_WORK)/check_floorplan_bad.log || { echo "check-floorplan-bad: the routing layers were not failed"; exit 1; }
+	@grep -q "targets missed" $(BANK_WORK)/check_floorplan_bad.log || { echo "check-floorplan-bad: the check did not finish"; exit 1; }
+	@echo "check-floorplan-bad: the bad settings fail the check as they should"
 
 early-bank:
 	signoff run signoff/dir_bank.toml --early $(BANK_ODB) --out $(BANK_WORK)/early

@@ -459,19 +459,24 @@ holds its pair's row registers and read-modify-write datapath, because the
 pending table, control and port registers fill the region north of the
 SRAMs, and every port is on the north edge, on M5 and M3.
 
-The width follows from the channels. Each is 14.008 um, which leaves 12 um
-of rows between 1 um keep-outs and puts the width on the 0.054 um site
-grid::
+The width follows from the channels. The sharer channels are at the 11 um
+minimum. The tag channel holds the check, correction and compare of eight
+ways as well as the row register and the write merge, about 580 um2 of cells
+against about 290 um2 in a sharer channel, and takes the rest of a width on
+the 0.054 um site grid. At 14.008 um for every channel, the bank's global
+route overflowed in the tag channel and over the SRAMs beside it (run B7 in
+runs/bank_clock_route.rst); with these widths it had none at placement
+(run B8)::
 
-  width  = 6 x 16.72 + 3 x 14.008 = 142.344 um
+  width  = 6 x 16.72 + 2 x 11.016 + 19.992 = 142.344 um
 
 The height follows from the utilization of 54% (cells, taps and SRAMs over
-the core). A trial placement with 22 pending entries measured 3,785.9 um2
-of cells and 91.8 um2 of taps, and 5% of the cell area is kept for the clock
-tree and hold repair::
+the core). The placement of run B7, with 22 pending entries, measured
+3,934.5 um2 of cells and 92.8 um2 of taps, and its clock tree and repair
+added 9.4% to the cell area, so 10% is kept for them::
 
-  core   = (1.05 x 3785.9 + 91.8 + 6 x 1404.48) / 0.54 = 23,137 um2
-  height = 23,137 / 142.344 = 162.54 um, so 603 rows of 0.27 um = 162.81 um
+  core   = (1.10 x 3934.5 + 92.8 + 6 x 1404.48) / 0.54 = 23,792 um2
+  height = 23,792 / 142.344 = 167.14 um, so 620 rows of 0.27 um = 167.4 um
 
 Slice outline
 ~~~~~~~~~~~~~
@@ -485,9 +490,9 @@ over the middle third at a placement density of 60%::
   width  = 7 x 154.224 + 142.344 = 1,221.9 um
   band   = 1.28 x 3,611 / (1,221.9 / 3 x 0.60) = 18.91 um, so 71 rows
            (19.17 um) plus a 1.08 um halo over the banks = 20.25 um
-  height = 162.81 + 20.25 = 183.06 um
+  height = 167.4 + 20.25 = 187.65 um
 
-The strip is therefore 1,221.9 um by 183.1 um, an aspect ratio of 6.7 to 1.
+The strip is therefore 1,221.9 um by 187.7 um, an aspect ratio of 6.5 to 1.
 The channels are 11.88 um wide.
 
 Pins

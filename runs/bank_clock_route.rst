@@ -113,3 +113,85 @@ extra rounds and no repair. Its layer totals::
 Setup at global-route parasitics is 370 ps worse than after the tree,
 because the congested nets detour. Detailed routing of this database was
 started with 20 iterations at most; it is not a result yet.
+Detailed routing of B7 was stopped by hand after 11 of its 20 iterations,
+with 3,059 violations left, so that the submission of 5cac56f could land.
+It wrote no database.
+
+B8: a wider tag channel
+-----------------------
+
+B7's overflow sat in the tag channel and over the SRAMs beside it. The
+tag pair's channel holds the check, correction and compare of eight ways,
+the row register and the write merge: read from B7's tree database, 3,251
+of the tag array's 4,459 cells (410 of 579 um2) stood in that channel and
+1,208 north of it, and 622 nets crossed its mouth. A sharer channel held
+about 290 um2. Two outlines were placed side by side (work tree of
+5cac56f, seven CPUs and eight threads each) and routed globally at
+placement with ``make bank-route``:
+
+==============================  =====================  =====================
+Figure                          Channels 14.008,       Channels 11.016,
+                                24.052, 14.008 um      19.992, 11.016 um
+==============================  =====================  =====================
+Outline                         152.388 x 156.33 um    142.344 x 167.4 um
+Overflow, all and per channel   0; 0, 0, 0             0; 0, 0, 0
+Placed setup after repair       -143.6 ps              -39.7 ps
+Placed TNS                      -6,144.7 ps            -1,078.7 ps
+==============================  =====================  =====================
+
+Both heights keep 54% with 10% of cell area for the tree and repair, as
+the tree of B7 added 9.4%. The wider bank spread the sharer channels
+further from the pipeline, whose stage-D path through them set the worst
+slack in both. The second outline keeps the bank's width, and with it the
+slice's, and became the flow (a12d1f6). B8 is that placement taken on:
+
+==========================  ===============  =================  ====================
+Figure                      Placed           After the tree     Global route
+==========================  ===============  =================  ====================
+Setup WNS, slow corner      -39.7 ps         -60.8 ps           -169.9 ps
+Setup TNS                   -1,078.7 ps      -2,320.0 ps        -12,095.5 ps
+Hold, worst                 not judged       +4.8 ps            -44.3 ps
+Overflow                    0                --                 297
+Utilization                 51.9%            53.8%              --
+==========================  ===============  =================  ====================
+
+The tree took 17 minutes, with 2,309 hold buffers. Its registers stood at
+284.0 to 335.1 ps (51.1 ps of skew) and the SRAMs 54.8 ps ahead of their
+mean.
+
+The SRAMs' ideal latency after the tree
+---------------------------------------
+
+The global route's path to a tag SRAM's ``wd_in`` showed the capture clock
+as ideal::
+
+  -50.00 1126.00   clock network delay (ideal)
+  ...
+  -26.53   slack (VIOLATED)
+
+ORFS starts each stage from its own copy of the constraints, written after
+placement, and that copy holds the SRAMs' ideal latency of -50 ps, which
+the function-mode SDC sets only until the tree is built. Sourcing the SDC
+again after the tree did not remove it. Every stage from the tree on
+therefore timed the SRAMs about 300 ps ahead of the registers' tree
+instead of 55 ps: their inputs lost that much setup, and the row
+registers behind their outputs needed that much more hold. B7's 1,182 and
+B8's 2,309 hold buffers were mostly bought against it. The tree hook now
+unsets the latency before it reads the constraints again, and the
+global-route stage does the same on its input. Routed again from B8's
+tree database with the latency unset, global route gave -155.2 ps, TNS
+-11,128.4 ps and hold -17.6 ps, with an overflow of 295 (3, 0 and 0 in
+the channels), all of it horizontal over the SRAMs at three heights.
+
+The stage-D flags
+-----------------
+
+B8's worst paths at global route start at the pipeline's ``stage_d_core``
+and end at ``gnt_valid`` (-169.9 ps) and ``inv_mask`` (-131.3 ps): the
+requester's number travels from north of the SRAMs to both sharer channels
+(512 ps with repeaters), selects its bit there, and the flags come back
+north. The sharer array now keeps a copy of the number for each pair,
+loaded with the read from stage C, so that the select starts in the
+channel. The write-back of each pair also took the vector merged from both
+pairs, through the other channel; it now takes its own pair's vector,
+which equals the merged one whenever that pair writes.

@@ -116,12 +116,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export BANK_SDC = $(ROOT)/constraints/dir_bank/func.sdc
 
 # Routing
-# Global route still overflows in the tag channel and over the SRAMs. It is
-# allowed to finish congested after 5 extra rounds, because on B6 a route
-# with 30 rounds took about half an hour and the stage routed three times
-# around its repair. That repair is left out for the same reason, and
-# detailed routing stops after 20 iterations with what it has. These bounds
-# go once the congestion is gone.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
-export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 20
+# With the tag channel at 19.992 um the placed bank routes globally without
+# overflow (run B8). After the tree, five extra rounds left 177 gcells over,
+# nets that crossed the SRAMs horizontally where M2 to M4 are blocked, and
+# the incremental route of repair stopped on them (GRT-0232, run B9); 40
+# rounds took a minute and left none. The stage then repairs setup and hold
+# on the routed estimate.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 5 -verbose -allow_congestion
+export SKIP_INCREMENTAL_REPAIR = 0

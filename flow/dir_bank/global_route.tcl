@@ -1,8 +1,9 @@
 # dir_bank global route
 
 # The stock stage stops on its route after power recovery, which has no
-# option to finish congested. This stage routes once, allowed to finish
-# congested, and writes what detailed routing reads.
+# option to finish congested. This stage routes, allowed to finish
+# congested, repairs timing on the routed estimate unless
+# SKIP_INCREMENTAL_REPAIR is set, and writes what detailed routing reads.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 load_design 4_cts.odb 4_cts.sdc
@@ -27,6 +28,28 @@ estimate_parasitics -global_routing
 report_tns
 report_wns
 report_worst_slack -min
+
+# Repair setup and hold on the routed estimate, legalize, and route the
+# nets that changed. The incremental route may finish congested too.
+if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+  global_route -start_incremental
+  repair_timing_helper
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+  set violations [check_placement -verbose]
+  if {$violations ne "" && $violations != 0} {
+    error "global_route.tcl: $violations placement violations after repair"
+  }
+  estimate_parasitics -global_routing
+  puts "global_route.tcl: after repair on the routed estimate"
+  report_tns
+  report_wns
+  report_worst_slack -min
+}
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

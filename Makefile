@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export ROOT := $(CURDIR)
 BUILD := build
 
-.PHONY: all help check ci pictures bench-bank bench-slice early-bank early-slice signoff-bank signoff-slice
+.PHONY: all help check ci pictures bench-bank bench-slice early-bank early-slice bank-all signoff signoff-bank signoff-slice
 
 all: bank-place slice-place
 
@@ -31,6 +31,35 @@ bench-bank:
 
 bench-slice:
 	signoff run signoff/dir_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dir_slice.bench
+
+# Every check of sign-off at one level, in its own folder
+signoff-bank:
+	signoff run signoff/dir_bank.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dir_bank
+
+signoff-slice:
+	signoff run signoff/dir_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dir_slice
+
+# The bank from RTL to GDS, stage by stage
+bank-all:
+	$(MAKE) --no-print-directory bank-place
+	$(MAKE) --no-print-directory bank-cts
+	$(MAKE) --no-print-directory bank-groute
+	$(MAKE) --no-print-directory bank-droute
+	$(MAKE) --no-print-directory bank-final
+
+# Both levels from a clean checkout, then sign-off and the own checks. It
+# takes hours and runs outside CI. The top's clock tree and routing are not
+# in the flow yet, so it stops after the top's placement and says so.
+signoff:
+	$(MAKE) --no-print-directory bank-all
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-bank || status=1; \
+	$(MAKE) --no-print-directory own-area-bank || status=1; \
+	$(MAKE) --no-print-directory bank-abstract || exit 1; \
+	$(MAKE) --no-print-directory slice-place || exit 1; \
+	[ $$status -eq 0 ] || echo "signoff: the bank's sign-off run or its own checks failed"; \
+	echo "signoff: the top's clock tree, routing and GDS are not in the flow yet"; \
+	exit 1
 
 # What CI runs, in this order
 CI_STEPS ?= bench-bank bench-slice xcheck bank-gpl check-placed check-floorplan check-floorplan-bad early-bank early-slice

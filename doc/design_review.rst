@@ -123,12 +123,15 @@ or run that covers the finding and its state in this repository.
        wide, which sets the bank's width. A spine band keeps the slice at
        1:7.
      - Global route of the placed bank with no overflow in the pin channels,
-       and the floorplan script's utilization check. State: utilization
-       passes (53.74% placed, run B7). Global route fails: with one
-       write-back register per SRAM pair (run B6) the overflow is 142, 2,155
-       and 0 in the three channels and 26,078 in all (42,992 in run B5).
-       With the sharer merge lifted out of the tag channel and the clock
-       tree in (run B7) it is 90, 1,686 and 2, and 19,775 in all.
+       and the floorplan script's utilization check. State: passes since
+       run B9. With three 14.008 um channels the tag channel overflowed
+       (run B6: 142, 2,155 and 0 in the three channels, 26,078 in all; run
+       B7 after the tree: 90, 1,686 and 2, 19,775 in all). With the sharer
+       channels at 11.016 um and the tag channel at 19.992 um, the placed
+       bank routes with no overflow (runs B8 and B9), and after the tree
+       and its repair B9 routes with none in the channels or elsewhere.
+       Utilization is 53.3% after the tree and 53.4% after the repair at
+       global route (run B9).
    * - 11
      - With no area west of B0 and buffers only in 137 um channels, the top
        clock could not reach the B0 clock transition of 50 ps, and about

@@ -87,6 +87,7 @@ bank-droute:
 
 bank-final:
 	timeout 45m $(BANK_ORFS_CLOCKED) finish
+	cp $(BANK_RESULTS)/1_2_yosys.v $(BANK_WORK)/synth.v
 	cp $(BANK_RESULTS)/6_final.odb $(BANK_WORK)/final.odb
 	cp $(BANK_RESULTS)/6_final.gds $(BANK_WORK)/final.gds
 

@@ -195,3 +195,32 @@ loaded with the read from stage C, so that the select starts in the
 channel. The write-back of each pair also took the vector merged from both
 pairs, through the other channel; it now takes its own pair's vector,
 which equals the merged one whenever that pair writes.
+
+B9: the flow of a4a6149
+-----------------------
+
+B9 is the bank with both fixes above, from synthesis (24,578 cells, SRAMs
+included) through global route on eight pinned threads.
+
+Placement met its target in two seconds of repair: -102.1 ps before it,
++1.0 ps after, with 29,203 cells and no overflow at a trial global route.
+Its worst path now starts at the sharer pair's copy of the requester.
+
+The tree took 5.5 minutes, against 17 for B8. Its registers stand at 281.4
+to 336.3 ps (55.0 ps of skew) and the SRAMs 46.8 ps ahead of their mean.
+Repair, with the SRAMs on the tree, found 136 setup and 1,345 hold
+endpoints and left -0.08 ps of setup and +5.03 ps of hold with 1,220 hold
+buffers. Those that remain sit behind the SRAMs' outputs, which now lead
+by 47 ps in earnest.
+
+Global route with five extra rounds left 177 gcells over, one of them in a
+channel, all horizontal over the SRAMs, and repair on the routed estimate
+then stopped in its incremental route::
+
+  [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+With 40 rounds the router cleared them in 57 s. The stage then read
+-102.8 ps of setup (TNS -3,124.8 ps) and -8.6 ps of hold on the routed
+estimate, and its repair left 0.0 ps of setup and +5.0 ps of hold with 150
+more hold buffers, in 4.5 minutes. Utilization is 53.3% after the tree and
+53.4% after this repair.

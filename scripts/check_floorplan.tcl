@@ -240,6 +240,40 @@ foreach bterm [$block getBTerms] {
   lappend positions [list [expr {([$box xMin] + [$box xMax]) / 2}] [$bterm getName]]
 }
 judge [expr {$misplaced eq {}}] "[llength $positions] signal pins on the north edge on [join $pin_layers { or }] [lrange $misplaced 0 4]"
+
+# Check that no signal pin stands over the end of a supply strap of its
+# own layer, whose end-of-line spacing it would break
+set strap_clearance [ord::microns_to_dbu 0.1]
+set strap_reach [ord::microns_to_dbu 0.3]
+set strap_ends {}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} continue
+      lappend strap_ends [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox xMax] [$sbox yMax]]
+    }
+  }
+}
+set crowded {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      foreach strap $strap_ends {
+        lassign $strap strap_layer x0 x1 y1
+        if {$strap_layer eq $layer && [$box xMax] > $x0 - $strap_clearance && [$box xMin] < $x1 + $strap_clearance
+            && $y1 > [$box yMin] - $strap_reach} {
+          lappend crowded [$bterm getName]
+          break
+        }
+      }
+    }
+  }
+}
+judge [expr {$strap_ends ne {} && $crowded eq {}}] "[llength $crowded] signal pins within 0.1 um of a supply strap's end on their layer [lrange $crowded 0 4]"
 set order [lmap entry [lsort -integer -index 0 $positions] {lindex $entry 1}]
 set broken {}
 set buses [dict create]

@@ -81,6 +81,10 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PRE_TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# The M5 straps, one pair of VSS and VDD per pitch, which the pins keep
+# clear of (see pins.tcl): width, spacing, pitch and the first strap's
+# centre, in um
+export BANK_M5_STRAPS = 0.312 0.384 5.4 1.2
 export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
 
 # Routing layers

@@ -79,16 +79,56 @@ foreach bits $ordered {
 set start [expr {$clock_x - $clock_slot * $step}]
 set start [expr {max($margin, min($start, $width - $margin - ($slots - 1) * $step))}]
 
+# The M5 straps end at the top rail, 0.25 um or less below the pins, so an
+# M5 pin over a strap breaks the strap's end-of-line spacing (run B9: nine
+# pins, 22 violations left by detailed routing). A pin whose M5 track lies
+# within 0.1 um of either strap of a pitch goes on M3 instead, which keeps
+# the order of the pins.
+lassign $::env(BANK_M5_STRAPS) ::strap_width ::strap_spacing ::strap_pitch ::strap_offset
+set ::strap_clearance 0.1
+proc over_strap {x} {
+  set w $::strap_width
+  set c $::strap_clearance
+  # Distance from the first strap's west edge, within one pitch; both
+  # straps of a pitch cover [0, 2w + s) from there
+  set phase [expr {fmod($x - ($::strap_offset - $w / 2.0), $::strap_pitch)}]
+  if {$phase < 0} {
+    set phase [expr {$phase + $::strap_pitch}]
+  }
+  return [expr {$phase < 2 * $w + $::strap_spacing + $c || $phase > $::strap_pitch - $c}]
+}
+
+proc nearest_clear {x reach} {
+  for {set shift 0.0} {$shift <= $reach} {set shift [expr {$shift + 0.048}]} {
+    foreach candidate [list [expr {$x + $shift}] [expr {$x - $shift}]] {
+      if {![over_strap $candidate]} {
+        return $candidate
+      }
+    }
+  }
+  error "pins.tcl: no M5 track clear of the straps within $reach um of $x"
+}
+
 # Place each pin on a track of its layer
+set moved 0
 set slot 0
 set index 0
 foreach bits $ordered {
   foreach name $bits {
     set x [expr {$start + $slot * $step}]
-    if {$name eq "core_clk" || $index % 2} {
+    set m5_x [expr {0.012 + 0.048 * round(($x - 0.012) / 0.048)}]
+    if {$name eq "core_clk"} {
+      # The clock stays on M5, on the nearest clear track within a quarter
+      # of the pin step, which keeps the order
+      set m5_x [nearest_clear $m5_x [expr {$step / 4.0}]]
+    }
+    if {($name eq "core_clk" || $index % 2) && ![over_strap $m5_x]} {
       set layer M5
-      set x [expr {0.012 + 0.048 * round(($x - 0.012) / 0.048)}]
+      set x $m5_x
     } else {
+      if {$index % 2} {
+        incr moved
+      }
       set layer M3
       set x [expr {0.009 + 0.036 * round(($x - 0.009) / 0.036)}]
     }
@@ -98,4 +138,4 @@ foreach bits $ordered {
   }
   incr slot $gap
 }
-puts "pins.tcl: placed [llength $placed] pins on the north edge, [format %.3f $step] um apart"
+puts "pins.tcl: placed [llength $placed] pins on the north edge, [format %.3f $step] um apart, $moved pins on M3 instead of M5 beside the straps"

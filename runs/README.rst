@@ -42,11 +42,25 @@ S6     dir_slice, S5 with the        work tree    placed and  -37.1      -118.3 
        fixes
 S8     dir_slice, scan ports run     2e5edfd      placed and  -75.8      -1,495.1    not run   --            --   1,221.9 x 183.1   slice_placement.rst
        through the banks                          repaired
+S9     dir_slice, masked capture,    4ba9782      placed and  -25.3      -173.3      not run   --            --   1,221.9 x 187.7   slice_placement.rst
+       completion count mux, B8                   repaired
+       views
 B7     dir_bank, kept back-inval.    work tree    placed and  +1.8       0.0         not run   --            --   142.3 x 162.8     bank_clock_route.rst
        entry, error grant, sharer    (2e5edfd),   repaired
        merge lifted                  RTL ff61812
 B7     B7, clock tree and repair     b6ab1ca      clock tree  -20.4      -106.2      +4.9      --            --   same              bank_clock_route.rst
 B7     B7, global route              b6ab1ca      global      -389.0     -37,501.5   -36.2     GRT 19,775    --   same              bank_clock_route.rst
+                                                  route
+B8     dir_bank, channels 11.016,    a12d1f6      placed and  -39.7      -1,078.7    not run   GRT 0         --   142.3 x 167.4,    bank_clock_route.rst
+       19.992 and 11.016 um                       repaired                                                        51.9% (gpl)
+B8     B8, clock tree and repair     a12d1f6      clock tree  -60.8      -2,320.0    +4.8      --            --   53.8%             bank_clock_route.rst
+B8     B8, global route              a12d1f6      global      -169.9     -12,095.5   -44.3     GRT 297       --   same              bank_clock_route.rst
+                                                  route
+B9     dir_bank, requester copied    a4a6149      placed and  +1.0       0.0         not run   GRT 0         --   142.3 x 167.4     bank_clock_route.rst
+       to the sharer pairs, SRAMs                 repaired
+       timed on the tree
+B9     B9, clock tree and repair     a4a6149      clock tree  -0.1       -0.1        +5.0      --            --   53.3%             bank_clock_route.rst
+B9     B9, global route and repair   a4a6149      global      0.0        0.0         +5.0      GRT 0         --   53.4%             bank_clock_route.rst
                                                   route
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 

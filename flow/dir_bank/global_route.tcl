@@ -29,13 +29,17 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# Repair setup and hold on the routed estimate, legalize, and route the
-# nets that changed. The incremental route may finish congested too.
+# Repair slew, setup and hold on the routed estimate, legalize, and route
+# the nets that changed. The incremental route may finish congested too.
 if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
   global_route -start_incremental
+  source [file join [file dirname [info script]] .. common port_nets.tcl]
+  restore_port_buffers BUFx4f_ASAP7_75t_L
+  protect_port_nets
+  repair_design_helper
   repair_timing_helper
   detailed_placement
   global_route -end_incremental -allow_congestion \

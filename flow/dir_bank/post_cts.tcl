@@ -227,6 +227,9 @@ report_clock_skew -hold
 
 # Repair setup and hold with the scan shift paths in view
 source [file join $flow_dir .. common cts_scan_enable.tcl]
+source [file join $flow_dir .. common port_nets.tcl]
+restore_port_buffers BUFx4f_ASAP7_75t_L
+protect_port_nets
 repair_timing_helper
 
 # Legalize the new cells

@@ -22,8 +22,9 @@ proc protect_port_nets {} {
 
 # Put a buffer back on each input port whose net reaches logic other than
 # buffers and hold cells, at the port's pin
-proc restore_port_buffers {buffer_cell} {
+proc restore_port_buffers {buffer_cell prefix} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
   set restored 0
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getIoType] ne "INPUT"} continue
@@ -36,14 +37,21 @@ proc restore_port_buffers {buffer_cell} {
       }
     }
     if {$logic == 0} continue
+    # Build the buffer in the database, because insert_buffer needs the
+    # detailed placer set up and crashed without it
+    set buffer [odb::dbInst_create $block $master ${prefix}_[incr restored]]
+    set inner [odb::dbNet_create $block ${prefix}_${restored}_out]
+    foreach load [$net getITerms] {
+      $load disconnect
+      $load connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
     set box [[lindex [$bterm getBPins] 0] getBBox]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {[$box yMin] - 1000}]]
-    unset_dont_touch [port_net $net]
-    insert_buffer -buffer_cell $buffer_cell -net [port_net $net] -location [list $x $y] \
-      -buffer_name port_buffer_[incr restored]
-    set_dont_touch [port_net $net]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 2000}]
+    $buffer setPlacementStatus PLACED
     puts "port_nets.tcl: buffer put back on [$bterm getName]"
   }
+  global_connect
   return $restored
 }

@@ -128,3 +128,8 @@ export BANK_SDC = $(ROOT)/constraints/dir_bank/func.sdc
 # on the routed estimate.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 0
+# Extraction after detailed routing read B9 11.4 ps worse in setup and
+# 6.3 ps worse in hold than the routed estimate that its repair had met,
+# so that repair keeps 20 ps and 10 ps in hand
+export GRT_SETUP_SLACK_MARGIN = 20
+export GRT_HOLD_SLACK_MARGIN = 10

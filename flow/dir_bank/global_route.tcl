@@ -12,6 +12,12 @@ load_design 4_cts.odb 4_cts.sdc
 # placement constraints (see post_cts.tcl)
 unset_clock_latency [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] -filter "name == clk"]
 
+# Put back the port buffers that repair removed, before the route
+source [file join [file dirname [info script]] .. common port_nets.tcl]
+if {[restore_port_buffers BUFx4f_ASAP7_75t_L grt_port_buffer] > 0} {
+  detailed_placement
+}
+
 log_cmd pin_access
 set congestion_file $::env(REPORTS_DIR)/congestion.rpt
 file delete -force $congestion_file
@@ -36,11 +42,9 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
   global_route -start_incremental
-  source [file join [file dirname [info script]] .. common port_nets.tcl]
-  restore_port_buffers BUFx4f_ASAP7_75t_L
   protect_port_nets
   repair_design_helper
-  repair_timing_helper
+  repair_timing_helper -setup_margin $::env(GRT_SETUP_SLACK_MARGIN) -hold_margin $::env(GRT_HOLD_SLACK_MARGIN)
   detailed_placement
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt

@@ -228,7 +228,10 @@ report_clock_skew -hold
 # Repair setup and hold with the scan shift paths in view
 source [file join $flow_dir .. common cts_scan_enable.tcl]
 source [file join $flow_dir .. common port_nets.tcl]
-restore_port_buffers BUFx4f_ASAP7_75t_L
+if {[restore_port_buffers BUFx4f_ASAP7_75t_L cts_port_buffer] > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 protect_port_nets
 repair_timing_helper
 

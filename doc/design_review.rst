@@ -150,10 +150,13 @@ or run that covers the finding and its state in this repository.
      - The SRAMs are clocked about 50 ps ahead of the bank's registers, with
        the reason in the constraints, and hold-delay cells are allowed.
      - Hold-buffer area script and fast-corner hold at the SRAM pins. State:
-       after the bank's tree (run B7) the SRAMs lead by 54.3 ps, hold
-       buffers take 4.28% of the standard-cell area, and the flow's repair
-       ends at +4.9 ps of hold from placement parasitics. Hold at the SRAM
-       pins from extracted parasitics is not run yet (no detailed route).
+       on B9's routed bank the SRAMs lead the registers by 46.8 ps, and the
+       area script (``make own-area-bank``) gives 1,366 hold buffers, 3.27%
+       of the standard-cell area. Sign-off's fast-corner hold misses by
+       1.3 ps at one sharer SRAM's ``addr_in`` (run B9 in
+       runs/bank_signoff.rst), so this fails until the next routed bank.
+       B7 and B8 had bought most of their hold buffers against an ideal
+       SRAM clock that the flow had left in place after the tree.
    * - 13
      - An SRAM draws about 4.3 mA, and an M5 strap fed from one end drops
        about 12% of the supply over 84 um. Full-length supply pins would hide
@@ -162,7 +165,9 @@ or run that covers the finding and its state in this repository.
      - The bank's supply pins are short M5 shapes where the top's via rows
        land, at most 45 um apart and over the SRAMs too.
      - The bank's IR run with those pins (at most 1%) and the top's (at most
-       2%). State: not run (needs the routed layouts).
+       2%). State: the bank passes, with a static drop of 0.507% on VDD and
+       0.493% on VSS at the workload's power (sign-off's ``ir`` check, run
+       B9). The top's is not run (the top is not routed).
 
 Cases from a second reading of the plan
 ---------------------------------------

@@ -11,34 +11,36 @@ slice.
 
 ![Placed dir_bank](runs/dir_bank_placed.png)
 
-The placed bank (run B7 of runs/README.rst): six SRAMs as three facing pairs
-along the south edge, ports on the north edge. The placed top is
-runs/dir_slice_placed.png (run S8).
+The placed bank (run B9 of runs/README.rst): six SRAMs as three facing pairs
+along the south edge, the tag pair's channel wider than the sharer pairs',
+ports on the north edge. The placed top is runs/dir_slice_placed.png (run
+S9).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Throughput, spread traffic | at least 990 requests per 1000 cycles | 1000 | bench `workload` | fd04f42 |
-| Invalidation latency, no contention | at most 10 cycles | 10 (9 with no write due) | bench `latency` | fd04f42 |
-| Bank size | about 22,000 cells | 24,343 at synthesis with 22 entries, 29,732 placed | B7 | work tree of 2e5edfd, RTL of ff61812 |
-| Bank placed setup, SS | WNS no worse than -59 ps | +1.8 ps, TNS 0.0 ps | B7 | work tree of 2e5edfd, RTL of ff61812 |
-| Bank setup and hold after the clock tree | no negative slack at sign-off | setup -20.4 ps, TNS -106.2 ps, hold +4.9 ps (from placement parasitics) | B7 | b6ab1ca |
-| Bank clock tree | SRAMs about 50 ps ahead of the registers | 54.3 ps ahead, register skew 67.4 ps | B7 | b6ab1ca |
-| Bank hold-buffer area | under 10% of standard-cell area | 4.28% after the tree | B7 | b6ab1ca |
-| Bank utilization | 54% | 53.74% placed, 55.33% after the tree (over) | B7 | b6ab1ca |
-| Bank pin channels | at least 11 um | 14.008 um | B5 | 9e0b7ab |
-| Bank global route in the pin channels | no overflow | 90, 1,686 and 2 (fails), total 19,775; setup at global route -389.0 ps | B7 | b6ab1ca |
-| Top size | about 15,000 cells (ceiling 30,000) | 38,617 placed (over the ceiling) | S8 | 2e5edfd |
-| Top placed setup, SS | WNS no worse than -59 ps | -75.8 ps, TNS -1,495.1 ps (misses; worst paths the double-error capture and the LLC completion input) | S8 | 2e5edfd |
-| Slice outline | about 1:7 | 1,221.9 by 183.1 um (6.7 to 1), channels 11.88 um | S2 | fd04f42 |
-| Mutants, slice level | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (survivors in runs/mutants.rst) | sign-off `mutants` | RTL ff61812 |
-| Mutants, bank level | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` | RTL ff61812 |
-| Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` | fd04f42 |
-
-The bank has a clock tree and a congested global route (B7). Its detailed
-route, GDS and sign-off runs, the top's clock tree and routing, clock
-transition, flat skew, IR drop, DRC and LVS are not measured yet.
+| Throughput, spread traffic | at least 990 requests per 1000 cycles | 1000 | bench `workload` | 7b2699e |
+| Invalidation latency, no contention | at most 10 cycles | 10 (9 with no write due) | bench `latency` | 7b2699e |
+| Bank size | about 22,000 cells | 24,578 at synthesis with 22 entries, 29,203 placed | B9 | a4a6149 |
+| Bank placed setup, SS | WNS no worse than -59 ps | +1.0 ps, TNS 0.0 ps | B9 | a4a6149 |
+| Bank global route | no overflow in the pin channels | 0 in every channel and 0 in all, after the tree | B9 | a4a6149 |
+| Bank detailed route | no violation | 0 after 27 iterations | B9 | a4a6149 |
+| Bank sign-off, slack | no negative slack | setup -11.4 ps at SS (45 endpoints), hold -1.3 ps at FF (1 endpoint) | B9 sign-off | a4a6149 |
+| Bank sign-off, slew | 120 ps | 12 pins over at SS, worst 241.5 ps | B9 sign-off | a4a6149 |
+| Bank DRC, LVS, IR drop | clean, clean, at most 1% | clean, clean, VDD 0.507% and VSS 0.493% | B9 sign-off | a4a6149 |
+| Bank clock tree | SRAMs about 50 ps ahead of the registers | 46.8 ps ahead, register skew 55.0 ps, clock-pin slew 47.5 ps at TT | B9 | a4a6149 |
+| Bank hold-buffer area | under 10% of standard-cell area | 3.27% (1,366 cells) | B9, `make own-area-bank` | a4a6149 |
+| Bank utilization | 54% | 53.39% routed | B9, `make own-area-bank` | a4a6149 |
+| Bank SLVT share | at most 28% of cells | 0% | B9, `make own-area-bank` | a4a6149 |
+| Bank pin channels | at least 11 um | 11.016, 19.992 and 11.016 um | B9 | a4a6149 |
+| Bank power | none set | 36.07 mW on the workload at TT | B9 sign-off | a4a6149 |
+| Top size | at most 1.5 times the planned 30,000 cells at synthesis | 19,507 at synthesis, 37,057 placed | S9 | 4ba9782 |
+| Top placed setup, SS | WNS no worse than -59 ps | -25.3 ps, TNS -173.3 ps | S9 | 4ba9782 |
+| Slice outline | about 1:7 | 1,221.9 by 187.7 um (6.5 to 1), channels 11.88 um | S9 | 4ba9782 |
+| Mutants, slice level | 85% of 30, 70% of 20 | 26 of 30, 20 of 20 (survivors in runs/mutants.rst) | sign-off `mutants` | RTL 7b2699e |
+| Mutants, bank level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | sign-off `mutants` | RTL 7b2699e |
+| Coverage, bank level | 90% of lines and branches | lines 98.9% (455 of 460), branches 96.2% (152 of 158); not in CI yet | B9 sign-off | RTL 7b2699e |
 
 ## State
 
@@ -46,18 +48,18 @@ Closed: the specification (doc/plan.rst, doc/interface.rst), the review
 table (doc/design_review.rst), the Murphi models of the protocol and the
 bank pipeline (`make model`, no error), the RTL at full size, the testbench
 (11 runs, every one passing under the sign-off harness), the constraints of
-both levels and modes, and the bank's placement on its designed floorplan.
+both levels and modes, both levels placed within the placed-timing target
+(B9 and S9), and the bank's global and detailed routing.
 
-The bank meets the placed-timing target (B7); the top misses it by 16.8 ps
-(S8). The scan chains of both placed levels flush in simulation (`make
-scan-flush-bank scan-flush-slice`, not yet run on B7 or S8), and `make
-own-checks` holds the targets that `signoff` does not measure.
+The bank has a routed database, a GDS and a complete sign-off run (B9,
+runs/bank_signoff.rst), which fails on slack, slew and one port buffer;
+signoff/pending lists them. The flow has since been changed for each cause,
+and B10 routes the bank with those changes.
 
-Open: the top's placed timing and cell count, the bank's global-route
-congestion in its tag pin channel, and everything after the bank's global
-route (detailed routing, GDS, views, the top's clock tree and routing, full
-sign-off runs). Nothing is signed off, and no full sign-off run has been
-made yet, so there is no signoff/pending file.
+Open: the top's clock tree, routing and GDS, and with them flat timing,
+skew and clock transition across the hierarchy, the top's IR drop and its
+sign-off run; a scripted ECO stage on the routed bank; the scan flush of
+the routed netlists; coverage in CI; RTL freeze. Nothing is signed off.
 
 ## Using the repository
 
@@ -73,7 +75,10 @@ package `rumur`).
 | `make sim` | the testbench runs in Verilator |
 | `make xcheck` | four-state check in Icarus that no control output is unknown after reset |
 | `make model` | both Murphi models (outside CI) |
-| `make bank-synth bank-floorplan bank-gpl bank-place bank-route` | the bank's flow stages |
+| `make bank-synth bank-floorplan bank-gpl bank-place bank-route` | the bank's flow stages through placement and a trial global route |
+| `make bank-cts bank-groute bank-droute bank-final` | the bank's clock tree, global and detailed route, and GDS (`make bank-all` runs every stage) |
+| `make signoff-bank signoff-slice` | a full sign-off run of one level |
+| `make signoff` | both levels from a clean checkout, then sign-off and the own checks (hours, outside CI) |
 | `make bank-abstract slice-synth slice-floorplan slice-place` | the top's flow stages on the bank's views |
 | `make scan-flush-bank scan-flush-slice` | scan shift simulation of the placed levels |
 | `make own-checks` | flat timing, skew, clock transition and area targets beside sign-off |
@@ -81,6 +86,7 @@ package `rumur`).
 
 `make ci` runs `signoff run --only lock,design,bench,mutants` at both
 levels, the Icarus check, the bank's flow through global placement with its
-constraint, macro and supply checks and its floorplan and scan check, and
+constraint, macro and supply checks and its floorplan and scan check (and
+that check once on bad settings, which it must fail), and
 `signoff run --early` on the bank's placed database and the top's netlist.
 It ends with a line "N passed, N failed".

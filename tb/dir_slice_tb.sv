@@ -3197,13 +3197,14 @@ module dir_slice_tb;
 
   // Hold every entry but the named ones, then offer new requests. Reads hold entries 0 to 19,
   // and a miss with its back-invalidation takes 20 and 21, because a new request never takes
-  // the last free entry.
+  // the last free entry. Naming 20 or 21 ends the miss or the back-invalidation.
   task automatic kept_entry_sweep(int bank, int freed[$], bit behind_victim, int tag_base, int set_base);
     bit [39:0] lines[$];
     bit [39:0] fillers[$];
     int        filler_tickets[$];
     bit [39:0] first_line;
     bit [39:0] second_line = line_addr(tag_base + 41, set_base + 33, bank);
+    bit [39:0] miss_line = line_addr(tag_base + 8, set_base, bank);
     int        held = model.entries - 2;
     int        first;
     int        second;
@@ -3227,23 +3228,42 @@ module dir_slice_tb;
     wait_forward(filler_tickets[held - 1], "fillers of the table");
     ack_hold = 1;
     previous = model.backinvs;
-    llc_hold_addr.push_back(line_addr(tag_base + 8, set_base, bank));
-    k = enqueue(line_addr(tag_base + 8, set_base, bank), 2, OP_GETS);
+    llc_hold_addr.push_back(miss_line);
+    k = enqueue(miss_line, 2, OP_GETS);
     wait_forward(k, "miss in the last entry but one");
     wait_backinvs(previous + 1, "back-invalidation in the last entry");
 
-    // End the chosen fillers only
+    // End the chosen entries only
     foreach (freed[i])
-      llc_release(fillers[freed[i]], 0);
+      if (freed[i] < held)
+        llc_release(fillers[freed[i]], 0);
+      else if (freed[i] == held)
+        llc_release(miss_line, 0);
+      else
+        ack_hold = 0;
     start = cycle;
     foreach (freed[i])
-      while (!granted(filler_tickets[freed[i]])) begin
+      if (freed[i] <= held)
+        while (!granted(freed[i] < held ? filler_tickets[freed[i]] : k)) begin
+          @(posedge core_clk);
+          if (cycle - start > 2000) begin
+            fail($sformatf("kept entry: the read in entry %0d was not granted", freed[i]));
+            abort_run("filler grant missing");
+          end
+        end
+
+    // Let the back-invalidation end once its acks are out. Its entry ends a few cycles
+    // after the last ack, and the check below fails if it has not.
+    if (!ack_hold) begin
+      while (model.next_ack() != null) begin
         @(posedge core_clk);
         if (cycle - start > 2000) begin
-          fail($sformatf("kept entry: filler in entry %0d was not granted", freed[i]));
-          abort_run("filler grant missing");
+          fail($sformatf("kept entry: the acks of the back-invalidation in entry %0d were not sent", held + 1));
+          abort_run("acks missing");
         end
       end
+      wait_cycles(20);
+    end
 
     // Offer two new requests. Two free entries take exactly one of them. With three free, a
     // miss that back-invalidates takes two, so the request in the next cycle must wait.
@@ -3253,8 +3273,12 @@ module dir_slice_tb;
     start = cycle + 2;
     first = enqueue(first_line, 3, OP_GETS, start);
     second = enqueue(second_line, 4, OP_GETS, start + 1);
-    wait_forward(first, $sformatf("new request with only entries%s free", pattern));
-    if (behind_victim)
+    while (!(sent_txn.exists(first) && sent_txn[first].fwd_seen) && cycle - start < 400)
+      @(posedge core_clk);
+    if (!(sent_txn.exists(first) && sent_txn[first].fwd_seen))
+      fail($sformatf("kept entry: bank %0d took no new request in 400 cycles with entries%s free, so its count of free entries missed a pair",
+                     bank, pattern));
+    else if (behind_victim)
       wait_backinvs(previous + 2, "back-invalidation of the first new request");
     wait_cycles(200);
     if (sent_cycle[first] != start || sent_cycle[second] != start + 1)
@@ -3262,7 +3286,7 @@ module dir_slice_tb;
     if (sent_txn.exists(second) && sent_txn[second].fwd_seen)
       fail($sformatf("kept entry: with only entries%s free the bank took a second new request, which leaves no entry for a back-invalidation",
                      pattern));
-    else
+    else if (sent_txn.exists(first) && sent_txn[first].fwd_seen)
       $display("bench: parking: bank %0d took exactly one new request with entries%s free", bank, pattern);
 
     ack_hold = 0;
@@ -3279,10 +3303,36 @@ module dir_slice_tb;
     lookup_sweep(5, 1, 24'h3500, 8'h43, 8'ha0);
     warm_bank(3, 24'h3200, 8'h10);
     warm_bank(6, 24'h3300, 8'h10);
+
+    // Pair free entries across every node of the free count tree
+    // Sweeps keep their fillers out of the full sets above, because a filler that misses in a
+    // full set takes a second entry for its back-invalidation.
     kept_entry_sweep(0, '{5, 17}, 0, 24'h3800, 8'hc0);
+    kept_entry_sweep(0, '{7, 8}, 0, 24'h3c00, 8'h60);
+    kept_entry_sweep(0, '{0, 1}, 0, 24'h4100, 8'h82);
     kept_entry_sweep(1, '{4, 5}, 0, 24'h3900, 8'hc0);
+    kept_entry_sweep(1, '{1, 2}, 0, 24'h4200, 8'h60);
+    kept_entry_sweep(1, '{2, 3}, 0, 24'h4300, 8'h82);
     kept_entry_sweep(2, '{3, 4}, 0, 24'h3a00, 8'hc0);
+    kept_entry_sweep(2, '{6, 7}, 0, 24'h4400, 8'h60);
+    kept_entry_sweep(2, '{5, 6}, 0, 24'h4500, 8'h82);
     kept_entry_sweep(3, '{2, 9, 18}, 1, 24'h3b00, 8'hc0);
+    kept_entry_sweep(3, '{8, 9}, 0, 24'h4600, 8'h60);
+    kept_entry_sweep(3, '{9, 10}, 0, 24'h4700, 8'h82);
+    kept_entry_sweep(4, '{11, 12}, 0, 24'h3d00, 8'hc0);
+    kept_entry_sweep(4, '{10, 11}, 0, 24'h4800, 8'h60);
+    kept_entry_sweep(4, '{12, 13}, 0, 24'h4900, 8'h82);
+    kept_entry_sweep(5, '{17, 18}, 0, 24'h3e00, 8'hc0);
+    kept_entry_sweep(5, '{14, 15}, 0, 24'h4a00, 8'h60);
+    kept_entry_sweep(5, '{16, 17}, 0, 24'h4b00, 8'h82);
+    kept_entry_sweep(6, '{0, 15}, 0, 24'h3f00, 8'hc0);
+    kept_entry_sweep(6, '{18, 19}, 0, 24'h4c00, 8'h60);
+    kept_entry_sweep(6, '{3, 19}, 0, 24'h4d00, 8'h82);
+    kept_entry_sweep(7, '{13, 14}, 0, 24'h4000, 8'hc0);
+    kept_entry_sweep(7, '{9, 16}, 0, 24'h4e00, 8'h60);
+    kept_entry_sweep(7, '{1, 6}, 0, 24'h4f00, 8'h82);
+    kept_entry_sweep(1, '{20, 21}, 0, 24'h5000, 8'h22);
+    kept_entry_sweep(4, '{17, 20}, 0, 24'h5100, 8'h22);
     check_registers("parking");
   endtask
 

@@ -38,7 +38,7 @@ S9).
 | Top size | at most 1.5 times the planned 30,000 cells at synthesis | 19,507 at synthesis, 37,057 placed | S9 | 4ba9782 |
 | Top placed setup, SS | WNS no worse than -59 ps | -25.3 ps, TNS -173.3 ps | S9 | 4ba9782 |
 | Slice outline | about 1:7 | 1,221.9 by 187.7 um (6.5 to 1), channels 11.88 um | S9 | 4ba9782 |
-| Mutants, slice level | 85% of 30, 70% of 20 | 26 of 30, 20 of 20 (survivors in runs/mutants.rst) | sign-off `mutants` | RTL 7b2699e |
+| Mutants, slice level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (survivors in runs/mutants.rst) | sign-off `mutants` | RTL 7b2699e |
 | Mutants, bank level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | sign-off `mutants` | RTL 7b2699e |
 | Coverage, bank level | 90% of lines and branches | lines 98.9% (455 of 460), branches 96.2% (152 of 158); not in CI yet | B9 sign-off | RTL 7b2699e |
 

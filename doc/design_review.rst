@@ -150,13 +150,13 @@ or run that covers the finding and its state in this repository.
      - The SRAMs are clocked about 50 ps ahead of the bank's registers, with
        the reason in the constraints, and hold-delay cells are allowed.
      - Hold-buffer area script and fast-corner hold at the SRAM pins. State:
-       on B9's routed bank the SRAMs lead the registers by 46.8 ps, and the
-       area script (``make own-area-bank``) gives 1,366 hold buffers, 3.27%
-       of the standard-cell area. Sign-off's fast-corner hold misses by
-       1.3 ps at one sharer SRAM's ``addr_in`` (run B9 in
-       runs/bank_signoff.rst), so this fails until the next routed bank.
-       B7 and B8 had bought most of their hold buffers against an ideal
-       SRAM clock that the flow had left in place after the tree.
+       passes on B10's routed bank. The SRAMs lead the registers by 53.6 ps,
+       the area script (``make own-area-bank``) gives 1,672 hold buffers,
+       3.94% of the standard-cell area, and sign-off's worst fast-corner
+       hold is +9.1 ps, with no miss at an SRAM pin (run B10 in
+       runs/bank_signoff.rst). B9 had missed by 1.3 ps at one sharer SRAM's
+       ``addr_in``. B7 and B8 had bought most of their hold buffers against
+       an ideal SRAM clock that the flow had left in place after the tree.
    * - 13
      - An SRAM draws about 4.3 mA, and an M5 strap fed from one end drops
        about 12% of the supply over 84 um. Full-length supply pins would hide
@@ -165,9 +165,10 @@ or run that covers the finding and its state in this repository.
      - The bank's supply pins are short M5 shapes where the top's via rows
        land, at most 45 um apart and over the SRAMs too.
      - The bank's IR run with those pins (at most 1%) and the top's (at most
-       2%). State: the bank passes, with a static drop of 0.507% on VDD and
-       0.493% on VSS at the workload's power (sign-off's ``ir`` check, run
-       B9). The top's is not run (the top is not routed).
+       2%). State: the bank passes, with a static drop of 0.498% on VDD and
+       0.443% on VSS at the workload's power (sign-off's ``ir`` check, run
+       B10; 0.507% and 0.493% on B9). The top's is not run (the top is not
+       routed).
 
 Cases from a second reading of the plan
 ---------------------------------------

@@ -7,8 +7,8 @@ not committed yet is marked "work tree", with the commit it started from.
 Timing is setup at the slow corner with the sign-off constraints (A0
 figures), ideal clocks, scan flip-flops, clock gates, 5% OCV and 35 ps of
 uncertainty, from placement parasitics. Hold is not judged before the clock
-tree exists, and no level has been detailed-routed yet, so the DRC column is
-empty.
+tree exists. Rows of a routed bank give sign-off's figures from extracted
+parasitics (setup at SS, hold at FF) and the DRC markers of the kit's deck.
 
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 Run    Level and change              Commit       Stage       WNS (ps)   TNS (ps)    Hold      Overflow      DRC  Area (um2)        Record
@@ -62,13 +62,21 @@ B9     dir_bank, requester copied    a4a6149      placed and  +1.0       0.0    
 B9     B9, clock tree and repair     a4a6149      clock tree  -0.1       -0.1        +5.0      --            --   53.3%             bank_clock_route.rst
 B9     B9, global route and repair   a4a6149      global      0.0        0.0         +5.0      GRT 0         --   53.4%             bank_clock_route.rst
                                                   route
+B9     B9, detailed route, sign-off  a4a6149      routed,     -11.4      -176.8      -1.3      --            0    53.39%            bank_signoff.rst
+                                                  GDS
+B10    dir_bank, pins off the        24c4cf0,     placed and  +3.2       0.0         not run   --            --   142.3 x 167.4     bank_signoff.rst
+       strap ends                    3222af2      repaired
+                                     from GRT
+B10    B10, detailed route,          same         routed,     +35.9      0.0         +9.1      GRT 0         0    53.52%            bank_signoff.rst
+       sign-off                                   GDS
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
-S8 is the top's current placement and B7 the bank's. The top has not read
-the views of B6 or B7 yet (S6 and S8 read the views of B5).
+S9 is the top's current placement, on the views of the placed bank of B8.
+B10 is the bank's current layout, routed and signed off with one open
+check. The top has not read B10's views yet.
 
 B5 and B6 are the bank's placements. Its global route (GRT) overflow is the
 router's total after `make bank-route`, most of it in gcells over the SRAMs;
 the pin channels hold 209 (sharer 0 and 1), 2,816 (tag) and 0 (sharer 2 and
-3) in B5, and 142, 2,155 and 0 in B6. The target of no overflow in the pin
-channels is not met.
+3) in B5, and 142, 2,155 and 0 in B6. From B8 on, with the wider tag channel,
+the pin channels and the whole bank route with no overflow.

@@ -65,3 +65,46 @@ Causes and fixes:
   without the global route in memory, began to route every net (480,961
   violations at 30% of the first iteration) and was stopped. The ECO stage
   is not in the flow.
+
+B10: the fixes in the flow
+--------------------------
+
+B10 is the bank with the pins kept off the strap ends, placed and clocked
+with the flow of 24c4cf0, then routed globally with that of 3222af2
+(repair_design, 20 ps and 10 ps in hand, lost port buffers rebuilt) and in
+detail, on seven or eight pinned threads. Its tree stage still ran the
+older post_cts.tcl, without the port-net guard.
+
+=============================  ==================  ==================
+Figure                         B9                  B10
+=============================  ==================  ==================
+Placed setup, slow corner      +1.0 ps             +3.2 ps
+Global route, before repair    -102.8 / -8.6 ps    -43.0 / -10.2 ps
+(setup / hold)
+Global route, after repair     0.0 / +5.0 ps       0.0 / +9.0 ps
+Detailed route                 27 iterations,      9 iterations,
+                               42.7 min, 0 left    48.2 min, 0 left
+Sign-off setup, SS             -11.4 ps            +35.9 ps
+Sign-off hold, FF              -1.3 ps             +9.1 ps
+Slew over 120 ps, SS           12 pins (241.5 ps)  4 pins (127.8 ps)
+Port buffers                   scan_in[1] missing  all in place
+IR drop, VDD and VSS           0.507%, 0.493%      0.498%, 0.443%
+Power on the workload, TT      36.07 mW            35.99 mW
+Clock-pin slew, TT             47.5 ps             53.2 ps
+Hold buffers (own area check)  3.27%               3.94%
+Utilization, routed            53.39%              53.52%
+=============================  ==================  ==================
+
+The sign-off run of B10 (12.5 minutes on twelve jobs) passes every check
+but ``electrical``. That check fails on four pins over the slew limit at
+SS. The worst, at 127.8 ps, is the input of a clock-tree leaf buffer,
+which no repair after the tree resizes. The other is a sharer-array
+repeater net at 125.5 ps. Both stand in signoff/pending. The flow has no
+repair on extracted parasitics yet, so they stay until an ECO stage
+exists. The run's figures were recorded in runs/signoff.csv with
+``--record``.
+
+The bank's timing views for the top were written from B10's final
+database, one corner to a session (``make bank-abstract``, 67 s). The
+clock-to-output of ``inv_valid`` at the smallest load reads 473.6 ps slow,
+363.3 ps typical and 301.8 ps fast. The top has not read them yet.

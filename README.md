@@ -11,10 +11,10 @@ slice.
 
 ![Placed dir_bank](runs/dir_bank_placed.png)
 
-The placed bank (run B9 of runs/README.rst): six SRAMs as three facing pairs
-along the south edge, the tag pair's channel wider than the sharer pairs',
-ports on the north edge. The placed top is runs/dir_slice_placed.png (run
-S9).
+The placed bank (run B10 of runs/README.rst): six SRAMs as three facing
+pairs along the south edge, the tag pair's channel wider than the sharer
+pairs', ports on the north edge. The placed top is
+runs/dir_slice_placed.png (run S9).
 
 ## Targets and results
 
@@ -22,25 +22,25 @@ S9).
 | --- | --- | --- | --- | --- |
 | Throughput, spread traffic | at least 990 requests per 1000 cycles | 1000 | bench `workload` | 7b2699e |
 | Invalidation latency, no contention | at most 10 cycles | 10 (9 with no write due) | bench `latency` | 7b2699e |
-| Bank size | about 22,000 cells | 24,578 at synthesis with 22 entries, 29,203 placed | B9 | a4a6149 |
-| Bank placed setup, SS | WNS no worse than -59 ps | +1.0 ps, TNS 0.0 ps | B9 | a4a6149 |
-| Bank global route | no overflow in the pin channels | 0 in every channel and 0 in all, after the tree | B9 | a4a6149 |
-| Bank detailed route | no violation | 0 after 27 iterations | B9 | a4a6149 |
-| Bank sign-off, slack | no negative slack | setup -11.4 ps at SS (45 endpoints), hold -1.3 ps at FF (1 endpoint) | B9 sign-off | a4a6149 |
-| Bank sign-off, slew | 120 ps | 12 pins over at SS, worst 241.5 ps | B9 sign-off | a4a6149 |
-| Bank DRC, LVS, IR drop | clean, clean, at most 1% | clean, clean, VDD 0.507% and VSS 0.493% | B9 sign-off | a4a6149 |
-| Bank clock tree | SRAMs about 50 ps ahead of the registers | 46.8 ps ahead, register skew 55.0 ps, clock-pin slew 47.5 ps at TT | B9 | a4a6149 |
-| Bank hold-buffer area | under 10% of standard-cell area | 3.27% (1,366 cells) | B9, `make own-area-bank` | a4a6149 |
-| Bank utilization | 54% | 53.39% routed | B9, `make own-area-bank` | a4a6149 |
-| Bank SLVT share | at most 28% of cells | 0% | B9, `make own-area-bank` | a4a6149 |
-| Bank pin channels | at least 11 um | 11.016, 19.992 and 11.016 um | B9 | a4a6149 |
-| Bank power | none set | 36.07 mW on the workload at TT | B9 sign-off | a4a6149 |
+| Bank size | about 22,000 cells | 24,572 at synthesis with 22 entries, 29,126 placed, 31,378 routed | B10 | 3222af2 |
+| Bank placed setup, SS | WNS no worse than -59 ps | +3.2 ps, TNS 0.0 ps | B10 | 24c4cf0 |
+| Bank global route | no overflow in the pin channels | 0 in every channel and 0 in all, after the tree | B10 | 3222af2 |
+| Bank detailed route | no violation | 0 after 9 iterations (48 min) | B10 | 3222af2 |
+| Bank sign-off, slack | no negative slack | setup +35.9 ps at SS, hold +9.1 ps at FF | B10 sign-off | 3222af2 |
+| Bank sign-off, slew | 120 ps | 4 pins over at SS, worst 127.8 ps at a clock-tree leaf buffer's input (pending) | B10 sign-off | 3222af2 |
+| Bank DRC, LVS, IR drop | clean, clean, at most 1% | clean, clean, VDD 0.498% and VSS 0.443% | B10 sign-off | 3222af2 |
+| Bank clock tree | SRAMs about 50 ps ahead of the registers | 53.6 ps ahead, register skew 59.3 ps, clock-pin slew 53.2 ps at TT | B10 | 24c4cf0 |
+| Bank hold-buffer area | under 10% of standard-cell area | 3.94% (1,672 cells) | B10, `make own-area-bank` | 3222af2 |
+| Bank utilization | 54% | 53.52% routed | B10, `make own-area-bank` | 3222af2 |
+| Bank SLVT share | at most 28% of cells | 0% | B10, `make own-area-bank` | 3222af2 |
+| Bank pin channels | at least 11 um | 11.016, 19.992 and 11.016 um | B10 | 24c4cf0 |
+| Bank power | none set | 35.99 mW on the workload at TT | B10 sign-off | 3222af2 |
 | Top size | at most 1.5 times the planned 30,000 cells at synthesis | 19,507 at synthesis, 37,057 placed | S9 | 4ba9782 |
 | Top placed setup, SS | WNS no worse than -59 ps | -25.3 ps, TNS -173.3 ps | S9 | 4ba9782 |
 | Slice outline | about 1:7 | 1,221.9 by 187.7 um (6.5 to 1), channels 11.88 um | S9 | 4ba9782 |
 | Mutants, slice level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (survivors in runs/mutants.rst) | sign-off `mutants` | RTL 7b2699e |
 | Mutants, bank level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | sign-off `mutants` | RTL 7b2699e |
-| Coverage, bank level | 90% of lines and branches | lines 98.9% (455 of 460), branches 96.2% (152 of 158); not in CI yet | B9 sign-off | RTL 7b2699e |
+| Coverage, bank level | 90% of lines and branches | lines 98.9% (455 of 460), branches 96.2% (152 of 158); not in CI yet | B10 sign-off | RTL 7b2699e |
 
 ## State
 
@@ -49,15 +49,15 @@ table (doc/design_review.rst), the Murphi models of the protocol and the
 bank pipeline (`make model`, no error), the RTL at full size, the testbench
 (11 runs, every one passing under the sign-off harness), the constraints of
 both levels and modes, both levels placed within the placed-timing target
-(B9 and S9), and the bank's global and detailed routing.
+(B10 and S9), and the bank's global and detailed routing.
 
-The bank has a routed database, a GDS and a complete sign-off run (B9,
-runs/bank_signoff.rst), which fails on slack, slew and one port buffer;
-signoff/pending lists them. The flow has since been changed for each cause,
-and B10 routes the bank with those changes.
+The bank has a routed database, a GDS and a complete sign-off run (B10,
+runs/bank_signoff.rst), which passes every check but the slew limit on four
+pins; signoff/pending lists them. Its figures are recorded in
+runs/signoff.csv.
 
-Open: the top's clock tree, routing and GDS, and with them flat timing,
-skew and clock transition across the hierarchy, the top's IR drop and its
+Open: the bank's four slew misses; the top's clock tree, routing and GDS,
+and with them flat timing, skew and clock transition across the hierarchy, the top's IR drop and its
 sign-off run; a scripted ECO stage on the routed bank; the scan flush of
 the routed netlists; coverage in CI; RTL freeze. Nothing is signed off.
 

@@ -101,8 +101,9 @@ SS. The worst, at 127.8 ps, is the input of a clock-tree leaf buffer,
 which no repair after the tree resizes. The other is a sharer-array
 repeater net at 125.5 ps. Both stand in signoff/pending. The flow has no
 repair on extracted parasitics yet, so they stay until an ECO stage
-exists. The run's figures were recorded in runs/signoff.csv with
-``--record``.
+exists. A second run with ``--record`` wrote the figures to
+runs/signoff.csv and ended in ``SIGNOFF OPEN dir_bank (not signed off): 27
+passed; open: electrical``.
 
 The bank's timing views for the top were written from B10's final
 database, one corner to a session (``make bank-abstract``, 67 s). The

@@ -52,9 +52,9 @@ both levels and modes, both levels placed within the placed-timing target
 (B10 and S9), and the bank's global and detailed routing.
 
 The bank has a routed database, a GDS and a complete sign-off run (B10,
-runs/bank_signoff.rst), which passes every check but the slew limit on four
-pins; signoff/pending lists them. Its figures are recorded in
-runs/signoff.csv.
+runs/bank_signoff.rst). With its figures recorded in runs/signoff.csv, the
+verdict is SIGNOFF OPEN: 27 checks pass, and the slew limit on four pins is
+open in signoff/pending.
 
 Open: the bank's four slew misses; the top's clock tree, routing and GDS,
 and with them flat timing, skew and clock transition across the hierarchy, the top's IR drop and its

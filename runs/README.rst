@@ -71,6 +71,10 @@ B10    B10, detailed route,          same         routed,     +35.9      0.0    
        sign-off                                   GDS
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
+runs/signoff.csv holds the bank's main sign-off figures, written by
+``signoff run signoff/dir_bank.toml --record`` on B10; sign-off's
+``record`` check compares later runs with it.
+
 S9 is the top's current placement, on the views of the placed bank of B8.
 B10 is the bank's current layout, routed and signed off with one open
 check. The top has not read B10's views yet.

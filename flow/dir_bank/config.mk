@@ -118,6 +118,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BANK_SDC = $(ROOT)/constraints/dir_bank/func.sdc
+# The tree builder left nets of up to 147 um to a dozen leaf buffers, which
+# routed at 128 ps (run B10). Split each net whose estimate is over the B0
+# clock transition.
+export CLOCK_SPLIT_SLEW = 50
+export CLOCK_SPLIT_BUFFER = BUFx16f_ASAP7_75t_L
 
 # Routing
 # With the tag channel at 19.992 um the placed bank routes globally without

@@ -20,6 +20,13 @@ proc read_constraints {} {
 }
 read_constraints
 
+# Split the tree's slow nets, ahead of the SRAMs' hook-up, which picks tree
+# nets by their arrival
+source [file join $flow_dir .. common clock_split.tcl]
+set added [split_clock_nets clknet_* $::env(CLOCK_SPLIT_SLEW) $::env(CLOCK_SPLIT_BUFFER) clkbuf_split 3]
+puts "post_cts.tcl: $added buffers split the tree's slow nets"
+global_connect
+
 proc arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }

@@ -29,7 +29,7 @@ BANK_ORFS_CLOCKED = $(call bank_orfs,$(BANK_DONT_USE))
 BANK_STAGE ?= gpl
 BANK_ODB = $(BANK_WORK)/$(BANK_STAGE).odb
 
-.PHONY: bank-synth bank-floorplan bank-gpl bank-place bank-report bank-route bank-cts bank-groute bank-droute bank-final check-placed check-floorplan check-floorplan-bad early-bank
+.PHONY: bank-synth bank-floorplan bank-gpl bank-place bank-report bank-route bank-cts bank-groute bank-droute bank-final bank-eco check-placed check-floorplan check-floorplan-bad early-bank
 
 # Remove a stage's results after a change of its settings, so that make
 # restarts there: bank-clean-synth, bank-clean-floorplan, bank-clean-place
@@ -90,6 +90,37 @@ bank-final:
 	cp $(BANK_RESULTS)/1_2_yosys.v $(BANK_WORK)/synth.v
 	cp $(BANK_RESULTS)/6_final.odb $(BANK_WORK)/final.odb
 	cp $(BANK_RESULTS)/6_final.gds $(BANK_WORK)/final.gds
+
+# Slew ECO on the routed bank
+# Drivers of nets over the slew target are swapped for their faster-Vt twin
+# of the same footprint. Only implant layers change, so the routed wires
+# stand, and the eco variant reports and streams the filled database again
+# without a new route. SLVT joins the Vt list of this variant so that its
+# LEF, Liberty and GDS are read. Note that a swap gains only 1 to 3 ps on a
+# clock-tree net whose slew is set by its wire.
+#
+# The target is 110 ps. On B10 the stage's slews from 6_final.spef matched
+# sign-off's extraction within 0.01 ps at SS and FF, so extraction needs no
+# margin, and 110 ps picks the same four drivers there as 119 ps would.
+BANK_ECO_RESULTS = $(BANK_WORK)/results/asap7/dir_bank/eco
+BANK_ECO_CORES ?= 8
+ECO_SLEW_TARGET ?= 110
+# The specification's slew limit
+ECO_SLEW_LIMIT ?= 120
+ECO_ROUNDS ?= 4
+ECO_TIMING_LOSS ?= 5
+BANK_ECO = $(BANK_ORFS_CLOCKED) NUM_CORES=$(BANK_ECO_CORES) FLOW_VARIANT=eco ASAP7_USE_VT="LVT RVT SLVT"
+
+bank-eco:
+	timeout 30m $(BANK_ECO) run RUN_SCRIPT=$(ROOT)/flow/dir_bank/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_INPUT_ODB=$(BANK_RESULTS)/6_1_fill.odb ECO_INPUT_SDC=$(BANK_RESULTS)/6_1_fill.sdc \
+	  ECO_INPUT_SPEF=$(BANK_RESULTS)/6_final.spef ECO_FAST_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_ROUNDS=$(ECO_ROUNDS) ECO_TIMING_LOSS=$(ECO_TIMING_LOSS)
+	cp $(BANK_ECO_RESULTS)/6_1_fill.sdc $(BANK_ECO_RESULTS)/6_final.sdc
+	timeout 20m $(BANK_ECO) do-6_report
+	timeout 20m $(BANK_ECO) do-gds
+	cp $(BANK_ECO_RESULTS)/6_final.odb $(BANK_WORK)/final.odb
+	cp $(BANK_ECO_RESULTS)/6_final.gds $(BANK_WORK)/final.gds
 
 # Constraints, macros and supplies of the placed bank, one mode at a time
 check-placed:

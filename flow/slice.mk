@@ -20,12 +20,18 @@ SLICE_VIEW_FILES = dir_bank.lef dir_bank_slow.lib dir_bank_typical.lib dir_bank_
 # the buses. Hold repair after the tree must take them off again.
 SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 
-SLICE_ORFS = taskset -c $(SLICE_CPUS) $(MAKE) --no-print-directory \
+# From the tree on, hold repair takes the HB delay cells, which the list
+# frees as the bank's does.
+SLICE_DONT_USE_CLOCKED = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* HAxp*_ASAP7* DFFHQx4*
+
+slice_orfs = taskset -c $(SLICE_CPUS) $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile -f $(ROOT)/flow/dir_slice/stages.mk \
   DESIGN_CONFIG=$(ROOT)/flow/dir_slice/config.mk WORK_HOME=$(SLICE_WORK) \
-  NUM_CORES=6 DONT_USE_CELLS="$(SLICE_DONT_USE)"
+  NUM_CORES=6 DONT_USE_CELLS="$(1)"
+SLICE_ORFS = $(call slice_orfs,$(SLICE_DONT_USE))
+SLICE_ORFS_CLOCKED = $(call slice_orfs,$(SLICE_DONT_USE_CLOCKED))
 
-.PHONY: slice-synth slice-floorplan slice-place slice-report bank-abstract early-slice
+.PHONY: slice-synth slice-floorplan slice-place slice-report slice-cts slice-groute slice-droute slice-final slice-all bank-abstract early-slice
 
 define slice_synth
 	@for view in $(SLICE_VIEW_FILES); do \
@@ -61,6 +67,30 @@ slice-place: slice-floorplan
 
 slice-report:
 	$(slice_report)
+
+# Clock tree, global route, detailed route and the GDS. The tree and the
+# global route are scripts of their own and always run again; the detailed
+# route and the GDS are ORFS's stages.
+slice-cts:
+	timeout 60m $(SLICE_ORFS_CLOCKED) run RUN_SCRIPT=$(ROOT)/flow/dir_slice/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	cp $(SLICE_RESULTS)/4_1_cts.odb $(SLICE_RESULTS)/4_cts.odb
+
+slice-groute:
+	timeout 90m $(SLICE_ORFS_CLOCKED) run RUN_SCRIPT=$(ROOT)/flow/dir_slice/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+
+slice-droute:
+	timeout 150m $(SLICE_ORFS_CLOCKED) route
+
+slice-final:
+	timeout 60m $(SLICE_ORFS_CLOCKED) finish
+	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_WORK)/final.odb
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/final.gds
+
+slice-all: slice-place
+	$(MAKE) --no-print-directory slice-cts
+	$(MAKE) --no-print-directory slice-groute
+	$(MAKE) --no-print-directory slice-droute
+	$(MAKE) --no-print-directory slice-final
 
 # Views of the bank for the top
 #

@@ -17,6 +17,7 @@ export SDC_FILE = $(SLICE_ROOT)/constraints/dir_slice/func.sdc
 export CORNER = WC
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/dir_bank.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/dir_bank_slow.lib
+export ADDITIONAL_GDS = $(SLICE_ROOT)/build/dir_bank/final.gds
 
 # Keep the units' names on their cells, which the hub's fence selects by
 export SYNTH_HIERARCHICAL = 1
@@ -73,3 +74,26 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {8000 400}
 # Place for wire length and routability only. The placer's timing-driven
 # rounds ran repair_design on the unbuffered buses for 15 minutes.
 export GPL_TIMING_DRIVEN = 0
+
+# Clock tree
+# The trunk runs along the band from the west pin to the middle, and
+# binary trees of BUFx16f, one every 80 um at most, branch from there to
+# the eight bank pins and to the 16 segments of the band, one tree for the
+# clock gates and one for the other registers. The tree builder makes the
+# local trees below each segment and gate. A bank's registers are clocked
+# 311 ps behind its pin at the slow corner (the bank's tree in run B10),
+# and a delay chain in front of each tree matches the three groups. Nets
+# whose estimate is over the B0 clock transition are split.
+export SLICE_SDC = $(SLICE_ROOT)/constraints/dir_slice/func.sdc
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_R
+export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_R
+export CLOCK_TRUNK_SPACING = 80
+export CLOCK_SEGMENTS = 16
+export BANK_CLOCK_INSERTION = 311
+export CLOCK_SPLIT_SLEW = 50
+
+# Routing
+# The banks carry M6 and M7 only, so the top routes M2 to M7 over them
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GRT_SETUP_SLACK_MARGIN = 20
+export GRT_HOLD_SLACK_MARGIN = 10

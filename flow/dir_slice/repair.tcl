@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] bank_latency.tcl]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 

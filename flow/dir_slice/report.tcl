@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_STAGE).odb 3_place.sdc
+source [file join [file dirname [info script]] bank_latency.tcl]
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

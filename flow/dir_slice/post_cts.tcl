@@ -1,0 +1,169 @@
+# dir_slice after the clock tree
+
+set block [ord::get_db_block]
+set flow_dir [file dirname [info script]]
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  source $::env(SLICE_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
+proc arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc group_pins {group} {
+  set pins {}
+  if {$group eq "bank"} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] eq "dir_bank"} {
+        lappend pins [get_pins [$inst getName]/core_clk]
+      }
+    }
+    return $pins
+  }
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "dir_bank"} continue
+    set gated [dict exists $::clock_gated [string map {\\ ""} [get_full_name $cell]]]
+    if {$gated == ($group eq "gate")} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Return each group's mean register insertion. A bank's own tree clocks its
+# registers BANK_CLOCK_INSERTION behind its pin.
+proc group_insertion {} {
+  read_constraints
+  set means [dict create]
+  foreach group {bank gate plain} {
+    set times {}
+    foreach pin [group_pins $group] {
+      lappend times [arrival $pin]
+    }
+    dict set means $group [mean $times]
+  }
+  dict set means bank [expr {[dict get $means bank] + $::env(BANK_CLOCK_INSERTION)}]
+  return $means
+}
+
+# Lengthen or shorten a group's delay chain by one buffer
+proc lengthen_chain {group master} {
+  set block [ord::get_db_block]
+  set length [dict get $::clock_chains $group]
+  set root_input [[$block findInst clock_${group}_root] findITerm A]
+  set net [$root_input getNet]
+  lassign [[$block findInst clock_${group}_delay_$length] getLocation] x y
+  incr length
+  $root_input disconnect
+  $root_input connect [add_buffer clock_${group}_delay_$length $master \
+    [expr {$x + [$master getWidth] * 3 / 2}] $y $net]
+  dict set ::clock_chains $group $length
+}
+proc shorten_chain {group} {
+  set block [ord::get_db_block]
+  set length [dict get $::clock_chains $group]
+  set root_input [[$block findInst clock_${group}_root] findITerm A]
+  set last [$block findInst clock_${group}_delay_$length]
+  set net [[$last findITerm A] getNet]
+  set output [[$last findITerm Y] getNet]
+  $root_input disconnect
+  odb::dbInst_destroy $last
+  odb::dbNet_destroy $output
+  $root_input connect $net
+  dict set ::clock_chains $group [expr {$length - 1}]
+}
+
+# Split the slow nets of the local trees and of the gated branches, ahead
+# of the chains, which are sized by arrival
+source [file join $flow_dir .. common clock_split.tcl]
+read_constraints
+set added [split_clock_nets {clknet_* *_clk} $::env(CLOCK_SPLIT_SLEW) $::env(CLOCK_TRUNK_BUFFER) clkbuf_split 3]
+puts "post_cts.tcl: $added buffers split the tree's slow nets"
+
+# Size the delay chains so that every group meets the latest one
+proc latest {means} {
+  return [lindex [lsort -real [dict values $means]] end]
+}
+set means [group_insertion]
+lengthen_chain plain $delay_master
+set stage [expr {[dict get [group_insertion] plain] - [dict get $means plain]}]
+if {$stage <= 1.0} {
+  error "post_cts.tcl: a delay buffer adds [format %.1f $stage] ps"
+}
+shorten_chain plain
+foreach group {bank gate plain} {
+  set count [expr {int(round(([latest $means] - [dict get $means $group]) / $stage))}]
+  for {set index 0} {$index < $count} {incr index} {
+    lengthen_chain $group $delay_master
+  }
+}
+for {set round 0} {$round < 6} {incr round} {
+  set means [group_insertion]
+  set target [latest $means]
+  set changed 0
+  foreach group {bank gate plain} {
+    set gap [expr {$target - [dict get $means $group]}]
+    if {$gap > 0.75 * $stage} {
+      lengthen_chain $group $delay_master
+      set changed 1
+    }
+  }
+  if {!$changed} break
+}
+foreach group {bank gate plain} {
+  puts [format "post_cts.tcl: %s chain of %d buffers, registers at %.1f ps" \
+    $group [dict get $::clock_chains $group] [dict get $means $group]]
+}
+
+# Legalize the new buffers
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+global_connect
+
+# Report the insertion delays
+read_constraints
+proc spread {pins} {
+  set times {}
+  foreach pin $pins {
+    lappend times [arrival $pin]
+  }
+  set times [lsort -real $times]
+  return [format "%.1f to %.1f ps, mean %.1f ps" [lindex $times 0] [lindex $times end] [mean $times]]
+}
+foreach group {gate plain} {
+  puts "post_cts.tcl: top $group register insertion [spread [group_pins $group]]"
+}
+puts "post_cts.tcl: bank clock pins [spread [group_pins bank]]"
+set slews {}
+foreach pin [group_pins bank] {
+  lappend slews [get_property $pin slew_max_rise]
+}
+puts [format "post_cts.tcl: bank clock pin transition at most %.1f ps" [lindex [lsort -real $slews] end]]
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair setup and hold with the scan shift paths in view
+source [file join $flow_dir .. common cts_scan_enable.tcl]
+source [file join $flow_dir .. common port_nets.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+protect_port_nets
+repair_timing_helper
+
+# Legalize the new cells
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+set violations [check_placement -verbose]
+if {$violations ne "" && $violations != 0} {
+  error "post_cts.tcl: $violations placement violations after repair"
+}
+global_connect
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min

@@ -79,4 +79,5 @@ reason = "scan chains are stitched after global placement; the RTL ties scan_out
 [[macro]]
 name = "dir_bank"
 lef = "build/bank_views/dir_bank.lef"
+gds = "build/dir_bank/final.gds"
 lib = { slow = "build/bank_views/dir_bank_slow.lib", typical = "build/bank_views/dir_bank_typical.lib", fast = "build/bank_views/dir_bank_fast.lib" }

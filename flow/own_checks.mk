@@ -42,7 +42,7 @@ OWN_CLOCKS = $(OWN_CHECKS) clocks $(OWN_SESSIONS) --skew-limit $(OWN_SKEW)
 OWN_AREA_BANK = $(OWN_CHECKS) area --out $(OWN_WORK) --threads $(OWN_THREADS) --level bank --odb $(OWN_BANK_ODB)
 OWN_AREA_SLICE = $(OWN_CHECKS) area --out $(OWN_WORK) --threads $(OWN_THREADS) --level slice --odb $(OWN_TOP_ODB)
 
-.PHONY: own-flat own-timing own-clocks own-area own-area-bank own-area-slice own-checks own-checks-test
+.PHONY: own-flat own-timing own-clocks own-area own-area-bank own-area-slice own-checks own-checks-test stepping-bank stepping-slice
 
 # Flat sessions of the slice, one for each corner and mode
 own-flat:
@@ -61,6 +61,41 @@ own-area-slice:
 	$(OWN_AREA_SLICE)
 
 own-area: own-area-bank own-area-slice
+
+# B0 stepping report of each routed level
+# The routed database is timed with the B0 figures, and the cells that the
+# B0 ECO would change are weighed against its budget. The run is pinned to
+# CPUs of its own, apart from the flow's.
+STEPPING_WORK ?= $(BUILD)/stepping
+STEPPING_CPUS ?= 6-8
+STEPPING_THREADS ?= 2
+STEPPING_TIMEOUT ?= 30m
+# The specification's change budget of the B0 ECO, in percent of the cells
+STEPPING_BUDGET ?= 5
+STEPPING_BANK_ODB ?= $(OWN_BANK_ODB)
+STEPPING_BANK_SPEF ?= $(OWN_BANK_SPEF)
+STEPPING_SLICE_ODB ?= $(OWN_TOP_ODB)
+STEPPING_SLICE_SPEF ?= $(OWN_TOP_SPEF)
+STEPPING_RUN = run RUN_SCRIPT=$(ROOT)/flow/common/stepping_report.tcl RUN_LOG_NAME_STEM=stepping_report \
+  NUM_CORES=$(STEPPING_THREADS) STEPPING_BUDGET=$(STEPPING_BUDGET)
+
+# Run the report of one level: target, ORFS call, level, database, parasitics
+define stepping_report
+	@test -s $(4) || { echo "$(1): no routed database $(4), route $(3) first"; exit 1; }
+	@mkdir -p $(STEPPING_WORK)
+	@set -o pipefail; timeout $(STEPPING_TIMEOUT) $(2) $(STEPPING_RUN) \
+	  STEPPING_ODB=$(abspath $(4)) STEPPING_SPEF=$(abspath $(5)) \
+	  STEPPING_SDC=$(ROOT)/constraints/$(3)/func.sdc STEPPING_REPORT=$(abspath $(STEPPING_WORK))/$(3).rpt \
+	  2>&1 | tee $(STEPPING_WORK)/$(3).log
+endef
+
+stepping-bank: BANK_CPUS = $(STEPPING_CPUS)
+stepping-bank:
+	$(call stepping_report,$@,$(BANK_ORFS_CLOCKED),dir_bank,$(STEPPING_BANK_ODB),$(STEPPING_BANK_SPEF))
+
+stepping-slice: SLICE_CPUS = $(STEPPING_CPUS)
+stepping-slice:
+	$(call stepping_report,$@,$(SLICE_ORFS_CLOCKED),dir_slice,$(STEPPING_SLICE_ODB),$(STEPPING_SLICE_SPEF))
 
 # Run every check to its verdict, even after a miss
 own-checks:

@@ -27,10 +27,10 @@ help:
 SIGNOFF_JOBS ?= 12
 
 bench-bank:
-	signoff run signoff/dir_bank.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dir_bank.bench
+	signoff run signoff/dir_bank.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dir_bank.bench
 
 bench-slice:
-	signoff run signoff/dir_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dir_slice.bench
+	signoff run signoff/dir_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dir_slice.bench
 
 # Every check of sign-off at one level, in its own folder
 signoff-bank:
@@ -47,19 +47,20 @@ bank-all:
 	$(MAKE) --no-print-directory bank-droute
 	$(MAKE) --no-print-directory bank-final
 
-# Both levels from a clean checkout, then sign-off and the own checks. It
-# takes hours and runs outside CI. The top's clock tree and routing are not
-# in the flow yet, so it stops after the top's placement and says so.
+# Both levels from a clean checkout to GDS, then sign-off and the own
+# checks of both. It takes hours and runs outside CI. Every check runs to
+# its verdict, and the target fails if any of them failed.
 signoff:
 	$(MAKE) --no-print-directory bank-all
+	$(MAKE) --no-print-directory bank-abstract
+	$(MAKE) --no-print-directory slice-all
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-bank || status=1; \
-	$(MAKE) --no-print-directory own-area-bank || status=1; \
-	$(MAKE) --no-print-directory bank-abstract || exit 1; \
-	$(MAKE) --no-print-directory slice-place || exit 1; \
-	[ $$status -eq 0 ] || echo "signoff: the bank's sign-off run or its own checks failed"; \
-	echo "signoff: the top's clock tree, routing and GDS are not in the flow yet"; \
-	exit 1
+	$(MAKE) --no-print-directory signoff-slice || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory scan-flush-bank SCAN_BANK_NETLIST=$(BUILD)/dir_bank/final.odb || status=1; \
+	$(MAKE) --no-print-directory scan-flush-slice SCAN_SLICE_NETLIST=$(BUILD)/dir_slice/final.odb SCAN_BANK_NETLIST=$(BUILD)/dir_bank/final.odb || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a sign-off run or an own check failed"; exit 1; fi
 
 # What CI runs, in this order
 CI_STEPS ?= bench-bank bench-slice xcheck bank-gpl check-placed check-floorplan check-floorplan-bad early-bank early-slice

@@ -112,8 +112,11 @@ or run that covers the finding and its state in this repository.
      - The A0 flow repairs transition and hold against the B0 figures while
        A0 signs off against its own, and leaves whitespace for the ECO.
      - Timing of the routed A0 databases against the B0 constraints, and the
-       ECO's changed-cell count. State: not run (the A0 layout is not
-       routed yet).
+       ECO's changed-cell count. State: passes for the bank, not run for
+       the top (not routed). ``make stepping-bank`` on B11's routed bank
+       finds 123 pins over 80 ps and 6 clock pins over 50 ps (42 drivers)
+       and no hold miss at 10 ps of uncertainty, so a B0 ECO would change
+       42 cells, 0.13% of 31,256 (B10: 45 cells).
    * - 10
      - Six macros in a 125 um bank leave 8.2 um pin channels. A pair's 256
        write-data nets need about 300 vertical tracks there, against about
@@ -141,7 +144,12 @@ or run that covers the finding and its state in this repository.
        any spacing, with double-width trunk wires, and the bank buses carry
        only the bank's own fields.
      - Clock slew script on the A0 layout at every corner against 50 ps, and
-       the top's global route overflow. State: not run (no clock tree yet).
+       the top's global route overflow. State: open. The top's tree (run
+       S10) keeps its bank clock pins at 25.6 ps or less on the estimate,
+       but the top is not routed, so the script has not run on it. In the
+       bank (B11), six clock pins are over 50 ps at SS, the worst 94.6 ps
+       at a clock gate's clock pin (``make stepping-bank``). The top's
+       global route is recorded in runs/slice_clock_route.rst.
    * - 12
      - A bank has 828 SRAM inputs that need 50 ps of hold at every corner.
        About five hold buffers each would take about 12.6% of the bank's
@@ -150,11 +158,11 @@ or run that covers the finding and its state in this repository.
      - The SRAMs are clocked about 50 ps ahead of the bank's registers, with
        the reason in the constraints, and hold-delay cells are allowed.
      - Hold-buffer area script and fast-corner hold at the SRAM pins. State:
-       passes on B10's routed bank. The SRAMs lead the registers by 53.6 ps,
-       the area script (``make own-area-bank``) gives 1,672 hold buffers,
-       3.94% of the standard-cell area, and sign-off's worst fast-corner
-       hold is +9.1 ps, with no miss at an SRAM pin (run B10 in
-       runs/bank_signoff.rst). B9 had missed by 1.3 ps at one sharer SRAM's
+       passes on B11's routed bank. The SRAMs lead the registers by 54.0 ps,
+       the area script (``make own-area-bank``) gives 1,538 hold buffers,
+       3.63% of the standard-cell area, and sign-off's worst fast-corner
+       hold is +8.9 ps, with no miss at an SRAM pin (run B11 in
+       runs/bank_signoff.rst; B10 had 3.94% and +9.1 ps). B9 had missed by 1.3 ps at one sharer SRAM's
        ``addr_in``. B7 and B8 had bought most of their hold buffers against
        an ideal SRAM clock that the flow had left in place after the tree.
    * - 13
@@ -166,8 +174,8 @@ or run that covers the finding and its state in this repository.
        land, at most 45 um apart and over the SRAMs too.
      - The bank's IR run with those pins (at most 1%) and the top's (at most
        2%). State: the bank passes, with a static drop of 0.498% on VDD and
-       0.443% on VSS at the workload's power (sign-off's ``ir`` check, run
-       B10; 0.507% and 0.493% on B9). The top's is not run (the top is not
+       0.456% on VSS at the workload's power (sign-off's ``ir`` check, run
+       B11; 0.498% and 0.443% on B10). The top's is not run (the top is not
        routed).
 
 Cases from a second reading of the plan

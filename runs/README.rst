@@ -69,18 +69,17 @@ B10    dir_bank, pins off the        24c4cf0,     placed and  +3.2       0.0    
                                      from GRT
 B10    B10, detailed route,          same         routed,     +35.9      0.0         +9.1      GRT 0         0    53.52%            bank_signoff.rst
        sign-off                                   GDS
+B11    B10's placement, slow tree    cbbbe4f      routed,     +27.6      0.0         +8.9      GRT 0         0    53.48%            bank_signoff.rst
+       nets split                                 GDS
+S10    dir_slice on the B10 views,   d5b658b      placed and  -71.5      -3,073.6    not run   --            --   1,221.9 x 187.7   slice_clock_route.rst
+       bank pins at -311 ps                       repaired
+S10    S10, trunk and binary trees   d5b658b      clock tree  -513.8     -95,204.0   -19.0     --            --   same              slice_clock_route.rst
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 runs/signoff.csv holds the bank's main sign-off figures, written by
-``signoff run signoff/dir_bank.toml --record`` on B10; sign-off's
+``signoff run signoff/dir_bank.toml --record`` on B11; sign-off's
 ``record`` check compares later runs with it.
 
-S9 is the top's current placement, on the views of the placed bank of B8.
-B10 is the bank's current layout, routed and signed off with one open
-check. The top has not read B10's views yet.
-
-B5 and B6 are the bank's placements. Its global route (GRT) overflow is the
-router's total after `make bank-route`, most of it in gcells over the SRAMs;
-the pin channels hold 209 (sharer 0 and 1), 2,816 (tag) and 0 (sharer 2 and
-3) in B5, and 142, 2,155 and 0 in B6. From B8 on, with the wider tag channel,
-the pin channels and the whole bank route with no overflow.
+B11 is the bank's current layout, signed off (SIGNOFF PASS). Its M3 pins
+have no access point for the top's router, so B12 puts every pin on M5.
+S10 is the top's current placement and tree, on the views of B10.

@@ -109,3 +109,78 @@ The bank's timing views for the top were written from B10's final
 database, one corner to a session (``make bank-abstract``, 67 s). The
 clock-to-output of ``inv_valid`` at the smallest load reads 473.6 ps slow,
 363.3 ps typical and 301.8 ps fast. The top has not read them yet.
+
+A Vt-swap ECO on B10
+--------------------
+
+``make bank-eco`` (flow/dir_bank/eco.tcl) times the routed bank on its
+own extracted parasitics at every corner and swaps the driver of each net
+over the 110 ps target for its faster-Vt twin of the same footprint, which
+changes only implant layers and needs no new route. On B10 its slews
+matched sign-off's within 0.01 ps. It made four swaps (three BUFx24 of the
+tree and one sharer repeater, LVT to SLVT), and the worst pin went from
+127.8 to 124.6 ps at SS. B10 failed slew at every corner (4, 1 and 6 pins
+at SS, TT and FF), and after the ECO 1, 1 and 6 pins stayed over 120 ps,
+so the stage exits non-zero. The three tree nets run about 100 um to 11 to
+13 leaf buffers each, and their slew comes from the wire. A sign-off run
+on the swapped database (``SIGNOFF OPEN``, 28 passed, electrical open)
+confirmed the figures. The stage stays in the flow but is not part of
+``bank-all``.
+
+B11: the tree's slow nets split
+-------------------------------
+
+B11 is B10's placement with a new tree stage (cbbbe4f): right after the
+tree is built, post_cts.tcl splits every tree net whose estimated
+transition is over the B0 figure of 50 ps into two halves along its longer
+side, each behind a BUFx16f at its centroid (flow/common/clock_split.tcl).
+On B10's tree the estimate had read 113 to 127 ps at the leaf-buffer
+inputs on those nets, close to what B10 routed at. The split took four
+level-2 nets (11 to 16 loads each) and one of its own halves, with ten
+buffers. The committed version of the split leaves nets of three loads or
+fewer alone; B11's five nets all had more.
+
+``make bank-cts bank-groute bank-droute bank-final`` on eight pinned
+threads took 7.4, 11.6, 38.3 and 3.8 minutes. The global route had no
+overflow in the channels or in all, and its repair ended at 0.0 ps setup
+and +10.0 ps hold on the estimate. Detailed routing ended with no
+violation.
+
+=============================  ==================  ==================
+Figure                         B10                 B11
+=============================  ==================  ==================
+Register insertion, mean       311.2 ps            311.6 ps
+SRAMs ahead of the registers   53.6 ps             54.0 ps
+Sign-off setup, SS             +35.9 ps            +27.6 ps
+Sign-off hold, FF              +9.1 ps             +8.9 ps
+Worst slew, SS                 127.8 ps (4 over)   107.8 ps (none)
+Worst slew, TT and FF          123.8, 125.3 ps     90.9 ps at a clock
+                                                   gate's clock pin
+Clock-pin slew, TT             53.2 ps             47.6 ps
+Clock skew                     56.3 ps             58.7 ps
+IR drop, VDD and VSS           0.498%, 0.443%      0.498%, 0.456%
+Power on the workload, TT      35.99 mW            35.99 mW
+Routed cells                   31,378              31,256
+Utilization (own check)        53.52%              53.48%
+Hold buffers (own check)       3.94%               3.63% (1,538)
+SLVT (own check)               0%                  0%
+=============================  ==================  ==================
+
+The first sign-off run of B11 failed only because signoff/pending still
+listed the slew row, which nothing failed any more. With the row removed,
+``signoff run signoff/dir_bank.toml -j 8 --record`` (15 minutes) ended::
+
+  SIGNOFF PASS dir_bank: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record
+
+and wrote B11's figures to runs/signoff.csv. The own area check passes,
+the B0 stepping report counts 42 cells that a B0 ECO would change (0.13%
+of 31,256, within the 5% budget), and the scan flush of B11's routed
+netlist (``make scan-flush-bank`` on its final database, 62 s) passes both
+chains, 2,941 scan flip-flops. The stepping report still finds six clock
+pins over 50 ps, the worst 94.6 ps at the clock pin of a sharer row's clock
+gate, which the split did not see on its estimate.
+
+B11's pins cannot serve the top: the top's router finds no access point
+on the bank's M3 pins (runs/slice_clock_route.rst). B12 moves every pin to
+M5, which means a new floorplan and placement of the bank.

@@ -2,6 +2,7 @@
 
 # Split every tree net whose transition at a load is over the target into
 # two halves along its longer side, each behind a buffer at its centroid.
+# A net of three loads or fewer is left, since its wire sets its slew.
 # The tree builder leaves some nets of 100 um or more to a dozen leaf
 # buffers, which routed at up to 128 ps (bank run B10).
 proc split_clock_nets {pattern target master_name prefix rounds} {
@@ -13,7 +14,7 @@ proc split_clock_nets {pattern target master_name prefix rounds} {
     set split 0
     foreach net [get_nets -hierarchical $pattern] {
       set loads [get_pins -of_objects $net -filter "direction == input"]
-      if {[llength $loads] < 2} continue
+      if {[llength $loads] < 4} continue
       set worst 0.0
       foreach pin $loads {
         set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]

@@ -9,12 +9,13 @@ and eight copies of the hardened bank `dir_bank`, each with six
 fakeram_256x128 SRAMs, in a strip about 1:7 between a mesh stop and an LLC
 slice.
 
-![Placed dir_bank](runs/dir_bank_placed.png)
+![Routed dir_bank](runs/dir_bank_routed.png)
 
-The placed bank (run B10 of runs/README.rst): six SRAMs as three facing
+The routed bank (run B11 of runs/README.rst): six SRAMs as three facing
 pairs along the south edge, the tag pair's channel wider than the sharer
-pairs', ports on the north edge. The placed top is
-runs/dir_slice_placed.png (run S9).
+pairs', ports on the north edge. The top after its clock tree is
+runs/dir_slice_placed.png (run S10), and the placed bank of B10 is
+runs/dir_bank_placed.png.
 
 ## Targets and results
 
@@ -22,44 +23,56 @@ runs/dir_slice_placed.png (run S9).
 | --- | --- | --- | --- | --- |
 | Throughput, spread traffic | at least 990 requests per 1000 cycles | 1000 | bench `workload` | 7b2699e |
 | Invalidation latency, no contention | at most 10 cycles | 10 (9 with no write due) | bench `latency` | 7b2699e |
-| Bank size | about 22,000 cells | 24,572 at synthesis with 22 entries, 29,126 placed, 31,378 routed | B10 | 3222af2 |
+| Bank size | about 22,000 cells | 24,572 at synthesis with 22 entries, 29,126 placed, 31,256 routed | B11 | cbbbe4f |
 | Bank placed setup, SS | WNS no worse than -59 ps | +3.2 ps, TNS 0.0 ps | B10 | 24c4cf0 |
-| Bank global route | no overflow in the pin channels | 0 in every channel and 0 in all, after the tree | B10 | 3222af2 |
-| Bank detailed route | no violation | 0 after 9 iterations (48 min) | B10 | 3222af2 |
-| Bank sign-off, slack | no negative slack | setup +35.9 ps at SS, hold +9.1 ps at FF | B10 sign-off | 3222af2 |
-| Bank sign-off, slew | 120 ps | 4 pins over at SS, worst 127.8 ps at a clock-tree leaf buffer's input (pending) | B10 sign-off | 3222af2 |
-| Bank DRC, LVS, IR drop | clean, clean, at most 1% | clean, clean, VDD 0.498% and VSS 0.443% | B10 sign-off | 3222af2 |
-| Bank clock tree | SRAMs about 50 ps ahead of the registers | 53.6 ps ahead, register skew 59.3 ps, clock-pin slew 53.2 ps at TT | B10 | 24c4cf0 |
-| Bank hold-buffer area | under 10% of standard-cell area | 3.94% (1,672 cells) | B10, `make own-area-bank` | 3222af2 |
-| Bank utilization | 54% | 53.52% routed | B10, `make own-area-bank` | 3222af2 |
-| Bank SLVT share | at most 28% of cells | 0% | B10, `make own-area-bank` | 3222af2 |
+| Bank global route | no overflow in the pin channels | 0 in every channel and 0 in all, after the tree | B11 | cbbbe4f |
+| Bank detailed route | no violation | 0 (38 min) | B11 | cbbbe4f |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | B11 sign-off | cbbbe4f |
+| Bank sign-off, slack | no negative slack | setup +27.6 ps at SS, hold +8.9 ps at FF | B11 sign-off | cbbbe4f |
+| Bank sign-off, slew | 120 ps | none over, worst 107.8 ps at SS (B10 had 4 pins over, worst 127.8 ps) | B11 sign-off | cbbbe4f |
+| Bank DRC, LVS, IR drop | clean, clean, at most 1% | clean, clean, VDD 0.498% and VSS 0.456% | B11 sign-off | cbbbe4f |
+| Bank clock tree | SRAMs about 50 ps ahead of the registers | 54.0 ps ahead, register skew 58.9 ps, clock-pin slew 47.6 ps at TT | B11 | cbbbe4f |
+| Bank clock transition, B0 | 50 ps at every clock-tree pin | 6 pins over, worst 94.6 ps at a clock gate's clock pin (SS) | B11, `make stepping-bank` | cbbbe4f |
+| Bank B0 ECO size | within 5% of the cells | 42 cells, 0.13% | B11, `make stepping-bank` | cbbbe4f |
+| Bank hold-buffer area | under 10% of standard-cell area | 3.63% (1,538 cells) | B11, `make own-area-bank` | cbbbe4f |
+| Bank utilization | 54% | 53.48% routed | B11, `make own-area-bank` | cbbbe4f |
+| Bank SLVT share | at most 28% of cells | 0% | B11, `make own-area-bank` | cbbbe4f |
 | Bank pin channels | at least 11 um | 11.016, 19.992 and 11.016 um | B10 | 24c4cf0 |
-| Bank power | none set | 35.99 mW on the workload at TT | B10 sign-off | 3222af2 |
-| Top size | at most 1.5 times the planned 30,000 cells at synthesis | 19,507 at synthesis, 37,057 placed | S9 | 4ba9782 |
-| Top placed setup, SS | WNS no worse than -59 ps | -25.3 ps, TNS -173.3 ps | S9 | 4ba9782 |
+| Bank power | none set | 35.99 mW on the workload at TT | B11 sign-off | cbbbe4f |
+| Bank scan flush | every chain flushes | 2 chains, 2,941 scan flip-flops, pass | B11, `make scan-flush-bank` | cbbbe4f |
+| Top size | at most 1.5 times the planned 30,000 cells at synthesis | 19,507 at synthesis, 36,928 placed | S10 | d5b658b |
+| Top placed setup, SS | WNS no worse than -59 ps | -71.5 ps, TNS -3,073.6 ps on the routed bank's views (S9 on the placed bank's: -25.3 ps) | S10 | d5b658b |
+| Top clock tree | plan's trunk and binary tree, top matched to the banks' insertion | bank pins within 7.3 ps, top registers 1,301 to 1,384 ps against the banks' 1,353 ps | S10 | d5b658b |
+| Top setup after the tree, SS | no negative slack at sign-off | -513.8 ps, TNS -95,204 ps, hold -19.0 ps | S10 | d5b658b |
 | Slice outline | about 1:7 | 1,221.9 by 187.7 um (6.5 to 1), channels 11.88 um | S9 | 4ba9782 |
 | Mutants, slice level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (survivors in runs/mutants.rst) | sign-off `mutants` | RTL 7b2699e |
 | Mutants, bank level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | sign-off `mutants` | RTL 7b2699e |
-| Coverage, bank level | 90% of lines and branches | lines 98.9% (455 of 460), branches 96.2% (152 of 158); not in CI yet | B10 sign-off | RTL 7b2699e |
+| Coverage, bank level | 90% of lines and branches | lines 98.9%, branches 96.2%; in CI | B11 sign-off | RTL 7b2699e |
+| Coverage, slice level | 90% of lines and branches | lines 99.4%, branches 97.9%; in CI | `make bench-slice` | RTL 7b2699e |
 
 ## State
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review
 table (doc/design_review.rst), the Murphi models of the protocol and the
 bank pipeline (`make model`, no error), the RTL at full size, the testbench
-(11 runs, every one passing under the sign-off harness), the constraints of
-both levels and modes, both levels placed within the placed-timing target
-(B10 and S9), and the bank's global and detailed routing.
+(every run passing under the sign-off harness), the constraints of both
+levels and modes, and the bank from RTL to GDS.
 
-The bank has a routed database, a GDS and a complete sign-off run (B10,
-runs/bank_signoff.rst). With its figures recorded in runs/signoff.csv, the
-verdict is SIGNOFF OPEN: 27 checks pass, and the slew limit on four pins is
-open in signoff/pending.
+The bank is signed off: `signoff run signoff/dir_bank.toml` on B11 ends
+SIGNOFF PASS with 28 checks passed, and its figures are in runs/signoff.csv
+(runs/bank_signoff.rst). Its scan chains flush on the routed netlist.
 
-Open: the bank's four slew misses; the top's clock tree, routing and GDS,
-and with them flat timing, skew and clock transition across the hierarchy, the top's IR drop and its
-sign-off run; a scripted ECO stage on the routed bank; the scan flush of
-the routed netlists; coverage in CI; RTL freeze. Nothing is signed off.
+The top is placed and clocked (S10, runs/slice_clock_route.rst) but not
+routed. Its router finds no access point on the bank's M3 pins, so the
+bank is being laid out again with every pin on M5 (B12), after which the
+top must be placed again on B12's views. The top's timing after its tree is
+far from closed (-513.8 ps), from bank-to-hub paths that are too long and
+from about 1.35 ns of clock insertion under 5% OCV.
+
+Open: the top's routing, GDS and sign-off run, and with them flat timing,
+skew and clock transition across the hierarchy and the top's IR drop; the
+top's timing; RTL freeze, which waits for the top's runs. Only the bank is
+signed off.
 
 ## Using the repository
 

@@ -35,28 +35,10 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# Repair slew, setup and hold on the routed estimate, legalize, and route
-# the nets that changed. The incremental route may finish congested too.
+# Repair on the routed estimate unless SKIP_INCREMENTAL_REPAIR is set
 if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
-  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-    set_dont_use $::env(DONT_USE_CELLS)
-  }
-  global_route -start_incremental
-  protect_port_nets
-  repair_design_helper
-  repair_timing_helper -setup_margin $::env(GRT_SETUP_SLACK_MARGIN) -hold_margin $::env(GRT_HOLD_SLACK_MARGIN)
-  detailed_placement
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
-  set violations [check_placement -verbose]
-  if {$violations ne "" && $violations != 0} {
-    error "global_route.tcl: $violations placement violations after repair"
-  }
-  estimate_parasitics -global_routing
-  puts "global_route.tcl: after repair on the routed estimate"
-  report_tns
-  report_wns
-  report_worst_slack -min
+  source [file join [file dirname [info script]] .. common repair_routed.tcl]
+  repair_routed_estimate {}
 }
 
 write_guides $::env(RESULTS_DIR)/route.guide

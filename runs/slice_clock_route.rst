@@ -1,0 +1,134 @@
+Top clock tree and global route
+===============================
+
+S10 placement on the B10 views
+------------------------------
+
+S10 is the top placed on the views of the routed bank B10, which carry the
+bank's own tree: its clock pin has 13.5 fF in place of the 527.7 fF of the
+placed B8, and its outputs come 311 ps later. With the top's registers on
+the ideal clock, every bank-to-top path would read 311 ps short, so the
+placement repair now gives the bank clock pins a latency of -311 ps until
+the tree exists (flow/dir_slice/bank_latency.tcl). ``make slice-place``
+took 107 minutes on six pinned threads, 102 of them in the placement's
+repair_design.
+
+==========================  ============  ============
+Figure                      S9            S10
+==========================  ============  ============
+Bank views                  B8, placed    B10, routed
+Setup WNS, slow corner      -25.3 ps      -71.5 ps
+Setup TNS                   -173.3 ps     -3,073.6 ps
+Top cells at synthesis      19,507        19,507
+Top cells placed            37,057        36,928
+Band's middle third         77.7%         77.6%
+==========================  ============  ============
+
+The ten worst paths run from the core reset synchronizer's output into the
+egress arbiters' select registers, as in S9.
+
+The tree
+--------
+
+The stock tree builder, tried on S9's placement with B8's views, clustered
+the eight bank pins with the 108 clock gates into one macro tree. It left
+495 ps of transition at every bank pin (each then had 527.7 fF) and up to
+2.9 ns of latency at the top's far registers, because it roots a tree in
+the middle of its sinks and repairs the wire from the west pin with a chain
+of small buffers.
+
+The flow's tree (flow/dir_slice/cts.tcl, pre_cts.tcl, post_cts.tcl) is the
+plan's:
+
+* A trunk of BUFx16f, one every 80 um at most, runs along the top of the
+  band from the west pin to the middle.
+* From the middle, a binary tree along the band feeds the eight bank pins,
+  with a buffer on each branch point so that every branch of a level has
+  the same length.
+* Two more binary trees feed the top's sinks, sorted into 16 segments of
+  the band: one for the clock gates, each first moved onto its registers,
+  and one for the other registers. The tree builder makes the local tree
+  of each segment and of each gated net.
+* Each of the three trees starts behind a delay chain of BUFx4, which
+  post_cts.tcl sizes so that the gates' registers, the other registers and
+  the banks' registers (311 ps behind the bank pin) have the same mean
+  insertion.
+* Nets whose estimate is over the B0 clock transition of 50 ps are split
+  into two halves behind a buffer each (flow/common/clock_split.tcl).
+
+On S10 (``make slice-cts``, 10.5 minutes):
+
+=======================================  =========================
+Figure (slow corner, M5 clock wires)     S10
+=======================================  =========================
+Bank clock pins                          1,038.8 to 1,046.1 ps
+Bank clock pin transition                25.6 ps at most
+Banks' registers (pin + 311 ps)          1,353.1 ps
+Top registers behind a clock gate        1,301.1 to 1,368.1 ps,
+                                         mean 1,347.7 ps
+Other top registers                      1,301.7 to 1,384.3 ps,
+                                         mean 1,359.7 ps
+Delay chains (bank, gates, registers)    1, 12 and 5 buffers
+Split nets                               4 (three on cfg_clk)
+Setup WNS / TNS before repair            -597.2 ps / not printed
+Setup WNS / TNS after repair             -513.8 ps / -95,204.0 ps
+Hold after repair, fast corner           -19.0 ps (3,202 hold
+                                         buffers, 1,674 endpoints)
+=======================================  =========================
+
+The tree meets its own targets, but the top's timing is far from closed.
+The worst path, from ``u_bank_0/inv_valid`` to
+``u_egress/inv_select[5]``, reads::
+
+  u_bank_0/core_clk            1,044.1 ps   (bank pin)
+  u_bank_0/inv_valid             512.7 ps   (bank arc, 311 ps of it the
+                                             bank's tree)
+  six bus repeaters            ~ 320 ps
+  egress logic and repeaters   ~ 980 ps
+  data arrival                 2,860.0 ps
+  capture clock                2,356.5 ps   (early, OCV -5%)
+  reconvergence pessimism         57.2 ps
+  slack                         -513.8 ps
+
+About 390 ps of the miss is the path itself: 1,303 ps from the bank pin
+into the hub, where 911 ps would fit. The rest, about 120 ps, is the clock:
+the capture register's early arrival is 1,180.5 ps, while the bank's
+launching register is clocked at about 1,355 ps, and the common part of
+the two clock paths ends at the trunk's end in the middle. The three trees
+diverge there, so every path between a bank and the top, or between a
+gated and an ungated register, carries 5% OCV on some 700 to 900 ps of
+clock. At placement the same path had been within -71.5 ps. The tree
+stage's legalization of 3,202 hold buffers and the clock buffers moved
+cells by up to 42.7 um and raised the wire length by 8%.
+
+Open for the top's timing:
+
+* The insertion is about 1.35 ns, a full cycle. The trunk and tree stages
+  take 53 ps for 76 um on the M5 estimate and 72 ps on the platform's
+  clock wire; upper layers and wider wires would shorten them.
+* The gate and register trees should share the path down to each segment,
+  with the delay chain below the segment, so that paths between them share
+  more of their clock.
+* The bank-to-hub paths into the egress arbiters need either a shorter
+  wire (the hub's arbiters nearer their banks) or a register stage.
+* 1,674 hold endpoints after the tree are more than the hold budget allows.
+
+Global route
+------------
+
+The first global-route run (``make slice-groute``) stopped at the router's
+pin access::
+
+  [ERROR DRT-0073] No access point for u_bank_0/ack_count[1] (dir_bank).
+
+Scratch runs of ``pin_access`` on S10's tree database found no access
+point on any of the bank's 179 M3 pins, and found one on every M5 pin once
+the M3 pins were taken off their nets. Narrowing the M3 pins to the 18 nm
+of the layer's width table, cutting the abstract's M1 to M5 obstructions
+below the pins, and allowing vias in pins each left the M3 pins without
+access. The cause was not found. The bank's pins are therefore all on M5
+from B12 on (flow/dir_bank/pins.tcl), on the M5 tracks clear of the
+supply straps.
+
+The global route of S10 then ran without pin access, to measure the
+band's congestion (finding 11). Its result is in the table of runs.

@@ -56,34 +56,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Spread the pins over the edge, 6 um in from each corner, with a gap of
-# four slots between groups. Neighbours alternate between M3 and M5.
-set margin 6.0
-set gap 4
-set slots [expr {[llength $placed] + $gap * ([llength $ordered] - 1)}]
-set step [expr {($width - 2 * $margin) / ($slots - 1)}]
-set clock_x [expr {$width / 2}]
-
-# Find the clock's slot, then shift every slot so that it lands mid-edge
-set slot 0
-set clock_slot 0
-foreach bits $ordered {
-  foreach name $bits {
-    if {$name eq "core_clk"} {
-      set clock_slot $slot
-    }
-    incr slot
-  }
-  incr slot $gap
-}
-set start [expr {$clock_x - $clock_slot * $step}]
-set start [expr {max($margin, min($start, $width - $margin - ($slots - 1) * $step))}]
-
 # The M5 straps end at the top rail, 0.25 um or less below the pins, so an
 # M5 pin over a strap breaks the strap's end-of-line spacing (run B9: nine
-# pins, 22 violations left by detailed routing). A pin whose M5 track lies
-# within 0.1 um of either strap of a pitch goes on M3 instead, which keeps
-# the order of the pins.
+# pins, 22 violations left by detailed routing). Only M5 tracks 0.1 um or
+# more clear of both straps of a pitch take pins.
 lassign $::env(BANK_M5_STRAPS) ::strap_width ::strap_spacing ::strap_pitch ::strap_offset
 set ::strap_clearance 0.1
 proc over_strap {x} {
@@ -98,44 +74,54 @@ proc over_strap {x} {
   return [expr {$phase < 2 * $w + $::strap_spacing + $c || $phase > $::strap_pitch - $c}]
 }
 
-proc nearest_clear {x reach} {
-  for {set shift 0.0} {$shift <= $reach} {set shift [expr {$shift + 0.048}]} {
-    foreach candidate [list [expr {$x + $shift}] [expr {$x - $shift}]] {
-      if {![over_strap $candidate]} {
-        return $candidate
-      }
-    }
+# List the clear M5 tracks, 6 um in from each corner
+set margin 6.0
+set tracks {}
+for {set track [expr {int(ceil(($margin - 0.012) / 0.048))}]} {0.012 + 0.048 * $track <= $width - $margin} {incr track} {
+  set x [format %.3f [expr {0.012 + 0.048 * $track}]]
+  if {![over_strap $x]} {
+    lappend tracks $x
   }
-  error "pins.tcl: no M5 track clear of the straps within $reach um of $x"
 }
 
-# Place each pin on a track of its layer
-set moved 0
+# Spread the pins over those tracks in order, with a gap of four slots
+# between groups, and shift them so that the clock lands mid-edge. Every
+# pin is on M5, because the top's router finds no access point on a
+# bank's M3 pins (DRT-0073, run S10).
+set gap 4
+set slots [expr {[llength $placed] + $gap * ([llength $ordered] - 1)}]
+set spacing [expr {([llength $tracks] - 1) / ($slots - 1)}]
+if {$spacing < 2} {
+  error "pins.tcl: [llength $tracks] clear M5 tracks for $slots slots"
+}
 set slot 0
-set index 0
+set clock_slot 0
 foreach bits $ordered {
   foreach name $bits {
-    set x [expr {$start + $slot * $step}]
-    set m5_x [expr {0.012 + 0.048 * round(($x - 0.012) / 0.048)}]
     if {$name eq "core_clk"} {
-      # The clock stays on M5, on the nearest clear track within a quarter
-      # of the pin step, which keeps the order
-      set m5_x [nearest_clear $m5_x [expr {$step / 4.0}]]
+      set clock_slot $slot
     }
-    if {($name eq "core_clk" || $index % 2) && ![over_strap $m5_x]} {
-      set layer M5
-      set x $m5_x
-    } else {
-      if {$index % 2} {
-        incr moved
-      }
-      set layer M3
-      set x [expr {0.009 + 0.036 * round(($x - 0.009) / 0.036)}]
-    }
-    place_pin -pin_name $name -layer $layer -location [list $x $top] -pin_size {0.024 0.192} -force_to_die_boundary
     incr slot
-    incr index
   }
   incr slot $gap
 }
-puts "pins.tcl: placed [llength $placed] pins on the north edge, [format %.3f $step] um apart, $moved pins on M3 instead of M5 beside the straps"
+set middle 0
+foreach x $tracks {
+  if {$x < $width / 2} {
+    incr middle
+  }
+}
+set start [expr {$middle - $clock_slot * $spacing}]
+set start [expr {max(0, min($start, [llength $tracks] - 1 - ($slots - 1) * $spacing))}]
+
+# Place each pin on its track
+set slot 0
+foreach bits $ordered {
+  foreach name $bits {
+    set x [lindex $tracks [expr {$start + $slot * $spacing}]]
+    place_pin -pin_name $name -layer M5 -location [list $x $top] -pin_size {0.024 0.192} -force_to_die_boundary
+    incr slot
+  }
+  incr slot $gap
+}
+puts "pins.tcl: placed [llength $placed] pins on M5 on the north edge, $spacing clear tracks apart"

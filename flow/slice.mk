@@ -31,7 +31,7 @@ slice_orfs = taskset -c $(SLICE_CPUS) $(MAKE) --no-print-directory \
 SLICE_ORFS = $(call slice_orfs,$(SLICE_DONT_USE))
 SLICE_ORFS_CLOCKED = $(call slice_orfs,$(SLICE_DONT_USE_CLOCKED))
 
-.PHONY: slice-synth slice-floorplan slice-place slice-report slice-cts slice-groute slice-droute slice-final slice-all bank-abstract early-slice
+.PHONY: slice-synth slice-floorplan slice-place slice-report slice-cts slice-groute slice-droute slice-final slice-all bank-abstract early-slice handoff-bank handoff-slice
 
 define slice_synth
 	@for view in $(SLICE_VIEW_FILES); do \
@@ -100,15 +100,16 @@ slice-all: slice-place
 # the placed database after its setup repair ahead of ORFS's own.
 SLICE_BANK_WORK = $(ROOT)/build/dir_bank
 SLICE_BANK_RESULTS = $(SLICE_BANK_WORK)/results/asap7/dir_bank/base
-SLICE_BANK_STAGES = 6:$(SLICE_BANK_WORK)/final.odb 6:$(SLICE_BANK_RESULTS)/6_final.odb \
+SLICE_BANK_STAGES = 6:$(SLICE_BANK_RESULTS)/6_final.odb \
   5:$(SLICE_BANK_RESULTS)/5_route.odb 4:$(SLICE_BANK_RESULTS)/4_cts.odb \
   3:$(SLICE_BANK_WORK)/placed.odb 3:$(SLICE_BANK_RESULTS)/3_place.odb \
   3:$(SLICE_BANK_RESULTS)/3_3_place_gp.odb 2:$(SLICE_BANK_RESULTS)/2_floorplan.odb
 SLICE_BANK_VIEWS = taskset -c $(SLICE_CPUS) $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/dir_bank/config.mk \
   WORK_HOME=$(SLICE_VIEWS) NUM_CORES=6 REPAIR_STEPPING= run \
-  RUN_SCRIPT=$(ROOT)/flow/dir_slice/bank_views.tcl \
-  BANK_SDC=$(ROOT)/constraints/dir_bank/func.sdc VIEW_DIR=$(SLICE_VIEWS)
+  RUN_SCRIPT=$(ROOT)/flow/common/views.tcl \
+  VIEW_SDC=$(ROOT)/constraints/dir_bank/func.sdc VIEW_DIR=$(SLICE_VIEWS) \
+  VIEW_TYPICAL_MACROS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
 define bank_abstract
 	@mkdir -p $(SLICE_VIEWS)
@@ -120,9 +121,9 @@ define bank_abstract
 	  if [ -s $$odb ] && [ ! $$odb -ot $$floorplan ]; then break; fi; \
 	done; \
 	echo "bank-abstract: views from $$odb, stage $$stage"; \
-	$(SLICE_BANK_VIEWS) RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow VIEW_LEF=1 BANK_ODB=$$odb VIEW_STAGE=$$stage && \
-	$(SLICE_BANK_VIEWS) RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical VIEW_LEF=0 BANK_ODB=$$odb VIEW_STAGE=$$stage && \
-	$(SLICE_BANK_VIEWS) RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast VIEW_LEF=0 BANK_ODB=$$odb VIEW_STAGE=$$stage
+	$(SLICE_BANK_VIEWS) RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow VIEW_LEF=1 VIEW_ODB=$$odb VIEW_STAGE=$$stage && \
+	$(SLICE_BANK_VIEWS) RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical VIEW_LEF=0 VIEW_ODB=$$odb VIEW_STAGE=$$stage && \
+	$(SLICE_BANK_VIEWS) RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast VIEW_LEF=0 VIEW_ODB=$$odb VIEW_STAGE=$$stage
 	@for view in $(SLICE_VIEW_FILES); do \
 	  test -s $(SLICE_VIEWS)/$$view || { echo "bank-abstract: $$view was not written"; exit 1; }; \
 	done
@@ -142,3 +143,36 @@ ifeq ($(SLICE_EARLY),$(SLICE_WORK)/synth.v)
 	$(slice_synth)
 endif
 	signoff run signoff/dir_slice.toml --early $(SLICE_EARLY) --out $(SLICE_WORK)/early
+
+# Hand-off views of each routed level in build/handoff: GDS, abstract,
+# Liberty at each corner, netlist, SPEF and the flow's final constraints.
+# The bank's abstract and Liberty are the top's own views of it.
+HANDOFF = $(ROOT)/build/handoff
+define handoff_copy
+	@mkdir -p $(HANDOFF)/$(1)
+	@for pair in $(2); do \
+	  source=$${pair%%:*}; target=$${pair#*:}; \
+	  test -s $$source || { echo "handoff $(1): $$source is missing"; exit 1; }; \
+	  cp $$source $(HANDOFF)/$(1)/$$target; \
+	done
+	@echo "handoff $(1): $$(ls $(HANDOFF)/$(1) | tr '\n' ' ')"
+endef
+
+handoff-bank:
+	$(call handoff_copy,dir_bank,$(SLICE_BANK_WORK)/final.gds:dir_bank.gds \
+	  $(SLICE_BANK_RESULTS)/6_final.v:dir_bank.v $(SLICE_BANK_RESULTS)/6_final.spef:dir_bank.spef \
+	  $(SLICE_BANK_RESULTS)/6_final.sdc:dir_bank.sdc $(addprefix $(SLICE_VIEWS)/,$(foreach view,$(SLICE_VIEW_FILES),$(view):$(view))))
+
+SLICE_TOP_VIEWS = $(SLICE_ORFS_CLOCKED) REPAIR_STEPPING= run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl \
+  VIEW_SDC=$(ROOT)/constraints/dir_slice/func.sdc VIEW_DIR=$(HANDOFF)/dir_slice \
+  VIEW_TYPICAL_MACROS=$(SLICE_VIEWS)/dir_bank_typical.lib VIEW_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_STAGE=6
+
+handoff-slice:
+	@test -s $(SLICE_RESULTS)/6_final.odb || { echo "handoff-slice: $(SLICE_RESULTS)/6_final.odb is missing, route the top first"; exit 1; }
+	@mkdir -p $(HANDOFF)/dir_slice
+	$(SLICE_TOP_VIEWS) RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow VIEW_LEF=1
+	$(SLICE_TOP_VIEWS) RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical VIEW_LEF=0
+	$(SLICE_TOP_VIEWS) RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast VIEW_LEF=0
+	$(call handoff_copy,dir_slice,$(SLICE_WORK)/final.gds:dir_slice.gds \
+	  $(SLICE_RESULTS)/6_final.v:dir_slice.v $(SLICE_RESULTS)/6_final.spef:dir_slice.spef \
+	  $(SLICE_RESULTS)/6_final.sdc:dir_slice.sdc)

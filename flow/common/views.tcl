@@ -1,17 +1,18 @@
-# Bank views for the top
+# Timing views and abstract of a level
 
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
-set odb $::env(BANK_ODB)
+set odb $::env(VIEW_ODB)
 set stage $::env(VIEW_STAGE)
-puts "bank views: $corner corner from $odb, stage $stage"
+set cell $::env(DESIGN_NAME)
+puts "views: $cell $corner corner from $odb, stage $stage"
 
-# Read the corner's cells and the bank's SRAM, which has a typical view only
+# Read the corner's cells and the macros, the SRAM with its typical view only
 switch -- $corner {
   slow { set libs $::env(SLOW_LIB_FILES) }
   fast { set libs $::env(FAST_LIB_FILES) }
-  typical { set libs [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
-  default { error "bank views: no corner $corner" }
+  typical { set libs [concat $::env(TC_NLDM_LIB_FILES) $::env(VIEW_TYPICAL_MACROS)] }
+  default { error "views: no corner $corner" }
 }
 read_db $odb
 foreach lib $libs {
@@ -40,14 +41,17 @@ proc set_driving_cell { args } {
   }
 }
 set ::clock_tree_built [expr { $stage >= 4 }]
-read_sdc $::env(BANK_SDC)
+read_sdc $::env(VIEW_SDC)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
 # Estimate wires once the cells are placed
 source $::env(PLATFORM_DIR)/setRC.tcl
 set spef [file rootname $odb].spef
-if { $stage >= 6 && [file exists $spef] } {
+if { $stage >= 6 } {
+  if { ![file exists $spef] } {
+    error "views: $odb is routed but has no $spef"
+  }
   read_spef $spef
 } elseif { $stage >= 3 } {
   estimate_parasitics -placement
@@ -58,10 +62,9 @@ if { $stage >= 4 } {
 
 # Write the timing view, then the abstract once
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name dir_bank_$corner -cell_name dir_bank \
-  $views/dir_bank_$corner.lib
-puts "bank views: wrote $views/dir_bank_$corner.lib"
+write_timing_model -library_name ${cell}_$corner -cell_name $cell $views/${cell}_$corner.lib
+puts "views: wrote $views/${cell}_$corner.lib"
 if { $::env(VIEW_LEF) } {
-  write_abstract_lef -bloat_occupied_layers $views/dir_bank.lef
-  puts "bank views: wrote $views/dir_bank.lef"
+  write_abstract_lef -bloat_occupied_layers $views/$cell.lef
+  puts "views: wrote $views/$cell.lef"
 }

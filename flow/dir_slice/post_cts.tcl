@@ -36,8 +36,9 @@ proc group_pins {group} {
   return $pins
 }
 
-# Return each group's mean register insertion. A bank's own tree clocks its
-# registers BANK_CLOCK_INSERTION behind its pin.
+# Return the mean register insertion of the banks, of the top's gated
+# registers and of the others. A bank's own tree clocks its registers
+# BANK_CLOCK_INSERTION behind its pin.
 proc group_insertion {} {
   read_constraints
   set means [dict create]
@@ -86,40 +87,55 @@ read_constraints
 set added [split_clock_nets {clknet_* *_clk} $::env(CLOCK_SPLIT_SLEW) $::env(CLOCK_TRUNK_BUFFER) clkbuf_split 3]
 puts "post_cts.tcl: $added buffers split the tree's slow nets"
 
-# Size the delay chains so that every group meets the latest one
-proc latest {means} {
-  return [lindex [lsort -real [dict values $means]] end]
+# Size the delay chains. The segments' chains bring the earlier of the
+# gated and the other registers to the later, then the bank's chain or the
+# registers' brings the earlier of the banks and the top to the later.
+proc lengthen_segments {group master} {
+  foreach chain [dict get $::clock_segment_chains $group] {
+    lengthen_chain $chain $master
+  }
+}
+proc top_insertion {means} {
+  return [expr {max([dict get $means plain], [dict get $means gate])}]
 }
 set means [group_insertion]
-lengthen_chain plain $delay_master
+lengthen_chain register $delay_master
 set stage [expr {[dict get [group_insertion] plain] - [dict get $means plain]}]
 if {$stage <= 1.0} {
   error "post_cts.tcl: a delay buffer adds [format %.1f $stage] ps"
 }
-shorten_chain plain
-foreach group {bank gate plain} {
-  set count [expr {int(round(([latest $means] - [dict get $means $group]) / $stage))}]
-  for {set index 0} {$index < $count} {incr index} {
-    lengthen_chain $group $delay_master
-  }
-}
-for {set round 0} {$round < 6} {incr round} {
+shorten_chain register
+for {set round 0} {$round < 8} {incr round} {
   set means [group_insertion]
-  set target [latest $means]
   set changed 0
-  foreach group {bank gate plain} {
-    set gap [expr {$target - [dict get $means $group]}]
-    if {$gap > 0.75 * $stage} {
-      lengthen_chain $group $delay_master
-      set changed 1
+  set gap [expr {[dict get $means plain] - [dict get $means gate]}]
+  if {abs($gap) > 0.75 * $stage} {
+    set count [expr {max(1, int(round(abs($gap) / $stage)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      lengthen_segments [expr {$gap > 0 ? "gate" : "plain"}] $delay_master
     }
+    set changed 1
+  }
+  set gap [expr {[top_insertion $means] - [dict get $means bank]}]
+  if {abs($gap) > 0.75 * $stage} {
+    set count [expr {max(1, int(round(abs($gap) / $stage)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      lengthen_chain [expr {$gap > 0 ? "bank" : "register"}] $delay_master
+    }
+    set changed 1
   }
   if {!$changed} break
 }
-foreach group {bank gate plain} {
-  puts [format "post_cts.tcl: %s chain of %d buffers, registers at %.1f ps" \
-    $group [dict get $::clock_chains $group] [dict get $means $group]]
+set means [group_insertion]
+set lengths {}
+foreach group {plain gate} {
+  set chains [dict get $::clock_segment_chains $group]
+  lappend lengths [expr {[llength $chains] > 0 ? [dict get $::clock_chains [lindex $chains 0]] : 0}]
 }
+puts [format "post_cts.tcl: chains of %d (bank), %d (registers), %d (each segment's registers) and %d (each segment's gates) buffers" \
+  [dict get $::clock_chains bank] [dict get $::clock_chains register] {*}$lengths]
+puts [format "post_cts.tcl: registers at %.1f ps (banks), %.1f ps (gated) and %.1f ps (others)" \
+  [dict get $means bank] [dict get $means gate] [dict get $means plain]]
 
 # Legalize the new buffers
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)

@@ -153,9 +153,8 @@ set net [add_buffer clock_trunk_0 $trunk_master $first $trunk_y $port_net]
 set trunk_end [add_run clock_trunk $trunk_master $first $middle $trunk_y $net]
 puts "pre_cts.tcl: trunk from [microns $first] um to [microns $middle] um"
 
-# Start each group's tree behind a delay chain of its own, which
-# post_cts.tcl sizes so that the three groups' registers are clocked
-# together
+# Start a tree behind a delay chain of its own, which post_cts.tcl sizes
+# so that the groups' registers are clocked together
 proc add_chain {group master x y input_net} {
   set block [ord::get_db_block]
   set net [add_buffer clock_${group}_delay_1 $master $x $y $input_net]
@@ -179,29 +178,44 @@ set bank_y [expr {$bank_top + 3 * [$trunk_master getHeight]}]
 set root_net [add_chain bank $delay_master $middle $trunk_y $trunk_end]
 add_branch clock_bank $trunk_master $banks $middle $bank_y $root_net connect_bank
 
-# Branch the gates' and the registers' trees from the middle. Each leaf
-# drives one segment, for which the tree builder then makes a local tree.
+# Branch the registers' tree from the middle. Each leaf drives one
+# segment's registers and its clock gates, each behind a delay chain of the
+# segment's own, so that gated and ungated registers share their clock
+# down to the segment. The tree builder then makes the local trees.
 set ::clock_nets {}
-proc connect_segment {net terms} {
-  foreach term $terms {
-    $term connect $net
-  }
-  lappend ::clock_nets [$net getName]
-}
-set band_height [expr {[$core yMax] - $bank_top}]
-foreach group {gate plain} fraction {0.4 0.6} {
-  set leaves {}
-  set segments [dict get $groups $group]
-  for {set index 0} {$index < $segment_count} {incr index} {
-    if {[llength [lindex $segments $index]] > 0} {
-      lappend leaves [list [expr {[$core xMin] + ($index * 2 + 1) * $segment_width / 2}] [lindex $segments $index]]
+set ::clock_segment_chains [dict create plain {} gate {}]
+proc connect_segment {net sinks} {
+  lassign $sinks index plain gates
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
     }
   }
-  set y [expr {int($bank_top + $fraction * $band_height)}]
-  set root_net [add_chain $group $delay_master $middle $trunk_y $trunk_end]
-  add_branch clock_$group $trunk_master $leaves $middle $y $root_net connect_segment
+  lassign [$driver getLocation] x y
+  foreach group {plain gate} terms [list $plain $gates] {
+    if {[llength $terms] == 0} continue
+    set group_net [add_chain ${group}_$index $::delay_master $x $y $net]
+    foreach term $terms {
+      $term connect $group_net
+    }
+    lappend ::clock_nets [$group_net getName]
+    dict lappend ::clock_segment_chains $group ${group}_$index
+  }
 }
-puts "pre_cts.tcl: $sinks top sinks of core_clk in [llength $::clock_nets] segments"
+set ::delay_master $delay_master
+set leaves {}
+for {set index 0} {$index < $segment_count} {incr index} {
+  set plain [lindex [dict get $groups plain] $index]
+  set gates [lindex [dict get $groups gate] $index]
+  if {[llength $plain] + [llength $gates] > 0} {
+    lappend leaves [list [expr {[$core xMin] + ($index * 2 + 1) * $segment_width / 2}] [list $index $plain $gates]]
+  }
+}
+set register_y [expr {int(($bank_top + [$core yMax]) / 2)}]
+set root_net [add_chain register $delay_master $middle $trunk_y $trunk_end]
+add_branch clock_register $trunk_master $leaves $middle $register_y $root_net connect_segment
+puts "pre_cts.tcl: $sinks top sinks of core_clk in [llength $leaves] segments, [llength [dict get $::clock_segment_chains gate]] with clock gates"
 
 # List the nets that the tree builder buffers: the segments, the gated
 # nets and cfg_clk's

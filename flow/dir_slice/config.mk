@@ -78,12 +78,13 @@ export GPL_TIMING_DRIVEN = 0
 # Clock tree
 # The trunk runs along the band from the west pin to the middle, and
 # binary trees of BUFx16f, one every 80 um at most, branch from there to
-# the eight bank pins and to the 16 segments of the band, one tree for the
-# clock gates and one for the other registers. The tree builder makes the
-# local trees below each segment and gate. A bank's registers are clocked
-# 311 ps behind its pin at the slow corner (the bank's tree in run B10),
-# and a delay chain in front of each tree matches the three groups. Nets
-# whose estimate is over the B0 clock transition are split.
+# the eight bank pins and to the 16 segments of the band, where each
+# segment's registers and clock gates sit behind delay chains of their
+# own. The tree builder makes the local trees below them. A bank's
+# registers are clocked 311 ps behind its pin at the slow corner (the
+# bank's tree in run B10), and the chains match the banks', the gated and
+# the other registers. Nets whose estimate is over the B0 clock transition
+# are split.
 export SLICE_SDC = $(SLICE_ROOT)/constraints/dir_slice/func.sdc
 export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_R
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_R

@@ -92,12 +92,16 @@ package `rumur`).
 | `make bank-cts bank-groute bank-droute bank-final` | the bank's clock tree, global and detailed route, and GDS (`make bank-all` runs every stage) |
 | `make signoff-bank signoff-slice` | a full sign-off run of one level |
 | `make signoff` | both levels from a clean checkout, then sign-off and the own checks (hours, outside CI) |
+| `make bank-eco` | the Vt-swap slew ECO on the routed bank (not part of `bank-all`) |
 | `make bank-abstract slice-synth slice-floorplan slice-place` | the top's flow stages on the bank's views |
-| `make scan-flush-bank scan-flush-slice` | scan shift simulation of the placed levels |
+| `make slice-cts slice-groute slice-droute slice-final` | the top's clock tree, global and detailed route, and GDS (`make slice-all` runs every stage) |
+| `make handoff-bank handoff-slice` | the hand-off views of a routed level in build/handoff: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
+| `make scan-flush-bank scan-flush-slice` | scan shift simulation of a level's netlist (placed by default, `SCAN_BANK_NETLIST` or `SCAN_SLICE_NETLIST` for a routed one) |
 | `make own-checks` | flat timing, skew, clock transition and area targets beside sign-off |
+| `make stepping-bank stepping-slice` | the routed level timed against the B0 figures, with the count of cells a B0 ECO would change |
 | `make pictures` | the layout pictures in runs/ |
 
-`make ci` runs `signoff run --only lock,design,bench,mutants` at both
+`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the Icarus check, the bank's flow through global placement with its
 constraint, macro and supply checks and its floorplan and scan check (and
 that check once on bad settings, which it must fail), and

@@ -113,10 +113,10 @@ or run that covers the finding and its state in this repository.
        A0 signs off against its own, and leaves whitespace for the ECO.
      - Timing of the routed A0 databases against the B0 constraints, and the
        ECO's changed-cell count. State: passes for the bank, not run for
-       the top (not routed). ``make stepping-bank`` on B11's routed bank
-       finds 123 pins over 80 ps and 6 clock pins over 50 ps (42 drivers)
+       the top (not routed). ``make stepping-bank`` on B12's routed bank
+       finds 92 pins over 80 ps and 9 clock pins over 50 ps (37 drivers)
        and no hold miss at 10 ps of uncertainty, so a B0 ECO would change
-       42 cells, 0.13% of 31,256 (B10: 45 cells).
+       37 cells, 0.12% of 31,257 (B11: 42 cells, B10: 45).
    * - 10
      - Six macros in a 125 um bank leave 8.2 um pin channels. A pair's 256
        write-data nets need about 300 vertical tracks there, against about
@@ -147,7 +147,7 @@ or run that covers the finding and its state in this repository.
        the top's global route overflow. State: open. The top's tree (run
        S10) keeps its bank clock pins at 25.6 ps or less on the estimate,
        but the top is not routed, so the script has not run on it. In the
-       bank (B11), six clock pins are over 50 ps at SS, the worst 94.6 ps
+       bank (B12), nine clock pins are over 50 ps at SS, the worst 92.8 ps
        at a clock gate's clock pin (``make stepping-bank``). The top's
        global route is recorded in runs/slice_clock_route.rst.
    * - 12
@@ -158,11 +158,11 @@ or run that covers the finding and its state in this repository.
      - The SRAMs are clocked about 50 ps ahead of the bank's registers, with
        the reason in the constraints, and hold-delay cells are allowed.
      - Hold-buffer area script and fast-corner hold at the SRAM pins. State:
-       passes on B11's routed bank. The SRAMs lead the registers by 54.0 ps,
-       the area script (``make own-area-bank``) gives 1,538 hold buffers,
-       3.63% of the standard-cell area, and sign-off's worst fast-corner
-       hold is +8.9 ps, with no miss at an SRAM pin (run B11 in
-       runs/bank_signoff.rst; B10 had 3.94% and +9.1 ps). B9 had missed by 1.3 ps at one sharer SRAM's
+       passes on B12's routed bank. The SRAMs lead the registers by 53.6 ps,
+       the area script (``make own-area-bank``) gives 1,633 hold buffers,
+       3.85% of the standard-cell area, and sign-off's worst fast-corner
+       hold is +5.4 ps, with no miss at an SRAM pin (run B12 in
+       runs/bank_signoff.rst; B11 had 3.63% and +8.9 ps). B9 had missed by 1.3 ps at one sharer SRAM's
        ``addr_in``. B7 and B8 had bought most of their hold buffers against
        an ideal SRAM clock that the flow had left in place after the tree.
    * - 13
@@ -173,9 +173,9 @@ or run that covers the finding and its state in this repository.
      - The bank's supply pins are short M5 shapes where the top's via rows
        land, at most 45 um apart and over the SRAMs too.
      - The bank's IR run with those pins (at most 1%) and the top's (at most
-       2%). State: the bank passes, with a static drop of 0.498% on VDD and
-       0.456% on VSS at the workload's power (sign-off's ``ir`` check, run
-       B11; 0.498% and 0.443% on B10). The top's is not run (the top is not
+       2%). State: the bank passes, with a static drop of 0.502% on VDD and
+       0.490% on VSS at the workload's power (sign-off's ``ir`` check, run
+       B12; 0.498% and 0.456% on B11). The top's is not run (the top is not
        routed).
 
 Cases from a second reading of the plan

@@ -71,6 +71,10 @@ B10    B10, detailed route,          same         routed,     +35.9      0.0    
        sign-off                                   GDS
 B11    B10's placement, slow tree    cbbbe4f      routed,     +27.6      0.0         +8.9      GRT 0         0    53.48%            bank_signoff.rst
        nets split                                 GDS
+B12    dir_bank, every pin on M5     23235f9      placed and  +8.9       0.0         not run   --            --   142.3 x 167.4     bank_signoff.rst
+                                                  repaired
+B12    B12, detailed route,          23235f9      routed,     +22.7      0.0         +5.4      GRT 0         0    53.48%            bank_signoff.rst
+       sign-off                                   GDS
 S10    dir_slice on the B10 views,   d5b658b      placed and  -71.5      -3,073.6    not run   --            --   1,221.9 x 187.7   slice_clock_route.rst
        bank pins at -311 ps                       repaired
 S10    S10, trunk and binary trees   d5b658b      clock tree  -513.8     -95,204.0   -19.0     --            --   same              slice_clock_route.rst
@@ -80,6 +84,6 @@ runs/signoff.csv holds the bank's main sign-off figures, written by
 ``signoff run signoff/dir_bank.toml --record`` on B11; sign-off's
 ``record`` check compares later runs with it.
 
-B11 is the bank's current layout, signed off (SIGNOFF PASS). Its M3 pins
-have no access point for the top's router, so B12 puts every pin on M5.
-S10 is the top's current placement and tree, on the views of B10.
+B11 and B12 are signed off (SIGNOFF PASS). B11's M3 pins have no access
+point for the top's router, so B12, with every pin on M5, is the bank's
+current layout. S10 is the top placed and clocked on the views of B10.

@@ -184,3 +184,55 @@ gate, which the split did not see on its estimate.
 B11's pins cannot serve the top: the top's router finds no access point
 on the bank's M3 pins (runs/slice_clock_route.rst). B12 moves every pin to
 M5, which means a new floorplan and placement of the bank.
+
+B12: every pin on M5
+--------------------
+
+B12 is the bank with all 291 signal pins on M5 (23235f9), on the M5 tracks
+0.1 um or more clear of the supply straps, six clear tracks apart at
+least, so that the top's router can reach them. It was built from the
+floorplan with ``make bank-all`` on seven or eight pinned threads; the
+tree stage ran twice, the second time with the committed split (nets of
+four loads or more), and the global route and later stages followed that
+second tree.
+
+=============================  ==================  ==================
+Figure                         B11                 B12
+=============================  ==================  ==================
+Placed setup, before repair    (B10's placement)   -251.6 ps
+Placed setup, after repair     +3.2 ps (B10)       +8.9 ps
+Register insertion, mean       311.6 ps            313.4 ps, skew
+                                                   42.8 ps
+SRAMs ahead of the registers   54.0 ps             53.6 ps
+Global route, before repair    -52.5 / -6.8 ps     -171.6 / -12.4 ps
+(setup / hold)
+Global route, after repair     0.0 / +10.0 ps      -14.5 / +10.0 ps
+Detailed route                 38.3 min, 0 left    37.8 min, 0 left
+Sign-off setup, SS             +27.6 ps            +22.7 ps
+Sign-off hold, FF              +8.9 ps             +5.4 ps
+Worst slew, SS                 107.8 ps            99.1 ps
+Clock-pin slew, TT             47.6 ps             42.4 ps
+Clock skew                     58.7 ps             47.7 ps
+IR drop, VDD and VSS           0.498%, 0.456%      0.502%, 0.490%
+Power on the workload, TT      35.99 mW            36.02 mW
+Routed cells                   31,256              31,257
+Hold buffers (own check)       3.63%               3.85% (1,633)
+B0 ECO cells (stepping)        42 (0.13%)          37 (0.12%)
+Clock pins over 50 ps (B0)     6, worst 94.6 ps    9, worst 92.8 ps
+=============================  ==================  ==================
+
+``signoff run signoff/dir_bank.toml -j 8`` on B12 (18.5 minutes) ended::
+
+  SIGNOFF PASS dir_bank: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults
+
+Its ``record`` check passed against B11's figures in runs/signoff.csv,
+which a run with ``--record`` has not replaced yet. The own area check
+passes (53.48%, no SLVT), and the scan flush of B12's routed netlist
+passes both chains (90 s). A scratch run of the router's pin access on the
+top's global placement with B12's abstract went through 100,000 pins and
+stopped at a standard cell's output in the not yet legalized placement,
+not at a bank pin; it does not show that every bank pin has access.
+
+The worst clock pins against the B0 figure are the clock pins of the
+sharer rows' clock gates (92.8 ps at SS), which the split does not reach.

@@ -11,7 +11,7 @@ slice.
 
 ![Routed dir_bank](runs/dir_bank_routed.png)
 
-The routed bank (run B11 of runs/README.rst): six SRAMs as three facing
+The routed bank (run B11 of runs/README.rst; B12 differs only in its pins): six SRAMs as three facing
 pairs along the south edge, the tag pair's channel wider than the sharer
 pairs', ports on the north edge. The top after its clock tree is
 runs/dir_slice_placed.png (run S10), and the placed bank of B10 is
@@ -23,23 +23,23 @@ runs/dir_bank_placed.png.
 | --- | --- | --- | --- | --- |
 | Throughput, spread traffic | at least 990 requests per 1000 cycles | 1000 | bench `workload` | 7b2699e |
 | Invalidation latency, no contention | at most 10 cycles | 10 (9 with no write due) | bench `latency` | 7b2699e |
-| Bank size | about 22,000 cells | 24,572 at synthesis with 22 entries, 29,126 placed, 31,256 routed | B11 | cbbbe4f |
-| Bank placed setup, SS | WNS no worse than -59 ps | +3.2 ps, TNS 0.0 ps | B10 | 24c4cf0 |
-| Bank global route | no overflow in the pin channels | 0 in every channel and 0 in all, after the tree | B11 | cbbbe4f |
-| Bank detailed route | no violation | 0 (38 min) | B11 | cbbbe4f |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | B11 sign-off | cbbbe4f |
-| Bank sign-off, slack | no negative slack | setup +27.6 ps at SS, hold +8.9 ps at FF | B11 sign-off | cbbbe4f |
-| Bank sign-off, slew | 120 ps | none over, worst 107.8 ps at SS (B10 had 4 pins over, worst 127.8 ps) | B11 sign-off | cbbbe4f |
-| Bank DRC, LVS, IR drop | clean, clean, at most 1% | clean, clean, VDD 0.498% and VSS 0.456% | B11 sign-off | cbbbe4f |
-| Bank clock tree | SRAMs about 50 ps ahead of the registers | 54.0 ps ahead, register skew 58.9 ps, clock-pin slew 47.6 ps at TT | B11 | cbbbe4f |
-| Bank clock transition, B0 | 50 ps at every clock-tree pin | 6 pins over, worst 94.6 ps at a clock gate's clock pin (SS) | B11, `make stepping-bank` | cbbbe4f |
-| Bank B0 ECO size | within 5% of the cells | 42 cells, 0.13% | B11, `make stepping-bank` | cbbbe4f |
-| Bank hold-buffer area | under 10% of standard-cell area | 3.63% (1,538 cells) | B11, `make own-area-bank` | cbbbe4f |
-| Bank utilization | 54% | 53.48% routed | B11, `make own-area-bank` | cbbbe4f |
-| Bank SLVT share | at most 28% of cells | 0% | B11, `make own-area-bank` | cbbbe4f |
-| Bank pin channels | at least 11 um | 11.016, 19.992 and 11.016 um | B10 | 24c4cf0 |
-| Bank power | none set | 35.99 mW on the workload at TT | B11 sign-off | cbbbe4f |
-| Bank scan flush | every chain flushes | 2 chains, 2,941 scan flip-flops, pass | B11, `make scan-flush-bank` | cbbbe4f |
+| Bank size | about 22,000 cells | 24,572 at synthesis with 22 entries, 29,063 placed, 31,257 routed | B12 | 23235f9 |
+| Bank placed setup, SS | WNS no worse than -59 ps | +8.9 ps, TNS 0.0 ps | B12 | 23235f9 |
+| Bank global route | no overflow in the pin channels | 0 in every channel and 0 in all, after the tree | B12 | 23235f9 |
+| Bank detailed route | no violation | 0 (38 min) | B12 | 23235f9 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (B11: 28) | B12 sign-off | 23235f9 |
+| Bank sign-off, slack | no negative slack | setup +22.7 ps at SS, hold +5.4 ps at FF | B12 sign-off | 23235f9 |
+| Bank sign-off, slew | 120 ps | none over, worst 99.1 ps at SS (B10 had 4 pins over, worst 127.8 ps) | B12 sign-off | 23235f9 |
+| Bank DRC, LVS, IR drop | clean, clean, at most 1% | clean, clean, VDD 0.502% and VSS 0.490% | B12 sign-off | 23235f9 |
+| Bank clock tree | SRAMs about 50 ps ahead of the registers | 53.6 ps ahead, register skew 42.8 ps, clock-pin slew 42.4 ps at TT | B12 | 23235f9 |
+| Bank clock transition, B0 | 50 ps at every clock-tree pin | 9 pins over, worst 92.8 ps at a clock gate's clock pin (SS) | B12, `make stepping-bank` | 23235f9 |
+| Bank B0 ECO size | within 5% of the cells | 37 cells, 0.12% | B12, `make stepping-bank` | 23235f9 |
+| Bank hold-buffer area | under 10% of standard-cell area | 3.85% (1,633 cells) | B12, `make own-area-bank` | 23235f9 |
+| Bank utilization | 54% | 53.48% routed | B12, `make own-area-bank` | 23235f9 |
+| Bank SLVT share | at most 28% of cells | 0% | B12, `make own-area-bank` | 23235f9 |
+| Bank pin channels | at least 11 um | 11.016, 19.992 and 11.016 um | B12 | 23235f9 |
+| Bank power | none set | 36.02 mW on the workload at TT | B12 sign-off | 23235f9 |
+| Bank scan flush | every chain flushes | 2 chains, 2,941 scan flip-flops, pass | B12, `make scan-flush-bank` | 23235f9 |
 | Top size | at most 1.5 times the planned 30,000 cells at synthesis | 19,507 at synthesis, 36,928 placed | S10 | d5b658b |
 | Top placed setup, SS | WNS no worse than -59 ps | -71.5 ps, TNS -3,073.6 ps on the routed bank's views (S9 on the placed bank's: -25.3 ps) | S10 | d5b658b |
 | Top clock tree | plan's trunk and binary tree, top matched to the banks' insertion | bank pins within 7.3 ps, top registers 1,301 to 1,384 ps against the banks' 1,353 ps | S10 | d5b658b |
@@ -47,7 +47,7 @@ runs/dir_bank_placed.png.
 | Slice outline | about 1:7 | 1,221.9 by 187.7 um (6.5 to 1), channels 11.88 um | S9 | 4ba9782 |
 | Mutants, slice level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (survivors in runs/mutants.rst) | sign-off `mutants` | RTL 7b2699e |
 | Mutants, bank level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | sign-off `mutants` | RTL 7b2699e |
-| Coverage, bank level | 90% of lines and branches | lines 98.9%, branches 96.2%; in CI | B11 sign-off | RTL 7b2699e |
+| Coverage, bank level | 90% of lines and branches | lines 98.9%, branches 96.2%; in CI | B12 sign-off | RTL 7b2699e |
 | Coverage, slice level | 90% of lines and branches | lines 99.4%, branches 97.9%; in CI | `make bench-slice` | RTL 7b2699e |
 
 ## State
@@ -58,16 +58,18 @@ bank pipeline (`make model`, no error), the RTL at full size, the testbench
 (every run passing under the sign-off harness), the constraints of both
 levels and modes, and the bank from RTL to GDS.
 
-The bank is signed off: `signoff run signoff/dir_bank.toml` on B11 ends
-SIGNOFF PASS with 28 checks passed, and its figures are in runs/signoff.csv
-(runs/bank_signoff.rst). Its scan chains flush on the routed netlist.
+The bank is signed off: `signoff run signoff/dir_bank.toml` ends SIGNOFF
+PASS on B11 (28 checks) and on B12 (29 checks, its record check included),
+and B11's figures are in runs/signoff.csv (runs/bank_signoff.rst). B12,
+with every pin on M5, is the bank's current layout. Its scan chains flush
+on the routed netlist.
 
-The top is placed and clocked (S10, runs/slice_clock_route.rst) but not
-routed. Its router finds no access point on the bank's M3 pins, so the
-bank is being laid out again with every pin on M5 (B12), after which the
-top must be placed again on B12's views. The top's timing after its tree is
-far from closed (-513.8 ps), from bank-to-hub paths that are too long and
-from about 1.35 ns of clock insertion under 5% OCV.
+The top was placed and clocked on B10's views (S10,
+runs/slice_clock_route.rst), but its router found no access point on the
+bank's M3 pins, which B12 removed. The top is being placed again on B12's
+views. Its timing after the tree is far from closed (-513.8 ps on S10),
+from bank-to-hub paths that are too long and from about 1.35 ns of clock
+insertion under 5% OCV.
 
 Open: the top's routing, GDS and sign-off run, and with them flat timing,
 skew and clock transition across the hierarchy and the top's IR drop; the

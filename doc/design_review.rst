@@ -149,7 +149,10 @@ or run that covers the finding and its state in this repository.
        but the top is not routed, so the script has not run on it. In the
        bank (B12), nine clock pins are over 50 ps at SS, the worst 92.8 ps
        at a clock gate's clock pin (``make stepping-bank``). The top's
-       global route is recorded in runs/slice_clock_route.rst.
+       global route fails: on S10 it left about 10,600 gcells and an
+       overflow of 184,489 tracks after 35 rounds, horizontal and in the
+       hub's third of the band, at 2.2 times the capacity there
+       (runs/slice_clock_route.rst). The band is too low for the hub.
    * - 12
      - A bank has 828 SRAM inputs that need 50 ps of hold at every corner.
        About five hold buffers each would take about 12.6% of the bank's

@@ -131,4 +131,24 @@ from B12 on (flow/dir_bank/pins.tcl), on the M5 tracks clear of the
 supply straps.
 
 The global route of S10 then ran without pin access, to measure the
-band's congestion (finding 11). Its result is in the table of runs.
+band's congestion (finding 11). It did not converge. Its congestion
+reports after 5, 20 and 35 rounds list 10,593, 10,515 and 10,581
+congested gcells (the report stops at 10,000 horizontal entries), with an
+overflow of 181,824 and then 184,489 tracks. Nearly all of it is
+horizontal, in the hub's third of the band (x 398 to 813 um) and mostly
+above the banks' edge, where the listed gcells carry 2.2 times their
+capacity (339,476 against 154,987 tracks)::
+
+  violation type: Horizontal congestion
+      srcs: net:bank_reset_n\[2\] net:u_csr/_0574_ net:u_egress/_02164_ ...
+      comment: capacity:19 usage:25 overflow:6
+      bbox = (512.4300, 169.2900) - (513.0000, 169.8600) on Layer -
+
+The run was stopped after 118 minutes and 75 rounds. The 20 um band
+has about 1,200 horizontal tracks on M2, M4 and M6, and the hub's buses
+and arbiters need about twice that over its third of the strip. The banks
+leave M6 free above them, but a horizontal wire there needs M7 on both
+ends, which the router does not take up. The top cannot be routed in this
+floorplan: the band over the hub must be about twice as tall (about
+40 um, which makes the strip 1,221.9 by 207.4 um, 5.9 to 1), or the hub's
+wiring must shrink.

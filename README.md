@@ -44,6 +44,7 @@ runs/dir_bank_placed.png.
 | Top placed setup, SS | WNS no worse than -59 ps | -71.5 ps, TNS -3,073.6 ps on the routed bank's views (S9 on the placed bank's: -25.3 ps) | S10 | d5b658b |
 | Top clock tree | plan's trunk and binary tree, top matched to the banks' insertion | bank pins within 7.3 ps, top registers 1,301 to 1,384 ps against the banks' 1,353 ps | S10 | d5b658b |
 | Top setup after the tree, SS | no negative slack at sign-off | -513.8 ps, TNS -95,204 ps, hold -19.0 ps | S10 | d5b658b |
+| Top global route | no overflow | did not converge: about 10,600 gcells, 184,489 tracks of overflow after 35 rounds, in the hub's third of the band | S10 | c0b7b45 |
 | Slice outline | about 1:7 | 1,221.9 by 187.7 um (6.5 to 1), channels 11.88 um | S9 | 4ba9782 |
 | Mutants, slice level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (survivors in runs/mutants.rst) | sign-off `mutants` | RTL 7b2699e |
 | Mutants, bank level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | sign-off `mutants` | RTL 7b2699e |
@@ -65,16 +66,19 @@ with every pin on M5, is the bank's current layout. Its scan chains flush
 on the routed netlist.
 
 The top was placed and clocked on B10's views (S10,
-runs/slice_clock_route.rst), but its router found no access point on the
-bank's M3 pins, which B12 removed. The top is being placed again on B12's
-views. Its timing after the tree is far from closed (-513.8 ps on S10),
-from bank-to-hub paths that are too long and from about 1.35 ns of clock
-insertion under 5% OCV.
+runs/slice_clock_route.rst), but it cannot be routed in this floorplan.
+Its router found no access point on the bank's M3 pins, which B12
+removed, and its global route did not converge: the hub's third of the
+20 um band carries 2.2 times its horizontal capacity. The band must grow
+(about 40 um) or the hub's wiring shrink, and the outline with it. The
+top's timing after the tree is far from closed as well (-513.8 ps on
+S10), from bank-to-hub paths that are too long and from about 1.35 ns of
+clock insertion under 5% OCV.
 
-Open: the top's routing, GDS and sign-off run, and with them flat timing,
-skew and clock transition across the hierarchy and the top's IR drop; the
-top's timing; RTL freeze, which waits for the top's runs. Only the bank is
-signed off.
+Open: the top's floorplan and timing, and then its routing, GDS and
+sign-off run, with flat timing, skew and clock transition across the
+hierarchy and the top's IR drop; RTL freeze, which waits for the top's
+runs. Only the bank is signed off.
 
 ## Using the repository
 

@@ -48,8 +48,8 @@ set_output_delay {*}$cfg -min 0 $csr_outputs
 # Scan chains
 # Function mode holds scan_en low, so the tester holds the scan inputs still
 # and nothing samples the scan outputs. Chains 0 to 15 have no clock in this
-# mode: bound their input wires to one core_clk cycle, leave hold out, and
-# leave the outputs to the shift mode. Their
+# mode: bound their input wires to one core_clk cycle and their output
+# wires to two, and leave hold out. Their
 # ports run through the banks' chains in the RTL, so the bounds apply to the
 # synthesized netlist as well as to the stitched one. The shift mode times
 # both ends against the tester's budgets.
@@ -59,11 +59,13 @@ set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] sc
 set_max_delay 1176 -ignore_clock_latency -from $core_scan_in
 # Static scan inputs have no hold requirement (reason above).
 set_false_path -hold -from $core_scan_in
-# Nothing samples the scan outputs in function mode (reason above). A
-# cycle cannot bound them, because the chains of the eastern banks cross
-# the strip to the west pins (about 1,150 um of wire behind a bank's own
+# Nothing samples the scan outputs in function mode (reason above). Two
+# cycles bound them, because the chains of the eastern banks cross the
+# strip to the west pins (about 1,150 um of wire behind a bank's own
 # 635 ps to its scan output), and the shift mode times them in full.
-set_false_path -to $core_scan_out
+set_max_delay 2352 -ignore_clock_latency -to $core_scan_out
+# Nothing samples the scan outputs in function mode, so no hold (reason above).
+set_false_path -hold -to $core_scan_out
 # Chain 16 shifts on cfg_clk through the register port's flops, which sit at
 # the west pins, so it keeps the register port's link budget.
 set_input_delay {*}$cfg -max 9000 [get_ports {scan_in[16]}]

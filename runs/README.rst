@@ -78,6 +78,12 @@ B12    B12, detailed route,          23235f9      routed,     +22.7      0.0    
 S10    dir_slice on the B10 views,   d5b658b      placed and  -71.5      -3,073.6    not run   --            --   1,221.9 x 187.7   slice_clock_route.rst
        bank pins at -311 ps                       repaired
 S10    S10, trunk and binary trees   d5b658b      clock tree  -513.8     -95,204.0   -19.0     --            --   same              slice_clock_route.rst
+S10    S10, global route             c0b7b45      global      not timed  --          --        GRT 10,581    --   same              slice_clock_route.rst
+                                                  route                                        gcells, not
+                                                                                               converged
+S11    dir_slice on the B12 views    23235f9      placed and  -7.4       -24.9       not run   --            --   1,221.9 x 187.7   slice_clock_route.rst
+                                                  repaired
+S11    S11, shared segment chains    5a0414c      clock tree  -400.7     -45,070.5   -24.9     --            --   same              slice_clock_route.rst
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 runs/signoff.csv holds the bank's main sign-off figures, written by
@@ -86,4 +92,5 @@ runs/signoff.csv holds the bank's main sign-off figures, written by
 
 B11 and B12 are signed off (SIGNOFF PASS). B11's M3 pins have no access
 point for the top's router, so B12, with every pin on M5, is the bank's
-current layout. S10 is the top placed and clocked on the views of B10.
+current layout. S11 is the top placed and clocked on the views of B12;
+S10, on those of B10, showed that the band cannot be routed.

@@ -152,3 +152,38 @@ ends, which the router does not take up. The top cannot be routed in this
 floorplan: the band over the hub must be about twice as tall (about
 40 um, which makes the strip 1,221.9 by 207.4 um, 5.9 to 1), or the hub's
 wiring must shrink.
+
+S11: the top on B12
+-------------------
+
+S11 is the top placed again on the views of B12 (every bank pin on M5)
+and clocked with the shared segment chains of 5a0414c. Its synthesis and
+placement up to legalization read views written from B12's tree database.
+The views were then written again from B12's routed database (by ``make
+early-slice``), just before the placement repair started, so the repair
+and the tree stage read the routed views. ``make slice-place`` took 115
+minutes and ``make slice-cts`` 9.6 minutes, both on six pinned threads.
+
+=======================================  =====================  =====================
+Figure (slow corner)                     S10                    S11
+=======================================  =====================  =====================
+Placed setup WNS / TNS                   -71.5 / -3,073.6 ps    -7.4 / -24.9 ps
+Top cells placed                         36,928                 36,822
+Band's middle third                      77.6%                  77.4%
+Bank clock pins                          1,038.8 to 1,046.1 ps  1,103.8 to 1,111.0 ps
+Banks' registers (pin + 311 ps)          1,353.1 ps             1,418.4 ps
+Gated top registers, mean                1,347.7 ps             1,422.6 ps
+Other top registers, mean                1,359.7 ps             1,434.4 ps
+Top registers, spread                    1,301 to 1,384 ps      1,373 to 1,467 ps
+Setup WNS before repair                  -597.2 ps              -457.4 ps
+Setup WNS / TNS after repair             -513.8 / -95,204 ps    -400.7 / -45,070 ps
+Hold after repair, fast corner           -19.0 ps               -24.9 ps
+Hold buffers                             3,202                  1,576
+=======================================  =====================  =====================
+
+S11 meets the placement target (-59 ps). Its worst placed path runs from
+the ingress to ``u_bank_7/req_opcode[0]``, now that the bank clock pins
+carry the banks' latency during placement. The shared segment chains
+halved the hold buffers and cut the setup miss by 113 ps, but the top is
+still far from closed after its tree, and S11 was not routed, since its
+band is that of S10.

@@ -14,7 +14,7 @@ slice.
 The routed bank (run B11 of runs/README.rst; B12 differs only in its pins): six SRAMs as three facing
 pairs along the south edge, the tag pair's channel wider than the sharer
 pairs', ports on the north edge. The top after its clock tree is
-runs/dir_slice_placed.png (run S10), and the placed bank of B10 is
+runs/dir_slice_placed.png (run S11), and the placed bank of B10 is
 runs/dir_bank_placed.png.
 
 ## Targets and results
@@ -40,10 +40,10 @@ runs/dir_bank_placed.png.
 | Bank pin channels | at least 11 um | 11.016, 19.992 and 11.016 um | B12 | 23235f9 |
 | Bank power | none set | 36.02 mW on the workload at TT | B12 sign-off | 23235f9 |
 | Bank scan flush | every chain flushes | 2 chains, 2,941 scan flip-flops, pass | B12, `make scan-flush-bank` | 23235f9 |
-| Top size | at most 1.5 times the planned 30,000 cells at synthesis | 19,507 at synthesis, 36,928 placed | S10 | d5b658b |
-| Top placed setup, SS | WNS no worse than -59 ps | -71.5 ps, TNS -3,073.6 ps on the routed bank's views (S9 on the placed bank's: -25.3 ps) | S10 | d5b658b |
-| Top clock tree | plan's trunk and binary tree, top matched to the banks' insertion | bank pins within 7.3 ps, top registers 1,301 to 1,384 ps against the banks' 1,353 ps | S10 | d5b658b |
-| Top setup after the tree, SS | no negative slack at sign-off | -513.8 ps, TNS -95,204 ps, hold -19.0 ps | S10 | d5b658b |
+| Top size | at most 1.5 times the planned 30,000 cells at synthesis | 19,507 at synthesis, 36,822 placed | S11 | 23235f9 |
+| Top placed setup, SS | WNS no worse than -59 ps | -7.4 ps, TNS -24.9 ps on the routed bank's views | S11 | 23235f9 |
+| Top clock tree | plan's trunk and binary tree, top matched to the banks' insertion | bank pins within 7.2 ps, top registers 1,373 to 1,467 ps against the banks' 1,418 ps | S11 | 5a0414c |
+| Top setup after the tree, SS | no negative slack at sign-off | -400.7 ps, TNS -45,070 ps, hold -24.9 ps | S11 | 5a0414c |
 | Top global route | no overflow | did not converge: about 10,600 gcells, 184,489 tracks of overflow after 35 rounds, in the hub's third of the band | S10 | c0b7b45 |
 | Slice outline | about 1:7 | 1,221.9 by 187.7 um (6.5 to 1), channels 11.88 um | S9 | 4ba9782 |
 | Mutants, slice level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (survivors in runs/mutants.rst) | sign-off `mutants` | RTL 7b2699e |
@@ -71,9 +71,9 @@ Its router found no access point on the bank's M3 pins, which B12
 removed, and its global route did not converge: the hub's third of the
 20 um band carries 2.2 times its horizontal capacity. The band must grow
 (about 40 um) or the hub's wiring shrink, and the outline with it. The
-top's timing after the tree is far from closed as well (-513.8 ps on
-S10), from bank-to-hub paths that are too long and from about 1.35 ns of
-clock insertion under 5% OCV.
+top's timing after the tree is far from closed as well (-400.7 ps on
+S11, the top placed again on B12's views), from bank-to-hub paths that are
+too long and from about 1.4 ns of clock insertion under 5% OCV.
 
 Open: the top's floorplan and timing, and then its routing, GDS and
 sign-off run, with flat timing, skew and clock transition across the

@@ -87,7 +87,7 @@ S11    S11, shared segment chains    5a0414c      clock tree  -400.7     -45,070
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 runs/signoff.csv holds the bank's main sign-off figures, written by
-``signoff run signoff/dir_bank.toml --record`` on B11; sign-off's
+``signoff run signoff/dir_bank.toml --record`` on B12; sign-off's
 ``record`` check compares later runs with it.
 
 B11 and B12 are signed off (SIGNOFF PASS). B11's M3 pins have no access

@@ -226,8 +226,10 @@ Clock pins over 50 ps (B0)     6, worst 94.6 ps    9, worst 92.8 ps
   SIGNOFF PASS dir_bank: 29 passed; not applicable: frozen, antenna,
   rebuilt, levels, faults
 
-Its ``record`` check passed against B11's figures in runs/signoff.csv,
-which a run with ``--record`` has not replaced yet. The own area check
+Its ``record`` check passed against B11's figures in runs/signoff.csv.
+A second run with ``-j 6 --record`` (21 minutes) ended ``SIGNOFF PASS
+dir_bank: 28 passed`` and wrote B12's figures there in place of B11's
+(setup 0.02267 ns, hold 0.005375 ns, 36.0217 mW). The own area check
 passes (53.48%, no SLVT), and the scan flush of B12's routed netlist
 passes both chains (90 s). A scratch run of the router's pin access on the
 top's global placement with B12's abstract went through 100,000 pins and

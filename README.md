@@ -61,7 +61,7 @@ levels and modes, and the bank from RTL to GDS.
 
 The bank is signed off: `signoff run signoff/dir_bank.toml` ends SIGNOFF
 PASS on B11 (28 checks) and on B12 (29 checks, its record check included),
-and B11's figures are in runs/signoff.csv (runs/bank_signoff.rst). B12,
+and B12's figures are in runs/signoff.csv (runs/bank_signoff.rst). B12,
 with every pin on M5, is the bank's current layout. Its scan chains flush
 on the routed netlist.
 

@@ -482,18 +482,24 @@ Slice outline
 ~~~~~~~~~~~~~
 
 The bank pitch is the bank and one channel, rounded down to the 0.432 um
-grid that keeps the bank's pins on the top's tracks, and the band's height
-is the hub's area, grown by 28% for scan flops, the clock tree and repair,
-over the middle third at a placement density of 60%::
+grid that keeps the bank's pins on the top's tracks. The band's height is
+set by the hub's wiring, not by its cells. The first band held the hub's
+cells at a placement density of 60% in 71 rows, and its global route
+(run S10 in runs/slice_clock_route.rst) found the hub's third of the band
+at 2.19 times its horizontal capacity. The band therefore has 2.19 times
+as many rows. The hub's cells alone, 6,059 um2 in the middle third at
+S10's placement, would need 92 rows::
 
   pitch  = 0.432 x floor((142.344 + 12) / 0.432) = 154.224 um
   width  = 7 x 154.224 + 142.344 = 1,221.9 um
-  band   = 1.28 x 3,611 / (1,221.9 / 3 x 0.60) = 18.91 um, so 71 rows
-           (19.17 um) plus a 1.08 um halo over the banks = 20.25 um
-  height = 167.4 + 20.25 = 187.65 um
+  cells  = 6,059 / (1,221.9 / 3 x 0.60) = 24.79 um, so 92 rows
+  wiring = 71 x 2.19 = 155.5, so 156 rows (42.12 um)
+  band   = 42.12 um plus a 1.08 um halo over the banks = 43.2 um
+  height = 167.4 + 43.2 = 210.6 um
 
-The strip is therefore 1,221.9 um by 187.7 um, an aspect ratio of 6.5 to 1.
-The channels are 11.88 um wide.
+The strip is therefore 1,221.9 um by 210.6 um, an aspect ratio of 5.8 to 1
+in place of the requirements' 1:7, because the hub's buses and arbiters
+need the tracks. The channels are 11.88 um wide.
 
 Pins
 ~~~~

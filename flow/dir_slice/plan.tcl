@@ -6,11 +6,15 @@ set ::slice_grid 0.432
 set ::slice_row 0.27
 set ::slice_row_halo 1.08
 
-# The top's own cells at the first, flat synthesis, in um2, and what scan
-# flops (16%) and the clock tree and repair (10%) add to them
-set ::slice_hub_area 3611
-set ::slice_growth 1.28
+# The top's cells in the band's middle third at placement (run S10, 77.6%
+# of its 7,808 um2 of rows), in um2, and the placement density
+set ::slice_hub_area 6059
 set ::slice_density 0.60
+
+# S10's global route found the hub's third of its 71 band rows at 2.19 times
+# their horizontal capacity
+set ::slice_routed_rows 71
+set ::slice_route_demand 2.19
 
 # Read the bank's outline from its abstract
 proc slice_bank_size { lef } {
@@ -36,12 +40,14 @@ proc slice_bank_x { index bank_width } {
   return [format %.3f [expr { $index * [slice_bank_pitch $bank_width] }]]
 }
 
-# Band height: the hub's grown area over the middle third at the placement
-# density, in whole rows, above the rows' halo over the banks
+# Band height: the rows that the hub's cells need over the middle third at
+# the placement density, or the rows that its wiring needs, whichever is
+# more, above the rows' halo over the banks
 proc slice_band { die_width } {
-  set area [expr { $::slice_hub_area * $::slice_growth }]
-  set height [expr { $area / ($die_width / 3.0 * $::slice_density) }]
-  set rows [expr { int(ceil($height / $::slice_row - 1e-6)) }]
+  set height [expr { $::slice_hub_area / ($die_width / 3.0 * $::slice_density) }]
+  set cell_rows [expr { int(ceil($height / $::slice_row - 1e-6)) }]
+  set route_rows [expr { int(ceil($::slice_routed_rows * $::slice_route_demand - 1e-6)) }]
+  set rows [expr { max($cell_rows, $route_rows) }]
   return [format %.3f [expr { $::slice_row_halo + $rows * $::slice_row }]]
 }
 

@@ -5,11 +5,15 @@ ROOT ?= $(CURDIR)
 # ORFS runs of dir_slice
 # Every stage keeps its database under build/dir_slice, and make restarts
 # from the first stage whose inputs changed, new bank views included. The
-# run is pinned to six CPUs with six threads, apart from the bank's.
+# run is pinned to six CPUs with six threads, apart from the bank's, and
+# detailed routing to SLICE_ROUTE_CPUS with as many threads.
 SLICE_WORK = $(ROOT)/build/dir_slice
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/dir_slice/base
 SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/dir_slice/base
 SLICE_CPUS ?= 9-14
+SLICE_THREADS ?= 6
+SLICE_ROUTE_CPUS ?= 3-14
+SLICE_ROUTE_THREADS ?= 12
 SLICE_VIEWS = $(ROOT)/build/bank_views
 SLICE_VIEW_FILES = dir_bank.lef dir_bank_slow.lib dir_bank_typical.lib dir_bank_fast.lib
 
@@ -24,12 +28,13 @@ SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 # frees as the bank's does.
 SLICE_DONT_USE_CLOCKED = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* HAxp*_ASAP7* DFFHQx4*
 
-slice_orfs = taskset -c $(SLICE_CPUS) $(MAKE) --no-print-directory \
+slice_orfs = taskset -c $(2) $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile -f $(ROOT)/flow/dir_slice/stages.mk \
   DESIGN_CONFIG=$(ROOT)/flow/dir_slice/config.mk WORK_HOME=$(SLICE_WORK) \
-  NUM_CORES=6 DONT_USE_CELLS="$(1)"
-SLICE_ORFS = $(call slice_orfs,$(SLICE_DONT_USE))
-SLICE_ORFS_CLOCKED = $(call slice_orfs,$(SLICE_DONT_USE_CLOCKED))
+  NUM_CORES=$(3) DONT_USE_CELLS="$(1)"
+SLICE_ORFS = $(call slice_orfs,$(SLICE_DONT_USE),$(SLICE_CPUS),$(SLICE_THREADS))
+SLICE_ORFS_CLOCKED = $(call slice_orfs,$(SLICE_DONT_USE_CLOCKED),$(SLICE_CPUS),$(SLICE_THREADS))
+SLICE_ORFS_ROUTE = $(call slice_orfs,$(SLICE_DONT_USE_CLOCKED),$(SLICE_ROUTE_CPUS),$(SLICE_ROUTE_THREADS))
 
 .PHONY: slice-synth slice-floorplan slice-place slice-report slice-cts slice-groute slice-droute slice-final slice-all bank-abstract early-slice handoff-bank handoff-slice
 
@@ -79,7 +84,7 @@ slice-groute:
 	timeout 90m $(SLICE_ORFS_CLOCKED) run RUN_SCRIPT=$(ROOT)/flow/dir_slice/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 slice-droute:
-	timeout 150m $(SLICE_ORFS_CLOCKED) route
+	timeout 150m $(SLICE_ORFS_ROUTE) route
 
 slice-final:
 	timeout 60m $(SLICE_ORFS_CLOCKED) finish

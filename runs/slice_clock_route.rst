@@ -187,3 +187,45 @@ carry the banks' latency during placement. The shared segment chains
 halved the hold buffers and cut the setup miss by 113 ps, but the top is
 still far from closed after its tree, and S11 was not routed, since its
 band is that of S10.
+
+S11's worst paths after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+S11's tree database was timed again in a scratch session with the flow's
+wire settings (clock wires as M5), and gave the stage's own -400.7 ps.
+Two groups of paths fail.
+
+The worst runs from ``u_bank_0/inv_valid`` to ``u_egress/inv_select[3]``.
+The egress arbiter reads a bank's valid in the cycle it arrives, because
+the queue's next tail and the round robin over the next state are what let
+the grant come from a register. The bank's budget in doc/plan.rst assumed
+that a bank output goes straight into a register in the hub, 525 ps from
+the bank pin. Here the arbiter's logic and the buffers that repair put
+between its gates add 919 ps to the six repeaters' 324 ps:
+
+==========================================  ===========
+Segment (slow corner, late)                 Time
+==========================================  ===========
+Clock to the bank pin                       1,111.0 ps
+Bank, clock pin to ``inv_valid``            461.7 ps
+Six BUFx12f repeaters to the hub            324.2 ps
+Arbiter and select logic                    919.0 ps
+Capture clock (early) plus CRPR             1,306.5 ps
+Slack after 35 ps uncertainty and setup     -400.7 ps
+==========================================  ===========
+
+The common clock path ends at the trunk's last buffer, so about 116 ps of
+the miss is OCV on the separate branches to the bank's registers and to
+the hub's.
+
+The mesh inputs into ``u_ingress`` come next (``in_flit[28]`` at
+-343.4 ps). Their hold at the fast corner counts from the reference
+register's early arrival to the capture register's late one with no
+common path. A scratch rerun of S11's tree stage read -124.2 ps there
+before repair, and repair added four HB4xp67, 142 ps at the fast corner
+before legalization. Legalization in
+the dense hub then pulled them apart, and with their wires they take about
+750 ps at the slow corner, more than the 470 ps budget leaves. S12's
+taller band lowers the hub's density, but the arbiter's path needs an RTL
+change or a register at the bank's outputs, which the 10-cycle latency
+does not allow as it stands.

@@ -64,8 +64,8 @@ export PRE_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/ports.tcl
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/after_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(SLICE_FLOW)/hub_members.tcl
 
-# Buffer the scan enable's net, which the function-mode SDC holds at 0
-export PRE_RESIZE_TCL = $(SLICE_ROOT)/flow/common/free_scan_enable.tcl
+# Buffer the scan enable's net first, which the function-mode SDC holds at 0
+export PRE_RESIZE_TCL = $(SLICE_FLOW)/scan_enable.tcl
 
 # Let the detailed placer move the buffers that repair leaves over the
 # banks into the band

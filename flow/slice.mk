@@ -81,7 +81,7 @@ slice-cts:
 	cp $(SLICE_RESULTS)/4_1_cts.odb $(SLICE_RESULTS)/4_cts.odb
 
 slice-groute:
-	timeout 90m $(SLICE_ORFS_CLOCKED) run RUN_SCRIPT=$(ROOT)/flow/dir_slice/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	timeout 180m $(SLICE_ORFS_CLOCKED) run RUN_SCRIPT=$(ROOT)/flow/dir_slice/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 slice-droute:
 	timeout 150m $(SLICE_ORFS_ROUTE) route

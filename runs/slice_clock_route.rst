@@ -229,3 +229,38 @@ the dense hub then pulled them apart, and with their wires they take about
 taller band lowers the hub's density, but the arbiter's path needs an RTL
 change or a register at the bank's outputs, which the 10-cycle latency
 does not allow as it stands.
+
+S12: the band at 43.2 um
+------------------------
+
+S12 is the top on B12's views in the taller outline of 9f8e5a3 (1,221.9 by
+210.6 um, a band of 156 rows), with the RTL of S11. Its first placement
+run spent 100 minutes in repair_design and had 9,000 nets left, so it was
+stopped. The scan enable's net, 8,402 pins that repair reaches last, was
+being estimated again at each flip-flop that repair resized. Buffering
+that net on its own first (flow/dir_slice/scan_enable.tcl, 1,548 buffers
+in 10 s) took repair_design to 4.9 minutes, and ``make slice-place`` then
+finished in 14 minutes. ``make slice-cts`` took 14 minutes.
+
+=======================================  =====================  =====================
+Figure (slow corner)                     S11                    S12
+=======================================  =====================  =====================
+Band                                     20.25 um               43.2 um
+Top cells placed                         36,822                 42,281
+Buffers of repair_design                 8,741 in 5,077 nets    12,634 in 8,904 nets
+Band's middle third                      77.4%                  37.2%
+Placed setup WNS / TNS                   -7.4 / -24.9 ps        -63.1 / -1,815.5 ps
+Bank clock pins                          1,103.8 to 1,111.0 ps  1,115.3 to 1,121.5 ps
+Banks' registers (pin + 311 ps)          1,418.4 ps             1,429.5 ps
+Gated top registers, mean                1,422.6 ps             1,423.3 ps
+Other top registers, mean                1,434.4 ps             1,417.1 ps
+Setup WNS before repair                  -457.4 ps              -484.6 ps
+Setup WNS / TNS after repair             -400.7 / -45,070 ps    -312.6 / -27,034 ps
+Hold after repair, fast corner           -24.9 ps               -1.7 ps
+Hold buffers                             1,576                  1,436
+=======================================  =====================  =====================
+
+The placed miss of 4.1 ps is the egress arbiter's path from
+``u_bank_7/fwd_valid`` to ``u_egress/fwd_select[19]``, the same path as
+S11's worst after the tree. The lower density spreads the bus repeaters
+and the hub further, which costs repair_design 45% more buffers.

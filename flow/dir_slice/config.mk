@@ -94,7 +94,13 @@ export BANK_CLOCK_INSERTION = 311
 export CLOCK_SPLIT_SLEW = 50
 
 # Routing
-# The banks carry M6 and M7 only, so the top routes M2 to M7 over them
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The banks carry M6 and M7 only, so the top routes M2 to M7 over them.
+# Later congestion rounds did not lower S12's overflow (6,979, 4,475 and
+# 6,842 tracks after 5, 10 and 15), and each took two minutes.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export GRT_SETUP_SLACK_MARGIN = 20
 export GRT_HOLD_SLACK_MARGIN = 10
+
+# Bound the detailed router's rounds, so that a congested top ends with its
+# violations reported within the stage's time limit
+export DETAILED_ROUTE_END_ITERATION = 20

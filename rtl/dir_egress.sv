@@ -160,7 +160,6 @@ module dir_egress (
     for (genvar l = 0; l < 3; l++) begin : g_link
       logic [2:0] tail;
       logic [2:0] head;
-      logic [2:0] tail_next;
       logic [2:0] head_next;
       logic [2:0] owed;
       logic       pulse;
@@ -188,9 +187,11 @@ module dir_egress (
         credit <= pulse;
       end
 
-      assign tail_next = tail + {2'd0, queue_push[l][b]};
+      // A queue holds at most its four entries, so a push always leaves it
+      // pending. The bank's valid, which arrives late from up to 600 um
+      // away, then passes one gate on its way into the arbiter.
       assign head_next = head + {2'd0, queue_pop[l][b]};
-      assign queue_pending_next[l][b] = bank_reset_n[b] && tail_next != head_next;
+      assign queue_pending_next[l][b] = bank_reset_n[b] && (queue_push[l][b] || tail != head_next);
       assign queue_tail[l][b] = tail[1:0];
       assign queue_head_next[l][b] = head_next[1:0];
       assign queue_credit[l][b] = credit;

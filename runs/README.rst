@@ -84,6 +84,12 @@ S10    S10, global route             c0b7b45      global      not timed  --     
 S11    dir_slice on the B12 views    23235f9      placed and  -7.4       -24.9       not run   --            --   1,221.9 x 187.7   slice_clock_route.rst
                                                   repaired
 S11    S11, shared segment chains    5a0414c      clock tree  -400.7     -45,070.5   -24.9     --            --   same              slice_clock_route.rst
+S12    dir_slice, 43.2 um band,      9f8e5a3,     placed and  -63.1      -1,815.5    not run   --            --   1,221.9 x 210.6   slice_clock_route.rst
+       scan enable buffered first    5cce23c      repaired
+S12    S12, trunk and binary trees   5cce23c      clock tree  -312.6     -27,034.2   -1.7      --            --   same              slice_clock_route.rst
+S13    S12 with the arbiter's        f2f2ab9      placed and  -25.4      -49.3       not run   --            --   same              slice_clock_route.rst
+       one-gate push                              repaired
+S13    S13, trunk and binary trees   f2f2ab9      clock tree  -164.0     -6,959.2    -0.6      --            --   same              slice_clock_route.rst
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 runs/signoff.csv holds the bank's main sign-off figures, written by

@@ -264,3 +264,30 @@ The placed miss of 4.1 ps is the egress arbiter's path from
 ``u_bank_7/fwd_valid`` to ``u_egress/fwd_select[19]``, the same path as
 S11's worst after the tree. The lower density spreads the bus repeaters
 and the hub further, which costs repair_design 45% more buffers.
+
+S13: the arbiter's push through one gate
+----------------------------------------
+
+S13 is S12 with the RTL change of 4a4f47d. The egress queues' pending
+flags took the bank's valid through the next tail pointer and its compare
+with the next head. A queue never holds more than its four entries, so a
+push always leaves it pending, and the valid now passes one OR gate on its
+way into the round robin. The bench, coverage and the mutants (28 of 30
+and 20 of 20) are unchanged. S13 was placed and clocked in a second
+worktree on CPUs of its own and was not routed.
+
+==========================================  ==================  ==================
+Figure (slow corner)                        S12                 S13
+==========================================  ==================  ==================
+Top cells at synthesis                      19,507              19,272
+Placed setup WNS / TNS                      -63.1 / -1,815.5    -25.4 / -49.3 ps
+Setup WNS before repair, after the tree     -484.6 ps           -203.0 ps
+Setup WNS / TNS after repair                -312.6 / -27,034    -164.0 / -6,959 ps
+Hold after repair, fast corner              -1.7 ps             -0.6 ps
+Hold buffers                                1,436               1,396
+==========================================  ==================  ==================
+
+S13's worst path still runs from a bank's forward valid (``u_bank_7``) to
+``u_egress/fwd_select[20]``. Its logic is now six gates, but repair put ten
+buffers between them, because the hub's cells for one arbiter spread
+over the 43 um band, and the last bus repeater drives 40.4 fF into the hub.

@@ -3,6 +3,19 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
+# Take the tree builder's non-default rules off its nets. With them, the
+# router gave up the rule one net at a time and restarted its congestion
+# rounds after each, for over an hour (S10 and S12).
+set block [ord::get_db_block]
+set relaxed 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr relaxed
+  }
+}
+puts "global_route.tcl: non-default rule taken off $relaxed clock nets"
+
 # Route, allowed to finish congested so that the report shows where. The
 # router's pin access is left out, because it finds no access point on the
 # banks' M3 pins (DRT-0073, run S10).

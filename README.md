@@ -40,12 +40,12 @@ runs/dir_bank_placed.png.
 | Bank pin channels | at least 11 um | 11.016, 19.992 and 11.016 um | B12 | 23235f9 |
 | Bank power | none set | 36.02 mW on the workload at TT | B12 sign-off | 23235f9 |
 | Bank scan flush | every chain flushes | 2 chains, 2,941 scan flip-flops, pass | B12, `make scan-flush-bank` | 23235f9 |
-| Top size | at most 1.5 times the planned 30,000 cells at synthesis | 19,507 at synthesis, 36,822 placed | S11 | 23235f9 |
-| Top placed setup, SS | WNS no worse than -59 ps | -7.4 ps, TNS -24.9 ps on the routed bank's views | S11 | 23235f9 |
-| Top clock tree | plan's trunk and binary tree, top matched to the banks' insertion | bank pins within 7.2 ps, top registers 1,373 to 1,467 ps against the banks' 1,418 ps | S11 | 5a0414c |
-| Top setup after the tree, SS | no negative slack at sign-off | -400.7 ps, TNS -45,070 ps, hold -24.9 ps | S11 | 5a0414c |
+| Top size | at most 1.5 times the planned 30,000 cells at synthesis | 19,507 at synthesis, 42,281 placed | S12 | 5cce23c |
+| Top placed setup, SS | WNS no worse than -59 ps | -63.1 ps, TNS -1,815.5 ps (S12); -25.4 ps, TNS -49.3 ps with the arbiter's one-gate push (S13) | S12, S13 | 5cce23c, f2f2ab9 |
+| Top clock tree | plan's trunk and binary tree, top matched to the banks' insertion | bank pins within 6.2 ps, top registers 1,295 to 1,459 ps, means 1,417 and 1,423 ps against the banks' 1,430 ps | S12 | 5cce23c |
+| Top setup after the tree, SS | no negative slack at sign-off | -312.6 ps, TNS -27,034 ps, hold -1.7 ps (S12); -164.0 ps, TNS -6,959 ps, hold -0.6 ps (S13) | S12, S13 | 5cce23c, f2f2ab9 |
 | Top global route | no overflow | did not converge: about 10,600 gcells, 184,489 tracks of overflow after 35 rounds, in the hub's third of the band | S10 | c0b7b45 |
-| Slice outline | about 1:7 | 1,221.9 by 187.7 um (6.5 to 1), channels 11.88 um | S9 | 4ba9782 |
+| Slice outline | about 1:7 | 1,221.9 by 210.6 um (5.8 to 1), band 43.2 um, channels 11.88 um | S12 | 9f8e5a3 |
 | Mutants, slice level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (survivors in runs/mutants.rst) | sign-off `mutants` | RTL 7b2699e |
 | Mutants, bank level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | sign-off `mutants` | RTL 7b2699e |
 | Coverage, bank level | 90% of lines and branches | lines 98.9%, branches 96.2%; in CI | B12 sign-off | RTL 7b2699e |

@@ -16,6 +16,12 @@ foreach net [$block getNets] {
 }
 puts "global_route.tcl: non-default rule taken off $relaxed clock nets"
 
+# Keep the clock nets on M4 to M7, near the M5 wire that the tree was
+# balanced on. With the clock on M2 to M7, S12's routed estimate read
+# -346 ps of hold after a tree that had ended at -1.7 ps.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
 # Route, allowed to finish congested so that the report shows where. The
 # router's pin access is left out, because it finds no access point on the
 # banks' M3 pins (DRT-0073, run S10).

@@ -149,10 +149,14 @@ or run that covers the finding and its state in this repository.
        but the top is not routed, so the script has not run on it. In the
        bank (B12), nine clock pins are over 50 ps at SS, the worst 92.8 ps
        at a clock gate's clock pin (``make stepping-bank``). The top's
-       global route fails: on S10 it left about 10,600 gcells and an
-       overflow of 184,489 tracks after 35 rounds, horizontal and in the
-       hub's third of the band, at 2.2 times the capacity there
-       (runs/slice_clock_route.rst). The band is too low for the hub.
+       global route failed on S10: about 10,600 gcells and an overflow of
+       184,489 tracks after 35 rounds, horizontal and in the hub's third of
+       the 20 um band, at 2.2 times the capacity there. The band is now
+       43.2 um (doc/plan.rst). On S12 the router then restarted its rounds
+       each time it gave up a clock net's non-default rule, and with those
+       rules taken off it ended after 10 rounds with an overflow of 660
+       tracks in 415 gcells, most of them where the buses cross the middle
+       of the band (runs/slice_clock_route.rst).
    * - 12
      - A bank has 828 SRAM inputs that need 50 ps of hold at every corner.
        About five hold buffers each would take about 12.6% of the bank's

@@ -291,3 +291,29 @@ S13's worst path still runs from a bank's forward valid (``u_bank_7``) to
 ``u_egress/fwd_select[20]``. Its logic is now six gates, but repair put ten
 buffers between them, because the hub's cells for one arbiter spread
 over the 43 um band, and the last bus repeater drives 40.4 fF into the hub.
+
+S12's global route
+~~~~~~~~~~~~~~~~~~
+
+The first run of ``make slice-groute`` on S12 had 2,719 congested gcells
+and 6,979 tracks of overflow after 5 rounds, 4,475 after 10 and 6,842
+after 15, while the hot spot over the edges of B3 and B4 beside the LLC
+channel grew from 2,072 to 4,113. Between rounds the router gave up the
+non-default rule of one clock net and started its rounds again, as it had
+on S10, so the run was stopped. The tree builder's rules (263 nets) are
+now taken off before the route, and the congestion rounds are bounded to
+10. The route then ended in 7.8 minutes::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             1847630        675775           36.58%             2 /  0 / 139
+  M4             1794776        570008           31.76%             3 /  0 / 343
+  M6             2917901        288840            9.90%             2 /  0 / 149
+  Total         15135341       2310319           15.26%            10 /  2 / 660
+
+The 415 gcells left lie where the buses to the banks cross the middle of
+the band (x 600 to 660 um), at most 41 tracks in any 20 by 10 um area.
+On the routed estimate the top read -494.8 ps of setup and -346.4 ps of
+hold, against -1.7 ps of hold after the tree. The clock nets were routed
+on M2 to M7, while the tree was balanced on M5 wire, and they are now kept
+on M4 to M7. The run was stopped in its repair, and S12 was not routed
+further, because its RTL is not that of S13.

@@ -98,6 +98,9 @@ export CLOCK_SPLIT_SLEW = 50
 # Later congestion rounds did not lower S12's overflow (6,979, 4,475 and
 # 6,842 tracks after 5, 10 and 15), and each took two minutes.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# No repair on the routed estimate while the route ends congested (see
+# global_route.tcl)
+export SLICE_GRT_REPAIR = 0
 export GRT_SETUP_SLACK_MARGIN = 20
 export GRT_HOLD_SLACK_MARGIN = 10
 

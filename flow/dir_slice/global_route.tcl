@@ -16,9 +16,8 @@ foreach net [$block getNets] {
 }
 puts "global_route.tcl: non-default rule taken off $relaxed clock nets"
 
-# Keep the clock nets on M4 to M7, near the M5 wire that the tree was
-# balanced on. With the clock on M2 to M7, S12's routed estimate read
-# -346 ps of hold after a tree that had ended at -1.7 ps.
+# Keep the clock nets on the platform's clock layers, M4 to M7, near the M5
+# wire that the tree was balanced on
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -36,10 +35,16 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# Repair on the routed estimate
-source [file join [file dirname [info script]] .. common port_nets.tcl]
-source [file join [file dirname [info script]] .. common repair_routed.tcl]
-repair_routed_estimate $::env(DETAIL_PLACEMENT_ARGS)
+# Repair on the routed estimate, unless the top is still congested. There
+# each repair buffer sends the router's incremental maze search through the
+# congested gcells, and S13's repair_design made no progress in 15 minutes.
+if {$::env(SLICE_GRT_REPAIR)} {
+  source [file join [file dirname [info script]] .. common port_nets.tcl]
+  source [file join [file dirname [info script]] .. common repair_routed.tcl]
+  repair_routed_estimate $::env(DETAIL_PLACEMENT_ARGS)
+} else {
+  puts "global_route.tcl: no repair on the routed estimate (SLICE_GRT_REPAIR = 0)"
+}
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -44,7 +44,7 @@ runs/dir_bank_placed.png.
 | Top placed setup, SS | WNS no worse than -59 ps | -63.1 ps, TNS -1,815.5 ps (S12); -25.4 ps, TNS -49.3 ps with the arbiter's one-gate push (S13) | S12, S13 | 5cce23c, f2f2ab9 |
 | Top clock tree | plan's trunk and binary tree, top matched to the banks' insertion | bank pins within 6.2 ps, top registers 1,295 to 1,459 ps, means 1,417 and 1,423 ps against the banks' 1,430 ps | S12 | 5cce23c |
 | Top setup after the tree, SS | no negative slack at sign-off | -312.6 ps, TNS -27,034 ps, hold -1.7 ps (S12); -164.0 ps, TNS -6,959 ps, hold -0.6 ps (S13) | S12, S13 | 5cce23c, f2f2ab9 |
-| Top global route | no overflow | did not converge: about 10,600 gcells, 184,489 tracks of overflow after 35 rounds, in the hub's third of the band | S10 | c0b7b45 |
+| Top global route | no overflow | 708 tracks of overflow after 10 rounds, where the buses cross the band's middle (S10 in the 20 um band: 184,489, not converged) | S13 | f4bcf35 |
 | Slice outline | about 1:7 | 1,221.9 by 210.6 um (5.8 to 1), band 43.2 um, channels 11.88 um | S12 | 9f8e5a3 |
 | Mutants, slice level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (survivors in runs/mutants.rst) | sign-off `mutants` | RTL 7b2699e |
 | Mutants, bank level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | sign-off `mutants` | RTL 7b2699e |
@@ -65,20 +65,20 @@ and B12's figures are in runs/signoff.csv (runs/bank_signoff.rst). B12,
 with every pin on M5, is the bank's current layout. Its scan chains flush
 on the routed netlist.
 
-The top was placed and clocked on B10's views (S10,
-runs/slice_clock_route.rst), but it cannot be routed in this floorplan.
-Its router found no access point on the bank's M3 pins, which B12
-removed, and its global route did not converge: the hub's third of the
-20 um band carries 2.2 times its horizontal capacity. The band must grow
-(about 40 um) or the hub's wiring shrink, and the outline with it. The
-top's timing after the tree is far from closed as well (-400.7 ps on
-S11, the top placed again on B12's views), from bank-to-hub paths that are
-too long and from about 1.4 ns of clock insertion under 5% OCV.
+The top's band is now 43.2 um tall (1,221.9 by 210.6 um), sized by the
+hub's wiring on S10's global route, which did not converge in the 20 um
+band. In the new outline the top routes globally with an overflow of about
+700 tracks (S12, S13), once the tree's non-default rules are off. With the
+egress arbiter's push through one gate (S13), it places at -25.4 ps and
+ends its tree at -164.0 ps. On the routed estimate it reads about -530 ps
+of setup and -290 ps of hold. The worst hold paths end in the egress
+queues' entries, whose gated clock trees come out slower once routed. Records are in
+runs/slice_clock_route.rst.
 
-Open: the top's floorplan and timing, and then its routing, GDS and
-sign-off run, with flat timing, skew and clock transition across the
-hierarchy and the top's IR drop; RTL freeze, which waits for the top's
-runs. Only the bank is signed off.
+Open: the top's timing, its detailed route, GDS and sign-off run, with
+flat timing, skew and clock transition across the hierarchy and the top's
+IR drop; RTL freeze, which waits for the top's runs. Only the bank is
+signed off.
 
 ## Using the repository
 

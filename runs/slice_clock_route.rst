@@ -317,3 +317,26 @@ hold, against -1.7 ps of hold after the tree. The clock nets were routed
 on M2 to M7, while the tree was balanced on M5 wire, and they are now kept
 on M4 to M7. The run was stopped in its repair, and S12 was not routed
 further, because its RTL is not that of S13.
+
+S13's global route
+~~~~~~~~~~~~~~~~~~
+
+S13 was routed globally with the clock nets kept on M4 to M7, the
+platform's clock layers. The route ended after 10 rounds in 8.5 minutes
+with an overflow of 708 tracks (M4 360, M6 190, M2 136), as S12's had.
+On the routed estimate S13 reads -534.0 ps of setup (TNS -40,697 ps) and
+-286.6 ps of hold, so the clock layers were not the cause of S12's hold.
+A scratch route of the same database, timed at the fast corner, puts the
+worst hold paths at -121 ps, from ``u_bank_4/inv_addr`` into the egress
+queue entries of bank 4. There the bank's clock pin is reached at
+625.6 ps and ``inv_addr`` leaves it 209.7 ps later, while the entry's
+flip-flop is clocked at 1,028.4 ps. The entries' gated trees (103
+flip-flops behind each gate) take 54 and 51 ps in their last two levels
+once routed.
+
+The repair on the routed estimate made no progress in 15 minutes: with
+the route congested, each buffer that repair_design adds sends the
+incremental router's maze search through the congested gcells. It is now
+left out while the top's route ends congested (``SLICE_GRT_REPAIR``), and
+S13 went to detailed routing with the tree stage's repair only.
+

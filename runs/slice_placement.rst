@@ -47,7 +47,8 @@ band::
   slow corner setup: WNS -2454.2 ps, TNS -618324.2 ps
   -2454.2  u_egress.inv_priority[0]$_SDFFE_PN1P_/QN  u_egress.inv_flit[44]$_DFF_P_/D
 
-The picture is runs/dir_slice_placed.png. The arbiter and flit assembly of
+This run's picture was committed as runs/dir_slice_placed.png, which later
+runs have replaced. The arbiter and flit assembly of
 dir_egress must be restructured (for example a registered one-hot grant and
 an AND-OR select placed under the mesh pins), or the queue heads brought to
 the middle third, before the top can meet its target.
@@ -153,7 +154,8 @@ hub into the arbiters' next-state logic. The top holds 37,165 cells of its
 own, above the ceiling of 30,000: 7,873 bus repeaters, about 9,500 repair
 buffers and 8,192 scan flip-flops. The slew report, read against the B0
 figure of 80 ps that repair works to, still lists egress pins between 80
-and 115 ps. The picture is runs/dir_slice_placed.png.
+and 115 ps. This run's picture was committed as runs/dir_slice_placed.png,
+which later runs have replaced.
 
 Scan ports through the banks (S8)
 ---------------------------------

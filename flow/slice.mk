@@ -75,7 +75,8 @@ slice-report:
 
 # Clock tree, global route, detailed route and the GDS. The tree and the
 # global route are scripts of their own and always run again; the detailed
-# route and the GDS are ORFS's stages.
+# route and the GDS are ORFS's stages, with nets renamed apart from
+# instances ahead of the final report.
 slice-cts:
 	timeout 60m $(SLICE_ORFS_CLOCKED) run RUN_SCRIPT=$(ROOT)/flow/dir_slice/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
 	cp $(SLICE_RESULTS)/4_1_cts.odb $(SLICE_RESULTS)/4_cts.odb
@@ -87,6 +88,8 @@ slice-droute:
 	timeout 150m $(SLICE_ORFS_ROUTE) route
 
 slice-final:
+	timeout 60m $(SLICE_ORFS_CLOCKED) $(SLICE_RESULTS)/6_1_fill.odb
+	NAMES_ODB=$(SLICE_RESULTS)/6_1_fill.odb taskset -c $(SLICE_CPUS) openroad -exit -no_init -no_splash -threads 1 $(ROOT)/flow/dir_slice/net_names.tcl
 	timeout 60m $(SLICE_ORFS_CLOCKED) finish
 	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_WORK)/final.odb
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/final.gds

@@ -76,7 +76,7 @@ proc llc_repeat { net heights indices name } {
   set current $net
   foreach height $heights index $indices {
     set inst [odb::dbInst_create $block $::llc_repeater llc_${name}_$index]
-    set next [odb::dbNet_create $block llc_${name}_$index]
+    set next [odb::dbNet_create $block llc_${name}_${index}_net]
     [$inst findITerm A] connect $current
     [$inst findITerm Y] connect $next
     llc_place $inst $height

@@ -39,7 +39,7 @@ proc slice_trunk { net driver_x loads direction name } {
     while { abs($x - $position) > $span } {
       set position [expr { $position + $direction * $span }]
       set inst [odb::dbInst_create $block $::slice_repeater ${name}_$count]
-      set next [odb::dbNet_create $block ${name}_$count]
+      set next [odb::dbNet_create $block ${name}_${count}_net]
       [$inst findITerm A] connect $current
       [$inst findITerm Y] connect $next
       $inst setLocation [expr { int($position) }] [expr { int($::slice_trunk_y) }]

@@ -90,6 +90,10 @@ S12    S12, trunk and binary trees   5cce23c      clock tree  -312.6     -27,034
 S13    S12 with the arbiter's        f2f2ab9      placed and  -25.4      -49.3       not run   --            --   same              slice_clock_route.rst
        one-gate push                              repaired
 S13    S13, trunk and binary trees   f2f2ab9      clock tree  -164.0     -6,959.2    -0.6      --            --   same              slice_clock_route.rst
+S13    S13, global route             bac8a47      global      -534.0     -40,696.7   -286.6    GRT 708       --   same              slice_clock_route.rst
+                                                  route
+S13    S13, detailed route, GDS,     bac8a47,     routed,     -479.0     --          -303.2    --            11   same              slice_clock_route.rst
+       nets renamed                  a6556d5      GDS
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 runs/signoff.csv holds the bank's main sign-off figures, written by

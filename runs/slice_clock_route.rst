@@ -340,3 +340,80 @@ incremental router's maze search through the congested gcells. It is now
 left out while the top's route ends congested (``SLICE_GRT_REPAIR``), and
 S13 went to detailed routing with the tree stage's repair only.
 
+
+S13's detailed route and GDS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make slice-droute`` (12 threads) routed S13 in 44.4 minutes. The
+router found access on every bank pin, now all on M5. It had 32,072
+violations after its first round, 8,600 after the second, 246 after the
+fourth and 11 from the ninth on, all at one point of the north edge
+(x 629.1 um), where ``mesh_inv_flit`` pins stand on an M5 supply strap of
+the band's grid. The pin placer does not avoid the straps. No antenna
+violation was found. ``make slice-final`` wrote the GDS with the eight
+banks' layout merged in.
+
+The flow's final report, with the B0 figures that the flow repairs to,
+read -96.5 ps of setup (TNS -2,355.5 ps, 73 endpoints) and -308.2 ps of
+hold at the slow corner, with 7,488 hold misses, all led by bank 4's
+outputs into the egress entries.
+
+A sign-off run limited to the layout and timing checks (``--only
+placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,
+clocks,electrical,sdc,constrained,exceptions,levels``) found 8,078 nets
+without parasitics, the bus and LLC repeaters' nets, which carried the
+names of the repeaters that drive them. The SPEF name map then gave one
+name to two objects, and Yosys could not read the netlist for the power
+and IR checks. Its other results are therefore not final:
+
+=====================  ==============================================================
+Check                  Result on S13 as first routed
+=====================  ==============================================================
+placement, grid,       pass
+macros, corners,
+constrained,
+exceptions, sdc
+parasitics             fail: 8,078 of 46,274 loaded nets without parasitics
+power, ir              error: the netlist does not read (``bus_0_west_6``)
+slack                  setup -96.5 ps at SS (110 endpoints), hold -303.2 ps at SS,
+                       -226.5 ps at FF (7,230 endpoints), both from
+                       ``u_bank_4/inv_addr[1]`` into an egress entry
+electrical             687 pins over the 120 ps slew limit at SS, the worst
+                       536 ps at an egress clock gate's enable
+clocks                 port skew 108.6 ps at SS (limit 58.8 ps), clock slew
+                       81.7 ps at TT at the cfg_clk synchronizer (limit 60 ps)
+routing, levels        stopped before their verdicts
+=====================  ==============================================================
+
+The nets are now renamed before the final report (flow/dir_slice/net_names.tcl,
+in ``make slice-final``), and the repeaters name their nets apart from
+themselves. The rename found the same 8,078 nets. With the final report
+and GDS written again, the same checks (``routing`` and ``levels`` left
+out) read:
+
+=====================  ==============================================================
+Check                  Result on S13 with its nets renamed
+=====================  ==============================================================
+placement, grid,       pass
+macros, corners,
+parasitics, power,
+constrained,
+exceptions, sdc
+slack                  setup -479.0 ps at SS (374 endpoints), from
+                       ``u_ingress/bank_req_addr[13]`` to ``u_bank_7/req_addr[13]``;
+                       hold -303.2 ps at SS and -226.5 ps at FF (3,525 endpoints),
+                       from ``u_bank_4/inv_addr[1]`` into an egress entry;
+                       ``cfg_rst_n`` to ``csr_ack`` -4.475 ns in shift mode
+electrical             1,231 pins over the 120 ps slew limit at SS, the worst
+                       772 ps at a repeater of the bus to ``u_bank_7/req_addr``
+clocks                 port skew 108.6 ps at SS (limit 58.8 ps), clock slew
+                       81.7 ps at TT at the cfg_clk synchronizer (limit 60 ps)
+ir                     not finished at this record
+=====================  ==============================================================
+
+The routed buses to the far banks are slower than their estimate: a
+repeater on the way to B7 sees 772 ps of slew. The flow's final report,
+read again with the renamed nets, agrees (-479.0 ps, 336 setup misses at
+the B0 figures). The top is routed with a GDS, but it is far from sign-off,
+and its full sign-off run, own checks and hand-off views were not run
+before this record.

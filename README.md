@@ -14,7 +14,8 @@ slice.
 The routed bank (run B11 of runs/README.rst; B12 differs only in its pins): six SRAMs as three facing
 pairs along the south edge, the tag pair's channel wider than the sharer
 pairs', ports on the north edge. The top after its clock tree is
-runs/dir_slice_placed.png (run S13, with the 43.2 um band), and the placed bank of B10 is
+runs/dir_slice_placed.png (run S13, with the 43.2 um band), the routed top is
+runs/dir_slice_routed.png (S13), and the placed bank of B10 is
 runs/dir_bank_placed.png.
 
 ## Targets and results

@@ -182,8 +182,11 @@ or run that covers the finding and its state in this repository.
      - The bank's IR run with those pins (at most 1%) and the top's (at most
        2%). State: the bank passes, with a static drop of 0.502% on VDD and
        0.490% on VSS at the workload's power (sign-off's ``ir`` check, run
-       B12; 0.498% and 0.456% on B11). The top's is not run (the top is not
-       routed).
+       B12; 0.498% and 0.456% on B11). The routed top passes its 2% with
+       1.82% on VDD and 1.99% on VSS, fed at its M9 pins (sign-off's ``ir``
+       check on S13, limited to the layout and timing checks). The drops of
+       the two levels add to 2.49% at most, within the 3% of the
+       requirements.
 
 Cases from a second reading of the plan
 ---------------------------------------

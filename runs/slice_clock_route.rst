@@ -408,7 +408,9 @@ electrical             1,231 pins over the 120 ps slew limit at SS, the worst
                        772 ps at a repeater of the bus to ``u_bank_7/req_addr``
 clocks                 port skew 108.6 ps at SS (limit 58.8 ps), clock slew
                        81.7 ps at TT at the cfg_clk synchronizer (limit 60 ps)
-ir                     not finished at this record
+ir                     pass: 1.82% on VDD and 1.99% on VSS (limit 2%), with the
+                       supplies fed at the top's 24 and 25 M9 pin shapes;
+                       power 297.5 mW
 =====================  ==============================================================
 
 The routed buses to the far banks are slower than their estimate: a

@@ -48,6 +48,7 @@ runs/dir_bank_placed.png.
 | Top global route | no overflow | 708 tracks of overflow after 10 rounds, where the buses cross the band's middle (S10 in the 20 um band: 184,489, not converged) | S13 | f4bcf35 |
 | Top detailed route | no violation | 11 violations, all at one point of the north edge where mesh pins stand on an M5 strap (44.4 min, 12 threads) | S13 | bac8a47 |
 | Top sign-off | SIGNOFF PASS | not run in full; the layout and timing checks read setup -479.0 ps and hold -303.2 ps at SS, 1,231 pins over the slew limit, port skew 108.6 ps | S13 | a6556d5 |
+| Top IR drop | at most 2% | VDD 1.82%, VSS 1.99%, power 297.5 mW | S13, sign-off `ir` | a6556d5 |
 | Slice outline | about 1:7 | 1,221.9 by 210.6 um (5.8 to 1), band 43.2 um, channels 11.88 um | S12 | 9f8e5a3 |
 | Mutants, slice level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (survivors in runs/mutants.rst) | sign-off `mutants` | RTL 7b2699e |
 | Mutants, bank level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | sign-off `mutants` | RTL 7b2699e |
@@ -79,8 +80,8 @@ queues' entries, whose gated clock trees come out slower once routed. Records ar
 runs/slice_clock_route.rst.
 
 S13 is routed (11 violations at one point) and has a GDS. Sign-off's
-layout and timing checks pass its placement, grid, macros, parasitics and
-power, and fail its slack, slew and port skew.
+layout and timing checks pass its placement, grid, macros, parasitics,
+power and IR drop (1.99% at most), and fail its slack, slew and port skew.
 
 Open: the top's timing and slew, its full sign-off run, with flat timing,
 skew and clock transition across the hierarchy and the top's IR drop, the

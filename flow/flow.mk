@@ -85,11 +85,16 @@ bank-groute:
 bank-droute:
 	timeout 120m $(BANK_ORFS_CLOCKED) route
 
+# The bank's GDS keeps its via cells apart from the top's, which the router
+# names alike, so that the top's merge leaves the bank drawn as its own GDS
+PYTHON_EXE ?= python3
+BANK_GDS_UNIQUIFY = $(PYTHON_EXE) $(ROOT)/scripts/gds_uniquify.py
+
 bank-final:
 	timeout 45m $(BANK_ORFS_CLOCKED) finish
 	cp $(BANK_RESULTS)/1_2_yosys.v $(BANK_WORK)/synth.v
 	cp $(BANK_RESULTS)/6_final.odb $(BANK_WORK)/final.odb
-	cp $(BANK_RESULTS)/6_final.gds $(BANK_WORK)/final.gds
+	$(BANK_GDS_UNIQUIFY) $(BANK_RESULTS)/6_final.gds $(BANK_WORK)/final.gds dir_bank
 
 # Slew ECO on the routed bank
 # Drivers of nets over the slew target are swapped for their faster-Vt twin
@@ -120,7 +125,7 @@ bank-eco:
 	timeout 20m $(BANK_ECO) do-6_report
 	timeout 20m $(BANK_ECO) do-gds
 	cp $(BANK_ECO_RESULTS)/6_final.odb $(BANK_WORK)/final.odb
-	cp $(BANK_ECO_RESULTS)/6_final.gds $(BANK_WORK)/final.gds
+	$(BANK_GDS_UNIQUIFY) $(BANK_ECO_RESULTS)/6_final.gds $(BANK_WORK)/final.gds dir_bank
 
 # Constraints, macros and supplies of the placed bank, one mode at a time
 check-placed:

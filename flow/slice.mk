@@ -90,6 +90,7 @@ slice-droute:
 slice-final:
 	timeout 60m $(SLICE_ORFS_CLOCKED) $(SLICE_RESULTS)/6_1_fill.odb
 	NAMES_ODB=$(SLICE_RESULTS)/6_1_fill.odb taskset -c $(SLICE_CPUS) openroad -exit -no_init -no_splash -threads 1 $(ROOT)/flow/dir_slice/net_names.tcl
+	$(PYTHON_EXE) $(ROOT)/scripts/gds_uniquify.py $(SLICE_BANK_WORK)/final.gds $(SLICE_WORK)/dir_bank_merge.gds dir_bank --empty-library
 	timeout 60m $(SLICE_ORFS_CLOCKED) finish
 	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_WORK)/final.odb
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/final.gds

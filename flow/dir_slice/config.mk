@@ -17,7 +17,11 @@ export SDC_FILE = $(SLICE_ROOT)/constraints/dir_slice/func.sdc
 export CORNER = WC
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/dir_bank.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/dir_bank_slow.lib
-export ADDITIONAL_GDS = $(SLICE_ROOT)/build/dir_bank/final.gds
+# The bank's GDS is merged with its library cells emptied (make slice-final
+# writes that copy), so that every library cell comes once, from the kit's
+# GDS of its Vt, and the bank is drawn as in its own GDS
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(SLICE_ROOT)/build/dir_slice/dir_bank_merge.gds
 
 # Keep the units' names on their cells, which the hub's fence selects by
 export SYNTH_HIERARCHICAL = 1

@@ -41,8 +41,12 @@ OWN_TIMING = $(OWN_CHECKS) timing $(OWN_SESSIONS)
 OWN_CLOCKS = $(OWN_CHECKS) clocks $(OWN_SESSIONS) --skew-limit $(OWN_SKEW)
 OWN_AREA_BANK = $(OWN_CHECKS) area --out $(OWN_WORK) --threads $(OWN_THREADS) --level bank --odb $(OWN_BANK_ODB)
 OWN_AREA_SLICE = $(OWN_CHECKS) area --out $(OWN_WORK) --threads $(OWN_THREADS) --level slice --odb $(OWN_TOP_ODB)
+# Every n-well of the top's GDS reaches a tap, in place of sign-off's lvs
+# item 'wells', which counts the banks' wells as reaching none
+OWN_TOP_GDS ?= $(BUILD)/dir_slice/final.gds
+OWN_WELLS = mkdir -p $(OWN_WORK) && $(PYTHON_EXE) scripts/well_taps.py $(OWN_TOP_GDS) --report $(OWN_WORK)/well_taps.txt
 
-.PHONY: own-flat own-timing own-clocks own-area own-area-bank own-area-slice own-checks own-checks-test stepping-bank stepping-slice
+.PHONY: own-flat own-timing own-clocks own-area own-area-bank own-area-slice own-wells own-checks own-checks-test stepping-bank stepping-slice
 
 # Flat sessions of the slice, one for each corner and mode
 own-flat:
@@ -61,6 +65,9 @@ own-area-slice:
 	$(OWN_AREA_SLICE)
 
 own-area: own-area-bank own-area-slice
+
+own-wells:
+	$(OWN_WELLS)
 
 # B0 stepping report of each routed level
 # The routed database is timed with the B0 figures, and the cells that the
@@ -105,8 +112,9 @@ own-checks:
 	$(OWN_CLOCKS) || status=1; \
 	$(OWN_AREA_BANK) || status=1; \
 	$(OWN_AREA_SLICE) || status=1; \
+	$(OWN_WELLS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "own-checks: FAIL"; exit 1; fi; \
 	echo "own-checks: PASS"
 
 own-checks-test:
-	@OWN_WORK=$(OWN_WORK) OWN_SLOW_LIBS="$(OWN_SLOW_LIBS)" OWN_FAST_LIBS="$(OWN_FAST_LIBS)" scripts/own_checks_test.sh
+	@OWN_WORK=$(OWN_WORK) PYTHON_EXE=$(PYTHON_EXE) OWN_SLOW_LIBS="$(OWN_SLOW_LIBS)" OWN_FAST_LIBS="$(OWN_FAST_LIBS)" scripts/own_checks_test.sh

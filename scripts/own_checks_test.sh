@@ -48,6 +48,13 @@ expect_fail clocks-truncated "ends before the session was done" \
 expect_fail area-not-a-database "stopped with exit code" \
   python3 scripts/own_checks.py area --out "$work" --level bank --odb $cases/own_not_a_database.odb
 
+# Check the well-tap script on a layout with a well and no tap
+${PYTHON_EXE:-python3} $cases/well_no_tap_gds.py "$work/well_no_tap.gds"
+expect_fail wells-no-tap "1 wells reach no tap" \
+  ${PYTHON_EXE:-python3} scripts/well_taps.py "$work/well_no_tap.gds"
+expect_fail wells-missing-layout "could not be read" \
+  ${PYTHON_EXE:-python3} scripts/well_taps.py "$work/well_missing.gds"
+
 if [ $failures -ne 0 ]; then
   echo "own-checks-test: FAIL, $failures checks did not fail as they must"
   exit 1

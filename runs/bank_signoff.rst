@@ -238,3 +238,26 @@ not at a bank pin; it does not show that every bank pin has access.
 
 The worst clock pins against the B0 figure are the clock pins of the
 sharer rows' clock gates (92.8 ps at SS), which the split does not reach.
+
+B12's GDS with its via cells renamed
+------------------------------------
+
+The top's first full sign-off run (runs/slice_signoff.rst) found that the
+bank inside the top's GDS was not drawn as in the bank's own GDS. The
+router names its via cells after their layers and sizes, so the top's DEF
+and the bank's GDS both define VIA_VIA34, VIA_VIA45 and ten more, and the
+GDS merge added the shapes of same-named cells together. ``make
+bank-final`` now writes build/dir_bank/final.gds through
+scripts/gds_uniquify.py, which prefixes the bank's own cells (the twelve
+via cells) with ``dir_bank_``; shapes and placements are unchanged. B12's
+GDS was rewritten that way from its 6_final.gds, without a new route.
+
+``signoff run signoff/dir_bank.toml -j 6 --record`` on the rewritten GDS
+(21 minutes) ended::
+
+  SIGNOFF PASS dir_bank: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record
+
+with the same figures as before (setup 0.02267 ns, hold 0.005375 ns,
+36.022 mW), so runs/signoff.csv did not change. This is the run that the
+top's ``levels`` check reads.

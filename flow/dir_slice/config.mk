@@ -63,6 +63,9 @@ export PLACE_DENSITY = 0.60
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+# Keep the north pins clear of the M5 straps (S13's only shorts)
+export PRE_IO_PLACEMENT_TCL = $(SLICE_FLOW)/pin_straps.tcl
+export SLICE_PIN_STRAP_CLEARANCE = 0.2
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/ports.tcl
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/after_global_place.tcl

@@ -60,6 +60,8 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory scan-flush-bank SCAN_BANK_NETLIST=$(BUILD)/dir_bank/final.odb || status=1; \
 	$(MAKE) --no-print-directory scan-flush-slice SCAN_SLICE_NETLIST=$(BUILD)/dir_slice/final.odb SCAN_BANK_NETLIST=$(BUILD)/dir_bank/final.odb || status=1; \
+	$(MAKE) --no-print-directory stepping-bank || status=1; \
+	$(MAKE) --no-print-directory stepping-slice || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a sign-off run or an own check failed"; exit 1; fi
 
 # What CI runs, in this order

@@ -112,11 +112,16 @@ or run that covers the finding and its state in this repository.
      - The A0 flow repairs transition and hold against the B0 figures while
        A0 signs off against its own, and leaves whitespace for the ECO.
      - Timing of the routed A0 databases against the B0 constraints, and the
-       ECO's changed-cell count. State: passes for the bank, not run for
-       the top (not routed). ``make stepping-bank`` on B12's routed bank
+       ECO's changed-cell count. State: passes for the bank, fails for
+       the top. ``make stepping-bank`` on B12's routed bank
        finds 92 pins over 80 ps and 9 clock pins over 50 ps (37 drivers)
        and no hold miss at 10 ps of uncertainty, so a B0 ECO would change
        37 cells, 0.12% of 31,257 (B11: 42 cells, B10: 45).
+       ``make stepping-slice`` on the routed top (S13) finds 8,746 pins
+       over 80 ps, 696 clock pins over 50 ps and 3,855 hold endpoints
+       below zero at FF, so a B0 ECO would change 8,424 cells, 18.73% of
+       44,981, over the 5% budget; the top's A0 layout does not meet its
+       own figures yet (runs/slice_signoff.rst).
    * - 10
      - Six macros in a 125 um bank leave 8.2 um pin channels. A pair's 256
        write-data nets need about 300 vertical tracks there, against about
@@ -144,11 +149,13 @@ or run that covers the finding and its state in this repository.
        any spacing, with double-width trunk wires, and the bank buses carry
        only the bank's own fields.
      - Clock slew script on the A0 layout at every corner against 50 ps, and
-       the top's global route overflow. State: open. The top's tree (run
-       S10) keeps its bank clock pins at 25.6 ps or less on the estimate,
-       but the top is not routed, so the script has not run on it. In the
-       bank (B12), nine clock pins are over 50 ps at SS, the worst 92.8 ps
-       at a clock gate's clock pin (``make stepping-bank``). The top's
+       the top's global route overflow. State: open. On the routed top
+       (S13) the clock-transition script (``make own-checks``) finds 109
+       clock-tree pins over the A0 figure of 70 ps and 745 over the B0
+       figure of 50 ps at SS; the five worst, up to 220.4 ps, are at the
+       second buffer level of the egress entries' gated trees. In the bank (B12), nine clock pins are over 50 ps
+       at SS, the worst 92.8 ps at a clock gate's clock pin (``make
+       stepping-bank``). The top's
        global route failed on S10: about 10,600 gcells and an overflow of
        184,489 tracks after 35 rounds, horizontal and in the hub's third of
        the 20 um band, at 2.2 times the capacity there. The band is now
@@ -156,7 +163,7 @@ or run that covers the finding and its state in this repository.
        each time it gave up a clock net's non-default rule, and with those
        rules taken off it ended after 10 rounds with an overflow of 660
        tracks in 415 gcells, most of them where the buses cross the middle
-       of the band (runs/slice_clock_route.rst).
+       of the band (runs/slice_clock_route.rst), and S13 with 708.
    * - 12
      - A bank has 828 SRAM inputs that need 50 ps of hold at every corner.
        About five hold buffers each would take about 12.6% of the bank's
@@ -172,6 +179,10 @@ or run that covers the finding and its state in this repository.
        runs/bank_signoff.rst; B11 had 3.63% and +8.9 ps). B9 had missed by 1.3 ps at one sharer SRAM's
        ``addr_in``. B7 and B8 had bought most of their hold buffers against
        an ideal SRAM clock that the flow had left in place after the tree.
+       The routed top (S13) has 1,395 hold buffers, 1.51% of its
+       standard-cell area; its flat sessions put the 48 SRAM clock pins at
+       1,268.2 to 1,347.3 ps at SS, and do not report hold at the SRAM pins
+       apart.
    * - 13
      - An SRAM draws about 4.3 mA, and an M5 strap fed from one end drops
        about 12% of the supply over 84 um. Full-length supply pins would hide
@@ -184,7 +195,7 @@ or run that covers the finding and its state in this repository.
        0.490% on VSS at the workload's power (sign-off's ``ir`` check, run
        B12; 0.498% and 0.456% on B11). The routed top passes its 2% with
        1.82% on VDD and 1.99% on VSS, fed at its M9 pins (sign-off's ``ir``
-       check on S13, limited to the layout and timing checks). The drops of
+       check on S13, in the limited run and again in the full run). The drops of
        the two levels add to 2.49% at most, within the 3% of the
        requirements.
 

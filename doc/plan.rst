@@ -499,7 +499,9 @@ S10's placement, would need 92 rows::
 
 The strip is therefore 1,221.9 um by 210.6 um, an aspect ratio of 5.8 to 1
 in place of the requirements' 1:7, because the hub's buses and arbiters
-need the tracks. The channels are 11.88 um wide.
+need the tracks. The channels are 11.88 um wide. The outline is fixed at
+RTL freeze (below), and its ratio stands as an open item in
+signoff/pending.
 
 Pins
 ~~~~
@@ -601,6 +603,24 @@ from M7 straps through stacked vias in those rows, whose M6 tracks are
 reserved, and carries M8 and M9 above. The static IR-drop limit of 3% is
 shared as 1% in the bank and 2% at the top, because the drops of the two
 levels add, with 3 mW assumed for each SRAM.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4a4f47d: rtl/ and the design files in designs/
+as they stand there. Both levels were taken from it to GDS and through a
+complete sign-off run: the bank as B12 (its RTL has not changed since
+7b2699e), SIGNOFF PASS, and the top as S13, SIGNOFF FAIL with every miss
+in signoff/pending (runs/bank_signoff.rst, runs/slice_signoff.rst). In
+those runs the bench passes every run at both levels, coverage is 98.9%
+of lines and 96.2% of branches in the bank and 99.4% and 97.9% in the
+slice, and 28 of 30 mutants and 20 of 20 control mutants are caught at
+each level.
+
+The outlines are fixed with it: the bank at 142.344 by 167.4 um and the
+slice at 1,221.9 by 210.6 um with its 43.2 um band (Slice outline). From
+here on an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit.
 
 Model checking
 --------------

@@ -94,11 +94,16 @@ S13    S13, global route             bac8a47      global      -534.0     -40,696
                                                   route
 S13    S13, detailed route, GDS,     bac8a47,     routed,     -479.0     --          -303.2    --            11   same              slice_clock_route.rst
        nets renamed                  a6556d5      GDS
+S13    S13, complete sign-off run,   a34a9ce      routed,     -479.0     -36,750     -303.2    --            584  same              slice_signoff.rst
+       bank merged apart in the GDS               GDS
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
-runs/signoff.csv holds the bank's main sign-off figures, written by
-``signoff run signoff/dir_bank.toml --record`` on B12; sign-off's
-``record`` check compares later runs with it.
+runs/signoff.csv holds the main sign-off figures of both levels, written
+by ``signoff run signoff/dir_bank.toml --record`` on B12 and
+``signoff run signoff/dir_slice.toml --record`` on S13; sign-off's
+``record`` check compares later runs with it. The DRC column of the S13
+sign-off row counts the deck's markers in rules that stock blocks do not
+break, on the fifth of the windows that the deck ran on.
 
 B11 and B12 are signed off (SIGNOFF PASS). B11's M3 pins have no access
 point for the top's router, so B12, with every pin on M5, is the bank's

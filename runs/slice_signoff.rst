@@ -1,0 +1,234 @@
+Top-level sign-off run
+======================
+
+This is the first complete sign-off run of the top, on S13: the top routed
+on B12's views with the RTL of 4a4f47d (runs/slice_clock_route.rst), with
+its GDS merged again as described below. It was run with
+``signoff run signoff/dir_slice.toml -j 10 --record`` on 13 pinned CPUs
+(42 minutes, commit a34a9ce for the configuration and the merge),
+after the bank's run on the same bank GDS (runs/bank_signoff.rst). The
+run's logs are not committed; its verdict and figures follow.
+
+Fixes before the run
+--------------------
+
+A first full run on S13 (commit 1643bd8) was cut off after 25 of its
+checks, with DRC and mutants among those left. Beside
+the misses of the layout and timing checks, it failed five checks that
+are fixed now:
+
+* ``structure``: the 16 lockup latches, 33 constant outputs and 71 unread
+  inputs were not listed. They are the scan chains' lockup latches, the
+  flits' reserved fields and the opcode bits that the slice never sets, and
+  the write-data bits that no register holds (Interface of dir_slice, Flit
+  formats and Register port); signoff/dir_slice.toml lists them by name.
+* ``crossings``: the 688 crossings between cfg_clk and core_clk had no
+  entry. They are the two resets, the register port's handshake levels,
+  the banks' tag-ready level and the core reset seen on cfg_clk (two-stage
+  synchronizers), the held access and the held read data (qualified by
+  those synchronizers), and the ``slice_id`` strap (static).
+* ``equiv`` and ``rtl``: the banks' 16 scan inputs come from lockup latches
+  in the final netlist and from ``scan_in`` in the RTL. With ``scan_en``
+  low a bank reads them nowhere, which the bank's own ``equiv`` and ``rtl``
+  prove with its scan inputs free, so the top holds them at 0 in its
+  comparison.
+* ``lvs``: the bank inside the top's GDS was not drawn as in the bank's
+  GDS. The merge had added the shapes of the top's via cells to the bank's
+  cells of the same names, and the library cells that the bank's GDS
+  carries to the kit's. The bank's via cells now carry the prefix
+  ``dir_bank_`` (scripts/gds_uniquify.py, in ``make bank-final``), and the
+  top merges a copy of the bank's GDS with its library cells emptied,
+  together with the kit's GDS of each Vt that the bank uses. Every layer of
+  the bank inside the top now holds as many shapes as the bank's own GDS.
+
+Verdict
+-------
+
+The run ended::
+
+  SIGNOFF FAIL dir_slice (not signed off): 23 passed; failed: routing,
+  drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna,
+  rebuilt, faults, record
+
+and wrote the top's 15 main figures to runs/signoff.csv (setup -4.475 ns,
+the shift-mode reset path below; hold -0.303 ns; 297.5 mW). signoff/pending
+did not yet list the misses when it ran; it lists each of them now. The
+run covers 195,457 cells over both levels (``levels``), every check and
+both modes at every corner.
+
+======================  ======  ==============================================
+Check                   Result  Figure or first miss
+======================  ======  ==============================================
+lock                    pass    the limits equal their locked copies
+design                  pass    14 items
+bench                   pass    15 items; 1,000 requests a kcycle, latency 10
+coverage                pass    lines 99.37%, branches 97.90%
+mutants                 pass    28 of 30 (93.3%), control 20 of 20
+gatesim                 pass    22 items on the synthesised netlist
+size                    pass    18,033 logic cells at synthesis of 45,000
+equiv                   pass    final against synthesised netlist
+rtl                     pass    final netlist against the RTL
+structure               pass    16 latches, 33 constant outputs, 71
+                                unread inputs, all listed
+crossings               pass    8 items, the strap taken on its reason
+placement               pass    4 items
+macros                  pass    7 items, the eight banks and their views
+grid                    pass    7 items
+routing                 fail    11 router violations and 4 shorts at the
+                                north pins on an M5 strap
+power                   pass    297.5 mW on the workload at TT (288.2 mW
+                                of it the banks' own runs)
+ir                      pass    VDD 1.82%, VSS 1.99% (at most 2%)
+drc                     fail    584 markers in 3 rules on 542 of 2,706
+                                windows: M4.S.2 96, M4.W.3 486, V4.S 2
+lvs                     fail    wells (tool) and the short at the strap
+corners                 pass    11 items
+parasitics              pass    3 items
+slack                   fail    setup -479.0 ps (SS), hold -303.2 ps (SS)
+                                and -226.5 ps (FF), shift-mode reset paths
+clocks                  fail    port skew 108.6 ps (58.8), cfg_clk slew
+                                81.7 ps at TT (60)
+electrical              fail    1,231 pins over 120 ps at SS
+sdc                     pass    23 items
+constrained             pass    19 items
+exceptions              pass    3 items
+levels                  pass    the bank's run on the same GDS says PASS
+goals                   pass    throughput and latency
+======================  ======  ==============================================
+
+Causes of the misses
+--------------------
+
+Each miss stands in signoff/pending with its figure and cause.
+
+* Setup, -479.0 ps at SS (374 endpoints): the bus from the hub to the far
+  banks. On the worst path, u_ingress's address register to
+  ``u_bank_7/req_addr[13]``, the repeater bus_1297_east_1 drives 67.4 fF
+  over two branches, and the next repeater sees 772 ps of slew and adds
+  388 ps. The repeaters were spaced on the placement estimate, and the
+  route, congested where the buses cross the band's middle (708 tracks of
+  overflow), is longer; no repair ran on the routed estimate
+  (``SLICE_GRT_REPAIR = 0``).
+* Hold, -303.2 ps at SS and -226.5 ps at FF (2,601 and 3,525 endpoints):
+  bank outputs into the egress queues' entries. Each of the 32 entries of
+  102 flip-flops has its own clock gate and a tree that spans the hub's
+  middle, about 160 by 40 um (x 546 to 721 um). Once routed, the tree after
+  the gate takes 304 ps at SS against 155 ps on the placement estimate
+  that the tree was balanced on (4_1_cts.odb, placement parasitics), and
+  the banks' branch is 104 ps faster than its estimate.
+* Slew: 1,231 pins over 120 ps at SS, the worst the same bus repeater
+  (772 ps). No repair ran after global route.
+* Port skew, 108.6 ps at SS against 58.8 ps: the output registers of the
+  LLC forward link (u_egress/fwd_flit) at 1.356 ns against a mean of
+  1.465 ns.
+* Clock slew at TT, 81.7 ps against 60 ps at 32 cfg_clk pins: the register
+  port's tree, fed over the west edge by a chain of wire buffers, ends on
+  the reset synchronizer with 81.7 ps.
+* Shift mode: ``cfg_rst_n`` reaches ``csr_ack`` through the reset
+  synchronizer's test bypass and the acknowledge's AND gate (-4.475 ns
+  against the register port's output budget), and ``core_rst_n`` reaches
+  the egress select registers 62 ps late through the bypass.
+* LVS shorts: the one point of the north edge where three
+  ``mesh_inv_flit`` pins stand on an M5 supply strap (also the 11 routing
+  violations, runs/slice_clock_route.rst).
+* LVS wells: 4,376 n-wells are reported as reaching no tap, the first ones
+  inside ``u_bank_7``. The bank's own run passes ``wells`` on the same GDS,
+  and the own check ``make own-wells`` finds every one of the top GDS's
+  5,382 n-wells on a tap cell (31,406 taps, flat). The row is a tool row:
+  the check does not see the taps inside the hardened banks.
+* DRC: 584 markers in three rules that stock blocks do not break. Four
+  are at the pins on the strap (M4.S.2 and V4.S). The other 580 (M4.S.2
+  and M4.W.3) lie inside seven of the banks, all within 0.2 um of two
+  lines of the bank, 44.456 um from its west edge, where sharer SRAM 1
+  and tag SRAM 0 abut back to back, and 114.608 um, the pin edge of sharer
+  SRAM 2, from its south edge up to 84 um north, the SRAMs' height. The
+  deck runs on a fifth of a die's 10 um windows. The bank's own drc on
+  the same GDS ran three times with different windows (its sign-off run
+  and ``--only drc --seed 2`` and ``--seed 3``, 51 of 255 windows each),
+  passed each time, and checked windows along the 114.6 um line from 10 to
+  90 um north, where the top's run marks the same shapes. The bank's runs
+  note that they take the SRAMs, which have no layout, as their LEF pins;
+  the top's run gives no such note for the SRAMs inside the banks, so the
+  ends of the bank's wires at the SRAM pins stand alone there. The M4.W.3
+  row is a tool row, for which the bank's runs stand in; the M4.S.2 row
+  holds both the pins on the strap and these markers. The 44.4 um line,
+  where sharer SRAM 1 and tag SRAM 0 stand back to back, was not among
+  the bank runs' windows that left any marker, so it is not shown clean
+  by them.
+
+Own checks
+----------
+
+``make own-checks`` on S13 (14 minutes, four flat sessions of two threads)
+ran every own script to its verdict:
+
+=========================  ==============  ===================================
+Check                      Target          S13
+=========================  ==============  ===================================
+Flat setup, SS func        no miss         -488.4 ps, 1,216 endpoints
+Flat hold, SS func         no miss         -322.9 ps, 2,876 endpoints
+Flat hold, FF func         no miss         -237.3 ps, 3,732 endpoints
+Flat setup, FF func        no miss         +31.3 ps
+Flat setup, SS shift       no miss         -4,475.0 ps (cfg_rst_n to
+                                           csr_ack), 22 endpoints
+Unconstrained endpoints    none            21 in function mode (five
+                                           ``slice_number`` registers
+                                           behind the strap and 16
+                                           flip-flops' scan inputs), 14
+                                           in shift
+Skew across the hierarchy  at most 100 ps  459.6 ps at SS (1,268.2 to
+                                           1,727.8 ps), 309.6 ps at FF
+Clock transition, A0       70 ps           109 pins over at SS, worst
+                                           220.4 ps
+Clock transition, B0       50 ps (shown)   745 pins over at SS
+SRAM clock pins                            1,268.2 to 1,347.3 ps at SS
+Hold-buffer area, top      under 10%       1.51% (1,395 cells)
+SLVT share, top            at most 28%     0%
+Channels                   at most 12 um   seven of 11.880 um
+Bank utilization           54%             53.48%
+Wells on taps (GDS)        every well      5,382 of 5,382
+=========================  ==============  ===================================
+
+The flat sessions read the top's and the bank's final netlists and each
+bank's SPEF by path. Their worst setup and hold agree with sign-off's
+within 10 and 20 ps; the flat skew counts the banks' own registers and
+SRAMs, which sign-off's port skew does not. The worst clock transitions
+are the egress entries' gated trees, at the input of their second level of
+buffers.
+
+Scan flush, stepping and hand-off
+---------------------------------
+
+* ``make scan-flush-slice`` on S13's final database with B12's
+  (368 s): 17 chains, 31,812 scan flip-flops, 4,002 shift cycles a run,
+  PASS. Chains 0 to 15 run 514 top flip-flops then one bank chain; chain
+  16 is the 61 flip-flops of cfg_clk.
+* ``make stepping-slice`` (finding 9 of the design review): 8,746 pins over
+  the B0 data transition of 80 ps at SS, 696 clock pins over 50 ps and
+  3,855 hold endpoints below zero at FF with 10 ps of uncertainty. A B0 ECO
+  would change 8,424 cells, 18.73% of 44,981, against the 5% budget: FAIL.
+* ``make handoff-slice`` and ``make handoff-bank`` wrote GDS, LEF, Liberty
+  at each corner (one session a corner), netlist, SPEF and SDC of both
+  levels to build/handoff.
+
+The banks' clock branch
+-----------------------
+
+Hold misses on one side of the bank boundary and setup on the other,
+which asks whether the banks' clock should simply come later.
+flow/dir_slice/bank_clock_whatif.tcl times S13's routed top in sta with
+its SPEF and the banks' views, with X ps added after ``clock_bank_root``:
+
+=====  ======================  ======================  ======================  ======================
+X      Into banks, setup SS    Into banks, hold FF     Out of banks, setup SS  Out of banks, hold FF
+=====  ======================  ======================  ======================  ======================
+0      -486.9 ps               +117.2 ps               -150.2 ps               -234.4 ps
+100    -391.9 ps               +12.2 ps                -255.2 ps               -139.4 ps
+200    -296.9 ps               -92.8 ps                -360.1 ps               -44.4 ps
+300    -201.9 ps               -197.8 ps               -465.2 ps               +50.6 ps
+=====  ======================  ======================  ======================  ======================
+
+No shift meets both sides: the two sides' slacks add up to -637 ps of
+setup at SS and -117 ps of hold at FF. The top's own registers must come
+closer together (the egress entries' trees), and the buses across the
+band must get faster, before the banks' clock can be placed.

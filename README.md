@@ -47,13 +47,23 @@ runs/dir_bank_placed.png.
 | Top setup after the tree, SS | no negative slack at sign-off | -312.6 ps, TNS -27,034 ps, hold -1.7 ps (S12); -164.0 ps, TNS -6,959 ps, hold -0.6 ps (S13) | S12, S13 | 5cce23c, f2f2ab9 |
 | Top global route | no overflow | 708 tracks of overflow after 10 rounds, where the buses cross the band's middle (S10 in the 20 um band: 184,489, not converged) | S13 | f4bcf35 |
 | Top detailed route | no violation | 11 violations, all at one point of the north edge where mesh pins stand on an M5 strap (44.4 min, 12 threads) | S13 | bac8a47 |
-| Top sign-off | SIGNOFF PASS | not run in full; the layout and timing checks read setup -479.0 ps and hold -303.2 ps at SS, 1,231 pins over the slew limit, port skew 108.6 ps | S13 | a6556d5 |
-| Top IR drop | at most 2% | VDD 1.82%, VSS 1.99%, power 297.5 mW | S13, sign-off `ir` | a6556d5 |
-| Slice outline | about 1:7 | 1,221.9 by 210.6 um (5.8 to 1), band 43.2 um, channels 11.88 um | S12 | 9f8e5a3 |
-| Mutants, slice level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (survivors in runs/mutants.rst) | sign-off `mutants` | RTL 7b2699e |
-| Mutants, bank level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | sign-off `mutants` | RTL 7b2699e |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, power, IR drop and levels among them); routing, drc, lvs, slack, clocks and electrical fail, each in signoff/pending | S13 sign-off (runs/slice_signoff.rst) | a34a9ce |
+| Top sign-off, slack | no negative slack | setup -479.0 ps at SS (374 endpoints), hold -303.2 ps at SS and -226.5 ps at FF (3,525 endpoints at FF) | S13 sign-off | a34a9ce |
+| Top sign-off, slew and clocks | 120 ps; port skew 58.8 ps; clock slew 60 ps at TT | 1,231 pins over at SS, worst 771.6 ps; port skew 108.6 ps; cfg_clk slew 81.7 ps at TT | S13 sign-off | a34a9ce |
+| Top DRC and LVS | clean | DRC 584 markers in 3 rules (4 at the north pins on a strap, 580 at SRAM edges inside the banks, where the bank's own DRC on the same GDS passes; the M4.W.3 row is a tool row); LVS one short at those pins, and `wells` (a tool row, `make own-wells`: 5,382 of 5,382 wells on a tap) | S13 sign-off | a34a9ce |
+| Top IR drop | at most 2% | VDD 1.82%, VSS 1.99%, power 297.5 mW | S13 sign-off `ir` | a34a9ce |
+| Top flat timing | no negative slack across the hierarchy | setup -488.4 ps at SS, hold -322.9 ps at SS and -237.3 ps at FF | S13, `make own-checks` | 1643bd8 |
+| Skew across the hierarchy | at most 100 ps | 459.6 ps at SS (1,268.2 to 1,727.8 ps), 309.6 ps at FF | S13, `make own-checks` | 1643bd8 |
+| Top clock transition | 70 ps (A0), 50 ps shown (B0) | 109 pins over 70 ps, 745 over 50 ps at SS, worst 220.4 ps in the egress entries' gated trees | S13, `make own-checks` | 1643bd8 |
+| Top hold-buffer area, SLVT | under 10%; at most 28% | 1.51% (1,395 cells); 0% | S13, `make own-checks` | 1643bd8 |
+| Top scan flush | every chain flushes | 17 chains, 31,812 scan flip-flops, pass on the routed netlists | S13, `make scan-flush-slice` | 1643bd8 |
+| Top B0 ECO size | within 5% of the cells | 8,424 cells, 18.73% of 44,981 | S13, `make stepping-slice` | 1643bd8 |
+| Slice outline | about 1:7 | 1,221.9 by 210.6 um (5.8 to 1), band 43.2 um, channels 11.88 um; fixed at RTL freeze, listed in signoff/pending | S12 | 9f8e5a3 |
+| Mutants, slice level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (survivors in runs/mutants.rst) | S13 sign-off `mutants` | RTL 4a4f47d |
+| Mutants, bank level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | B12 sign-off `mutants` | RTL 7b2699e |
 | Coverage, bank level | 90% of lines and branches | lines 98.9%, branches 96.2%; in CI | B12 sign-off | RTL 7b2699e |
-| Coverage, slice level | 90% of lines and branches | lines 99.4%, branches 97.9%; in CI | `make bench-slice` | RTL 7b2699e |
+| Coverage, slice level | 90% of lines and branches | lines 99.4%, branches 97.9%; in CI | S13 sign-off `coverage` | RTL 4a4f47d |
+| RTL freeze | declared once both levels have run in full | frozen at the RTL of 4a4f47d (doc/plan.rst, RTL freeze) | -- | this row's commit |
 
 ## State
 
@@ -69,24 +79,38 @@ and B12's figures are in runs/signoff.csv (runs/bank_signoff.rst). B12,
 with every pin on M5, is the bank's current layout. Its scan chains flush
 on the routed netlist.
 
-The top's band is now 43.2 um tall (1,221.9 by 210.6 um), sized by the
-hub's wiring on S10's global route, which did not converge in the 20 um
-band. In the new outline the top routes globally with an overflow of about
-700 tracks (S12, S13), once the tree's non-default rules are off. With the
-egress arbiter's push through one gate (S13), it places at -25.4 ps and
-ends its tree at -164.0 ps. On the routed estimate it reads about -530 ps
-of setup and -290 ps of hold. The worst hold paths end in the egress
-queues' entries, whose gated clock trees come out slower once routed. Records are in
-runs/slice_clock_route.rst.
+The top's band is 43.2 um tall (1,221.9 by 210.6 um), sized by the hub's
+wiring on S10's global route, which did not converge in the 20 um band.
+S13, the top on B12's views with the egress arbiter's push through one
+gate, places at -25.4 ps, ends its tree at -164.0 ps, routes globally with
+708 tracks of overflow and in detail with 11 violations at one point, and
+has a GDS (runs/slice_clock_route.rst).
 
-S13 is routed (11 violations at one point) and has a GDS. Sign-off's
-layout and timing checks pass its placement, grid, macros, parasitics,
-power and IR drop (1.99% at most), and fail its slack, slew and port skew.
+S13 has had a complete sign-off run (runs/slice_signoff.rst): SIGNOFF
+FAIL, with 23 checks passing, among them the bench, coverage, mutants,
+gate-level simulation, both equivalence checks, structure, crossings,
+power, IR drop (1.99% at most) and levels. Routing, DRC, LVS, slack,
+clocks and slew fail, and each miss stands in signoff/pending with its
+figure and cause: setup -479.0 ps on the buses to the far banks, hold
+-303.2 ps into the egress entries, whose gated clock trees come out about
+150 ps slower once routed than on the estimate they were balanced on, and
+1,231 pins over the slew limit, since no repair runs on the routed
+estimate yet. The routing and LVS shorts come from three north pins on an
+M5 strap, which the flow now avoids (flow/dir_slice/pin_straps.tcl); the
+top has not been routed with it. Two rows are tool rows: the lvs item
+`wells`, for which `make own-wells` stands in, and DRC's M4.W.3 markers
+inside the banks at the SRAM edges, which the top's run checks without
+the SRAMs' LEF pins and for which the bank's own DRC runs on the same GDS
+stand in. The own checks (flat timing, skew,
+clock transition, area), the scan flush of the routed top and the hand-off
+views of both levels have run on S13; the flat timing, skew, clock
+transition and the B0 stepping report fail.
 
-Open: the top's timing and slew, its full sign-off run, with flat timing,
-skew and clock transition across the hierarchy and the top's IR drop, the
-scan flush of the routed top and its hand-off views; RTL freeze, which
-waits for the top's runs. Only the bank is signed off.
+The RTL is frozen at 4a4f47d (doc/plan.rst, RTL freeze), with both
+levels' outlines.
+
+Open: the top's timing, slew and clock skew, its route with the pins off
+the straps, and the two tool rows. Only the bank is signed off.
 
 ## Using the repository
 
@@ -105,13 +129,13 @@ package `rumur`).
 | `make bank-synth bank-floorplan bank-gpl bank-place bank-route` | the bank's flow stages through placement and a trial global route |
 | `make bank-cts bank-groute bank-droute bank-final` | the bank's clock tree, global and detailed route, and GDS (`make bank-all` runs every stage) |
 | `make signoff-bank signoff-slice` | a full sign-off run of one level |
-| `make signoff` | both levels from a clean checkout, then sign-off and the own checks (hours, outside CI) |
+| `make signoff` | both levels from a clean checkout, then sign-off, the own checks, the scan flushes and the B0 stepping reports of both levels (hours, outside CI) |
 | `make bank-eco` | the Vt-swap slew ECO on the routed bank (not part of `bank-all`) |
 | `make bank-abstract slice-synth slice-floorplan slice-place` | the top's flow stages on the bank's views |
 | `make slice-cts slice-groute slice-droute slice-final` | the top's clock tree, global and detailed route, and GDS (`make slice-all` runs every stage) |
 | `make handoff-bank handoff-slice` | the hand-off views of a routed level in build/handoff: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make scan-flush-bank scan-flush-slice` | scan shift simulation of a level's netlist (placed by default, `SCAN_BANK_NETLIST` or `SCAN_SLICE_NETLIST` for a routed one) |
-| `make own-checks` | flat timing, skew, clock transition and area targets beside sign-off |
+| `make own-checks` | flat timing, skew, clock transition, area targets and the top GDS's well taps (`make own-wells`, in place of sign-off's lvs item `wells` at the top) beside sign-off |
 | `make stepping-bank stepping-slice` | the routed level timed against the B0 figures, with the count of cells a B0 ECO would change |
 | `make pictures` | the layout pictures in runs/ |
 

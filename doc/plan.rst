@@ -608,7 +608,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 4a4f47d: rtl/ and the design files in designs/
-as they stand there. Both levels were taken from it to GDS and through a
+as they stand there. The freeze was declared in commit 0038f29. Both levels were taken from it to GDS and through a
 complete sign-off run: the bank as B12 (its RTL has not changed since
 7b2699e), SIGNOFF PASS, and the top as S13, SIGNOFF FAIL with every miss
 in signoff/pending (runs/bank_signoff.rst, runs/slice_signoff.rst). In

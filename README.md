@@ -63,7 +63,7 @@ runs/dir_bank_placed.png.
 | Mutants, bank level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | B12 sign-off `mutants` | RTL 7b2699e |
 | Coverage, bank level | 90% of lines and branches | lines 98.9%, branches 96.2%; in CI | B12 sign-off | RTL 7b2699e |
 | Coverage, slice level | 90% of lines and branches | lines 99.4%, branches 97.9%; in CI | S13 sign-off `coverage` | RTL 4a4f47d |
-| RTL freeze | declared once both levels have run in full | frozen at the RTL of 4a4f47d (doc/plan.rst, RTL freeze) | -- | this row's commit |
+| RTL freeze | declared once both levels have run in full | frozen at the RTL of 4a4f47d (doc/plan.rst, RTL freeze) | -- | declared in 0038f29 |
 
 ## State
 

@@ -97,6 +97,8 @@ export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_R
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_R
 export CLOCK_TRUNK_SPACING = 80
 export CLOCK_SEGMENTS = 16
+# Clone a clock gate for each span of its registers along the band
+export SLICE_GATE_CLONE_SPAN = 40
 export BANK_CLOCK_INSERTION = 311
 export CLOCK_SPLIT_SLEW = 50
 

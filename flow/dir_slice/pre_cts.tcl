@@ -86,6 +86,9 @@ if {[llength $banks] != 8} {
 }
 set banks [lsort -integer -index 0 $banks]
 
+# Clone the gates whose registers spread along the band
+source [file join [file dirname [info script]] gate_clones.tcl]
+
 # Move each clock gate onto its registers, so that the gated net is short
 set gates 0
 foreach inst [$block getInsts] {

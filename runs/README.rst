@@ -96,6 +96,12 @@ S13    S13, detailed route, GDS,     bac8a47,     routed,     -479.0     --     
        nets renamed                  a6556d5      GDS
 S13    S13, complete sign-off run,   a34a9ce      routed,     -479.0     -36,750     -303.2    --            584  same              slice_signoff.rst
        bank merged apart in the GDS               GDS
+S13    S13's tree, clocks on M6      work tree    global      -376.4     -42,654     -207.9    GRT 1,744     --   same              slice_clock_route.rst
+       and M7 only                   (bac8a47)    route
+S13    S13's placement, clock        work tree    clock tree  -129.6     -3,737.7    -1.6      --            --   same              slice_clock_route.rst
+       gates cloned                  (3ea5497)
+S13    the same, global route        work tree    global      -543.7     -58,577     -108.7    GRT 464       --   same              slice_clock_route.rst
+                                     (3ea5497)    route
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 runs/signoff.csv holds the main sign-off figures of both levels, written

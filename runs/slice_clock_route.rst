@@ -419,3 +419,39 @@ read again with the renamed nets, agrees (-479.0 ps, 336 setup misses at
 the B0 figures). The top is routed with a GDS, but it is far from sign-off,
 and its full sign-off run, own checks and hand-off views were not run
 before this record.
+
+S13's global route again: two changes to the clock
+---------------------------------------------------
+
+The complete sign-off run (runs/slice_signoff.rst) traces S13's hold misses
+to the egress entries' gated trees, which once routed take 304 ps after
+their gate against 155 ps on the estimate. Two changes were tried on S13's
+placement (3_6_place_repaired.odb of f2f2ab9's placement), each judged at
+global route against S13's own (708 tracks of overflow, setup -534.0 ps,
+hold -286.6 ps on the routed estimate):
+
+=======================================  =========  ============  ========  ==========
+Change                                   Overflow   Setup WNS     TNS       Hold
+=======================================  =========  ============  ========  ==========
+none (S13, bac8a47)                      708        -534.0 ps     -40,697   -286.6 ps
+clock nets on M6 and M7 only, S13's      1,744      -376.4 ps     -42,654   -207.9 ps
+tree (bac8a47 with
+``MIN_CLK_ROUTING_LAYER=M6``)
+clock gates cloned, one clone per        464        -543.7 ps     -58,577   -108.7 ps
+40 um of their registers' span, clocks
+on M4 to M7 (work tree of 3ea5497,
+committed unchanged as e7a35f1)
+=======================================  =========  ============  ========  ==========
+
+Keeping the clocks on M6 and M7 gains 79 ps of hold, but those layers carry
+the grid's straps and reserved tracks in the band, and the overflow more
+than doubles there (850 tracks on M6, 533 on M7). It is not taken.
+
+Cloning the gates (flow/dir_slice/gate_clones.tcl, run ahead of the tree)
+gives 93 gates whose registers span more than 40 um 174 clones, each
+placed onto its share of the registers. After the tree, setup reads
+-129.6 ps (TNS -3,738 ps) and hold -1.6 ps, against -164.0 ps and -0.6 ps
+for S13. On the routed estimate hold gains 178 ps and the overflow falls by
+a third. Setup TNS grows by 18 ns: the egress entries now capture earlier,
+which the bank-to-egress paths had used. The change is taken, with the
+north pins off the straps, into the next run of the top.

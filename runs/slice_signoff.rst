@@ -127,7 +127,13 @@ Each miss stands in signoff/pending with its figure and cause.
 * Shift mode: ``cfg_rst_n`` reaches ``csr_ack`` through the reset
   synchronizer's test bypass and the acknowledge's AND gate (-4.475 ns
   against the register port's output budget), and ``core_rst_n`` reaches
-  the egress select registers 62 ps late through the bypass.
+  the egress select registers 62 ps late through the bypass. Both resets
+  were bounded in shift mode as in function mode, but the tester holds them
+  released while the chains shift, as the scan flush does. shift.sdc now
+  holds them at 1 by case analysis; ``--only sdc,constrained,exceptions,slack``
+  on S13 with it passes sdc, constrained and exceptions, and slack no longer
+  fails in shift mode but for the hold that it shares with function mode.
+  These misses are not in signoff/pending.
 * LVS shorts: the one point of the north edge where three
   ``mesh_inv_flit`` pins stand on an M5 supply strap (also the 11 routing
   violations, runs/slice_clock_route.rst).

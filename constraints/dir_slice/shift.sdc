@@ -63,10 +63,11 @@ set_output_delay {*}$cfg -max 4000 [get_ports {scan_out[16]}]
 set_output_delay {*}$cfg -min 0 [get_ports {scan_out[16]}]
 
 # Resets and strap
-# Both resets are asserted asynchronously and released through the
-# synchronizers, so only their wires are bounded, to one core_clk cycle.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+# The tester holds both resets released while the chains shift, as the scan
+# flush does (make scan-flush-slice), so they are constants in this mode.
+# In test mode they would reach the registers through the synchronizers'
+# bypass and csr_ack through its gate; function mode times them.
+set_case_analysis 1 [get_ports {core_rst_n cfg_rst_n}]
 # slice_id is a strap that holds still while core_rst_n is high, so it has
 # no clock. It reaches one register on core_clk and the register port's read
 # data. Bound its wires to one core_clk cycle and leave hold out.

@@ -77,4 +77,6 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 
 
 pictures:
 	PICTURE_ODB=$(BUILD)/dir_bank/placed.odb PICTURE_PNG=runs/dir_bank_placed.png PICTURE_WIDTH=400 $(PICTURE)
-	PICTURE_ODB=$(BUILD)/dir_slice/placed.odb PICTURE_PNG=runs/dir_slice_placed.png PICTURE_WIDTH=1000 $(PICTURE)
+	PICTURE_ODB=$(BUILD)/dir_slice/results/asap7/dir_slice/base/4_cts.odb PICTURE_PNG=runs/dir_slice_placed.png PICTURE_WIDTH=1000 $(PICTURE)
+	PICTURE_ODB=$(BUILD)/dir_bank/final.odb PICTURE_PNG=runs/dir_bank_routed.png PICTURE_WIDTH=400 $(PICTURE)
+	PICTURE_ODB=$(BUILD)/dir_slice/final.odb PICTURE_PNG=runs/dir_slice_routed.png PICTURE_WIDTH=1000 $(PICTURE)

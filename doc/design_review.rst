@@ -120,8 +120,10 @@ or run that covers the finding and its state in this repository.
        ``make stepping-slice`` on the routed top (S13) finds 8,746 pins
        over 80 ps, 696 clock pins over 50 ps and 3,855 hold endpoints
        below zero at FF, so a B0 ECO would change 8,424 cells, 18.73% of
-       44,981, over the 5% budget; the top's A0 layout does not meet its
-       own figures yet (runs/slice_signoff.rst).
+       44,981, over the 5% budget; on S14, with its clock gates cloned,
+       9,286 pins over 80 ps, 453 clock pins over 50 ps and 2,857 hold
+       endpoints give 7,421 cells, 16.42% of 45,200. The top's A0 layout
+       does not meet its own figures yet (runs/slice_signoff.rst).
    * - 10
      - Six macros in a 125 um bank leave 8.2 um pin channels. A pair's 256
        write-data nets need about 300 vertical tracks there, against about
@@ -153,7 +155,9 @@ or run that covers the finding and its state in this repository.
        (S13) the clock-transition script (``make own-checks``) finds 109
        clock-tree pins over the A0 figure of 70 ps and 745 over the B0
        figure of 50 ps at SS; the five worst, up to 220.4 ps, are at the
-       second buffer level of the egress entries' gated trees. In the bank (B12), nine clock pins are over 50 ps
+       second buffer level of the egress entries' gated trees. With the
+       gates cloned (S14) 119 pins are over 70 ps and 501 over 50 ps, the
+       worst 132.7 ps. In the bank (B12), nine clock pins are over 50 ps
        at SS, the worst 92.8 ps at a clock gate's clock pin (``make
        stepping-bank``). The top's
        global route failed on S10: about 10,600 gcells and an overflow of
@@ -163,7 +167,8 @@ or run that covers the finding and its state in this repository.
        each time it gave up a clock net's non-default rule, and with those
        rules taken off it ended after 10 rounds with an overflow of 660
        tracks in 415 gcells, most of them where the buses cross the middle
-       of the band (runs/slice_clock_route.rst), and S13 with 708.
+       of the band (runs/slice_clock_route.rst), S13 with 708 and S14, with
+       its clock gates cloned, with 563.
    * - 12
      - A bank has 828 SRAM inputs that need 50 ps of hold at every corner.
        About five hold buffers each would take about 12.6% of the bank's
@@ -179,10 +184,10 @@ or run that covers the finding and its state in this repository.
        runs/bank_signoff.rst; B11 had 3.63% and +8.9 ps). B9 had missed by 1.3 ps at one sharer SRAM's
        ``addr_in``. B7 and B8 had bought most of their hold buffers against
        an ideal SRAM clock that the flow had left in place after the tree.
-       The routed top (S13) has 1,395 hold buffers, 1.51% of its
-       standard-cell area; its flat sessions put the 48 SRAM clock pins at
-       1,268.2 to 1,347.3 ps at SS, and do not report hold at the SRAM pins
-       apart.
+       The routed top has 1,395 hold buffers, 1.51% of its standard-cell
+       area, on S13 and 1,470 (1.60%) on S14; the flat sessions put the 48
+       SRAM clock pins at 1,268.2 to 1,347.3 ps at SS on S13 and 1,231.3 to
+       1,280.9 ps on S14, and do not report hold at the SRAM pins apart.
    * - 13
      - An SRAM draws about 4.3 mA, and an M5 strap fed from one end drops
        about 12% of the supply over 84 um. Full-length supply pins would hide
@@ -195,7 +200,8 @@ or run that covers the finding and its state in this repository.
        0.490% on VSS at the workload's power (sign-off's ``ir`` check, run
        B12; 0.498% and 0.456% on B11). The routed top passes its 2% with
        1.82% on VDD and 1.99% on VSS, fed at its M9 pins (sign-off's ``ir``
-       check on S13, in the limited run and again in the full run). The drops of
+       check on S13, in the limited run and again in the full run), and
+       S14 with 1.85% and 1.98%. The drops of
        the two levels add to 2.49% at most, within the 3% of the
        requirements.
 

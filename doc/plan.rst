@@ -610,8 +610,8 @@ RTL freeze
 The RTL is frozen at commit 4a4f47d: rtl/ and the design files in designs/
 as they stand there. The freeze was declared in commit 0038f29. Both levels were taken from it to GDS and through a
 complete sign-off run: the bank as B12 (its RTL has not changed since
-7b2699e), SIGNOFF PASS, and the top as S13, SIGNOFF FAIL with every miss
-in signoff/pending (runs/bank_signoff.rst, runs/slice_signoff.rst). In
+7b2699e), SIGNOFF PASS, and the top as S13 and again as S14, SIGNOFF FAIL
+with every miss in signoff/pending (runs/bank_signoff.rst, runs/slice_signoff.rst). In
 those runs the bench passes every run at both levels, coverage is 98.9%
 of lines and 96.2% of branches in the bank and 99.4% and 97.9% in the
 slice, and 28 of 30 mutants and 20 of 20 control mutants are caught at

@@ -102,13 +102,20 @@ S13    S13's placement, clock        work tree    clock tree  -129.6     -3,737.
        gates cloned                  (3ea5497)
 S13    the same, global route        work tree    global      -543.7     -58,577     -108.7    GRT 464       --   same              slice_clock_route.rst
                                      (3ea5497)    route
+S14    S13 with the pins off the     e7a35f1      placed and  -62.3      -87.4       not run   --            --   same              slice_clock_route.rst
+       straps, gates cloned                       repaired
+S14    S14, trunk and binary trees   e7a35f1      clock tree  -95.0      -2,396.4    -1.1      --            --   same              slice_clock_route.rst
+S14    S14, global route             e7a35f1      global      -359.2     -32,389     -163.1    GRT 563       --   same              slice_clock_route.rst
+                                                  route
+S14    S14, detailed route, GDS,     e7a35f1,     routed,     -389.9     -38,730     -185.4    --            580  same              slice_signoff.rst
+       complete sign-off run         39009a4      GDS
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 runs/signoff.csv holds the main sign-off figures of both levels, written
 by ``signoff run signoff/dir_bank.toml --record`` on B12 and
-``signoff run signoff/dir_slice.toml --record`` on S13; sign-off's
-``record`` check compares later runs with it. The DRC column of the S13
-sign-off row counts the deck's markers in rules that stock blocks do not
+``signoff run signoff/dir_slice.toml --record`` on S14 (S13's before); sign-off's
+``record`` check compares later runs with it. The DRC column of the top's
+sign-off rows counts the deck's markers in rules that stock blocks do not
 break, on the fifth of the windows that the deck ran on.
 
 B11 and B12 are signed off (SIGNOFF PASS). B11's M3 pins have no access

@@ -15,16 +15,16 @@ dir_bank,timed_endpoints,13916
 dir_bank,wire_length_um,246359
 dir_slice,bench_invalidation_latency_cycles,10
 dir_slice,bench_requests_per_kcycle,1000
-dir_slice,cell_area_um2,8606.68
+dir_slice,cell_area_um2,8687.03
 dir_slice,core_area_um2,257335
 dir_slice,die_area_um2,257335
-dir_slice,excepted_endpoints,1428
-dir_slice,exceptions,24
-dir_slice,hold_slack_ns,-0.303157
+dir_slice,excepted_endpoints,414
+dir_slice,exceptions,23
+dir_slice,hold_slack_ns,-0.185356
 dir_slice,max_delays_ns,3.528
 dir_slice,period_ns,1.176
-dir_slice,power_mw,297.507
-dir_slice,setup_slack_ns,-4.47502
+dir_slice,power_mw,298.073
+dir_slice,setup_slack_ns,-0.389893
 dir_slice,synth_cells,19272
-dir_slice,timed_endpoints,35192
-dir_slice,wire_length_um,1.32652e+06
+dir_slice,timed_endpoints,35497
+dir_slice,wire_length_um,1.3238e+06

@@ -455,3 +455,35 @@ for S13. On the routed estimate hold gains 178 ps and the overflow falls by
 a third. Setup TNS grows by 18 ns: the egress entries now capture earlier,
 which the bank-to-egress paths had used. The change is taken, with the
 north pins off the straps, into the next run of the top.
+
+S14: the pins off the straps and the clock gates cloned
+-------------------------------------------------------
+
+S14 is S13's RTL and floorplan with the two flow changes above: the north
+pins kept off the M5 straps (pin_straps.tcl, before pin placement) and the
+clock gates cloned ahead of the tree (gate_clones.tcl). It was built with
+``make slice-all`` on 13 pinned CPUs with 12 threads from pin placement
+on (commit e7a35f1), with detailed route as before on its 12 threads.
+
+=============================  ==================  ==================
+Figure                         S13                 S14
+=============================  ==================  ==================
+Placed setup, SS               -25.4 ps, TNS       -62.3 ps, TNS
+                               -49.3 ps            -87.4 ps
+Clock gates cloned             none                94 gates, 159
+                                                   clones
+After the tree, setup          -164.0 ps, TNS      -95.0 ps, TNS
+                               -6,959 ps           -2,396 ps
+After the tree, hold           -0.6 ps             -1.1 ps
+Global route overflow          708                 563
+Routed estimate, setup         -534.0 ps, TNS      -359.2 ps, TNS
+                               -40,697 ps          -32,389 ps
+Routed estimate, hold          -286.6 ps           -163.1 ps
+Detailed route                 44.4 min, 11 left   45.7 min, 0 left
+=============================  ==================  ==================
+
+The detailed route ends with no violation after 10 rounds (32,197 after
+the first): with the pins off the straps the north edge routes clean.
+The clones cost some of the placement's setup, but after the tree and on
+the routed estimate S14 is better than S13 in every column. Its sign-off
+run is in runs/slice_signoff.rst.

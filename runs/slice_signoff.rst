@@ -1,7 +1,8 @@
-Top-level sign-off run
-======================
+Top-level sign-off runs
+=======================
 
-This is the first complete sign-off run of the top, on S13: the top routed
+The first complete sign-off run of the top was on S13, the second on S14
+(last section). The first run was on S13: the top routed
 on B12's views with the RTL of 4a4f47d (runs/slice_clock_route.rst), with
 its GDS merged again as described below. It was run with
 ``signoff run signoff/dir_slice.toml -j 10 --record`` on 13 pinned CPUs
@@ -238,3 +239,92 @@ No shift meets both sides: the two sides' slacks add up to -637 ps of
 setup at SS and -117 ps of hold at FF. The top's own registers must come
 closer together (the egress entries' trees), and the buses across the
 band must get faster, before the banks' clock can be placed.
+
+S14
+---
+
+S14 is S13 with the north pins off the straps and the clock gates cloned
+(runs/slice_clock_route.rst). Its detailed route ends with no violation.
+``signoff run signoff/dir_slice.toml -j 8 --record`` on 10 pinned CPUs
+(commit 39009a4 for the configuration and constraints; the layout from
+e7a35f1) ended::
+
+  SIGNOFF FAIL dir_slice (not signed off): 23 passed; failed: routing,
+  drc, lvs, clocks, electrical; open: slack; not applicable: frozen,
+  antenna, rebuilt, faults, record
+
+signoff/pending still held S13's rows while it ran. Routing, the LVS
+short, the port skew and the V4 spacing rule failed only because their
+rows now have nothing under them. The run wrote S14's figures to
+runs/signoff.csv in place of S13's. The rows were then rewritten for S14,
+``--only routing,lvs,slack,clocks,electrical`` on S14 with them ended
+with routing passing and lvs, slack, clocks and electrical open. DRC's
+rows were not run again; they name the two rules that this run failed.
+
+=============================  ======================  ======================
+Check or figure                S13                     S14
+=============================  ======================  ======================
+Setup, SS                      -479.0 ps, 374          -389.9 ps, 405
+                               endpoints               endpoints
+Hold, SS / FF                  -303.2 / -226.5 ps      -185.4 / -138.5 ps
+Hold endpoints at FF           3,525                   2,598
+Slew, pins over at SS          1,231, worst 771.6 ps   1,544, worst 1,308 ps
+Capacitance                    pass                    11 pins over at SS,
+                                                       worst 69.6 fF (46.08)
+Port skew, SS                  108.6 ps (58.8)         pass
+Clock slew at TT (60 ps)       81.7 ps, 32 pins        87.3 ps, 85 pins
+routing                        11 violations, 4        pass
+                               shorts
+lvs                            wells (tool), 1 short   wells (tool)
+drc                            584 markers             580 markers, all at
+                                                       SRAM edges in the banks
+IR drop, VDD / VSS             1.82% / 1.99%           1.85% / 1.98%
+Power, TT                      297.5 mW                298.1 mW
+=============================  ======================  ======================
+
+The clones bring the egress entries' trees together: hold improves by
+118 ps at SS and 88 ps at FF, port skew passes, and the routing and the
+short at the strap are gone. They also leave two misses of their own.
+Each clone takes the gate's enable and test enable, so the enable nets
+of the invalidation entries now run along the hub to four or five gates
+without a buffer: the worst enable pin sees 1.308 ns of slew at SS, and 11
+drivers are over their capacitance limit, the worst
+``u_egress/_19463_`` at 69.6 fF. The scan enable, buffered at placement
+before the clones existed, reaches their test-enable pins with up to
+0.862 ns at FF. The next run buffers both kinds of net after the cloning,
+as scan_enable.tcl does for the scan enable at placement. The clock pins
+over 60 ps at TT are now in the clones' trees.
+
+The setup path is the same bus as S13's, to ``u_bank_7/req_txn[2]``: the
+repeater bus_1341_east_1 drives 63.2 fF over two branches, and the next
+one adds 212 ps. The launching register is clocked 0.65 ns after the
+bank's clock pin, against 0.31 ns of the bank's own insertion.
+
+The own scripts on S14 (``make own-checks`` with two flat sessions at a
+time, 25 minutes; the scan flush; the stepping report):
+
+=========================  ==============  ==================  ==================
+Check                      Target          S13                 S14
+=========================  ==============  ==================  ==================
+Flat setup, SS func        no miss         -488.4 ps           -403.6 ps
+Flat hold, SS / FF         no miss         -322.9 / -237.3 ps  -209.3 / -148.7 ps
+Flat setup, SS shift       no miss         -4,475.0 ps         +353.4 ps
+Unconstrained endpoints    none            21 func, 14 shift   21 func, 5 shift
+Skew across the hierarchy  at most 100 ps  459.6 ps (SS)       352.3 ps (SS),
+                                                               222.0 ps (FF)
+Clock transition, A0       70 ps           109 over, worst     119 over, worst
+                                           220.4 ps            132.7 ps
+Clock transition, B0       50 ps (shown)   745 over            501 over
+Hold-buffer area, top      under 10%       1.51%               1.60% (1,470)
+SLVT share, top            at most 28%     0%                  0%
+Wells on taps (GDS)        every well      5,382 of 5,382      5,382 of 5,382
+Scan flush                 every chain     17 chains, pass     17 chains, 31,812
+                                                               flip-flops, pass
+B0 ECO size                within 5%       18.73%              16.42% (7,421 of
+                                                               45,200 cells)
+=========================  ==============  ==================  ==================
+
+S14's shift-mode setup passes with shift.sdc holding the resets released;
+the five unconstrained endpoints left in shift mode are the
+``slice_number`` registers behind the strap. The skew and the clock transition improve with the clones but miss
+their targets.

@@ -11,12 +11,12 @@ slice.
 
 ![Routed dir_bank](runs/dir_bank_routed.png)
 
-The routed bank (run B11 of runs/README.rst; B12 differs only in its pins): six SRAMs as three facing
+The routed bank (run B12 of runs/README.rst): six SRAMs as three facing
 pairs along the south edge, the tag pair's channel wider than the sharer
 pairs', ports on the north edge. The top after its clock tree is
-runs/dir_slice_placed.png (run S13, with the 43.2 um band), the routed top is
-runs/dir_slice_routed.png (S13), and the placed bank of B10 is
-runs/dir_bank_placed.png.
+runs/dir_slice_placed.png (run S14, with the 43.2 um band), the routed top
+is runs/dir_slice_routed.png (S14), and the placed bank of B12 is
+runs/dir_bank_placed.png. `make pictures` draws all four.
 
 ## Targets and results
 
@@ -42,22 +42,22 @@ runs/dir_bank_placed.png.
 | Bank power | none set | 36.02 mW on the workload at TT | B12 sign-off | 23235f9 |
 | Bank scan flush | every chain flushes | 2 chains, 2,941 scan flip-flops, pass | B12, `make scan-flush-bank` | 23235f9 |
 | Top size | at most 1.5 times the planned 30,000 cells at synthesis | 19,507 at synthesis, 42,281 placed | S12 | 5cce23c |
-| Top placed setup, SS | WNS no worse than -59 ps | -63.1 ps, TNS -1,815.5 ps (S12); -25.4 ps, TNS -49.3 ps with the arbiter's one-gate push (S13) | S12, S13 | 5cce23c, f2f2ab9 |
+| Top placed setup, SS | WNS no worse than -59 ps | -25.4 ps, TNS -49.3 ps (S13); -62.3 ps, TNS -87.4 ps with the pins off the straps (S14) | S13, S14 | f2f2ab9, e7a35f1 |
 | Top clock tree | plan's trunk and binary tree, top matched to the banks' insertion | bank pins within 6.2 ps, top registers 1,295 to 1,459 ps, means 1,417 and 1,423 ps against the banks' 1,430 ps | S12 | 5cce23c |
-| Top setup after the tree, SS | no negative slack at sign-off | -312.6 ps, TNS -27,034 ps, hold -1.7 ps (S12); -164.0 ps, TNS -6,959 ps, hold -0.6 ps (S13) | S12, S13 | 5cce23c, f2f2ab9 |
-| Top global route | no overflow | 708 tracks of overflow after 10 rounds, where the buses cross the band's middle (S10 in the 20 um band: 184,489, not converged) | S13 | f4bcf35 |
-| Top detailed route | no violation | 11 violations, all at one point of the north edge where mesh pins stand on an M5 strap (44.4 min, 12 threads) | S13 | bac8a47 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, power, IR drop and levels among them); routing, drc, lvs, slack, clocks and electrical fail, each in signoff/pending | S13 sign-off (runs/slice_signoff.rst) | a34a9ce |
-| Top sign-off, slack | no negative slack | setup -479.0 ps at SS (374 endpoints), hold -303.2 ps at SS and -226.5 ps at FF (3,525 endpoints at FF) | S13 sign-off | a34a9ce |
-| Top sign-off, slew and clocks | 120 ps; port skew 58.8 ps; clock slew 60 ps at TT | 1,231 pins over at SS, worst 771.6 ps; port skew 108.6 ps; cfg_clk slew 81.7 ps at TT | S13 sign-off | a34a9ce |
-| Top DRC and LVS | clean | DRC 584 markers in 3 rules (4 at the north pins on a strap, 580 at SRAM edges inside the banks, where the bank's own DRC on the same GDS passes; the M4.W.3 row is a tool row); LVS one short at those pins, and `wells` (a tool row, `make own-wells`: 5,382 of 5,382 wells on a tap) | S13 sign-off | a34a9ce |
-| Top IR drop | at most 2% | VDD 1.82%, VSS 1.99%, power 297.5 mW | S13 sign-off `ir` | a34a9ce |
-| Top flat timing | no negative slack across the hierarchy | setup -488.4 ps at SS, hold -322.9 ps at SS and -237.3 ps at FF | S13, `make own-checks` | 1643bd8 |
-| Skew across the hierarchy | at most 100 ps | 459.6 ps at SS (1,268.2 to 1,727.8 ps), 309.6 ps at FF | S13, `make own-checks` | 1643bd8 |
-| Top clock transition | 70 ps (A0), 50 ps shown (B0) | 109 pins over 70 ps, 745 over 50 ps at SS, worst 220.4 ps in the egress entries' gated trees | S13, `make own-checks` | 1643bd8 |
-| Top hold-buffer area, SLVT | under 10%; at most 28% | 1.51% (1,395 cells); 0% | S13, `make own-checks` | 1643bd8 |
-| Top scan flush | every chain flushes | 17 chains, 31,812 scan flip-flops, pass on the routed netlists | S13, `make scan-flush-slice` | 1643bd8 |
-| Top B0 ECO size | within 5% of the cells | 8,424 cells, 18.73% of 44,981 | S13, `make stepping-slice` | 1643bd8 |
+| Top setup after the tree, SS | no negative slack at sign-off | -164.0 ps, TNS -6,959 ps, hold -0.6 ps (S13); -95.0 ps, TNS -2,396 ps, hold -1.1 ps with the clock gates cloned (S14) | S13, S14 | f2f2ab9, e7a35f1 |
+| Top global route | no overflow | 563 tracks of overflow after 10 rounds (S13: 708; S10 in the 20 um band: 184,489, not converged) | S14 | e7a35f1 |
+| Top detailed route | no violation | 0 violations (45.7 min, 12 threads); S13 had 11 where mesh pins stood on an M5 strap | S14 | e7a35f1 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, power, IR drop, routing and levels among them); drc, lvs, slack, clocks and electrical miss, each in signoff/pending | S14 sign-off (runs/slice_signoff.rst) | 39009a4 |
+| Top sign-off, slack | no negative slack | setup -389.9 ps at SS (405 endpoints), hold -185.4 ps at SS and -138.5 ps at FF (2,598 endpoints at FF); S13: -479.0, -303.2 and -226.5 ps | S14 sign-off | 39009a4 |
+| Top sign-off, slew and clocks | 120 ps; capacitance; port skew 58.8 ps; clock slew 60 ps at TT | 1,544 pins over at SS, worst 1,308 ps at the cloned gates' enables; 11 drivers over their capacitance; port skew passes; clock slew 87.3 ps at TT | S14 sign-off | 39009a4 |
+| Top DRC and LVS | clean | DRC 580 markers in 2 rules, all at SRAM edges inside the banks, where the bank's own DRC on the same GDS passes (tool rows); S13's 4 at the north pins are gone; LVS passes but for `wells` (a tool row, `make own-wells`: 5,382 of 5,382 wells on a tap); routing passes | S14 sign-off | 39009a4 |
+| Top IR drop | at most 2% | VDD 1.85%, VSS 1.98%, power 298.1 mW (S13: 1.82%, 1.99%) | S14 sign-off `ir` | 39009a4 |
+| Top flat timing | no negative slack across the hierarchy | setup -403.6 ps at SS, hold -209.3 ps at SS and -148.7 ps at FF (S13: -488.4, -322.9, -237.3 ps) | S14, `make own-checks` | 39009a4 |
+| Skew across the hierarchy | at most 100 ps | 352.3 ps at SS (1,231.3 to 1,583.6 ps), 222.0 ps at FF (S13: 459.6 ps) | S14, `make own-checks` | 39009a4 |
+| Top clock transition | 70 ps (A0), 50 ps shown (B0) | 119 pins over 70 ps, 501 over 50 ps at SS, worst 132.7 ps (S13: 220.4 ps) | S14, `make own-checks` | 39009a4 |
+| Top hold-buffer area, SLVT | under 10%; at most 28% | 1.60% (1,470 cells); 0% | S14, `make own-checks` | 39009a4 |
+| Top scan flush | every chain flushes | 17 chains, 31,812 scan flip-flops, pass on the routed netlists | S14, `make scan-flush-slice` | 39009a4 |
+| Top B0 ECO size | within 5% of the cells | 7,421 cells, 16.42% of 45,200 (S13: 18.73%) | S14, `make stepping-slice` | 39009a4 |
 | Slice outline | about 1:7 | 1,221.9 by 210.6 um (5.8 to 1), band 43.2 um, channels 11.88 um; fixed at RTL freeze, listed in signoff/pending | S12 | 9f8e5a3 |
 | Mutants, slice level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (survivors in runs/mutants.rst) | S13 sign-off `mutants` | RTL 4a4f47d |
 | Mutants, bank level | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | B12 sign-off `mutants` | RTL 7b2699e |
@@ -82,35 +82,34 @@ on the routed netlist.
 The top's band is 43.2 um tall (1,221.9 by 210.6 um), sized by the hub's
 wiring on S10's global route, which did not converge in the 20 um band.
 S13, the top on B12's views with the egress arbiter's push through one
-gate, places at -25.4 ps, ends its tree at -164.0 ps, routes globally with
-708 tracks of overflow and in detail with 11 violations at one point, and
-has a GDS (runs/slice_clock_route.rst).
+gate, was the first top with a complete sign-off run; S14 is S13 with its
+north pins kept off the M5 straps and its clock gates cloned, one clone per
+40 um of their registers' span. S14 places at -62.3 ps, ends its tree at
+-95.0 ps, routes globally with 563 tracks of overflow and in detail with
+no violation, and has a GDS (runs/slice_clock_route.rst).
 
-S13 has had a complete sign-off run (runs/slice_signoff.rst): SIGNOFF
-FAIL, with 23 checks passing, among them the bench, coverage, mutants,
-gate-level simulation, both equivalence checks, structure, crossings,
-power, IR drop (1.99% at most) and levels. Routing, DRC, LVS, slack,
-clocks and slew fail, and each miss stands in signoff/pending with its
-figure and cause: setup -479.0 ps on the buses to the far banks, hold
--303.2 ps into the egress entries, whose gated clock trees come out about
-150 ps slower once routed than on the estimate they were balanced on, and
-1,231 pins over the slew limit, since no repair runs on the routed
-estimate yet. The routing and LVS shorts come from three north pins on an
-M5 strap, which the flow now avoids (flow/dir_slice/pin_straps.tcl); the
-top has not been routed with it. Two rows are tool rows: the lvs item
-`wells`, for which `make own-wells` stands in, and DRC's M4.W.3 markers
-inside the banks at the SRAM edges, which the top's run checks without
-the SRAMs' LEF pins and for which the bank's own DRC runs on the same GDS
-stand in. The own checks (flat timing, skew,
-clock transition, area), the scan flush of the routed top and the hand-off
-views of both levels have run on S13; the flat timing, skew, clock
-transition and the B0 stepping report fail.
+S14's complete sign-off run (runs/slice_signoff.rst) passes 23 checks,
+among them the bench, coverage, mutants, gate-level simulation, both
+equivalence checks, structure, crossings, routing, power, IR drop (1.98% at
+most) and levels. DRC, LVS, slack, clocks and slew miss, and each miss
+stands in signoff/pending with its figure and cause: setup -389.9 ps on
+the buses to the far banks, hold -185.4 ps into the egress entries, whose
+gated trees still come later once routed than on their estimate, and
+1,544 pins over the slew limit, the worst at the cloned gates' enables,
+which the next run buffers; no repair runs on the routed estimate yet.
+Three rows are tool rows: the lvs item `wells`, for which `make own-wells`
+stands in, and DRC's M4.S.2 and M4.W.3 markers inside the banks at the
+SRAM edges, which the top's run checks without the SRAMs' LEF pins and for
+which the bank's own DRC runs on the same GDS stand in. The own checks
+(flat timing, skew, clock transition, area), the scan flush of the routed
+top and the hand-off views of both levels have run on S13 and S14; the
+flat timing, skew, clock transition and the B0 stepping report fail.
 
 The RTL is frozen at 4a4f47d (doc/plan.rst, RTL freeze), with both
 levels' outlines.
 
-Open: the top's timing, slew and clock skew, its route with the pins off
-the straps, and the two tool rows. Only the bank is signed off.
+Open: the top's timing, slew, clock skew and the enables of the cloned
+clock gates, and the tool rows. Only the bank is signed off.
 
 ## Using the repository
 

@@ -37,3 +37,8 @@ macro_mw.fakeram_256x128 = 3.0
 [[goal]]
 figure = "macro_area_um2"
 min = 8400
+
+# outline at the 54% utilization of cells, taps and SRAMs, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 24100

@@ -77,3 +77,8 @@ min = 990
 [[goal]]
 figure = "bench_invalidation_latency_cycles"
 max = 10
+
+# outline of the strip, about 1:7: eight banks, channels of at most 12 um, and the hub
+[[goal]]
+figure = "die_area_um2"
+max = 285000

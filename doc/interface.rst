@@ -8,7 +8,8 @@ LLC data slice on its south edge. A register port on the west edge gives
 software its counters, error captures and error injection. This page gives
 every port and register in enough detail to build a verification model, and
 states the outcome wherever two events can meet on one line, set, bank or
-register.
+register. The ports of the hardened bank, which face only the hub inside
+the slice, are listed in the dolomite-dir specification (Bank ports).
 
 Clocks and resets
 -----------------
@@ -39,7 +40,9 @@ Both resets are released synchronously inside the slice. You must hold
 for at least 4 ``cfg_clk`` cycles, with both clocks running. The longer core
 figure lets the register port observe a core reset of minimum length, which
 it needs to restart an access that the reset interrupted. The two resets are
-independent and can be asserted in any order.
+independent and can be asserted in any order. While ``test_mode`` is high
+the synchronizers are bypassed, and each reset pin acts on its flip-flops
+directly.
 
 Links
 -----
@@ -126,7 +129,10 @@ LLC completion     [7:0]        directory transaction ID
 
 A line address is 40 bits of a 64-byte line. Bits [4:0] select the slice,
 bits [7:5] the bank, bits [15:8] the set within the bank and bits [39:16] are
-the tag. A directory transaction ID is ``{bank[2:0], entry[4:0]}``.
+the tag. A directory transaction ID is ``{bank[2:0], entry[4:0]}``. Entries
+run from 0 to one less than the pending entries per bank that ``CONFIG``
+reports (22). The slice never sends a higher entry, and it ignores an ack or
+a completion that names one.
 
 The routers fork an invalidation flit to every core in its mask and merge the
 cores' acknowledgements. One invalidation can therefore be answered by
@@ -248,9 +254,10 @@ The port is a valid and ready handshake on ``cfg_clk``. You raise
 ``csr_req`` with the other inputs and hold all of them until the cycle in
 which ``csr_ack`` is high, which completes the access. ``csr_ack`` is only
 ever high while ``csr_req`` is high. A new access may start in the cycle
-after the acknowledgement. Accesses to the registers at 0x000 to 0x00C are
-answered in the ``cfg_clk`` domain in 2 cycles. The others cross into the
-``core_clk`` domain and take about 6 ``cfg_clk`` cycles.
+after the acknowledgement. Accesses to the addresses 0x000 to 0x00F, which
+hold ``ID``, ``CONFIG`` and ``STATUS``, are answered in the ``cfg_clk`` domain
+in 2 cycles. All other addresses cross into the ``core_clk`` domain and take
+about 6 ``cfg_clk`` cycles.
 
 Reads of an address without a register return zero, and writes to it are
 ignored. The decode uses all 16 address bits, so an address that is not a

@@ -478,6 +478,46 @@ added 9.4% to the cell area, so 10% is kept for them::
   core   = (1.10 x 3934.5 + 92.8 + 6 x 1404.48) / 0.54 = 23,792 um2
   height = 23,792 / 142.344 = 167.14 um, so 620 rows of 0.27 um = 167.4 um
 
+Bank size
+~~~~~~~~~
+
+``PENDING_ENTRIES`` is 22. The first RTL had 16 entries (run B1), and the
+shared package then set 21 and soon after 22. The package records only
+that the number was chosen from the bank's synthesized size, and the cells
+of those first syntheses were not recorded. The bank's planned size was
+then about 22,000 cells, and B5's synthesis at 22 entries, on an older
+RTL, measured 22,424.
+
+To record what an entry costs, the frozen RTL was synthesized again at
+four settings with the flow's own synthesis step, one thread each, and the
+cells were counted without the six SRAMs. At 22 entries this gives the
+24,572 cells of the flow's runs::
+
+  make -f $FLOW_HOME/Makefile -f flow/dir_bank/stages.mk \
+    DESIGN_CONFIG=flow/dir_bank/config.mk WORK_HOME=<scratch> NUM_CORES=1 \
+    DONT_USE_CELLS="<the bank's list, hold cells included>" \
+    VERILOG_TOP_PARAMS="PENDING_ENTRIES <n>" <scratch>/results/asap7/dir_bank/base/1_2_yosys.v
+
+=======  ==========  =============
+Entries  Bank cells  Pending table
+=======  ==========  =============
+16       20,001      9,769
+21       23,390      12,977
+22       24,572      14,251
+28       28,345      17,880
+=======  ==========  =============
+
+From 16 to 28 entries the bank grows by 695 cells per entry, 676 of them
+in the pending table. The outline above must be derived again whenever
+``PENDING_ENTRIES`` changes.
+
+The planned sizes are the measured ones. The bank is 24,572 cells at
+synthesis, its SRAMs not counted (run B12, with the bank's RTL of
+7b2699e), against the first estimate of about 22,000. The top's own logic
+is 19,272 cells at synthesis, the eight banks not counted (runs S13 and
+S14, the frozen RTL), against about 15,000. The ceilings of sign-off's
+size check, set at twice the first estimates, did not change.
+
 Slice outline
 ~~~~~~~~~~~~~
 

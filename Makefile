@@ -64,8 +64,9 @@ signoff:
 	$(MAKE) --no-print-directory stepping-slice || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a sign-off run or an own check failed"; exit 1; fi
 
-# What CI runs, in this order
-CI_STEPS ?= bench-bank bench-slice xcheck bank-gpl check-placed check-floorplan check-floorplan-bad early-bank early-slice
+# What CI runs, in two lanes side by side: the benches, and the flow through
+# global placement with its checks and the early sign-off runs
+CI_STEPS ?= bench-bank bench-slice xcheck | bank-gpl check-placed check-floorplan check-floorplan-bad early-bank early-slice
 
 ci:
 	CI_STEPS="$(CI_STEPS)" scripts/ci_steps.sh
@@ -77,6 +78,7 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 
 
 pictures:
 	PICTURE_ODB=$(BUILD)/dir_bank/placed.odb PICTURE_PNG=runs/dir_bank_placed.png PICTURE_WIDTH=400 $(PICTURE)
-	PICTURE_ODB=$(BUILD)/dir_slice/results/asap7/dir_slice/base/4_cts.odb PICTURE_PNG=runs/dir_slice_placed.png PICTURE_WIDTH=1000 $(PICTURE)
+	PICTURE_MODE=floorplan PICTURE_ODB=$(BUILD)/dir_slice/results/asap7/dir_slice/base/4_cts.odb PICTURE_PNG=runs/dir_slice_placed.png PICTURE_WIDTH=1000 $(PICTURE)
 	PICTURE_ODB=$(BUILD)/dir_bank/final.odb PICTURE_PNG=runs/dir_bank_routed.png PICTURE_WIDTH=400 $(PICTURE)
-	PICTURE_ODB=$(BUILD)/dir_slice/final.odb PICTURE_PNG=runs/dir_slice_routed.png PICTURE_WIDTH=1000 $(PICTURE)
+	PICTURE_MODE=floorplan PICTURE_ODB=$(BUILD)/dir_slice/final.odb PICTURE_PNG=runs/dir_slice_routed.png PICTURE_WIDTH=1000 $(PICTURE)
+	PICTURE_MODE=congestion PICTURE_ODB=$(BUILD)/dir_slice/results/asap7/dir_slice/base/5_1_grt.odb PICTURE_PNG=runs/dir_slice_congestion.png PICTURE_WIDTH=1000 $(PICTURE)

@@ -83,6 +83,8 @@ bank-groute:
 	timeout 60m $(BANK_ORFS_CLOCKED) run RUN_SCRIPT=$(ROOT)/flow/dir_bank/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 bank-droute:
+	taskset -c $(BANK_CPUS) python3 $(ROOT)/scripts/route_gate.py --design dir_bank \
+	  --log $(BANK_WORK)/logs/asap7/dir_bank/base/5_1_grt.log --odb $(BANK_RESULTS)/5_1_grt.odb
 	timeout 120m $(BANK_ORFS_CLOCKED) route
 
 # The bank's GDS keeps its via cells apart from the top's, which the router

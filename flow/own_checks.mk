@@ -30,6 +30,10 @@ OWN_FLAT_JOBS ?= 1
 OWN_CLOCK_TRANSITION ?= 70
 OWN_CLOCK_TRANSITION_B0 ?= 50
 OWN_SKEW ?= 100
+# Planned advance of the SRAM clocks on their bank's flip-flops
+OWN_SRAMS ?= 48
+OWN_SRAM_ADVANCE ?= 50
+OWN_SRAM_TOLERANCE ?= 25
 
 OWN_SESSIONS = --out $(OWN_WORK) --corners "$(OWN_CORNERS)" --modes "$(OWN_MODES)" \
   --clock-transition $(OWN_CLOCK_TRANSITION) --clock-transition-b0 $(OWN_CLOCK_TRANSITION_B0)
@@ -38,7 +42,8 @@ OWN_FLAT = $(OWN_CHECKS) flat $(OWN_SESSIONS) --jobs $(OWN_FLAT_JOBS) --threads 
   --top-netlist $(OWN_TOP_NETLIST) --bank-netlist $(OWN_BANK_NETLIST) \
   --top-spef $(OWN_TOP_SPEF) --bank-spef $(OWN_BANK_SPEF)
 OWN_TIMING = $(OWN_CHECKS) timing $(OWN_SESSIONS)
-OWN_CLOCKS = $(OWN_CHECKS) clocks $(OWN_SESSIONS) --skew-limit $(OWN_SKEW)
+OWN_CLOCKS = $(OWN_CHECKS) clocks $(OWN_SESSIONS) --skew-limit $(OWN_SKEW) --srams $(OWN_SRAMS) \
+  --sram-advance $(OWN_SRAM_ADVANCE) --sram-tolerance $(OWN_SRAM_TOLERANCE)
 OWN_AREA_BANK = $(OWN_CHECKS) area --out $(OWN_WORK) --threads $(OWN_THREADS) --level bank --odb $(OWN_BANK_ODB)
 OWN_AREA_SLICE = $(OWN_CHECKS) area --out $(OWN_WORK) --threads $(OWN_THREADS) --level slice --odb $(OWN_TOP_ODB)
 # Every n-well of the top's GDS reaches a tap, in place of sign-off's lvs

@@ -24,11 +24,13 @@ FLAT_RECORDS = {
     'setup': ['wns', 'tns', 'violators'],
     'hold': ['wns', 'tns', 'violators'],
     'endpoints': ['unconstrained', 'constant', 'unclocked', 'timed'],
-    'skew': ['registers', 'top', 'banks', 'unclocked', 'min', 'max', 'spread', 'earliest', 'latest'],
+    'bounded_endpoint': ['pin', 'start', 'slack'],
+    'skew': ['flip_flops', 'top', 'banks', 'unclocked', 'min', 'max', 'spread', 'earliest', 'latest'],
+    'bank_clock': ['bank', 'flip_flops', 'mean'],
+    'sram_clock': ['sram', 'bank', 'latency'],
     'unclocked_registers': ['pins'],
     'unannotated_drivers': ['pins'],
     'unconstrained_endpoints': ['pins'],
-    'sram_clock': ['srams', 'min', 'max'],
     'clock_pin': ['slew', 'pin'],
     'clock_transition': ['pins', 'worst', 'worst_pin', 'limit', 'over_limit', 'target', 'over_target'],
     'done': ['seconds'],
@@ -248,45 +250,92 @@ def command_timing(options):
             parasitics = one(records, 'parasitics', log)
             endpoints = one(records, 'endpoints', log)
             design = one(records, 'design', log)
+            bounded = records.get('bounded_endpoint', [])
+            if 'bounded' in endpoints and int(number(endpoints, 'bounded')) != len(bounded):
+                raise Broken(f'{log} counts {endpoints["bounded"]} endpoints bounded by set_max_delay '
+                             f'and names {len(bounded)}')
             say(check, f'{corner:6} {mode:6} {design["instances"]} instances, '
-                       f'{endpoints["timed"]} endpoints, {endpoints["unconstrained"]} unconstrained '
-                       f'and {endpoints["constant"]} held constant, '
+                       f'{endpoints["timed"]} endpoints, {endpoints["unconstrained"]} unconstrained, '
+                       f'{endpoints["constant"]} held constant and {len(bounded)} timed by set_max_delay alone, '
                        f'{parasitics["unannotated"]} drivers without parasitics and {parasitics["partial"]} partly, '
                        f'{parasitics["floating"]} without loads, {parasitics["not_found"]} SPEF names not found')
+            for record in bounded:
+                say(check, f'{corner:6} {mode:6} {record["pin"]}: timed by set_max_delay from {record["start"]}, '
+                           f'slack {record["slack"]} ps, so not unconstrained')
             for name in ('unannotated', 'partial', 'not_found'):
                 if number(parasitics, name) > 0:
                     misses.append(f'{corner} {mode}: {parasitics[name]} {name} in the parasitics')
-            for name in ('unconstrained', 'unclocked'):
-                if number(endpoints, name) > 0:
-                    misses.append(f'{corner} {mode}: {endpoints[name]} {name} endpoints')
+            if number(endpoints, 'unconstrained') > 0:
+                named = records.get('unconstrained_endpoints', [{'pins': 'none named'}])[0]['pins']
+                misses.append(f'{corner} {mode}: {endpoints["unconstrained"]} unconstrained endpoints '
+                              f'({named.replace(",", ", ")})')
+            if number(endpoints, 'unclocked') > 0:
+                misses.append(f'{corner} {mode}: {endpoints["unclocked"]} unclocked endpoints')
     except Broken as problem:
         misses.append(str(problem))
-    return verdict(check, misses, 'PASS, no negative slack')
+    return verdict(check, misses, 'PASS, no negative slack and no unconstrained endpoint')
+
+
+def sram_advances(records, log):
+    """Return each SRAM's advance on the mean clock arrival at its own bank's flip-flops."""
+    means = {}
+    for record in records.get('bank_clock', []):
+        if int(number(record, 'flip_flops')) == 0:
+            raise Broken(f'{log}: bank {record["bank"]} has no flip-flop with a latency')
+        means[record['bank']] = number(record, 'mean')
+    advances = []
+    for record in records.get('sram_clock', []):
+        if record['bank'] not in means:
+            raise Broken(f'{log}: no mean clock arrival of {record["bank"]}, the bank of {record["sram"]}')
+        if record['latency'] == 'none':
+            advances.append((None, record['sram'], record['bank']))
+        else:
+            advances.append((means[record['bank']] - number(record, 'latency'), record['sram'], record['bank']))
+    return means, advances
 
 
 def command_clocks(options):
     check = 'own-clocks'
     misses = []
+    low = options.sram_advance - options.sram_tolerance
+    high = options.sram_advance + options.sram_tolerance
     try:
         sessions = flat_records(options)
-        say(check, f'{"corner":6} {"mode":6} {"registers":>9} {"min":>7} {"max":>7} {"skew":>7} '
-                   f'{"clock pins":>10} {"worst":>7} {"over A0":>8} {"over B0":>8}  (ps)')
+        say(check, f'{"corner":6} {"mode":6} {"flip-flops":>10} {"min":>7} {"max":>7} {"skew":>7} '
+                   f'{"SRAMs":>5} {"advance":>15} {"clock pins":>10} {"worst":>7} {"over A0":>8} {"over B0":>8}  (ps)')
         for log, corner, mode, records in sessions:
             skew = one(records, 'skew', log)
             slew = one(records, 'clock_transition', log)
-            say(check, f'{corner:6} {mode:6} {int(number(skew, "registers")):9d} {number(skew, "min"):7.1f} '
-                       f'{number(skew, "max"):7.1f} {number(skew, "spread"):7.1f} '
+            means, advances = sram_advances(records, log)
+            timed = [advance for advance, _, _ in advances if advance is not None]
+            window = f'{min(timed):.1f} to {max(timed):.1f}' if timed else 'none'
+            say(check, f'{corner:6} {mode:6} {int(number(skew, "flip_flops")):10d} {number(skew, "min"):7.1f} '
+                       f'{number(skew, "max"):7.1f} {number(skew, "spread"):7.1f} {len(advances):5d} {window:>15} '
                        f'{int(number(slew, "pins")):10d} {number(slew, "worst"):7.1f} '
                        f'{int(number(slew, "over_limit")):8d} {int(number(slew, "over_target")):8d}')
-            say(check, f'{corner:6} {mode:6} earliest {skew["earliest"]}, latest {skew["latest"]}, '
+            say(check, f'{corner:6} {mode:6} earliest flip-flop {skew["earliest"]}, latest {skew["latest"]}, '
                        f'worst transition at {slew["worst_pin"]}')
-            if 'sram_clock' in records:
-                sram = one(records, 'sram_clock', log)
-                say(check, f'{corner:6} {mode:6} {sram["srams"]} SRAM clock pins at {sram["min"]} to {sram["max"]} ps')
+            for bank in sorted(means):
+                own = [advance for advance, _, name in advances if name == bank and advance is not None]
+                spread = f'{min(own):.1f} to {max(own):.1f} ps' if own else 'none'
+                say(check, f'{corner:6} {mode:6} {bank} flip-flop mean {means[bank]:.1f} ps, '
+                           f'its {len(own)} SRAMs ahead by {spread}')
+
             if number(skew, 'spread') > options.skew_limit:
-                misses.append(f'{corner} {mode}: skew {skew["spread"]} ps over {options.skew_limit} ps')
+                misses.append(f'{corner} {mode}: flip-flop skew {skew["spread"]} ps over {options.skew_limit:g} ps')
             if number(skew, 'unclocked') > 0:
                 misses.append(f'{corner} {mode}: {skew["unclocked"]} registers without a latency')
+            if len(advances) != options.srams:
+                misses.append(f'{corner} {mode}: {len(advances)} SRAM clock pins, not {options.srams}')
+            unclocked = [sram for advance, sram, _ in advances if advance is None]
+            if unclocked:
+                misses.append(f'{corner} {mode}: {len(unclocked)} SRAMs without a latency ({", ".join(unclocked[:4])})')
+            outside = sorted((advance, sram) for advance, sram, _ in advances
+                             if advance is not None and not low <= advance <= high)
+            if outside:
+                named = ', '.join(f'{sram} {advance:.1f} ps' for advance, sram in outside[:4])
+                misses.append(f'{corner} {mode}: {len(outside)} of {len(advances)} SRAMs are not {low:g} to '
+                              f'{high:g} ps ahead of their bank ({named}{", ..." if len(outside) > 4 else ""})')
             if number(slew, 'limit') != options.clock_transition:
                 misses.append(f'{corner} {mode}: the session used a limit of {slew["limit"]} ps')
             if number(slew, 'over_limit') > 0:
@@ -296,7 +345,8 @@ def command_clocks(options):
                        f'over it (not judged)')
     except Broken as problem:
         misses.append(str(problem))
-    return verdict(check, misses, f'PASS, skew within {options.skew_limit:g} ps and clock transition '
+    return verdict(check, misses, f'PASS, flip-flop skew within {options.skew_limit:g} ps, every SRAM '
+                                  f'{low:g} to {high:g} ps ahead of its bank and clock transition '
                                   f'within {options.clock_transition:g} ps')
 
 
@@ -403,6 +453,9 @@ def main():
         sub = commands.add_parser(name, help=f'judge the {name} of the flat sessions')
         sub.add_argument('--logs', nargs='*', help='session logs, in place of the ones under --out')
         sub.add_argument('--skew-limit', type=float, default=100)
+        sub.add_argument('--srams', type=int, default=48)
+        sub.add_argument('--sram-advance', type=float, default=50)
+        sub.add_argument('--sram-tolerance', type=float, default=25)
 
     for sub in (flat, commands.choices['timing'], commands.choices['clocks']):
         sub.add_argument('--out', default='build/own_checks')

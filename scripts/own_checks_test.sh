@@ -30,6 +30,20 @@ flat=(python3 scripts/own_checks.py flat --out "$work/flat" --corners slow --mod
   --slow-libs "${OWN_SLOW_LIBS:-}" --fast-libs "${OWN_FAST_LIBS:-}" --bank-netlist $cases/own_bad_netlist.v
   --bank-spef $cases/own_bad_netlist.v --top-spef $cases/own_bad_netlist.v)
 
+# Run one check on a good input and expect it to pass
+expect_pass() {
+  local name=$1
+  shift
+  echo "own-checks-test: $name"
+  if "$@" > "$work/$name.log" 2>&1; then
+    tail -n 1 "$work/$name.log"
+  else
+    tail -n 3 "$work/$name.log"
+    echo "own-checks-test: FAIL $name failed on its good input"
+    failures=$((failures + 1))
+  fi
+}
+
 # Check the flat sessions
 expect_fail flat-missing-spef "missing input: $cases/own_missing.spef" \
   "${flat[@]}" --top-netlist $cases/own_bad_netlist.v --top-spef $cases/own_missing.spef
@@ -44,6 +58,20 @@ expect_fail timing-unparsed "unparsed line" \
 expect_fail clocks-truncated "ends before the session was done" \
   python3 scripts/own_checks.py clocks --logs $cases/own_flat_truncated.log
 
+# Check the judges on written session logs, good and flawed
+python3 $cases/own_flat_case.py "$work/flat_good.log"
+python3 $cases/own_flat_case.py "$work/flat_late_sram.log" --late-sram
+python3 $cases/own_flat_case.py "$work/flat_wide_skew.log" --wide-skew
+python3 $cases/own_flat_case.py "$work/flat_open_endpoint.log" --open-endpoint
+expect_pass timing-good python3 scripts/own_checks.py timing --logs "$work/flat_good.log"
+expect_pass clocks-good python3 scripts/own_checks.py clocks --logs "$work/flat_good.log"
+expect_fail clocks-late-sram "1 of 48 SRAMs are not 25 to 75 ps ahead of their bank" \
+  python3 scripts/own_checks.py clocks --logs "$work/flat_late_sram.log"
+expect_fail clocks-wide-skew "flip-flop skew 150.0 ps over 100 ps" \
+  python3 scripts/own_checks.py clocks --logs "$work/flat_wide_skew.log"
+expect_fail timing-open-endpoint "1 unconstrained endpoints (u_csr/ecc_index_landed" \
+  python3 scripts/own_checks.py timing --logs "$work/flat_open_endpoint.log"
+
 # Check the area script
 expect_fail area-not-a-database "stopped with exit code" \
   python3 scripts/own_checks.py area --out "$work" --level bank --odb $cases/own_not_a_database.odb
@@ -55,8 +83,15 @@ expect_fail wells-no-tap "1 wells reach no tap" \
 expect_fail wells-missing-layout "could not be read" \
   ${PYTHON_EXE:-python3} scripts/well_taps.py "$work/well_missing.gds"
 
+# Check the route gate on excerpts of a congested and a clean global route
+expect_fail route-gate-congested "global route overflow of 563 tracks" \
+  python3 scripts/route_gate.py --log $cases/route_gate_congested.log
+expect_fail route-gate-no-report "has no final congestion report" \
+  python3 scripts/route_gate.py --log $cases/own_flat_unparsed.log
+expect_pass route-gate-clean python3 scripts/route_gate.py --log $cases/route_gate_clean.log
+
 if [ $failures -ne 0 ]; then
-  echo "own-checks-test: FAIL, $failures checks did not fail as they must"
+  echo "own-checks-test: FAIL, $failures checks did not give their verdict"
   exit 1
 fi
-echo "own-checks-test: PASS, every check failed on its bad input"
+echo "own-checks-test: PASS, every check failed on its bad input and passed its good one"

@@ -200,13 +200,27 @@ if {[llength $endpoints] != $unconstrained} {
   error "own_flat: check_setup counts $unconstrained unconstrained endpoints and lists [llength $endpoints]"
 }
 
-# Count apart the endpoints that case analysis or a tie cell holds constant
+# Count apart the endpoints that case analysis or a tie cell holds constant,
+# and name those that only a set_max_delay times. check_setup lists the
+# latter as unconstrained because their start has no clock (the slice_id
+# strap, and the scan inputs in function mode), although the bound is
+# checked at them.
 set constant 0
+set bounded 0
 set open {}
 foreach name $endpoints {
   set pin [sta::find_pin $name]
-  if {$pin ne "NULL" && $pin ne "" && [sta::pin_sim_logic_value $pin] in {0 1}} {
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "own_flat: no pin $name of check_setup"
+  }
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
     incr constant
+    continue
+  }
+  set end [lindex [find_timing_paths -to $pin -path_delay max] 0]
+  if {$end ne "" && [$end is_path_delay] && ![$end is_unconstrained]} {
+    record bounded_endpoint pin=$name start=[get_full_name [get_property $end startpoint]] slack=[ps [$end slack]]
+    incr bounded
   } else {
     lappend open $name
   }
@@ -214,7 +228,7 @@ foreach name $endpoints {
 if {$open ne {}} {
   record unconstrained_endpoints pins=[join [lrange $open 0 9] ,]
 }
-record endpoints unconstrained=[llength $open] constant=$constant unclocked=$unclocked timed=[sta::endpoint_count]
+record endpoints unconstrained=[llength $open] constant=$constant bounded=$bounded unclocked=$unclocked timed=[sta::endpoint_count]
 
 # Measure the clock's latency at a register's active edge, late side
 set clock [sta::find_clock $clock_name]
@@ -238,47 +252,71 @@ proc latency {pin} {
   return $latest
 }
 
-# Find the spread of latencies over every register on the clock
+# List the SRAMs' clock pins, which are judged apart from the flip-flops
+set sram_pins [dict create]
+foreach cell [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] {
+  set name [get_full_name $cell]
+  if {![regexp {^(u_bank_[0-9]+)/} $name -> bank]} {
+    error "own_flat: the SRAM $name lies in no bank"
+  }
+  dict set sram_pins $name/clk $bank
+}
+
+# Find the spread of latencies over the flip-flops of both levels. The
+# scan lock-up latches are left out with the SRAMs.
 set latencies {}
 set missing {}
-foreach pin [all_registers -clock_pins -clock $clock_name] {
+set sums [dict create]
+set counts [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins -clock $clock_name] {
+  set name [get_full_name $pin]
+  if {[dict exists $sram_pins $name]} continue
   set time [latency $pin]
   if {$time eq ""} {
-    lappend missing [get_full_name $pin]
-  } else {
-    lappend latencies [list $time [get_full_name $pin]]
+    lappend missing $name
+    continue
+  }
+  lappend latencies [list $time $name]
+  if {[regexp {^(u_bank_[0-9]+)/} $name -> bank]} {
+    if {![dict exists $sums $bank]} {
+      dict set sums $bank 0.0
+    }
+    dict set sums $bank [expr {[dict get $sums $bank] + $time}]
+    dict incr counts $bank
   }
 }
 if {$latencies eq {}} {
-  error "own_flat: no register has a latency on $clock_name"
+  error "own_flat: no flip-flop has a latency on $clock_name"
 }
 set latencies [lsort -real -index 0 $latencies]
 lassign [lindex $latencies 0] earliest earliest_pin
 lassign [lindex $latencies end] latest latest_pin
-set top_count 0
-foreach entry $latencies {
-  if {![string match u_bank_* [lindex $entry 1]]} {
-    incr top_count
+set bank_count 0
+foreach bank $banks {
+  if {![dict exists $counts $bank]} {
+    error "own_flat: no flip-flop of $bank has a latency on $clock_name"
   }
+  incr bank_count [dict get $counts $bank]
 }
-record skew clock=$clock_name registers=[llength $latencies] top=$top_count banks=[expr {[llength $latencies] - $top_count}] \
-  unclocked=[llength $missing] min=[ps $earliest] max=[ps $latest] spread=[ps [expr {$latest - $earliest}]] \
-  earliest=$earliest_pin latest=$latest_pin
+record skew clock=$clock_name flip_flops=[llength $latencies] top=[expr {[llength $latencies] - $bank_count}] \
+  banks=$bank_count unclocked=[llength $missing] min=[ps $earliest] max=[ps $latest] \
+  spread=[ps [expr {$latest - $earliest}]] earliest=$earliest_pin latest=$latest_pin
 if {$missing ne {}} {
   record unclocked_registers pins=[join [lrange $missing 0 9] ,]
 }
 
-# Report the SRAMs' clock beside it
-set sram_latencies {}
-foreach cell [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] {
-  set time [latency [get_pins [get_full_name $cell]/clk]]
-  if {$time ne ""} {
-    lappend sram_latencies $time
-  }
+# Report each bank's mean and each SRAM's latency against it
+foreach bank $banks {
+  set count [dict get $counts $bank]
+  record bank_clock bank=$bank flip_flops=$count mean=[ps [expr {[dict get $sums $bank] / $count}]]
 }
-if {$sram_latencies ne {}} {
-  record sram_clock srams=[llength $sram_latencies] min=[ps [tcl::mathfunc::min {*}$sram_latencies]] \
-    max=[ps [tcl::mathfunc::max {*}$sram_latencies]]
+dict for {name bank} $sram_pins {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "own_flat: no SRAM clock pin $name"
+  }
+  set time [latency $pin]
+  record sram_clock sram=[string range $name 0 end-4] bank=$bank latency=[expr {$time eq "" ? "none" : [ps $time]}]
 }
 
 # Read the transition at every pin of the clock trees

@@ -85,6 +85,8 @@ slice-groute:
 	timeout 180m $(SLICE_ORFS_CLOCKED) run RUN_SCRIPT=$(ROOT)/flow/dir_slice/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 slice-droute:
+	taskset -c $(SLICE_ROUTE_CPUS) python3 $(ROOT)/scripts/route_gate.py --design dir_slice \
+	  --log $(SLICE_WORK)/logs/asap7/dir_slice/base/5_1_grt.log --odb $(SLICE_RESULTS)/5_1_grt.odb
 	timeout 150m $(SLICE_ORFS_ROUTE) route
 
 slice-final:
@@ -153,35 +155,120 @@ ifeq ($(SLICE_EARLY),$(SLICE_WORK)/synth.v)
 endif
 	signoff run signoff/dir_slice.toml --early $(SLICE_EARLY) --out $(SLICE_WORK)/early
 
-# Hand-off views of each routed level in build/handoff: GDS, abstract,
-# Liberty at each corner, netlist, SPEF and the flow's final constraints.
-# The bank's abstract and Liberty are the top's own views of it.
+# Hand-off views of a revision's routed levels in build/handoff/REVISION/LEVEL
+# A0 is read from build/dir_bank and build/dir_slice, B0 from the ECO's
+# build/dir_bank_b0 and build/dir_slice_b0 in its flow variant b0, timed
+# with the _b0 constraints. The top reads the bank's views of its own
+# revision, so make handoff-bank comes first.
 HANDOFF = $(ROOT)/build/handoff
+HANDOFF_REVISION ?= A0
+HANDOFF_DIR = $(HANDOFF)/$(HANDOFF_REVISION)
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_SUFFIX_A0 =
+HANDOFF_SUFFIX_B0 = _b0
+HANDOFF_VARIANT_A0 = base
+HANDOFF_VARIANT_B0 = b0
+HANDOFF_CPUS ?= $(SLICE_CPUS)
+HANDOFF_THREADS ?= $(SLICE_THREADS)
+HANDOFF_LIST ?= $(ROOT)/runs/handoff_views.rst
+
+# Runs of the A0 views, B0's named on the command line
+HANDOFF_BANK_RUN_A0 = B12
+HANDOFF_SLICE_RUN_A0 = S14
+HANDOFF_BANK_RUN ?= $(HANDOFF_BANK_RUN_$(HANDOFF_REVISION))
+HANDOFF_SLICE_RUN ?= $(HANDOFF_SLICE_RUN_$(HANDOFF_REVISION))
+
+# SLVT joins the Vt list so that a swap of the B0 ECO finds its Liberty.
+# The IR drop gives each SRAM the 3 mW that the IR budget assumes.
+HANDOFF_VTS = LVT RVT SLVT
+HANDOFF_SRAM_MW = 3
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES = func shift
+
+# Routed results of one level: work folder, results folder, and the
+# constraints of a mode
+handoff_work = $(ROOT)/build/$(1)$(HANDOFF_SUFFIX_$(HANDOFF_REVISION))
+handoff_results = $(call handoff_work,$(1))/results/asap7/$(1)/$(HANDOFF_VARIANT_$(HANDOFF_REVISION))
+handoff_sdc = $(ROOT)/constraints/$(1)/$(2)$(HANDOFF_SUFFIX_$(HANDOFF_REVISION)).sdc
+
+# One ORFS session of a level: level, run name
+handoff_orfs = taskset -c $(HANDOFF_CPUS) $(MAKE) --no-print-directory \
+  -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(HANDOFF_WORK)/$(1) NUM_CORES=$(HANDOFF_THREADS) \
+  REPAIR_STEPPING=$(HANDOFF_REVISION) ASAP7_USE_VT="$(HANDOFF_VTS)" \
+  SLICE_VIEWS=$(HANDOFF_DIR)/dir_bank HANDOFF_REVISION=$(HANDOFF_REVISION) \
+  HANDOFF_RUN=$(2) run
+
+# Check the revision, the run's name and the routed database
+define handoff_check
+	@case "$(HANDOFF_REVISION)" in A0|B0) ;; *) echo "handoff: HANDOFF_REVISION is $(HANDOFF_REVISION), not A0 or B0"; exit 1;; esac
+	@test -n "$(2)" || { echo "handoff $(1): name the run of $(HANDOFF_REVISION) (HANDOFF_BANK_RUN, HANDOFF_SLICE_RUN)"; exit 1; }
+	@test -s $(call handoff_results,$(1))/6_final.odb || { echo "handoff $(1): $(call handoff_results,$(1))/6_final.odb is missing, route $(HANDOFF_REVISION) first"; exit 1; }
+	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
+	@rm -f $(HANDOFF_DIR)/$(1)/*
+endef
+
+# Liberty of each corner in a session of its own, the abstract with the
+# slow one, then timing of each mode and corner, the IR drop last: level,
+# run name, typical macro view, extra settings
+define handoff_sessions
+	@echo "handoff $(1): $(HANDOFF_REVISION) views of run $(2) from $(call handoff_results,$(1))"
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_orfs,$(1),$(2)) RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_SDC=$(call handoff_sdc,$(1),func) VIEW_DIR=$(HANDOFF_DIR)/$(1) VIEW_TYPICAL_MACROS=$(3) \
+	    VIEW_ODB=$(call handoff_results,$(1))/6_final.odb VIEW_STAGE=6 VIEW_CORNER=$$corner \
+	    VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) || exit 1; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(call handoff_orfs,$(1),$(2)) RUN_SCRIPT=$(ROOT)/flow/common/handoff_reports.tcl \
+	      RUN_LOG_NAME_STEM=reports_$${mode}_$$corner HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	      HANDOFF_SDC=$(call handoff_sdc,$(1),$${mode}) HANDOFF_VIEWS=$(HANDOFF_DIR)/$(1) \
+	      HANDOFF_ODB=$(call handoff_results,$(1))/6_final.odb HANDOFF_SPEF=$(call handoff_results,$(1))/6_final.spef \
+	      HANDOFF_TYPICAL_MACROS=$(3) HANDOFF_SRAM_MW=$(HANDOFF_SRAM_MW) $(4) || exit 1; \
+	  done; \
+	done
+endef
+
+# Copy the layout's own files: level, pairs of source and view
 define handoff_copy
-	@mkdir -p $(HANDOFF)/$(1)
 	@for pair in $(2); do \
 	  source=$${pair%%:*}; target=$${pair#*:}; \
 	  test -s $$source || { echo "handoff $(1): $$source is missing"; exit 1; }; \
-	  cp $$source $(HANDOFF)/$(1)/$$target; \
+	  cp $$source $(HANDOFF_DIR)/$(1)/$$target; \
 	done
-	@echo "handoff $(1): $$(ls $(HANDOFF)/$(1) | tr '\n' ' ')"
 endef
 
+# Note where the views came from, then list every revision's views
+define handoff_list
+	@{ echo "revision $(HANDOFF_REVISION)"; echo "level $(1)"; echo "run $(2)"; \
+	  echo "database $(patsubst $(ROOT)/%,%,$(call handoff_results,$(1)))/6_final.odb"; \
+	  echo "flow $$(git -C $(ROOT) rev-parse --short HEAD)$$(git -C $(ROOT) status --porcelain --untracked-files=no | grep -q . && echo ' (work tree)')"; \
+	} > $(HANDOFF_DIR)/$(1)/source.txt
+	python3 $(ROOT)/scripts/handoff_views.py $(HANDOFF) $(HANDOFF_LIST)
+	@echo "handoff $(1): $$(ls $(HANDOFF_DIR)/$(1) | wc -l) files in $(HANDOFF_DIR)/$(1)"
+endef
+
+.PHONY: handoff
+
+handoff:
+	$(MAKE) --no-print-directory handoff-bank
+	$(MAKE) --no-print-directory handoff-slice
+
 handoff-bank:
-	$(call handoff_copy,dir_bank,$(SLICE_BANK_WORK)/final.gds:dir_bank.gds \
-	  $(SLICE_BANK_RESULTS)/6_final.v:dir_bank.v $(SLICE_BANK_RESULTS)/6_final.spef:dir_bank.spef \
-	  $(SLICE_BANK_RESULTS)/6_final.sdc:dir_bank.sdc $(addprefix $(SLICE_VIEWS)/,$(foreach view,$(SLICE_VIEW_FILES),$(view):$(view))))
+	$(call handoff_check,dir_bank,$(HANDOFF_BANK_RUN))
+	$(call handoff_sessions,dir_bank,$(HANDOFF_BANK_RUN),$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib)
+	$(call handoff_copy,dir_bank,$(call handoff_work,dir_bank)/final.gds:dir_bank.gds \
+	  $(call handoff_results,dir_bank)/6_final.v:dir_bank.v $(call handoff_results,dir_bank)/6_final.spef:dir_bank.spef)
+	$(call handoff_list,dir_bank,$(HANDOFF_BANK_RUN))
 
-SLICE_TOP_VIEWS = $(SLICE_ORFS_CLOCKED) REPAIR_STEPPING= run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl \
-  VIEW_SDC=$(ROOT)/constraints/dir_slice/func.sdc VIEW_DIR=$(HANDOFF)/dir_slice \
-  VIEW_TYPICAL_MACROS=$(SLICE_VIEWS)/dir_bank_typical.lib VIEW_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_STAGE=6
-
+# The top's IR drop draws each bank's power from the bank's own hand-off
 handoff-slice:
-	@test -s $(SLICE_RESULTS)/6_final.odb || { echo "handoff-slice: $(SLICE_RESULTS)/6_final.odb is missing, route the top first"; exit 1; }
-	@mkdir -p $(HANDOFF)/dir_slice
-	$(SLICE_TOP_VIEWS) RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow VIEW_LEF=1
-	$(SLICE_TOP_VIEWS) RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical VIEW_LEF=0
-	$(SLICE_TOP_VIEWS) RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast VIEW_LEF=0
-	$(call handoff_copy,dir_slice,$(SLICE_WORK)/final.gds:dir_slice.gds \
-	  $(SLICE_RESULTS)/6_final.v:dir_slice.v $(SLICE_RESULTS)/6_final.spef:dir_slice.spef \
-	  $(SLICE_RESULTS)/6_final.sdc:dir_slice.sdc)
+	@for view in dir_bank.lef dir_bank_slow.lib dir_bank_typical.lib dir_bank_fast.lib dir_bank_power.txt; do \
+	  test -s $(HANDOFF_DIR)/dir_bank/$$view || { echo "handoff dir_slice: $(HANDOFF_DIR)/dir_bank/$$view is missing, run make handoff-bank first"; exit 1; }; \
+	done
+	$(call handoff_check,dir_slice,$(HANDOFF_SLICE_RUN))
+	$(call handoff_sessions,dir_slice,$(HANDOFF_SLICE_RUN),$(HANDOFF_DIR)/dir_bank/dir_bank_typical.lib,HANDOFF_BANK_MW=$$(awk '{ print $$1; exit }' $(HANDOFF_DIR)/dir_bank/dir_bank_power.txt))
+	$(call handoff_copy,dir_slice,$(call handoff_work,dir_slice)/final.gds:dir_slice.gds \
+	  $(call handoff_results,dir_slice)/6_final.v:dir_slice.v $(call handoff_results,dir_slice)/6_final.spef:dir_slice.spef)
+	$(call handoff_list,dir_slice,$(HANDOFF_SLICE_RUN))

@@ -1,0 +1,41 @@
+Hand-off views
+==============
+
+Written by scripts/handoff_views.py (make handoff-bank, make
+handoff-slice) from the views in build/handoff; edit the generator,
+not this list. Sizes are those of the files as written, and the
+results are the worst slack of each timing report and the drop of
+each supply.
+
+A0, dir_bank (run B12)
+----------------------
+
+Written from build/dir_bank/results/asap7/dir_bank/base/6_final.odb with the flow of f1ec663 (work tree).
+
+================================  ======================================  ========  ====================
+File                              View                                    Size      Result
+================================  ======================================  ========  ====================
+dir_bank.gds                      layout, GDS                             52.3 MB
+dir_bank.lef                      abstract, LEF                           60.5 kB
+dir_bank_slow.lib                 timing model, slow corner               278.1 kB
+dir_bank_typical.lib              timing model, typical corner            277.5 kB
+dir_bank_fast.lib                 timing model, fast corner               277.3 kB
+dir_bank.v                        netlist                                 5.7 MB
+dir_bank.spef                     parasitics, SPEF                        53.8 MB
+dir_bank_func.sdc                 constraints, func mode                  123.1 kB
+dir_bank_shift.sdc                constraints, shift mode                 120.3 kB
+dir_bank_func_slow_setup.rpt      setup, func mode, slow corner           94.4 kB   +22.7 ps
+dir_bank_func_slow_hold.rpt       hold, func mode, slow corner            62.5 kB   +10.9 ps
+dir_bank_func_typical_setup.rpt   setup, func mode, typical corner        72.0 kB   +143.0 ps
+dir_bank_func_typical_hold.rpt    hold, func mode, typical corner         62.8 kB   +14.9 ps
+dir_bank_func_fast_setup.rpt      setup, func mode, fast corner           71.7 kB   +190.7 ps
+dir_bank_func_fast_hold.rpt       hold, func mode, fast corner            59.9 kB   +5.4 ps
+dir_bank_shift_slow_setup.rpt     setup, shift mode, slow corner          94.0 kB   +8846.7 ps
+dir_bank_shift_slow_hold.rpt      hold, shift mode, slow corner           63.7 kB   +26.8 ps
+dir_bank_shift_typical_setup.rpt  setup, shift mode, typical corner       72.3 kB   +8960.6 ps
+dir_bank_shift_typical_hold.rpt   hold, shift mode, typical corner        63.6 kB   +21.9 ps
+dir_bank_shift_fast_setup.rpt     setup, shift mode, fast corner          72.3 kB   +9007.6 ps
+dir_bank_shift_fast_hold.rpt      hold, shift mode, fast corner           63.6 kB   +13.9 ps
+dir_bank_ir.rpt                   IR drop of VDD and VSS, typical corner  1.3 kB    VDD 1.71%, VSS 1.56%
+dir_bank_power.txt                power behind the IR drop                65 B
+================================  ======================================  ========  ====================

@@ -36,7 +36,7 @@ SLICE_ORFS = $(call slice_orfs,$(SLICE_DONT_USE),$(SLICE_CPUS),$(SLICE_THREADS))
 SLICE_ORFS_CLOCKED = $(call slice_orfs,$(SLICE_DONT_USE_CLOCKED),$(SLICE_CPUS),$(SLICE_THREADS))
 SLICE_ORFS_ROUTE = $(call slice_orfs,$(SLICE_DONT_USE_CLOCKED),$(SLICE_ROUTE_CPUS),$(SLICE_ROUTE_THREADS))
 
-.PHONY: slice-synth slice-floorplan slice-place slice-report slice-cts slice-groute slice-droute slice-final slice-all bank-abstract early-slice handoff-bank handoff-slice
+.PHONY: check-outline check-outline-bad slice-congestion slice-synth slice-floorplan slice-place slice-report slice-cts slice-groute slice-droute slice-final slice-all bank-abstract early-slice handoff-bank handoff-slice
 
 define slice_synth
 	@for view in $(SLICE_VIEW_FILES); do \
@@ -154,6 +154,27 @@ ifeq ($(SLICE_EARLY),$(SLICE_WORK)/synth.v)
 	$(slice_synth)
 endif
 	signoff run signoff/dir_slice.toml --early $(SLICE_EARLY) --out $(SLICE_WORK)/early
+
+# Congestion of the top's global route by net class, region and direction
+slice-congestion:
+	CLASSES_ODB=$(SLICE_RESULTS)/5_1_grt.odb CLASSES_REPORT=$(SLICE_REPORTS)/congestion.rpt \
+	  taskset -c $(SLICE_CPUS) openroad -exit -no_init -no_splash -threads 1 $(ROOT)/flow/dir_slice/congestion_classes.tcl
+
+# Outline of the strip from the bank's abstract, and the same check on a
+# bank 22.6 um taller than its outline, which must fail it
+check-outline:
+	tclsh scripts/check_outline.tcl $(SLICE_VIEWS)/dir_bank.lef
+
+check-outline-bad:
+	@if tclsh scripts/check_outline.tcl tests/cases/outline_tall_bank.lef >$(SLICE_WORK)/check_outline_bad.log 2>&1; then \
+	  echo "check-outline-bad: the check passed a bad input"; exit 1; \
+	fi
+	@grep -q "check_outline: FAIL slice area" $(SLICE_WORK)/check_outline_bad.log || { echo "check-outline-bad: the slice's area was not failed"; exit 1; }
+	@grep -q "targets missed" $(SLICE_WORK)/check_outline_bad.log || { echo "check-outline-bad: the check did not finish"; exit 1; }
+	@if tclsh scripts/check_outline.tcl tests/cases/missing.lef >/dev/null 2>&1; then \
+	  echo "check-outline-bad: the check passed a missing abstract"; exit 1; \
+	fi
+	@echo "check-outline-bad: the bad abstract and a missing one fail the check as they should"
 
 # Hand-off views of a revision's routed levels in build/handoff/REVISION/LEVEL
 # A0 is read from build/dir_bank and build/dir_slice, B0 from the ECO's

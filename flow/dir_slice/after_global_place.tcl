@@ -2,4 +2,3 @@
 source [file join [file dirname [info script]] port_buffers.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] repeaters.tcl]
-source [file join [file dirname [info script]] llc_channel.tcl]

@@ -52,11 +52,9 @@ export IO_CONSTRAINTS = $(SLICE_FLOW)/pins.tcl
 export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
 export PRE_FINAL_REPORT_TCL = $(SLICE_FLOW)/supply_rc.tcl
 
-# No rows in the channels, which carry wires only, except under the LLC
-# pins between B3 and B4 for the link's repeaters
+# No rows in the channels, which carry wires only
 export MACRO_ROWS_HALO_X = 6.5
 export MACRO_ROWS_HALO_Y = 1.08
-export POST_TAPCELL_TCL = $(SLICE_FLOW)/llc_rows.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -104,12 +102,12 @@ export CLOCK_SPLIT_SLEW = 50
 
 # Routing
 # The banks carry M6 and M7 only, so the top routes M2 to M7 over them.
-# Later congestion rounds did not lower S12's overflow (6,979, 4,475 and
-# 6,842 tracks after 5, 10 and 15), and each took two minutes.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-# No repair on the routed estimate while the route ends congested (see
+# B2's route left 20 tracks of overflow after 10 congestion rounds and none
+# after 11 more, so the router gets 30.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Repair on the routed estimate once the route ends with no overflow (see
 # global_route.tcl)
-export SLICE_GRT_REPAIR = 0
+export SLICE_GRT_REPAIR = 1
 export GRT_SETUP_SLACK_MARGIN = 20
 export GRT_HOLD_SLACK_MARGIN = 10
 

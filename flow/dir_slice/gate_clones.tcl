@@ -15,6 +15,7 @@ set gate_dbu [$gate_block getDbUnitsPerMicron]
 set gate_span [expr {$::env(SLICE_GATE_CLONE_SPAN) * $gate_dbu}]
 set gate_clones 0
 set gate_split 0
+set ::gate_clone_inputs [dict create]
 foreach gate [$gate_block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
   set gclk [$gate findITerm GCLK]
@@ -40,6 +41,9 @@ foreach gate [$gate_block getInsts] {
       error "gate_clones.tcl: [$gate getName] has no net on $pin"
     }
     dict set inputs $pin [$term getNet]
+  }
+  foreach pin {ENA SE} {
+    dict set ::gate_clone_inputs [[dict get $inputs $pin] getName] 1
   }
   for {set index 1} {$index < $count} {incr index} {
     set part [lrange $sinks [expr {$index * $per}] [expr {($index + 1) * $per - 1}]]

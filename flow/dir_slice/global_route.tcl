@@ -35,10 +35,22 @@ report_tns
 report_wns
 report_worst_slack -min
 
+# Keep the route before repair, to restart from
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
+
 # Repair on the routed estimate, unless the top is still congested. There
 # each repair buffer sends the router's incremental maze search through the
 # congested gcells, and S13's repair_design made no progress in 15 minutes.
-if {$::env(SLICE_GRT_REPAIR)} {
+set congested 0
+if {[file exists $congestion_file]} {
+  set file [open $congestion_file]
+  set congested [regexp -all {violation type:} [read $file]]
+  close $file
+}
+puts "global_route.tcl: $congested congested gcell edges"
+if {$congested > 0} {
+  puts "global_route.tcl: no repair on the routed estimate, since the route is congested"
+} elseif {$::env(SLICE_GRT_REPAIR)} {
   source [file join [file dirname [info script]] .. common port_nets.tcl]
   source [file join [file dirname [info script]] .. common repair_routed.tcl]
   repair_routed_estimate $::env(DETAIL_PLACEMENT_ARGS)

@@ -1,16 +1,22 @@
 # Hub fence
 
-# Fence the hub's units into the band's middle third, under the mesh pins,
-# so that the arbiters and the flit registers stay together and only the
-# buses to the banks cross the band. The bank reset stages stay free, to
-# sit next to their banks.
+# Fence the hub's units into the column between B3 and B4, from the LLC
+# pins on the south edge to the mesh pins on the north edge, so that the
+# arbiters and the flit registers stay together and the banks' buses
+# converge on the column's full height. The bank reset stages stay free,
+# to sit next to their banks.
+source [file join [file dirname [info script]] plan.tcl]
+
+# The banks are placed after this step, so take the column from the plan
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set bank [[ord::get_db] findMaster dir_bank]
-set west [expr { [$die xMin] + [$die dx] / 3 }]
-set east [expr { [$die xMin] + 2 * [$die dx] / 3 }]
-set south [$bank getHeight]
+set bank_width [expr { [$bank getWidth] / double($dbu) }]
+set bank_height [expr { [$bank getHeight] / double($dbu) }]
+set west [expr { int(round(([slice_bank_x 3 $bank_width $bank_height] + $bank_width) * $dbu)) }]
+set east [expr { int(round([slice_bank_x 4 $bank_width $bank_height] * $dbu)) }]
+set south [$die yMin]
 set north [$die yMax]
 
 set region [odb::dbRegion_create $block hub]

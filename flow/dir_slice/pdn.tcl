@@ -39,8 +39,8 @@ if { [llength $rows] == 0 } {
 }
 foreach inst [$block getInsts] {
   if { [$inst getMaster] eq $bank && \
-       ([$inst getOrient] ne "R0" || [lindex [$inst getOrigin] 1] != [$core yMin]) } {
-    error "pdn: [$inst getName] is not at the foot of the core in R0, so its via rows are off"
+       ([$inst getOrient] ni {R0 MY} || [[$inst getBBox] yMin] != [$core yMin]) } {
+    error "pdn: [$inst getName] is not at the foot of the core in R0 or MY, so its via rows are off"
   }
 }
 

@@ -34,9 +34,9 @@ foreach link {mesh_req mesh_ack mesh_inv mesh_gnt} {
     -pin_names [slice_link_pins $link] -group -order
 }
 
-# Place the LLC link in the channel between B3 and B4
-set channel_start [expr { [slice_bank_x 3 $bank_width] + $bank_width + 0.5 }]
-set channel_end [expr { [slice_bank_x 4 $bank_width] - 0.5 }]
+# Place the LLC link under the hub's column between B3 and B4
+set channel_start [expr { [slice_bank_x 3 $bank_width $bank_height] + $bank_width + 0.5 }]
+set channel_end [expr { [slice_bank_x 4 $bank_width $bank_height] - 0.5 }]
 foreach link {llc_fwd llc_cpl} {
   set_io_pin_constraint -region bottom:$channel_start-$channel_end \
     -pin_names [slice_link_pins $link] -group -order

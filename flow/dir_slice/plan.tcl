@@ -6,15 +6,15 @@ set ::slice_grid 0.432
 set ::slice_row 0.27
 set ::slice_row_halo 1.08
 
-# The top's cells in the band's middle third at placement (run S10, 77.6%
-# of its 7,808 um2 of rows), in um2, and the placement density
-set ::slice_hub_area 6059
-set ::slice_density 0.60
+# Wires that cross the band at each edge of the hub's column: four banks'
+# 222 wires each and the 68 broadcast request wires, against about 28
+# horizontal tracks per um of band on M2, M4 and M6
+set ::slice_edge_wires 956
+set ::slice_band_tracks 28.0
 
-# S10's global route found the hub's third of its 71 band rows at 2.19 times
-# their horizontal capacity
-set ::slice_routed_rows 71
-set ::slice_route_demand 2.19
+# Length over height of the strip, inside the 6.65 to 7.35 that chip
+# integration allows and under the 285,000 um2 area ceiling
+set ::slice_ratio 6.85
 
 # Read the bank's outline from its abstract
 proc slice_bank_size { lef } {
@@ -29,32 +29,55 @@ proc slice_bank_size { lef } {
   return [list $width $height]
 }
 
-# Bank pitch along the row: the bank and at most one channel, on the grid
-# that keeps the bank's M3 and M5 pins on the top's tracks and sites
-proc slice_bank_pitch { bank_width } {
-  set steps [expr { int(floor(($bank_width + $::slice_channel) / $::slice_grid + 1e-6)) }]
+# Snap a length down to the grid that keeps the bank's pins on the top's
+# tracks and sites
+proc slice_on_grid { length } {
+  set steps [expr { int(floor($length / $::slice_grid + 1e-6)) }]
   return [format %.3f [expr { $steps * $::slice_grid }]]
 }
 
-proc slice_bank_x { index bank_width } {
-  return [format %.3f [expr { $index * [slice_bank_pitch $bank_width] }]]
+# Bank pitch along the row: the bank and at most one channel
+proc slice_bank_pitch { bank_width } {
+  return [slice_on_grid [expr { $bank_width + $::slice_channel }]]
 }
 
-# Band height: the rows that the hub's cells need over the middle third at
-# the placement density, or the rows that its wiring needs, whichever is
-# more, above the rows' halo over the banks
-proc slice_band { die_width } {
-  set height [expr { $::slice_hub_area / ($die_width / 3.0 * $::slice_density) }]
-  set cell_rows [expr { int(ceil($height / $::slice_row - 1e-6)) }]
-  set route_rows [expr { int(ceil($::slice_routed_rows * $::slice_route_demand - 1e-6)) }]
-  set rows [expr { max($cell_rows, $route_rows) }]
+# Band height: the rows that the wires at the column's edges need, above
+# the rows' halo over the banks
+proc slice_band {} {
+  set rows [expr { int(ceil($::slice_edge_wires / $::slice_band_tracks / $::slice_row - 1e-6)) }]
   return [format %.3f [expr { $::slice_row_halo + $rows * $::slice_row }]]
 }
 
-# Die: eight banks and seven channels wide, one bank and the band tall
+# West edge of B4: the strip's length at its ratio, less the four eastern
+# banks and their three channels, on the grid
+proc slice_east_x { bank_width bank_height } {
+  set height [expr { $bank_height + [slice_band] }]
+  set east [expr { 3 * [slice_bank_pitch $bank_width] + $bank_width }]
+  return [slice_on_grid [expr { $::slice_ratio * $height - $east }]]
+}
+
+# Column width between B3 and B4
+proc slice_column { bank_width bank_height } {
+  set west [expr { 3 * [slice_bank_pitch $bank_width] + $bank_width }]
+  return [format %.3f [expr { [slice_east_x $bank_width $bank_height] - $west }]]
+}
+
+# West edge of bank index, B0 to B3 west of the column and B4 to B7 east
+# of it
+proc slice_bank_x { index bank_width bank_height } {
+  set pitch [slice_bank_pitch $bank_width]
+  if { $index < 4 } {
+    return [format %.3f [expr { $index * $pitch }]]
+  }
+  set east [slice_east_x $bank_width $bank_height]
+  return [format %.3f [expr { $east + ($index - 4) * $pitch }]]
+}
+
+# Die: eight banks, six channels and the column wide, one bank and the
+# band tall
 proc slice_outline { bank_width bank_height } {
-  set width [expr { [slice_bank_x 7 $bank_width] + $bank_width }]
-  set height [expr { $bank_height + [slice_band $width] }]
+  set width [expr { [slice_bank_x 7 $bank_width $bank_height] + $bank_width }]
+  set height [expr { $bank_height + [slice_band] }]
   return [list 0 0 [format %.3f $width] [format %.3f $height]]
 }
 

@@ -113,6 +113,16 @@ foreach inst [$block getInsts] {
 puts "pre_cts.tcl: $gates clock gates moved onto their registers"
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 
+# Buffer the enables and test enables that the clones share, which now
+# reach gates spread along the hub (S14: 1.3 ns of transition at a clone's
+# enable, and 11 drivers over their capacitance limit)
+estimate_parasitics -placement
+foreach name [dict keys $::gate_clone_inputs] {
+  rsz::repair_net_cmd [get_nets [string map {[ \\[ ] \\]} $name]] 0 0 0
+}
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+puts "pre_cts.tcl: [dict size $::gate_clone_inputs] enable nets of the cloned gates repaired"
+
 # Sort the top's core_clk sinks into the clock gates and the rest, each in
 # segments of the band
 set port_net [[$block findBTerm core_clk] getNet]
@@ -183,22 +193,23 @@ add_branch clock_bank $trunk_master $banks $middle $bank_y $root_net connect_ban
 
 # Branch the registers' tree from the middle. Each leaf drives one
 # segment's registers and its clock gates, each behind a delay chain of the
-# segment's own, so that gated and ungated registers share their clock
-# down to the segment. The tree builder then makes the local trees.
+# segment's own that starts at the centre of its sinks, so that gated and
+# ungated registers share their clock down to the segment. The tree
+# builder then makes the local trees.
 set ::clock_nets {}
 set ::clock_segment_chains [dict create plain {} gate {}]
 proc connect_segment {net sinks} {
   lassign $sinks index plain gates
-  set driver ""
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver [$term getInst]
-    }
-  }
-  lassign [$driver getLocation] x y
   foreach group {plain gate} terms [list $plain $gates] {
     if {[llength $terms] == 0} continue
-    set group_net [add_chain ${group}_$index $::delay_master $x $y $net]
+    set xs {}
+    set ys {}
+    foreach term $terms {
+      lassign [$term getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set group_net [add_chain ${group}_$index $::delay_master [expr {int([mean $xs])}] [expr {int([mean $ys])}] $net]
     foreach term $terms {
       $term connect $group_net
     }

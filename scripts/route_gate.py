@@ -16,8 +16,11 @@ RULE = re.compile(r'^-{20,}\s*$')
 WRITE = re.compile(r'^write_db\s+(\S+)\s*$')
 ERROR = re.compile(r'^(\[ERROR|Error)')
 CONGESTED = 'GRT-0115'
-# Categories of earlier congestion iterations, which the final route replaces
+# Categories of earlier congestion iterations, which the final route replaces,
+# and of the final route. Other tools' markers (pdngen's "PDN") are listed
+# but not judged here.
 ITERATION = re.compile(r'^Global route - iter \d+$')
+FINAL = re.compile(r'^Global route$')
 
 
 class Broken(Exception):
@@ -122,9 +125,14 @@ def read_database(odb, design, openroad, timeout):
     if nets[1] == 0:
         raise Broken(f'no net of {odb} carries a route guide, so it holds no global route')
     say(f'{odb}: {block}, {nets[1]} of {nets[0]} nets carry route guides')
-    final = [(name, count) for name, count in categories if not ITERATION.match(name)]
+    final = [(name, count) for name, count in categories if FINAL.match(name)]
     for name, count in categories:
-        kind = 'earlier iteration' if ITERATION.match(name) else 'final route'
+        if ITERATION.match(name):
+            kind = 'earlier iteration'
+        elif FINAL.match(name):
+            kind = 'final route'
+        else:
+            kind = 'not the global route, not judged'
         say(f'{odb}: {count} markers in "{name}" ({kind})')
     return final
 

@@ -52,9 +52,10 @@ export IO_CONSTRAINTS = $(SLICE_FLOW)/pins.tcl
 export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
 export PRE_FINAL_REPORT_TCL = $(SLICE_FLOW)/supply_rc.tcl
 
-# No rows in the channels, which carry wires only
+# No rows in the channels, which carry wires only, nor on the south edge
 export MACRO_ROWS_HALO_X = 6.5
 export MACRO_ROWS_HALO_Y = 1.08
+export POST_TAPCELL_TCL = $(SLICE_FLOW)/edge_rows.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -105,9 +106,11 @@ export CLOCK_SPLIT_SLEW = 50
 # B2's route left 20 tracks of overflow after 10 congestion rounds and none
 # after 11 more, so the router gets 30.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Repair on the routed estimate once the route ends with no overflow (see
-# global_route.tcl)
-export SLICE_GRT_REPAIR = 1
+# No repair on the routed estimate. On B2's route, with no overflow,
+# repair_design had repaired 42,000 of 51,000 nets after 35 minutes, each
+# change routed again incrementally, and was stopped; the B0 ECO repairs
+# slew and hold on the routed database instead (see global_route.tcl).
+export SLICE_GRT_REPAIR = 0
 export GRT_SETUP_SLACK_MARGIN = 20
 export GRT_HOLD_SLACK_MARGIN = 10
 

@@ -440,13 +440,15 @@ Floorplan
 
 The slice is a strip between the mesh stop on its north edge and the LLC
 slice on its south edge. The eight banks stand in one row along the south
-edge, ``u_bank_0`` (B0) in the west to ``u_bank_7`` (B7) in the east, with a
-plain channel of at most 12 um between neighbours. A spine band runs along
-the whole north edge above them. Its middle third, under the mesh pins,
-holds the hub's logic, and the rest of it holds the repeaters, pipeline
-registers and clock buffers of the buses to the banks, which can therefore
-be placed at any spacing. The top routes M1 to M7, over the banks on M6 and
-M7, and M8 and M9 carry its power.
+edge, ``u_bank_0`` (B0) in the west to ``u_bank_7`` (B7) in the east. The
+hub stands in a column of the strip's full height between B3 and B4, under
+the mesh pins and over the LLC pins, and the other neighbours have a plain
+channel of at most 12 um between them. A band along the whole north edge
+above the banks holds the buses to the banks with their repeaters, the
+reset pipeline and the clock trunk. B0 to B3 are mirrored (MY), so that
+every bank's request, credit and grant pins stand at the end of its north
+edge nearest the hub. The top routes M1 to M7, over the banks on M6 and M7,
+and M8 and M9 carry its power.
 
 Bank outline
 ~~~~~~~~~~~~
@@ -521,27 +523,42 @@ size check, set at twice the first estimates, did not change.
 Slice outline
 ~~~~~~~~~~~~~
 
-The bank pitch is the bank and one channel, rounded down to the 0.432 um
-grid that keeps the bank's pins on the top's tracks. The band's height is
-set by the hub's wiring, not by its cells. The first band held the hub's
-cells at a placement density of 60% in 71 rows, and its global route
-(run S10 in runs/slice_clock_route.rst) found the hub's third of the band
-at 2.19 times its horizontal capacity. The band therefore has 2.19 times
-as many rows. The hub's cells alone, 6,059 um2 in the middle third at
-S10's placement, would need 92 rows::
+Chip integration places the slice between the mesh stop and the LLC slice,
+in a slot that takes a strip of about 1:7 (a length of 6.65 to 7.35 times
+its height) and at most 285,000 um2. The outline frozen with the RTL, a
+43.2 um band with the hub in its middle third, gave 1,221.9 by 210.6 um
+(5.8:1), and its global route ended with 563 tracks of overflow where the
+eight banks' buses converged on the hub inside the band (run S14 in
+runs/slice_signoff.rst). The outline was therefore changed after the
+freeze, with the RTL unchanged. Two floorplans were taken to global route
+on the frozen RTL (runs/slice_floorplan.rst): banks reshaped to 159 by
+150 um under a 43.2 um band (candidate A), and the signed-off banks with
+the hub in a full-height column (candidate B). B routed with no overflow,
+and A with 147 tracks of it at the hub, so B was taken.
+
+The band is sized from the wires that cross it at each edge of the column.
+Each bank has 213 outputs and 9 inputs of its own, and the 68 request
+wires are shared, so 956 wires pass each edge, against about 28 usable
+horizontal tracks per um of band on M2, M4 and M6. The height is then
+fixed, and the ratio sets the length, with the column taking what the
+banks and their six channels leave. B4's west edge is rounded down to the
+0.432 um grid that keeps the bank's pins on the top's tracks::
 
   pitch  = 0.432 x floor((142.344 + 12) / 0.432) = 154.224 um
-  width  = 7 x 154.224 + 142.344 = 1,221.9 um
-  cells  = 6,059 / (1,221.9 / 3 x 0.60) = 24.79 um, so 92 rows
-  wiring = 71 x 2.19 = 155.5, so 156 rows (42.12 um)
-  band   = 42.12 um plus a 1.08 um halo over the banks = 43.2 um
-  height = 167.4 + 43.2 = 210.6 um
+  wires  = 4 x 222 + 68 = 956
+  band   = 956 / 28 = 34.1 um, so 127 rows (34.29 um) and a 1.08 um halo = 35.37 um
+  height = 167.4 + 35.37 = 202.77 um
+  B4     = 0.432 x floor((6.85 x 202.77 - 3 x 154.224 - 142.344) / 0.432) = 783.648 um
+  column = 783.648 - (3 x 154.224 + 142.344) = 178.632 um
+  length = 783.648 + 3 x 154.224 + 142.344 = 1,388.664 um
 
-The strip is therefore 1,221.9 um by 210.6 um, an aspect ratio of 5.8 to 1
-in place of the requirements' 1:7, because the hub's buses and arbiters
-need the tracks. The channels are 11.88 um wide. The outline is fixed at
-RTL freeze (below), and its ratio stands as an open item in
-signoff/pending.
+The strip is 1,388.664 by 202.77 um, a ratio of 6.85 and 281,579 um2. The
+ratio of 6.85 leaves the area 1.2% under its ceiling, and a taller band
+would take it over (at 7:1 a 35 um band needs 286,760 um2). The channels are
+11.88 um wide, and the column spans 605.016 to 783.648 um, inside the north
+edge's middle third (462.9 to 925.8 um). scripts/check_outline.tcl derives
+the outline from the bank's abstract with the floorplan's own rules and
+holds it to these figures in CI.
 
 Pins
 ~~~~
@@ -551,7 +568,7 @@ Pins                                       Side
 =========================================  =============================================
 ``mesh_req_*``, ``mesh_ack_*``,            north edge, middle third, each link
 ``mesh_inv_*``, ``mesh_gnt_*``             contiguous
-``llc_fwd_*``, ``llc_cpl_*``               south edge, in the channel between B3 and B4
+``llc_fwd_*``, ``llc_cpl_*``               south edge, under the hub's column
 ``csr_*``, clocks, resets, ``slice_id``,   west edge
 ``scan_*``, ``test_mode``
 none                                       east edge
@@ -561,17 +578,33 @@ Clocks
 ------
 
 ``core_clk`` enters on the west edge at the band. Its trunk runs along the
-band to the middle, and a binary tree along the band feeds the eight bank
-clock pins. The trunk and tree buffers stand in the band at a spacing chosen
-for the B0 clock transition of 50 ps, with double-width trunk wires. Each
-bank builds its own tree from its clock pin. The SRAMs are clocked about
-50 ps ahead of the bank's registers, because their inputs need 50 ps of hold
-at every corner and a hold buffer at each of a bank's 828 SRAM inputs would
-break the hold-buffer budget. Before the tree exists the constraints give
-the SRAM clock pins a latency of -50 ps for the same reason. The hub's own
-tree is delayed to match the banks' insertion, so that skew across the
-hierarchy stays within 100 ps. ``cfg_clk`` clocks the register port only and
-has a tree of its own.
+band to the middle of the hub's column, where the hub's registers are, and
+from there a binary tree along the band feeds the eight bank clock pins and
+another the top's register groups, each group behind a delay chain of its
+own that starts at the centre of its registers. The trunk and tree buffers
+stand in the band at a spacing chosen for the B0 clock transition of 50 ps.
+Each bank builds its own tree from its clock pin. The SRAMs are clocked
+about 50 ps ahead of the bank's registers, because their inputs need 50 ps
+of hold at every corner and a hold buffer at each of a bank's 828 SRAM
+inputs would break the hold-buffer budget. Before the tree exists the
+constraints give the SRAM clock pins a latency of -50 ps for the same
+reason. The hub's register groups are delayed to match the banks'
+insertion. ``cfg_clk`` clocks the register port only and has a tree of its
+own.
+
+Skew across the hierarchy is measured flat, at the slow and the fast
+corner, on the flip-flop clock pins of both levels, and must be at most
+100 ps. The SRAM clock pins are left out of that figure, because their
+advance is planned: each SRAM must be clocked 50 +/- 25 ps ahead of the mean
+arrival at its own bank's registers. The 48 SRAM clock pins alone spanned
+79 ps on S13, so counted with the registers the planned advance would
+leave the 100 ps out of reach. Both figures come from the same script
+(``make own-clocks``).
+
+Every bank-to-hub and hub-to-bank path runs through separate branches of
+the tree below the trunk's end, about 850 ps on each side at the slow
+corner, and 5% of on-chip variation on both costs about 85 ps of each such
+cycle (Timing budgets).
 
 Scan and clock gating
 ---------------------
@@ -614,13 +647,14 @@ counted from the mean clock arrival at the port registers, which sit in the
 band under the pins. The register port has 9 ns of its 20 ns period.
 
 The buses between the hub and a bank have a whole cycle each way. The
-hub's register drives up to 600 um of band wire repeated every 100 um. A
-timed RC chain of that wire (M6, six BUFx4f, slow corner, late derate) takes
-573 ps from the hub's clock to the bank's pin and 525 ps from the bank's pin
-into the hub's register with its setup. Inside the bank a port needs a
-buffer and at most 150 um of wire, about 170 ps in and 210 ps out with the
-clock-to-output. Each side gets its need and half of the 1141 ps that
-remain after the uncertainty:
+first budgets (below) took up to 600 um of band wire repeated every
+100 um, a timed RC chain of which (M6, six BUFx4f, slow corner, late
+derate) takes 573 ps from the hub's clock to the bank's pin and 525 ps from
+the bank's pin into the hub's register with its setup. Inside the bank a
+port needs a buffer and at most 150 um of wire, about 170 ps in and 210 ps
+out with the clock-to-output. Each side got its need and half of the
+1141 ps that remain after the uncertainty. The bank's constraints keep these
+figures, with which it was signed off:
 
 ============  =========================================  ========  ========
 Bank port     Derivation                                 Maximum   Minimum
@@ -631,6 +665,32 @@ output        525 + (1141 - 525 - 210) / 2 = 728         730 ps    0 ps
 
 The input minimum is the hub register's fast-corner clock-to-output of
 39 ps, rounded down.
+
+Derived again for the 1,388.7 um strip, the output budget does not close.
+The farthest grant pin (B0's, mirrored) stands about 590 um from the egress
+arbiters in the middle of the column, and the trial runs measured the
+band's repeated bus at 0.84 ps per um (512 ps over 610 um on B after the
+tree, runs/slice_floorplan.rst). The arbiters read each bank's valid in its
+arrival cycle, and their logic took 470 to 513 ps from the bus to the
+select register on A and B. Both ends are clocked through separate branches
+of about 850 ps below the trunk's end, whose 5% of on-chip variation takes
+about 85 ps from the cycle. With the hub register's setup of 38 ps:
+
+============  ==================================================  ========
+Bank port     Need of each side                                   Sum
+============  ==================================================  ========
+input         hub 100 + 500 + 85 = 685, bank 170                  855 ps
+output        hub 500 + 490 + 85 + 38 = 1113, bank 210            1323 ps
+============  ==================================================  ========
+
+The input fits the 1141 ps with 286 ps to share, for a maximum of about
+830 ps. The output is 182 ps over, before any margin, so no split of the
+cycle meets it. The arbiters would have to read a registered copy of each
+bank's valid and fields, registered at the column's edge, and arbitrate a
+cycle later. That change adds a cycle to every bank-to-mesh path, and the
+fixed latency from mesh request to multicast flit, 10 cycles today, would
+become 11, over the requirements' 10. The RTL stays frozen, and the
+bank-to-arbiter paths stand as a listed miss (signoff/pending).
 
 Power and IR drop
 -----------------

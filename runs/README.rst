@@ -109,6 +109,25 @@ S14    S14, global route             e7a35f1      global      -359.2     -32,389
                                                   route
 S14    S14, detailed route, GDS,     e7a35f1,     routed,     -389.9     -38,730     -185.4    --            580  same              slice_signoff.rst
        complete sign-off run         39009a4      GDS
+S15    A: banks reshaped to          work tree    placed and  -1.7       -1.7        not run   --            --   1,353.5 x 193.3   slice_floorplan.rst
+       159.0 x 150.1 um, 43.2 um     (10890a2)    repaired
+       band
+S15    A, clock tree                 work tree    clock tree  -115.6     -9,706      -15.0     --            --   same              slice_floorplan.rst
+                                     (10890a2)
+S15    A, global route               work tree    global      -273.0     -53,633     -142.5    GRT 147       --   same              slice_floorplan.rst
+                                     (10890a2)    route
+S16    B: hub in a full-height       work tree    placed and  -52.3      -648.8      not run   --            --   1,388.9 x 202.8   slice_floorplan.rst
+       column, 35.37 um band         (f1ec663)    repaired
+S16    B, clock tree                 work tree    clock tree  -210.7     -21,351     -37.9     --            --   same              slice_floorplan.rst
+                                     (f1ec663)
+S16    B, global route               work tree    global      -262.5     -45,640     -157.0    GRT 0         --   same              slice_floorplan.rst
+                                     (f1ec663)    route
+S17    B2: B with B0 to B3           work tree    placed and  -4.2       -6.7        not run   --            --   1,388.7 x 202.8   slice_floorplan.rst
+       mirrored, B4 on the grid      (7ea2626)    repaired
+S17    B2, clock tree                work tree    clock tree  -149.3     -14,002     -27.5     --            --   same              slice_floorplan.rst
+                                     (7ea2626)
+S17    B2, global route, 30          9b547b2      global      -217.0     -29,911     -132.6    GRT 0         --   same              slice_floorplan.rst
+       rounds                                     route
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 runs/signoff.csv holds the main sign-off figures of both levels, written

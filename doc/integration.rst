@@ -3,15 +3,19 @@ Integrating dir_slice
 
 dir_slice is one directory slice of the 64-core processor, delivered as a
 hardened block for ASAP7 at 850 MHz. It holds eight copies of the hardened
-bank ``dir_bank`` in a row along its south edge and the hub's logic in a
-band along its north edge, between the mesh stop to the north and the LLC
-slice to the south. Its ports, flits and registers are described in the
-interface description (Interface of dir_slice), and its design in the
-dolomite-dir specification.
+bank ``dir_bank`` in a row along its south edge, and the hub's logic in a
+column of the slice's full height between the fourth and the fifth bank.
+A band along the north edge, above the banks, carries the buses between
+the banks and the hub. The slice sits between the mesh stop to the north
+and the LLC slice to the south. Its ports, flits and registers are
+described in the interface description (Interface of dir_slice), and its
+design in the dolomite-dir specification.
 
-The bank is signed off (run B12). The top is not signed off. Its latest
-layout is run S14, whose sign-off run fails on the items under Open items
-below.
+The bank is signed off (run B12). The top is not signed off. Its current
+layout is run S18, which has the floorplan described below and has not
+been through sign-off yet. The last top layout taken through sign-off is
+S14, on the earlier floorplan, and its results are listed under Open
+items.
 
 Outline and pins
 ----------------
@@ -23,38 +27,55 @@ The bank's outline is fixed at 142.344 um by 167.4 um. The slice's outline
 follows from the bank's and from a few rules, so it moves whenever the
 floorplan is built again:
 
-* The banks stand in one row at the foot of the core in R0, ``u_bank_0``
-  in the west to ``u_bank_7`` in the east.
+* The banks stand in one row at the foot of the core (y = 0), ``u_bank_0``
+  in the west to ``u_bank_7`` in the east. ``u_bank_0`` to ``u_bank_3``
+  are mirrored (MY) and ``u_bank_4`` to ``u_bank_7`` are in R0, so that
+  every bank's request, credit and grant pins face the hub.
 * The bank pitch is the bank's width plus a channel of at most 12 um,
   rounded down to the 0.432 um grid that keeps the bank's pins on the top's
-  tracks. The slice is seven pitches and one bank wide.
-* The band above the banks holds as many rows of 0.27 um as the hub needs,
-  either for its cells (the hub's 6,059 um2 over the middle third of the
-  width at 60% density) or for its wiring (71 rows at 2.19 times their
-  capacity, so 156 rows), whichever is more, plus a halo of 1.08 um over
-  the banks. Today the wiring sets it.
-* The slice is one bank and the band tall.
+  tracks.
+* The band above the banks is sized for the wires that cross it at each
+  edge of the hub's column. Each edge is crossed by 956 wires (222 for
+  each of four banks and 68 shared request wires), and the band has about
+  28 horizontal tracks per um, so it is 127 rows of 0.27 um above a halo
+  of 1.08 um over the banks.
+* The slice is one bank and the band tall, and 6.85 times as long as it
+  is tall. The west edge of ``u_bank_4`` is rounded down to the grid, and
+  the hub's column takes the width that the banks and their six channels
+  leave.
 
-The figures below are those of the current floorplan. Take the outline for
-your own floorplan from the LEF abstract of the revision you integrate, not
-from this table.
+The derivation is given in the specification (Slice outline). The figures
+below are those of the current floorplan. Take the outline for your own
+floorplan from the LEF abstract of the revision you integrate, not from
+this table.
 
-=====================  ==============  ====
-Figure                 Value           Run
-=====================  ==============  ====
-Bank outline           142.344 x       B12
-                       167.4 um
-Bank pitch             154.224 um      S14
-Channel between banks  11.88 um        S14
-Band                   43.2 um         S14
-Slice outline          1,221.912 x     S14
-                       210.6 um
-Aspect ratio           5.8 to 1        S14
-=====================  ==============  ====
+=====================  ==================  ====
+Figure                 Value               Run
+=====================  ==================  ====
+Bank outline           142.344 x 167.4 um  B12
+Bank pitch             154.224 um          S18
+Channel between banks  11.88 um            S18
+Hub column             178.632 um, from    S18
+                       605.016 to
+                       783.648 um
+Band                   35.37 um            S18
+Slice outline          1,388.664 x         S18
+                       202.77 um
+Aspect ratio           6.85 to 1           S18
+Area                   281,579 um2         S18
+=====================  ==================  ====
 
-The specification asks for a strip of about 1:7. The band is as tall as it
-is because the hub's buses and arbiters need the tracks, and the ratio
-stands as an open item.
+The slot that chip integration keeps for the slice takes a length of 6.65
+to 7.35 times the height and at most 285,000 um2. CI's ``make
+check-outline`` derives the outline from the bank's LEF abstract with the
+floorplan's own rules (scripts/check_outline.tcl) and fails if either
+limit is missed, if a bank is off the grid, if a channel is wider than
+12 um or if the hub's column leaves the north edge's middle third.
+
+Layouts up to S14 used the outline frozen with the RTL, 1,221.912 by
+210.6 um (5.8 to 1) with the hub in a 43.2 um band. S14's global route
+overflowed by 563 tracks where the banks' buses converged on the hub, and
+the outline was changed with the RTL unchanged.
 
 Pins
 ~~~~
@@ -66,10 +87,10 @@ their valid, flit and credit pins together in that order.
 Edge               Layer  Pins
 =================  =====  ====================================================
 North              M5     ``mesh_req_*``, ``mesh_ack_*``, ``mesh_inv_*`` and
-                          ``mesh_gnt_*`` in the middle third of the edge, one
-                          group per link
-South              M5     ``llc_fwd_*`` and ``llc_cpl_*`` in the channel
-                          between ``u_bank_3`` and ``u_bank_4``
+                          ``mesh_gnt_*`` in the middle third of the edge
+                          (462.9 to 925.8 um in S18), one group per link
+South              M5     ``llc_fwd_*`` and ``llc_cpl_*`` under the hub's
+                          column, between ``u_bank_3`` and ``u_bank_4``
 West               M4     ``core_clk``, ``cfg_clk``, ``core_rst_n``,
                           ``cfg_rst_n``, ``slice_id``, ``test_mode``,
                           ``scan_en``, ``scan_in``, ``scan_out`` and
@@ -87,19 +108,26 @@ Clocks
 
 Both clocks enter on the west edge at the band. ``core_clk`` runs along
 the band in a trunk of BUFx16f buffers, one every 80 um at most, to the
-middle of the slice. From there a binary tree along the band feeds the
-eight bank clock pins, and two more trees feed the hub's registers and
-clock gates, each behind a delay chain that matches its mean insertion to
-that of the banks' registers. Each bank builds its own tree from its clock
-pin and clocks its SRAMs about 50 ps ahead of its registers (53.6 ps in
-B12). ``cfg_clk`` clocks the register port only and has a tree of its own
-near the west pins.
+middle of the hub's column, where the hub's registers are. From there a
+binary tree along the band feeds the eight bank clock pins, and another
+feeds the top's registers and clock gates in groups, each group behind a
+delay chain of its own that matches its mean insertion to that of the
+banks' registers. Each bank builds its own tree from its clock pin and
+clocks its SRAMs about 50 ps ahead of its registers (53.6 ps in B12).
+``cfg_clk`` clocks the register port only and has a tree of its own.
 
-The insertion is about one period of ``core_clk``. The port budgets below
-count from the mean clock arrival at the slice's port registers, not from
-the clock pin, so the partner's clock must be balanced to that arrival.
-The timing models of the views carry each clock's latency as a range, the
-minimum and maximum clock-tree path of the rising edge:
+After the tree of S18, with placement parasitics at the slow corner, the
+bank clock pins are reached 1,228.8 to 1,236.0 ps after ``core_clk``.
+Counting the bank's own tree as 311 ps, the banks' registers are clocked
+at a mean of 1,542.9 ps, the top's gated registers at 1,556.0 ps and its
+other registers at 1,544.2 ps. The insertion is therefore about 1.54 ns,
+more than one period of ``core_clk``. The port budgets below count from
+the mean clock arrival at the slice's port registers, not from the clock
+pin, so the partner's clock must be balanced to that arrival. The timing
+models of the views carry each clock's latency as a range, the minimum
+and maximum clock-tree path of the rising edge. They have not been
+written from S18 yet, and the slice's rows below are S14's, on the
+earlier floorplan:
 
 =============  ==========  ========================  ========================  ========================  ====
 Clock          Level       Slow                      Typical                   Fast                      Run
@@ -109,10 +137,14 @@ Clock          Level       Slow                      Typical                   F
 ``cfg_clk``    dir_slice   637.5 to 783.0 ps         452.0 to 567.2 ps         338.2 to 442.5 ps         S14
 =============  ==========  ========================  ========================  ========================  ====
 
-Timed flat across both levels, the registers and SRAMs of S14 are clocked
-1,231.3 to 1,583.6 ps after ``core_clk`` at the slow corner and 770.5 to
-992.5 ps at the fast corner. That spread of 352.3 ps is over the
-specification's 100 ps and is an open item.
+Skew across the hierarchy is measured flat, at the slow and the fast
+corner, on the flip-flop clock pins of both levels, and must be at most
+100 ps. The SRAM clock pins are left out of it, because their advance is
+planned. Each SRAM must be clocked 50 +/- 25 ps ahead of the mean arrival
+at its own bank's flip-flops. In S14's flat sessions the skew was
+336.1 ps at the slow corner and 222.0 ps at the fast corner, and the SRAMs
+were 30.2 to 42.4 ps ahead at the slow corner but only 9.8 to 14.3 ps at
+the fast corner, so the SRAM advance fails there. Both are open items.
 
 Resets
 ------
@@ -170,16 +202,26 @@ Ports                                    Function mode        Shift mode (10 ns)
 =======================================  ===================  ===================
 
 Inside the slice, each bank port has a whole cycle of band wire to or from
-a register of the hub. The bank's own share of it is 770 ps on its inputs
-(35 ps minimum) and 730 ps on its outputs (0 ps minimum), counted from the
-same mean arrival inside the bank.
+a register of the hub. The bank's constraints give the bank 770 ps of it
+on its inputs (35 ps minimum) and 730 ps on its outputs (0 ps minimum),
+counted from the same mean arrival inside the bank, and B12 was signed off
+with these figures. They were derived for the earlier floorplan. Derived
+again for the 1,388.7 um strip, the input side still fits, at about
+830 ps for the bank. The output side does not close. The farthest grant
+pin stands about 590 um from the egress arbiters in the hub's column, and
+the bank, the band and the arbitration together need 182 ps more than the
+cycle leaves after the uncertainty (Timing budgets in the specification).
+Closing it would take a registered copy of each bank's outputs at the
+column's edge and one more cycle of latency. The RTL is frozen, so the
+paths from the banks' outputs into the arbiters remain a setup miss of
+the top.
 
 Power
 -----
 
 The slice has one supply and one ground. You connect them at the M9 pins,
 straps 1.6 um wide that run the full height of the slice every 50.4 um.
-S14 has 24 VDD straps from x = 11.2 um and 25 VSS straps from x = 9.2 um.
+S18 has 28 VDD straps from x = 11.2 um and 28 VSS straps from x = 9.2 um.
 Below M9 the slice carries its own grid down to the cell rails: M8, M7,
 M6 pairs over each bank's four via rows and in the band, M5 straps in the
 band, and M1 and M2 rails. Each bank is fed through stacked vias on the
@@ -190,6 +232,9 @@ The static IR-drop limit of 3% is shared as 1% inside a bank and 2% at the
 top, because the two drops add, with 3 mW assumed for each SRAM. The top's
 drop is counted from its M9 pins and the bank's from its own M5 supply
 pins.
+
+The slice's figures below are S14's, on the earlier floorplan, since S18
+has not been through sign-off yet.
 
 =======================  ========================  ========================  =================
 Level                    Power, TT, workload       IR drop, VDD and VSS      Run
@@ -226,9 +271,11 @@ M6          the supply pairs over the banks' via rows, whose tracks the
 M8, M9      supply straps, and the slice's supply pins on M9
 ==========  ==========================================================
 
-The channels between the banks hold wires only, except the channel
-between ``u_bank_3`` and ``u_bank_4``, which holds the rows for the LLC
-link's repeaters under the south pins.
+The channels between the banks hold wires only. The hub's column holds
+rows over its full height, and the LLC link's port buffers stand there
+among the hub's cells. The column has no row along the die's south edge.
+That row is removed with its taps before the power grid is built, because
+the grid leaves a cell rail on the die's edge without vias.
 
 Scan and test
 -------------
@@ -299,16 +346,18 @@ File                                      View
 
 The list of the views written so far, with their sizes, worst slacks and
 drops, is kept in the runs (Hand-off views). Today it holds the A0 views
-of the bank from B12. The top's A0 views have not been written in this
-layout yet. The views of S14 in build/handoff/dir_slice, written earlier,
+of the bank from B12. The top's A0 views have not been written from S18
+yet. The views of S14 in build/handoff/dir_slice, written earlier,
 hold no timing or IR reports, and their SDC carries the B0 figures. No B0
 layout of either level exists yet.
 
 Open items
 ----------
 
-The bank passed sign-off on B12 (SIGNOFF PASS, 29 checks). The top's
-sign-off run on S14 ended SIGNOFF FAIL with 23 checks passed, and each
+The bank passed sign-off on B12 (SIGNOFF PASS, 29 checks). Sign-off has
+not been run on S18. Every figure in this section is therefore S14's, on
+the earlier floorplan, and will be replaced by S18's when its sign-off run
+is made. S14's run ended SIGNOFF FAIL with 23 checks passed, and each
 item below stands in the pending list with its cause. A tool row is one
 that the sign-off tool cannot judge at the top, where an own check or the
 bank's own run stands in.
@@ -335,10 +384,12 @@ LVS, wells                  4,376 wells reported without a tap, while the    too
                             own well check finds all 5,382 on a tap
 Flat timing                 setup -403.6 ps and hold -209.3 ps at the slow   miss
                             corner, hold -148.7 ps at the fast corner
-Skew across the hierarchy   352.3 ps against 100 ps                          miss
+Skew across the hierarchy   336.1 ps at the slow corner and 222.0 ps at      miss
+                            the fast corner against 100 ps, and the SRAMs
+                            9.8 to 14.3 ps ahead at the fast corner against
+                            25 to 75 ps
 Clock transition            119 clock pins over 70 ps, worst 132.7 ps        miss
 B0 ECO size                 7,421 cells, 16.42% against 5%                   miss
-Outline                     5.8 to 1 against about 1:7                       open
 ==========================  ===============================================  ====
 
 At the bank, the B0 figures are not met everywhere yet. 9 clock pins of

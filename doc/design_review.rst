@@ -204,6 +204,62 @@ or run that covers the finding and its state in this repository.
        S14 with 1.85% and 1.98%. The drops of
        the two levels add to 2.49% at most, within the 3% of the
        requirements.
+   * - 14
+     - The SRAMs are clocked about 50 ps ahead by design, and the 48 SRAM
+       clock pins alone spanned 79 ps on S13, so with the top's registers
+       spread over 83 to 94 ps after the tree, skew counted over the SRAM
+       pins could not come under about 131 ps.
+     - high
+     - Skew across the hierarchy is measured on the flip-flop clock pins of
+       both levels, and the same script holds each SRAM clock pin to its
+       planned advance, 50 +/- 25 ps ahead of its own bank's flip-flop
+       mean, with the reason in the specification (Clocks).
+     - Own skew script (``make own-clocks``) on the routed top at SS and FF,
+       reporting both figures, seen to fail on written session logs (one
+       SRAM 10 ps ahead, and a 150 ps spread). State: open. On the routed S18 the skew on the
+       flip-flop clock pins is 326.3 ps at SS and 214.4 ps at FF (S14,
+       measured the same way: 336.1 and 222.0 ps), the egress entries'
+       gated registers latest. The SRAMs are 30.2 to 42.4 ps ahead of their
+       bank's flip-flop mean at SS, inside 25 to 75 ps, but only 9.8 to
+       14.3 ps at FF, because the bank's tree (B12) builds the advance from
+       buffer delay, which shrinks at the fast corner.
+   * - 15
+     - Both new outlines put the farthest bank pin 62 to 90 um further from
+       the egress arbiters, which read a bank's valid in its arrival cycle,
+       on a path already at -164 ps after the tree on S13, with no cycle to
+       spare in the 10-cycle latency.
+     - high
+     - The bank port budgets are derived again for the chosen length with
+       the arbiters' logic and the clock's on-chip variation in the cycle,
+       the western banks are mirrored so that their request and grant pins
+       face the hub, and the floorplan is chosen on this path's slack at
+       global route.
+     - The worst bank-to-egress and hub-to-bank paths at global route of
+       both candidates, and at sign-off. State: open. At global route the worst paths of
+       both candidates run between B7 or B0 and the hub: A -273.0 ps
+       (u_bank_7/gnt_valid to the grant select) and -231.2 ps into
+       u_bank_7, B -262.5 ps, and B with the western banks mirrored
+       -217.0 ps, the one taken (runs/slice_floorplan.rst). Its routed
+       layout S18 signs off at -251.2 ps, from u_ingress to u_bank_0's
+       request pins. Derived again, the bank output budget is 182 ps over
+       the cycle; a registered valid at the column's edge would close it at
+       a latency of 11 cycles, over the requirements' 10, so the RTL stays
+       frozen and the paths stay in signoff/pending. The valid wires got
+       neither wider wires nor their own layers.
+   * - 16
+     - About 956 wires leave each side of the hub's column. At 28 usable
+       tracks per um a 25 um band gives 700 tracks, and at 35 um a 7:1
+       strip takes 286,760 um2, over the 285,000 um2 ceiling.
+     - medium
+     - The band is sized from the edge count first, to 35.37 um, and the
+       ratio then taken from the area ceiling, 6.85 (Slice outline).
+     - The global route of candidate B with its overflow by layer and region
+       at the column's edges. State: passes. B and B2 end their global
+       route with no overflow on any layer (runs/slice_floorplan.rst), B2
+       after 11 extra rounds that cleared 20 tracks at three gcells at the
+       column's north-east corner. CI holds the outline with
+       ``make check-outline`` (ratio 6.85, 281,579 um2, band 960 tracks for
+       956 wires), which fails on a bank 22.6 um taller.
 
 Cases from a second reading of the plan
 ---------------------------------------

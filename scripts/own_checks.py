@@ -421,6 +421,14 @@ def command_area(options):
                 raise Broken(f'{len(channels)} channel records, not 7')
             for channel in channels:
                 width = number(channel, 'width_um')
+                # The gap between B3 and B4 holds the hub's column, a placement
+                # region of the top and not a channel
+                if (channel['west'], channel['east']) == (options.column_west, options.column_east):
+                    say(check, f'hub column {channel["west"]} to {channel["east"]} {width:.3f} um')
+                    if width <= options.channel_max:
+                        misses.append(f'hub column {channel["west"]} to {channel["east"]} {width:.3f} um, '
+                                      f'no wider than a channel')
+                    continue
                 say(check, f'channel {channel["west"]} to {channel["east"]} {width:.3f} um '
                            f'(rows offset {channel["offset_y_um"]} um)')
                 if width > options.channel_max or width < 0:
@@ -474,6 +482,8 @@ def main():
     area.add_argument('--utilization-max', type=float, default=54)
     area.add_argument('--utilization-window', type=float, nargs=2, default=[50, 54])
     area.add_argument('--channel-max', type=float, default=12)
+    area.add_argument('--column-west', default='u_bank_3')
+    area.add_argument('--column-east', default='u_bank_4')
     area.add_argument('--slvt-max', type=float, default=28)
     area.add_argument('--hold-max', type=float, default=10)
     area.add_argument('--hold-masters', default='HB*')

@@ -22,6 +22,7 @@ help:
 -include flow/slice.mk
 -include flow/scan.mk
 -include flow/own_checks.mk
+-include flow/eco.mk
 
 # Sign-off runs of the function group, each level in its own folder
 SIGNOFF_JOBS ?= 12
@@ -48,8 +49,9 @@ bank-all:
 	$(MAKE) --no-print-directory bank-final
 
 # Both levels from a clean checkout to GDS, then sign-off and the own
-# checks of both. It takes hours and runs outside CI. Every check runs to
-# its verdict, and the target fails if any of them failed.
+# checks of both, then the B0 ECO of both and its sign-off. It takes hours
+# and runs outside CI. Every check runs to its verdict, and the target fails
+# if any of them failed.
 signoff:
 	$(MAKE) --no-print-directory bank-all
 	$(MAKE) --no-print-directory bank-abstract
@@ -62,6 +64,10 @@ signoff:
 	$(MAKE) --no-print-directory scan-flush-slice SCAN_SLICE_NETLIST=$(BUILD)/dir_slice/final.odb SCAN_BANK_NETLIST=$(BUILD)/dir_bank/final.odb || status=1; \
 	$(MAKE) --no-print-directory stepping-bank || status=1; \
 	$(MAKE) --no-print-directory stepping-slice || status=1; \
+	$(MAKE) --no-print-directory eco-bank || status=1; \
+	$(MAKE) --no-print-directory eco-slice || status=1; \
+	signoff run signoff/dir_bank_b0.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dir_bank_b0 || status=1; \
+	signoff run signoff/dir_slice_b0.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dir_slice_b0 || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a sign-off run or an own check failed"; exit 1; fi
 
 # What CI runs, in two lanes side by side: the benches, and the flow through

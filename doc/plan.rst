@@ -718,7 +718,10 @@ slice, and 28 of 30 mutants and 20 of 20 control mutants are caught at
 each level.
 
 The outlines are fixed with it: the bank at 142.344 by 167.4 um and the
-slice at 1,221.9 by 210.6 um with its 43.2 um band (Slice outline). From
+slice at 1,221.9 by 210.6 um with its 43.2 um band. The slice's outline
+was changed after the freeze, with the RTL unchanged, to the hub column's
+1,388.664 by 202.77 um, because chip integration needs a strip of about
+1:7 and the old band did not route (Slice outline). From
 here on an RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit.
 

@@ -128,6 +128,13 @@ S17    B2, clock tree                work tree    clock tree  -149.3     -14,002
                                      (7ea2626)
 S17    B2, global route, 30          9b547b2      global      -217.0     -29,911     -132.6    GRT 0         --   same              slice_floorplan.rst
        rounds                                     route
+S18    B2 without the column's       6af7cb9      placed and  -27.0      -41.7       not run   --            --   1,388.7 x 202.8   slice_signoff.rst
+       south-edge row                             repaired
+S18    S18, clock tree               6af7cb9      clock tree  -148.1     -12,553     -4.8      --            --   same              slice_signoff.rst
+S18    S18, global route             6af7cb9      global      -222.6     -30,717     -95.9     GRT 0         --   same              slice_signoff.rst
+                                                  route
+S18    S18, detailed route, GDS,     6af7cb9,     routed,     -251.2     -36,471     -139.7    --            644  same              slice_signoff.rst
+       sign-off                      f766bda      GDS
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 runs/signoff.csv holds the main sign-off figures of both levels, written

@@ -328,3 +328,94 @@ S14's shift-mode setup passes with shift.sdc holding the resets released;
 the five unconstrained endpoints left in shift mode are the
 ``slice_number`` registers behind the strap. The skew and the clock transition improve with the clones but miss
 their targets.
+
+S18: the hub-column floorplan routed
+------------------------------------
+
+S18 is floorplan B2 (runs/slice_floorplan.rst) with the hub column's row on
+the die's south edge removed: S17's grid had dropped the vias of that
+row's VSS rail there (``PDN-0195 Removing 7 via(s) between M2 and M5 at
+(618.3000 um, 0.0010 um) for VSS``), which left two tie cells and a buffer on
+a rail that joined no strap. S17's repair on the routed estimate was
+stopped after 35 minutes, when repair_design had repaired 42,000 of 51,000
+nets, and S18 runs with ``SLICE_GRT_REPAIR = 0``. ``make slice-place``,
+``slice-cts``, ``slice-groute``, ``slice-droute`` and ``slice-final`` ran on
+six pinned threads (twelve for the detailed route) at commit 6af7cb9:
+
+===========================  ================  ================
+Figure                       S14               S18
+===========================  ================  ================
+Placed WNS / TNS (ps)        -62.3 / -87.4     -27.0 / -41.7
+Tree WNS / TNS (ps)          -95.0 / -2,396    -148.1 / -12,553
+Tree hold (ps)               -1.1              -4.8
+Global route overflow        563               0
+Global route WNS / TNS (ps)  -359.2 / -32,389  -222.6 / -30,717
+Global route hold (ps)       -163.1            -95.9
+Detailed route violations    0 (45.7 min)      0 (48.6 min)
+Final report WNS / TNS (ps)  -389.9 / -38,730  -251.2 / -36,471
+===========================  ================  ================
+
+The detailed route passed the new gate (``route-gate: PASS, no overflow in
+the global route``) and ended with 22,007 violations after its first
+iteration and none after its eleventh.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/dir_slice.toml -j 8 --record`` ran first in a work
+tree without the bank's own sign-off run (51 minutes). Its figures for the
+layout stand, but its power (10.1 mW, the banks left out), IR drop and
+levels did not, and it was not recorded in runs/signoff.csv, which keeps
+S14's figures. In the project's build, beside the bank's run, the checks
+that read the bank's run and those with rewritten pending rows were run
+again with ``--only power,ir,levels,slack,clocks,electrical,lvs,goals``.
+DRC was not run again; its rows come from the first run. ``goals``
+failed in the second run only because its figures come from the bench,
+which that run left out; the first run passed it. The two runs ended::
+
+  SIGNOFF FAIL dir_slice (not signed off): 23 passed; failed: slack, clocks,
+  electrical, levels; open: drc, lvs
+  SIGNOFF FAIL dir_slice (not signed off): 4 passed; failed: goals; open:
+  lvs, slack, electrical
+
+====================  ========================================================
+Check                 S18
+====================  ========================================================
+slack                 setup -251.2 ps at SS (397 of 17,374 endpoints), from
+                      u_ingress/bank_req_core[0] to u_bank_0/req_core[0];
+                      hold -139.7 ps at SS, -109.7 ps at FF (1,369
+                      endpoints), u_bank_4/gnt_addr into the egress grant
+                      entries; shift-mode output hold -37.4 ps at
+                      scan_out[1] from the mirrored B0
+electrical            564 pins over 120 ps at SS (S14: 1,544), worst 628 ps
+                      at u_reset/_21_/A; capacitance passes (S14: 11)
+clocks                passes, clock-pin slew at TT included (S14: 87.3 ps)
+drc                   102 M4.S.2 and 542 M4.W.3 markers, all inside the
+                      banks on the SRAM stripe ends at 44.4 and 114.6 um
+lvs                   passes but for ``wells`` (tool row)
+routing, ir, power    pass; IR drop 1.76% at worst against 2%, power 298.2 mW (S14:
+                      1.98%, 298.1 mW)
+levels                passes beside the bank's run (B12)
+====================  ========================================================
+
+Own checks and reports
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make own-checks`` (26 minutes, two flat sessions at a time): flat setup
+-271.8 ps at SS, hold -158.7 ps at SS and -120.0 ps at FF, no
+unconstrained endpoint (21 in function mode and 5 in shift timed by
+set_max_delay alone, each named). Skew on the flip-flop clock pins of
+both levels 326.3 ps at SS (1,402.3 to 1,728.6 ps) and 214.4 ps at FF; the
+SRAMs 30.2 to 42.4 ps ahead of their bank's flip-flops at SS and 9.8 to
+14.3 ps at FF. 57 clock-tree pins over 70 ps at SS, worst 96.9 ps at
+u_csr/u_reject_gate/u_icg/CLK, and 171 over 50 ps. Hold buffers 1.63% of
+the standard-cell area, no SLVT, and all 5,368 n-wells of the GDS on a tap.
+The area check first failed the hub column as a channel of 178.632 um; it
+now reports the column apart. ``make scan-flush-slice`` on the routed
+netlists: 17 chains, 31,812 scan flip-flops, no mismatch.
+``make stepping-slice``: 8,240 pins over 80 ps, 123 clock pins over 50 ps
+and 1,639 hold endpoints at FF, so a B0 ECO would change 6,212 cells,
+12.77% of 48,650 (S14: 16.42%).
+
+Not done on S18: repair on the routed estimate, the B0 ECO, the hand-off
+views, and a second DRC run with the rewritten rows.

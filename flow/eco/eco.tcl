@@ -1,0 +1,343 @@
+# B0 ECO of a routed level
+
+set eco_dir [file dirname [info script]]
+source $::env(SCRIPTS_DIR)/util.tcl
+source [file join $eco_dir transitions.tcl]
+source [file join $eco_dir .. .. scripts eco_changes.tcl]
+
+proc record {text} {
+  puts "eco: $text"
+  flush stdout
+}
+
+proc setting {name} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    error "eco: the setting $name is missing"
+  }
+  return [string trim $::env($name)]
+}
+
+# Find the inputs
+# The rounds start from ECO_INPUT_ODB, which is the routed A0 database or
+# a round's checkpoint, and changes are always counted from ECO_START_ODB.
+set start_odb [setting ECO_START_ODB]
+set input_odb [setting ECO_INPUT_ODB]
+set spef [setting ECO_INPUT_SPEF]
+set sdc [setting ECO_SDC]
+set changes [setting ECO_CHANGES]
+foreach file [list $start_odb $input_odb $spef $sdc $changes] {
+  if {![file readable $file]} {
+    error "eco: cannot read $file"
+  }
+}
+set budget [setting ECO_BUDGET]
+set rounds [setting ECO_ROUNDS]
+set start [clock seconds]
+proc elapsed {} {
+  return "[expr {[clock seconds] - $::start}] s"
+}
+record "A0 database $start_odb"
+record "database $input_odb"
+record "parasitics $spef"
+record "constraints $sdc"
+
+# Read both corners and the routed A0 database
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $input_odb
+set block [ord::get_db_block]
+set a0_list $::env(RESULTS_DIR)/eco_cells_a0.tsv
+if {[file normalize $start_odb] eq [file normalize $input_odb]} {
+  write_cell_list $block $a0_list
+} else {
+  exec env ECO_CHANGES_ODB=$start_odb ECO_CHANGES_LIST=$a0_list openroad -exit -no_init -no_splash -threads 1 \
+    [file join $eco_dir .. .. scripts eco_changes.tcl] 2>@1
+}
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Keep the extracted parasitics of every net the ECO leaves alone
+# Estimating first makes repair estimate the nets it changes from their
+# placement, while the SPEF read over the estimate stays on the others.
+proc read_parasitics {file} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $file
+  }
+}
+
+# Read the B0 constraints on the built tree
+# The port budgets follow the mean clock arrival, so they are read after
+# the parasitics and again after every change of the tree.
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::sdc
+  set_propagated_clock [all_clocks]
+  foreach name {data_transition clock_transition hold_uncertainty} {
+    if {![info exists ::$name]} {
+      error "eco: $::sdc sets no $name"
+    }
+  }
+}
+
+# Time both corners against the B0 targets
+proc figures {label} {
+  set result [dict create]
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    dict set result $corner setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    dict set result $corner hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    record [format "%s: %s setup WNS %.1f ps, worst hold %.1f ps" $label $corner \
+      [dict get $result $corner setup] [dict get $result $corner hold]]
+  }
+  set over [transitions_over $::data_transition $::clock_transition]
+  foreach kind {data clock} {
+    dict set result $kind [llength [dict get $over $kind]]
+    dict set result ${kind}_worst [dict get $over ${kind}_worst]
+    record [format "%s: %d %s pins over %s ps, worst %.1f ps" $label [dict get $result $kind] $kind \
+      [set ::${kind}_transition] [dict get $over ${kind}_worst]]
+  }
+  set missed {}
+  foreach corner $::env(CORNERS) {
+    if {[dict get $result $corner hold] < 0} {
+      lappend missed "$corner hold"
+    }
+  }
+  if {[dict get $result slow setup] < 0} {
+    lappend missed "slow setup"
+  }
+  foreach kind {data clock} {
+    if {[dict get $result $kind] > 0} {
+      lappend missed "$kind transition"
+    }
+  }
+  dict set result missed $missed
+  lappend ::summary [format "%-18s setup %6.1f ps, hold %5.1f ps at slow and %5.1f ps at fast, %d data pins over (worst %.1f ps), %d clock pins over (worst %.1f ps)" \
+    $label [dict get $result slow setup] [dict get $result slow hold] [dict get $result fast hold] \
+    [dict get $result data] [dict get $result data_worst] [dict get $result clock] [dict get $result clock_worst]]
+  return $result
+}
+
+# Count the changes against the A0 database, and stop the stage unrouted
+# once they are over the budget
+proc check_budget {label} {
+  set list $::env(RESULTS_DIR)/eco_cells_$label.tsv
+  write_cell_list [ord::get_db_block] $list
+  if {[catch {exec python3 $::changes $::a0_list $list --budget $::budget \
+      --report $::env(REPORTS_DIR)/eco_changes_$label.rpt 2>@1} output]} {
+    puts $output
+    error "eco: the change budget of $::budget% is broken after $label, before detailed routing, so the stage stops unrouted"
+  }
+  puts $output
+}
+
+set summary {}
+set current_spef $spef
+read_parasitics $current_spef
+read_constraints
+record "B0 figures: data transition $::data_transition ps, clock transition $::clock_transition ps, hold uncertainty $::hold_uncertainty ps"
+set result [figures "start"]
+
+# Take the fill out for the rounds
+remove_fillers
+
+set slew_margin [setting ECO_SLEW_MARGIN]
+set clock_margin [setting ECO_CLOCK_MARGIN]
+set route_args [list -droute_end_iter [setting ECO_ROUTE_END_ITERATION] -verbose 1]
+define_process_corner -ext_model_index 0 X
+for {set round 1} {$round <= $rounds && [llength [dict get $result missed]] > 0} {incr round} {
+  record "round $round: to repair [join [dict get $result missed] {, }] ([elapsed])"
+
+  # Note every instance's master, place and nets
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+      [lmap term [$inst getITerms] {expr {[$term getNet] eq "NULL" ? "" : [[$term getNet] getName]}}]]
+  }
+  global_route -start_incremental
+
+  # Repair the clock above the leaves
+  set clock_target [expr {$::clock_transition - $clock_margin}]
+  lassign [repair_clock_transitions $::data_transition $clock_target $::env(ECO_CLOCK_PORT_BUFFER) 3] clock_changes left rewired
+  record "round $round: $clock_changes clock changes, [llength $left] clock pins over $clock_target ps left at leaves"
+  foreach entry $left {
+    record "round $round: clock pin [lindex $entry 0] [format %.1f [lindex $entry 1]] ps at a leaf"
+  }
+
+  # Upsize the drivers of slow data pins before repair buffers them
+  set data_target [expr {$::data_transition * (1 - $slew_margin / 100.0)}]
+  set upsized [upsize_drivers $data_target $::clock_transition 3]
+  record "round $round: $upsized drivers upsized ([elapsed])"
+  check_budget round${round}_upsized
+
+  # Read the parasitics again, estimate the rewired clock nets and read the
+  # budgets of the new tree
+  # A cell resized outside repair leaves the estimator's record behind
+  # (EST-0104 in repair_design), and reading them again sets it right.
+  read_parasitics $current_spef
+  foreach name $rewired {
+    est::estimate_parasitic_net [sta::find_net $name]
+  }
+  sta::delays_invalid
+  read_constraints
+
+  # Repair with the tree and the scan shift paths in view
+  # Clock cells stay out of repair, which the clock step above has done.
+  # The port nets, which the A0 flow kept from repair, are free for the
+  # transition repair, and buffer removal stays off so that no port loses
+  # its buffer.
+  source [file join $eco_dir .. common cts_scan_enable.tcl]
+  set clock_cells {}
+  foreach inst [$block getInsts] {
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [sta::is_clock [sta::find_pin [$inst getName]/[[$term getMTerm] getName]]]} {
+        $inst setDoNotTouch 1
+        lappend clock_cells $inst
+        break
+      }
+    }
+  }
+  set port_nets {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend port_nets $net
+    }
+  }
+  repair_design -slew_margin $slew_margin -verbose
+  check_budget round${round}_design
+  repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN] -sequence sizeup,swap,buffer -skip_buffer_removal -verbose
+  check_budget round${round}_setup
+  repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN] -verbose
+  foreach inst $clock_cells {
+    $inst setDoNotTouch 0
+  }
+  foreach net $port_nets {
+    if {[$block findNet [$net getName]] eq $net} {
+      $net setDoNotTouch 1
+    }
+  }
+
+  # Find the changed cells and the nets whose pins changed
+  set changed {}
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [lmap term [$inst getITerms] {expr {[$term getNet] eq "NULL" ? "" : [[$term getNet] getName]}}]
+    if {![dict exists $before $name]} {
+      lappend changed $inst
+    } else {
+      lassign [dict get $before $name] master location orient old_nets
+      if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        lappend changed $inst
+      } elseif {$now ne $old_nets} {
+        foreach net [concat $old_nets $now] {
+          dict set nets $net 1
+        }
+      }
+    }
+  }
+
+  # Legalize the changed cells only
+  # The others are locked around detailed placement, so that only new and
+  # resized cells move, and get their own status back after it.
+  set locked {}
+  set changed_names [dict create]
+  foreach inst $changed {
+    dict set changed_names [$inst getName] 1
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set violations [check_placement -verbose]
+  if {$violations ne "" && $violations != 0} {
+    error "eco: $violations placement violations after the repair of round $round"
+  }
+  global_connect
+  record "round $round: [llength $changed] cells added, resized or moved, [dict size $nets] more nets rewired ([elapsed])"
+
+  # Count the changes against the A0 database before routing
+  check_budget round${round}_placed
+
+  # Reroute the nets of changed cells and the rewired nets
+  foreach inst $changed {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  set destroyed 0
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  record "round $round: wires of $destroyed of [dict size $nets] touched nets destroyed"
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_round$round.rpt
+  set drc_report $::env(REPORTS_DIR)/eco_route_drc_round$round.rpt
+  detailed_route -output_drc $drc_report {*}$route_args
+  set drc 0
+  if {[file exists $drc_report]} {
+    set drc [llength [regexp -all -inline -line {^violation type} [read [set handle [open $drc_report]]]]]
+    close $handle
+  }
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_round$round.log]
+  record "round $round: routed with $drc violations and $antennas antenna violations ([elapsed])"
+  if {$drc > 0} {
+    write_db $::env(RESULTS_DIR)/eco_round${round}_unrouted.odb
+    error "eco: detailed routing of round $round left $drc violations ($drc_report)"
+  }
+
+  # Extract the routed level and time it
+  write_db $::env(RESULTS_DIR)/eco_round$round.odb
+  set current_spef $::env(RESULTS_DIR)/eco_round$round.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $current_spef
+  read_parasitics $current_spef
+  read_constraints
+  set result [figures "round $round routed"]
+}
+
+# Fill the rows and write the B0 database
+# The constraints are written with scan_en free and its own paths false,
+# as the A0 flow's are.
+filler_placement $::env(FILL_CELLS)
+global_connect
+read_constraints
+source [file join $eco_dir .. common cts_scan_enable.tcl]
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Report the rounds
+set report [open $::env(REPORTS_DIR)/eco.rpt w]
+puts $report "B0 ECO of $::env(DESIGN_NAME) from $input_odb ([elapsed])"
+puts $report [join $summary \n]
+if {[llength [dict get $result missed]] > 0} {
+  puts $report "targets missed: [join [dict get $result missed] {, }]"
+} else {
+  puts $report "targets met"
+}
+close $report
+record "wrote $::env(RESULTS_DIR)/6_1_fill.odb and 6_1_fill.sdc ([elapsed])"
+if {[llength [dict get $result missed]] > 0} {
+  record "targets missed after [expr {$round - 1}] rounds: [join [dict get $result missed] {, }]"
+} else {
+  record "targets met"
+}

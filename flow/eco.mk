@@ -15,7 +15,7 @@ B0_SLICE_SPEF ?= $(ROOT)/build/dir_slice/results/asap7/dir_slice/base/6_final.sp
 # eco_roundN.spef in the B0 results, in place of the A0 database
 B0_BANK_INPUT ?= $(B0_BANK_ODB)
 B0_SLICE_INPUT ?= $(B0_SLICE_ODB)
-B0_BANK_TIMEOUT ?= 150m
+B0_BANK_TIMEOUT ?= 240m
 B0_SLICE_TIMEOUT ?= 240m
 
 # Repair settings
@@ -23,8 +23,9 @@ B0_SLICE_TIMEOUT ?= 240m
 # the bank's longest clock net at 81.7 ps against 92.8 ps extracted, so it
 # aims below the B0 limits: 10% under the data limit and 2 ps under the
 # clock limit. Each round ends extracted, and the next starts from there.
-# With 5% the bank's first round left two pins at 80.9 ps and took a second
-# round, 36 minutes of detailed routing on three threads.
+# With 5% the bank's first round left two data pins at 80.9 ps. With 10%
+# it left none but missed setup by 0.9 ps, and the next two rounds took
+# about 35 minutes of detailed routing each on three threads.
 B0_BUDGET ?= $(STEPPING_BUDGET)
 B0_ROUNDS ?= 3
 B0_SETUP_MARGIN ?= 10

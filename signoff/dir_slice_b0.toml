@@ -186,7 +186,10 @@ clock_slew_ps = 50
 # The ECO starts from the routed A0 top and keeps its outline, pins, ports,
 # logic, the banks' places and the other cells' places. Its own clock
 # buffers (eco_clock_*: port buffers and repeaters) stand above the
-# leaves; no register's or bank's leaf changes.
+# leaves; no register's or bank's leaf changes. No B0 top has been routed
+# yet, so the tree buffers that its ECO resizes, the tree cells that its
+# repeaters feed and the resized cells that detailed placement moves are
+# not listed here.
 [frozen]
 start = "build/dir_slice/results/asap7/dir_slice/base/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

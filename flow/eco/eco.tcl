@@ -127,12 +127,16 @@ proc figures {label} {
 proc check_budget {label} {
   set list $::env(RESULTS_DIR)/eco_cells_$label.tsv
   write_cell_list [ord::get_db_block] $list
-  if {[catch {exec python3 $::changes $::a0_list $list --budget $::budget \
-      --report $::env(REPORTS_DIR)/eco_changes_$label.rpt 2>@1} output]} {
-    puts $output
+  set failed [catch {exec python3 $::changes $::a0_list $list --budget $::budget \
+    --report $::env(REPORTS_DIR)/eco_changes_$label.rpt 2>@1} output options]
+  puts $output
+  if {!$failed} {
+    return
+  }
+  if {[lrange [dict get $options -errorcode] 0 0] eq "CHILDSTATUS" && [lindex [dict get $options -errorcode] 2] == 1} {
     error "eco: the change budget of $::budget% is broken after $label, before detailed routing, so the stage stops unrouted"
   }
-  puts $output
+  error "eco: the change count after $label did not run"
 }
 
 set summary {}
@@ -142,15 +146,13 @@ read_constraints
 record "B0 figures: data transition $::data_transition ps, clock transition $::clock_transition ps, hold uncertainty $::hold_uncertainty ps"
 set result [figures "start"]
 
-# Take the fill out for the rounds
-remove_fillers
-
 set slew_margin [setting ECO_SLEW_MARGIN]
 set clock_margin [setting ECO_CLOCK_MARGIN]
 set route_args [list -droute_end_iter [setting ECO_ROUTE_END_ITERATION] -verbose 1]
 define_process_corner -ext_model_index 0 X
 for {set round 1} {$round <= $rounds && [llength [dict get $result missed]] > 0} {incr round} {
   record "round $round: to repair [join [dict get $result missed] {, }] ([elapsed])"
+  remove_fillers
 
   # Note every instance's master, place and nets
   set before [dict create]
@@ -186,19 +188,32 @@ for {set round 1} {$round <= $rounds && [llength [dict get $result missed]] > 0}
   read_constraints
 
   # Repair with the tree and the scan shift paths in view
-  # Clock cells stay out of repair, which the clock step above has done.
+  # The tree's buffers and inverters stay out of repair, which the clock
+  # step above has done. Clock gates stay free, because repair_design stops
+  # (RSZ-3006) where it must buffer a net into a dont_touch gate's enable.
   # The port nets, which the A0 flow kept from repair, are free for the
   # transition repair, and buffer removal stays off so that no port loses
   # its buffer.
   source [file join $eco_dir .. common cts_scan_enable.tcl]
   set clock_cells {}
   foreach inst [$block getInsts] {
+    set clock_in 0
+    set clock_out 0
+    set data_in 0
     foreach term [$inst getITerms] {
-      if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [sta::is_clock [sta::find_pin [$inst getName]/[[$term getMTerm] getName]]]} {
-        $inst setDoNotTouch 1
-        lappend clock_cells $inst
-        break
+      if {[$term getNet] eq "NULL" || [[$term getNet] getSigType] in {POWER GROUND}} continue
+      set clock [sta::is_clock [sta::find_pin [$inst getName]/[[$term getMTerm] getName]]]
+      if {[$term isOutputSignal]} {
+        incr clock_out $clock
+      } elseif {$clock} {
+        incr clock_in
+      } else {
+        incr data_in
       }
+    }
+    if {$clock_out > 0 && $clock_in > 0 && $data_in == 0} {
+      $inst setDoNotTouch 1
+      lappend clock_cells $inst
     }
   }
   set port_nets {}
@@ -305,8 +320,16 @@ for {set round 1} {$round <= $rounds && [llength [dict get $result missed]] > 0}
     error "eco: detailed routing of round $round left $drc violations ($drc_report)"
   }
 
+  # Fill the rows and keep the round's database
+  # Extraction rewrites the wires without the router's patches (the bank's
+  # M2 then failed sign-off's min-area rule 15,264 times), so the database
+  # is written ahead of it, and the last round's copy is the result.
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  set routed_odb $::env(RESULTS_DIR)/eco_round$round.odb
+  write_db $routed_odb
+
   # Extract the routed level and time it
-  write_db $::env(RESULTS_DIR)/eco_round$round.odb
   set current_spef $::env(RESULTS_DIR)/eco_round$round.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $current_spef
@@ -315,14 +338,19 @@ for {set round 1} {$round <= $rounds && [llength [dict get $result missed]] > 0}
   set result [figures "round $round routed"]
 }
 
-# Fill the rows and write the B0 database
+# Write the B0 database and its constraints
 # The constraints are written with scan_en free and its own paths false,
 # as the A0 flow's are.
-filler_placement $::env(FILL_CELLS)
-global_connect
+if {[info exists routed_odb]} {
+  file copy -force $routed_odb $::env(RESULTS_DIR)/6_1_fill.odb
+} else {
+  remove_fillers
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}
 read_constraints
 source [file join $eco_dir .. common cts_scan_enable.tcl]
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Report the rounds

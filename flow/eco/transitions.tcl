@@ -132,14 +132,16 @@ proc add_clock_buffer {master name x y input} {
 }
 
 # Repair the clock transitions above the leaves
-# A port that drives the tree gets a buffer at its pin. A driver above the
-# leaves takes its next larger drive, and one at the largest gets
-# repeaters of its own size halfway along the wires to the loads over the
-# limit. A repeater adds its delay but takes about three quarters of the
-# wire's. A clone beside those loads was tried and lengthened the parent's
-# wire instead. A leaf never changes, so its pins are returned as left
-# over. Nets with new loads are estimated from placement, and a resized
-# driver's net keeps its extracted wire.
+# A port that drives the tree gets a buffer at its pin. A buffer or an
+# inverter above the leaves takes its next larger drive. A clock gate, or a
+# driver at the largest drive, gets repeaters halfway along the wires to
+# the loads over the limit: a buffer at its own size, the port buffer
+# after an inverter or a gate, so that no load changes polarity. A
+# repeater adds its delay but takes about three quarters of the wire's. A
+# clone beside those loads was tried and lengthened the parent's wire
+# instead. A leaf never changes, so its pins are returned as left over.
+# Nets with new loads are estimated from placement, and a resized driver's
+# net keeps its extracted wire.
 proc repair_clock_transitions {data_limit clock_limit port_buffer rounds} {
   set block [ord::get_db_block]
   set port_master [[ord::get_db] findMaster $port_buffer]
@@ -198,7 +200,7 @@ proc repair_clock_transitions {data_limit clock_limit port_buffer rounds} {
         continue
       }
       set master [$inst getMaster]
-      set larger [larger_size $master]
+      set larger [expr {[regexp {^(BUF|INV|CKINV)} [$master getName]] ? [larger_size $master] : ""}]
       if {$larger ne ""} {
         set name [$inst getName]
         replace_cell [get_cells $name] [lindex [get_lib_cells */[$larger getName]] 0]
@@ -231,6 +233,7 @@ proc repair_clock_transitions {data_limit clock_limit port_buffer rounds} {
           lappend groups [list [list $x $y $term]]
         }
       }
+      set repeater_master [expr {[string match BUF* [$master getName]] ? $master : $port_master}]
       set repeated 0
       foreach group $groups {
         set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
@@ -243,7 +246,7 @@ proc repair_clock_transitions {data_limit clock_limit port_buffer rounds} {
         foreach load $group {
           [lindex $load 2] disconnect
         }
-        set output [add_clock_buffer $master $repeater_name [expr {($origin_x + $x) / 2}] [expr {($origin_y + $y) / 2}] $net]
+        set output [add_clock_buffer $repeater_master $repeater_name [expr {($origin_x + $x) / 2}] [expr {($origin_y + $y) / 2}] $net]
         foreach load $group {
           [lindex $load 2] connect $output
         }

@@ -35,11 +35,12 @@ budgets in doc/plan.rst), hold into the egress entries, slew, one scan
 output's hold in shift mode, skew across the hierarchy, the SRAMs' clock
 advance at the fast corner, and the `wells` tool row. The B0 ECO
 (`make eco-bank eco-slice`), its constraints and its sign-off
-configurations are written for both levels. On B12 it was still in its
-second round, within its budget, when this was written, so no B0 database
-has been signed off; on the top it has not run, and S18's stepping report
-puts it at 12.77% of the cells, over its 5%. Release 1.0 has not been
-made.
+configurations are written for both levels. On B12 it meets every B0
+target with 424 changed cells (1.36%), but its B0 sign-off has not yet
+ended SIGNOFF PASS: the B0 database came from a run resumed twice after
+the machine ran out of memory, and the final code has not been through a
+routed round. On S18 the stage stops unrouted over its budget, at 14.41%
+of the cells. Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -52,13 +53,13 @@ their commits.
 | --- | --- | --- | --- | --- | --- |
 | Throughput, spread traffic | at least 990 requests per 1000 cycles | 1000 | unchanged logic | bench `workload` | 7b2699e |
 | Invalidation latency, no contention | at most 10 cycles | 10 (9 with no write due) | unchanged logic | bench `latency` | 7b2699e |
-| Bank size | measured at synthesis | 24,572 cells (22 entries), 31,257 routed | not finished | B12 | 23235f9 |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | not run | B12 | 23235f9 |
-| Bank slack | no negative slack | setup +22.7 ps at SS, hold +5.4 ps at FF | not run | B12 | 23235f9 |
-| Bank slew | 120 ps (A0), 80 ps (B0) | none over, worst 99.1 ps at SS | not run | B12 | 23235f9 |
-| Bank clock transition | 70 ps (A0), 50 ps (B0) | 9 pins over 50 ps, worst 92.8 ps at SS | not run | B12 | 23235f9 |
-| Bank B0 ECO size | at most 5% of cells | -- | 424 cells (1.36%) in its second of three rounds, which had not finished when this was written | B12 | work tree of f766bda |
-| Bank DRC, LVS, IR drop | clean, clean, at most 1% | clean, clean, VDD 0.502%, VSS 0.490% | not run | B12 | 23235f9 |
+| Bank size | measured at synthesis | 24,572 cells (22 entries), 31,257 routed | 31,512 routed | B12 | 23235f9 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF FAIL, 28 passed: `frozen` (an except name that matched nothing, since removed; `--only frozen` then passes) and `record` (no B0 row in runs/signoff.csv yet) | B12 | 23235f9 |
+| Bank slack | no negative slack | setup +22.7 ps at SS, hold +5.4 ps at FF | setup +10.3 ps at SS, hold +17.3 ps at SS and +3.3 ps at FF | B12 | 23235f9 |
+| Bank slew | 120 ps (A0), 80 ps (B0) | none over, worst 99.1 ps at SS | none over 80 ps, worst 72.0 ps at SS | B12 | 23235f9 |
+| Bank clock transition | 70 ps (A0), 50 ps (B0) | 9 pins over 50 ps, worst 92.8 ps at SS | none over 50 ps, worst 46.9 ps; clock-pin slew 42.3 ps at TT | B12 | 23235f9 |
+| Bank B0 ECO size | at most 5% of cells | -- | 424 cells, 1.36% of 31,257 (255 added, 169 resized); no register or SRAM clock leaf changed | B12, `make eco-bank` | work tree of bc818ed |
+| Bank DRC, LVS, IR drop | clean, clean, at most 1% | clean, clean, VDD 0.502%, VSS 0.490% | clean, clean, 0.52% | B12 | 23235f9 |
 | Bank hold buffers, SLVT | under 10%; at most 28% | 3.85%; 0% | -- | B12 | 23235f9 |
 | Bank scan flush | every chain flushes | 2 chains, 2,941 flip-flops, pass | -- | B12 | 23235f9 |
 | Slice outline | 6.65 to 7.35:1, at most 285,000 um2 | 1,388.664 x 202.77 um, 6.85:1, 281,579 um2 | frozen | S18, `make check-outline` in CI | 6af7cb9 |
@@ -76,7 +77,7 @@ their commits.
 | Top clock transition | 70 ps (A0), 50 ps (B0) | 57 pins over 70 ps at SS, worst 96.9 ps; 171 over 50 ps | not run | S18, `make own-checks` | 6af7cb9 |
 | Top hold buffers, SLVT | under 10%; at most 28% | 1.63%; 0% | -- | S18, `make own-checks` | 6af7cb9 |
 | Top scan flush | every chain flushes | 17 chains, 31,812 scan flip-flops, pass on the routed netlists | -- | S18, `make scan-flush-slice` | 6af7cb9 |
-| Top B0 ECO size | at most 5% of cells | 6,212 cells, 12.77% of 48,650 (S14: 16.42%) | not run | S18, `make stepping-slice` | 6af7cb9 |
+| Top B0 ECO size | at most 5% of cells | 6,212 cells, 12.77% of 48,650 (S14: 16.42%) | `make eco-slice` on S18 stops unrouted over budget: 7,011 cells (14.41%) after upsizing | S18, `make stepping-slice` | 6af7cb9 |
 | Mutants, both levels | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 at each level | -- | S13 and B12 sign-off | RTL 4a4f47d |
 | Coverage, both levels | 90% of lines and branches | bank 98.9% and 96.2%, slice 99.4% and 97.9%; in CI | -- | B12 and S13 sign-off | RTL 4a4f47d |
 | CI time | about 20 minutes | 17.7 min, 11 steps in two lanes | -- | CI trial | 6af7cb9 |

@@ -106,13 +106,18 @@ export CLOCK_SPLIT_SLEW = 50
 # B2's route left 20 tracks of overflow after 10 congestion rounds and none
 # after 11 more, so the router gets 30.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# No repair on the routed estimate. On B2's route, with no overflow,
-# repair_design had repaired 42,000 of 51,000 nets after 35 minutes, each
-# change routed again incrementally, and was stopped; the B0 ECO repairs
-# slew and hold on the routed database instead (see global_route.tcl).
-export SLICE_GRT_REPAIR = 0
+# Hold alone is repaired on the routed estimate. On B2's route, with no
+# overflow, repair_design had repaired 42,000 of 51,000 nets after
+# 35 minutes, each change routed again incrementally, and was stopped, so
+# slew is repaired after the tree on the placement estimate instead
+# (post_cts.tcl).
+export SLICE_GRT_REPAIR = hold
 export GRT_SETUP_SLACK_MARGIN = 20
 export GRT_HOLD_SLACK_MARGIN = 10
+# Bound the repair's passes. On S19, with the cap, it ended after one
+# sweep of its 2,353 endpoints (25 minutes); without it, a first try went
+# on past 2,700 iterations, the last 1,400 of them without gain.
+export GRT_HOLD_MAX_ITERATIONS = 1500
 
 # Bound the detailed router's rounds, so that a congested top ends with its
 # violations reported within the stage's time limit

@@ -50,6 +50,16 @@ if {[file exists $congestion_file]} {
 puts "global_route.tcl: $congested congested gcell edges"
 if {$congested > 0} {
   puts "global_route.tcl: no repair on the routed estimate, since the route is congested"
+} elseif {$::env(SLICE_GRT_REPAIR) eq "hold"} {
+  source [file join [file dirname [info script]] .. common port_nets.tcl]
+  source [file join [file dirname [info script]] .. common repair_routed.tcl]
+  # Chains 0 to 15 shift on core_clk; chain 16's output has its cfg_clk
+  # budget in both modes already
+  set scan_outputs {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    lappend scan_outputs [get_ports "scan_out\[$chain\]"]
+  }
+  repair_routed_hold $::env(DETAIL_PLACEMENT_ARGS) $scan_outputs
 } elseif {$::env(SLICE_GRT_REPAIR)} {
   source [file join [file dirname [info script]] .. common port_nets.tcl]
   source [file join [file dirname [info script]] .. common repair_routed.tcl]

@@ -165,11 +165,25 @@ report_clock_skew -hold
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair setup and hold with the scan shift paths in view
+# Put a buffer on each input port that still drives logic: buffer_ports
+# skips the inputs under case analysis, and test_mode's port net then
+# reached the reset pipeline at the hub over 700 um of unrepaired wire
+# (628 ps at u_reset/_21_/A on S18)
 source [file join $flow_dir .. common cts_scan_enable.tcl]
 source [file join $flow_dir .. common port_nets.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
+if {[restore_port_buffers BUFx4f_ASAP7_75t_R cts_port_buffer] > 0} {
+  detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+  estimate_parasitics -placement
+}
 protect_port_nets
+
+# Repair slew and capacitance after the tree, whose hold buffers and
+# clock-gate clones placement's repair never saw (S18: 564 pins over
+# 120 ps at sign-off, none of them repaired after placement)
+repair_design_helper
+
+# Repair setup and hold with the scan shift paths in view
 repair_timing_helper
 
 # Legalize the new cells

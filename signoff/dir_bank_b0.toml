@@ -61,7 +61,7 @@ except = [
   "clkbuf_leaf_43_core_clk_regs", "clkbuf_leaf_45_core_clk_regs", "clkbuf_leaf_48_core_clk_regs",
   "clkbuf_sram_sharer_01_delay_0", "clkbuf_sram_sharer_23_delay_0", "clkbuf_sram_tag_delay_0",
   "u_sharer_array/g_write[0].u_row_gate/u_icg", "u_sharer_array/g_write[1].u_row_gate/u_icg",
-  "load_slew21753", "place12186", "place12187", "u_pending_table/_25788_",
+  "load_slew21753", "place12187", "u_pending_table/_25788_",
   "u_pending_table/place17271", "u_pending_table/place20889", "u_pipe/place19576",
   "u_pipe/u_multicast/_1040_", "u_sharer_array/_5369_", "u_sharer_array/place17322",
   "u_sharer_array/place17345", "u_sharer_array/place17381", "u_sharer_array/place17413",

@@ -5,8 +5,8 @@ ROOT ?= $(CURDIR)
 # Each level's B0 results stand in a folder of their own beside the A0
 # ones, which the ECO only reads: build/dir_bank_b0 and build/dir_slice_b0
 B0_WORK ?= $(ROOT)/build
-B0_CPUS ?= 0-7
-B0_THREADS ?= 8
+B0_CPUS ?= 0-5
+B0_THREADS ?= 6
 B0_BANK_ODB ?= $(ROOT)/build/dir_bank/results/asap7/dir_bank/base/6_final.odb
 B0_BANK_SPEF ?= $(ROOT)/build/dir_bank/results/asap7/dir_bank/base/6_final.spef
 B0_SLICE_ODB ?= $(ROOT)/build/dir_slice/results/asap7/dir_slice/base/6_final.odb

@@ -261,3 +261,41 @@ GDS was rewritten that way from its 6_final.gds, without a new route.
 with the same figures as before (setup 0.02267 ns, hold 0.005375 ns,
 36.022 mW), so runs/signoff.csv did not change. This is the run that the
 top's ``levels`` check reads.
+
+B0 stepping of B12
+------------------
+
+``make eco-bank`` ran on B12's routed database from a clean B0 folder
+(commit 16eb457, six pinned threads) in 80 minutes, most of it in the
+three detailed routes of its rounds. Each round repairs on the extracted
+database of the one before and ends routed and extracted. The figures
+below are the stage's own, after each round's route:
+
+=====  ================================  =============  ========  ========  ========  ========
+Round  Repaired                          Changed cells  Setup SS  Hold FF   Data      Clock
+                                         (cumulative)                       slew      slew
+=====  ================================  =============  ========  ========  ========  ========
+1      data and clock transition         347            -0.9 ps   +3.3 ps   79.1 ps   49.5 ps
+2      slow-corner setup                 420            +7.1 ps   +3.3 ps   72.4 ps   50.4 ps
+3      clock transition                  425            +10.4 ps  +2.1 ps   72.0 ps   46.9 ps
+=====  ================================  =============  ========  ========  ========  ========
+
+Hold is timed with the B0 stepping's 10 ps of uncertainty, slews against
+80 ps on data and 50 ps on clock pins. The change count
+(scripts/eco_changes.py) gives 256 added and 169 resized cells, 1.36% of
+31,257, against the 5% budget, and no register or SRAM clock leaf
+changed.
+
+``signoff run signoff/dir_bank_b0.toml -j 6 --record`` then failed only
+``frozen``: its exception list still named a cell that the earlier,
+twice-resumed ECO run had changed and this one did not. With that name
+removed, the run without ``--record`` (commit ecb2921, 17 minutes) ended::
+
+  SIGNOFF PASS dir_bank-b0: 30 passed; not applicable: antenna, rebuilt,
+  levels, faults
+
+Setup is +10.4 ps at SS, hold +18.3 ps at SS and +2.1 ps at FF, the worst
+data slew 72.0 ps, clock-pin slew 42.3 ps at TT, IR drop 0.508% on VDD and
+0.523% on VSS, and power 36.13 mW on the workload. The exception list is
+written for this run's changes, so an ECO that changes other cells fails
+``frozen`` until the list follows it.

@@ -35,12 +35,10 @@ budgets in doc/plan.rst), hold into the egress entries, slew, one scan
 output's hold in shift mode, skew across the hierarchy, the SRAMs' clock
 advance at the fast corner, and the `wells` tool row. The B0 ECO
 (`make eco-bank eco-slice`), its constraints and its sign-off
-configurations are written for both levels. On B12 it meets every B0
-target with 424 changed cells (1.36%), but its B0 sign-off has not yet
-ended SIGNOFF PASS: the B0 database came from a run resumed twice after
-the machine ran out of memory, and the final code has not been through a
-routed round. On S18 the stage stops unrouted over its budget, at 14.41%
-of the cells. Release 1.0 has not been made.
+configurations are written for both levels. On B12 it changes 425 cells
+(1.36%) and the bank's B0 stepping is signed off:
+`signoff run signoff/dir_bank_b0.toml` ends SIGNOFF PASS. On S18 the
+stage stops unrouted over its budget, at 14.41% of the cells. Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -53,13 +51,13 @@ their commits.
 | --- | --- | --- | --- | --- | --- |
 | Throughput, spread traffic | at least 990 requests per 1000 cycles | 1000 | unchanged logic | bench `workload` | 7b2699e |
 | Invalidation latency, no contention | at most 10 cycles | 10 (9 with no write due) | unchanged logic | bench `latency` | 7b2699e |
-| Bank size | measured at synthesis | 24,572 cells (22 entries), 31,257 routed | 31,512 routed | B12 | 23235f9 |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF FAIL, 28 passed: `frozen` (an except name that matched nothing, since removed; `--only frozen` then passes) and `record` (no B0 row in runs/signoff.csv yet) | B12 | 23235f9 |
-| Bank slack | no negative slack | setup +22.7 ps at SS, hold +5.4 ps at FF | setup +10.3 ps at SS, hold +17.3 ps at SS and +3.3 ps at FF | B12 | 23235f9 |
-| Bank slew | 120 ps (A0), 80 ps (B0) | none over, worst 99.1 ps at SS | none over 80 ps, worst 72.0 ps at SS | B12 | 23235f9 |
-| Bank clock transition | 70 ps (A0), 50 ps (B0) | 9 pins over 50 ps, worst 92.8 ps at SS | none over 50 ps, worst 46.9 ps; clock-pin slew 42.3 ps at TT | B12 | 23235f9 |
-| Bank B0 ECO size | at most 5% of cells | -- | 424 cells, 1.36% of 31,257 (255 added, 169 resized); no register or SRAM clock leaf changed | B12, `make eco-bank` | work tree of bc818ed |
-| Bank DRC, LVS, IR drop | clean, clean, at most 1% | clean, clean, VDD 0.502%, VSS 0.490% | clean, clean, 0.52% | B12 | 23235f9 |
+| Bank size | measured at synthesis | 24,572 cells (22 entries), 31,257 routed | 31,513 routed | B12, B0 ECO | 23235f9, 16eb457 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (`signoff/dir_bank_b0.toml`) | B12, B0 ECO | 23235f9, ecb2921 |
+| Bank slack | no negative slack | setup +22.7 ps at SS, hold +5.4 ps at FF | setup +10.4 ps at SS, hold +18.3 ps at SS and +2.1 ps at FF, with 10 ps of hold uncertainty | B12, B0 ECO | 23235f9, ecb2921 |
+| Bank slew | 120 ps (A0), 80 ps (B0) | none over, worst 99.1 ps at SS | none over 80 ps, worst 72.0 ps at SS | B12, B0 ECO | 23235f9, ecb2921 |
+| Bank clock transition | 70 ps (A0), 50 ps (B0) | 9 pins over 50 ps, worst 92.8 ps at SS | none over 50 ps, worst 46.9 ps; clock-pin slew 42.3 ps at TT | B12, B0 ECO | 23235f9, ecb2921 |
+| Bank B0 ECO size | at most 5% of cells | -- | 425 cells, 1.36% of 31,257 (256 added, 169 resized, none moved); no register or SRAM clock leaf changed | B12, `make eco-bank` | 16eb457 |
+| Bank DRC, LVS, IR drop | clean, clean, at most 1% | clean, clean, VDD 0.502%, VSS 0.490% | clean, clean, VDD 0.508%, VSS 0.523% | B12, B0 ECO | 23235f9, ecb2921 |
 | Bank hold buffers, SLVT | under 10%; at most 28% | 3.85%; 0% | -- | B12 | 23235f9 |
 | Bank scan flush | every chain flushes | 2 chains, 2,941 flip-flops, pass | -- | B12 | 23235f9 |
 | Slice outline | 6.65 to 7.35:1, at most 285,000 um2 | 1,388.664 x 202.77 um, 6.85:1, 281,579 um2 | frozen | S18, `make check-outline` in CI | 6af7cb9 |

@@ -23,6 +23,7 @@ help:
 -include flow/scan.mk
 -include flow/own_checks.mk
 -include flow/eco.mk
+-include flow/drc_lines.mk
 
 # Sign-off runs of the function group, each level in its own folder
 SIGNOFF_JOBS ?= 12
@@ -60,6 +61,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-bank || status=1; \
 	$(MAKE) --no-print-directory signoff-slice || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-drc-lines || status=1; \
 	$(MAKE) --no-print-directory scan-flush-bank SCAN_BANK_NETLIST=$(BUILD)/dir_bank/final.odb || status=1; \
 	$(MAKE) --no-print-directory scan-flush-slice SCAN_SLICE_NETLIST=$(BUILD)/dir_slice/final.odb SCAN_BANK_NETLIST=$(BUILD)/dir_bank/final.odb || status=1; \
 	$(MAKE) --no-print-directory stepping-bank || status=1; \

@@ -67,7 +67,7 @@ their commits.
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, among them routing, IR drop, power, clocks, equivalence, crossings and levels; slack, electrical, drc and lvs (`wells`) miss, each in signoff/pending | not run | S18 sign-off | 6af7cb9 |
 | Top slack | no negative slack | setup -251.2 ps at SS (397 endpoints), hold -139.7 ps at SS and -109.7 ps at FF; shift-mode output hold -37.4 ps at one scan output | not run | S18 sign-off | 6af7cb9 |
 | Top slew, capacitance, clock slew | 120 ps; Liberty; 60 ps at TT | 564 pins over, worst 628 ps in the reset pipeline; passes; passes | not run | S18 sign-off | 6af7cb9 |
-| Top DRC, LVS | clean | 102 M4.S.2 and 542 M4.W.3 markers, all inside the banks at the SRAMs' M4 stripe ends, which the bank's own DRC windows do not cover along both lines; LVS passes but for `wells` (tool row; `make own-wells`: 5,368 of 5,368 wells on a tap) | not run | S18 sign-off | 6af7cb9 |
+| Top DRC, LVS | clean | 102 M4.S.2 and 542 M4.W.3 markers, all inside the banks at the SRAMs' M4 stripe ends, where the top's run does not draw the SRAMs (tool rows; `make own-drc-lines` on the bank with the SRAM pins drawn: no marker on either line); LVS passes but for `wells` (tool row; `make own-wells`: 5,368 of 5,368 wells on a tap) | not run | S18 sign-off | 6af7cb9 |
 | Top IR drop | at most 2% | 1.76% at worst, 298.2 mW | not run | S18 sign-off | 6af7cb9 |
 | Top flat timing | no negative slack | setup -271.8 ps at SS, hold -158.7 ps at SS, -120.0 ps at FF, no unconstrained endpoint | not run | S18, `make own-checks` | 6af7cb9 |
 | Skew across the hierarchy | 100 ps on flip-flop clock pins | 326.3 ps at SS, 214.4 ps at FF | not run | S18, `make own-checks` | 6af7cb9 |
@@ -107,6 +107,7 @@ package `rumur`).
 | `make check-outline slice-congestion` | the slice outline derived from the bank's abstract and held to its targets; the top's congested gcells by net class |
 | `make scan-flush-bank scan-flush-slice` | scan shift simulation of a level's netlist (placed by default, `SCAN_BANK_NETLIST` or `SCAN_SLICE_NETLIST` for a routed one) |
 | `make own-checks` | flat timing, skew, clock transition, area targets and the top GDS's well taps (`make own-wells`, in place of sign-off's lvs item `wells` at the top) beside sign-off |
+| `make own-drc-lines own-drc-lines-bad` | the kit flow's DRC deck on the bank's GDS along the two SRAM stripe-end lines, with the SRAMs' LEF pins drawn (in place of sign-off's top `drc` rows M4.S.2 and M4.W.3, whose bank windows never cover those lines in full), and once without them, which it must fail |
 | `make stepping-bank stepping-slice` | the routed level timed against the B0 figures, with the count of cells a B0 ECO would change |
 | `make pictures` | the layout pictures in runs/ |
 

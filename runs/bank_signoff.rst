@@ -299,3 +299,9 @@ data slew 72.0 ps, clock-pin slew 42.3 ps at TT, IR drop 0.508% on VDD and
 0.523% on VSS, and power 36.13 mW on the workload. The exception list is
 written for this run's changes, so an ECO that changes other cells fails
 ``frozen`` until the list follows it.
+
+The same configuration with ``--release`` (three jobs, 40 minutes, commit
+ecb2921) applies the release bars and ended::
+
+  SIGNOFF PASS dir_bank-b0: 30 passed; not applicable: antenna, rebuilt,
+  levels, faults

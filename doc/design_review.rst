@@ -122,8 +122,15 @@ or run that covers the finding and its state in this repository.
        below zero at FF, so a B0 ECO would change 8,424 cells, 18.73% of
        44,981, over the 5% budget; on S14, with its clock gates cloned,
        9,286 pins over 80 ps, 453 clock pins over 50 ps and 2,857 hold
-       endpoints give 7,421 cells, 16.42% of 45,200. The top's A0 layout
-       does not meet its own figures yet (runs/slice_signoff.rst).
+       endpoints give 7,421 cells, 16.42% of 45,200. On S18, the
+       hub-column floorplan, 6,212 cells (12.77%), and on S19, with slew
+       repaired after the tree and hold on the routed estimate, 7,656 pins
+       over 80 ps, 121 clock pins over 50 ps and 1,465 hold endpoints give
+       6,088 cells, 11.73% of 51,879. The B0 ECO itself (``make
+       eco-bank``) changes 425 cells of B12, 1.36%, and the bank's B0
+       sign-off passes (runs/bank_signoff.rst); on S19 ``make eco-slice``
+       stops unrouted at 13.56% after upsizing 6,981 drivers. The top's
+       A0 layout does not meet its own figures yet (runs/slice_signoff.rst).
    * - 10
      - Six macros in a 125 um bank leave 8.2 um pin channels. A pair's 256
        write-data nets need about 300 vertical tracks there, against about
@@ -168,7 +175,11 @@ or run that covers the finding and its state in this repository.
        rules taken off it ended after 10 rounds with an overflow of 660
        tracks in 415 gcells, most of them where the buses cross the middle
        of the band (runs/slice_clock_route.rst), S13 with 708 and S14, with
-       its clock gates cloned, with 563.
+       its clock gates cloned, with 563. The hub-column floorplan routes
+       with no overflow (S18 and S19). On S19, 55 clock-tree pins are over
+       70 ps at SS, the worst 102.8 ps at a clock gate of the register
+       port, and 169 over 50 ps. The bank's B0 ECO brings every bank clock
+       pin under 50 ps, the worst 46.9 ps (runs/bank_signoff.rst).
    * - 12
      - A bank has 828 SRAM inputs that need 50 ps of hold at every corner.
        About five hold buffers each would take about 12.6% of the bank's
@@ -200,8 +211,9 @@ or run that covers the finding and its state in this repository.
        0.490% on VSS at the workload's power (sign-off's ``ir`` check, run
        B12; 0.498% and 0.456% on B11). The routed top passes its 2% with
        1.82% on VDD and 1.99% on VSS, fed at its M9 pins (sign-off's ``ir``
-       check on S13, in the limited run and again in the full run), and
-       S14 with 1.85% and 1.98%. The drops of
+       check on S13, in the limited run and again in the full run), S14
+       with 1.85% and 1.98%, and S19 with 1.76% on both. The bank's B0
+       stepping drops 0.508% and 0.523%. The drops of
        the two levels add to 2.49% at most, within the 3% of the
        requirements.
    * - 14

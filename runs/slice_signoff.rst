@@ -419,3 +419,95 @@ and 1,639 hold endpoints at FF, so a B0 ECO would change 6,212 cells,
 
 Not done on S18: repair on the routed estimate, the B0 ECO, the hand-off
 views, and a second DRC run with the rewritten rows.
+
+S19: slew repair after the tree, hold repair at global route
+------------------------------------------------------------
+
+S19 starts from S18's placement and changes only the tree and the global
+route stage (commit e03683e). After the tree, a buffer is put on each
+input that buffer_ports skipped (test_mode, which is under case
+analysis) and ``repair_design`` runs on the placement estimate against the
+B0 transition of 80 ps, ahead of the timing repair. After the global route
+``repair_timing -hold`` runs on the routed estimate with scan_en free and
+the core chains' scan outputs timed against the tester's hold budget,
+with 10 ps of margin over the B0 uncertainty. A first try with 25 ps of
+margin went on past 2,700 iterations, the last 1,400 of them without
+gain, and was stopped; the pass count is now bounded.
+
+===========================  ================  ================
+Figure                       S18               S19
+===========================  ================  ================
+Tree WNS / TNS (ps)          -148.1 / -12,553  -191.0 / -14,959
+Tree hold (ps)               -4.8              -4.8
+Global route overflow        0                 0
+Global route WNS / TNS (ps)  -222.6 / -30,717  -252.4 / -34,590
+Global route hold (ps)       -95.9             -107.5, -43.0 after
+                                               repair
+Detailed route violations    0 (48.6 min)      0 (42.6 min)
+Final report WNS / TNS (ps)  -251.2 / -36,471  -319.0 / -41,449
+===========================  ================  ================
+
+``repair_design`` after the tree found 658 slew violations and inserted
+1,226 buffers in 13 seconds. The hold repair took 25 minutes on 2,353
+endpoints, resized 680 cells and kept 21 buffers, and left
+``u_csr/ecc_index_landed[43]`` at -43.0 ps, which it could not repair.
+The detailed route started from 23,700 violations and ended with none
+after its thirteenth iteration.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/dir_slice.toml -j 9 --record`` in the project's
+build, beside the bank's run (configuration of commit bdac8c2):
+
+====================  ========================================================
+Check                 S19 (S18)
+====================  ========================================================
+slack                 setup -319.0 ps at SS (411 endpoints), from
+                      u_ingress/bank_req_opcode[0] to u_bank_0 (-251.2 ps);
+                      hold -99.1 ps at SS and -95.4 ps at FF (1,263
+                      endpoints at FF), from u_bank_4/event_ecc_index into
+                      u_csr/ecc_index_landed, then bank outputs into the
+                      egress entries (-139.7 and -109.7 ps, 1,369);
+                      shift-mode output hold -46.7 ps at FF at scan_out[1]
+                      (-37.4 ps)
+electrical            343 pins over 120 ps at SS (564), 180 of them egress
+                      entry inputs; worst 993 ps at u_reset/_21_/A (628 ps)
+clocks                passes, clock-pin slew at TT included
+lvs                   passes but for ``wells`` (tool row), the same 4,376
+====================  ========================================================
+
+The slew on test_mode's net grew: its new port buffer drives the reset
+pipeline in the hub, about 700 um away, and ``repair_design`` after the
+tree leaves that net alone because the function-mode constraints hold
+test_mode at 0. The repair must lift that case analysis as it lifts
+scan_en's. The hold repair at global route did not reach scan_out[1], and
+the egress entries' inputs, each loaded by four entries, are the bulk of
+the slew misses. Setup lost 43 ps to the slew repair after the tree and
+67 ps from global route to the routed layout, against 29 ps on S18. The
+worst path runs through a string of long-wire buffers (BUFx3, 50 to 64 ps
+each) on the request bus to u_bank_0; whether the slew repair after the
+tree added them was not traced.
+
+Own checks and reports
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make own-checks`` (two flat sessions at a time on six CPUs): flat setup
+-341.8 ps at SS, hold -114.3 ps at SS and -103.5 ps at FF, no
+unconstrained endpoint. Skew on the flip-flop clock pins of both levels
+350.4 ps at SS (1,374.3 to 1,724.7 ps) and 221.7 ps at FF, the egress
+entries latest; the SRAMs 30.2 to 42.4 ps ahead of their bank's
+flip-flops at SS and 9.8 to 14.3 ps at FF, as on S18, since the banks are
+unchanged. 55 clock-tree pins over 70 ps at SS, worst 102.8 ps at
+u_csr/u_reject_gate/u_icg/CLK. Hold buffers 3.47% of the standard-cell
+area (3,789 cells), no SLVT, and all 5,368 n-wells on a tap. ``make
+scan-flush-slice`` on the routed netlists: 17 chains, 31,812 scan
+flip-flops, pass. ``make stepping-slice``: 7,656 pins over 80 ps (4,559
+drivers), 121 clock pins over 50 ps and 1,465 hold endpoints at FF, so a
+B0 ECO would change 6,088 cells, 11.73% of 51,879 (S18: 12.77%).
+
+``make eco-slice`` on S19 stops unrouted over its budget after its first
+upsizing round: 7,267 drivers over 72 ps, 6,981 cells resized and 54
+added, 13.56% of the cells (S18: 14.41%). The routed wires of the buses
+and the egress inputs are slower than the M4 and M5 estimate that the
+slew repair after the tree met.

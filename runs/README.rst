@@ -135,11 +135,20 @@ S18    S18, global route             6af7cb9      global      -222.6     -30,717
                                                   route
 S18    S18, detailed route, GDS,     6af7cb9,     routed,     -251.2     -36,471     -139.7    --            644  same              slice_signoff.rst
        sign-off                      f766bda      GDS
+S19    S18's placement, slew         e03683e      clock tree  -191.0     -14,959     -4.8      --            --   same              slice_signoff.rst
+       repair after the tree
+S19    S19, global route, hold       e03683e      global      -252.4     -34,590     -43.0     GRT 0         --   same              slice_signoff.rst
+       repair on the estimate                     route
+S19    S19, detailed route, GDS,     e03683e,     routed,     -319.0     -41,449     -99.1     --            644  same              slice_signoff.rst
+       sign-off                      bdac8c2      GDS
+B12    B12's B0 ECO, three routed    16eb457,     routed,     +10.4      0.0         +2.1      --            0    same              bank_signoff.rst
+       rounds (B12-B0)               ecb2921      GDS
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 runs/signoff.csv holds the main sign-off figures of both levels, written
-by ``signoff run signoff/dir_bank.toml --record`` on B12 and
-``signoff run signoff/dir_slice.toml --record`` on S14 (S13's before); sign-off's
+by ``signoff run signoff/dir_bank.toml --record`` on B12,
+``signoff run signoff/dir_bank_b0.toml --record`` on B12's B0 ECO and
+``signoff run signoff/dir_slice.toml --record`` on S19 (S14's and S13's before); sign-off's
 ``record`` check compares later runs with it. The DRC column of the top's
 sign-off rows counts the deck's markers in rules that stock blocks do not
 break, on the fifth of the windows that the deck ran on.

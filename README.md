@@ -9,36 +9,39 @@ and eight copies of the hardened bank `dir_bank`, each with six
 fakeram_256x128 SRAMs, in a strip about 1:7 between a mesh stop and an LLC
 slice.
 
-![Routed dir_slice, run S18](runs/dir_slice_routed.png)
+![Routed dir_slice, run S19](runs/dir_slice_routed.png)
 
-The routed top, run S18 of runs/README.rst: the eight banks (blue-violet,
+The routed top, run S19 of runs/README.rst: the eight banks (blue-violet,
 B0 to B3 mirrored) along the south edge, the hub in the column between B3
 and B4 (ingress green, egress cyan, register port yellow), the bus
 repeaters in the band above the banks (magenta) and the clock trunk and
-trees (red), with the power grid hidden. runs/dir_slice_placed.png is S18
+trees (red), with the power grid hidden. runs/dir_slice_placed.png is S19
 after its clock tree, runs/dir_slice_congestion.png its global route
 (no gcell over capacity), and runs/dir_bank_routed.png and
 runs/dir_bank_placed.png the bank of run B12. `make pictures` draws them.
 
 ## State
 
-The bank is signed off: `signoff run signoff/dir_bank.toml` ends SIGNOFF
-PASS on B12 (runs/bank_signoff.rst). **The top is not signed off.** Its
-latest layout, S18, is the hub-column floorplan chosen at global route
-over reshaped banks (runs/slice_floorplan.rst); it routes with no overflow
-and no violation, in a 6.85:1 strip of 281,579 um2, and its sign-off run
-ends SIGNOFF FAIL with each miss in signoff/pending. The misses are setup
-on the paths between the hub and the far banks, which the frozen RTL
-cannot close at 850 MHz (the output budget is 182 ps over the cycle; a
-registered valid would make the latency 11 cycles against 10, Timing
-budgets in doc/plan.rst), hold into the egress entries, slew, one scan
-output's hold in shift mode, skew across the hierarchy, the SRAMs' clock
-advance at the fast corner, and the `wells` tool row. The B0 ECO
-(`make eco-bank eco-slice`), its constraints and its sign-off
-configurations are written for both levels. On B12 it changes 425 cells
-(1.36%) and the bank's B0 stepping is signed off:
-`signoff run signoff/dir_bank_b0.toml` ends SIGNOFF PASS. On S18 the
-stage stops unrouted over its budget, at 14.41% of the cells. Release 1.0 has not been made.
+The bank is signed off in both revisions: `signoff run
+signoff/dir_bank.toml` ends SIGNOFF PASS on B12 (A0), and
+`signoff run signoff/dir_bank_b0.toml` ends SIGNOFF PASS on the B0 ECO of
+B12, which changes 425 cells (1.36%), also with the release bars
+(runs/bank_signoff.rst). **The top is not signed off.** Its latest layout,
+S19, is the hub-column floorplan with slew repaired after the clock tree
+and hold repaired on the routed estimate; it routes with no overflow and
+no violation, in a 6.85:1 strip of 281,579 um2, and its sign-off run ends
+SIGNOFF OPEN, every miss in signoff/pending. The misses are setup on the
+paths between the hub and the far banks, which the frozen RTL cannot close
+at 850 MHz (the output budget is 182 ps over the cycle; a registered valid
+would make the latency 11 cycles against 10, Timing budgets in
+doc/plan.rst), hold into the hub's registers, slew, one scan output's hold
+in shift mode, skew across the hierarchy, the SRAMs' clock advance at the
+fast corner, clock transition, and three tool rows (`wells`, and the DRC
+markers inside the banks, for which `make own-wells` and `make
+own-drc-lines` stand in). S18, one run earlier, had the better setup
+(-251.2 ps against -319.0 ps) and the worse hold and slew. The B0 ECO
+of the top (`make eco-slice`) stops unrouted over its 5% budget on both,
+at 13.56% of the cells on S19. Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -61,21 +64,21 @@ their commits.
 | Bank hold buffers, SLVT | under 10%; at most 28% | 3.85%; 0% | -- | B12 | 23235f9 |
 | Bank scan flush | every chain flushes | 2 chains, 2,941 flip-flops, pass | -- | B12 | 23235f9 |
 | Slice outline | 6.65 to 7.35:1, at most 285,000 um2 | 1,388.664 x 202.77 um, 6.85:1, 281,579 um2 | frozen | S18, `make check-outline` in CI | 6af7cb9 |
-| Top size | measured at synthesis | 19,272 cells without the banks, 48,650 routed | -- | S18 | 6af7cb9 |
-| Top global route | no overflow | 0 (S14: 563), setup -222.6 ps, hold -95.9 ps | -- | S18 | 6af7cb9 |
-| Top detailed route | no violation | 0 (48.6 min, 12 threads) | -- | S18 | 6af7cb9 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, among them routing, IR drop, power, clocks, equivalence, crossings and levels; slack, electrical, drc and lvs (`wells`) miss, each in signoff/pending | not run | S18 sign-off | 6af7cb9 |
-| Top slack | no negative slack | setup -251.2 ps at SS (397 endpoints), hold -139.7 ps at SS and -109.7 ps at FF; shift-mode output hold -37.4 ps at one scan output | not run | S18 sign-off | 6af7cb9 |
-| Top slew, capacitance, clock slew | 120 ps; Liberty; 60 ps at TT | 564 pins over, worst 628 ps in the reset pipeline; passes; passes | not run | S18 sign-off | 6af7cb9 |
-| Top DRC, LVS | clean | 102 M4.S.2 and 542 M4.W.3 markers, all inside the banks at the SRAMs' M4 stripe ends, where the top's run does not draw the SRAMs (tool rows; `make own-drc-lines` on the bank with the SRAM pins drawn: no marker on either line); LVS passes but for `wells` (tool row; `make own-wells`: 5,368 of 5,368 wells on a tap) | not run | S18 sign-off | 6af7cb9 |
-| Top IR drop | at most 2% | 1.76% at worst, 298.2 mW | not run | S18 sign-off | 6af7cb9 |
-| Top flat timing | no negative slack | setup -271.8 ps at SS, hold -158.7 ps at SS, -120.0 ps at FF, no unconstrained endpoint | not run | S18, `make own-checks` | 6af7cb9 |
-| Skew across the hierarchy | 100 ps on flip-flop clock pins | 326.3 ps at SS, 214.4 ps at FF | not run | S18, `make own-checks` | 6af7cb9 |
-| SRAM clock advance | 50 +/- 25 ps ahead of the bank's flip-flops | 30.2 to 42.4 ps at SS, 9.8 to 14.3 ps at FF | not run | S18, `make own-checks` | 6af7cb9 |
-| Top clock transition | 70 ps (A0), 50 ps (B0) | 57 pins over 70 ps at SS, worst 96.9 ps; 171 over 50 ps | not run | S18, `make own-checks` | 6af7cb9 |
-| Top hold buffers, SLVT | under 10%; at most 28% | 1.63%; 0% | -- | S18, `make own-checks` | 6af7cb9 |
-| Top scan flush | every chain flushes | 17 chains, 31,812 scan flip-flops, pass on the routed netlists | -- | S18, `make scan-flush-slice` | 6af7cb9 |
-| Top B0 ECO size | at most 5% of cells | 6,212 cells, 12.77% of 48,650 (S14: 16.42%) | `make eco-slice` on S18 stops unrouted over budget: 7,011 cells (14.41%) after upsizing | S18, `make stepping-slice` | 6af7cb9 |
+| Top size | measured at synthesis | 19,272 cells without the banks, 51,879 routed | -- | S19 | e03683e |
+| Top global route | no overflow | 0 (S14: 563), setup -252.4 ps, hold -107.5 ps before and -43.0 ps after hold repair (B0 uncertainty) | -- | S19 | e03683e |
+| Top detailed route | no violation | 0 (42.6 min, 12 threads) | -- | S19 | e03683e |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, among them routing, IR drop, power, clocks, equivalence, crossings and levels; slack, electrical, drc and lvs miss, each in signoff/pending (S18: SIGNOFF FAIL, 23 pass) | not run | S19 sign-off | e03683e |
+| Top slack | no negative slack | setup -319.0 ps at SS (411 endpoints; S18: -251.2 ps), hold -99.1 ps at SS and -95.4 ps at FF (S18: -139.7, -109.7 ps); shift-mode output hold -46.7 ps at one scan output | not run | S19 sign-off | e03683e |
+| Top slew, capacitance, clock slew | 120 ps; Liberty; 60 ps at TT | 343 pins over (S18: 564), worst 993 ps on test_mode's net to the reset pipeline; passes; passes | not run | S19 sign-off | e03683e |
+| Top DRC, LVS | clean | 102 M4.S.2 and 542 M4.W.3 markers, all inside the banks at the SRAMs' M4 stripe ends, where the top's run does not draw the SRAMs (tool rows; `make own-drc-lines` on the bank with the SRAM pins drawn: no marker on either line); LVS passes but for `wells` (tool row; `make own-wells`: 5,368 of 5,368 wells on a tap on S19) | not run | S18 and S19 sign-off | e03683e |
+| Top IR drop | at most 2% | VDD 1.76%, VSS 1.76%, 298.3 mW | not run | S19 sign-off | e03683e |
+| Top flat timing | no negative slack | setup -341.8 ps at SS, hold -114.3 ps at SS, -103.5 ps at FF, no unconstrained endpoint | not run | S19, `make own-checks` | e03683e |
+| Skew across the hierarchy | 100 ps on flip-flop clock pins | 350.4 ps at SS, 221.7 ps at FF | not run | S19, `make own-checks` | e03683e |
+| SRAM clock advance | 50 +/- 25 ps ahead of the bank's flip-flops | 30.2 to 42.4 ps at SS, 9.8 to 14.3 ps at FF | not run | S19, `make own-checks` | e03683e |
+| Top clock transition | 70 ps (A0), 50 ps (B0) | 55 pins over 70 ps at SS, worst 102.8 ps; 169 over 50 ps | not run | S19, `make own-checks` | e03683e |
+| Top hold buffers, SLVT | under 10%; at most 28% | 3.47%; 0% | -- | S19, `make own-checks` | e03683e |
+| Top scan flush | every chain flushes | 17 chains, 31,812 scan flip-flops, pass on the routed netlists | -- | S19, `make scan-flush-slice` | e03683e |
+| Top B0 ECO size | at most 5% of cells | 6,088 cells, 11.73% of 51,879 (S18: 12.77%) | `make eco-slice` on S19 stops unrouted over budget: 7,035 cells (13.56%) after upsizing | S19, `make stepping-slice` | e03683e |
 | Mutants, both levels | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 at each level | -- | S13 and B12 sign-off | RTL 4a4f47d |
 | Coverage, both levels | 90% of lines and branches | bank 98.9% and 96.2%, slice 99.4% and 97.9%; in CI | -- | B12 and S13 sign-off | RTL 4a4f47d |
 | CI time | about 20 minutes | 17.7 min, 11 steps in two lanes | -- | CI trial | 6af7cb9 |
@@ -98,7 +101,7 @@ package `rumur`).
 | `make bank-synth bank-floorplan bank-gpl bank-place bank-route` | the bank's flow stages through placement and a trial global route |
 | `make bank-cts bank-groute bank-droute bank-final` | the bank's clock tree, global and detailed route, and GDS (`make bank-all` runs every stage) |
 | `make signoff-bank signoff-slice` | a full sign-off run of one level |
-| `make signoff` | both levels from a clean checkout, then sign-off, the own checks, the scan flushes and the B0 stepping reports of both levels (hours, outside CI) |
+| `make signoff` | both levels from a clean checkout, then sign-off, the own checks, the scan flushes and the B0 stepping reports of both levels, then the B0 ECO of both levels and its sign-off (hours, outside CI) |
 | `make bank-eco` | the earlier Vt-swap slew ECO trial on the routed bank (not part of `bank-all`) |
 | `make eco-bank eco-slice` | the B0 ECO of a routed level into build/dir_bank_b0 or build/dir_slice_b0, failing when it changes more than 5% of the cells; `signoff run signoff/dir_bank_b0.toml` and `signoff/dir_slice_b0.toml` sign B0 off |
 | `make bank-abstract slice-synth slice-floorplan slice-place` | the top's flow stages on the bank's views |

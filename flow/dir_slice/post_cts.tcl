@@ -180,8 +180,13 @@ protect_port_nets
 
 # Repair slew and capacitance after the tree, whose hold buffers and
 # clock-gate clones placement's repair never saw (S18: 564 pins over
-# 120 ps at sign-off, none of them repaired after placement)
+# 120 ps at sign-off, none of them repaired after placement). test_mode's
+# net is constant in function mode, so the repair would pass it over, and
+# S19 signed off at 993 ps on it; lift the case analysis for this repair
+# alone, since timing repair would then chase test-mode paths.
+unset_case_analysis [get_ports test_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 
 # Repair setup and hold with the scan shift paths in view
 repair_timing_helper

@@ -234,7 +234,9 @@ or run that covers the finding and its state in this repository.
        gated registers latest. The SRAMs are 30.2 to 42.4 ps ahead of their
        bank's flip-flop mean at SS, inside 25 to 75 ps, but only 9.8 to
        14.3 ps at FF, because the bank's tree (B12) builds the advance from
-       buffer delay, which shrinks at the fast corner.
+       buffer delay, which shrinks at the fast corner. S19, the same
+       floorplan with slew and hold repaired, reads 350.4 ps at SS and
+       221.7 ps at FF, with the same SRAM advance.
    * - 15
      - Both new outlines put the farthest bank pin 62 to 90 um further from
        the egress arbiters, which read a bank's valid in its arrival cycle,
@@ -257,7 +259,9 @@ or run that covers the finding and its state in this repository.
        the cycle; a registered valid at the column's edge would close it at
        a latency of 11 cycles, over the requirements' 10, so the RTL stays
        frozen and the paths stay in signoff/pending. The valid wires got
-       neither wider wires nor their own layers.
+       neither wider wires nor their own layers. S19, with slew repaired
+       after the tree, signs off at -319.0 ps on the hub-to-B0 request
+       path (u_ingress/bank_req_opcode[0] to u_bank_0).
    * - 16
      - About 956 wires leave each side of the hub's column. At 28 usable
        tracks per um a 25 um band gives 700 tracks, and at 35 um a 7:1

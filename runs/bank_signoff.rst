@@ -305,3 +305,9 @@ ecb2921) applies the release bars and ended::
 
   SIGNOFF PASS dir_bank-b0: 30 passed; not applicable: antenna, rebuilt,
   levels, faults
+
+B12 itself, with ``signoff run signoff/dir_bank.toml --release -j 6``
+(22 minutes, commit 9cdff62), ended::
+
+  SIGNOFF PASS dir_bank: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults

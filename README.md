@@ -128,5 +128,9 @@ a line "N passed, N failed".
 No release has been made. Release 1.0 needs one `make signoff` run from a
 clean checkout that builds A0 and B0 of both levels and passes every
 check, and the top does not yet meet its timing (State, above), so that
-run has not been started. The items that stay open, with their best
-figures, are the rows of signoff/pending.
+run has not been started. Both bank configurations, which have nothing
+pending, pass with the release bars: `signoff run signoff/dir_bank.toml
+--release` on B12 and `signoff run signoff/dir_bank_b0.toml --release` on
+its B0 ECO end SIGNOFF PASS (runs/bank_signoff.rst). The items that stay
+open at the top, with their best figures, are the rows of
+signoff/pending.

@@ -307,7 +307,7 @@ ecb2921) applies the release bars and ended::
   levels, faults
 
 B12 itself, with ``signoff run signoff/dir_bank.toml --release -j 6``
-(22 minutes, commit 9cdff62), ended::
+(19 minutes, commit bdac8c2), ended::
 
   SIGNOFF PASS dir_bank: 29 passed; not applicable: frozen, antenna,
   rebuilt, levels, faults

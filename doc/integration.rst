@@ -11,10 +11,11 @@ and the LLC slice to the south. Its ports, flits and registers are
 described in the interface description (Interface of dir_slice), and its
 design in the dolomite-dir specification.
 
-The bank is signed off (run B12). The top is not signed off. Its current
-layout is run S18, which has the floorplan described below and has not
-been through sign-off yet. The last top layout taken through sign-off is
-S14, on the earlier floorplan, and its results are listed under Open
+The bank is signed off in both revisions, A0 on run B12 and B0 on the
+ECO of B12 (run B12-B0). The top is not signed off. Its current layout is
+run S19, on the floorplan described below. S19 keeps the placement of S18
+and repairs slew after the clock tree and hold on the routed estimate.
+Its sign-off run ends SIGNOFF OPEN, with the misses listed under Open
 items.
 
 Outline and pins
@@ -45,25 +46,25 @@ floorplan is built again:
   leave.
 
 The derivation is given in the specification (Slice outline). The figures
-below are those of the current floorplan. Take the outline for your own
-floorplan from the LEF abstract of the revision you integrate, not from
-this table.
+below are those of the current floorplan, which S18 and S19 share. Take
+the outline for your own floorplan from the LEF abstract of the revision
+you integrate, not from this table.
 
-=====================  ==================  ====
+=====================  ==================  ========
 Figure                 Value               Run
-=====================  ==================  ====
+=====================  ==================  ========
 Bank outline           142.344 x 167.4 um  B12
-Bank pitch             154.224 um          S18
-Channel between banks  11.88 um            S18
-Hub column             178.632 um, from    S18
+Bank pitch             154.224 um          S18, S19
+Channel between banks  11.88 um            S18, S19
+Hub column             178.632 um, from    S18, S19
                        605.016 to
                        783.648 um
-Band                   35.37 um            S18
-Slice outline          1,388.664 x         S18
+Band                   35.37 um            S18, S19
+Slice outline          1,388.664 x         S18, S19
                        202.77 um
-Aspect ratio           6.85 to 1           S18
-Area                   281,579 um2         S18
-=====================  ==================  ====
+Aspect ratio           6.85 to 1           S18, S19
+Area                   281,579 um2         S18, S19
+=====================  ==================  ========
 
 The slot that chip integration keeps for the slice takes a length of 6.65
 to 7.35 times the height and at most 285,000 um2. CI's ``make
@@ -88,7 +89,8 @@ Edge               Layer  Pins
 =================  =====  ====================================================
 North              M5     ``mesh_req_*``, ``mesh_ack_*``, ``mesh_inv_*`` and
                           ``mesh_gnt_*`` in the middle third of the edge
-                          (462.9 to 925.8 um in S18), one group per link
+                          (462.9 to 925.8 um in S18 and S19), one group
+                          per link
 South              M5     ``llc_fwd_*`` and ``llc_cpl_*`` under the hub's
                           column, between ``u_bank_3`` and ``u_bank_4``
 West               M4     ``core_clk``, ``cfg_clk``, ``core_rst_n``,
@@ -116,33 +118,38 @@ banks' registers. Each bank builds its own tree from its clock pin and
 clocks its SRAMs about 50 ps ahead of its registers (53.6 ps in B12).
 ``cfg_clk`` clocks the register port only and has a tree of its own.
 
-After the tree of S18, with placement parasitics at the slow corner, the
-bank clock pins are reached 1,228.8 to 1,236.0 ps after ``core_clk``.
-Counting the bank's own tree as 311 ps, the banks' registers are clocked
-at a mean of 1,542.9 ps, the top's gated registers at 1,556.0 ps and its
-other registers at 1,544.2 ps. The insertion is therefore about 1.54 ns,
-more than one period of ``core_clk``. The port budgets below count from
-the mean clock arrival at the slice's port registers, not from the clock
-pin, so the partner's clock must be balanced to that arrival. The timing
-models of the views carry each clock's latency as a range, the minimum
-and maximum clock-tree path of the rising edge. They have not been
-written from S18 yet, and the slice's rows below are S14's, on the
-earlier floorplan:
+S19 builds the same tree as S18. After it, with placement parasitics at
+the slow corner, the bank clock pins are reached 1,228.8 to 1,236.0 ps
+after ``core_clk``. Counting the bank's own tree as 311 ps, the banks'
+registers are clocked at a mean of 1,542.9 ps, the top's gated registers
+at 1,556.0 ps and its other registers at 1,544.2 ps. The insertion is
+therefore about 1.54 ns, more than one period of ``core_clk``. The port
+budgets below count from the mean clock arrival at the slice's port
+registers, not from the clock pin, so the partner's clock must be
+balanced to that arrival. The timing models of the views carry each
+clock's latency as a range, the minimum and maximum clock-tree path of
+the rising edge:
 
-=============  ==========  ========================  ========================  ========================  ====
+=============  ==========  ========================  ========================  ========================  ======
 Clock          Level       Slow                      Typical                   Fast                      Run
-=============  ==========  ========================  ========================  ========================  ====
+=============  ==========  ========================  ========================  ========================  ======
 ``core_clk``   dir_bank    207.4 to 277.3 ps         166.3 to 217.5 ps         137.7 to 183.4 ps         B12
-``core_clk``   dir_slice   913.2 to 1,498.9 ps       692.4 to 1,151.4 ps       561.0 to 940.8 ps         S14
-``cfg_clk``    dir_slice   637.5 to 783.0 ps         452.0 to 567.2 ps         338.2 to 442.5 ps         S14
-=============  ==========  ========================  ========================  ========================  ====
+``core_clk``   dir_bank    265.7 to 346.7 ps         204.0 to 269.4 ps         168.4 to 225.3 ps         B12-B0
+``core_clk``   dir_slice   1,215.8 to 1,631.4 ps     937.0 to 1,248.3 ps       766.4 to 1,016.5 ps       S19
+``cfg_clk``    dir_slice   891.5 to 973.8 ps         613.8 to 676.2 ps         451.4 to 505.0 ps         S19
+=============  ==========  ========================  ========================  ========================  ======
+
+The slice's rows come from its A0 views, which model the banks with B12.
+The B0 ECO of the bank puts a buffer on its clock port and eight repeaters
+in its tree, and the B0 bank's clock arrives 58 to 69 ps later than that
+of B12 at the slow corner.
 
 Skew across the hierarchy is measured flat, at the slow and the fast
 corner, on the flip-flop clock pins of both levels, and must be at most
 100 ps. The SRAM clock pins are left out of it, because their advance is
 planned. Each SRAM must be clocked 50 +/- 25 ps ahead of the mean arrival
-at its own bank's flip-flops. In S14's flat sessions the skew was
-336.1 ps at the slow corner and 222.0 ps at the fast corner, and the SRAMs
+at its own bank's flip-flops. In S19's flat sessions the skew was
+350.4 ps at the slow corner and 221.7 ps at the fast corner, and the SRAMs
 were 30.2 to 42.4 ps ahead at the slow corner but only 9.8 to 14.3 ps at
 the fast corner, so the SRAM advance fails there. Both are open items.
 
@@ -221,7 +228,8 @@ Power
 
 The slice has one supply and one ground. You connect them at the M9 pins,
 straps 1.6 um wide that run the full height of the slice every 50.4 um.
-S18 has 28 VDD straps from x = 11.2 um and 28 VSS straps from x = 9.2 um.
+S18 and S19 have 28 VDD straps from x = 11.2 um and 28 VSS straps from
+x = 9.2 um.
 Below M9 the slice carries its own grid down to the cell rails: M8, M7,
 M6 pairs over each bank's four via rows and in the band, M5 straps in the
 band, and M1 and M2 rails. Each bank is fed through stacked vias on the
@@ -233,23 +241,24 @@ top, because the two drops add, with 3 mW assumed for each SRAM. The top's
 drop is counted from its M9 pins and the bank's from its own M5 supply
 pins.
 
-The slice's figures below are S14's, on the earlier floorplan, since S18
-has not been through sign-off yet.
+Sign-off reports the following power and drop for each level:
 
-=======================  ========================  ========================  =================
+=======================  ========================  ========================  ====================
 Level                    Power, TT, workload       IR drop, VDD and VSS      Run
-=======================  ========================  ========================  =================
+=======================  ========================  ========================  ====================
 dir_bank                 36.02 mW                  0.502%, 0.490% (1%)       B12 sign-off
-dir_slice, banks in      298.1 mW                  1.85%, 1.98% (2%)         S14 sign-off
-=======================  ========================  ========================  =================
+dir_bank, B0             36.13 mW                  0.508%, 0.523% (1%)       B12-B0 sign-off
+dir_slice, banks in      298.3 mW                  1.76%, 1.76% (2%)         S19 sign-off
+=======================  ========================  ========================  ====================
 
 The IR-drop report among the views is the flow's own analysis at the
 typical corner, with 3 mW per SRAM and the tool's default activity in
 place of the workload. It is not sign-off's analysis. On B12 it reads
 1.71% on VDD and 1.56% on VSS, close to the flow's own final report at the
 slow corner (1.67% and 1.52%) but three times sign-off's figures, and the
-cause of the difference has not been traced. Judge the budget on
-sign-off's figures above.
+cause of the difference has not been traced. On S19 it counts each bank as
+35 mW and reads 2.92% on VDD and 3.03% on VSS, over the top's 2%, where
+sign-off finds 1.76%. Judge the budget on sign-off's figures above.
 
 Routing layers and keep-outs
 ----------------------------
@@ -299,7 +308,7 @@ even
 16          ``cfg_clk``   61          none             inverted
 ==========  ============  ==========  ===============  ==================
 
-The figures are those of S14's scan flush, which shifted zeros, ones and
+The figures are those of S19's scan flush, which shifted zeros, ones and
 random data through all 31,812 scan flip-flops of the routed netlists and
 found no mismatch.
 
@@ -346,52 +355,61 @@ File                                      View
 
 The list of the views written so far, with their sizes, worst slacks and
 drops, is kept in the runs (Hand-off views). Today it holds the A0 views
-of the bank from B12. The top's A0 views have not been written from S18
-yet. The views of S14 in build/handoff/dir_slice, written earlier,
-hold no timing or IR reports, and their SDC carries the B0 figures. No B0
-layout of either level exists yet.
+of the bank from B12 and of the top from S19, and the B0 views of the bank
+from B12-B0, the B0 ECO of B12. The top has no B0 views, because its B0
+ECO stops over its budget (Open items). The views of S14 in
+build/handoff/dir_slice, written before the revisions had folders of their
+own, hold no timing or IR reports, and their SDC carries the B0 figures.
 
 Open items
 ----------
 
-The bank passed sign-off on B12 (SIGNOFF PASS, 29 checks). Sign-off has
-not been run on S18. Every figure in this section is therefore S14's, on
-the earlier floorplan, and will be replaced by S18's when its sign-off run
-is made. S14's run ended SIGNOFF FAIL with 23 checks passed, and each
-item below stands in the pending list with its cause. A tool row is one
-that the sign-off tool cannot judge at the top, where an own check or the
-bank's own run stands in.
+The bank passed sign-off on B12 (SIGNOFF PASS, 29 checks) and on B12-B0
+(SIGNOFF PASS, 30 checks), both also with the release bars. S19's sign-off
+run ended SIGNOFF OPEN with 25 checks passed, which means that every check
+that failed stands in the pending list with its cause. Every figure in
+this section is S19's. Capacitance and the clock-pin slew at the typical
+corner, which failed on S14, pass on S19. A tool row is one that the
+sign-off tool cannot judge at the top, where an own check stands in.
 
 ==========================  ===============================================  ====
-Item                        Figure on S14                                    Kind
+Item                        Figure on S19                                    Kind
 ==========================  ===============================================  ====
-Setup                       -389.9 ps at the slow corner, 405 endpoints,     miss
-                            on the buses to the far banks
-Hold                        -185.4 ps at the slow corner, -138.5 ps at the   miss
-                            fast corner (2,598 endpoints), bank outputs
-                            into the egress queues
-Slew                        1,544 pins over 120 ps at the slow corner,       miss
-                            worst 1,308 ps at the cloned clock gates'
-                            enables
-Capacitance                 11 drivers over their limit, worst 69.6 fF       miss
-                            against 46.08 fF
-Clock slew                  87.3 ps at the typical corner against 60 ps      miss
-DRC, M4.S.2 and M4.W.3      580 markers, all inside the banks at SRAM        tool
-                            edges, where the bank's own DRC on the same GDS
-                            stands in, though not along one of the two
-                            lines
+Setup                       -319.0 ps at the slow corner, 411 endpoints,     miss
+                            on the request bus to ``u_bank_0`` and on the
+                            paths from the far banks' valids into the
+                            egress arbiters
+Hold                        -99.1 ps at the slow corner, -95.4 ps at the     miss
+                            fast corner (1,263 endpoints), bank outputs
+                            into the register port's ``ecc_index_landed``
+                            and into the egress entries
+Shift-mode output hold      -46.7 ps at the fast corner at                   miss
+                            ``scan_out[1]``, whose wire from the chain end
+                            in ``u_bank_0`` is short and unbuffered
+Slew                        343 pins over 120 ps at the slow corner, 180 of  miss
+                            them at egress entry inputs, worst 993 ps on
+                            the net from ``test_mode``'s port buffer to
+                            the reset pipeline
+DRC, M4.S.2 and M4.W.3      102 M4.S.2 and 542 M4.W.3 markers, all inside    tool
+                            the banks at the ends of the SRAMs' M4 supply
+                            stripes, where the own DRC of the bank's GDS
+                            along the two lines, with the SRAM pins drawn,
+                            finds none
 LVS, wells                  4,376 wells reported without a tap, while the    tool
-                            own well check finds all 5,382 on a tap
-Flat timing                 setup -403.6 ps and hold -209.3 ps at the slow   miss
-                            corner, hold -148.7 ps at the fast corner
-Skew across the hierarchy   336.1 ps at the slow corner and 222.0 ps at      miss
+                            own well check finds all 5,368 on a tap
+Flat timing                 setup -341.8 ps and hold -114.3 ps at the slow   miss
+                            corner, hold -103.5 ps at the fast corner
+Skew across the hierarchy   350.4 ps at the slow corner and 221.7 ps at      miss
                             the fast corner against 100 ps, and the SRAMs
                             9.8 to 14.3 ps ahead at the fast corner against
                             25 to 75 ps
-Clock transition            119 clock pins over 70 ps, worst 132.7 ps        miss
-B0 ECO size                 7,421 cells, 16.42% against 5%                   miss
+Clock transition            55 clock pins over 70 ps at the slow corner,     miss
+                            worst 102.8 ps
+B0 ECO size                 6,088 cells, 11.73% against 5%                   miss
 ==========================  ===============================================  ====
 
-At the bank, the B0 figures are not met everywhere yet. 9 clock pins of
-B12 are over 50 ps, the worst 92.8 ps at a clock gate of a sharer row,
-while its B0 ECO would change 37 cells (0.12%), within the budget.
+The bank meets the B0 figures in B12-B0, which changes 425 cells (1.36%)
+of B12. No clock pin is over 50 ps (worst 46.9 ps), and hold is +2.1 ps at
+the fast corner with 10 ps of uncertainty. The top's B0 ECO stops unrouted
+over its budget on S19, at 13.56% of the cells after upsizing, so the top
+has no B0 layout.

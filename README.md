@@ -68,7 +68,7 @@ their commits.
 | Top global route | no overflow | 0 (S14: 563), setup -252.4 ps, hold -107.5 ps before and -43.0 ps after hold repair (B0 uncertainty) | -- | S19 | e03683e |
 | Top detailed route | no violation | 0 (42.6 min, 12 threads) | -- | S19 | e03683e |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, among them routing, IR drop, power, clocks, equivalence, crossings and levels; slack, electrical, drc and lvs miss, each in signoff/pending (S18: SIGNOFF FAIL, 23 pass) | not run | S19 sign-off | e03683e |
-| Top slack | no negative slack | setup -319.0 ps at SS (411 endpoints; S18: -251.2 ps), hold -99.1 ps at SS and -95.4 ps at FF (S18: -139.7, -109.7 ps); shift-mode output hold -46.7 ps at one scan output | not run | S19 sign-off | e03683e |
+| Top slack | no negative slack | setup -319.0 ps at SS (411 endpoints; S18: -251.2 ps), hold -99.1 ps at SS, -102.9 ps at TT and -95.4 ps at FF (S18: -139.7 ps at SS, -109.7 ps at FF); shift-mode output hold -46.7 ps at one scan output | not run | S19 sign-off | e03683e |
 | Top slew, capacitance, clock slew | 120 ps; Liberty; 60 ps at TT | 343 pins over (S18: 564), worst 993 ps on test_mode's net to the reset pipeline; passes; passes | not run | S19 sign-off | e03683e |
 | Top DRC, LVS | clean | 102 M4.S.2 and 542 M4.W.3 markers, all inside the banks at the SRAMs' M4 stripe ends, where the top's run does not draw the SRAMs (tool rows; `make own-drc-lines` on the bank with the SRAM pins drawn: no marker on either line); LVS passes but for `wells` (tool row; `make own-wells`: 5,368 of 5,368 wells on a tap on S19) | not run | S18 and S19 sign-off | e03683e |
 | Top IR drop | at most 2% | VDD 1.76%, VSS 1.76%, 298.3 mW | not run | S19 sign-off | e03683e |

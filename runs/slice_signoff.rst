@@ -481,9 +481,11 @@ The slew on test_mode's net grew: its new port buffer drives the reset
 pipeline in the hub, about 700 um away, and ``repair_design`` after the
 tree leaves that net alone because the function-mode constraints hold
 test_mode at 0. The repair must lift that case analysis as it lifts
-scan_en's. The hold repair at global route did not reach scan_out[1], and
-the egress entries' inputs, each loaded by four entries, are the bulk of
-the slew misses. Setup lost 43 ps to the slew repair after the tree and
+scan_en's (done since, commit 7ba1fe5, and tried only up to the repair).
+The hold repair at global route put one hold cell on scan_out[1] and read
++6.8 ps there at the fast corner; sign-off reads -46.7 ps on the routed
+layout, and the difference was not traced. The egress entries' inputs,
+each loaded by four entries, are the bulk of the slew misses. Setup lost 43 ps to the slew repair after the tree and
 67 ps from global route to the routed layout, against 29 ps on S18. The
 worst path runs through a string of long-wire buffers (BUFx3, 50 to 64 ps
 each) on the request bus to u_bank_0; whether the slew repair after the

@@ -143,6 +143,10 @@ S19    S19, detailed route, GDS,     e03683e,     routed,     -319.0     -41,449
        sign-off                      bdac8c2      GDS
 B12    B12's B0 ECO, three routed    16eb457,     routed,     +10.4      0.0         +2.1      --            0    same              bank_signoff.rst
        rounds (B12-B0)               ecb2921      GDS
+S20    S19's flow with test_mode     work tree    clock tree  -193.6     -15,097     -4.9      --            --   same              slice_signoff.rst
+       fixed, slew margin 20%        (7ba1fe5)
+S20    the same, global route        work tree    global      -277.8     -35,596     -135.5    GRT 0         --   same              slice_signoff.rst
+       (stopped in hold repair)      (7ba1fe5)    route
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 runs/signoff.csv holds the main sign-off figures of both levels, written

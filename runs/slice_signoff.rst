@@ -513,3 +513,31 @@ upsizing round: 7,267 drivers over 72 ps, 6,981 cells resized and 54
 added, 13.56% of the cells (S18: 14.41%). The routed wires of the buses
 and the egress inputs are slower than the M4 and M5 estimate that the
 slew repair after the tree met.
+
+S20 trial: the slew repair after the tree with a margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To see whether the tree's slew repair should aim below the B0 limit, so
+that the routed wires meet it, S19's placement was taken through the tree
+and the global route again with the test_mode fix (commit 7ba1fe5) and
+``SLEW_MARGIN=20`` on the command line, on six threads in a scratch
+folder. The route's slews were counted on the estimate before hold repair
+(``report_check_types -max_slew`` at 80 and 120 ps, data and clock pins
+together) in both runs; the trial was stopped during its hold repair:
+
+============================  ================  ================
+Figure                        S19               S20 trial
+============================  ================  ================
+Repair after the tree         1,226 buffers,    2,773 buffers,
+                              648 nets          1,608 nets
+Tree WNS / TNS (ps)           -191.0 / -14,959  -193.6 / -15,097
+Global route WNS (ps)         -252.4            -277.8
+Global route hold (ps)        -107.5            -135.5
+Pins over 80 ps               5,015             4,154
+Pins over 120 ps              215               306
+============================  ================  ================
+
+The margin took a sixth off the pins over the B0 figure but added pins
+over the A0 limit, most of them egress entry inputs (182 against 97, the
+worst 532 ps), and cost 25 ps of setup and 28 ps of hold at global route.
+It was not taken. The test_mode net had no pin over 120 ps in the trial.

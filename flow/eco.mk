@@ -9,8 +9,8 @@ B0_CPUS ?= 0-5
 B0_THREADS ?= 6
 B0_BANK_ODB ?= $(ROOT)/build/dir_bank/results/asap7/dir_bank/base/6_final.odb
 B0_BANK_SPEF ?= $(ROOT)/build/dir_bank/results/asap7/dir_bank/base/6_final.spef
-B0_SLICE_ODB ?= $(ROOT)/build/dir_slice/results/asap7/dir_slice/base/6_final.odb
-B0_SLICE_SPEF ?= $(ROOT)/build/dir_slice/results/asap7/dir_slice/base/6_final.spef
+B0_SLICE_ODB ?= $(ROOT)/build/dir_slice/results/asap7/dir_slice/repaired/6_final.odb
+B0_SLICE_SPEF ?= $(ROOT)/build/dir_slice/results/asap7/dir_slice/repaired/6_final.spef
 # A stage can go on from a round's checkpoint, eco_roundN.odb with its
 # eco_roundN.spef in the B0 results, in place of the A0 database
 B0_BANK_INPUT ?= $(B0_BANK_ODB)
@@ -103,7 +103,9 @@ SLICE_B0 = taskset -c $(B0_CPUS) $(MAKE) --no-print-directory \
   $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds $(SLICE_B0_WORK)/dir_bank_merge.gds"
 
 # Repair, route and fill the routed A0 top, with nets renamed apart from
-# instances ahead of the final report as make slice-final does
+# instances ahead of the final report as make slice-final does. Each round
+# routes every signal net again from the guides, as make slice-repair does
+# (its incremental route stopped at a blocked pin, DRT-1231).
 eco-slice:
 	@test -s $(B0_SLICE_ODB) || { echo "eco-slice: no routed A0 database $(B0_SLICE_ODB)"; exit 1; }
 	@for view in $(SLICE_VIEW_FILES); do \
@@ -117,7 +119,7 @@ eco-slice:
 	  ECO_START_ODB=$(B0_SLICE_ODB) ECO_INPUT_ODB=$(B0_SLICE_INPUT) \
 	  ECO_INPUT_SPEF=$(if $(filter $(B0_SLICE_ODB),$(B0_SLICE_INPUT)),$(B0_SLICE_SPEF),$(basename $(B0_SLICE_INPUT)).spef) \
 	  ECO_SDC=$(ROOT)/constraints/dir_slice/func_b0.sdc \
-	  ECO_CLOCK_PORT_BUFFER=BUFx16f_ASAP7_75t_R
+	  ECO_CLOCK_PORT_BUFFER=BUFx16f_ASAP7_75t_R ECO_ROUTE_ALL=1
 	NAMES_ODB=$(SLICE_B0_RESULTS)/6_1_fill.odb taskset -c $(B0_CPUS) openroad -exit -no_init -no_splash -threads 1 $(ROOT)/flow/dir_slice/net_names.tcl
 	timeout 60m $(SLICE_B0) do-6_report
 	timeout 60m $(SLICE_B0) do-gds

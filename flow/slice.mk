@@ -36,7 +36,7 @@ SLICE_ORFS = $(call slice_orfs,$(SLICE_DONT_USE),$(SLICE_CPUS),$(SLICE_THREADS))
 SLICE_ORFS_CLOCKED = $(call slice_orfs,$(SLICE_DONT_USE_CLOCKED),$(SLICE_CPUS),$(SLICE_THREADS))
 SLICE_ORFS_ROUTE = $(call slice_orfs,$(SLICE_DONT_USE_CLOCKED),$(SLICE_ROUTE_CPUS),$(SLICE_ROUTE_THREADS))
 
-.PHONY: check-outline check-outline-bad slice-congestion slice-synth slice-floorplan slice-place slice-report slice-cts slice-groute slice-droute slice-final slice-all bank-abstract early-slice handoff-bank handoff-slice
+.PHONY: check-outline check-outline-bad slice-congestion slice-synth slice-floorplan slice-place slice-report slice-cts slice-groute slice-droute slice-final slice-repair slice-all bank-abstract early-slice handoff-bank handoff-slice
 
 define slice_synth
 	@for view in $(SLICE_VIEW_FILES); do \
@@ -97,11 +97,54 @@ slice-final:
 	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_WORK)/final.odb
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/final.gds
 
+# Repair of the routed top
+# The A0 limits' hold and slew misses that are left on the routed layout
+# are repaired on its extracted parasitics (flow/eco/eco.tcl, the B0 ECO's
+# script), routed incrementally and written as the variant "repaired",
+# whose final database and GDS then stand for the top. The repair reads the
+# A0 limits (REPAIR_STEPPING empty): repairing to the B0 figures here would
+# upsize some 12,000 drivers of S19, as the B0 ECO found. Hold is repaired
+# 15 ps over the A0 uncertainty, since S19's sign-off read hold 12 ps worse
+# than the extracted layout in OpenROAD, and slew 10% under the limit. The
+# core chains' scan outputs get their shift-mode hold check. Setup is
+# reported and not repaired: its misses are the bank-to-hub paths, which
+# the repairs at placement, tree and global route already worked on. The
+# clock tree is left alone, since repairing its trunk's transitions made
+# the hub registers' clock 130 ps later (setup -494.0 ps), and test_mode's
+# net is freed for the slew repair. The round routes every signal net
+# again from the guides (ECO_ROUTE_ALL), since the incremental route
+# stopped at a blocked pin (DRT-1231); one round, because each takes about
+# an hour.
+SLICE_REPAIR_RESULTS = $(SLICE_WORK)/results/asap7/dir_slice/repaired
+SLICE_REPAIR_CPUS ?= $(SLICE_ROUTE_CPUS)
+SLICE_REPAIR_THREADS ?= $(SLICE_ROUTE_THREADS)
+SLICE_REPAIR = $(call slice_orfs,$(SLICE_DONT_USE_CLOCKED),$(SLICE_REPAIR_CPUS),$(SLICE_REPAIR_THREADS)) FLOW_VARIANT=repaired
+SLICE_SCAN_OUTPUTS = $(foreach chain,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,scan_out[$(chain)])
+
+slice-repair:
+	@test -s $(SLICE_RESULTS)/6_final.spef || { echo "slice-repair: no routed top in $(SLICE_RESULTS), run make slice-final"; exit 1; }
+	@mkdir -p $(SLICE_REPAIR_RESULTS)
+	rm -f $(SLICE_REPAIR_RESULTS)/6_1_fill.odb $(SLICE_REPAIR_RESULTS)/6_final.odb
+	timeout 240m $(SLICE_REPAIR) run RUN_SCRIPT=$(ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_repair \
+	  REPAIR_STEPPING= ECO_BUDGET=100 ECO_ROUNDS=1 ECO_SETUP_REPAIR=0 ECO_CLOCK_REPAIR=0 ECO_FREE_CASE=test_mode \
+	  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=15 \
+	  ECO_SLEW_MARGIN=10 ECO_CLOCK_MARGIN=2 ECO_ROUTE_END_ITERATION=64 ECO_CHANGES=$(ROOT)/scripts/eco_changes.py \
+	  ECO_START_ODB=$(SLICE_RESULTS)/6_final.odb ECO_INPUT_ODB=$(SLICE_RESULTS)/6_final.odb \
+	  ECO_INPUT_SPEF=$(SLICE_RESULTS)/6_final.spef ECO_SDC=$(ROOT)/constraints/dir_slice/func.sdc \
+	  ECO_CLOCK_PORT_BUFFER=BUFx16f_ASAP7_75t_R ECO_SCAN_OUTPUTS="$(SLICE_SCAN_OUTPUTS)" ECO_ROUTE_ALL=1
+	NAMES_ODB=$(SLICE_REPAIR_RESULTS)/6_1_fill.odb taskset -c $(SLICE_REPAIR_CPUS) openroad -exit -no_init -no_splash -threads 1 $(ROOT)/flow/dir_slice/net_names.tcl
+	timeout 60m $(SLICE_REPAIR) REPAIR_STEPPING= do-6_report
+	timeout 60m $(SLICE_REPAIR) do-gds
+	cp $(SLICE_REPAIR_RESULTS)/6_1_fill.sdc $(SLICE_REPAIR_RESULTS)/6_final.sdc
+	cp $(SLICE_REPAIR_RESULTS)/6_final.odb $(SLICE_WORK)/final.odb
+	cp $(SLICE_REPAIR_RESULTS)/6_final.gds $(SLICE_WORK)/final.gds
+
 slice-all: slice-place
 	$(MAKE) --no-print-directory slice-cts
 	$(MAKE) --no-print-directory slice-groute
 	$(MAKE) --no-print-directory slice-droute
 	$(MAKE) --no-print-directory slice-final
+	$(MAKE) --no-print-directory slice-repair
 
 # Views of the bank for the top
 #
@@ -187,8 +230,10 @@ HANDOFF_DIR = $(HANDOFF)/$(HANDOFF_REVISION)
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_SUFFIX_A0 =
 HANDOFF_SUFFIX_B0 = _b0
-HANDOFF_VARIANT_A0 = base
-HANDOFF_VARIANT_B0 = b0
+HANDOFF_VARIANT_A0_dir_bank = base
+HANDOFF_VARIANT_A0_dir_slice = repaired
+HANDOFF_VARIANT_B0_dir_bank = b0
+HANDOFF_VARIANT_B0_dir_slice = b0
 HANDOFF_CPUS ?= $(SLICE_CPUS)
 HANDOFF_THREADS ?= $(SLICE_THREADS)
 HANDOFF_LIST ?= $(ROOT)/runs/handoff_views.rst
@@ -209,7 +254,7 @@ HANDOFF_MODES = func shift
 # Routed results of one level: work folder, results folder, and the
 # constraints of a mode
 handoff_work = $(ROOT)/build/$(1)$(HANDOFF_SUFFIX_$(HANDOFF_REVISION))
-handoff_results = $(call handoff_work,$(1))/results/asap7/$(1)/$(HANDOFF_VARIANT_$(HANDOFF_REVISION))
+handoff_results = $(call handoff_work,$(1))/results/asap7/$(1)/$(HANDOFF_VARIANT_$(HANDOFF_REVISION)_$(1))
 handoff_sdc = $(ROOT)/constraints/$(1)/$(2)$(HANDOFF_SUFFIX_$(HANDOFF_REVISION)).sdc
 
 # One ORFS session of a level: level, run name

@@ -191,7 +191,7 @@ clock_slew_ps = 50
 # repeaters feed and the resized cells that detailed placement moves are
 # not listed here.
 [frozen]
-start = "build/dir_slice/results/asap7/dir_slice/base/6_final.odb"
+start = "build/dir_slice/results/asap7/dir_slice/repaired/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["eco_clock_*"]
 reason = "eco_clock_* are the B0 ECO's clock buffers above the leaves, buffers at the clock ports and repeaters on the tree's long nets, added for the 50 ps clock transition"

@@ -1,4 +1,4 @@
-# B0 ECO of a routed level
+# ECO of a routed level: the B0 stepping, or the repair of the routed A0 top
 
 set eco_dir [file dirname [info script]]
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -70,13 +70,26 @@ proc read_parasitics {file} {
   }
 }
 
-# Read the B0 constraints on the built tree
+# Read the constraints on the built tree
 # The port budgets follow the mean clock arrival, so they are read after
-# the parasitics and again after every change of the tree.
+# the parasitics and again after every change of the tree. Ports named in
+# ECO_SCAN_OUTPUTS get the shift mode's hold check against the tester
+# (output delay -min 0 at the mean register arrival), which the function
+# mode leaves out, as the top's hold repair at global route does.
 proc read_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::sdc
   set_propagated_clock [all_clocks]
+  set scan_outputs [env_var_or_empty ECO_SCAN_OUTPUTS]
+  if {[llength $scan_outputs] > 0} {
+    source /opt/signoff/sdc.tcl
+    set ports [get_ports $scan_outputs]
+    if {[llength $ports] != [llength $scan_outputs]} {
+      error "eco: ECO_SCAN_OUTPUTS names [llength $scan_outputs] ports, [llength $ports] found"
+    }
+    unset_path_exceptions -hold -to $ports
+    set_output_delay {*}[at_mean_arrival core_clk] -min 0 $ports
+  }
   foreach name {data_transition clock_transition hold_uncertainty} {
     if {![info exists ::$name]} {
       error "eco: $::sdc sets no $name"
@@ -84,7 +97,7 @@ proc read_constraints {} {
   }
 }
 
-# Time both corners against the B0 targets
+# Time both corners against the targets of the SDC
 proc figures {label} {
   set result [dict create]
   foreach corner $::env(CORNERS) {
@@ -107,10 +120,10 @@ proc figures {label} {
       lappend missed "$corner hold"
     }
   }
-  if {[dict get $result slow setup] < 0} {
+  if {$::repair_setup && [dict get $result slow setup] < 0} {
     lappend missed "slow setup"
   }
-  foreach kind {data clock} {
+  foreach kind [expr {$::repair_clock ? {data clock} : {data}}] {
     if {[dict get $result $kind] > 0} {
       lappend missed "$kind transition"
     }
@@ -139,11 +152,18 @@ proc check_budget {label} {
   error "eco: the change count after $label did not run"
 }
 
+# Setup repair can be left out (ECO_SETUP_REPAIR = 0), where the setup
+# misses are not the stage's to close; setup is then reported, not repaired.
+set repair_setup [expr {[env_var_or_empty ECO_SETUP_REPAIR] ne "0"}]
+# The clock repair can be left out too (ECO_CLOCK_REPAIR = 0): on the top
+# its repeaters and larger buffers on the register trunk added 130 ps to
+# the hub registers' clock, and setup fell from -319.0 to -494.0 ps.
+set repair_clock [expr {[env_var_or_empty ECO_CLOCK_REPAIR] ne "0"}]
 set summary {}
 set current_spef $spef
 read_parasitics $current_spef
 read_constraints
-record "B0 figures: data transition $::data_transition ps, clock transition $::clock_transition ps, hold uncertainty $::hold_uncertainty ps"
+record "targets: data transition $::data_transition ps, clock transition $::clock_transition ps, hold uncertainty $::hold_uncertainty ps"
 set result [figures "start"]
 
 set slew_margin [setting ECO_SLEW_MARGIN]
@@ -163,11 +183,16 @@ for {set round 1} {$round <= $rounds && [llength [dict get $result missed]] > 0}
   global_route -start_incremental
 
   # Repair the clock above the leaves
-  set clock_target [expr {$::clock_transition - $clock_margin}]
-  lassign [repair_clock_transitions $::data_transition $clock_target $::env(ECO_CLOCK_PORT_BUFFER) 3] clock_changes left rewired
-  record "round $round: $clock_changes clock changes, [llength $left] clock pins over $clock_target ps left at leaves"
-  foreach entry $left {
-    record "round $round: clock pin [lindex $entry 0] [format %.1f [lindex $entry 1]] ps at a leaf"
+  set rewired {}
+  if {$repair_clock} {
+    set clock_target [expr {$::clock_transition - $clock_margin}]
+    lassign [repair_clock_transitions $::data_transition $clock_target $::env(ECO_CLOCK_PORT_BUFFER) 3] clock_changes left rewired
+    record "round $round: $clock_changes clock changes, [llength $left] clock pins over $clock_target ps left at leaves"
+    foreach entry $left {
+      record "round $round: clock pin [lindex $entry 0] [format %.1f [lindex $entry 1]] ps at a leaf"
+    }
+  } else {
+    record "round $round: the clock tree is reported, not repaired (ECO_CLOCK_REPAIR = 0)"
   }
 
   # Upsize the drivers of slow data pins before repair buffers them
@@ -223,10 +248,24 @@ for {set round 1} {$round <= $rounds && [llength [dict get $result missed]] > 0}
       lappend port_nets $net
     }
   }
+  # Ports held by case analysis in ECO_FREE_CASE (test_mode on the top)
+  # are freed for this repair alone, since it passes over constant nets
+  # and timing repair would chase the paths that they open.
+  set free_case [env_var_or_empty ECO_FREE_CASE]
+  foreach port $free_case {
+    unset_case_analysis [get_ports $port]
+  }
   repair_design -slew_margin $slew_margin -verbose
+  foreach port $free_case {
+    set_case_analysis 0 [get_ports $port]
+  }
   check_budget round${round}_design
-  repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN] -sequence sizeup,swap,buffer -skip_buffer_removal -verbose
-  check_budget round${round}_setup
+  if {$repair_setup} {
+    repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN] -sequence sizeup,swap,buffer -skip_buffer_removal -verbose
+    check_budget round${round}_setup
+  } else {
+    record "round $round: setup is reported, not repaired (ECO_SETUP_REPAIR = 0)"
+  }
   repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN] -verbose
   foreach inst $clock_cells {
     $inst setDoNotTouch 0
@@ -306,6 +345,24 @@ for {set round 1} {$round <= $rounds && [llength [dict get $result missed]] > 0}
   }
   record "round $round: wires of $destroyed of [dict size $nets] touched nets destroyed"
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_round$round.rpt
+
+  # With ECO_ROUTE_ALL = 1 every signal wire goes, and the router starts
+  # again from the global route's guides. On the top, the incremental
+  # detailed route of S19's repair stopped after 28 minutes (DRT-1231) at
+  # a pin of an untouched flip-flop beside the new cells, whose access the
+  # kept wires blocked.
+  if {[env_var_or_empty ECO_ROUTE_ALL] eq "1"} {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+    record "round $round: wires of all $destroyed routed signal nets destroyed, to route again from the guides"
+  }
   set drc_report $::env(REPORTS_DIR)/eco_route_drc_round$round.rpt
   detailed_route -output_drc $drc_report {*}$route_args
   set drc 0
@@ -338,7 +395,7 @@ for {set round 1} {$round <= $rounds && [llength [dict get $result missed]] > 0}
   set result [figures "round $round routed"]
 }
 
-# Write the B0 database and its constraints
+# Write the database and its constraints
 # The constraints are written with scan_en free and its own paths false,
 # as the A0 flow's are.
 if {[info exists routed_odb]} {
@@ -355,7 +412,7 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Report the rounds
 set report [open $::env(REPORTS_DIR)/eco.rpt w]
-puts $report "B0 ECO of $::env(DESIGN_NAME) from $input_odb ([elapsed])"
+puts $report "ECO of $::env(DESIGN_NAME) from $input_odb ([elapsed])"
 puts $report [join $summary \n]
 if {[llength [dict get $result missed]] > 0} {
   puts $report "targets missed: [join [dict get $result missed] {, }]"

@@ -100,21 +100,22 @@ slice-final:
 # Repair of the routed top
 # The A0 limits' hold and slew misses that are left on the routed layout
 # are repaired on its extracted parasitics (flow/eco/eco.tcl, the B0 ECO's
-# script), routed incrementally and written as the variant "repaired",
-# whose final database and GDS then stand for the top. The repair reads the
-# A0 limits (REPAIR_STEPPING empty): repairing to the B0 figures here would
-# upsize some 12,000 drivers of S19, as the B0 ECO found. Hold is repaired
-# 15 ps over the A0 uncertainty, since S19's sign-off read hold 12 ps worse
-# than the extracted layout in OpenROAD, and slew 10% under the limit. The
-# core chains' scan outputs get their shift-mode hold check. Setup is
-# reported and not repaired: its misses are the bank-to-hub paths, which
-# the repairs at placement, tree and global route already worked on. The
-# clock tree is left alone, since repairing its trunk's transitions made
-# the hub registers' clock 130 ps later (setup -494.0 ps), and test_mode's
-# net is freed for the slew repair. The round routes every signal net
-# again from the guides (ECO_ROUTE_ALL), since the incremental route
-# stopped at a blocked pin (DRT-1231); one round, because each takes about
-# an hour.
+# script), routed again and written as the variant "repaired", whose final
+# database and GDS then stand for the top. On S19's extraction OpenROAD's
+# timing read sign-off's figures exactly. The repair reads the A0 limits
+# (REPAIR_STEPPING empty): repairing to the B0 figures here would upsize
+# some 12,000 drivers of S19, as the B0 ECO found. Hold is repaired 15 ps
+# over the A0 uncertainty and slew 10% under the limit, as margin for the
+# new route, since the repair estimates the nets it changes from their
+# placement. The core chains' scan outputs get their shift-mode hold
+# check. Setup is reported and not repaired: its misses are the
+# bank-to-hub paths, which the repairs at placement, tree and global route
+# already worked on. The clock tree is left alone, since repairing its
+# trunk's transitions made the hub registers' clock 131 ps later (setup
+# -494.0 ps), and test_mode's net is freed for the slew repair. The round
+# routes every signal net again from the guides (ECO_ROUTE_ALL), since the
+# incremental route stopped at a blocked pin (DRT-1231); one round,
+# because each takes about an hour.
 SLICE_REPAIR_RESULTS = $(SLICE_WORK)/results/asap7/dir_slice/repaired
 SLICE_REPAIR_CPUS ?= $(SLICE_ROUTE_CPUS)
 SLICE_REPAIR_THREADS ?= $(SLICE_ROUTE_THREADS)
@@ -240,7 +241,7 @@ HANDOFF_LIST ?= $(ROOT)/runs/handoff_views.rst
 
 # Runs of the A0 views, B0's named on the command line
 HANDOFF_BANK_RUN_A0 = B12
-HANDOFF_SLICE_RUN_A0 = S19
+HANDOFF_SLICE_RUN_A0 = S19R
 HANDOFF_BANK_RUN ?= $(HANDOFF_BANK_RUN_$(HANDOFF_REVISION))
 HANDOFF_SLICE_RUN ?= $(HANDOFF_SLICE_RUN_$(HANDOFF_REVISION))
 

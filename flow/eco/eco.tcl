@@ -156,7 +156,7 @@ proc check_budget {label} {
 # misses are not the stage's to close; setup is then reported, not repaired.
 set repair_setup [expr {[env_var_or_empty ECO_SETUP_REPAIR] ne "0"}]
 # The clock repair can be left out too (ECO_CLOCK_REPAIR = 0): on the top
-# its repeaters and larger buffers on the register trunk added 130 ps to
+# its repeaters and larger buffers on the register trunk added 131 ps to
 # the hub registers' clock, and setup fell from -319.0 to -494.0 ps.
 set repair_clock [expr {[env_var_or_empty ECO_CLOCK_REPAIR] ne "0"}]
 set summary {}

@@ -126,11 +126,14 @@ or run that covers the finding and its state in this repository.
        hub-column floorplan, 6,212 cells (12.77%), and on S19, with slew
        repaired after the tree and hold on the routed estimate, 7,656 pins
        over 80 ps, 121 clock pins over 50 ps and 1,465 hold endpoints give
-       6,088 cells, 11.73% of 51,879. The B0 ECO itself (``make
-       eco-bank``) changes 425 cells of B12, 1.36%, and the bank's B0
-       sign-off passes (runs/bank_signoff.rst); on S19 ``make eco-slice``
-       stops unrouted at 13.56% after upsizing 6,981 drivers. The top's
-       A0 layout does not meet its own figures yet (runs/slice_signoff.rst).
+       6,088 cells, 11.73% of 51,879; on S19R, S19 after the repair
+       stage ``make slice-repair``, 7,586 pins over 80 ps, 129 clock pins
+       over 50 ps and 68 hold endpoints give 4,564 cells, 8.61% of 52,992.
+       The B0 ECO itself (``make eco-bank``) changes 425 cells of B12,
+       1.36%, and the bank's B0 sign-off passes (runs/bank_signoff.rst);
+       ``make eco-slice`` stops unrouted after upsizing, at 13.56% on S19
+       and 12.82% on S19R. The top's A0 layout does not meet its own
+       figures yet (runs/slice_signoff.rst).
    * - 10
      - Six macros in a 125 um bank leave 8.2 um pin channels. A pair's 256
        write-data nets need about 300 vertical tracks there, against about
@@ -178,7 +181,8 @@ or run that covers the finding and its state in this repository.
        its clock gates cloned, with 563. The hub-column floorplan routes
        with no overflow (S18 and S19). On S19, 55 clock-tree pins are over
        70 ps at SS, the worst 102.8 ps at a clock gate of the register
-       port, and 169 over 50 ps. The bank's B0 ECO brings every bank clock
+       port, and 169 over 50 ps; on S19R, whose repair stage leaves the
+       tree alone, 56 over 70 ps, the worst 96.7 ps, and 177 over 50 ps. The bank's B0 ECO brings every bank clock
        pin under 50 ps, the worst 46.9 ps (runs/bank_signoff.rst).
    * - 12
      - A bank has 828 SRAM inputs that need 50 ps of hold at every corner.
@@ -212,7 +216,7 @@ or run that covers the finding and its state in this repository.
        B12; 0.498% and 0.456% on B11). The routed top passes its 2% with
        1.82% on VDD and 1.99% on VSS, fed at its M9 pins (sign-off's ``ir``
        check on S13, in the limited run and again in the full run), S14
-       with 1.85% and 1.98%, and S19 with 1.76% on both. The bank's B0
+       with 1.85% and 1.98%, and S19 and S19R with 1.76% on both. The bank's B0
        stepping drops 0.508% and 0.523%. The drops of
        the two levels add to 2.49% at most, within the 3% of the
        requirements.
@@ -236,7 +240,8 @@ or run that covers the finding and its state in this repository.
        14.3 ps at FF, because the bank's tree (B12) builds the advance from
        buffer delay, which shrinks at the fast corner. S19, the same
        floorplan with slew and hold repaired, reads 350.4 ps at SS and
-       221.7 ps at FF, with the same SRAM advance.
+       221.7 ps at FF, and S19R, after the repair stage, 338.4 ps and
+       211.8 ps, with the same SRAM advance.
    * - 15
      - Both new outlines put the farthest bank pin 62 to 90 um further from
        the egress arbiters, which read a bank's valid in its arrival cycle,
@@ -261,7 +266,8 @@ or run that covers the finding and its state in this repository.
        frozen and the paths stay in signoff/pending. The valid wires got
        neither wider wires nor their own layers. S19, with slew repaired
        after the tree, signs off at -319.0 ps on the hub-to-B0 request
-       path (u_ingress/bank_req_opcode[0] to u_bank_0).
+       path (u_ingress/bank_req_opcode[0] to u_bank_0), and S19R, after
+       the repair stage, at -331.3 ps on the same path.
    * - 16
      - About 956 wires leave each side of the hub's column. At 28 usable
        tracks per um a 25 um band gives 700 tracks, and at 35 um a 7:1

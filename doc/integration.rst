@@ -13,10 +13,10 @@ design in the dolomite-dir specification.
 
 The bank is signed off in both revisions, A0 on run B12 and B0 on the
 ECO of B12 (run B12-B0). The top is not signed off. Its current layout is
-run S19, on the floorplan described below. S19 keeps the placement of S18
-and repairs slew after the clock tree and hold on the routed estimate.
-Its sign-off run ends SIGNOFF OPEN, with the misses listed under Open
-items.
+run S19R, on the floorplan described below: S19, which keeps the placement
+of S18 and repairs slew after the clock tree and hold on the routed
+estimate, after a repair of hold and slew on its routed layout. Its
+misses are listed under Open items.
 
 Outline and pins
 ----------------
@@ -148,8 +148,8 @@ Skew across the hierarchy is measured flat, at the slow and the fast
 corner, on the flip-flop clock pins of both levels, and must be at most
 100 ps. The SRAM clock pins are left out of it, because their advance is
 planned. Each SRAM must be clocked 50 +/- 25 ps ahead of the mean arrival
-at its own bank's flip-flops. In S19's flat sessions the skew was
-350.4 ps at the slow corner and 221.7 ps at the fast corner, and the SRAMs
+at its own bank's flip-flops. In S19R's flat sessions the skew was
+338.4 ps at the slow corner and 211.8 ps at the fast corner, and the SRAMs
 were 30.2 to 42.4 ps ahead at the slow corner but only 9.8 to 14.3 ps at
 the fast corner, so the SRAM advance fails there. Both are open items.
 
@@ -248,7 +248,7 @@ Level                    Power, TT, workload       IR drop, VDD and VSS      Run
 =======================  ========================  ========================  ====================
 dir_bank                 36.02 mW                  0.502%, 0.490% (1%)       B12 sign-off
 dir_bank, B0             36.13 mW                  0.508%, 0.523% (1%)       B12-B0 sign-off
-dir_slice, banks in      298.3 mW                  1.76%, 1.76% (2%)         S19 sign-off
+dir_slice, banks in      298.3 mW                  1.76%, 1.76% (2%)         S19R sign-off
 =======================  ========================  ========================  ====================
 
 The IR-drop report among the views is the flow's own analysis at the
@@ -308,7 +308,7 @@ even
 16          ``cfg_clk``   61          none             inverted
 ==========  ============  ==========  ===============  ==================
 
-The figures are those of S19's scan flush, which shifted zeros, ones and
+The figures are those of S19R's scan flush, which shifted zeros, ones and
 random data through all 31,812 scan flip-flops of the routed netlists and
 found no mismatch.
 
@@ -355,7 +355,7 @@ File                                      View
 
 The list of the views written so far, with their sizes, worst slacks and
 drops, is kept in the runs (Hand-off views). Today it holds the A0 views
-of the bank from B12 and of the top from S19, and the B0 views of the bank
+of the bank from B12 and of the top from S19R, and the B0 views of the bank
 from B12-B0, the B0 ECO of B12. The top has no B0 views, because its B0
 ECO stops over its budget (Open items). The views of S14 in
 build/handoff/dir_slice, written before the revisions had folders of their
@@ -365,51 +365,53 @@ Open items
 ----------
 
 The bank passed sign-off on B12 (SIGNOFF PASS, 29 checks) and on B12-B0
-(SIGNOFF PASS, 30 checks), both also with the release bars. S19's sign-off
-run ended SIGNOFF OPEN with 25 checks passed, which means that every check
-that failed stands in the pending list with its cause. Every figure in
-this section is S19's. Capacitance and the clock-pin slew at the typical
-corner, which failed on S14, pass on S19. A tool row is one that the
-sign-off tool cannot judge at the top, where an own check stands in.
+(SIGNOFF PASS, 30 checks), both also with the release bars. S19R is S19
+after the repair stage of the routed top, which repairs hold and slew on
+its extraction and routes every signal net again. Its sign-off run passed
+25 checks and ended SIGNOFF FAIL only on a pending row of S19 that no
+longer failed (the scan outputs' hold in shift mode); with that row
+removed, its slack and electrical checks end open, so every check that
+failed stands in the pending list with its cause. Every figure in this
+section is S19R's. A tool row is one that the sign-off tool cannot judge
+at the top, where an own check stands in.
 
 ==========================  ===============================================  ====
-Item                        Figure on S19                                    Kind
+Item                        Figure on S19R (S19)                             Kind
 ==========================  ===============================================  ====
-Setup                       -319.0 ps at the slow corner, 411 endpoints,     miss
+Setup                       -331.3 ps at the slow corner, 410 endpoints,     miss
                             on the request bus to ``u_bank_0`` and on the
                             paths from the far banks' valids into the
-                            egress arbiters
-Hold                        -99.1 ps at the slow corner, -95.4 ps at the     miss
-                            fast corner (1,263 endpoints), bank outputs
-                            into the register port's ``ecc_index_landed``
-                            and into the egress entries
-Shift-mode output hold      -46.7 ps at the fast corner at                   miss
-                            ``scan_out[1]``, whose wire from the chain end
-                            in ``u_bank_0`` is short and unbuffered
-Slew                        343 pins over 120 ps at the slow corner, 180 of  miss
-                            them at egress entry inputs, worst 993 ps on
-                            the net from ``test_mode``'s port buffer to
-                            the reset pipeline
-DRC, M4.S.2 and M4.W.3      102 M4.S.2 and 542 M4.W.3 markers, all inside    tool
+                            egress arbiters (-319.0 ps)
+Hold                        passes at the slow and typical corners;          miss
+                            -15.4 ps at the fast corner, 63 endpoints,
+                            most of them the port registers of the mesh
+                            and LLC inputs (-95.4 ps, 1,263)
+Shift-mode output hold      passes (-46.7 ps at ``scan_out[1]``)             --
+Slew                        237 pins over 120 ps at the slow corner, most    miss
+                            of them at the inputs of the buses' repeaters
+                            and of the egress entries, worst 355.9 ps
+                            (343, worst 993 ps)
+DRC, M4.S.2 and M4.W.3      92 M4.S.2 and 516 M4.W.3 markers, all inside     tool
                             the banks at the ends of the SRAMs' M4 supply
                             stripes, where the own DRC of the bank's GDS
                             along the two lines, with the SRAM pins drawn,
                             finds none
 LVS, wells                  4,376 wells reported without a tap, while the    tool
                             own well check finds all 5,368 on a tap
-Flat timing                 setup -341.8 ps and hold -114.3 ps at the slow   miss
-                            corner, hold -103.5 ps at the fast corner
-Skew across the hierarchy   350.4 ps at the slow corner and 221.7 ps at      miss
+Flat timing                 setup -350.4 ps and hold +4.4 ps at the slow     miss
+                            corner, hold -15.4 ps at the fast corner
+                            (-23.8 ps in shift mode)
+Skew across the hierarchy   338.4 ps at the slow corner and 211.8 ps at      miss
                             the fast corner against 100 ps, and the SRAMs
                             9.8 to 14.3 ps ahead at the fast corner against
                             25 to 75 ps
-Clock transition            55 clock pins over 70 ps at the slow corner,     miss
-                            worst 102.8 ps
-B0 ECO size                 6,088 cells, 11.73% against 5%                   miss
+Clock transition            56 clock pins over 70 ps at the slow corner,     miss
+                            worst 96.7 ps
+B0 ECO size                 4,564 cells, 8.61% against 5% (11.73%)           miss
 ==========================  ===============================================  ====
 
 The bank meets the B0 figures in B12-B0, which changes 425 cells (1.36%)
 of B12. No clock pin is over 50 ps (worst 46.9 ps), and hold is +2.1 ps at
 the fast corner with 10 ps of uncertainty. The top's B0 ECO stops unrouted
-over its budget on S19, at 13.56% of the cells after upsizing, so the top
-has no B0 layout.
+over its budget on S19R, at 12.82% of the cells after upsizing (13.56% on
+S19), so the top has no B0 layout.

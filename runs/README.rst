@@ -147,12 +147,19 @@ S20    S19's flow with test_mode     work tree    clock tree  -193.6     -15,097
        fixed, slew margin 20%        (7ba1fe5)
 S20    the same, global route        work tree    global      -277.8     -35,596     -135.5    GRT 0         --   same              slice_signoff.rst
        (stopped in hold repair)      (7ba1fe5)    route
+S19R   S19 after make slice-repair   bdf56fb      routed,     -331.3     -43,492     -15.4     --            608  same              slice_signoff.rst
+       (hold and slew repaired,                   GDS
+       every net routed again)
+S21    S19's placement, the flow     7ba1fe5      clock tree  -191.0     -14,959     -4.8      --            --   same              slice_signoff.rst
+       with test_mode fixed
+S21    the same, global route, hold  7ba1fe5      global      -288.3     -37,231     -70.7     GRT 0         --   same              slice_signoff.rst
+       repair (not routed)                        route
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 runs/signoff.csv holds the main sign-off figures of both levels, written
 by ``signoff run signoff/dir_bank.toml --record`` on B12,
 ``signoff run signoff/dir_bank_b0.toml --record`` on B12's B0 ECO and
-``signoff run signoff/dir_slice.toml --record`` on S19 (S14's and S13's before); sign-off's
+``signoff run signoff/dir_slice.toml --record`` on S19R (S19's, S14's and S13's before); sign-off's
 ``record`` check compares later runs with it. The DRC column of the top's
 sign-off rows counts the deck's markers in rules that stock blocks do not
 break, on the fifth of the windows that the deck ran on.

@@ -541,3 +541,144 @@ The margin took a sixth off the pins over the B0 figure but added pins
 over the A0 limit, most of them egress entry inputs (182 against 97, the
 worst 532 ps), and cost 25 ps of setup and 28 ps of hold at global route.
 It was not taken. The test_mode net had no pin over 120 ps in the trial.
+
+S21 trial: the test_mode fix through global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+S21 took S19's placement through the tree and the global route with the
+flow of commit 7ba1fe5, which lifts test_mode's case analysis for the slew
+repair after the tree, on six threads in a scratch folder. It was stopped
+after its global route, because its detailed route would have run beside
+the repair stage of S19 (below), whose router alone took 21 to 27 GB:
+
+============================  ================  ================
+Figure                        S19               S21
+============================  ================  ================
+Repair after the tree         1,226 buffers,    1,232 buffers,
+                              648 nets          649 nets
+Tree WNS / TNS (ps)           -191.0 / -14,959  -191.0 / -14,959
+Tree hold (ps)                -4.8              -4.8
+Global route overflow         0                 0
+Global route WNS / TNS (ps)   -252.4 / -34,590  -288.3 / -36,724
+Global route hold (ps)        -107.5            -142.8
+Hold after its repair (ps)    -43.0             -70.7 (2,588
+                                                endpoints, 17
+                                                buffers, 30 min)
+============================  ================  ================
+
+The six buffers on test_mode's net left the tree's figures unchanged, yet
+the global route came out 36 ps worse in setup and 35 ps worse in hold;
+the difference was not traced to a net. S21 was not routed.
+
+Repair of the routed top (make slice-repair)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new stage ``make slice-repair`` runs the B0 ECO's script
+(flow/eco/eco.tcl) on the routed top against the A0 limits. It reads
+S19's extracted parasitics (6_final.spef), in which OpenROAD's timing
+read exactly sign-off's figures (setup -319.0 ps, hold -99.1 ps at SS and
+-95.4 ps at FF, 343 pins over 120 ps, worst 993.1 ps), upsizes the drivers
+of slow pins, runs ``repair_design`` 10% under the slew limit and
+``repair_timing -hold`` 15 ps over the A0 hold uncertainty, with scan_en
+free and the core chains' scan outputs timed against the tester, then
+legalizes the changed cells, routes and extracts. It writes the variant
+``repaired`` beside the base results. Two attempts came first:
+
+- The first routed only the touched nets, as the bank's ECO does. Its
+  detailed route stopped after 28 minutes with DRT-1231 at
+  ``u_ingress/g_entry[4].entry[44]$_DFF_P_/D``, a pin of an untouched
+  flip-flop beside the new cells. Each round now destroys every signal
+  wire and routes again from the guides (``ECO_ROUTE_ALL``): 48,022 nets,
+  no violation, about 55 minutes on 12 threads.
+- The second (R1) also repaired the clock tree's transitions, as the B0
+  ECO does. It upsized the register trunk's buffers to BUFx24 and put
+  repeaters between them, which made the hub registers' clock 131 ps
+  later (1,641.7 to 1,772.3 ps at the ingress request registers, with
+  ``clock_register_east_1`` at 134 ps behind its larger load), while the
+  banks' clock pins came 17 ps earlier. Setup fell to -494.0 ps, and
+  test_mode's net, which the slew repair passed over under case analysis,
+  reached 1,199.4 ps after the new route. It was stopped in its second
+  round. The stage now leaves the tree alone (``ECO_CLOCK_REPAIR=0``) and
+  frees test_mode for the slew repair alone (``ECO_FREE_CASE``).
+
+===========================  ================  ================  ================
+Figure                       S19               R1, round 1       S19 repaired
+===========================  ================  ================  ================
+Clock changes                --                35                none
+Drivers upsized              --                804               804
+Slew repair buffers          --                46 in 263 nets    51 in 264 nets
+Hold endpoints to repair     --                2,603             1,872
+Cells changed in all         --                2,601             1,582 (3.05%):
+                                                                 1,062 hold
+                                                                 cells, 51
+                                                                 buffers, 469
+                                                                 resized
+Setup WNS at SS (ps)         -319.0            -494.0            -331.3
+Hold at SS / FF (ps)         -99.1 / -95.4     -82.3 / -54.8     +20.8 / -11.4
+Pins over 120 ps, worst      343, 993.1 ps     434, 1,199.4 ps   237, 355.9 ps
+Clock pins over 70 ps        23, 102.8 ps      2, 168.6 ps       24, 96.7 ps
+Stage time                   --                58 min a round    56 min
+===========================  ================  ================  ================
+
+The figures are OpenROAD's on each round's extraction with the A0
+function-mode constraints, which matched sign-off's on S19.
+
+The stage took 56 minutes on 12 threads, and ORFS's final report and GDS
+of the variant 12 more. Hold and slew came out better than S19's; setup
+lost 12 ps to the new wires, and the clock pins over 70 ps went from 23
+to 24, since the tree was left alone.
+
+Sign-off of S19R
+^^^^^^^^^^^^^^^^
+
+``signoff run signoff/dir_slice.toml -j 9 --record`` on S19R in the
+project's build (commit bdf56fb), 52 minutes:
+
+====================  ========================================================
+Check                 S19R (S19)
+====================  ========================================================
+slack                 setup -331.3 ps at SS (410 endpoints), from
+                      u_ingress/bank_req_addr[14] to u_bank_0 (-319.0 ps);
+                      hold passes at SS and TT (-99.1 and -102.9 ps) and is
+                      -15.4 ps at FF in both modes, 63 endpoints, the
+                      worst from the port llc_fwd_credit into
+                      u_egress/fwd_credit_in (-95.4 ps, 1,263); the scan
+                      outputs' hold in shift mode passes (-46.7 ps at
+                      scan_out[1])
+electrical            237 pins over 120 ps at SS, 119 at TT, 107 at FF
+                      (343 at SS), worst 355.9 ps at bus_1293_west_1/A
+                      (993 ps at u_reset/_21_/A): 121 inputs of the buses'
+                      repeaters, 53 egress entry inputs, 40 hold cells
+drc                   92 M4.S.2 and 516 M4.W.3 markers, on the same two
+                      lines inside the banks (102 and 542; tool rows)
+lvs                   passes but for ``wells`` (tool row), the same 4,376
+ir, power             1.76% on VDD and VSS, 298.3 mW (1.76%, 298.3 mW)
+====================  ========================================================
+
+The run ended SIGNOFF FAIL, with 25 checks passed, and not OPEN, because
+signoff/pending still held S19's row for the scan outputs' hold in shift
+mode, and sign-off fails a row under which nothing fails. With the row
+removed, ``signoff run signoff/dir_slice.toml --only slack,electrical``
+in a folder of its own ends SIGNOFF PARTIAL with both checks open,
+every miss under its pending row.
+
+``make own-checks``: flat setup -350.4 ps at SS, hold +4.4 ps at SS,
+-15.4 ps at FF in function mode and -23.8 ps in shift mode, no
+unconstrained endpoint; skew 338.4 ps at SS (1,377.5 to 1,715.9 ps) and
+211.8 ps at FF; the SRAM advance unchanged; 56 clock-tree pins over 70 ps
+at SS, the worst 96.7 ps; hold buffers 4.37% of the standard-cell area
+(4,860 cells); all 5,368 n-wells on a tap. ``make scan-flush-slice`` on
+the routed netlists: 17 chains, 31,812 scan flip-flops, pass. ``make
+stepping-slice``: 7,586 pins over 80 ps (4,429 drivers), 129 clock pins
+over 50 ps and 68 hold endpoints at FF, so a B0 ECO would change 4,564
+cells, 8.61% of 52,992 (S19: 11.73%). ``make eco-slice`` on S19R stops
+unrouted over its budget after upsizing 11,549 drivers in three passes
+(6,795 cells changed, 12.82%).
+
+The hold misses at FF are at the mesh and LLC input ports: OpenROAD on
+S19R's extraction, with both corners loaded, lists 45 endpoints below
+zero, 43 of them the inputs' port registers (34 at u_ingress/in_flit,
+4 at ack_in_flit, 3 at cpl_in_flit, one at cpl_owed) with
+u_egress/fwd_credit_in, and 2 egress entries. The repair's own estimate
+had ended at -17.5 ps at u_egress/fwd_credit_in, reporting that it could
+not repair the rest (RSZ-0064); why was not traced.

@@ -9,9 +9,9 @@ and eight copies of the hardened bank `dir_bank`, each with six
 fakeram_256x128 SRAMs, in a strip about 1:7 between a mesh stop and an LLC
 slice.
 
-![Routed dir_slice, run S19](runs/dir_slice_routed.png)
+![Routed dir_slice, run S19R](runs/dir_slice_routed.png)
 
-The routed top, run S19 of runs/README.rst: the eight banks (blue-violet,
+The routed top, run S19R of runs/README.rst: the eight banks (blue-violet,
 B0 to B3 mirrored) along the south edge, the hub in the column between B3
 and B4 (ingress green, egress cyan, register port yellow), the bus
 repeaters in the band above the banks (magenta) and the clock trunk and
@@ -27,21 +27,29 @@ signoff/dir_bank.toml` ends SIGNOFF PASS on B12 (A0), and
 `signoff run signoff/dir_bank_b0.toml` ends SIGNOFF PASS on the B0 ECO of
 B12, which changes 425 cells (1.36%), also with the release bars
 (runs/bank_signoff.rst). **The top is not signed off.** Its latest layout,
-S19, is the hub-column floorplan with slew repaired after the clock tree
-and hold repaired on the routed estimate; it routes with no overflow and
-no violation, in a 6.85:1 strip of 281,579 um2, and its sign-off run ends
-SIGNOFF OPEN, every miss in signoff/pending. The misses are setup on the
-paths between the hub and the far banks, which the frozen RTL cannot close
-at 850 MHz (the output budget is 182 ps over the cycle; a registered valid
-would make the latency 11 cycles against 10, Timing budgets in
-doc/plan.rst), hold into the hub's registers, slew, one scan output's hold
-in shift mode, skew across the hierarchy, the SRAMs' clock advance at the
-fast corner, clock transition, and three tool rows (`wells`, and the DRC
+S19R, is S19 (the hub-column floorplan with slew repaired after the clock
+tree and hold repaired on the routed estimate) after the new repair stage
+`make slice-repair`, which repairs hold and slew on the routed layout's
+extraction and routes every signal net again. It routes with no violation,
+in a 6.85:1 strip of 281,579 um2. Against S19 it takes hold from -99.1 ps
+at SS and -95.4 ps at FF to a pass at SS and TT and -15.4 ps at FF (63
+endpoints), the pins over the slew limit from 343 to 237 (worst 993 ps to
+356 ps), and passes the scan outputs' hold in shift mode, for 12 ps of
+setup (-331.3 ps). Its recorded sign-off run ended SIGNOFF FAIL
+only because signoff/pending still held S19's row for the scan outputs'
+hold, under which nothing failed any more; with that row gone, the slack
+and electrical checks, run again, are open (runs/slice_signoff.rst). The
+misses are setup on the paths between the hub and the far banks, which the
+frozen RTL cannot close at 850 MHz (the output budget is 182 ps over the
+cycle; a registered valid would make the latency 11 cycles against 10,
+Timing budgets in doc/plan.rst), hold at FF into the port registers of
+the mesh and LLC inputs,
+slew, skew across the hierarchy, the SRAMs' clock advance at the fast
+corner, clock transition, and three tool rows (`wells`, and the DRC
 markers inside the banks, for which `make own-wells` and `make
-own-drc-lines` stand in). S18, one run earlier, had the better setup
-(-251.2 ps against -319.0 ps) and the worse hold and slew. The B0 ECO
-of the top (`make eco-slice`) stops unrouted over its 5% budget on both,
-at 13.56% of the cells on S19. Release 1.0 has not been made.
+own-drc-lines` stand in). The B0 ECO of the top (`make eco-slice`) stops
+unrouted over its 5% budget, at 12.82% of the cells on S19R (13.56% on
+S19). Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -64,21 +72,21 @@ their commits.
 | Bank hold buffers, SLVT | under 10%; at most 28% | 3.85%; 0% | -- | B12 | 23235f9 |
 | Bank scan flush | every chain flushes | 2 chains, 2,941 flip-flops, pass | -- | B12 | 23235f9 |
 | Slice outline | 6.65 to 7.35:1, at most 285,000 um2 | 1,388.664 x 202.77 um, 6.85:1, 281,579 um2 | frozen | S18, `make check-outline` in CI | 6af7cb9 |
-| Top size | measured at synthesis | 19,272 cells without the banks, 51,879 routed | -- | S19 | e03683e |
+| Top size | measured at synthesis | 19,272 cells without the banks, 51,879 routed on S19, 52,992 after the repair stage | -- | S19, S19R | e03683e, bdf56fb |
 | Top global route | no overflow | 0 (S14: 563), setup -252.4 ps, hold -107.5 ps before and -43.0 ps after hold repair (B0 uncertainty) | -- | S19 | e03683e |
-| Top detailed route | no violation | 0 (42.6 min, 12 threads) | -- | S19 | e03683e |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, among them routing, IR drop, power, clocks, equivalence, crossings and levels; slack, electrical, drc and lvs miss, each in signoff/pending (S18: SIGNOFF FAIL, 23 pass) | not run | S19 sign-off | e03683e |
-| Top slack | no negative slack | setup -319.0 ps at SS (411 endpoints; S18: -251.2 ps), hold -99.1 ps at SS, -102.9 ps at TT and -95.4 ps at FF (S18: -139.7 ps at SS, -109.7 ps at FF); shift-mode output hold -46.7 ps at one scan output | not run | S19 sign-off | e03683e |
-| Top slew, capacitance, clock slew | 120 ps; Liberty; 60 ps at TT | 343 pins over (S18: 564), worst 993 ps on test_mode's net to the reset pipeline; passes; passes | not run | S19 sign-off | e03683e |
+| Top detailed route | no violation | 0 (S19: 42.6 min, 12 threads; S19R, every signal net again after the repair: 0, about 50 min) | -- | S19, S19R | e03683e, bdf56fb |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass, among them routing, IR drop, power, clocks, equivalence, crossings and levels; slack failed only on the stale pending row of the scan outputs' hold, and `--only slack,electrical` with it removed ends SIGNOFF PARTIAL with both open; electrical, drc and lvs open, each in signoff/pending (S19: SIGNOFF OPEN, 25 pass) | not run | S19R sign-off | bdf56fb |
+| Top slack | no negative slack | setup -331.3 ps at SS (410 endpoints; S19: -319.0 ps), hold passes at SS and TT and is -15.4 ps at FF in both modes (63 endpoints; S19: -99.1 ps at SS, -102.9 ps at TT, -95.4 ps at FF); the scan outputs' hold in shift mode passes (S19: -46.7 ps) | not run | S19R sign-off | bdf56fb |
+| Top slew, capacitance, clock slew | 120 ps; Liberty; 60 ps at TT | 237 pins over at SS (S19: 343), worst 355.9 ps at a bus repeater's input (S19: 993 ps on test_mode's net); passes; passes | not run | S19R sign-off | bdf56fb |
 | Top DRC, LVS | clean | 102 M4.S.2 and 542 M4.W.3 markers, all inside the banks at the SRAMs' M4 stripe ends, where the top's run does not draw the SRAMs (tool rows; `make own-drc-lines` on the bank with the SRAM pins drawn: no marker on either line); LVS passes but for `wells` (tool row; `make own-wells`: 5,368 of 5,368 wells on a tap on S19) | not run | S18 and S19 sign-off | e03683e |
-| Top IR drop | at most 2% | VDD 1.76%, VSS 1.76%, 298.3 mW | not run | S19 sign-off | e03683e |
-| Top flat timing | no negative slack | setup -341.8 ps at SS, hold -114.3 ps at SS, -103.5 ps at FF, no unconstrained endpoint | not run | S19, `make own-checks` | e03683e |
-| Skew across the hierarchy | 100 ps on flip-flop clock pins | 350.4 ps at SS, 221.7 ps at FF | not run | S19, `make own-checks` | e03683e |
-| SRAM clock advance | 50 +/- 25 ps ahead of the bank's flip-flops | 30.2 to 42.4 ps at SS, 9.8 to 14.3 ps at FF | not run | S19, `make own-checks` | e03683e |
-| Top clock transition | 70 ps (A0), 50 ps (B0) | 55 pins over 70 ps at SS, worst 102.8 ps; 169 over 50 ps | not run | S19, `make own-checks` | e03683e |
-| Top hold buffers, SLVT | under 10%; at most 28% | 3.47%; 0% | -- | S19, `make own-checks` | e03683e |
-| Top scan flush | every chain flushes | 17 chains, 31,812 scan flip-flops, pass on the routed netlists | -- | S19, `make scan-flush-slice` | e03683e |
-| Top B0 ECO size | at most 5% of cells | 6,088 cells, 11.73% of 51,879 (S18: 12.77%) | `make eco-slice` on S19 stops unrouted over budget: 7,035 cells (13.56%) after upsizing | S19, `make stepping-slice` | e03683e |
+| Top IR drop | at most 2% | VDD 1.76%, VSS 1.76%, 298.3 mW | not run | S19R sign-off | bdf56fb |
+| Top flat timing | no negative slack | setup -350.4 ps at SS, hold +4.4 ps at SS, -15.4 ps at FF (shift mode -23.8 ps), no unconstrained endpoint | not run | S19R, `make own-checks` | bdf56fb |
+| Skew across the hierarchy | 100 ps on flip-flop clock pins | 338.4 ps at SS, 211.8 ps at FF | not run | S19R, `make own-checks` | bdf56fb |
+| SRAM clock advance | 50 +/- 25 ps ahead of the bank's flip-flops | 30.2 to 42.4 ps at SS, 9.8 to 14.3 ps at FF | not run | S19R, `make own-checks` | bdf56fb |
+| Top clock transition | 70 ps (A0), 50 ps (B0) | 56 pins over 70 ps at SS, worst 96.7 ps; 177 over 50 ps | not run | S19R, `make own-checks` | bdf56fb |
+| Top hold buffers, SLVT | under 10%; at most 28% | 4.37%; 0% | -- | S19R, `make own-checks` | bdf56fb |
+| Top scan flush | every chain flushes | 17 chains, 31,812 scan flip-flops, pass on the routed netlists | -- | S19R, `make scan-flush-slice` | bdf56fb |
+| Top B0 ECO size | at most 5% of cells | 4,564 cells, 8.61% of 52,992 (S19: 11.73%) | `make eco-slice` on S19R stops unrouted over budget: 6,795 cells (12.82%) after upsizing | S19R, `make stepping-slice` | bdf56fb |
 | Mutants, both levels | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 at each level | -- | S13 and B12 sign-off | RTL 4a4f47d |
 | Coverage, both levels | 90% of lines and branches | bank 98.9% and 96.2%, slice 99.4% and 97.9%; in CI | -- | B12 and S13 sign-off | RTL 4a4f47d |
 | CI time | about 20 minutes | 17.7 min, 11 steps in two lanes | -- | CI trial | 6af7cb9 |
@@ -105,7 +113,8 @@ package `rumur`).
 | `make bank-eco` | the earlier Vt-swap slew ECO trial on the routed bank (not part of `bank-all`) |
 | `make eco-bank eco-slice` | the B0 ECO of a routed level into build/dir_bank_b0 or build/dir_slice_b0, failing when it changes more than 5% of the cells; `signoff run signoff/dir_bank_b0.toml` and `signoff/dir_slice_b0.toml` sign B0 off |
 | `make bank-abstract slice-synth slice-floorplan slice-place` | the top's flow stages on the bank's views |
-| `make slice-cts slice-groute slice-droute slice-final` | the top's clock tree, global and detailed route, and GDS (`make slice-all` runs every stage) |
+| `make slice-cts slice-groute slice-droute slice-final` | the top's clock tree, global and detailed route, and GDS (`make slice-all` runs every stage, `make slice-repair` included) |
+| `make slice-repair` | the repair of the routed top: hold and slew repaired on its extraction against the A0 limits, every signal net routed again, into the variant `repaired`, whose database and GDS then stand for the top (about an hour on 12 threads) |
 | `make handoff-bank handoff-slice` | the hand-off views of a revision (`HANDOFF_REVISION=A0` or `B0`) in build/handoff: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, timing reports and IR drop, listed in runs/handoff_views.rst |
 | `make check-outline slice-congestion` | the slice outline derived from the bank's abstract and held to its targets; the top's congested gcells by net class |
 | `make scan-flush-bank scan-flush-slice` | scan shift simulation of a level's netlist (placed by default, `SCAN_BANK_NETLIST` or `SCAN_SLICE_NETLIST` for a routed one) |

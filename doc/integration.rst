@@ -135,11 +135,14 @@ Clock          Level       Slow                      Typical                   F
 =============  ==========  ========================  ========================  ========================  ======
 ``core_clk``   dir_bank    207.4 to 277.3 ps         166.3 to 217.5 ps         137.7 to 183.4 ps         B12
 ``core_clk``   dir_bank    265.7 to 346.7 ps         204.0 to 269.4 ps         168.4 to 225.3 ps         B12-B0
-``core_clk``   dir_slice   1,215.8 to 1,631.4 ps     937.0 to 1,248.3 ps       766.4 to 1,016.5 ps       S19
-``cfg_clk``    dir_slice   891.5 to 973.8 ps         613.8 to 676.2 ps         451.4 to 505.0 ps         S19
+``core_clk``   dir_slice   1,201.7 to 1,623.0 ps     925.6 to 1,240.7 ps       756.7 to 1,009.4 ps       S19R
+``cfg_clk``    dir_slice   864.2 to 949.0 ps         595.5 to 660.0 ps         440.6 to 494.7 ps         S19R
 =============  ==========  ========================  ========================  ========================  ======
 
 The slice's rows come from its A0 views, which model the banks with B12.
+S19R's repair stage leaves the tree's cells as S19 built them but routes
+its wires again, and the slice's latencies came out 7 to 27 ps shorter
+than S19's (1,215.8 to 1,631.4 ps for ``core_clk`` at the slow corner).
 The B0 ECO of the bank puts a buffer on its clock port and eight repeaters
 in its tree, and the B0 bank's clock arrives 58 to 69 ps later than that
 of B12 at the slow corner.
@@ -256,9 +259,9 @@ typical corner, with 3 mW per SRAM and the tool's default activity in
 place of the workload. It is not sign-off's analysis. On B12 it reads
 1.71% on VDD and 1.56% on VSS, close to the flow's own final report at the
 slow corner (1.67% and 1.52%) but three times sign-off's figures, and the
-cause of the difference has not been traced. On S19 it counts each bank as
-35 mW and reads 2.92% on VDD and 3.03% on VSS, over the top's 2%, where
-sign-off finds 1.76%. Judge the budget on sign-off's figures above.
+cause of the difference has not been traced. On S19R it counts each bank
+as 35 mW and reads 2.93% on VDD and 3.03% on VSS (S19: 2.92% and 3.03%),
+over the top's 2%, where sign-off finds 1.76%. Judge the budget on sign-off's figures above.
 
 Routing layers and keep-outs
 ----------------------------
@@ -409,6 +412,12 @@ Clock transition            56 clock pins over 70 ps at the slow corner,     mis
                             worst 96.7 ps
 B0 ECO size                 4,564 cells, 8.61% against 5% (11.73%)           miss
 ==========================  ===============================================  ====
+
+The timing reports among S19R's views read the same hold misses at the
+input ports' registers, but in shift mode worse than sign-off: -23.8 ps at
+the fast corner and -7.6 ps at the typical corner, where sign-off reads
+-15.4 ps and a pass. The own flat timing also reads -23.8 ps there. The
+difference has not been traced.
 
 The bank meets the B0 figures in B12-B0, which changes 425 cells (1.36%)
 of B12. No clock pin is over 50 ps (worst 46.9 ps), and hold is +2.1 ps at

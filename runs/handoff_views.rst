@@ -40,36 +40,36 @@ dir_bank_ir.rpt                   IR drop of VDD and VSS, typical corner  1.3 kB
 dir_bank_power.txt                power behind the IR drop                65 B
 ================================  ======================================  ========  ====================
 
-A0, dir_slice (run S19)
------------------------
+A0, dir_slice (run S19R)
+------------------------
 
-Written from build/dir_slice/results/asap7/dir_slice/base/6_final.odb with the flow of a236557 (work tree).
+Written from build/dir_slice/results/asap7/dir_slice/repaired/6_final.odb with the flow of 7b5d5c2.
 
 =================================  ======================================  ========  ====================
 File                               View                                    Size      Result
 =================================  ======================================  ========  ====================
-dir_slice.gds                      layout, GDS                             167.1 MB
+dir_slice.gds                      layout, GDS                             168.8 MB
 dir_slice.lef                      abstract, LEF                           110.9 kB
 dir_slice_slow.lib                 timing model, slow corner               392.2 kB
-dir_slice_typical.lib              timing model, typical corner            391.4 kB
+dir_slice_typical.lib              timing model, typical corner            391.5 kB
 dir_slice_fast.lib                 timing model, fast corner               390.3 kB
-dir_slice.v                        netlist                                 7.2 MB
-dir_slice.spef                     parasitics, SPEF                        133.6 MB
-dir_slice_func.sdc                 constraints, func mode                  223.0 kB
+dir_slice.v                        netlist                                 7.3 MB
+dir_slice.spef                     parasitics, SPEF                        136.1 MB
+dir_slice_func.sdc                 constraints, func mode                  210.1 kB
 dir_slice_shift.sdc                constraints, shift mode                 213.7 kB
-dir_slice_func_slow_setup.rpt      setup, func mode, slow corner           344.1 kB  -319.0 ps
-dir_slice_func_slow_hold.rpt       hold, func mode, slow corner            273.8 kB  -99.1 ps
-dir_slice_func_typical_setup.rpt   setup, func mode, typical corner        310.4 kB  +0.0 ps
-dir_slice_func_typical_hold.rpt    hold, func mode, typical corner         304.3 kB  -102.9 ps
-dir_slice_func_fast_setup.rpt      setup, func mode, fast corner           312.6 kB  +0.0 ps
-dir_slice_func_fast_hold.rpt       hold, func mode, fast corner            357.3 kB  -95.4 ps
-dir_slice_shift_slow_setup.rpt     setup, shift mode, slow corner          240.3 kB  +359.7 ps
-dir_slice_shift_slow_hold.rpt      hold, shift mode, slow corner           212.9 kB  -99.1 ps
-dir_slice_shift_typical_setup.rpt  setup, shift mode, typical corner       240.3 kB  +531.4 ps
-dir_slice_shift_typical_hold.rpt   hold, shift mode, typical corner        213.3 kB  -102.9 ps
-dir_slice_shift_fast_setup.rpt     setup, shift mode, fast corner          240.3 kB  +645.0 ps
-dir_slice_shift_fast_hold.rpt      hold, shift mode, fast corner           219.7 kB  -95.4 ps
-dir_slice_ir.rpt                   IR drop of VDD and VSS, typical corner  1.2 kB    VDD 2.92%, VSS 3.03%
+dir_slice_func_slow_setup.rpt      setup, func mode, slow corner           348.6 kB  -331.3 ps
+dir_slice_func_slow_hold.rpt       hold, func mode, slow corner            233.9 kB  +20.8 ps
+dir_slice_func_typical_setup.rpt   setup, func mode, typical corner        314.5 kB  +0.0 ps
+dir_slice_func_typical_hold.rpt    hold, func mode, typical corner         244.8 kB  +6.4 ps
+dir_slice_func_fast_setup.rpt      setup, func mode, fast corner           313.8 kB  +0.0 ps
+dir_slice_func_fast_hold.rpt       hold, func mode, fast corner            248.1 kB  -15.4 ps
+dir_slice_shift_slow_setup.rpt     setup, shift mode, slow corner          240.3 kB  +362.5 ps
+dir_slice_shift_slow_hold.rpt      hold, shift mode, slow corner           232.7 kB  +26.0 ps
+dir_slice_shift_typical_setup.rpt  setup, shift mode, typical corner       240.3 kB  +534.7 ps
+dir_slice_shift_typical_hold.rpt   hold, shift mode, typical corner        233.7 kB  -7.6 ps
+dir_slice_shift_fast_setup.rpt     setup, shift mode, fast corner          240.4 kB  +648.3 ps
+dir_slice_shift_fast_hold.rpt      hold, shift mode, fast corner           239.8 kB  -23.8 ps
+dir_slice_ir.rpt                   IR drop of VDD and VSS, typical corner  1.3 kB    VDD 2.93%, VSS 3.03%
 dir_slice_power.txt                power behind the IR drop                68 B
 =================================  ======================================  ========  ====================
 

@@ -682,3 +682,10 @@ zero, 43 of them the inputs' port registers (34 at u_ingress/in_flit,
 u_egress/fwd_credit_in, and 2 egress entries. The repair's own estimate
 had ended at -17.5 ps at u_egress/fwd_credit_in, reporting that it could
 not repair the rest (RSZ-0064); why was not traced.
+
+``make handoff-slice`` wrote S19R's A0 views (runs/handoff_views.rst).
+Their own reports, one corner a session, read the function mode as
+sign-off does (setup -331.3 ps, hold +20.8 ps at SS and -15.4 ps at FF)
+but the shift mode's hold worse at the same input registers: -23.8 ps at
+FF and -7.6 ps at TT, where sign-off reads -15.4 ps and a pass; the
+difference was not traced.

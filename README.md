@@ -78,7 +78,7 @@ their commits.
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass, among them routing, IR drop, power, clocks, equivalence, crossings and levels; slack failed only on the stale pending row of the scan outputs' hold, and `--only slack,electrical` with it removed ends SIGNOFF PARTIAL with both open; electrical, drc and lvs open, each in signoff/pending (S19: SIGNOFF OPEN, 25 pass) | not run | S19R sign-off | bdf56fb |
 | Top slack | no negative slack | setup -331.3 ps at SS (410 endpoints; S19: -319.0 ps), hold passes at SS and TT and is -15.4 ps at FF in both modes (63 endpoints; S19: -99.1 ps at SS, -102.9 ps at TT, -95.4 ps at FF); the scan outputs' hold in shift mode passes (S19: -46.7 ps) | not run | S19R sign-off | bdf56fb |
 | Top slew, capacitance, clock slew | 120 ps; Liberty; 60 ps at TT | 237 pins over at SS (S19: 343), worst 355.9 ps at a bus repeater's input (S19: 993 ps on test_mode's net); passes; passes | not run | S19R sign-off | bdf56fb |
-| Top DRC, LVS | clean | 102 M4.S.2 and 542 M4.W.3 markers, all inside the banks at the SRAMs' M4 stripe ends, where the top's run does not draw the SRAMs (tool rows; `make own-drc-lines` on the bank with the SRAM pins drawn: no marker on either line); LVS passes but for `wells` (tool row; `make own-wells`: 5,368 of 5,368 wells on a tap on S19) | not run | S18 and S19 sign-off | e03683e |
+| Top DRC, LVS | clean | 92 M4.S.2 and 516 M4.W.3 markers (S19: 102 and 542), all inside the banks at the SRAMs' M4 stripe ends, where the top's run does not draw the SRAMs (tool rows; `make own-drc-lines` on the bank with the SRAM pins drawn: no marker on either line); LVS passes but for `wells` (tool row; `make own-wells`: 5,368 of 5,368 wells on a tap on S19R) | not run | S19R sign-off | bdf56fb |
 | Top IR drop | at most 2% | VDD 1.76%, VSS 1.76%, 298.3 mW | not run | S19R sign-off | bdf56fb |
 | Top flat timing | no negative slack | setup -350.4 ps at SS, hold +4.4 ps at SS, -15.4 ps at FF (shift mode -23.8 ps), no unconstrained endpoint | not run | S19R, `make own-checks` | bdf56fb |
 | Skew across the hierarchy | 100 ps on flip-flop clock pins | 338.4 ps at SS, 211.8 ps at FF | not run | S19R, `make own-checks` | bdf56fb |

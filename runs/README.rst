@@ -147,9 +147,16 @@ S20    S19's flow with test_mode     work tree    clock tree  -193.6     -15,097
        fixed, slew margin 20%        (7ba1fe5)
 S20    the same, global route        work tree    global      -277.8     -35,596     -135.5    GRT 0         --   same              slice_signoff.rst
        (stopped in hold repair)      (7ba1fe5)    route
+R1     S19's repair with the tree    work tree    routed      -494.0     --          -54.8     --            --   same              slice_signoff.rst
+       repaired too; OpenROAD's      (355c675)
+       figures on its extraction,
+       stopped in its second round
 S19R   S19 after make slice-repair   bdf56fb      routed,     -331.3     -43,492     -15.4     --            608  same              slice_signoff.rst
        (hold and slew repaired,                   GDS
        every net routed again)
+S19R2  S19R, a second repair round   work tree    routed      -305.1     --          -13.5     --            --   same              slice_signoff.rst
+       (trial; OpenROAD's figures    (7b5d5c2)
+       on its extraction)
 S21    S19's placement, the flow     7ba1fe5      clock tree  -191.0     -14,959     -4.8      --            --   same              slice_signoff.rst
        with test_mode fixed
 S21    the same, global route, hold  7ba1fe5      global      -288.3     -37,231     -70.7     GRT 0         --   same              slice_signoff.rst

@@ -689,3 +689,28 @@ sign-off does (setup -331.3 ps, hold +20.8 ps at SS and -15.4 ps at FF)
 but the shift mode's hold worse at the same input registers: -23.8 ps at
 FF and -7.6 ps at TT, where sign-off reads -15.4 ps and a pass; the
 difference was not traced.
+
+Second round on S19R (trial, not signed off)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+To see whether a second round closes what the first left, the stage's
+script ran once more on S19R's extraction with the same settings, into a
+scratch variant (``repaired2``) on 8 threads, 64 minutes. It upsized 424
+drivers, put 26 buffers on 188 nets with slew misses and repaired 183
+hold endpoints, whose estimate it left at -11.4 ps at
+u_egress/fwd_credit_in (RSZ-0064); 377 cells changed. After routing every
+net again, OpenROAD on its extraction reads:
+
+=============================  ================  ================
+Figure                         S19R              second round
+=============================  ================  ================
+Setup WNS at SS (ps)           -331.3            -305.1
+Hold at SS / FF (ps)           +20.8 / -15.4     -8.5 / -13.5
+Pins over 120 ps, worst        237, 355.9 ps     101, 270.7 ps
+Clock pins over 70 ps          24, 96.7 ps       25, 98.9 ps
+=============================  ================  ================
+
+The second round took the slew misses down by more than half, but the
+new route cost hold at SS its margin, and the hold misses at the input
+ports' registers stayed. Setup moved by 26 ps with the route alone. It
+was not signed off or adopted; the stage stays at one round.

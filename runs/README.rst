@@ -161,6 +161,15 @@ S21    S19's placement, the flow     7ba1fe5      clock tree  -191.0     -14,959
        with test_mode fixed
 S21    the same, global route, hold  7ba1fe5      global      -288.3     -37,231     -70.7     GRT 0         --   same              slice_signoff.rst
        repair (not routed)                        route
+T1     S19's repair with the port    work tree    placed      -336.4     --          -0.9      --            --   same              slice_signoff.rst
+       step (floor 15 ps), stopped
+       before routing
+T2     S19's repair to B0's figures  work tree    placed      -466.1     --          -22.5     --            --   same              slice_signoff.rst
+       (80 ps, 10 ps of hold),
+       stopped before routing
+S19T   S19 after the repair stage    work tree    routed      -339.5     --          -11.6     --            --   same              slice_signoff.rst
+       with the port step (floor
+       10 ps); OpenROAD's figures
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 runs/signoff.csv holds the main sign-off figures of both levels, written

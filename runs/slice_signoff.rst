@@ -714,3 +714,108 @@ The second round took the slew misses down by more than half, but the
 new route cost hold at SS its margin, and the hold misses at the input
 ports' registers stayed. Setup moved by 26 ps with the route alone. It
 was not signed off or adopted; the stage stays at one round.
+
+The input ports' hold and a repair to B0's figures (trials at placement)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The hold misses at FF that S19R's repair left were traced with OpenROAD on
+S19R's extraction (func.sdc, both corners loaded). On the worst,
+llc_fwd_credit into u_egress/fwd_credit_in, the port's budget is set
+against the clock pin nearest the mean arrival, which OpenROAD takes as
+u_csr/double_index[53] at 896.0 ps (early) and sign-off as an egress
+entry's register at 892.1 ps; the port register is clocked at 1,018.5 ps
+(late), through a branch that leaves the reference pin's at
+clock_register_root, and no reconvergence credit is given between the
+two. The path already holds three hold cells (114 ps at FF) and reads
+-11.4 ps at FF in OpenROAD (-15.4 ps in sign-off), with 78.0 ps of setup
+slack at SS. ``repair_timing -hold`` run again at the stage's margin put
+91 hold buffers elsewhere and left this endpoint as it was (RSZ-0064).
+With ``-allow_setup_violations`` and a margin of 8 ps it closed every
+hold endpoint (worst +8.8 ps), but setup on the same path fell to
+-50.7 ps and the total negative setup slack from -43,484 to -47,925 ps.
+
+The stage now has a step of its own for these paths
+(flow/eco/port_hold.tcl, ``ECO_PORT_HOLD_FLOOR``): where an endpoint
+whose path starts at an input port is still under the hold margin after
+``repair_timing -hold``, it puts one delay cell on the port's own branch
+(before the load pin that follows the path's first cell output), trying
+HB4xp67 down to HB1xp67, and keeps it only where the endpoint's hold
+slack rises and the setup slack through the new cell stays at the floor
+or above; then it tries again, up to six passes.
+
+Two trials ran the stage's script from S19 with ``ECO_DRY_RUN=1``, which
+stops after the changed cells are placed and times the layout as the
+repair saw it (the extraction on untouched nets, the placement estimate on
+changed ones):
+
+* A0 figures, hold margin 15 ps, port floor 15 ps (6 threads, 3.5
+  minutes): the port step kept 54 cells in its first pass and none in the
+  second; 27 endpoints stayed under the margin because no cell kept their
+  setup slack at 15 ps, two of them below zero (u_ingress/cpl_owed[0] at
+  -6.0 ps, u_ingress/in_flit[27] at -0.8 ps). Placed: setup -336.4 ps,
+  hold +19.0 ps at SS and -0.9 ps at FF, 160 pins over 120 ps (worst
+  295.8 ps). The stage takes a floor of 10 ps.
+* B0 figures (80 ps, 10 ps of hold uncertainty), hold margin 10 ps, no
+  port step: 12,112 upsizes in three passes, ``repair_design`` found 4,689
+  slew misses and put 1,194 buffers on 4,631 nets, 272 hold buffers, 9,374
+  cells changed. Placed: setup -466.1 ps (start -319.0 ps), hold +18.7 ps
+  at SS and -22.5 ps at FF, 2,301 pins still over 80 ps (worst 236.5 ps).
+  Repairing the A0 top to B0's figures before the B0 ECO costs 147 ps of
+  setup at placement alone, so the stage stays on A0's figures, and the
+  B0 ECO of the top stays over its budget.
+
+The slew misses that the repair leaves were compared on S19R: the
+placement estimate against the extraction at each input pin. Of the 200
+input pins over 120 ps in the extraction, the median pin reads 2.16 times
+its estimate, and the worst are the bus repeaters' inputs in the band
+beside the hub column (x 666 to 812 um): nets of 68 to 81 um between
+repeaters that the estimate puts at 58 to 72 ps read 230 to 331 ps
+extracted, and an 18.5 um net from a hold cell into bus_1293_west_1 reads
+46.7 ps estimated and 355.9 ps extracted. Over the 10,390 pins that the
+estimate puts between 60 and 108 ps, the median ratio is 1.08 and 89 of
+them read over 120 ps. The routed wires of these nets were not read.
+
+S19T: the repair stage with the port step (trial, not adopted)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make slice-repair`` ran on S19 with ``ECO_PORT_HOLD_FLOOR=10`` (12
+threads, 59 minutes to the routed extraction; the report and GDS steps
+were stopped, and S19R's results were put back). The port step kept 56
+cells in its first pass and none in its second, and the round changed
+1,638 cells. OpenROAD on its extraction reads:
+
+=============================  ================  ================
+Figure                         S19R              S19T
+=============================  ================  ================
+Setup WNS at SS (ps)           -331.3            -339.5
+Hold at SS / FF (ps)           +20.8 / -11.4     +25.8 / -11.6
+FF hold endpoints below zero   45                18
+Pins over 120 ps, worst        237, 355.9 ps     259, 583.9 ps
+Clock pins over 70 ps          24, 96.7 ps       25, 96.7 ps
+=============================  ================  ================
+
+The FF hold misses fell from 45 endpoints to 18, but the worst stayed:
+u_ingress/cpl_owed[0] at -11.6 ps, which the port step could not lift
+without taking its setup slack under the floor, then four grant entries
+of bank 3 at -6.9 to -8.6 ps that the new route moved, and ten port
+registers at -0.1 to -4.6 ps. The route of every net again also moved
+setup and slew: more pins over the limit, and a worse one. The setup
+misses from the input ports into the credit counters stand on both
+(u_ingress/ack_owed[2] at -241.2 ps on S19R and -168.2 ps on S19T). S19T
+was not signed off or adopted, and the stage's recipe stays as S19R's.
+
+Setup from the valid ports into the credit counters
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Among S19R's setup misses, OpenROAD on its extraction finds 11 endpoints
+that start at an input port: 5 from mesh_ack_valid, 4 from llc_cpl_valid
+and one each from mesh_inv_credit and mesh_req_valid, all ending in the
+ingress credit counters. The worst, mesh_ack_valid into
+u_ingress/ack_owed[2] at -241.2 ps, runs through six hold and delay
+cells, 363 ps at SS: three on the port's stem ahead of its first fanout
+(hold17159 27.7 ps, hold17216 28.3 ps, hold17368 35.1 ps), two at the
+next fanout points (hold17391 52.9 ps, and load_slew20839, an HB1xp67,
+103.7 ps) and hold17370, an HB4xp67, inside the counter's logic
+(115.3 ps). The same port also feeds its port register, whose hold is the
+tight check there. On S19T the same endpoint reads -168.2 ps.
+Which stage put each cell there was not traced.

@@ -3,6 +3,8 @@
 set eco_dir [file dirname [info script]]
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join $eco_dir transitions.tcl]
+source [file join $eco_dir port_hold.tcl]
+set port_hold_cells {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 source [file join $eco_dir .. .. scripts eco_changes.tcl]
 
 proc record {text} {
@@ -197,8 +199,15 @@ for {set round 1} {$round <= $rounds && [llength [dict get $result missed]] > 0}
 
   # Upsize the drivers of slow data pins before repair buffers them
   set data_target [expr {$::data_transition * (1 - $slew_margin / 100.0)}]
-  set upsized [upsize_drivers $data_target $::clock_transition 3]
-  record "round $round: $upsized drivers upsized ([elapsed])"
+  # A round for hold alone (ECO_DESIGN_REPAIR = 0) leaves the upsizing
+  # and repair_design out
+  set repair_slew [expr {[env_var_or_empty ECO_DESIGN_REPAIR] ne "0"}]
+  if {$repair_slew} {
+    set upsized [upsize_drivers $data_target $::clock_transition 3]
+    record "round $round: $upsized drivers upsized ([elapsed])"
+  } else {
+    record "round $round: no upsizing or transition repair (ECO_DESIGN_REPAIR = 0)"
+  }
   check_budget round${round}_upsized
 
   # Read the parasitics again, estimate the rewired clock nets and read the
@@ -255,7 +264,9 @@ for {set round 1} {$round <= $rounds && [llength [dict get $result missed]] > 0}
   foreach port $free_case {
     unset_case_analysis [get_ports $port]
   }
-  repair_design -slew_margin $slew_margin -verbose
+  if {$repair_slew} {
+    repair_design -slew_margin $slew_margin -verbose
+  }
   foreach port $free_case {
     set_case_analysis 0 [get_ports $port]
   }
@@ -267,6 +278,14 @@ for {set round 1} {$round <= $rounds && [llength [dict get $result missed]] > 0}
     record "round $round: setup is reported, not repaired (ECO_SETUP_REPAIR = 0)"
   }
   repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN] -verbose
+  # The input ports' paths that hold repair leaves get delay cells of
+  # their own where ECO_PORT_HOLD_FLOOR is set, as long as their setup
+  # slack stays at that floor (flow/eco/port_hold.tcl)
+  set port_hold_floor [env_var_or_empty ECO_PORT_HOLD_FLOOR]
+  if {$port_hold_floor ne ""} {
+    set kept [repair_port_hold [setting ECO_HOLD_MARGIN] $port_hold_floor $::port_hold_cells 6]
+    record "round $round: $kept delay cells on the input ports' branches ([elapsed])"
+  }
   foreach inst $clock_cells {
     $inst setDoNotTouch 0
   }
@@ -323,6 +342,16 @@ for {set round 1} {$round <= $rounds && [llength [dict get $result missed]] > 0}
 
   # Count the changes against the A0 database before routing
   check_budget round${round}_placed
+
+  # A trial (ECO_DRY_RUN = 1) stops here, timed with the extracted
+  # parasitics of the untouched nets and the placement estimate of the
+  # changed ones, as repair saw them
+  if {[env_var_or_empty ECO_DRY_RUN] eq "1"} {
+    set result [figures "round $round placed"]
+    write_db $::env(RESULTS_DIR)/eco_round${round}_placed.odb
+    record "trial: stopped before routing ([elapsed])"
+    exit 0
+  }
 
   # Reroute the nets of changed cells and the rewired nets
   foreach inst $changed {

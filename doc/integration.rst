@@ -226,6 +226,23 @@ column's edge and one more cycle of latency. The RTL is frozen, so the
 paths from the banks' outputs into the arbiters remain a setup miss of
 the top.
 
+The constraints anchor each port budget to one clock pin, the register
+clock pin nearest the mean arrival (``-reference_pin`` in the written
+SDC), and the pin is found again in each timing session from the corners
+and mode it has loaded. On S19R at the fast corner, sign-off takes an
+egress entry's register at 892.1 ps, OpenROAD with both corners loaded
+``u_csr/double_index[53]`` at 896.0 ps, and the views' shift-mode report,
+which loads one corner, ``u_egress/g_bank[1].g_link[2].tail[2]`` at
+883.7 ps; an integrator's timing of the written SDC therefore reads the
+input ports' hold up to 12 ps apart from sign-off's. The hold misses at
+the input ports' registers (Open items) are against 0 ps of delay outside
+the slice: the reference pin and the port register sit on separate
+branches of about 1 ns below the register trunk's root, with no
+reconvergence credit between them, so a partner whose clock-to-output and
+wire come to at least 16 ps at the fast corner (24 ps against the views'
+shift-mode report) covers them. This is a reading of the reports, not a
+change of the budget, which stays at 0 ps.
+
 Power
 -----
 
@@ -416,8 +433,11 @@ B0 ECO size                 4,564 cells, 8.61% against 5% (11.73%)           mis
 The timing reports among S19R's views read the same hold misses at the
 input ports' registers, but in shift mode worse than sign-off: -23.8 ps at
 the fast corner and -7.6 ps at the typical corner, where sign-off reads
--15.4 ps and a pass. The own flat timing also reads -23.8 ps there. The
-difference has not been traced.
+-15.4 ps and a pass. The own flat timing also reads -23.8 ps there. At the
+fast corner the difference is the budgets' reference pin (Port budgets):
+the views' shift-mode report takes a pin 8.4 ps earlier than sign-off's,
+and its required time at ``u_egress/fwd_credit_in`` is the same. The
+typical corner and the own flat timing were not traced.
 
 The bank meets the B0 figures in B12-B0, which changes 425 cells (1.36%)
 of B12. No clock pin is over 50 ps (worst 46.9 ps), and hold is +2.1 ps at

@@ -170,6 +170,9 @@ T2     S19's repair to B0's figures  work tree    placed      -466.1     --     
 S19T   S19 after the repair stage    work tree    routed      -339.5     --          -11.6     --            --   same              slice_signoff.rst
        with the port step (floor
        10 ps); OpenROAD's figures
+T3     S19R, a hold-only round with  work tree    stopped     --         --          --        --            --   same              slice_signoff.rst
+       the port step and the
+       incremental route (GRT-0703)
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 runs/signoff.csv holds the main sign-off figures of both levels, written

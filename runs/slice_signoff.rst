@@ -819,3 +819,20 @@ next fanout points (hold17391 52.9 ps, and load_slew20839, an HB1xp67,
 (115.3 ps). The same port also feeds its port register, whose hold is the
 tight check there. On S19T the same endpoint reads -168.2 ps.
 Which stage put each cell there was not traced.
+
+A hold-only round on S19R (stopped)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+To close the FF hold misses without routing every net again, the script
+ran on S19R's extraction with ``ECO_DESIGN_REPAIR=0`` (no upsizing or
+slew repair), the port step at a floor of 5 ps and the incremental route.
+``repair_timing -hold`` put the same 91 buffers as on the probe and left
+u_egress/fwd_credit_in (RSZ-0064); the port step kept an HB2xp67 before
+u_egress/hold18647/A (hold -11.4 to +6.1 ps, setup 28.5 ps), and the next
+timing update stopped the run with GRT-0703 (no routing segment at the
+pin position), after EST-0026 warnings on the same net, net94 from the
+port buffer input95. A second attempt, stopped before routing, that took the
+net's routed wire off after each new cell (a change not kept in the
+script) ended the same way. On S19's database the same step, on the same pin, ran
+without the error (T1, S19T). The cause was not traced, and the round was
+not routed (run T3).

@@ -35,7 +35,12 @@ in a 6.85:1 strip of 281,579 um2. Against S19 it takes hold from -99.1 ps
 at SS and -95.4 ps at FF to a pass at SS and TT and -15.4 ps at FF (63
 endpoints), the pins over the slew limit from 343 to 237 (worst 993 ps to
 356 ps), and passes the scan outputs' hold in shift mode, for 12 ps of
-setup (-331.3 ps). Its recorded sign-off run ended SIGNOFF FAIL
+setup (-331.3 ps). The hold misses left at FF are at the input ports'
+registers, whose budgets are anchored to a register clock pin on a
+separate branch of about 1 ns; a port step added to the repair (run S19T)
+cut OpenROAD's count of them from 45 endpoints to 18 but not the worst,
+and its new route of every net moved setup and slew, so S19R stands
+(runs/slice_signoff.rst). Its recorded sign-off run ended SIGNOFF FAIL
 only because signoff/pending still held S19's row for the scan outputs'
 hold, under which nothing failed any more; with that row gone, the slack
 and electrical checks, run again, are open (runs/slice_signoff.rst). The
@@ -137,7 +142,13 @@ a line "N passed, N failed".
 No release has been made. Release 1.0 needs one `make signoff` run from a
 clean checkout that builds A0 and B0 of both levels and passes every
 check, and the top does not yet meet its timing (State, above), so that
-run has not been started. Both bank configurations, which have nothing
+run has not been started. Nor would it fit in one working session of at
+most eight hours on this machine: the stage times recorded in runs/ add up
+to about ten hours (the top's placement about 115 minutes, its clock tree
+14, global route with hold repair about 54, detailed route 43 and the
+repair stage 68; the bank's flow about 90; the sign-off runs, own checks,
+scan flushes and the bank's B0 ECO about four hours), a sum that has not
+been measured as one run. Both bank configurations, which have nothing
 pending, pass with the release bars: `signoff run signoff/dir_bank.toml
 --release` on B12 and `signoff run signoff/dir_bank_b0.toml --release` on
 its B0 ECO end SIGNOFF PASS (runs/bank_signoff.rst). The items that stay

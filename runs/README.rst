@@ -173,6 +173,12 @@ S19T   S19 after the repair stage    work tree    routed      -339.5     --     
 T3     S19R, a hold-only round with  work tree    stopped     --         --          --        --            --   same              slice_signoff.rst
        the port step and the
        incremental route (GRT-0703)
+T4     S19R2, a hold-only round,     work tree    stopped     --         --          --        --            --   same              slice_signoff.rst
+       incremental route (DRT-1231)
+S19R3  S19R2, a hold-only round      work tree    routed      -305.4     --          -18.5     --            --   same              slice_signoff.rst
+       (margin 25 ps), every net
+       routed again; OpenROAD's
+       figures
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 runs/signoff.csv holds the main sign-off figures of both levels, written

@@ -39,8 +39,10 @@ setup (-331.3 ps). The hold misses left at FF are at the input ports'
 registers, whose budgets are anchored to a register clock pin on a
 separate branch of about 1 ns; a port step added to the repair (run S19T)
 cut OpenROAD's count of them from 45 endpoints to 18 but not the worst,
-and its new route of every net moved setup and slew, so S19R stands
-(runs/slice_signoff.rst). Its recorded sign-off run ended SIGNOFF FAIL
+and its new route of every net moved setup and slew. A second repair
+round with a hold round on it (S19R3), signed off in a folder of its own,
+reads setup -305.4 ps and 114 slew pins, but hold -19.5 ps at FF and
+-1.6 ps at TT, so S19R stands (runs/slice_signoff.rst). Its recorded sign-off run ended SIGNOFF FAIL
 only because signoff/pending still held S19's row for the scan outputs'
 hold, under which nothing failed any more; with that row gone, the slack
 and electrical checks, run again, are open (runs/slice_signoff.rst). The

@@ -96,7 +96,7 @@ their commits.
 | Top B0 ECO size | at most 5% of cells | 4,564 cells, 8.61% of 52,992 (S19: 11.73%) | `make eco-slice` on S19R stops unrouted over budget: 6,795 cells (12.82%) after upsizing | S19R, `make stepping-slice` | bdf56fb |
 | Mutants, both levels | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 at each level | -- | S13 and B12 sign-off | RTL 4a4f47d |
 | Coverage, both levels | 90% of lines and branches | bank 98.9% and 96.2%, slice 99.4% and 97.9%; in CI | -- | B12 and S13 sign-off | RTL 4a4f47d |
-| CI time | about 20 minutes | 17.7 min, 11 steps in two lanes | -- | CI trial | 6af7cb9 |
+| CI time | about 20 minutes | 15.6 min, 11 steps in two lanes, on 7 pinned cores with `SIGNOFF_JOBS=6` | -- | CI trial in a fresh clone | 05352c1 |
 | RTL freeze | declared once both levels run in full | frozen at the RTL of 4a4f47d | -- | -- | 0038f29 |
 
 ## Using the repository

@@ -50,27 +50,22 @@ bank-all:
 	$(MAKE) --no-print-directory bank-final
 
 # Both levels from a clean checkout to GDS, then sign-off and the own
-# checks of both, then the B0 ECO of both and its sign-off. It takes hours
-# and runs outside CI. Every check runs to its verdict, and the target fails
-# if any of them failed.
+# checks of both, the B0 ECO of both and its sign-off, and the release bars
+# on the bank's two configurations (scripts/signoff_steps.sh, which runs
+# steps side by side and goes on from a stopped step when started again at
+# the same commit). It takes hours and runs outside CI. Every check runs to
+# its verdict, and the target fails if any of them failed.
 signoff:
-	$(MAKE) --no-print-directory bank-all
-	$(MAKE) --no-print-directory bank-abstract
-	$(MAKE) --no-print-directory slice-all
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-bank || status=1; \
-	$(MAKE) --no-print-directory signoff-slice || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-drc-lines || status=1; \
-	$(MAKE) --no-print-directory scan-flush-bank SCAN_BANK_NETLIST=$(BUILD)/dir_bank/final.odb || status=1; \
-	$(MAKE) --no-print-directory scan-flush-slice SCAN_SLICE_NETLIST=$(BUILD)/dir_slice/final.odb SCAN_BANK_NETLIST=$(BUILD)/dir_bank/final.odb || status=1; \
-	$(MAKE) --no-print-directory stepping-bank || status=1; \
-	$(MAKE) --no-print-directory stepping-slice || status=1; \
-	$(MAKE) --no-print-directory eco-bank || status=1; \
-	$(MAKE) --no-print-directory eco-slice || status=1; \
-	signoff run signoff/dir_bank_b0.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dir_bank_b0 || status=1; \
-	signoff run signoff/dir_slice_b0.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dir_slice_b0 || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: a sign-off run or an own check failed"; exit 1; fi
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff_steps.sh
+
+# The release bars on the configurations that have nothing pending
+.PHONY: signoff-bank-release signoff-bank-b0-release
+
+signoff-bank-release:
+	signoff run signoff/dir_bank.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dir_bank_release
+
+signoff-bank-b0-release:
+	signoff run signoff/dir_bank_b0.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dir_bank_b0_release
 
 # What CI runs, in two lanes side by side: the benches, and the flow through
 # global placement with its checks and the early sign-off runs

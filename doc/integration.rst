@@ -181,8 +181,9 @@ credits 8 cycles after its own release, so a larger skew can lose credits.
 Keep ``slice_id`` static while ``core_rst_n`` is high.
 
 In test mode (``test_mode`` high) the synchronizers are bypassed and the
-reset pins act on the flip-flops directly. The tester holds both resets
-high while the chains shift.
+reset pins act on the hub's flip-flops directly, and on the banks through
+their two pipeline stages, two ``core_clk`` cycles later. The tester holds
+both resets high while the chains shift.
 
 Port budgets
 ------------

@@ -28,7 +28,8 @@ Port                    Dir  Width  Description
 ``scan_en``             in   1      Scan shift enable
 ``scan_in``             in   17     Scan chain inputs, chains 0 to 15 on
                                     ``core_clk``, chain 16 on ``cfg_clk``
-``scan_out``            out  17     Scan chain outputs
+``scan_out``            out  17     Scan chain outputs, tied low in the RTL and
+                                    connected when the netlist's chains are stitched
 ======================  ===  =====  =================================================
 
 Every input and output other than the clocks, resets and straps is sampled or
@@ -42,7 +43,12 @@ figure lets the register port observe a core reset of minimum length, which
 it needs to restart an access that the reset interrupted. The two resets are
 independent and can be asserted in any order. While ``test_mode`` is high
 the synchronizers are bypassed, and each reset pin acts on its flip-flops
-directly.
+directly, on the banks two ``core_clk`` cycles later.
+
+The banks leave a core reset two ``core_clk`` cycles after the rest of the
+slice and then clear their tags, one set per cycle for 256 cycles, before
+they take requests. Requests that arrive in the meantime wait in the request
+buffer. ``STATUS`` bit 1 shows when the clear is done.
 
 Links
 -----
@@ -194,17 +200,24 @@ Ordering and conflicts
 
 Requests leave the request buffer in arrival order and are steered to the
 bank that their bits [7:5] select. A request whose bank has no free input
-slot stalls the buffer, so later requests to other banks wait behind it.
+slot stalls the buffer, so later requests to other banks wait behind it. A
+rejected request leaves into a queue of two entries for its error grant, and
+it stalls the buffer in the same way while that queue is full.
 
 These are the outcomes where requests meet:
 
 * Same line. A request to a line with a transaction in flight waits until
-  that transaction's grant, and then runs against the state that the older
-  one left. Requests to one line are handled in arrival order.
+  that transaction has ended, and then runs against the state that the
+  older one left. A transaction ends when its bank issues the grant, except
+  that a put that empties the line ends a few cycles after its put ack, once
+  the way has been cleared, and a back-invalidation, which has no grant,
+  ends with its last ack. Requests to one line are handled in arrival order.
 * Same set. A request can be looked up in the cycle after another request of
   its bank only if the two sets differ. A second request to the same set
   waits two cycles, until the first one's tag write has landed. No data is
-  bypassed between requests.
+  bypassed between requests. A bank also starts no lookup in a cycle in
+  which the lookup that it started two cycles earlier writes its tags, so it
+  starts at most two lookups in any four cycles.
 * Full set. Victim choice never takes a way that a transaction in flight
   holds. A miss that finds every way of its set held waits in its pending
   entry and is looked up again when a transaction of that set ends.
@@ -215,18 +228,21 @@ These are the outcomes where requests meet:
   until the next core reset. A request that hits another way of the set is
   served as usual.
 * Full table. A bank takes a new request from its input slots only while at
-  least two pending entries are free (three while a GetS or GetM is in its
-  tag compare), and returns no request credits while it cannot. A miss that
-  needs a second entry for a back-invalidation when none is free waits in
-  its entry and is looked up again when any entry ends. Every such wait
-  ends, because the last free entry can only be taken for a
-  back-invalidation, which ends on its acks alone.
+  least two pending entries are free (three while a GetS or GetM that is not
+  waiting for its line is in its tag compare), and returns no request
+  credits while it cannot. A miss that needs a second entry for a
+  back-invalidation when none is free waits in its entry and is looked up
+  again when any entry ends. Every such wait ends, because the last free
+  entry can only be taken for a back-invalidation, which ends on its acks
+  alone.
 * Ack and completion together. A bank accepts one ack and one completion in
   the same cycle, also for the same transaction. The grant then follows as
   if they had arrived in either order.
 * Several banks ready for one link. Each output link takes one flit per cycle
-  from the banks by round robin. The order between banks is free. Within one
-  bank and link, flits leave in the order the bank issued them.
+  from the banks by round robin. The grant link's round robin also serves
+  the error grants of rejected requests as a ninth source. The order between
+  sources is free. Within one bank and link, and among the rejected
+  requests, flits leave in the order they were issued.
 * Invalidation and grant of one transaction. A grant is never sent before
   every ack of its transaction is in, so its order against the transaction's
   invalidation is fixed. Grants and invalidations of different transactions
@@ -256,8 +272,12 @@ which ``csr_ack`` is high, which completes the access. ``csr_ack`` is only
 ever high while ``csr_req`` is high. A new access may start in the cycle
 after the acknowledgement. Accesses to the addresses 0x000 to 0x00F, which
 hold ``ID``, ``CONFIG`` and ``STATUS``, are answered in the ``cfg_clk`` domain
-in 2 cycles. All other addresses cross into the ``core_clk`` domain and take
-about 6 ``cfg_clk`` cycles.
+in 2 cycles, counting the cycle in which ``csr_req`` rises and the cycle of
+``csr_ack``. All other addresses cross into the ``core_clk`` domain and take
+about 5 cycles at the nominal clock frequencies. The port takes the next access
+to the ``core_clk`` domain no earlier than the third cycle after the
+acknowledgement, because the handshake must first return to idle, so an
+access that directly follows another one there takes about 7 cycles.
 
 Reads of an address without a register return zero, and writes to it are
 ignored. The decode uses all 16 address bits, so an address that is not a
@@ -275,11 +295,13 @@ Address  Name                  Access  Fields
 0x014    ``INVALIDATIONS``     RO      invalidation flits sent
 0x018    ``GRANTS``            RO      grant flits sent
 0x01C    ``FORWARDS``          RO      LLC forwards sent
-0x020    ``ECC_SINGLE``        RO      corrected single-bit tag errors
-0x024    ``ECC_DOUBLE``        RO      detected double-bit tag errors
-0x028    ``ECC_CAPTURE``       RW1C    [31] valid, [13:11] bank, [10:3] set,
-                                       [2:0] way of the first double-bit error
-                                       since the valid bit was cleared
+0x020    ``ECC_SINGLE``        RO      lookups with a corrected single-bit tag
+                                       error
+0x024    ``ECC_DOUBLE``        RO      lookups with a double-bit tag error
+0x028    ``ECC_CAPTURE``       RW1C    [31] valid, [13:11] bank, [10:3] set of
+                                       the first double-bit error since the
+                                       valid bit was cleared, [2:0] lowest way
+                                       of that lookup with any tag error
 0x030    ``REJECTS``           RO      rejected requests
 0x034    ``REJECT_ADDRESS``    RO      bits [31:0] of the first rejected line
                                        address since the valid bit was cleared
@@ -293,17 +315,23 @@ The counters are 32 bits wide, wrap at the top, and are cleared by a core
 reset, as is every other core-domain register, ``ECC_INJECT`` included.
 ``REQUESTS`` counts every request flit received, rejected ones too.
 ``LLC_ERRORS`` counts completions with a non-zero status, whose grants are
-sent as usual. ``STATUS`` bit 1 is low while the core domain is in reset and
-until the banks have cleared their tags again. Writing 1 to bit 31 of ``ECC_CAPTURE`` or ``REJECT_INFO`` clears the
-whole capture, so its fields read as zero, and ``REJECT_ADDRESS`` belongs to
+sent as usual.
+
+``STATUS`` bit 1 is low while the core domain is in reset and until the
+banks have cleared their tags again. The two ``STATUS`` bits pass through
+separate synchronizers, so for up to one ``cfg_clk`` cycle shortly after a
+core reset is asserted both can read 1.
+
+Writing 1 to bit 31 of ``ECC_CAPTURE`` or ``REJECT_INFO`` clears the whole
+capture, so its fields read as zero, and ``REJECT_ADDRESS`` belongs to
 ``REJECT_INFO``. A new error is captured only while the valid bit is clear,
 so an error in the cycle of a clear is lost unless the capture was already
 clear. When several banks report a double-bit error in one cycle, the lowest
-bank is captured and every one is counted. Writing 0 to ``ECC_INJECT`` bit 0
-disarms it, and a write in the cycle that a request takes the injection
-wins. ``ECC_SINGLE`` and
-``ECC_DOUBLE`` count each detection, so an uncorrectable way is counted again
-at every lookup of its set.
+bank is captured and every one is counted.
+
+A lookup adds at most one to each of ``ECC_SINGLE`` and ``ECC_DOUBLE``,
+however many ways of its set have errors. An uncorrectable way is therefore
+counted again at every lookup of its set.
 
 Error injection
 ~~~~~~~~~~~~~~~
@@ -311,17 +339,24 @@ Error injection
 Writing ``ECC_INJECT`` with bit 0 set arms an injection for the bank in
 [4:2]. The next request that the slice steers to that bank carries it, and
 its tag write-back flips bit 0 of way 0's codeword in the request's set, or
-bits 0 and 1 when bit 1 is set. The next
-lookup of that set reports a corrected single error, which is written back
-corrected, or an uncorrectable double error, after which way 0 of that set
-stays out of use, and every GetS or GetM that misses in that set receives an
-error grant, until the next core reset. Bit 0 reads back as 1 until a
+bits 0 and 1 when bit 1 is set. The next lookup of that set reports a
+corrected single error, which is written back corrected, or an
+uncorrectable double error, after which way 0 of that set stays out of use,
+and every GetS or GetM that misses in that set receives an error grant,
+until the next core reset. Bit 0 reads back as 1 until a
 request has taken the injection. A rejected request does not take it.
+
+Writing 0 to bit 0 disarms the injection. A write in the cycle in which a
+request takes the injection sets the register to the written value, and the
+request still carries the injection that it took.
 
 Register access and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 While ``cfg_rst_n`` is low, ``csr_ack`` stays low and no access is taken.
+``csr_ack`` falls as soon as ``cfg_rst_n`` is asserted, without waiting for
+a ``cfg_clk`` edge. It is the only output that changes without a clock
+edge. A port reset itself clears no register.
 
 While the core domain is in reset, ``ID``, ``CONFIG`` and ``STATUS`` answer
 normally, and an access to any other register waits, with ``csr_ack`` low,
@@ -332,7 +367,8 @@ reset, and a read returns the value after the reset.
 
 A ``cfg_rst_n`` during an access drops it. A write that had reached the core
 domain is still applied. After its reset the port waits for the core side to
-finish that access before it takes the next one.
+finish that access before it takes the next access to the ``core_clk``
+domain. ``ID``, ``CONFIG`` and ``STATUS`` are answered in the meantime.
 
 Integration requirements
 ------------------------

@@ -22,6 +22,7 @@ OWN_LIB_NAMES = AO_*_211120.lib.gz INVBUF_*_220122.lib.gz OA_*_211120.lib.gz SEQ
 own_libs = $(foreach vt,$(OWN_VTS),$(foreach name,$(OWN_LIB_NAMES),$(OWN_LIB_DIR)/asap7sc7p5t_$(subst *,$(vt)VT_$(1)_nldm,$(name))))
 OWN_SLOW_LIBS ?= $(call own_libs,SS) $(OWN_LIB_DIR)/fakeram_256x128.lib
 OWN_FAST_LIBS ?= $(call own_libs,FF) $(OWN_LIB_DIR)/fakeram_256x128.lib
+OWN_TYPICAL_LIBS ?= $(call own_libs,TT) $(OWN_LIB_DIR)/fakeram_256x128.lib
 
 # Sessions and limits
 OWN_CORNERS ?= slow fast
@@ -111,6 +112,34 @@ stepping-slice:
 	$(call stepping_report,$@,$(SLICE_ORFS_CLOCKED),dir_slice,$(STEPPING_SLICE_ODB),$(STEPPING_SLICE_SPEF))
 
 # Run every check to its verdict, even after a miss
+# Clock transition of the routed bank at every corner and mode, A0 against
+# its 70 ps and the B0 ECO against 50 ps; the bad case reads the A0 bank
+# against the B0 figure, which it must fail
+OWN_BANK_B0_RESULTS = $(BUILD)/dir_bank_b0/results/asap7/dir_bank/b0
+OWN_TRANSITION = $(OWN_CHECKS) transition --out $(OWN_WORK) --threads $(OWN_THREADS) --design dir_bank \
+  --sdc-dir constraints/dir_bank --slow-libs "$(OWN_SLOW_LIBS)" --typical-libs "$(OWN_TYPICAL_LIBS)" \
+  --fast-libs "$(OWN_FAST_LIBS)"
+OWN_TRANSITION_A0 = --netlist $(OWN_BANK_NETLIST) --spef $(OWN_BANK_SPEF)
+OWN_TRANSITION_B0 = --netlist $(OWN_BANK_B0_RESULTS)/6_final.v --spef $(OWN_BANK_B0_RESULTS)/6_final.spef
+
+.PHONY: own-transition-bank own-transition-bank-b0 own-transition-bad
+
+own-transition-bank:
+	$(OWN_TRANSITION) --name bank $(OWN_TRANSITION_A0) --limit $(OWN_CLOCK_TRANSITION)
+
+own-transition-bank-b0:
+	$(OWN_TRANSITION) --name bank_b0 $(OWN_TRANSITION_B0) --sdc-suffix _b0 --limit $(OWN_CLOCK_TRANSITION_B0)
+
+own-transition-bad:
+	@mkdir -p $(OWN_WORK)
+	@set -o pipefail; \
+	if $(OWN_TRANSITION) --name bad $(OWN_TRANSITION_A0) --corners slow --modes func \
+	    --limit $(OWN_CLOCK_TRANSITION_B0) | tee $(OWN_WORK)/transition_bad.txt; then \
+	  echo "own-transition-bad: FAIL, the A0 bank passed the B0 figure"; exit 1; fi; \
+	grep -q 'FAIL slow func: [0-9]* clock pins over' $(OWN_WORK)/transition_bad.txt || \
+	  { echo "own-transition-bad: FAIL, the check failed for another reason"; exit 1; }; \
+	echo "own-transition-bad: PASS, the A0 bank fails the B0 figure"
+
 own-checks:
 	@status=0; \
 	$(OWN_FLAT) || status=1; \

@@ -11,7 +11,7 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-RECORD = re.compile(r'^(own_flat|own_area): (\w+)((?: \w+=\S*)*)\s*$')
+RECORD = re.compile(r'^(own_flat|own_area|own_transition): (\w+)((?: \w+=\S*)*)\s*$')
 FIELD = re.compile(r' (\w+)=(\S*)')
 
 # Fields that every record of a kind must carry
@@ -44,6 +44,14 @@ AREA_RECORDS = {
     'banks': ['count', 'order'],
     'channel': ['west', 'east', 'width_um', 'offset_y_um'],
     'done': [],
+}
+TRANSITION_RECORDS = {
+    'session': ['corner', 'mode', 'design', 'sdc'],
+    'inputs': ['netlist', 'spef'],
+    'constraints': ['clock_gates_opened'],
+    'clock_pin': ['slew', 'pin'],
+    'clock_transition': ['pins', 'worst', 'worst_pin', 'limit', 'over_limit'],
+    'done': ['seconds'],
 }
 
 
@@ -439,6 +447,69 @@ def command_area(options):
     return verdict(check, misses, 'PASS')
 
 
+def command_transition(options):
+    check = f'own-transition-{options.name}'
+    out = Path(options.out)
+    out.mkdir(parents=True, exist_ok=True)
+    libraries = {'slow': options.slow_libs.split(), 'typical': options.typical_libs.split(),
+                 'fast': options.fast_libs.split()}
+    sessions = [(corner, mode) for corner in options.corners.split() for mode in options.modes.split()]
+    sdcs = {mode: ROOT / options.sdc_dir / f'{mode}{options.sdc_suffix}.sdc' for mode in options.modes.split()}
+    missing = [name for name in (options.netlist, options.spef) if not (ROOT / name).is_file()]
+    missing += [str(sdc) for sdc in sdcs.values() if not sdc.is_file()]
+    for corner in options.corners.split():
+        if not libraries.get(corner):
+            missing.append(f'the Liberty list of corner {corner}')
+        else:
+            missing += [name for name in libraries[corner] if not Path(name).is_file()]
+    if missing:
+        say(check, f'missing input: {", ".join(missing[:5])}')
+        say(check, f'FAIL, {len(missing)} inputs missing')
+        return 1
+
+    # Run each corner and mode in a session of its own
+    say(check, f'{options.design} against {options.limit:g} ps, {len(sessions)} sessions, '
+               f'time-out {options.timeout} s each')
+    misses = []
+    for corner, mode in sessions:
+        env = dict(os.environ)
+        env.update({
+            'OWN_CORNER': corner, 'OWN_MODE': mode, 'OWN_DESIGN': options.design,
+            'OWN_LIBS': ' '.join(libraries[corner]), 'OWN_NETLIST': options.netlist,
+            'OWN_SPEF': options.spef, 'OWN_SDC': str(sdcs[mode]),
+            'OWN_CLOCK_TRANSITION': str(options.limit),
+        })
+        command = [options.sta, '-no_init', '-no_splash', '-exit', '-threads', str(options.threads),
+                   str(ROOT / 'scripts' / 'own_transition.tcl')]
+        log = out / f'transition_{options.name}_{corner}_{mode}.log'
+        say(check, f'{corner} {mode}: started, log {log}')
+        job = run(command, env, log, options.timeout, check)
+        code = None
+        while code is None:
+            time.sleep(1)
+            code = follow(job, 'own_transition')
+        try:
+            if code == 'timeout':
+                raise Broken(f'{corner} {mode}: sta timed out after {options.timeout} s')
+            if code != 0:
+                raise Broken(f'{corner} {mode}: sta stopped with exit code {code}')
+            records = parse(log, 'own_transition', TRANSITION_RECORDS)
+            session = one(records, 'session', log)
+            if (session['corner'], session['mode']) != (corner, mode):
+                raise Broken(f'{log} holds the session {session["corner"]} {session["mode"]}')
+            slew = one(records, 'clock_transition', log)
+            if number(slew, 'limit') != options.limit:
+                raise Broken(f'{corner} {mode}: the session used a limit of {slew["limit"]} ps')
+            say(check, f'{corner:6} {mode:6} {slew["pins"]} clock pins, worst {slew["worst"]} ps at '
+                       f'{slew["worst_pin"]}, {slew["over_limit"]} over {options.limit:g} ps')
+            if number(slew, 'over_limit') > 0:
+                misses.append(f'{corner} {mode}: {slew["over_limit"]} clock pins over {options.limit:g} ps, '
+                              f'worst {slew["worst"]} ps at {slew["worst_pin"]}')
+        except Broken as problem:
+            misses.append(str(problem))
+    return verdict(check, misses, f'PASS, every clock pin within {options.limit:g} ps in {len(sessions)} sessions')
+
+
 def main():
     parser = argparse.ArgumentParser(description='Implementation checks beside sign-off')
     commands = parser.add_subparsers(dest='command', required=True)
@@ -489,8 +560,27 @@ def main():
     area.add_argument('--hold-masters', default='HB*')
     area.add_argument('--hold-names', default='hold*')
 
+    transition = commands.add_parser('transition', help='clock transition of one level')
+    transition.add_argument('--name', required=True, help='name of the layout, for the logs')
+    transition.add_argument('--design', required=True)
+    transition.add_argument('--netlist', required=True)
+    transition.add_argument('--spef', required=True)
+    transition.add_argument('--sdc-dir', required=True)
+    transition.add_argument('--sdc-suffix', default='')
+    transition.add_argument('--limit', type=float, required=True)
+    transition.add_argument('--slow-libs', required=True)
+    transition.add_argument('--typical-libs', required=True)
+    transition.add_argument('--fast-libs', required=True)
+    transition.add_argument('--corners', default='slow typical fast')
+    transition.add_argument('--modes', default='func shift')
+    transition.add_argument('--out', default='build/own_checks')
+    transition.add_argument('--sta', default='sta')
+    transition.add_argument('--threads', type=int, default=2)
+    transition.add_argument('--timeout', type=int, default=900)
+
     options = parser.parse_args()
-    handlers = {'flat': command_flat, 'timing': command_timing, 'clocks': command_clocks, 'area': command_area}
+    handlers = {'flat': command_flat, 'timing': command_timing, 'clocks': command_clocks, 'area': command_area,
+                'transition': command_transition}
     try:
         return handlers[options.command](options)
     except Exception as problem:

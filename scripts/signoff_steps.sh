@@ -94,12 +94,15 @@ lane_bank_checks() {
   run_step scan-flush-bank check taskset -c $BANK_CPUS_CHECKS \
     $MK scan-flush-bank SCAN_BANK_NETLIST=build/dir_bank/final.odb
   run_step stepping-bank check $MK stepping-bank
+  run_step own-transition-bank check taskset -c $BANK_CPUS_CHECKS $MK own-transition-bank
   run_step own-drc-lines check $MK own-drc-lines
   run_step signoff-bank-release check taskset -c $BANK_CPUS_CHECKS $MK signoff-bank-release SIGNOFF_JOBS="$JOBS"
   if [ $eco -eq 0 ]; then
+    run_step own-transition-bank-b0 check taskset -c $BANK_CPUS_CHECKS $MK own-transition-bank-b0
     run_step signoff-bank-b0 check taskset -c $BANK_CPUS_CHECKS $MK signoff-bank-b0 SIGNOFF_JOBS="$JOBS"
     run_step signoff-bank-b0-release check taskset -c $BANK_CPUS_CHECKS $MK signoff-bank-b0-release SIGNOFF_JOBS="$JOBS"
   else
+    skip_step own-transition-bank-b0 check eco-bank
     skip_step signoff-bank-b0 check eco-bank
     skip_step signoff-bank-b0-release check eco-bank
   fi
@@ -156,8 +159,8 @@ fi
 # Every step of the run, with its verdict; a step that left none fails
 steps="bank-place bank-cts bank-groute bank-droute bank-final bank-abstract
   slice-place slice-cts slice-groute slice-droute slice-final slice-repair
-  eco-bank signoff-bank scan-flush-bank stepping-bank own-drc-lines signoff-bank-release
-  signoff-bank-b0 signoff-bank-b0-release
+  eco-bank signoff-bank scan-flush-bank stepping-bank own-transition-bank own-drc-lines
+  signoff-bank-release own-transition-bank-b0 signoff-bank-b0 signoff-bank-b0-release
   signoff-slice own-checks scan-flush-slice stepping-slice eco-slice signoff-slice-b0"
 passed=0
 failed=0

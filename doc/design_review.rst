@@ -182,8 +182,12 @@ or run that covers the finding and its state in this repository.
        with no overflow (S18 and S19). On S19, 55 clock-tree pins are over
        70 ps at SS, the worst 102.8 ps at a clock gate of the register
        port, and 169 over 50 ps; on S19R, whose repair stage leaves the
-       tree alone, 56 over 70 ps, the worst 96.7 ps, and 177 over 50 ps. The bank's B0 ECO brings every bank clock
-       pin under 50 ps, the worst 46.9 ps (runs/bank_signoff.rst).
+       tree alone, 56 over 70 ps, the worst 96.7 ps, and 177 over 50 ps.
+       Read alone at every corner and mode (``make own-transition-bank``),
+       B12 has four clock pins over 70 ps, the worst 92.8 ps at SS at the
+       sharer row gates, so the bank misses the A0 figure too. The bank's
+       B0 ECO brings every bank clock pin under 50 ps at every corner and
+       mode, the worst 46.9 ps at SS (``make own-transition-bank-b0``).
    * - 12
      - A bank has 828 SRAM inputs that need 50 ps of hold at every corner.
        About five hold buffers each would take about 12.6% of the bank's

@@ -431,6 +431,11 @@ Clock transition            56 clock pins over 70 ps at the slow corner,     mis
 B0 ECO size                 4,564 cells, 8.61% against 5% (11.73%)           miss
 ==========================  ===============================================  ====
 
+The bank (B12) passes sign-off in both revisions, but read alone at every
+corner and mode its A0 layout has four clock-tree pins over 70 ps, the
+worst 92.8 ps at the slow corner at the sharer row gates' clock pins. Its
+B0 ECO has none over 50 ps.
+
 The timing reports among S19R's views read the same hold misses at the
 input ports' registers, but in shift mode worse than sign-off: -23.8 ps at
 the fast corner and -7.6 ps at the typical corner, where sign-off reads

@@ -73,7 +73,7 @@ their commits.
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (`signoff/dir_bank_b0.toml`) | B12, B0 ECO | 23235f9, ecb2921 |
 | Bank slack | no negative slack | setup +22.7 ps at SS, hold +5.4 ps at FF | setup +10.4 ps at SS, hold +18.3 ps at SS and +2.1 ps at FF, with 10 ps of hold uncertainty | B12, B0 ECO | 23235f9, ecb2921 |
 | Bank slew | 120 ps (A0), 80 ps (B0) | none over, worst 99.1 ps at SS | none over 80 ps, worst 72.0 ps at SS | B12, B0 ECO | 23235f9, ecb2921 |
-| Bank clock transition | 70 ps (A0), 50 ps (B0) | 9 pins over 50 ps, worst 92.8 ps at SS | none over 50 ps, worst 46.9 ps; clock-pin slew 42.3 ps at TT | B12, B0 ECO | 23235f9, ecb2921 |
+| Bank clock transition | 70 ps (A0), 50 ps (B0) | 4 pins over 70 ps at every corner and mode, worst 92.8 ps at SS at the sharer row gates (missed, in signoff/pending) | none over 50 ps at any corner and mode, worst 46.9 ps at SS; clock-pin slew 42.3 ps at TT | B12, B0 ECO, `make own-transition-bank own-transition-bank-b0` | 179ae0a |
 | Bank B0 ECO size | at most 5% of cells | -- | 425 cells, 1.36% of 31,257 (256 added, 169 resized, none moved); no register or SRAM clock leaf changed | B12, `make eco-bank` | 16eb457 |
 | Bank DRC, LVS, IR drop | clean, clean, at most 1% | clean, clean, VDD 0.502%, VSS 0.490% | clean, clean, VDD 0.508%, VSS 0.523% | B12, B0 ECO | 23235f9, ecb2921 |
 | Bank hold buffers, SLVT | under 10%; at most 28% | 3.85%; 0% | -- | B12 | 23235f9 |
@@ -116,7 +116,7 @@ package `rumur`).
 | `make bank-synth bank-floorplan bank-gpl bank-place bank-route` | the bank's flow stages through placement and a trial global route |
 | `make bank-cts bank-groute bank-droute bank-final` | the bank's clock tree, global and detailed route, and GDS (`make bank-all` runs every stage) |
 | `make signoff-bank signoff-slice` | a full sign-off run of one level |
-| `make signoff` | both levels from a clean checkout, then sign-off, the own checks, the scan flushes and the B0 stepping reports of both levels, then the B0 ECO of both levels and its sign-off (hours, outside CI) |
+| `make signoff` | both levels from a clean checkout, then sign-off, the own checks, the scan flushes and the B0 stepping reports of both levels, the B0 ECO of both levels and its sign-off, and the release bars on the bank's two configurations, in lanes side by side (hours, outside CI). Each step's log and verdict go to build/signoff_steps, and the run, started again at the same commit, goes on from the step it stopped in |
 | `make bank-eco` | the earlier Vt-swap slew ECO trial on the routed bank (not part of `bank-all`) |
 | `make eco-bank eco-slice` | the B0 ECO of a routed level into build/dir_bank_b0 or build/dir_slice_b0, failing when it changes more than 5% of the cells; `signoff run signoff/dir_bank_b0.toml` and `signoff/dir_slice_b0.toml` sign B0 off |
 | `make bank-abstract slice-synth slice-floorplan slice-place` | the top's flow stages on the bank's views |
@@ -126,6 +126,7 @@ package `rumur`).
 | `make check-outline slice-congestion` | the slice outline derived from the bank's abstract and held to its targets; the top's congested gcells by net class |
 | `make scan-flush-bank scan-flush-slice` | scan shift simulation of a level's netlist (placed by default, `SCAN_BANK_NETLIST` or `SCAN_SLICE_NETLIST` for a routed one) |
 | `make own-checks` | flat timing, skew, clock transition, area targets and the top GDS's well taps (`make own-wells`, in place of sign-off's lvs item `wells` at the top) beside sign-off |
+| `make own-transition-bank own-transition-bank-b0 own-transition-bad` | the clock transition at every clock-tree pin of the routed bank, at each corner and mode, against 70 ps on A0 and 50 ps on its B0 ECO, and the A0 bank against 50 ps, which it must fail |
 | `make own-drc-lines own-drc-lines-bad` | the kit flow's DRC deck on the bank's GDS along the two SRAM stripe-end lines, with the SRAMs' LEF pins drawn (in place of sign-off's top `drc` rows M4.S.2 and M4.W.3, whose bank windows never cover those lines in full), and once without them, which it must fail |
 | `make stepping-bank stepping-slice` | the routed level timed against the B0 figures, with the count of cells a B0 ECO would change |
 | `make pictures` | the layout pictures in runs/ |

@@ -181,12 +181,11 @@ protect_port_nets
 # Repair slew and capacitance after the tree, whose hold buffers and
 # clock-gate clones placement's repair never saw (S18: 564 pins over
 # 120 ps at sign-off, none of them repaired after placement). test_mode's
-# net is constant in function mode, so the repair would pass it over, and
-# S19 signed off at 993 ps on it; lift the case analysis for this repair
-# alone, since timing repair would then chase test-mode paths.
-unset_case_analysis [get_ports test_mode]
+# net is constant in function mode, so this repair passes it over; the
+# repair stage on the routed top frees it and mends it. Lifting the case
+# analysis here (S21) left global route 36 ps worse in setup and 28 ps in
+# hold than S19.
 repair_design_helper
-set_case_analysis 0 [get_ports test_mode]
 
 # Repair setup and hold with the scan shift paths in view
 repair_timing_helper

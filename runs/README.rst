@@ -179,6 +179,9 @@ S19R3  S19R2, a hold-only round      work tree    routed      -305.4     --     
        (margin 25 ps), every net
        routed again; OpenROAD's
        figures
+B12T   B12, the clock repaired       work tree    placed      +22.7      --          +5.4      --            --   same              bank_signoff.rst
+       alone against the A0          (845c527)
+       figures (trial, not routed)
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 runs/signoff.csv holds the main sign-off figures of both levels, written

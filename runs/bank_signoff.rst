@@ -311,3 +311,39 @@ B12 itself, with ``signoff run signoff/dir_bank.toml --release -j 6``
 
   SIGNOFF PASS dir_bank: 29 passed; not applicable: frozen, antenna,
   rebuilt, levels, faults
+
+B12's clock transition at every corner (make own-transition-bank)
+------------------------------------------------------------------
+
+Sign-off's clock check judges the clock pins' slew at TT against 60 ps,
+and the A0 figure of 70 ps at every clock-tree pin was read only flat, at
+the top. Read on B12 alone at each corner and mode (``make
+own-transition-bank``, 20 s a session), four pins are over 70 ps, in
+every session::
+
+  own-transition-bank: slow   func   4033 clock pins, worst 92.8 ps at u_sharer_array/g_write[0].u_row_gate/u_icg/CLK, 4 over 70 ps
+  own-transition-bank: typical func   4033 clock pins, worst 87.5 ps at u_sharer_array/g_write[0].u_row_gate/u_icg/CLK, 4 over 70 ps
+  own-transition-bank: fast   func   4033 clock pins, worst 87.5 ps at u_sharer_array/g_write[1].u_row_gate/u_icg/CLK, 4 over 70 ps
+
+They are the clock pins of the two sharer row gates and the inputs of the
+sharer SRAMs' delay buffers (clkbuf_sram_sharer_01_delay_0/A and
+clkbuf_sram_sharer_23_delay_0/A, 90.4 ps), all four on the leaf net of
+clkbuf_leaf_8_core_clk. B12's B0 ECO has none over 50 ps in any session
+(``make own-transition-bank-b0``: worst 46.9 ps at SS, 42.3 ps at TT and
+42.0 ps at FF). ``make own-transition-bad`` reads B12 against the B0
+figure and fails, as it must (8 pins over 50 ps at SS).
+
+A trial repaired the clock alone on B12 with the ECO script against the
+A0 figures (``REPAIR_STEPPING`` empty, func.sdc, ``ECO_DESIGN_REPAIR=0``,
+``ECO_SETUP_REPAIR=0``, ``ECO_DRY_RUN=1``, six threads, 85 s). It put two
+repeaters after clkbuf_leaf_8_core_clk, two loads each, and stopped before
+routing::
+
+  eco: start: 4 clock pins over 70 ps, worst 92.8 ps
+  eco: round 1 placed: slow setup WNS 22.7 ps, worst hold 13.6 ps
+  eco: round 1 placed: fast setup WNS 190.1 ps, worst hold 5.4 ps
+  eco: round 1 placed: 0 clock pins over 70 ps, worst 56.0 ps
+
+It was not routed or adopted: the top's flow reads the bank's views from
+synthesis on, so a new bank means building the top again, and the release
+run rebuilds the recorded layouts B12 and S19R.

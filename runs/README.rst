@@ -182,6 +182,16 @@ S19R3  S19R2, a hold-only round      work tree    routed      -305.4     --     
 B12T   B12, the clock repaired       work tree    placed      +22.7      --          +5.4      --            --   same              bank_signoff.rst
        alone against the A0          (845c527)
        figures (trial, not routed)
+S22    the release run's top,        86725d1      placed and  -13.6      -32.9       not run   --            --   1,388.7 x 202.8   slice_signoff.rst
+       make signoff from a clean                  repaired
+       clone (45,081 cells)
+S22    S22, clock tree               86725d1      clock tree  -175.2     -12,163     -29.6     --            --   same              slice_signoff.rst
+S22    S22, global route, hold       86725d1      global      -257.1     -38,485     -58.0     GRT 0         --   same              slice_signoff.rst
+       repair on the estimate                     route
+S22    S22, detailed route, GDS      86725d1      routed,     -355.3     -51,317     -108.3    --            --   same              slice_signoff.rst
+       (OpenROAD's figures)                       GDS
+S22R   S22 after make slice-repair   86725d1      routed,     -375.3     -48,671     -26.3     --            --   same              slice_signoff.rst
+       (OpenROAD's figures)                       GDS
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 runs/signoff.csv holds the main sign-off figures of both levels, written

@@ -347,3 +347,35 @@ routing::
 It was not routed or adopted: the top's flow reads the bank's views from
 synthesis on, so a new bank means building the top again, and the release
 run rebuilds the recorded layouts B12 and S19R.
+
+The release run: B12 and its B0 ECO built again
+-----------------------------------------------
+
+``make signoff`` ran on a clean clone of commit 86725d1 (the release run,
+runs/slice_signoff.rst). Its bank steps, with their times from
+build/signoff_steps/summary.txt:
+
+=========================  ========  ===================================================
+Step                       Time      Result
+=========================  ========  ===================================================
+bank-place to bank-final   54.5 min  the same DEF as B12, byte for byte; placement 9.1,
+                                     tree 4.1, global route 6.9, detailed route 30.0
+                                     and GDS 3.4 min
+bank-abstract              1.1 min   the same views as the top's recorded ones
+eco-bank                   75.0 min  the same DEF as the recorded B0 ECO, 425 cells
+                                     (1.36%)
+signoff-bank               17.0 min  SIGNOFF PASS, 28 passed (``lock`` not applicable)
+scan-flush-bank            1.1 min   2 chains, 2,941 flip-flops, pass
+stepping-bank              1.2 min   37 cells, 0.12%, within the budget
+own-transition-bank        2.3 min   FAIL, 4 pins over 70 ps (worst 92.8 ps at SS)
+own-drc-lines              9.7 min   PASS, no M4.S.2 or M4.W.3 marker on either line
+signoff-bank-release       17.6 min  SIGNOFF PASS, 29 passed
+own-transition-bank-b0     2.4 min   PASS, worst 46.9 ps at SS
+signoff-bank-b0            20.4 min  SIGNOFF PASS, 30 passed
+=========================  ========  ===================================================
+
+The clone stood beside no copy of the locked limits, so the first
+sign-off run could not compare them and marked ``lock`` not applicable.
+They were made visible beside it before the next run, ``signoff lock`` in
+the clone then ended ``LOCK PASS``, and every later run of the release
+compared them.

@@ -192,6 +192,8 @@ S22    S22, detailed route, GDS      86725d1      routed,     -355.3     -51,317
        (OpenROAD's figures)                       GDS
 S22R   S22 after make slice-repair   86725d1      routed,     -375.3     -48,671     -26.3     --            --   same              slice_signoff.rst
        (OpenROAD's figures)                       GDS
+S22R   S22R, sign-off in the         86725d1      routed,     -375.3     -48,671     -26.5     --            608  same              slice_signoff.rst
+       release run                                GDS
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 runs/signoff.csv holds the main sign-off figures of both levels, written

@@ -372,6 +372,7 @@ own-drc-lines              9.7 min   PASS, no M4.S.2 or M4.W.3 marker on either 
 signoff-bank-release       17.6 min  SIGNOFF PASS, 29 passed
 own-transition-bank-b0     2.4 min   PASS, worst 46.9 ps at SS
 signoff-bank-b0            20.4 min  SIGNOFF PASS, 30 passed
+signoff-bank-b0-release    18.3 min  SIGNOFF PASS, 30 passed
 =========================  ========  ===================================================
 
 The clone stood beside no copy of the locked limits, so the first

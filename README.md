@@ -26,7 +26,10 @@ The bank is signed off in both revisions: `signoff run
 signoff/dir_bank.toml` ends SIGNOFF PASS on B12 (A0), and
 `signoff run signoff/dir_bank_b0.toml` ends SIGNOFF PASS on the B0 ECO of
 B12, which changes 425 cells (1.36%), also with the release bars
-(runs/bank_signoff.rst). **The top is not signed off.** Its latest layout,
+(runs/bank_signoff.rst). The bank's own clock-transition check finds four
+clock pins of B12 over the A0 figure of 70 ps (worst 92.8 ps), a miss that
+sign-off's clock check does not cover; its B0 ECO has none over 50 ps.
+**The top is not signed off.** Its latest layout,
 S19R, is S19 (the hub-column floorplan with slew repaired after the clock
 tree and hold repaired on the routed estimate) after the new repair stage
 `make slice-repair`, which repairs hold and slew on the routed layout's
@@ -56,7 +59,9 @@ corner, clock transition, and three tool rows (`wells`, and the DRC
 markers inside the banks, for which `make own-wells` and `make
 own-drc-lines` stand in). The B0 ECO of the top (`make eco-slice`) stops
 unrouted over its 5% budget, at 12.82% of the cells on S19R (13.56% on
-S19). Release 1.0 has not been made.
+S19). The release run of 86725d1 rebuilt the bank and its B0 ECO exactly but not
+the top, whose rebuilt layout S22R misses by more than S19R (Releases,
+below). Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -142,18 +147,34 @@ a line "N passed, N failed".
 
 ## Releases
 
-No release has been made. Release 1.0 needs one `make signoff` run from a
-clean checkout that builds A0 and B0 of both levels and passes every
-check, and the top does not yet meet its timing (State, above), so that
-run has not been started. Nor would it fit in one working session of at
-most eight hours on this machine: the stage times recorded in runs/ add up
-to about ten hours (the top's placement about 115 minutes, its clock tree
-14, global route with hold repair about 54, detailed route 43 and the
-repair stage 68; the bank's flow about 90; the sign-off runs, own checks,
-scan flushes and the bank's B0 ECO about four hours), a sum that has not
-been measured as one run. Both bank configurations, which have nothing
-pending, pass with the release bars: `signoff run signoff/dir_bank.toml
---release` on B12 and `signoff run signoff/dir_bank_b0.toml --release` on
-its B0 ECO end SIGNOFF PASS (runs/bank_signoff.rst). The items that stay
-open at the top, with their best figures, are the rows of
-signoff/pending.
+No release has been made. The release run, `make signoff` on a clean clone
+of commit 86725d1, started on 2026-12-26 at 19:56 UTC and ended after
+4 hours 47 minutes with 22 of its 28 steps passed (build/signoff_steps/summary.txt
+of that run; runs/bank_signoff.rst and runs/slice_signoff.rst):
+
+| Step | Verdict | Figures |
+| --- | --- | --- |
+| bank-place to bank-abstract | passed, 54.6 min | B12 rebuilt byte for byte, the same views |
+| eco-bank | passed, 75.0 min | the recorded B0 ECO rebuilt byte for byte, 425 cells (1.36%) |
+| signoff-bank, signoff-bank-release | SIGNOFF PASS, 28 and 29 checks | `lock` not applicable in the first run, since the clone had no copy of the locked limits beside it; `signoff lock` then passed, and every later run compared them |
+| signoff-bank-b0, signoff-bank-b0-release | SIGNOFF PASS, 30 checks each | as recorded |
+| scan-flush-bank, stepping-bank, own-drc-lines, own-transition-bank-b0 | passed | 2 chains; 37 cells (0.12%); no marker on either line; worst clock pin 46.9 ps |
+| own-transition-bank | failed | 4 clock pins of B12 over 70 ps, worst 92.8 ps (signoff/pending) |
+| slice-place to slice-repair | passed, 2 h 59 min | the top rebuilt as S22 and S22R, not S19 and S19R (below) |
+| signoff-slice | SIGNOFF FAIL | failed `clocks` (6 clock pins over 60 ps at TT, worst 66.7 ps, a new pending row) and `record` (setup -375.3 ps against the recorded -331.3 ps); slack, electrical, drc and lvs open |
+| own-checks | failed | flat setup -392.9 ps, hold -26.5 ps at FF, skew 344.7 ps, 56 clock pins over 70 ps |
+| scan-flush-slice | passed | 17 chains |
+| stepping-slice, eco-slice | failed | 8.52% counted; the ECO stops unrouted at 12.71% |
+| signoff-slice-b0 | not run | no routed B0 top |
+
+The run shows that the repository does not rebuild S19R. The top's flow
+from the tree on is S19's, but S18's placement,
+on which S19 and S19R stand, was made in a scratch checkout on bank views
+that are no longer on the machine, and the placement that the flow makes
+now differs from it. The top that the repository builds is S22R, which
+misses by more than S19R in setup and hold. The figures in the table above
+and in signoff/pending are still S19R's, and the hand-off views are
+S19R's. Release 1.0 needs the hand-off views and these figures taken from
+the layout that the release run builds. Both bank configurations, which
+have nothing pending, pass with the release bars in this run. The items
+that stay open at the top are the rows of signoff/pending.

@@ -208,3 +208,9 @@ B11 and B12 are signed off (SIGNOFF PASS). B11's M3 pins have no access
 point for the top's router, so B12, with every pin on M5, is the bank's
 current layout. S11 is the top placed and clocked on the views of B12;
 S10, on those of B10, showed that the band cannot be routed.
+
+S22 and S22R are the top as the release run of 86725d1 built it from a
+clean clone. They are the layouts that the repository rebuilds, since
+S18's placement, under S19 and S19R, was made in a scratch checkout on
+bank views that are no longer on the machine. S19R's figures are the
+better ones.

@@ -33,10 +33,13 @@ B0_HOLD_MARGIN ?= 3
 B0_SLEW_MARGIN ?= 10
 B0_CLOCK_MARGIN ?= 2
 B0_ROUTE_END_ITERATION ?= 64
+# 1 stops a stage unrouted once it is over the budget; 0 routes it anyway,
+# for the record, and make still fails at the stage's final count
+B0_BUDGET_STOP ?= 1
 B0_CHANGES = python3 $(ROOT)/scripts/eco_changes.py
 B0_SETTINGS = ECO_BUDGET=$(B0_BUDGET) ECO_ROUNDS=$(B0_ROUNDS) ECO_SETUP_MARGIN=$(B0_SETUP_MARGIN) \
   ECO_HOLD_MARGIN=$(B0_HOLD_MARGIN) ECO_SLEW_MARGIN=$(B0_SLEW_MARGIN) ECO_CLOCK_MARGIN=$(B0_CLOCK_MARGIN) \
-  ECO_ROUTE_END_ITERATION=$(B0_ROUTE_END_ITERATION) ECO_CHANGES=$(ROOT)/scripts/eco_changes.py
+  ECO_ROUTE_END_ITERATION=$(B0_ROUTE_END_ITERATION) ECO_BUDGET_STOP=$(B0_BUDGET_STOP) ECO_CHANGES=$(ROOT)/scripts/eco_changes.py
 
 .PHONY: eco-bank eco-bank-views eco-slice eco-changes-test
 

@@ -138,7 +138,7 @@ proc figures {label} {
 }
 
 # Count the changes against the A0 database, and stop the stage unrouted
-# once they are over the budget
+# once they are over the budget, unless ECO_BUDGET_STOP is 0
 proc check_budget {label} {
   set list $::env(RESULTS_DIR)/eco_cells_$label.tsv
   write_cell_list [ord::get_db_block] $list
@@ -149,6 +149,12 @@ proc check_budget {label} {
     return
   }
   if {[lrange [dict get $options -errorcode] 0 0] eq "CHILDSTATUS" && [lindex [dict get $options -errorcode] 2] == 1} {
+    # ECO_BUDGET_STOP = 0 routes a level over its budget for the record;
+    # the stage's own count after the final report then fails make
+    if {[env_var_or_empty ECO_BUDGET_STOP] eq "0"} {
+      record "the change budget of $::budget% is broken after $label; ECO_BUDGET_STOP is 0, so the stage goes on, and its final count will fail"
+      return
+    }
     error "eco: the change budget of $::budget% is broken after $label, before detailed routing, so the stage stops unrouted"
   }
   error "eco: the change count after $label did not run"

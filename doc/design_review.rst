@@ -128,11 +128,14 @@ or run that covers the finding and its state in this repository.
        over 80 ps, 121 clock pins over 50 ps and 1,465 hold endpoints give
        6,088 cells, 11.73% of 51,879; on S19R, S19 after the repair
        stage ``make slice-repair``, 7,586 pins over 80 ps, 129 clock pins
-       over 50 ps and 68 hold endpoints give 4,564 cells, 8.61% of 52,992.
+       over 50 ps and 68 hold endpoints give 4,564 cells, 8.61% of 52,992;
+       on S22R, the top that ``make signoff`` builds from a clean checkout,
+       7,349 pins over 80 ps, 153 clock pins over 50 ps and 69 hold
+       endpoints give 4,521 cells, 8.52% of 53,056.
        The B0 ECO itself (``make eco-bank``) changes 425 cells of B12,
        1.36%, and the bank's B0 sign-off passes (runs/bank_signoff.rst);
-       ``make eco-slice`` stops unrouted after upsizing, at 13.56% on S19
-       and 12.82% on S19R. The top's A0 layout does not meet its own
+       ``make eco-slice`` stops unrouted after upsizing, at 13.56% on S19,
+       12.82% on S19R and 12.71% on S22R. The top's A0 layout does not meet its own
        figures yet (runs/slice_signoff.rst).
    * - 10
      - Six macros in a 125 um bank leave 8.2 um pin channels. A pair's 256
@@ -179,10 +182,12 @@ or run that covers the finding and its state in this repository.
        tracks in 415 gcells, most of them where the buses cross the middle
        of the band (runs/slice_clock_route.rst), S13 with 708 and S14, with
        its clock gates cloned, with 563. The hub-column floorplan routes
-       with no overflow (S18 and S19). On S19, 55 clock-tree pins are over
+       with no overflow (S18, S19 and S22). On S19, 55 clock-tree pins are over
        70 ps at SS, the worst 102.8 ps at a clock gate of the register
        port, and 169 over 50 ps; on S19R, whose repair stage leaves the
-       tree alone, 56 over 70 ps, the worst 96.7 ps, and 177 over 50 ps.
+       tree alone, 56 over 70 ps, the worst 96.7 ps, and 177 over 50 ps;
+       on S22R 56 over 70 ps, the worst 105.2 ps at the register port's
+       reject gate, and 201 over 50 ps.
        Read alone at every corner and mode (``make own-transition-bank``),
        B12 has four clock pins over 70 ps, the worst 92.8 ps at SS at the
        sharer row gates, so the bank misses the A0 figure too. The bank's
@@ -220,7 +225,7 @@ or run that covers the finding and its state in this repository.
        B12; 0.498% and 0.456% on B11). The routed top passes its 2% with
        1.82% on VDD and 1.99% on VSS, fed at its M9 pins (sign-off's ``ir``
        check on S13, in the limited run and again in the full run), S14
-       with 1.85% and 1.98%, and S19 and S19R with 1.76% on both. The bank's B0
+       with 1.85% and 1.98%, and S19, S19R and S22R with 1.76% on both. The bank's B0
        stepping drops 0.508% and 0.523%. The drops of
        the two levels add to 2.49% at most, within the 3% of the
        requirements.
@@ -245,7 +250,9 @@ or run that covers the finding and its state in this repository.
        buffer delay, which shrinks at the fast corner. S19, the same
        floorplan with slew and hold repaired, reads 350.4 ps at SS and
        221.7 ps at FF, and S19R, after the repair stage, 338.4 ps and
-       211.8 ps, with the same SRAM advance.
+       211.8 ps, with the same SRAM advance; S22R, the top that ``make
+       signoff`` builds, 344.7 ps and 217.8 ps, with the same SRAM
+       advance.
    * - 15
      - Both new outlines put the farthest bank pin 62 to 90 um further from
        the egress arbiters, which read a bank's valid in its arrival cycle,
@@ -271,7 +278,9 @@ or run that covers the finding and its state in this repository.
        neither wider wires nor their own layers. S19, with slew repaired
        after the tree, signs off at -319.0 ps on the hub-to-B0 request
        path (u_ingress/bank_req_opcode[0] to u_bank_0), and S19R, after
-       the repair stage, at -331.3 ps on the same path.
+       the repair stage, at -331.3 ps on the same path; S22R, the top that
+       ``make signoff`` builds, at -375.3 ps, from u_ingress/bank_req_addr[16]
+       to u_bank_0.
    * - 16
      - About 956 wires leave each side of the hub's column. At 28 usable
        tracks per um a 25 um band gives 700 tracks, and at 35 um a 7:1

@@ -12,11 +12,13 @@ described in the interface description (Interface of dir_slice), and its
 design in the dolomite-dir specification.
 
 The bank is signed off in both revisions, A0 on run B12 and B0 on the
-ECO of B12 (run B12-B0). The top is not signed off. Its current layout is
-run S19R, on the floorplan described below: S19, which keeps the placement
-of S18 and repairs slew after the clock tree and hold on the routed
-estimate, after a repair of hold and slew on its routed layout. Its
-misses are listed under Open items.
+ECO of B12 (run B12-B0). The top is not signed off. Its layout is run
+S22R, the top that ``make signoff`` builds from a clean checkout, on the
+floorplan described below: S22, which repairs slew after the clock tree
+and hold on the routed estimate, after a repair of hold and slew on its
+routed layout. Its misses are listed under Open items. The earlier S19R,
+on the same floorplan and recipe but on a placement that the repository
+no longer rebuilds, is kept in the run records only.
 
 Outline and pins
 ----------------
@@ -46,25 +48,28 @@ floorplan is built again:
   leave.
 
 The derivation is given in the specification (Slice outline). The figures
-below are those of the current floorplan, which S18 and S19 share. Take
-the outline for your own floorplan from the LEF abstract of the revision
-you integrate, not from this table.
+below are those of the current floorplan, which S18, S19 and S22 share.
+Take the outline and the pins for your own floorplan from the LEF abstract
+of the revision you integrate, not from these tables: the flow's pin
+placer sets each pin inside its group's stretch of edge from a first
+global placement, and between S19R and S22R 379 of the 526 pins moved, by
+up to 6.0 um along their edge.
 
-=====================  ==================  ========
+=====================  ==================  =============
 Figure                 Value               Run
-=====================  ==================  ========
+=====================  ==================  =============
 Bank outline           142.344 x 167.4 um  B12
-Bank pitch             154.224 um          S18, S19
-Channel between banks  11.88 um            S18, S19
-Hub column             178.632 um, from    S18, S19
+Bank pitch             154.224 um          S18, S19, S22
+Channel between banks  11.88 um            S18, S19, S22
+Hub column             178.632 um, from    S18, S19, S22
                        605.016 to
                        783.648 um
-Band                   35.37 um            S18, S19
-Slice outline          1,388.664 x         S18, S19
+Band                   35.37 um            S18, S19, S22
+Slice outline          1,388.664 x         S18, S19, S22
                        202.77 um
-Aspect ratio           6.85 to 1           S18, S19
-Area                   281,579 um2         S18, S19
-=====================  ==================  ========
+Aspect ratio           6.85 to 1           S18, S19, S22
+Area                   281,579 um2         S18, S19, S22
+=====================  ==================  =============
 
 The slot that chip integration keeps for the slice takes a length of 6.65
 to 7.35 times the height and at most 285,000 um2. CI's ``make
@@ -89,7 +94,7 @@ Edge               Layer  Pins
 =================  =====  ====================================================
 North              M5     ``mesh_req_*``, ``mesh_ack_*``, ``mesh_inv_*`` and
                           ``mesh_gnt_*`` in the middle third of the edge
-                          (462.9 to 925.8 um in S18 and S19), one group
+                          (462.9 to 925.8 um), one group
                           per link
 South              M5     ``llc_fwd_*`` and ``llc_cpl_*`` under the hub's
                           column, between ``u_bank_3`` and ``u_bank_4``
@@ -118,11 +123,12 @@ banks' registers. Each bank builds its own tree from its clock pin and
 clocks its SRAMs about 50 ps ahead of its registers (53.6 ps in B12).
 ``cfg_clk`` clocks the register port only and has a tree of its own.
 
-S19 builds the same tree as S18. After it, with placement parasitics at
-the slow corner, the bank clock pins are reached 1,228.8 to 1,236.0 ps
-after ``core_clk``. Counting the bank's own tree as 311 ps, the banks'
-registers are clocked at a mean of 1,542.9 ps, the top's gated registers
-at 1,556.0 ps and its other registers at 1,544.2 ps. The insertion is
+In S22, after the tree and with placement parasitics at the slow corner
+(the tree stage's own report), the bank clock pins are reached 1,228.2 to
+1,235.4 ps after ``core_clk``. Counting the bank's own tree as 311 ps, the
+banks' registers are clocked at a mean of 1,542.5 ps, the top's gated
+registers at 1,558.0 ps and its other registers at 1,564.4 ps (S19:
+1,542.9, 1,556.0 and 1,544.2 ps). The insertion is
 therefore about 1.54 ns, more than one period of ``core_clk``. The port
 budgets below count from the mean clock arrival at the slice's port
 registers, not from the clock pin, so the partner's clock must be
@@ -135,14 +141,15 @@ Clock          Level       Slow                      Typical                   F
 =============  ==========  ========================  ========================  ========================  ======
 ``core_clk``   dir_bank    207.4 to 277.3 ps         166.3 to 217.5 ps         137.7 to 183.4 ps         B12
 ``core_clk``   dir_bank    265.7 to 346.7 ps         204.0 to 269.4 ps         168.4 to 225.3 ps         B12-B0
-``core_clk``   dir_slice   1,201.7 to 1,623.0 ps     925.6 to 1,240.7 ps       756.7 to 1,009.4 ps       S19R
-``cfg_clk``    dir_slice   864.2 to 949.0 ps         595.5 to 660.0 ps         440.6 to 494.7 ps         S19R
+``core_clk``   dir_slice   1,017.2 to 1,614.9 ps     774.2 to 1,234.6 ps       628.6 to 1,007.2 ps       S22R
+``cfg_clk``    dir_slice   883.9 to 966.2 ps         606.3 to 668.4 ps         449.2 to 499.1 ps         S22R
 =============  ==========  ========================  ========================  ========================  ======
 
 The slice's rows come from its A0 views, which model the banks with B12.
-S19R's repair stage leaves the tree's cells as S19 built them but routes
-its wires again, and the slice's latencies came out 7 to 27 ps shorter
-than S19's (1,215.8 to 1,631.4 ps for ``core_clk`` at the slow corner).
+The repair stage leaves the tree's cells as the tree stage built them but
+routes its wires again. S22R's ``core_clk`` range starts 184.5 ps earlier
+than S19R's (1,201.7 to 1,623.0 ps at the slow corner); the pin that sets
+the minimum was not traced.
 The B0 ECO of the bank puts a buffer on its clock port and eight repeaters
 in its tree, and the B0 bank's clock arrives 58 to 69 ps later than that
 of B12 at the slow corner.
@@ -151,8 +158,8 @@ Skew across the hierarchy is measured flat, at the slow and the fast
 corner, on the flip-flop clock pins of both levels, and must be at most
 100 ps. The SRAM clock pins are left out of it, because their advance is
 planned. Each SRAM must be clocked 50 +/- 25 ps ahead of the mean arrival
-at its own bank's flip-flops. In S19R's flat sessions the skew was
-338.4 ps at the slow corner and 211.8 ps at the fast corner, and the SRAMs
+at its own bank's flip-flops. In S22R's flat sessions the skew was
+344.7 ps at the slow corner and 217.8 ps at the fast corner, and the SRAMs
 were 30.2 to 42.4 ps ahead at the slow corner but only 9.8 to 14.3 ps at
 the fast corner, so the SRAM advance fails there. Both are open items.
 
@@ -239,18 +246,20 @@ input ports' hold up to 12 ps apart from sign-off's. The hold misses at
 the input ports' registers (Open items) are against 0 ps of delay outside
 the slice: the reference pin and the port register sit on separate
 branches of about 1 ns below the register trunk's root, with no
-reconvergence credit between them, so a partner whose clock-to-output and
-wire come to at least 16 ps at the fast corner (24 ps against the views'
-shift-mode report) covers them. This is a reading of the reports, not a
-change of the budget, which stays at 0 ps.
+reconvergence credit between them. On S22R sign-off reads them at
+-26.5 ps at the fast corner and -15.2 ps at the typical corner, and the
+views' reports -28.2 ps at the fast corner in shift mode, so a partner
+whose clock-to-output and wire come to at least 29 ps at the fast corner
+and 16 ps at the typical corner covers them. This is a reading of the
+reports, not a change of the budget, which stays at 0 ps.
 
 Power
 -----
 
 The slice has one supply and one ground. You connect them at the M9 pins,
 straps 1.6 um wide that run the full height of the slice every 50.4 um.
-S18 and S19 have 28 VDD straps from x = 11.2 um and 28 VSS straps from
-x = 9.2 um.
+S18, S19 and S22 have 28 VDD straps from x = 11.2 um and 28 VSS straps
+from x = 9.2 um.
 Below M9 the slice carries its own grid down to the cell rails: M8, M7,
 M6 pairs over each bank's four via rows and in the band, M5 straps in the
 band, and M1 and M2 rails. Each bank is fed through stacked vias on the
@@ -269,7 +278,7 @@ Level                    Power, TT, workload       IR drop, VDD and VSS      Run
 =======================  ========================  ========================  ====================
 dir_bank                 36.02 mW                  0.502%, 0.490% (1%)       B12 sign-off
 dir_bank, B0             36.13 mW                  0.508%, 0.523% (1%)       B12-B0 sign-off
-dir_slice, banks in      298.3 mW                  1.76%, 1.76% (2%)         S19R sign-off
+dir_slice, banks in      298.4 mW                  1.76%, 1.76% (2%)         S22R sign-off
 =======================  ========================  ========================  ====================
 
 The IR-drop report among the views is the flow's own analysis at the
@@ -277,8 +286,8 @@ typical corner, with 3 mW per SRAM and the tool's default activity in
 place of the workload. It is not sign-off's analysis. On B12 it reads
 1.71% on VDD and 1.56% on VSS, close to the flow's own final report at the
 slow corner (1.67% and 1.52%) but three times sign-off's figures, and the
-cause of the difference has not been traced. On S19R it counts each bank
-as 35 mW and reads 2.93% on VDD and 3.03% on VSS (S19: 2.92% and 3.03%),
+cause of the difference has not been traced. On S22R it counts each bank
+as 35 mW and reads 2.50% on VDD and 2.55% on VSS (S19R: 2.93% and 3.03%),
 over the top's 2%, where sign-off finds 1.76%. Judge the budget on sign-off's figures above.
 
 Routing layers and keep-outs
@@ -329,9 +338,9 @@ even
 16          ``cfg_clk``   61          none             inverted
 ==========  ============  ==========  ===============  ==================
 
-The figures are those of S19R's scan flush, which shifted zeros, ones and
-random data through all 31,812 scan flip-flops of the routed netlists and
-found no mismatch.
+The figures are those of S22R's scan flush in the release run, which
+shifted zeros, ones and random data through all 31,812 scan flip-flops of
+the routed netlists and found no mismatch.
 
 To shift, hold ``test_mode`` and ``scan_en`` high and both resets high,
 and clock both clocks at up to 100 MHz. ``scan_en`` is also the test enable
@@ -376,9 +385,10 @@ File                                      View
 
 The list of the views written so far, with their sizes, worst slacks and
 drops, is kept in the runs (Hand-off views). Today it holds the A0 views
-of the bank from B12 and of the top from S19R, and the B0 views of the bank
-from B12-B0, the B0 ECO of B12. The top has no B0 views, because its B0
-ECO stops over its budget (Open items). The views of S14 in
+of the bank from B12 and of the top from S22R, and the B0 views of the bank
+from B12-B0, the B0 ECO of B12, all written from the databases of the
+release run. The top has no B0 views, because its B0 ECO stops over its
+budget (Open items). The views of S14 in
 build/handoff/dir_slice, written before the revisions had folders of their
 own, hold no timing or IR reports, and their SDC carries the B0 figures.
 
@@ -386,49 +396,53 @@ Open items
 ----------
 
 The bank passed sign-off on B12 (SIGNOFF PASS, 29 checks) and on B12-B0
-(SIGNOFF PASS, 30 checks), both also with the release bars. S19R is S19
+(SIGNOFF PASS, 30 checks), both also with the release bars. S22R is S22
 after the repair stage of the routed top, which repairs hold and slew on
-its extraction and routes every signal net again. Its sign-off run passed
-25 checks and ended SIGNOFF FAIL only on a pending row of S19 that no
-longer failed (the scan outputs' hold in shift mode); with that row
-removed, its slack and electrical checks end open, so every check that
-failed stands in the pending list with its cause. Every figure in this
-section is S19R's. A tool row is one that the sign-off tool cannot judge
-at the top, where an own check stands in.
+its extraction and routes every signal net again. Its sign-off run in
+the release run passed 24 checks; every check that failed or stays open
+stands in the pending list with its cause. Every figure in this section
+is S22R's, with S19R's in brackets. A tool row is one that the sign-off
+tool cannot judge at the top, where an own check stands in.
 
 ==========================  ===============================================  ====
-Item                        Figure on S19R (S19)                             Kind
+Item                        Figure on S22R (S19R)                            Kind
 ==========================  ===============================================  ====
-Setup                       -331.3 ps at the slow corner, 410 endpoints,     miss
-                            on the request bus to ``u_bank_0`` and on the
-                            paths from the far banks' valids into the
-                            egress arbiters (-319.0 ps)
-Hold                        passes at the slow and typical corners;          miss
-                            -15.4 ps at the fast corner, 63 endpoints,
-                            most of them the port registers of the mesh
-                            and LLC inputs (-95.4 ps, 1,263)
-Shift-mode output hold      passes (-46.7 ps at ``scan_out[1]``)             --
-Slew                        237 pins over 120 ps at the slow corner, most    miss
-                            of them at the inputs of the buses' repeaters
-                            and of the egress entries, worst 355.9 ps
-                            (343, worst 993 ps)
+Setup                       -375.3 ps at the slow corner, 425 endpoints,     miss
+                            on the request broadcast into the far banks
+                            and on the paths from the far banks' valids
+                            into the egress arbiters, and -3.0 ps at the
+                            typical corner (-331.3 ps, 410 endpoints)
+Hold                        -26.5 ps at the fast corner, 60 endpoints, all   miss
+                            of them port registers of the mesh and LLC
+                            inputs; -15.2 ps at the typical corner and
+                            -12.6 ps at the slow corner, 4 endpoints from
+                            two banks into egress entries (-15.4 ps at the
+                            fast corner, 63 endpoints)
+Slew                        208 pins over 120 ps at the slow corner, most    miss
+                            of them at the inputs of the egress entries and
+                            of the buses' repeaters, worst 352.2 ps
+                            (237, worst 355.9 ps)
+Clock-pin slew, typical     6 egress entry clock pins over 60 ps, worst      miss
+                            66.7 ps (passed)
 DRC, M4.S.2 and M4.W.3      92 M4.S.2 and 516 M4.W.3 markers, all inside     tool
                             the banks at the ends of the SRAMs' M4 supply
                             stripes, where the own DRC of the bank's GDS
                             along the two lines, with the SRAM pins drawn,
-                            finds none
+                            finds none (the same)
 LVS, wells                  4,376 wells reported without a tap, while the    tool
-                            own well check finds all 5,368 on a tap
-Flat timing                 setup -350.4 ps and hold +4.4 ps at the slow     miss
-                            corner, hold -15.4 ps at the fast corner
-                            (-23.8 ps in shift mode)
-Skew across the hierarchy   338.4 ps at the slow corner and 211.8 ps at      miss
+                            own well check finds all 5,368 on a tap (the
+                            same)
+Flat timing                 setup -392.9 ps and hold -29.8 ps at the slow    miss
+                            corner, hold -26.5 ps at the fast corner
+                            (-28.2 ps in shift mode) (-350.4, +4.4, -15.4
+                            and -23.8 ps)
+Skew across the hierarchy   344.7 ps at the slow corner and 217.8 ps at      miss
                             the fast corner against 100 ps, and the SRAMs
                             9.8 to 14.3 ps ahead at the fast corner against
-                            25 to 75 ps
+                            25 to 75 ps (338.4 and 211.8 ps, the same)
 Clock transition            56 clock pins over 70 ps at the slow corner,     miss
-                            worst 96.7 ps
-B0 ECO size                 4,564 cells, 8.61% against 5% (11.73%)           miss
+                            worst 105.2 ps (56, worst 96.7 ps)
+B0 ECO size                 4,521 cells, 8.52% against 5% (8.61%)            miss
 ==========================  ===============================================  ====
 
 The bank (B12) passes sign-off in both revisions, but read alone at every

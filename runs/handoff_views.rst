@@ -10,7 +10,7 @@ each supply.
 A0, dir_bank (run B12)
 ----------------------
 
-Written from build/dir_bank/results/asap7/dir_bank/base/6_final.odb with the flow of f1ec663 (work tree).
+Written from build/dir_bank/results/asap7/dir_bank/base/6_final.odb with the flow of 86725d1.
 
 ================================  ======================================  ========  ====================
 File                              View                                    Size      Result
@@ -26,57 +26,57 @@ dir_bank_func.sdc                 constraints, func mode                  123.1 
 dir_bank_shift.sdc                constraints, shift mode                 120.3 kB
 dir_bank_func_slow_setup.rpt      setup, func mode, slow corner           94.4 kB   +22.7 ps
 dir_bank_func_slow_hold.rpt       hold, func mode, slow corner            62.5 kB   +10.9 ps
-dir_bank_func_typical_setup.rpt   setup, func mode, typical corner        72.0 kB   +143.0 ps
-dir_bank_func_typical_hold.rpt    hold, func mode, typical corner         62.8 kB   +14.9 ps
-dir_bank_func_fast_setup.rpt      setup, func mode, fast corner           71.7 kB   +190.7 ps
+dir_bank_func_typical_setup.rpt   setup, func mode, typical corner        72.1 kB   +143.0 ps
+dir_bank_func_typical_hold.rpt    hold, func mode, typical corner         62.9 kB   +14.9 ps
+dir_bank_func_fast_setup.rpt      setup, func mode, fast corner           71.8 kB   +190.7 ps
 dir_bank_func_fast_hold.rpt       hold, func mode, fast corner            59.9 kB   +5.4 ps
 dir_bank_shift_slow_setup.rpt     setup, shift mode, slow corner          94.0 kB   +8846.7 ps
-dir_bank_shift_slow_hold.rpt      hold, shift mode, slow corner           63.7 kB   +26.8 ps
-dir_bank_shift_typical_setup.rpt  setup, shift mode, typical corner       72.3 kB   +8960.6 ps
+dir_bank_shift_slow_hold.rpt      hold, shift mode, slow corner           63.8 kB   +26.8 ps
+dir_bank_shift_typical_setup.rpt  setup, shift mode, typical corner       72.4 kB   +8960.6 ps
 dir_bank_shift_typical_hold.rpt   hold, shift mode, typical corner        63.6 kB   +21.9 ps
-dir_bank_shift_fast_setup.rpt     setup, shift mode, fast corner          72.3 kB   +9007.6 ps
+dir_bank_shift_fast_setup.rpt     setup, shift mode, fast corner          72.4 kB   +9007.6 ps
 dir_bank_shift_fast_hold.rpt      hold, shift mode, fast corner           63.6 kB   +13.9 ps
-dir_bank_ir.rpt                   IR drop of VDD and VSS, typical corner  1.3 kB    VDD 1.71%, VSS 1.56%
+dir_bank_ir.rpt                   IR drop of VDD and VSS, typical corner  1.4 kB    VDD 1.71%, VSS 1.56%
 dir_bank_power.txt                power behind the IR drop                65 B
 ================================  ======================================  ========  ====================
 
-A0, dir_slice (run S19R)
+A0, dir_slice (run S22R)
 ------------------------
 
-Written from build/dir_slice/results/asap7/dir_slice/repaired/6_final.odb with the flow of 7b5d5c2.
+Written from build/dir_slice/results/asap7/dir_slice/repaired/6_final.odb with the flow of df3618b (work tree).
 
 =================================  ======================================  ========  ====================
 File                               View                                    Size      Result
 =================================  ======================================  ========  ====================
-dir_slice.gds                      layout, GDS                             168.8 MB
+dir_slice.gds                      layout, GDS                             168.1 MB
 dir_slice.lef                      abstract, LEF                           110.9 kB
 dir_slice_slow.lib                 timing model, slow corner               392.2 kB
 dir_slice_typical.lib              timing model, typical corner            391.5 kB
 dir_slice_fast.lib                 timing model, fast corner               390.3 kB
 dir_slice.v                        netlist                                 7.3 MB
-dir_slice.spef                     parasitics, SPEF                        136.1 MB
-dir_slice_func.sdc                 constraints, func mode                  210.1 kB
-dir_slice_shift.sdc                constraints, shift mode                 213.7 kB
-dir_slice_func_slow_setup.rpt      setup, func mode, slow corner           348.6 kB  -331.3 ps
-dir_slice_func_slow_hold.rpt       hold, func mode, slow corner            233.9 kB  +20.8 ps
-dir_slice_func_typical_setup.rpt   setup, func mode, typical corner        314.5 kB  +0.0 ps
-dir_slice_func_typical_hold.rpt    hold, func mode, typical corner         244.8 kB  +6.4 ps
-dir_slice_func_fast_setup.rpt      setup, func mode, fast corner           313.8 kB  +0.0 ps
-dir_slice_func_fast_hold.rpt       hold, func mode, fast corner            248.1 kB  -15.4 ps
-dir_slice_shift_slow_setup.rpt     setup, shift mode, slow corner          240.3 kB  +362.5 ps
-dir_slice_shift_slow_hold.rpt      hold, shift mode, slow corner           232.7 kB  +26.0 ps
-dir_slice_shift_typical_setup.rpt  setup, shift mode, typical corner       240.3 kB  +534.7 ps
-dir_slice_shift_typical_hold.rpt   hold, shift mode, typical corner        233.7 kB  -7.6 ps
-dir_slice_shift_fast_setup.rpt     setup, shift mode, fast corner          240.4 kB  +648.3 ps
-dir_slice_shift_fast_hold.rpt      hold, shift mode, fast corner           239.8 kB  -23.8 ps
-dir_slice_ir.rpt                   IR drop of VDD and VSS, typical corner  1.3 kB    VDD 2.93%, VSS 3.03%
+dir_slice.spef                     parasitics, SPEF                        134.7 MB
+dir_slice_func.sdc                 constraints, func mode                  223.0 kB
+dir_slice_shift.sdc                constraints, shift mode                 216.2 kB
+dir_slice_func_slow_setup.rpt      setup, func mode, slow corner           339.9 kB  -375.3 ps
+dir_slice_func_slow_hold.rpt       hold, func mode, slow corner            235.9 kB  -12.6 ps
+dir_slice_func_typical_setup.rpt   setup, func mode, typical corner        312.0 kB  -3.0 ps
+dir_slice_func_typical_hold.rpt    hold, func mode, typical corner         245.5 kB  -15.2 ps
+dir_slice_func_fast_setup.rpt      setup, func mode, fast corner           315.1 kB  +0.0 ps
+dir_slice_func_fast_hold.rpt       hold, func mode, fast corner            253.5 kB  -26.5 ps
+dir_slice_shift_slow_setup.rpt     setup, shift mode, slow corner          242.6 kB  +329.4 ps
+dir_slice_shift_slow_hold.rpt      hold, shift mode, slow corner           233.9 kB  +16.8 ps
+dir_slice_shift_typical_setup.rpt  setup, shift mode, typical corner       242.6 kB  +502.5 ps
+dir_slice_shift_typical_hold.rpt   hold, shift mode, typical corner        235.2 kB  -13.7 ps
+dir_slice_shift_fast_setup.rpt     setup, shift mode, fast corner          242.6 kB  +617.4 ps
+dir_slice_shift_fast_hold.rpt      hold, shift mode, fast corner           239.8 kB  -28.2 ps
+dir_slice_ir.rpt                   IR drop of VDD and VSS, typical corner  1.3 kB    VDD 2.50%, VSS 2.55%
 dir_slice_power.txt                power behind the IR drop                68 B
 =================================  ======================================  ========  ====================
 
 B0, dir_bank (run B12-B0)
 -------------------------
 
-Written from build/dir_bank_b0/results/asap7/dir_bank/b0/6_final.odb with the flow of bdac8c2 (work tree).
+Written from build/dir_bank_b0/results/asap7/dir_bank/b0/6_final.odb with the flow of df3618b (work tree).
 
 ================================  ======================================  ========  ====================
 File                              View                                    Size      Result

@@ -9,16 +9,17 @@ and eight copies of the hardened bank `dir_bank`, each with six
 fakeram_256x128 SRAMs, in a strip about 1:7 between a mesh stop and an LLC
 slice.
 
-![Routed dir_slice, run S19R](runs/dir_slice_routed.png)
+![Routed dir_slice, run S22R](runs/dir_slice_routed.png)
 
-The routed top, run S19R of runs/README.rst: the eight banks (blue-violet,
-B0 to B3 mirrored) along the south edge, the hub in the column between B3
-and B4 (ingress green, egress cyan, register port yellow), the bus
-repeaters in the band above the banks (magenta) and the clock trunk and
-trees (red), with the power grid hidden. runs/dir_slice_placed.png is S19
-after its clock tree, runs/dir_slice_congestion.png its global route
-(no gcell over capacity), and runs/dir_bank_routed.png and
-runs/dir_bank_placed.png the bank of run B12. `make pictures` draws them.
+The routed top, run S22R of runs/README.rst, as the release run built it:
+the eight banks (blue-violet, B0 to B3 mirrored) along the south edge, the
+hub in the column between B3 and B4 (ingress green, egress cyan, register
+port yellow), the bus repeaters in the band above the banks (magenta) and
+the clock trunk and trees (red), with the power grid hidden.
+runs/dir_slice_placed.png is S22 after its clock tree,
+runs/dir_slice_congestion.png its global route (no gcell over capacity),
+and runs/dir_bank_routed.png and runs/dir_bank_placed.png the bank of run
+B12. `make pictures` draws them.
 
 ## State
 

@@ -69,7 +69,7 @@ signoff-bank-b0-release:
 
 # What CI runs, in two lanes side by side: the benches, and the flow through
 # global placement with its checks and the early sign-off runs
-CI_STEPS ?= bench-bank bench-slice xcheck | bank-gpl check-placed check-floorplan check-floorplan-bad early-bank early-slice check-outline check-outline-bad
+CI_STEPS ?= bench-bank bench-slice xcheck | bank-gpl check-placed check-floorplan check-floorplan-bad early-bank early-slice check-outline check-outline-bad pin-order-test
 
 ci:
 	CI_STEPS="$(CI_STEPS)" scripts/ci_steps.sh

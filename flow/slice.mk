@@ -36,7 +36,14 @@ SLICE_ORFS = $(call slice_orfs,$(SLICE_DONT_USE),$(SLICE_CPUS),$(SLICE_THREADS))
 SLICE_ORFS_CLOCKED = $(call slice_orfs,$(SLICE_DONT_USE_CLOCKED),$(SLICE_CPUS),$(SLICE_THREADS))
 SLICE_ORFS_ROUTE = $(call slice_orfs,$(SLICE_DONT_USE_CLOCKED),$(SLICE_ROUTE_CPUS),$(SLICE_ROUTE_THREADS))
 
-.PHONY: check-outline check-outline-bad slice-congestion slice-synth slice-floorplan slice-place slice-report slice-cts slice-groute slice-droute slice-final slice-repair slice-all bank-abstract early-slice handoff-bank handoff-slice
+.PHONY: pin-order-test check-outline check-outline-bad slice-congestion slice-synth slice-floorplan slice-place slice-report slice-cts slice-groute slice-droute slice-final slice-repair slice-all bank-abstract early-slice handoff-bank handoff-slice
+
+# The recorded order of the link pins (flow/dir_slice/pin_order.txt) against
+# the RTL's ports, and a bad order, which must fail
+pin-order-test:
+	python3 $(ROOT)/scripts/pin_order.py check $(ROOT)/flow/dir_slice/pin_order.txt $(ROOT)/rtl/dir_slice.sv
+	@if python3 $(ROOT)/scripts/pin_order.py check $(ROOT)/tests/cases/pin_order_bad.txt $(ROOT)/rtl/dir_slice.sv; then \
+	  echo "pin-order-test: the bad order passed"; exit 1; else echo "pin-order-test: the bad order failed, as it must"; fi
 
 define slice_synth
 	@for view in $(SLICE_VIEW_FILES); do \

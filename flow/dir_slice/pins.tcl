@@ -11,19 +11,53 @@ set bank [[ord::get_db] findMaster dir_bank]
 set bank_width [expr { [$bank getWidth] / double($dbu) }]
 set bank_height [expr { [$bank getHeight] / double($dbu) }]
 
-# Return the ports of a link, valid first and credit last
-proc slice_link_pins { prefix } {
-  set pins {}
-  foreach name {valid flit credit} {
-    set ports [lsort -dictionary [get_ports -quiet ${prefix}_${name}*]]
-    foreach port $ports {
-      lappend pins [get_name $port]
-    }
+# Return the names of ports, sorted. get_ports returns handles, whose
+# order follows their addresses, so the names are sorted instead.
+proc slice_port_names { pattern } {
+  set names {}
+  foreach port [get_ports -quiet $pattern] {
+    lappend names [get_name $port]
   }
-  if { [llength $pins] == 0 } {
+  return [lsort -dictionary $names]
+}
+
+# The link pins' order along their edges is the recorded one of
+# pin_order.txt (scripts/pin_order.py), checked against the ports first
+set slice_pin_order [file join [file dirname [info script]] pin_order.txt]
+set slice_link_ports {}
+foreach link {mesh_req mesh_ack mesh_inv mesh_gnt llc_fwd llc_cpl} {
+  foreach name {valid flit credit} {
+    lappend slice_link_ports {*}[slice_port_names ${link}_${name}*]
+  }
+}
+set ports_file [file join $::env(RESULTS_DIR) slice_link_ports.txt]
+set out [open $ports_file w]
+puts $out [join $slice_link_ports "\n"]
+close $out
+if { [catch { exec python3 [file join [file dirname [info script]] .. .. scripts pin_order.py] \
+                check $slice_pin_order $ports_file } result] } {
+  error "pins: $slice_pin_order does not fit the ports: $result"
+}
+puts $result
+# ORFS sources this file inside a procedure, so the order is a global
+set ::slice_link_order {}
+set in [open $slice_pin_order r]
+foreach line [split [read $in] "\n"] {
+  if { [string trim $line] eq "" || [string index $line 0] eq "#" } {
+    continue
+  }
+  set fields [regexp -all -inline {\S+} $line]
+  dict set ::slice_link_order [lindex $fields 0] [lrange $fields 1 end]
+}
+close $in
+
+# Return the ports of a link, valid first and credit last, in the
+# recorded order
+proc slice_link_pins { prefix } {
+  if { ![dict exists $::slice_link_order $prefix] } {
     error "no ports for link $prefix"
   }
-  return $pins
+  return [dict get $::slice_link_order $prefix]
 }
 
 # Place the mesh links on the north edge's middle third, one group each
@@ -49,9 +83,7 @@ set west_end [format %.3f [expr { $die_height - 0.5 }]]
 set west_pins {}
 foreach pattern {core_clk cfg_clk core_rst_n cfg_rst_n slice_id* test_mode
                  scan_en scan_in* scan_out* csr_*} {
-  foreach port [lsort -dictionary [get_ports $pattern]] {
-    lappend west_pins [get_name $port]
-  }
+  lappend west_pins {*}[slice_port_names $pattern]
 }
 set_io_pin_constraint -region left:$west_start-$west_end -pin_names $west_pins
 

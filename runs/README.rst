@@ -194,6 +194,13 @@ S22R   S22 after make slice-repair   86725d1      routed,     -375.3     -48,671
        (OpenROAD's figures)                       GDS
 S22R   S22R, sign-off in the         86725d1      routed,     -375.3     -48,671     -26.5     --            608  same              slice_signoff.rst
        release run                                GDS
+S23    S22's placement repeated on   df3618b      placed and  0.0        0.0         not run   --            --   same              slice_signoff.rst
+       the release run's bank views               repaired
+       (44,905 cells): pins in
+       another order
+S22    S22's placement repeated      aacbf94      placed and  -13.6      -32.9       not run   --            --   same              slice_signoff.rst
+       with the recorded pin order                repaired
+       (45,081 cells): the same DEF
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 runs/signoff.csv holds the main sign-off figures of both levels, written
@@ -210,7 +217,10 @@ current layout. S11 is the top placed and clocked on the views of B12;
 S10, on those of B10, showed that the band cannot be routed.
 
 S22 and S22R are the top as the release run of 86725d1 built it from a
-clean clone. They are the layouts that the repository rebuilds, since
-S18's placement, under S19 and S19R, was made in a scratch checkout on
-bank views that are no longer on the machine. S19R's figures are the
-better ones.
+clean clone. S18's placement, under S19 and S19R, was made in a scratch
+checkout on bank views that are no longer on the machine, and each run
+of the top could order its link pins anew (S23; runs/slice_signoff.rst,
+The top's pin order). Since aacbf94 the pin order is S22R's, recorded
+in flow/dir_slice/pin_order.txt, and a repeat of S22's placement gave
+the same DEF, so S22 and S22R are the layouts that the repository
+rebuilds. S19R's figures are the better ones.

@@ -30,39 +30,30 @@ B12, which changes 425 cells (1.36%), also with the release bars
 (runs/bank_signoff.rst). The bank's own clock-transition check finds four
 clock pins of B12 over the A0 figure of 70 ps (worst 92.8 ps), a miss that
 sign-off's clock check does not cover; its B0 ECO has none over 50 ps.
-**The top is not signed off.** Its latest layout,
-S19R, is S19 (the hub-column floorplan with slew repaired after the clock
-tree and hold repaired on the routed estimate) after the new repair stage
-`make slice-repair`, which repairs hold and slew on the routed layout's
-extraction and routes every signal net again. It routes with no violation,
-in a 6.85:1 strip of 281,579 um2. Against S19 it takes hold from -99.1 ps
-at SS and -95.4 ps at FF to a pass at SS and TT and -15.4 ps at FF (63
-endpoints), the pins over the slew limit from 343 to 237 (worst 993 ps to
-356 ps), and passes the scan outputs' hold in shift mode, for 12 ps of
-setup (-331.3 ps). The hold misses left at FF are at the input ports'
-registers, whose budgets are anchored to a register clock pin on a
-separate branch of about 1 ns; a port step added to the repair (run S19T)
-cut OpenROAD's count of them from 45 endpoints to 18 but not the worst,
-and its new route of every net moved setup and slew. A second repair
-round with a hold round on it (S19R3), signed off in a folder of its own,
-reads setup -305.4 ps and 114 slew pins, but hold -19.5 ps at FF and
--1.6 ps at TT, so S19R stands (runs/slice_signoff.rst). Its recorded sign-off run ended SIGNOFF FAIL
-only because signoff/pending still held S19's row for the scan outputs'
-hold, under which nothing failed any more; with that row gone, the slack
-and electrical checks, run again, are open (runs/slice_signoff.rst). The
-misses are setup on the paths between the hub and the far banks, which the
-frozen RTL cannot close at 850 MHz (the output budget is 182 ps over the
-cycle; a registered valid would make the latency 11 cycles against 10,
-Timing budgets in doc/plan.rst), hold at FF into the port registers of
-the mesh and LLC inputs,
-slew, skew across the hierarchy, the SRAMs' clock advance at the fast
-corner, clock transition, and three tool rows (`wells`, and the DRC
-markers inside the banks, for which `make own-wells` and `make
-own-drc-lines` stand in). The B0 ECO of the top (`make eco-slice`) stops
-unrouted over its 5% budget, at 12.82% of the cells on S19R (13.56% on
-S19). The release run of 86725d1 rebuilt the bank and its B0 ECO exactly but not
-the top, whose rebuilt layout S22R misses by more than S19R (Releases,
-below). Release 1.0 has not been made.
+**The top is not signed off.** Its layout is S22R, the top that `make
+signoff` builds from a clean checkout (the release run, Releases below):
+S22, the hub-column floorplan with slew repaired after the clock tree and
+hold repaired on the routed estimate, after the repair stage `make
+slice-repair`, which repairs hold and slew on the routed layout's
+extraction and routes every signal net again. It routes with no
+violation, in a 6.85:1 strip of 281,579 um2. Its misses are setup at SS
+(-375.3 ps, 425 endpoints) on the request broadcast from the hub into the
+far banks and on the far banks' valids into the egress arbiters, which
+the frozen RTL cannot close at 850 MHz (the output budget is 182 ps over
+the cycle; a registered valid would make the latency 11 cycles against
+10, Timing budgets in doc/plan.rst), hold at all three corners (-26.5 ps
+at FF on the port registers of the mesh and LLC inputs), slew (208 pins
+over 120 ps), the clock-pin slew at TT (6 pins, 66.7 ps), skew across the
+hierarchy, the SRAMs' clock advance at the fast corner, clock transition,
+and three tool rows (`wells`, and the DRC markers inside the banks, for
+which `make own-wells` and `make own-drc-lines` stand in). Each stands in
+signoff/pending with its cause. S19R, an earlier layout of the same
+floorplan and recipe, read better (setup -331.3 ps, hold -15.4 ps at FF
+only), but its placement was made in a scratch checkout on bank views that
+are no longer on the machine, so the repository cannot rebuild it, and it
+stands in the run records only (runs/slice_signoff.rst). The top's B0 ECO
+(`make eco-slice`) stops unrouted over its 5% budget, at 12.71% of the
+cells on S22R.
 
 ## Targets and results
 
@@ -85,21 +76,21 @@ their commits.
 | Bank hold buffers, SLVT | under 10%; at most 28% | 3.85%; 0% | -- | B12 | 23235f9 |
 | Bank scan flush | every chain flushes | 2 chains, 2,941 flip-flops, pass | -- | B12 | 23235f9 |
 | Slice outline | 6.65 to 7.35:1, at most 285,000 um2 | 1,388.664 x 202.77 um, 6.85:1, 281,579 um2 | frozen | S18, `make check-outline` in CI | 6af7cb9 |
-| Top size | measured at synthesis | 19,272 cells without the banks, 51,879 routed on S19, 52,992 after the repair stage | -- | S19, S19R | e03683e, bdf56fb |
-| Top global route | no overflow | 0 (S14: 563), setup -252.4 ps, hold -107.5 ps before and -43.0 ps after hold repair (B0 uncertainty) | -- | S19 | e03683e |
-| Top detailed route | no violation | 0 (S19: 42.6 min, 12 threads; S19R, every signal net again after the repair: 0, about 50 min) | -- | S19, S19R | e03683e, bdf56fb |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass, among them routing, IR drop, power, clocks, equivalence, crossings and levels; slack failed only on the stale pending row of the scan outputs' hold, and `--only slack,electrical` with it removed ends SIGNOFF PARTIAL with both open; electrical, drc and lvs open, each in signoff/pending (S19: SIGNOFF OPEN, 25 pass) | not run | S19R sign-off | bdf56fb |
-| Top slack | no negative slack | setup -331.3 ps at SS (410 endpoints; S19: -319.0 ps), hold passes at SS and TT and is -15.4 ps at FF in both modes (63 endpoints; S19: -99.1 ps at SS, -102.9 ps at TT, -95.4 ps at FF); the scan outputs' hold in shift mode passes (S19: -46.7 ps) | not run | S19R sign-off | bdf56fb |
-| Top slew, capacitance, clock slew | 120 ps; Liberty; 60 ps at TT | 237 pins over at SS (S19: 343), worst 355.9 ps at a bus repeater's input (S19: 993 ps on test_mode's net); passes; passes | not run | S19R sign-off | bdf56fb |
-| Top DRC, LVS | clean | 92 M4.S.2 and 516 M4.W.3 markers (S19: 102 and 542), all inside the banks at the SRAMs' M4 stripe ends, where the top's run does not draw the SRAMs (tool rows; `make own-drc-lines` on the bank with the SRAM pins drawn: no marker on either line); LVS passes but for `wells` (tool row; `make own-wells`: 5,368 of 5,368 wells on a tap on S19R) | not run | S19R sign-off | bdf56fb |
-| Top IR drop | at most 2% | VDD 1.76%, VSS 1.76%, 298.3 mW | not run | S19R sign-off | bdf56fb |
-| Top flat timing | no negative slack | setup -350.4 ps at SS, hold +4.4 ps at SS, -15.4 ps at FF (shift mode -23.8 ps), no unconstrained endpoint | not run | S19R, `make own-checks` | bdf56fb |
-| Skew across the hierarchy | 100 ps on flip-flop clock pins | 338.4 ps at SS, 211.8 ps at FF | not run | S19R, `make own-checks` | bdf56fb |
-| SRAM clock advance | 50 +/- 25 ps ahead of the bank's flip-flops | 30.2 to 42.4 ps at SS, 9.8 to 14.3 ps at FF | not run | S19R, `make own-checks` | bdf56fb |
-| Top clock transition | 70 ps (A0), 50 ps (B0) | 56 pins over 70 ps at SS, worst 96.7 ps; 177 over 50 ps | not run | S19R, `make own-checks` | bdf56fb |
-| Top hold buffers, SLVT | under 10%; at most 28% | 4.37%; 0% | -- | S19R, `make own-checks` | bdf56fb |
-| Top scan flush | every chain flushes | 17 chains, 31,812 scan flip-flops, pass on the routed netlists | -- | S19R, `make scan-flush-slice` | bdf56fb |
-| Top B0 ECO size | at most 5% of cells | 4,564 cells, 8.61% of 52,992 (S19: 11.73%) | `make eco-slice` on S19R stops unrouted over budget: 6,795 cells (12.82%) after upsizing | S19R, `make stepping-slice` | bdf56fb |
+| Top size | measured at synthesis | 19,272 cells without the banks; 53,056 routed after the repair stage, which added 804 | -- | S22R | 86725d1 |
+| Top global route | no overflow | 0 (S14: 563), setup -257.1 ps, hold -58.0 ps after hold repair (B0 uncertainty) | -- | S22 | 86725d1 |
+| Top detailed route | no violation | 0 (S22: 44.8 min, 12 threads; S22R, every signal net again after the repair: 0, in the repair stage's 70.5 min) | -- | S22, S22R | 86725d1 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL in the release run, 24 checks pass, among them routing, IR drop, power, equivalence, crossings and levels; failed `clocks` (TT clock-pin slew, now pending) and `record` (setup moved from S19R's recorded -331.3 ps); slack, electrical, drc and lvs open, each in signoff/pending | not run | S22R sign-off | 86725d1 |
+| Top slack | no negative slack | setup -375.3 ps at SS (425 endpoints) and -3.0 ps at TT (1); hold -12.6 ps at SS (4), -15.2 ps at TT (17), -26.5 ps at FF (60, all at the mesh and LLC input registers), the same in both modes (S19R: -331.3 ps; hold -15.4 ps at FF only) | not run | S22R sign-off | 86725d1 |
+| Top slew, capacitance, clock slew | 120 ps; Liberty; 60 ps at TT | 208 pins over at SS (137 at TT, 130 at FF), worst 352.2 ps at an ingress pin; passes; 6 egress entry clock pins over 60 ps at TT, worst 66.7 ps (S19R: 237 pins, worst 355.9 ps; passed; passed) | not run | S22R sign-off | 86725d1 |
+| Top DRC, LVS | clean | 92 M4.S.2 and 516 M4.W.3 markers, all inside the banks at the SRAMs' M4 stripe ends, where the top's run does not draw the SRAMs (tool rows; `make own-drc-lines` on the bank with the SRAM pins drawn: no marker on either line); LVS passes but for `wells` (tool row; `make own-wells`: 5,368 of 5,368 wells on a tap) | not run | S22R sign-off, own checks | 86725d1 |
+| Top IR drop | at most 2% | VDD 1.76%, VSS 1.76%, 298.4 mW | not run | S22R sign-off | 86725d1 |
+| Top flat timing | no negative slack | setup -392.9 ps at SS, hold -29.8 ps at SS, -26.5 ps at FF (shift mode -28.2 ps), no unconstrained endpoint | not run | S22R, `make own-checks` | 86725d1 |
+| Skew across the hierarchy | 100 ps on flip-flop clock pins | 344.7 ps at SS, 217.8 ps at FF | not run | S22R, `make own-checks` | 86725d1 |
+| SRAM clock advance | 50 +/- 25 ps ahead of the bank's flip-flops | 30.2 to 42.4 ps at SS, 9.8 to 14.3 ps at FF | not run | S22R, `make own-checks` | 86725d1 |
+| Top clock transition | 70 ps (A0), 50 ps (B0) | 56 pins over 70 ps at SS, worst 105.2 ps; 201 over 50 ps | not run | S22R, `make own-checks` | 86725d1 |
+| Top hold buffers, SLVT | under 10%; at most 28% | 4.17%; 0% | -- | S22R, `make own-checks` | 86725d1 |
+| Top scan flush | every chain flushes | 17 chains, 31,812 scan flip-flops, pass on the routed netlists | -- | S22R, `make scan-flush-slice` | 86725d1 |
+| Top B0 ECO size | at most 5% of cells | 4,521 cells, 8.52% of 53,056 | `make eco-slice` on S22R stops unrouted over budget: 6,743 cells (12.71%) after upsizing | S22R, `make stepping-slice` | 86725d1 |
 | Mutants, both levels | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 at each level | -- | S13 and B12 sign-off | RTL 4a4f47d |
 | Coverage, both levels | 90% of lines and branches | bank 98.9% and 96.2%, slice 99.4% and 97.9%; in CI | -- | B12 and S13 sign-off | RTL 4a4f47d |
 | CI time | about 20 minutes | 15.6 min, 11 steps in two lanes, on 7 pinned cores with `SIGNOFF_JOBS=6` | -- | CI trial in a fresh clone | 05352c1 |

@@ -194,6 +194,10 @@ S22R   S22 after make slice-repair   86725d1      routed,     -375.3     -48,671
        (OpenROAD's figures)                       GDS
 S22R   S22R, sign-off in the         86725d1      routed,     -375.3     -48,671     -26.5     --            608  same              slice_signoff.rst
        release run                                GDS
+S22B   make eco-slice on S22R with   d04365c      stopped     --         --          --        --            --   same              slice_signoff.rst
+       B0_BUDGET_STOP=0 and one
+       round: 9,239 cells (17.41%),
+       stopped in global route
 S23    S22's placement repeated on   df3618b      placed and  0.0        0.0         not run   --            --   same              slice_signoff.rst
        the release run's bank views               repaired
        (44,905 cells): pins in

@@ -53,7 +53,10 @@ only), but its placement was made in a scratch checkout on bank views that
 are no longer on the machine, so the repository cannot rebuild it, and it
 stands in the run records only (runs/slice_signoff.rst). The top's B0 ECO
 (`make eco-slice`) stops unrouted over its 5% budget, at 12.71% of the
-cells on S22R.
+cells on S22R. Let go on past the budget (`B0_BUDGET_STOP=0`, run S22B),
+it changed 17.41% of the cells before routing, and its global route was
+still rerouting congested nets after 70 minutes and was stopped, so the
+top has no B0 layout and no B0 views.
 
 ## Targets and results
 
@@ -90,7 +93,7 @@ their commits.
 | Top clock transition | 70 ps (A0), 50 ps (B0) | 56 pins over 70 ps at SS, worst 105.2 ps; 201 over 50 ps | not run | S22R, `make own-checks` | 86725d1 |
 | Top hold buffers, SLVT | under 10%; at most 28% | 4.17%; 0% | -- | S22R, `make own-checks` | 86725d1 |
 | Top scan flush | every chain flushes | 17 chains, 31,812 scan flip-flops, pass on the routed netlists | -- | S22R, `make scan-flush-slice` | 86725d1 |
-| Top B0 ECO size | at most 5% of cells | 4,521 cells, 8.52% of 53,056 | `make eco-slice` on S22R stops unrouted over budget: 6,743 cells (12.71%) after upsizing | S22R, `make stepping-slice` | 86725d1 |
+| Top B0 ECO size | at most 5% of cells | 4,521 cells, 8.52% of 53,056 | `make eco-slice` on S22R stops unrouted over budget: 6,743 cells (12.71%) after upsizing; past the budget (S22B) 9,239 cells (17.41%), stopped in its global route | S22R, `make stepping-slice`, S22B | 86725d1, d04365c |
 | Mutants, both levels | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 at each level | -- | S13 and B12 sign-off | RTL 4a4f47d |
 | Coverage, both levels | 90% of lines and branches | bank 98.9% and 96.2%, slice 99.4% and 97.9%; in CI | -- | B12 and S13 sign-off | RTL 4a4f47d |
 | CI time | about 20 minutes | 15.6 min, 11 steps in two lanes, on 7 pinned cores with `SIGNOFF_JOBS=6` | -- | CI trial in a fresh clone | 05352c1 |

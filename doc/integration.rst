@@ -51,9 +51,10 @@ The derivation is given in the specification (Slice outline). The figures
 below are those of the current floorplan, which S18, S19 and S22 share.
 Take the outline and the pins for your own floorplan from the LEF abstract
 of the revision you integrate, not from these tables: the flow's pin
-placer sets each pin inside its group's stretch of edge from a first
-global placement, and between S19R and S22R 379 of the 526 pins moved, by
-up to 6.0 um along their edge.
+placer sets each group's place along its stretch of edge from a first
+global placement, and between S19R and S22R, before the order of the
+flit pins was recorded, 379 of the 526 pins moved, by up to 6.0 um along
+their edge.
 
 =====================  ==================  =============
 Figure                 Value               Run
@@ -87,7 +88,10 @@ Pins
 ~~~~
 
 Every signal pin lies on the edge that faces its partner. The links keep
-their valid, flit and credit pins together in that order.
+their valid, flit and credit pins together in that order. The flit pins of
+a link are not in bit order: their order along the edge, west to east, is
+recorded in flow/dir_slice/pin_order.txt and is the same in every build
+since S22.
 
 =================  =====  ====================================================
 Edge               Layer  Pins

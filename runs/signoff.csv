@@ -29,16 +29,16 @@ dir_bank-b0,timed_endpoints,13916
 dir_bank-b0,wire_length_um,246440
 dir_slice,bench_invalidation_latency_cycles,10
 dir_slice,bench_requests_per_kcycle,1000
-dir_slice,cell_area_um2,10016.6
+dir_slice,cell_area_um2,10045.2
 dir_slice,core_area_um2,281579
 dir_slice,die_area_um2,281579
 dir_slice,excepted_endpoints,414
 dir_slice,exceptions,23
-dir_slice,hold_slack_ns,-0.015365
+dir_slice,hold_slack_ns,-0.026526
 dir_slice,max_delays_ns,3.528
 dir_slice,period_ns,1.176
-dir_slice,power_mw,298.342
-dir_slice,setup_slack_ns,-0.331264
+dir_slice,power_mw,298.431
+dir_slice,setup_slack_ns,-0.375349
 dir_slice,synth_cells,19272
-dir_slice,timed_endpoints,35299
-dir_slice,wire_length_um,1.64104e+06
+dir_slice,timed_endpoints,35305
+dir_slice,wire_length_um,1.65437e+06

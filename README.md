@@ -124,6 +124,7 @@ package `rumur`).
 | `make slice-repair` | the repair of the routed top: hold and slew repaired on its extraction against the A0 limits, every signal net routed again, into the variant `repaired`, whose database and GDS then stand for the top (about an hour on 12 threads) |
 | `make handoff-bank handoff-slice` | the hand-off views of a revision (`HANDOFF_REVISION=A0` or `B0`) in build/handoff: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, timing reports and IR drop, listed in runs/handoff_views.rst |
 | `make check-outline slice-congestion` | the slice outline derived from the bank's abstract and held to its targets; the top's congested gcells by net class |
+| `make pin-order-test` | the recorded order of the top's link pins (flow/dir_slice/pin_order.txt, written by `scripts/pin_order.py write` from a LEF abstract of the top) against the RTL's ports, and a bad order, which must fail |
 | `make scan-flush-bank scan-flush-slice` | scan shift simulation of a level's netlist (placed by default, `SCAN_BANK_NETLIST` or `SCAN_SLICE_NETLIST` for a routed one) |
 | `make own-checks` | flat timing, skew, clock transition, area targets and the top GDS's well taps (`make own-wells`, in place of sign-off's lvs item `wells` at the top) beside sign-off |
 | `make own-transition-bank own-transition-bank-b0 own-transition-bad` | the clock transition at every clock-tree pin of the routed bank, at each corner and mode, against 70 ps on A0 and 50 ps on its B0 ECO, and the A0 bank against 50 ps, which it must fail |
@@ -136,8 +137,8 @@ levels, the Icarus check, the bank's flow through global placement with its
 constraint, macro and supply checks and its floorplan and scan check (and
 that check once on bad settings, which it must fail),
 `signoff run --early` on the bank's placed database and the top's netlist,
-and the slice outline check, once on the bank's abstract and once on a bad
-one. The benches and the flow run in two lanes side by side. It ends with
+the slice outline check, once on the bank's abstract and once on a bad
+one, and the check of the top's recorded pin order, once on a bad order. The benches and the flow run in two lanes side by side. It ends with
 a line "N passed, N failed".
 
 ## Releases

@@ -391,7 +391,7 @@ The list of the views written so far, with their sizes, worst slacks and
 drops, is kept in the runs (Hand-off views). Today it holds the A0 views
 of the bank from B12 and of the top from S22R, and the B0 views of the bank
 from B12-B0, the B0 ECO of B12, all written from the databases of the
-release run. The top has no B0 views, because its B0 ECO stops over its
+release run of release 1.0 (commit a1fbb07). The top has no B0 views, because its B0 ECO stops over its
 budget (Open items). The views of S14 in
 build/handoff/dir_slice, written before the revisions had folders of their
 own, hold no timing or IR reports, and their SDC carries the B0 figures.
@@ -466,5 +466,6 @@ typical corner and the own flat timing were not traced.
 The bank meets the B0 figures in B12-B0, which changes 425 cells (1.36%)
 of B12. No clock pin is over 50 ps (worst 46.9 ps), and hold is +2.1 ps at
 the fast corner with 10 ps of uncertainty. The top's B0 ECO stops unrouted
-over its budget on S19R, at 12.82% of the cells after upsizing (13.56% on
-S19), so the top has no B0 layout.
+over its budget on S22R, at 12.71% of the cells after upsizing. Let go on
+past the budget, it changed 17.41% of the cells and had not finished its
+global route after 70 minutes, so the top has no B0 layout.

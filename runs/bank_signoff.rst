@@ -380,3 +380,34 @@ sign-off run could not compare them and marked ``lock`` not applicable.
 They were made visible beside it before the next run, ``signoff lock`` in
 the clone then ended ``LOCK PASS``, and every later run of the release
 compared them.
+
+Release 1.0: the bank in the release run of a1fbb07
+---------------------------------------------------
+
+The release run of a1fbb07 (runs/slice_signoff.rst) built the bank again
+on a new machine, with a CI trial beside its first hour and the bank's
+hand-off views beside the later steps. Every figure came out as recorded:
+
+=========================  =========  ===================================================
+Step                       Time       Result
+=========================  =========  ===================================================
+bank-place to bank-final   75.0 min   placement 12.1, tree 5.3, global route 11.9,
+                                      detailed route 41.1 and GDS 4.6 min; the views'
+                                      slacks and sizes as B12's (runs/handoff_views.rst)
+bank-abstract              1.7 min    views for the top
+eco-bank                   104.0 min  425 cells (1.36%), within the budget
+signoff-bank               20.0 min   SIGNOFF PASS, 28 passed
+scan-flush-bank            1.4 min    2 chains, 2,941 flip-flops, pass
+stepping-bank              1.4 min    37 cells, 0.12%, within the budget
+own-transition-bank        3.0 min    FAIL, 4 pins over 70 ps (worst 92.8 ps at SS)
+own-drc-lines              13.5 min   PASS, no M4.S.2 or M4.W.3 marker on either line
+signoff-bank-release       16.5 min   SIGNOFF PASS, 28 passed
+own-transition-bank-b0     2.9 min    PASS, worst 46.9 ps at SS
+signoff-bank-b0            18.8 min   SIGNOFF PASS, 29 passed
+signoff-bank-b0-release    17.4 min   SIGNOFF PASS, 29 passed
+=========================  =========  ===================================================
+
+In each of the four bank runs ``lock`` was not applicable, since the clone
+stood beside no copy of the locked limits. ``signoff lock`` in the clone,
+with them made visible beside it after the bank's runs, ended
+``LOCK PASS``.

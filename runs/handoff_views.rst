@@ -10,7 +10,7 @@ each supply.
 A0, dir_bank (run B12)
 ----------------------
 
-Written from build/dir_bank/results/asap7/dir_bank/base/6_final.odb with the flow of 86725d1.
+Written from build/dir_bank/results/asap7/dir_bank/base/6_final.odb with the flow of a1fbb07.
 
 ================================  ======================================  ========  ====================
 File                              View                                    Size      Result
@@ -43,7 +43,7 @@ dir_bank_power.txt                power behind the IR drop                65 B
 A0, dir_slice (run S22R)
 ------------------------
 
-Written from build/dir_slice/results/asap7/dir_slice/repaired/6_final.odb with the flow of df3618b (work tree).
+Written from build/dir_slice/results/asap7/dir_slice/repaired/6_final.odb with the flow of a1fbb07.
 
 =================================  ======================================  ========  ====================
 File                               View                                    Size      Result
@@ -59,14 +59,14 @@ dir_slice_func.sdc                 constraints, func mode                  223.0
 dir_slice_shift.sdc                constraints, shift mode                 216.2 kB
 dir_slice_func_slow_setup.rpt      setup, func mode, slow corner           339.9 kB  -375.3 ps
 dir_slice_func_slow_hold.rpt       hold, func mode, slow corner            235.9 kB  -12.6 ps
-dir_slice_func_typical_setup.rpt   setup, func mode, typical corner        312.0 kB  -3.0 ps
-dir_slice_func_typical_hold.rpt    hold, func mode, typical corner         245.5 kB  -15.2 ps
-dir_slice_func_fast_setup.rpt      setup, func mode, fast corner           315.1 kB  +0.0 ps
+dir_slice_func_typical_setup.rpt   setup, func mode, typical corner        312.1 kB  -3.0 ps
+dir_slice_func_typical_hold.rpt    hold, func mode, typical corner         245.6 kB  -15.2 ps
+dir_slice_func_fast_setup.rpt      setup, func mode, fast corner           315.2 kB  +0.0 ps
 dir_slice_func_fast_hold.rpt       hold, func mode, fast corner            253.5 kB  -26.5 ps
 dir_slice_shift_slow_setup.rpt     setup, shift mode, slow corner          242.6 kB  +329.4 ps
-dir_slice_shift_slow_hold.rpt      hold, shift mode, slow corner           233.9 kB  +16.8 ps
+dir_slice_shift_slow_hold.rpt      hold, shift mode, slow corner           234.0 kB  +16.8 ps
 dir_slice_shift_typical_setup.rpt  setup, shift mode, typical corner       242.6 kB  +502.5 ps
-dir_slice_shift_typical_hold.rpt   hold, shift mode, typical corner        235.2 kB  -13.7 ps
+dir_slice_shift_typical_hold.rpt   hold, shift mode, typical corner        235.3 kB  -13.7 ps
 dir_slice_shift_fast_setup.rpt     setup, shift mode, fast corner          242.6 kB  +617.4 ps
 dir_slice_shift_fast_hold.rpt      hold, shift mode, fast corner           239.8 kB  -28.2 ps
 dir_slice_ir.rpt                   IR drop of VDD and VSS, typical corner  1.3 kB    VDD 2.50%, VSS 2.55%
@@ -76,7 +76,7 @@ dir_slice_power.txt                power behind the IR drop                68 B
 B0, dir_bank (run B12-B0)
 -------------------------
 
-Written from build/dir_bank_b0/results/asap7/dir_bank/b0/6_final.odb with the flow of df3618b (work tree).
+Written from build/dir_bank_b0/results/asap7/dir_bank/b0/6_final.odb with the flow of a1fbb07.
 
 ================================  ======================================  ========  ====================
 File                              View                                    Size      Result
@@ -90,18 +90,18 @@ dir_bank.v                        netlist                                 5.8 MB
 dir_bank.spef                     parasitics, SPEF                        54.1 MB
 dir_bank_func.sdc                 constraints, func mode                  116.9 kB
 dir_bank_shift.sdc                constraints, shift mode                 126.5 kB
-dir_bank_func_slow_setup.rpt      setup, func mode, slow corner           103.2 kB  +10.4 ps
-dir_bank_func_slow_hold.rpt       hold, func mode, slow corner            67.3 kB   +18.3 ps
+dir_bank_func_slow_setup.rpt      setup, func mode, slow corner           103.3 kB  +10.4 ps
+dir_bank_func_slow_hold.rpt       hold, func mode, slow corner            67.4 kB   +18.3 ps
 dir_bank_func_typical_setup.rpt   setup, func mode, typical corner        76.2 kB   +127.2 ps
 dir_bank_func_typical_hold.rpt    hold, func mode, typical corner         67.5 kB   +11.1 ps
 dir_bank_func_fast_setup.rpt      setup, func mode, fast corner           77.5 kB   +180.4 ps
-dir_bank_func_fast_hold.rpt       hold, func mode, fast corner            67.0 kB   +2.1 ps
-dir_bank_shift_slow_setup.rpt     setup, shift mode, slow corner          106.3 kB  +8834.4 ps
+dir_bank_func_fast_hold.rpt       hold, func mode, fast corner            67.1 kB   +2.1 ps
+dir_bank_shift_slow_setup.rpt     setup, shift mode, slow corner          106.4 kB  +8834.4 ps
 dir_bank_shift_slow_hold.rpt      hold, shift mode, slow corner           67.3 kB   +22.7 ps
-dir_bank_shift_typical_setup.rpt  setup, shift mode, typical corner       76.6 kB   +8961.6 ps
-dir_bank_shift_typical_hold.rpt   hold, shift mode, typical corner        66.9 kB   +15.1 ps
+dir_bank_shift_typical_setup.rpt  setup, shift mode, typical corner       76.7 kB   +8961.6 ps
+dir_bank_shift_typical_hold.rpt   hold, shift mode, typical corner        67.0 kB   +15.1 ps
 dir_bank_shift_fast_setup.rpt     setup, shift mode, fast corner          76.6 kB   +9011.5 ps
 dir_bank_shift_fast_hold.rpt      hold, shift mode, fast corner           66.9 kB   +6.6 ps
-dir_bank_ir.rpt                   IR drop of VDD and VSS, typical corner  1.3 kB    VDD 1.71%, VSS 1.55%
+dir_bank_ir.rpt                   IR drop of VDD and VSS, typical corner  1.4 kB    VDD 1.71%, VSS 1.55%
 dir_bank_power.txt                power behind the IR drop                65 B
 ================================  ======================================  ========  ====================

@@ -403,8 +403,8 @@ The bank passed sign-off on B12 (SIGNOFF PASS, 29 checks) and on B12-B0
 (SIGNOFF PASS, 30 checks), both also with the release bars. S22R is S22
 after the repair stage of the routed top, which repairs hold and slew on
 its extraction and routes every signal net again. Its sign-off run in
-the release run passed 24 checks; every check that failed or stays open
-stands in the pending list with its cause. Every figure in this section
+the release run of release 1.0 passed 25 checks and ended SIGNOFF OPEN,
+since every item that failed stands in the pending list with its cause. Every figure in this section
 is S22R's, with S19R's in brackets. A tool row is one that the sign-off
 tool cannot judge at the top, where an own check stands in.
 
@@ -454,14 +454,13 @@ corner and mode its A0 layout has four clock-tree pins over 70 ps, the
 worst 92.8 ps at the slow corner at the sharer row gates' clock pins. Its
 B0 ECO has none over 50 ps.
 
-The timing reports among S19R's views read the same hold misses at the
-input ports' registers, but in shift mode worse than sign-off: -23.8 ps at
-the fast corner and -7.6 ps at the typical corner, where sign-off reads
--15.4 ps and a pass. The own flat timing also reads -23.8 ps there. At the
-fast corner the difference is the budgets' reference pin (Port budgets):
-the views' shift-mode report takes a pin 8.4 ps earlier than sign-off's,
-and its required time at ``u_egress/fwd_credit_in`` is the same. The
-typical corner and the own flat timing were not traced.
+The timing reports among S22R's views read the same hold misses at the
+input ports' registers, but in shift mode not the same as sign-off:
+-28.2 ps at the fast corner and -13.7 ps at the typical corner, where
+sign-off reads -26.5 ps and -15.2 ps in both modes. The own flat timing
+also reads -28.2 ps there. On S19R the fast-corner difference was traced
+to the budgets' reference pin (Port budgets), which the views' shift-mode
+report took 8.4 ps earlier than sign-off's. On S22R it was not traced.
 
 The bank meets the B0 figures in B12-B0, which changes 425 cells (1.36%)
 of B12. No clock pin is over 50 ps (worst 46.9 ps), and hold is +2.1 ps at

@@ -205,13 +205,28 @@ S23    S22's placement repeated on   df3618b      placed and  0.0        0.0    
 S22    S22's placement repeated      aacbf94      placed and  -13.6      -32.9       not run   --            --   same              slice_signoff.rst
        with the recorded pin order                repaired
        (45,081 cells): the same DEF
+S22    S22 built again by the        a1fbb07      placed      -13.6      -32.9       not run   --            --   same              slice_signoff.rst
+       release run of a1fbb07 on a                to routed                                    GRT 0
+       new machine: every stage's
+       figure as S22's
+S22R   S22R built again by the       a1fbb07      routed,     -375.3     -48,671     -26.3     --            --   same              slice_signoff.rst
+       release run (OpenROAD's                    GDS
+       figures)
+S22R   S22R, sign-off in the         a1fbb07      routed,     -375.3     -48,671     -26.5     --            608  same              slice_signoff.rst
+       release run of a1fbb07                     GDS
+B12    B12 and its B0 ECO built      a1fbb07      routed,     +22.7      0.0         +5.4      GRT 0         0    53.48%            bank_signoff.rst
+       again by the release run of                GDS
+       a1fbb07: sign-off as B12's
+       and B12-B0's (+10.4, +2.1)
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 runs/signoff.csv holds the main sign-off figures of both levels, written
 by ``signoff run signoff/dir_bank.toml --record`` on B12,
 ``signoff run signoff/dir_bank_b0.toml --record`` on B12's B0 ECO and
-``signoff run signoff/dir_slice.toml --record`` on S19R (S19's, S14's and S13's before); sign-off's
-``record`` check compares later runs with it. The DRC column of the top's
+``signoff run signoff/dir_slice.toml --record`` on S22R (S19R's, S19's,
+S14's and S13's before). The run on S22R was cut off after 29 of its
+checks when its machine was shut down, and the figures are those that it
+had renewed. Sign-off's ``record`` check compares later runs with it. The DRC column of the top's
 sign-off rows counts the deck's markers in rules that stock blocks do not
 break, on the fifth of the windows that the deck ran on.
 
@@ -226,5 +241,7 @@ checkout on bank views that are no longer on the machine, and each run
 of the top could order its link pins anew (S23; runs/slice_signoff.rst,
 The top's pin order). Since aacbf94 the pin order is S22R's, recorded
 in flow/dir_slice/pin_order.txt, and a repeat of S22's placement gave
-the same DEF, so S22 and S22R are the layouts that the repository
-rebuilds. S19R's figures are the better ones.
+the same DEF. The release run of a1fbb07, on a new machine, built the
+bank and the top again from a clean clone with the same figures at every
+stage, so S22 and S22R are the layouts that the repository rebuilds.
+S19R's figures are the better ones.

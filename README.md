@@ -23,6 +23,9 @@ B12. `make pictures` draws them.
 
 ## State
 
+Release 1.0 is commit a1fbb07 (Releases below). It delivers the bank
+signed off in both revisions and the top in A0 only, not signed off.
+
 The bank is signed off in both revisions: `signoff run
 signoff/dir_bank.toml` ends SIGNOFF PASS on B12 (A0), and
 `signoff run signoff/dir_bank_b0.toml` ends SIGNOFF PASS on the B0 ECO of
@@ -31,7 +34,7 @@ B12, which changes 425 cells (1.36%), also with the release bars
 clock pins of B12 over the A0 figure of 70 ps (worst 92.8 ps), a miss that
 sign-off's clock check does not cover; its B0 ECO has none over 50 ps.
 **The top is not signed off.** Its layout is S22R, the top that `make
-signoff` builds from a clean checkout (the release run, Releases below):
+signoff` builds from a clean checkout (the release runs, Releases below):
 S22, the hub-column floorplan with slew repaired after the clock tree and
 hold repaired on the routed estimate, after the repair stage `make
 slice-repair`, which repairs hold and slew on the routed layout's
@@ -82,7 +85,7 @@ their commits.
 | Top size | measured at synthesis | 19,272 cells without the banks; 53,056 routed after the repair stage, which added 804 | -- | S22R | 86725d1 |
 | Top global route | no overflow | 0 (S14: 563), setup -257.1 ps, hold -58.0 ps after hold repair (B0 uncertainty) | -- | S22 | 86725d1 |
 | Top detailed route | no violation | 0 (S22: 44.8 min, 12 threads; S22R, every signal net again after the repair: 0, in the repair stage's 70.5 min) | -- | S22, S22R | 86725d1 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL in the release run, 24 checks pass, among them routing, IR drop, power, equivalence, crossings and levels; failed `clocks` (TT clock-pin slew, now pending) and `record` (setup moved from S19R's recorded -331.3 ps); slack, electrical, drc and lvs open, each in signoff/pending | not run | S22R sign-off | 86725d1 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN in the release run of release 1.0, 25 checks pass, among them routing, IR drop, power, equivalence, crossings, levels and record; slack, clocks, electrical, drc and lvs open, each item in signoff/pending (the run of 86725d1: SIGNOFF FAIL, before the TT clock-pin slew row and S22R's record) | not run | S22R sign-off | a1fbb07 |
 | Top slack | no negative slack | setup -375.3 ps at SS (425 endpoints) and -3.0 ps at TT (1); hold -12.6 ps at SS (4), -15.2 ps at TT (17), -26.5 ps at FF (60, all at the mesh and LLC input registers), the same in both modes (S19R: -331.3 ps; hold -15.4 ps at FF only) | not run | S22R sign-off | 86725d1 |
 | Top slew, capacitance, clock slew | 120 ps; Liberty; 60 ps at TT | 208 pins over at SS (137 at TT, 130 at FF), worst 352.2 ps at an ingress pin; passes; 6 egress entry clock pins over 60 ps at TT, worst 66.7 ps (S19R: 237 pins, worst 355.9 ps; passed; passed) | not run | S22R sign-off | 86725d1 |
 | Top DRC, LVS | clean | 92 M4.S.2 and 516 M4.W.3 markers, all inside the banks at the SRAMs' M4 stripe ends, where the top's run does not draw the SRAMs (tool rows; `make own-drc-lines` on the bank with the SRAM pins drawn: no marker on either line); LVS passes but for `wells` (tool row; `make own-wells`: 5,368 of 5,368 wells on a tap) | not run | S22R sign-off, own checks | 86725d1 |
@@ -96,7 +99,7 @@ their commits.
 | Top B0 ECO size | at most 5% of cells | 4,521 cells, 8.52% of 53,056 | `make eco-slice` on S22R stops unrouted over budget: 6,743 cells (12.71%) after upsizing; past the budget (S22B) 9,239 cells (17.41%), stopped in its global route | S22R, `make stepping-slice`, S22B | 86725d1, d04365c |
 | Mutants, both levels | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 at each level | -- | S13 and B12 sign-off | RTL 4a4f47d |
 | Coverage, both levels | 90% of lines and branches | bank 98.9% and 96.2%, slice 99.4% and 97.9%; in CI | -- | B12 and S13 sign-off | RTL 4a4f47d |
-| CI time | about 20 minutes | 15.6 min, 11 steps in two lanes, on 7 pinned cores with `SIGNOFF_JOBS=6` | -- | CI trial in a fresh clone | 05352c1 |
+| CI time | about 20 minutes | 19.7 min, 12 steps in two lanes, on 7 pinned cores with `SIGNOFF_JOBS=6`, beside the release run's bank flow on the other 8 (15.6 min for 11 steps alone, at 05352c1) | -- | CI trial in a fresh clone | a1fbb07 |
 | RTL freeze | declared once both levels run in full | frozen at the RTL of 4a4f47d | -- | -- | 0038f29 |
 
 ## Using the repository
@@ -143,34 +146,45 @@ a line "N passed, N failed".
 
 ## Releases
 
-No release has been made. The release run, `make signoff` on a clean clone
-of commit 86725d1, started on 2026-12-26 at 19:56 UTC and ended after
-4 hours 47 minutes with 22 of its 28 steps passed (build/signoff_steps/summary.txt
-of that run; runs/bank_signoff.rst and runs/slice_signoff.rst):
+Release 1.0 is commit a1fbb07. Its release run, `make signoff` on a clean
+clone of that commit on a new machine, started on 2026-12-27 at 03:11 UTC.
+It rebuilt the bank as B12 and its B0 ECO, and the top as S22 and S22R,
+with the figures of the run of 86725d1 that first built them at every
+stage that both runs report (runs/README.rst), and the hand-off views in
+runs/handoff_views.rst were written again from its databases, with the
+same sizes, slacks and drops. This section was written at 09:17 UTC,
+with the verdicts that the run had reached by then
+(build/signoff_steps of that run):
 
 | Step | Verdict | Figures |
 | --- | --- | --- |
-| bank-place to bank-abstract | passed, 54.6 min | B12 rebuilt byte for byte, the same views |
-| eco-bank | passed, 75.0 min | the recorded B0 ECO rebuilt byte for byte, 425 cells (1.36%) |
-| signoff-bank, signoff-bank-release | SIGNOFF PASS, 28 and 29 checks | `lock` not applicable in the first run, since the clone had no copy of the locked limits beside it; `signoff lock` then passed, and every later run compared them |
-| signoff-bank-b0, signoff-bank-b0-release | SIGNOFF PASS, 30 checks each | as recorded |
+| bank-place to bank-abstract | passed, 76.7 min | B12 rebuilt with every recorded figure, the same views |
+| eco-bank | passed, 104.0 min | the B0 ECO rebuilt, 425 cells (1.36%) |
+| signoff-bank, signoff-bank-release | SIGNOFF PASS, 28 checks each | `lock` not applicable, since the clone stood beside no copy of the locked limits; `signoff lock` in the clone then passed, and the top's run compared them |
+| signoff-bank-b0, signoff-bank-b0-release | SIGNOFF PASS, 29 checks each | `lock` as above |
 | scan-flush-bank, stepping-bank, own-drc-lines, own-transition-bank-b0 | passed | 2 chains; 37 cells (0.12%); no marker on either line; worst clock pin 46.9 ps |
 | own-transition-bank | failed | 4 clock pins of B12 over 70 ps, worst 92.8 ps (signoff/pending) |
-| slice-place to slice-repair | passed, 2 h 59 min | the top rebuilt as S22 and S22R, not S19 and S19R (below) |
-| signoff-slice | SIGNOFF FAIL | failed `clocks` (6 clock pins over 60 ps at TT, worst 66.7 ps, a new pending row) and `record` (setup -375.3 ps against the recorded -331.3 ps); slack, electrical, drc and lvs open |
-| own-checks | failed | flat setup -392.9 ps, hold -26.5 ps at FF, skew 344.7 ps, 56 clock pins over 70 ps |
-| scan-flush-slice | passed | 17 chains |
-| stepping-slice, eco-slice | failed | 8.52% counted; the ECO stops unrouted at 12.71% |
-| signoff-slice-b0 | not run | no routed B0 top |
+| slice-place to slice-repair | passed, 3 h 52 min | S22 and S22R rebuilt, every recorded stage figure the same (runs/slice_signoff.rst) |
+| signoff-slice | SIGNOFF OPEN, 25 checks pass | every item that failed is in signoff/pending: slack (setup -375.3 ps at SS, hold -26.5 ps at FF), clocks (6 pins at TT, 66.7 ps), electrical (208 slew pins), drc (92 M4.S.2, 516 M4.W.3) and lvs `wells` (4,376); `record` passes against S22R's recorded figures, and `lock` passes |
+| own-checks, scan-flush-slice, stepping-slice, eco-slice, signoff-slice-b0 | no verdict yet: own-checks was still running | in the run of 86725d1, on the same layout: own-checks failed (flat setup -392.9 ps, hold -26.5 ps at FF, skew 344.7 ps, 56 clock pins over 70 ps), scan-flush-slice passed (17 chains), stepping-slice and eco-slice failed (8.52% counted; the ECO stops unrouted at 12.71%), and signoff-slice-b0 was not run |
 
-The run shows that the repository does not rebuild S19R. The top's flow
-from the tree on is S19's, but S18's placement,
-on which S19 and S19R stand, was made in a scratch checkout on bank views
-that are no longer on the machine, and the placement that the flow makes
-now differs from it. The top that the repository builds is S22R, which
-misses by more than S19R in setup and hold. The figures in the table above
-and in signoff/pending are still S19R's, and the hand-off views are
-S19R's. Release 1.0 needs the hand-off views and these figures taken from
-the layout that the release run builds. Both bank configurations, which
-have nothing pending, pass with the release bars in this run. The items
-that stay open at the top are the rows of signoff/pending.
+Release 1.0 delivers the bank in both revisions, signed off, and the top
+in A0 only, not signed off. What stays open, each with its row in
+signoff/pending and its best figure:
+
+| Item | Best figure (run) | What limits it |
+| --- | --- | --- |
+| Top setup | -331.3 ps at SS (S19R, not rebuilt by the repository); -375.3 ps in the release (S22R) | the request broadcast into the far banks and the far banks' valids into the egress arbiters; closing it needs a registered valid, 11 cycles of latency against 10 |
+| Top hold | -15.4 ps at FF (S19R); -26.5 ps at FF, -15.2 ps at TT, -12.6 ps at SS (S22R) | the mesh and LLC input port registers, whose budgets hang on a branch of the tree about 1 ns from theirs |
+| Top slew | 208 pins over 120 ps, worst 352.2 ps (S22R) | egress entry inputs and the buses' repeaters, repaired on estimates that the routed wires exceed |
+| Top clock-pin slew at TT | 6 pins, worst 66.7 ps (S22R; S19R passed) | the egress entries' gated trees |
+| Skew across the hierarchy, SRAM advance | 344.7 ps at SS, 217.8 ps at FF; SRAMs 9.8 to 14.3 ps ahead at FF (S22R) | separate branches of about 850 ps below the trunk; the bank's SRAM advance is built of buffer delay |
+| Top clock transition | 56 pins over 70 ps, worst 105.2 ps (S22R) | the trunk, which the repair stage leaves alone |
+| Bank clock transition | 4 pins over 70 ps, worst 92.8 ps (B12); none over 50 ps in B0 | the sharer row gates; a clock repair (B12T) would mean a new bank and a new top |
+| Top B0 | not delivered: the ECO needs 8.52% of the cells (S22R) against 5% | the A0 top's slew and hold misses |
+| Top DRC rows M4.S.2, M4.W.3 and LVS wells | tool rows, with `make own-drc-lines` and `make own-wells` passing in their place | the sign-off run's view of the hardened banks at the top |
+
+The earlier release run, of 86725d1 on 2026-12-26, ended with 22 of its
+28 steps passed. It showed that the repository did not rebuild S19R, the
+layout whose figures were then recorded, and its top, S22R, became the
+top's layout (runs/slice_signoff.rst).

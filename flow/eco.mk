@@ -95,13 +95,47 @@ endef
 eco-bank-views:
 	$(eco_bank_views)
 
+# The top's ECO: one capped round
+# The top's full repair to the B0 figures is over the budget (12.71% of
+# S22R's cells after upsizing alone, 17.41% placed in run S22B), nearly
+# all of it for the slew of the band's buses against 80 ps. So the top's
+# round is capped (ECO_CELL_CAP in flow/eco/eco.tcl) at B0_SLICE_CAP
+# percent of the A0 cells. The drivers of the slowest data pins are
+# upsized, slowest first, until the cap less B0_SLICE_RESERVE cells; a
+# driver with a pin under B0_SLICE_SETUP_FLOOR ps of setup slack is left
+# alone, since in trial D0 the upsizing without that floor took setup from
+# -357.4 to -405.0 ps at placement. repair_design then buffers the nets
+# still over B0_SLICE_DESIGN_SLEW ps (the A0 limit) and no other, and hold
+# is repaired, with the scan outputs' shift-mode hold check that the
+# repair stage has too. The input ports' hold step (ECO_PORT_HOLD_FLOOR)
+# is left out: on S22R it stopped the round with GRT-0703 after its second
+# cell (run C1), as on S19R in run T3. The slew left over 80 ps, setup (the
+# bank-to-hub paths that the RTL limits) and the clock transitions (whose
+# repair made the hub registers' clock 131 ps later) are reported, not
+# repaired. Hold is repaired 10 ps over the B0 uncertainty, as margin for
+# routing every net again. The top's round runs on the route's CPUs and
+# thread count. The trials are in runs/slice_signoff.rst.
+B0_SLICE_CAP ?= 4.6
+B0_SLICE_RESERVE ?= 500
+B0_SLICE_DESIGN_SLEW ?= 120
+B0_SLICE_SETUP_FLOOR ?= 0
+B0_SLICE_CPUS ?= $(SLICE_ROUTE_CPUS)
+B0_SLICE_THREADS ?= $(SLICE_ROUTE_THREADS)
+B0_SLICE_SETTINGS = ECO_BUDGET=$(B0_BUDGET) ECO_ROUNDS=1 ECO_CELL_CAP=$(B0_SLICE_CAP) \
+  ECO_CAP_RESERVE=$(B0_SLICE_RESERVE) ECO_CAP_DESIGN_SLEW=$(B0_SLICE_DESIGN_SLEW) \
+  ECO_CAP_SETUP_FLOOR=$(B0_SLICE_SETUP_FLOOR) ECO_SETUP_REPAIR=0 ECO_CLOCK_REPAIR=0 \
+  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=$(B0_SLEW_MARGIN) \
+  ECO_CLOCK_MARGIN=$(B0_CLOCK_MARGIN) ECO_ROUTE_END_ITERATION=$(B0_ROUTE_END_ITERATION) \
+  ECO_BUDGET_STOP=$(B0_BUDGET_STOP) ECO_CHANGES=$(ROOT)/scripts/eco_changes.py \
+  ECO_SCAN_OUTPUTS="$(SLICE_SCAN_OUTPUTS)"
+
 # ORFS runs of the B0 top, on the B0 bank's views and GDS
 SLICE_B0_WORK = $(B0_WORK)/dir_slice_b0
 SLICE_B0_RESULTS = $(SLICE_B0_WORK)/results/asap7/dir_slice/b0
-SLICE_B0 = taskset -c $(B0_CPUS) $(MAKE) --no-print-directory \
+SLICE_B0 = taskset -c $(B0_SLICE_CPUS) $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile -f $(ROOT)/flow/dir_slice/stages.mk \
   DESIGN_CONFIG=$(ROOT)/flow/dir_slice/config.mk WORK_HOME=$(SLICE_B0_WORK) FLOW_VARIANT=b0 \
-  NUM_CORES=$(B0_THREADS) DONT_USE_CELLS="$(SLICE_DONT_USE_CLOCKED)" SLICE_VIEWS=$(BANK_B0_VIEWS) \
+  NUM_CORES=$(B0_SLICE_THREADS) DONT_USE_CELLS="$(SLICE_DONT_USE_CLOCKED)" SLICE_VIEWS=$(BANK_B0_VIEWS) \
   ADDITIONAL_GDS="$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
   $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds $(SLICE_B0_WORK)/dir_bank_merge.gds"
 
@@ -118,18 +152,18 @@ eco-slice:
 	@mkdir -p $(SLICE_B0_RESULTS)
 	rm -f $(SLICE_B0_RESULTS)/6_1_fill.odb $(SLICE_B0_RESULTS)/6_final.odb $(SLICE_B0_WORK)/final.odb $(SLICE_B0_WORK)/final.gds
 	$(PYTHON_EXE) $(ROOT)/scripts/gds_uniquify.py $(BANK_B0_WORK)/final.gds $(SLICE_B0_WORK)/dir_bank_merge.gds dir_bank --empty-library
-	timeout $(B0_SLICE_TIMEOUT) $(SLICE_B0) run RUN_SCRIPT=$(ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(B0_SETTINGS) \
+	timeout $(B0_SLICE_TIMEOUT) $(SLICE_B0) run RUN_SCRIPT=$(ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(B0_SLICE_SETTINGS) \
 	  ECO_START_ODB=$(B0_SLICE_ODB) ECO_INPUT_ODB=$(B0_SLICE_INPUT) \
 	  ECO_INPUT_SPEF=$(if $(filter $(B0_SLICE_ODB),$(B0_SLICE_INPUT)),$(B0_SLICE_SPEF),$(basename $(B0_SLICE_INPUT)).spef) \
 	  ECO_SDC=$(ROOT)/constraints/dir_slice/func_b0.sdc \
 	  ECO_CLOCK_PORT_BUFFER=BUFx16f_ASAP7_75t_R ECO_ROUTE_ALL=1
-	NAMES_ODB=$(SLICE_B0_RESULTS)/6_1_fill.odb taskset -c $(B0_CPUS) openroad -exit -no_init -no_splash -threads 1 $(ROOT)/flow/dir_slice/net_names.tcl
+	NAMES_ODB=$(SLICE_B0_RESULTS)/6_1_fill.odb taskset -c $(B0_SLICE_CPUS) openroad -exit -no_init -no_splash -threads 1 $(ROOT)/flow/dir_slice/net_names.tcl
 	timeout 60m $(SLICE_B0) do-6_report
 	timeout 60m $(SLICE_B0) do-gds
 	cp $(SLICE_B0_RESULTS)/6_1_fill.sdc $(SLICE_B0_RESULTS)/6_final.sdc
 	cp $(SLICE_B0_RESULTS)/6_final.odb $(SLICE_B0_WORK)/final.odb
 	cp $(SLICE_B0_RESULTS)/6_final.gds $(SLICE_B0_WORK)/final.gds
-	taskset -c $(B0_CPUS) $(B0_CHANGES) $(B0_SLICE_ODB) $(SLICE_B0_RESULTS)/6_final.odb --budget $(B0_BUDGET) \
+	taskset -c $(B0_SLICE_CPUS) $(B0_CHANGES) $(B0_SLICE_ODB) $(SLICE_B0_RESULTS)/6_final.odb --budget $(B0_BUDGET) \
 	  --report $(SLICE_B0_WORK)/changes.rpt
 
 # Run the change count on its written cases: over the budget, a line it

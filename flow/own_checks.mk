@@ -122,13 +122,26 @@ OWN_TRANSITION = $(OWN_CHECKS) transition --out $(OWN_WORK) --threads $(OWN_THRE
 OWN_TRANSITION_A0 = --netlist $(OWN_BANK_NETLIST) --spef $(OWN_BANK_SPEF)
 OWN_TRANSITION_B0 = --netlist $(OWN_BANK_B0_RESULTS)/6_final.v --spef $(OWN_BANK_B0_RESULTS)/6_final.spef
 
-.PHONY: own-transition-bank own-transition-bank-b0 own-transition-bad
+# The top's own tree on its B0 ECO against 50 ps, with the B0 bank read
+# from its views
+OWN_SLICE_B0_RESULTS = $(BUILD)/dir_slice_b0/results/asap7/dir_slice/b0
+OWN_BANK_B0_VIEWS = $(BUILD)/dir_bank_b0/views
+OWN_TRANSITION_SLICE = $(OWN_CHECKS) transition --out $(OWN_WORK) --threads $(OWN_THREADS) --design dir_slice \
+  --sdc-dir constraints/dir_slice --slow-libs "$(OWN_SLOW_LIBS) $(OWN_BANK_B0_VIEWS)/dir_bank_slow.lib" \
+  --typical-libs "$(OWN_TYPICAL_LIBS) $(OWN_BANK_B0_VIEWS)/dir_bank_typical.lib" \
+  --fast-libs "$(OWN_FAST_LIBS) $(OWN_BANK_B0_VIEWS)/dir_bank_fast.lib"
+
+.PHONY: own-transition-bank own-transition-bank-b0 own-transition-slice-b0 own-transition-bad
 
 own-transition-bank:
 	$(OWN_TRANSITION) --name bank $(OWN_TRANSITION_A0) --limit $(OWN_CLOCK_TRANSITION)
 
 own-transition-bank-b0:
 	$(OWN_TRANSITION) --name bank_b0 $(OWN_TRANSITION_B0) --sdc-suffix _b0 --limit $(OWN_CLOCK_TRANSITION_B0)
+
+own-transition-slice-b0:
+	$(OWN_TRANSITION_SLICE) --name slice_b0 --netlist $(OWN_SLICE_B0_RESULTS)/6_final.v \
+	  --spef $(OWN_SLICE_B0_RESULTS)/6_final.spef --sdc-suffix _b0 --limit $(OWN_CLOCK_TRANSITION_B0)
 
 own-transition-bad:
 	@mkdir -p $(OWN_WORK)

@@ -124,14 +124,21 @@ lane_slice_checks() {
     SCAN_SLICE_NETLIST=build/dir_slice/final.odb SCAN_BANK_NETLIST=build/dir_bank/final.odb
   run_step stepping-slice check $MK stepping-slice STEPPING_CPUS=$SLICE_CPUS_CHECKS
   if [ -f "$WORK/eco-bank.verdict" ] && [ "$(sed -n 2p "$WORK/eco-bank.verdict")" = passed ]; then
-    if run_step eco-slice build $MK eco-slice B0_CPUS=$SLICE_CPUS_CHECKS; then
+    if run_step eco-slice build $MK eco-slice B0_SLICE_CPUS=$SLICE_CPUS_CHECKS; then
       run_step signoff-slice-b0 check taskset -c $SLICE_CPUS_CHECKS $MK signoff-slice-b0 SIGNOFF_JOBS=6
+      run_step own-transition-slice-b0 check taskset -c $SLICE_CPUS_CHECKS $MK own-transition-slice-b0
+      run_step scan-flush-slice-b0 check taskset -c $SLICE_CPUS_CHECKS $MK scan-flush-slice \
+        SCAN_SLICE_NETLIST=build/dir_slice_b0/final.odb SCAN_BANK_NETLIST=build/dir_bank_b0/final.odb \
+        SCAN_WORK=build/scan_b0
     else
-      skip_step signoff-slice-b0 check eco-slice
+      for step in signoff-slice-b0 own-transition-slice-b0 scan-flush-slice-b0; do
+        skip_step $step check eco-slice
+      done
     fi
   else
-    skip_step eco-slice build eco-bank
-    skip_step signoff-slice-b0 check eco-bank
+    for step in eco-slice signoff-slice-b0 own-transition-slice-b0 scan-flush-slice-b0; do
+      skip_step $step check eco-bank
+    done
   fi
   return 0
 }
@@ -161,7 +168,8 @@ steps="bank-place bank-cts bank-groute bank-droute bank-final bank-abstract
   slice-place slice-cts slice-groute slice-droute slice-final slice-repair
   eco-bank signoff-bank scan-flush-bank stepping-bank own-transition-bank own-drc-lines
   signoff-bank-release own-transition-bank-b0 signoff-bank-b0 signoff-bank-b0-release
-  signoff-slice own-checks scan-flush-slice stepping-slice eco-slice signoff-slice-b0"
+  signoff-slice own-checks scan-flush-slice stepping-slice eco-slice signoff-slice-b0
+  own-transition-slice-b0 scan-flush-slice-b0"
 passed=0
 failed=0
 summary="$WORK/summary.txt"

@@ -167,6 +167,93 @@ set repair_setup [expr {[env_var_or_empty ECO_SETUP_REPAIR] ne "0"}]
 # its repeaters and larger buffers on the register trunk added 131 ps to
 # the hub registers' clock, and setup fell from -319.0 to -494.0 ps.
 set repair_clock [expr {[env_var_or_empty ECO_CLOCK_REPAIR] ne "0"}]
+# A capped round (ECO_CELL_CAP, a percentage of the A0 database's
+# standard cells) spends its cells in a set order, for a level whose full
+# repair is over the change budget: the drivers of the slowest data pins
+# first, each upsized by one drive a pass, until the cap less
+# ECO_CAP_RESERVE cells is spent, then repair_design on the nets still
+# over ECO_CAP_DESIGN_SLEW alone, then hold. repair_design and hold repair
+# take no limit on the cells they add, so the reserve is their share, and
+# the budget's count stops the stage where they go past it. The cap is
+# counted from the round's database, so it runs as the only round, on
+# the A0 database.
+set cell_cap [env_var_or_empty ECO_CELL_CAP]
+if {$cell_cap ne ""} {
+  if {$rounds != 1 || [file normalize $start_odb] ne [file normalize $input_odb]} {
+    error "eco: a capped ECO runs as one round on the A0 database"
+  }
+  set a0_cells 0
+  set handle [open $a0_list]
+  foreach line [split [read $handle] \n] {
+    if {[lindex [split $line \t] end] eq "standard"} {
+      incr a0_cells
+    }
+  }
+  close $handle
+  if {$repair_setup} {
+    error "eco: a capped ECO leaves setup to be reported (ECO_SETUP_REPAIR = 0), since its repair takes no limit on cells"
+  }
+  set cap_cells [expr {int(floor($a0_cells * $cell_cap / 100.0))}]
+  set cap_reserve [setting ECO_CAP_RESERVE]
+  record "cap: $cell_cap% of $a0_cells standard cells, $cap_cells cells, $cap_reserve of them kept for repair_design and hold"
+}
+
+# Count the standard cells added, removed, resized or moved since a
+# snapshot of the round's start, and return their names as a dict
+proc changed_since {block before} {
+  set names [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} continue
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      dict set names $name 1
+      continue
+    }
+    lassign [dict get $before $name] old_master location orient
+    if {$old_master ne [$master getName] || $location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+      dict set names $name 1
+    }
+  }
+  dict for {name entry} $before {
+    if {[$block findInst $name] eq "NULL"} {
+      dict set names $name 1
+    }
+  }
+  return $names
+}
+
+# In a capped round, repair_design works only on the nets with a load pin
+# over ECO_CAP_DESIGN_SLEW ps, the others held by dont_touch for it, so
+# that the cells it adds stay few; with the setting empty it is left out
+proc repair_design_over {limit slew_margin round} {
+  if {$limit eq ""} {
+    record "round $round: repair_design left out in a capped round"
+    return
+  }
+  set block [ord::get_db_block]
+  set chosen [dict create]
+  foreach entry [dict get [transitions_over $limit $::clock_transition] data] {
+    set driver [pin_driver [lindex $entry 0]]
+    if {$driver ne ""} {
+      dict set chosen [[$driver getNet] getName] 1
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch] || [dict exists $chosen [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  record "round $round: repair_design on the [dict size $chosen] nets with a pin over $limit ps, [llength $held] nets held"
+  repair_design -slew_margin $slew_margin -verbose
+  foreach net $held {
+    if {[$block findNet [$net getName]] eq $net} {
+      $net setDoNotTouch 0
+    }
+  }
+}
+
 set summary {}
 set current_spef $spef
 read_parasitics $current_spef
@@ -208,7 +295,12 @@ for {set round 1} {$round <= $rounds && [llength [dict get $result missed]] > 0}
   # A round for hold alone (ECO_DESIGN_REPAIR = 0) leaves the upsizing
   # and repair_design out
   set repair_slew [expr {[env_var_or_empty ECO_DESIGN_REPAIR] ne "0"}]
-  if {$repair_slew} {
+  if {$repair_slew && $cell_cap ne ""} {
+    set free [changed_since $block $before]
+    set allowance [expr {max(0, $cap_cells - $cap_reserve - [dict size $free])}]
+    set upsized [upsize_drivers $data_target $::clock_transition 3 $allowance $free [env_var_or_empty ECO_CAP_SETUP_FLOOR]]
+    record "round $round: $upsized upsizes within an allowance of $allowance cells ([elapsed])"
+  } elseif {$repair_slew} {
     set upsized [upsize_drivers $data_target $::clock_transition 3]
     record "round $round: $upsized drivers upsized ([elapsed])"
   } else {
@@ -270,7 +362,9 @@ for {set round 1} {$round <= $rounds && [llength [dict get $result missed]] > 0}
   foreach port $free_case {
     unset_case_analysis [get_ports $port]
   }
-  if {$repair_slew} {
+  if {$repair_slew && $cell_cap ne ""} {
+    repair_design_over [env_var_or_empty ECO_CAP_DESIGN_SLEW] $slew_margin $round
+  } elseif {$repair_slew} {
     repair_design -slew_margin $slew_margin -verbose
   }
   foreach port $free_case {
@@ -291,6 +385,9 @@ for {set round 1} {$round <= $rounds && [llength [dict get $result missed]] > 0}
   if {$port_hold_floor ne ""} {
     set kept [repair_port_hold [setting ECO_HOLD_MARGIN] $port_hold_floor $::port_hold_cells 6]
     record "round $round: $kept delay cells on the input ports' branches ([elapsed])"
+  }
+  if {$cell_cap ne ""} {
+    record "round $round: [dict size [changed_since $block $before]] cells changed before placement, against the cap of $cap_cells ([elapsed])"
   }
   foreach inst $clock_cells {
     $inst setDoNotTouch 0

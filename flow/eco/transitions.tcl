@@ -273,26 +273,72 @@ proc repair_clock_transitions {data_limit clock_limit port_buffer rounds} {
   return [list $changed $left [lsort -unique $rewired]]
 }
 
+# Tell whether a pin of an instance has less setup slack than floor ps
+proc setup_slack_under {name floor} {
+  foreach pin [get_pins -quiet $name/*] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $floor} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Upsize the drivers of data pins over the limit, each by one drive a round
-proc upsize_drivers {data_limit clock_limit rounds} {
+# With an allowance, a round takes the drivers by their slowest pin, the
+# slowest first, and passes over the rest once the allowance is spent: a
+# driver costs
+# one cell the first time it is upsized, and nothing where it is in the
+# dict free (cells that the ECO has changed already) or was upsized in an
+# earlier round, so later rounds can still upsize those again.
+# A driver whose pins have less setup slack than setup_floor ps, where
+# one is given, is left as it is, since its larger input loads the path
+# ahead of it.
+proc upsize_drivers {data_limit clock_limit rounds {allowance ""} {free {}} {setup_floor ""}} {
   set resized 0
+  set spent 0
+  set upsized [dict create]
   for {set round 1} {$round <= $rounds} {incr round} {
     set drivers [dict create]
     foreach entry [dict get [transitions_over $data_limit $clock_limit] data] {
-      set driver [pin_driver [lindex $entry 0]]
+      lassign $entry pin slew
+      set driver [pin_driver $pin]
       if {$driver eq "" || [is_bterm $driver]} continue
       set inst [$driver getInst]
       if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
-      dict set drivers [$inst getName] $inst
+      set name [$inst getName]
+      if {![dict exists $drivers $name] || [lindex [dict get $drivers $name] 1] < $slew} {
+        dict set drivers $name [list $inst $slew]
+      }
     }
+    set order [lsort -real -decreasing -index 1 [lmap {name entry} $drivers {list $name [lindex $entry 1]}]]
     set round_resized 0
-    dict for {name inst} $drivers {
+    set capped 0
+    set kept 0
+    foreach item $order {
+      set name [lindex $item 0]
+      set inst [lindex [dict get $drivers $name] 0]
       set larger [larger_size [$inst getMaster]]
       if {$larger eq ""} continue
+      if {$setup_floor ne "" && [setup_slack_under $name $setup_floor]} {
+        incr kept
+        continue
+      }
+      set cost [expr {[dict exists $free $name] || [dict exists $upsized $name] ? 0 : 1}]
+      if {$allowance ne "" && $spent + $cost > $allowance} {
+        incr capped
+        continue
+      }
       replace_cell [get_cells $name] [lindex [get_lib_cells */[$larger getName]] 0]
+      dict set upsized $name 1
+      incr spent $cost
       incr round_resized
     }
-    record "data: round $round, [dict size $drivers] drivers over [format %.1f $data_limit] ps, $round_resized upsized"
+    set note [expr {$allowance eq "" ? "" : ", $spent of $allowance cells of the allowance spent, $capped left over it"}]
+    if {$setup_floor ne ""} {
+      append note ", $kept left for setup slack under $setup_floor ps"
+    }
+    record "data: round $round, [dict size $drivers] drivers over [format %.1f $data_limit] ps, $round_resized upsized$note"
     incr resized $round_resized
     if {$round_resized == 0} break
   }

@@ -107,14 +107,14 @@ eco-bank-views:
 # -357.4 to -405.0 ps at placement. repair_design then buffers the nets
 # still over B0_SLICE_DESIGN_SLEW ps (the A0 limit) and no other, and hold
 # is repaired, with the scan outputs' shift-mode hold check that the
-# repair stage has too. The input ports' hold step (ECO_PORT_HOLD_FLOOR)
-# is left out: on S22R it stopped the round with GRT-0703 after its second
-# cell (run C1), as on S19R in run T3. The slew left over 80 ps, setup (the
-# bank-to-hub paths that the RTL limits) and the clock transitions (whose
-# repair made the hub registers' clock 131 ps later) are reported, not
-# repaired. Hold is repaired 10 ps over the B0 uncertainty, as margin for
-# routing every net again. The top's round runs on the route's CPUs and
-# thread count. The trials are in runs/slice_signoff.rst.
+# repair stage has too, and the input ports' hold step at a setup floor of
+# 10 ps, as in the repair stage's trial S19T. The slew left over 80 ps,
+# setup (the bank-to-hub paths that the RTL limits) and the clock
+# transitions (whose repair made the hub registers' clock 131 ps later)
+# are reported, not repaired. Hold is repaired 10 ps over the B0
+# uncertainty, as margin for routing every net again, from a global route
+# of every net (ECO_GLOBAL_ROUTE=full). The top's round runs on the route's
+# CPUs and thread count. The trials are in runs/slice_signoff.rst.
 B0_SLICE_CAP ?= 4.6
 B0_SLICE_RESERVE ?= 500
 B0_SLICE_DESIGN_SLEW ?= 120
@@ -124,7 +124,7 @@ B0_SLICE_THREADS ?= $(SLICE_ROUTE_THREADS)
 B0_SLICE_SETTINGS = ECO_BUDGET=$(B0_BUDGET) ECO_ROUNDS=1 ECO_CELL_CAP=$(B0_SLICE_CAP) \
   ECO_CAP_RESERVE=$(B0_SLICE_RESERVE) ECO_CAP_DESIGN_SLEW=$(B0_SLICE_DESIGN_SLEW) \
   ECO_CAP_SETUP_FLOOR=$(B0_SLICE_SETUP_FLOOR) ECO_SETUP_REPAIR=0 ECO_CLOCK_REPAIR=0 \
-  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=$(B0_SLEW_MARGIN) \
+  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10 ECO_PORT_HOLD_FLOOR=10 ECO_SLEW_MARGIN=$(B0_SLEW_MARGIN) \
   ECO_CLOCK_MARGIN=$(B0_CLOCK_MARGIN) ECO_ROUTE_END_ITERATION=$(B0_ROUTE_END_ITERATION) \
   ECO_BUDGET_STOP=$(B0_BUDGET_STOP) ECO_CHANGES=$(ROOT)/scripts/eco_changes.py \
   ECO_SCAN_OUTPUTS="$(SLICE_SCAN_OUTPUTS)"
@@ -156,7 +156,7 @@ eco-slice:
 	  ECO_START_ODB=$(B0_SLICE_ODB) ECO_INPUT_ODB=$(B0_SLICE_INPUT) \
 	  ECO_INPUT_SPEF=$(if $(filter $(B0_SLICE_ODB),$(B0_SLICE_INPUT)),$(B0_SLICE_SPEF),$(basename $(B0_SLICE_INPUT)).spef) \
 	  ECO_SDC=$(ROOT)/constraints/dir_slice/func_b0.sdc \
-	  ECO_CLOCK_PORT_BUFFER=BUFx16f_ASAP7_75t_R ECO_ROUTE_ALL=1
+	  ECO_CLOCK_PORT_BUFFER=BUFx16f_ASAP7_75t_R ECO_ROUTE_ALL=1 ECO_GLOBAL_ROUTE=full
 	NAMES_ODB=$(SLICE_B0_RESULTS)/6_1_fill.odb taskset -c $(B0_SLICE_CPUS) openroad -exit -no_init -no_splash -threads 1 $(ROOT)/flow/dir_slice/net_names.tcl
 	timeout 60m $(SLICE_B0) do-6_report
 	timeout 60m $(SLICE_B0) do-gds

@@ -254,6 +254,45 @@ proc repair_design_over {limit slew_margin round} {
   }
 }
 
+# With ECO_GLOBAL_ROUTE = full, a round routes every signal net again from
+# a global route of its own, as the level's route stage does, in place of
+# the incremental route of the touched nets. On S22R the incremental route
+# of 4,250 nets ended congested (GRT-0115, run C3), the detailed route took
+# bus nets of 72 um round 460 um of wire, and setup fell by 190 ps. The
+# incremental session also had the port hold step stop with GRT-0703 (run
+# C1). Detailed routing starts only where this route has no congestion.
+set full_route [expr {[env_var_or_empty ECO_GLOBAL_ROUTE] eq "full"}]
+
+proc global_route_all {round} {
+  set block [ord::get_db_block]
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  record "round $round: wires of all $destroyed routed signal nets destroyed, for a global route of every net"
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set report $::env(REPORTS_DIR)/eco_congestion_round$round.rpt
+  file delete -force $report
+  global_route -congestion_report_file $report {*}$::env(GLOBAL_ROUTE_ARGS)
+  set congested 0
+  if {[file exists $report]} {
+    set handle [open $report]
+    set congested [regexp -all {violation type:} [read $handle]]
+    close $handle
+  }
+  record "round $round: global route of every net, $congested congested gcell edges ([elapsed])"
+  if {$congested > 0} {
+    write_db $::env(RESULTS_DIR)/eco_round${round}_congested.odb
+    error "eco: the global route of round $round is congested ($congested gcell edges in $report), so it is not routed in detail"
+  }
+}
+
 set summary {}
 set current_spef $spef
 read_parasitics $current_spef
@@ -275,7 +314,9 @@ for {set round 1} {$round <= $rounds && [llength [dict get $result missed]] > 0}
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
       [lmap term [$inst getITerms] {expr {[$term getNet] eq "NULL" ? "" : [[$term getNet] getName]}}]]
   }
-  global_route -start_incremental
+  if {!$full_route} {
+    global_route -start_incremental
+  }
 
   # Repair the clock above the leaves
   set rewired {}
@@ -476,7 +517,11 @@ for {set round 1} {$round <= $rounds && [llength [dict get $result missed]] > 0}
     }
   }
   record "round $round: wires of $destroyed of [dict size $nets] touched nets destroyed"
-  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_round$round.rpt
+  if {$full_route} {
+    global_route_all $round
+  } else {
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_round$round.rpt
+  }
 
   # With ECO_ROUTE_ALL = 1 every signal wire goes, and the router starts
   # again from the global route's guides. On the top, the incremental

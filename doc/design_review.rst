@@ -134,9 +134,12 @@ or run that covers the finding and its state in this repository.
        endpoints give 4,521 cells, 8.52% of 53,056.
        The B0 ECO itself (``make eco-bank``) changes 425 cells of B12,
        1.36%, and the bank's B0 sign-off passes (runs/bank_signoff.rst);
-       ``make eco-slice`` stops unrouted after upsizing, at 13.56% on S19,
-       12.82% on S19R and 12.71% on S22R. The top's A0 layout does not meet its own
-       figures yet (runs/slice_signoff.rst).
+       A full repair of the top stopped unrouted after upsizing, at
+       13.56% on S19, 12.82% on S19R and 12.71% on S22R, so ``make
+       eco-slice`` now runs one round capped at 4.6%. On S22R it changes
+       2,057 cells (3.88%) and routes (S22C), but leaves 6,012 pins over
+       80 ps and hold at -55.7 ps. The top's A0 layout does not meet its
+       own figures yet (runs/slice_signoff.rst).
    * - 10
      - Six macros in a 125 um bank leave 8.2 um pin channels. A pair's 256
        write-data nets need about 300 vertical tracks there, against about

@@ -18,7 +18,9 @@ floorplan described below: S22, which repairs slew after the clock tree
 and hold on the routed estimate, after a repair of hold and slew on its
 routed layout. Its misses are listed under Open items. The earlier S19R,
 on the same floorplan and recipe but on a placement that the repository
-no longer rebuilds, is kept in the run records only.
+no longer rebuilds, is kept in the run records only. The top's B0 layout
+is run S22C, the B0 ECO of S22R, which changes 3.88% of its cells and is
+not signed off either.
 
 Outline and pins
 ----------------
@@ -391,8 +393,8 @@ The list of the views written so far, with their sizes, worst slacks and
 drops, is kept in the runs (Hand-off views). Today it holds the A0 views
 of the bank from B12 and of the top from S22R, and the B0 views of the bank
 from B12-B0, the B0 ECO of B12, all written from the databases of the
-release run of release 1.0 (commit a1fbb07). The top has no B0 views, because its B0 ECO stops over its
-budget (Open items). The views of S14 in
+release run of release 1.0 (commit a1fbb07), and the B0 views of the top
+from S22C, written after the release. The views of S14 in
 build/handoff/dir_slice, written before the revisions had folders of their
 own, hold no timing or IR reports, and their SDC carries the B0 figures.
 
@@ -446,7 +448,8 @@ Skew across the hierarchy   344.7 ps at the slow corner and 217.8 ps at      mis
                             25 to 75 ps (338.4 and 211.8 ps, the same)
 Clock transition            56 clock pins over 70 ps at the slow corner,     miss
                             worst 105.2 ps (56, worst 96.7 ps)
-B0 ECO size                 4,521 cells, 8.52% against 5% (8.61%)            miss
+B0 repair                   4,521 cells, 8.52% against 5% (8.61%), for       miss
+                            the full repair to the B0 figures
 ==========================  ===============================================  ====
 
 The bank (B12) passes sign-off in both revisions, but read alone at every
@@ -464,7 +467,39 @@ report took 8.4 ps earlier than sign-off's. On S22R it was not traced.
 
 The bank meets the B0 figures in B12-B0, which changes 425 cells (1.36%)
 of B12. No clock pin is over 50 ps (worst 46.9 ps), and hold is +2.1 ps at
-the fast corner with 10 ps of uncertainty. The top's B0 ECO stops unrouted
-over its budget on S22R, at 12.71% of the cells after upsizing. Let go on
-past the budget, it changed 17.41% of the cells and had not finished its
-global route after 70 minutes, so the top has no B0 layout.
+the fast corner with 10 ps of uncertainty.
+
+The top's full repair to the B0 figures is over the budget (12.71% of
+S22R's cells after upsizing alone), so its B0 ECO is one capped round.
+It upsizes the drivers of the slowest data pins up to 4.6% of the cells,
+buffers the nets over 120 ps, repairs hold and routes every net again
+from a new global route. S22C, the result, changes 2,057 cells (3.88%)
+and leaves every register's and bank's clock leaf as it was. Its
+sign-off run reads:
+
+==========================  ===============================================  ====
+Item                        Figure on S22C                                   Kind
+==========================  ===============================================  ====
+Setup                       -354.8 ps at the slow corner, 426 endpoints,     miss
+                            the same bank-to-hub paths as on S22R
+Hold                        -55.7 ps at the slow corner (41 endpoints),      miss
+                            -54.9 ps at the typical corner (93) and
+                            -54.3 ps at the fast corner (410), worst from
+                            bank 2's forward address into its egress
+                            entries, whose paths the new route made faster
+Slew                        6,012 pins over 80 ps at the slow corner, worst  miss
+                            368.7 ps at an egress entry input
+Clock-pin slew, typical     2 egress entry clock pins over 50 ps, worst      miss
+                            51.7 ps
+Port skew                   16 of 313 port registers more than 58.8 ps from  miss
+                            the mean arrival at the slow corner, worst
+                            66.0 ps
+Clock transition            104 of the top's clock pins over 50 ps at the    miss
+                            slow corner, worst 86.6 ps
+Frozen placement            1,579 of the 1,941 resized cells moved by their  miss
+                            legalization; the banks and every other cell
+                            stay in place
+DRC, LVS                    the same tool rows as on S22R; the own well      tool
+                            check finds all 5,368 n-wells on a tap
+==========================  ===============================================  ====
+

@@ -214,6 +214,26 @@ S22R   S22R built again by the       a1fbb07      routed,     -375.3     -48,671
        figures)
 S22R   S22R, sign-off in the         a1fbb07      routed,     -375.3     -48,671     -26.5     --            608  same              slice_signoff.rst
        release run of a1fbb07                     GDS
+C1     make eco-slice on S22R, one   work tree    stopped     --         --          --        --            --   same              slice_signoff.rst
+       capped round with the port    (1b8c09c)
+       hold step: GRT-0703
+D0     C1's round, reserve 300, no   work tree    placed      -405.0     --          -31.3     --            --   same              slice_signoff.rst
+       port step, stopped before     (1b8c09c)    (trial)
+       routing: 2,164 cells
+D1     D0 with repair_design on      work tree    placed      -405.0     --          -31.3     --            --   same              slice_signoff.rst
+       the nets over 120 ps,         (1b8c09c)    (trial)
+       reserve 500: 1,996 cells
+D2     D1 with no upsizing under     work tree    placed      -357.4     --          -31.3     --            --   same              slice_signoff.rst
+       zero setup slack: 2,004       (1b8c09c)    (trial)
+       cells (C2, D0's settings,
+       stopped in detailed route)
+C3     D2 routed on the              1b8c09c      routed      -547.6     --          -33.2     GRT-0115      0    same              slice_signoff.rst
+       incremental global route:                                                               (congested)
+       detoured bus nets
+S22C   C4: D2 with the port step,    becb95c      routed,     -354.8     -43,150     -55.7     0             0    same              slice_signoff.rst
+       from a global route of                     GDS
+       every net: 2,057 cells
+       (3.88%), B0 sign-off
 B12    B12 and its B0 ECO built      a1fbb07      routed,     +22.7      0.0         +5.4      GRT 0         0    53.48%            bank_signoff.rst
        again by the release run of                GDS
        a1fbb07: sign-off as B12's
@@ -222,8 +242,9 @@ B12    B12 and its B0 ECO built      a1fbb07      routed,     +22.7      0.0    
 
 runs/signoff.csv holds the main sign-off figures of both levels, written
 by ``signoff run signoff/dir_bank.toml --record`` on B12,
-``signoff run signoff/dir_bank_b0.toml --record`` on B12's B0 ECO and
-``signoff run signoff/dir_slice.toml --record`` on S22R (S19R's, S19's,
+``signoff run signoff/dir_bank_b0.toml --record`` on B12's B0 ECO,
+``signoff run signoff/dir_slice_b0.toml --record`` on S22C, the top's B0
+ECO, and ``signoff run signoff/dir_slice.toml --record`` on S22R (S19R's, S19's,
 S14's and S13's before). The run on S22R was cut off after 29 of its
 checks when its machine was shut down, and the figures are those that it
 had renewed. Sign-off's ``record`` check compares later runs with it. The DRC column of the top's

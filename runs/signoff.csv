@@ -42,3 +42,18 @@ dir_slice,setup_slack_ns,-0.375349
 dir_slice,synth_cells,19272
 dir_slice,timed_endpoints,35305
 dir_slice,wire_length_um,1.65437e+06
+dir_slice-b0,bench_invalidation_latency_cycles,10
+dir_slice-b0,bench_requests_per_kcycle,1000
+dir_slice-b0,cell_area_um2,10336.7
+dir_slice-b0,core_area_um2,281579
+dir_slice-b0,die_area_um2,281579
+dir_slice-b0,excepted_endpoints,414
+dir_slice-b0,exceptions,23
+dir_slice-b0,hold_slack_ns,-0.055685
+dir_slice-b0,max_delays_ns,3.528
+dir_slice-b0,period_ns,1.176
+dir_slice-b0,power_mw,299.255
+dir_slice-b0,setup_slack_ns,-0.3548
+dir_slice-b0,synth_cells,19272
+dir_slice-b0,timed_endpoints,35305
+dir_slice-b0,wire_length_um,1.64882e+06

@@ -184,14 +184,9 @@ reason = "a strap, held static while core_rst_n is high (Interface of dir_slice,
 clock_slew_ps = 50
 
 # The ECO starts from the routed A0 top and keeps its outline, pins, ports,
-# logic, the banks' places and the other cells' places. Its own clock
-# buffers (eco_clock_*: port buffers and repeaters) stand above the
-# leaves; no register's or bank's leaf changes. No B0 top has been routed
-# yet, so the tree buffers that its ECO resizes, the tree cells that its
-# repeaters feed and the resized cells that detailed placement moves are
-# not listed here.
+# logic, the banks' places and the clock tree. Its capped round adds no
+# clock buffer. The cells that it resizes are legalized again, and those
+# that move fail placement, whose row in signoff/pending counts them.
 [frozen]
 start = "build/dir_slice/results/asap7/dir_slice/repaired/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_clock_*"]
-reason = "eco_clock_* are the B0 ECO's clock buffers above the leaves, buffers at the clock ports and repeaters on the tree's long nets, added for the 50 ps clock transition"

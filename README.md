@@ -25,6 +25,8 @@ B12. `make pictures` draws them.
 
 Release 1.0 is commit a1fbb07 (Releases below). It delivers the bank
 signed off in both revisions and the top in A0 only, not signed off.
+Since then the top has a B0 layout too, S22C, made by a B0 ECO within
+its change budget, and its B0 views; it is not signed off.
 
 The bank is signed off in both revisions: `signoff run
 signoff/dir_bank.toml` ends SIGNOFF PASS on B12 (A0), and
@@ -54,12 +56,22 @@ signoff/pending with its cause. S19R, an earlier layout of the same
 floorplan and recipe, read better (setup -331.3 ps, hold -15.4 ps at FF
 only), but its placement was made in a scratch checkout on bank views that
 are no longer on the machine, so the repository cannot rebuild it, and it
-stands in the run records only (runs/slice_signoff.rst). The top's B0 ECO
-(`make eco-slice`) stops unrouted over its 5% budget, at 12.71% of the
-cells on S22R. Let go on past the budget (`B0_BUDGET_STOP=0`, run S22B),
-it changed 17.41% of the cells before routing, and its global route was
-still rerouting congested nets after 70 minutes and was stopped, so the
-top has no B0 layout and no B0 views.
+stands in the run records only (runs/slice_signoff.rst).
+
+A full repair of S22R to the B0 figures needs 12.71% to 17.41% of its
+cells, so the top's B0 ECO (`make eco-slice`) is one round capped at
+4.6%: it upsizes the drivers of the slowest data pins, buffers the nets
+over 120 ps, repairs hold and routes every net again from a new global
+route. On S22R it changes 2,057 cells (3.88%) and routes with no
+violation (run S22C). `signoff run signoff/dir_slice_b0.toml` on S22C
+ends SIGNOFF FAIL with 24 checks passed, equivalence to the unchanged RTL
+among them, and every failed item now stands in signoff/pending: setup
+(-354.8 ps at SS, the A0 paths), hold (-55.7 ps at SS and -54.3 ps at
+FF, at bank 2's egress entries, whose paths the new route made faster), 6,012
+pins over 80 ps, 2 clock pins over 50 ps at TT, port skew (66.0 ps
+against 58.8 ps), the resized cells that legalization moved (frozen
+placement), and the same three tool rows as A0. S22C was made by `make
+eco-slice` on the release run's S22R; no release run has built it yet.
 
 ## Targets and results
 
@@ -82,21 +94,21 @@ their commits.
 | Bank hold buffers, SLVT | under 10%; at most 28% | 3.85%; 0% | -- | B12 | 23235f9 |
 | Bank scan flush | every chain flushes | 2 chains, 2,941 flip-flops, pass | -- | B12 | 23235f9 |
 | Slice outline | 6.65 to 7.35:1, at most 285,000 um2 | 1,388.664 x 202.77 um, 6.85:1, 281,579 um2 | frozen | S18, `make check-outline` in CI | 6af7cb9 |
-| Top size | measured at synthesis | 19,272 cells without the banks; 53,056 routed after the repair stage, which added 804 | -- | S22R | 86725d1 |
+| Top size | measured at synthesis | 19,272 cells without the banks; 53,056 routed after the repair stage, which added 804 | 53,172 routed (S22C) | S22R, S22C | 86725d1, becb95c |
 | Top global route | no overflow | 0 (S14: 563), setup -257.1 ps, hold -58.0 ps after hold repair (B0 uncertainty) | -- | S22 | 86725d1 |
 | Top detailed route | no violation | 0 (S22: 44.8 min, 12 threads; S22R, every signal net again after the repair: 0, in the repair stage's 70.5 min) | -- | S22, S22R | 86725d1 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN in the release run of release 1.0, 25 checks pass, among them routing, IR drop, power, equivalence, crossings, levels and record; slack, clocks, electrical, drc and lvs open, each item in signoff/pending (the run of 86725d1: SIGNOFF FAIL, before the TT clock-pin slew row and S22R's record) | not run | S22R sign-off | a1fbb07 |
-| Top slack | no negative slack | setup -375.3 ps at SS (425 endpoints) and -3.0 ps at TT (1); hold -12.6 ps at SS (4), -15.2 ps at TT (17), -26.5 ps at FF (60, all at the mesh and LLC input registers), the same in both modes (S19R: -331.3 ps; hold -15.4 ps at FF only) | not run | S22R sign-off | 86725d1 |
-| Top slew, capacitance, clock slew | 120 ps; Liberty; 60 ps at TT | 208 pins over at SS (137 at TT, 130 at FF), worst 352.2 ps at an ingress pin; passes; 6 egress entry clock pins over 60 ps at TT, worst 66.7 ps (S19R: 237 pins, worst 355.9 ps; passed; passed) | not run | S22R sign-off | 86725d1 |
-| Top DRC, LVS | clean | 92 M4.S.2 and 516 M4.W.3 markers, all inside the banks at the SRAMs' M4 stripe ends, where the top's run does not draw the SRAMs (tool rows; `make own-drc-lines` on the bank with the SRAM pins drawn: no marker on either line); LVS passes but for `wells` (tool row; `make own-wells`: 5,368 of 5,368 wells on a tap) | not run | S22R sign-off, own checks | 86725d1 |
-| Top IR drop | at most 2% | VDD 1.76%, VSS 1.76%, 298.4 mW | not run | S22R sign-off | 86725d1 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN in the release run of release 1.0, 25 checks pass, among them routing, IR drop, power, equivalence, crossings, levels and record; slack, clocks, electrical, drc and lvs open, each item in signoff/pending (the run of 86725d1: SIGNOFF FAIL, before the TT clock-pin slew row and S22R's record) | SIGNOFF FAIL, 24 checks pass, among them equiv and rtl on the B0 netlist, routing, IR drop and power; slack, clocks, electrical, frozen (placement), drc and lvs failed, each item now in signoff/pending | S22R sign-off, S22C sign-off | a1fbb07, becb95c |
+| Top slack | no negative slack | setup -375.3 ps at SS (425 endpoints) and -3.0 ps at TT (1); hold -12.6 ps at SS (4), -15.2 ps at TT (17), -26.5 ps at FF (60, all at the mesh and LLC input registers), the same in both modes (S19R: -331.3 ps; hold -15.4 ps at FF only) | setup -354.8 ps at SS (426 endpoints); hold -55.7 ps at SS (41), -54.9 ps at TT (93), -54.3 ps at FF (410), both modes, worst at the forward entries of bank 2's egress queue, with 10 ps of uncertainty | S22R sign-off, S22C sign-off | 86725d1, becb95c |
+| Top slew, capacitance, clock slew | 120 ps; Liberty; 60 ps at TT | 208 pins over at SS (137 at TT, 130 at FF), worst 352.2 ps at an ingress pin; passes; 6 egress entry clock pins over 60 ps at TT, worst 66.7 ps (S19R: 237 pins, worst 355.9 ps; passed; passed) | 6,012 pins over 80 ps at SS (2,700 at TT, 2,416 at FF), worst 368.7 ps at an egress entry input; passes; 2 egress entry clock pins over 50 ps at TT, worst 51.7 ps | S22R sign-off, S22C sign-off | 86725d1, becb95c |
+| Top DRC, LVS | clean | 92 M4.S.2 and 516 M4.W.3 markers, all inside the banks at the SRAMs' M4 stripe ends, where the top's run does not draw the SRAMs (tool rows; `make own-drc-lines` on the bank with the SRAM pins drawn: no marker on either line); LVS passes but for `wells` (tool row; `make own-wells`: 5,368 of 5,368 wells on a tap) | the same markers and wells (tool rows); `make own-drc-lines` on the B0 bank: no marker on either line; `make own-wells`: 5,368 of 5,368 wells on a tap | S22R and S22C sign-off, own checks | 86725d1, becb95c |
+| Top IR drop | at most 2% | VDD 1.76%, VSS 1.76%, 298.4 mW | passes, 299.3 mW | S22R sign-off, S22C sign-off | 86725d1, becb95c |
 | Top flat timing | no negative slack | setup -392.9 ps at SS, hold -29.8 ps at SS, -26.5 ps at FF (shift mode -28.2 ps), no unconstrained endpoint | not run | S22R, `make own-checks` | 86725d1 |
 | Skew across the hierarchy | 100 ps on flip-flop clock pins | 344.7 ps at SS, 217.8 ps at FF | not run | S22R, `make own-checks` | 86725d1 |
 | SRAM clock advance | 50 +/- 25 ps ahead of the bank's flip-flops | 30.2 to 42.4 ps at SS, 9.8 to 14.3 ps at FF | not run | S22R, `make own-checks` | 86725d1 |
-| Top clock transition | 70 ps (A0), 50 ps (B0) | 56 pins over 70 ps at SS, worst 105.2 ps; 201 over 50 ps | not run | S22R, `make own-checks` | 86725d1 |
+| Top clock transition | 70 ps (A0), 50 ps (B0) | 56 pins over 70 ps at SS, worst 105.2 ps; 201 over 50 ps | 104 of the top's 12,574 clock pins over 50 ps at SS (46 at TT, 39 at FF), worst 86.6 ps, the banks read from their B0 views | S22R, `make own-checks`; S22C, `make own-transition-slice-b0` | 86725d1, becb95c |
 | Top hold buffers, SLVT | under 10%; at most 28% | 4.17%; 0% | -- | S22R, `make own-checks` | 86725d1 |
-| Top scan flush | every chain flushes | 17 chains, 31,812 scan flip-flops, pass on the routed netlists | -- | S22R, `make scan-flush-slice` | 86725d1 |
-| Top B0 ECO size | at most 5% of cells | 4,521 cells, 8.52% of 53,056 | `make eco-slice` on S22R stops unrouted over budget: 6,743 cells (12.71%) after upsizing; past the budget (S22B) 9,239 cells (17.41%), stopped in its global route | S22R, `make stepping-slice`, S22B | 86725d1, d04365c |
+| Top scan flush | every chain flushes | 17 chains, 31,812 scan flip-flops, pass on the routed netlists | 17 chains, pass on S22C and the B0 bank | S22R, S22C, `make scan-flush-slice` | 86725d1, becb95c |
+| Top B0 ECO size | at most 5% of cells | 4,521 cells, 8.52% of 53,056, for the full repair to the B0 figures | `make eco-slice`, one round capped at 4.6%: 2,057 cells (3.88%: 116 added, 1,941 resized), routed with no violation; the full repair stopped at 12.71% (past the budget, S22B: 17.41%) | S22R, `make stepping-slice`, S22C | 86725d1, becb95c |
 | Mutants, both levels | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 at each level | -- | S13 and B12 sign-off | RTL 4a4f47d |
 | Coverage, both levels | 90% of lines and branches | bank 98.9% and 96.2%, slice 99.4% and 97.9%; in CI | -- | B12 and S13 sign-off | RTL 4a4f47d |
 | CI time | about 20 minutes | 19.7 min, 12 steps in two lanes, on 7 pinned cores with `SIGNOFF_JOBS=6`, beside the release run's bank flow on the other 8 (15.6 min for 11 steps alone, at 05352c1) | -- | CI trial in a fresh clone | a1fbb07 |
@@ -119,9 +131,9 @@ package `rumur`).
 | `make bank-synth bank-floorplan bank-gpl bank-place bank-route` | the bank's flow stages through placement and a trial global route |
 | `make bank-cts bank-groute bank-droute bank-final` | the bank's clock tree, global and detailed route, and GDS (`make bank-all` runs every stage) |
 | `make signoff-bank signoff-slice` | a full sign-off run of one level |
-| `make signoff` | both levels from a clean checkout, then sign-off, the own checks, the scan flushes and the B0 stepping reports of both levels, the B0 ECO of both levels and its sign-off, and the release bars on the bank's two configurations, in lanes side by side (hours, outside CI). Each step's log and verdict go to build/signoff_steps, and the run, started again at the same commit, goes on from the step it stopped in |
+| `make signoff` | both levels from a clean checkout, then sign-off, the own checks, the scan flushes and the B0 stepping reports of both levels, the B0 ECO of both levels and its sign-off, the B0 top's clock transition and scan flush, and the release bars on the bank's two configurations, in lanes side by side (hours, outside CI). Each step's log and verdict go to build/signoff_steps, and the run, started again at the same commit, goes on from the step it stopped in |
 | `make bank-eco` | the earlier Vt-swap slew ECO trial on the routed bank (not part of `bank-all`) |
-| `make eco-bank eco-slice` | the B0 ECO of a routed level into build/dir_bank_b0 or build/dir_slice_b0, failing when it changes more than 5% of the cells; `signoff run signoff/dir_bank_b0.toml` and `signoff/dir_slice_b0.toml` sign B0 off |
+| `make eco-bank eco-slice` | the B0 ECO of a routed level into build/dir_bank_b0 or build/dir_slice_b0, failing when it changes more than 5% of the cells (the top's as one round capped at 4.6%, about 85 minutes on 12 threads); `signoff run signoff/dir_bank_b0.toml` and `signoff/dir_slice_b0.toml` sign B0 off |
 | `make bank-abstract slice-synth slice-floorplan slice-place` | the top's flow stages on the bank's views |
 | `make slice-cts slice-groute slice-droute slice-final` | the top's clock tree, global and detailed route, and GDS (`make slice-all` runs every stage, `make slice-repair` included) |
 | `make slice-repair` | the repair of the routed top: hold and slew repaired on its extraction against the A0 limits, every signal net routed again, into the variant `repaired`, whose database and GDS then stand for the top (about an hour on 12 threads) |
@@ -131,6 +143,7 @@ package `rumur`).
 | `make scan-flush-bank scan-flush-slice` | scan shift simulation of a level's netlist (placed by default, `SCAN_BANK_NETLIST` or `SCAN_SLICE_NETLIST` for a routed one) |
 | `make own-checks` | flat timing, skew, clock transition, area targets and the top GDS's well taps (`make own-wells`, in place of sign-off's lvs item `wells` at the top) beside sign-off |
 | `make own-transition-bank own-transition-bank-b0 own-transition-bad` | the clock transition at every clock-tree pin of the routed bank, at each corner and mode, against 70 ps on A0 and 50 ps on its B0 ECO, and the A0 bank against 50 ps, which it must fail |
+| `make own-transition-slice-b0` | the same for the top's own tree on its B0 ECO, against 50 ps, with the banks read from their B0 views |
 | `make own-drc-lines own-drc-lines-bad` | the kit flow's DRC deck on the bank's GDS along the two SRAM stripe-end lines, with the SRAMs' LEF pins drawn (in place of sign-off's top `drc` rows M4.S.2 and M4.W.3, whose bank windows never cover those lines in full), and once without them, which it must fail |
 | `make stepping-bank stepping-slice` | the routed level timed against the B0 figures, with the count of cells a B0 ECO would change |
 | `make pictures` | the layout pictures in runs/ |
@@ -181,7 +194,7 @@ signoff/pending and its best figure:
 | Skew across the hierarchy, SRAM advance | 344.7 ps at SS, 217.8 ps at FF; SRAMs 9.8 to 14.3 ps ahead at FF (S22R) | separate branches of about 850 ps below the trunk; the bank's SRAM advance is built of buffer delay |
 | Top clock transition | 56 pins over 70 ps, worst 105.2 ps (S22R) | the trunk, which the repair stage leaves alone |
 | Bank clock transition | 4 pins over 70 ps, worst 92.8 ps (B12); none over 50 ps in B0 | the sharer row gates; a clock repair (B12T) would mean a new bank and a new top |
-| Top B0 | not delivered: the ECO needs 8.52% of the cells (S22R) against 5% | the A0 top's slew and hold misses |
+| Top B0 | delivered after the release as S22C, not signed off: 2,057 cells (3.88%), setup -354.8 ps, hold -55.7 ps, 6,012 pins over 80 ps | the full repair needs 12.71% of the cells or more; the ECO's new route moved hold at bank 2's egress entries |
 | Top DRC rows M4.S.2, M4.W.3 and LVS wells | tool rows, with `make own-drc-lines` and `make own-wells` passing in their place | the sign-off run's view of the hardened banks at the top |
 
 The earlier release run, of 86725d1 on 2026-12-26, ended with 22 of its

@@ -215,24 +215,24 @@ S22R   S22R built again by the       a1fbb07      routed,     -375.3     -48,671
 S22R   S22R, sign-off in the         a1fbb07      routed,     -375.3     -48,671     -26.5     --            608  same              slice_signoff.rst
        release run of a1fbb07                     GDS
 C1     make eco-slice on S22R, one   work tree    stopped     --         --          --        --            --   same              slice_signoff.rst
-       capped round with the port    (1b8c09c)
+       capped round with the port    (c374da0)
        hold step: GRT-0703
 D0     C1's round, reserve 300, no   work tree    placed      -405.0     --          -31.3     --            --   same              slice_signoff.rst
-       port step, stopped before     (1b8c09c)    (trial)
+       port step, stopped before     (c374da0)    (trial)
        routing: 2,164 cells
 D1     D0 with repair_design on      work tree    placed      -405.0     --          -31.3     --            --   same              slice_signoff.rst
-       the nets over 120 ps,         (1b8c09c)    (trial)
+       the nets over 120 ps,         (c374da0)    (trial)
        reserve 500: 1,996 cells
 D2     D1 with no upsizing under     work tree    placed      -357.4     --          -31.3     --            --   same              slice_signoff.rst
-       zero setup slack: 2,004       (1b8c09c)    (trial)
+       zero setup slack: 2,004       (c374da0)    (trial)
        cells (C2, D0's settings,
        stopped in detailed route)
-C3     D2 routed on the              1b8c09c      routed      -547.6     --          -33.2     GRT-0115      0    same              slice_signoff.rst
-       incremental global route:                                                               (congested)
+C3     D2 routed on the              work tree    routed      -547.6     --          -33.2     GRT-0115      0    same              slice_signoff.rst
+       incremental global route:     (c374da0)                                                 (congested)
        detoured bus nets
-S22C   C4: D2 with the port step,    becb95c      routed,     -354.8     -43,150     -55.7     0             0    same              slice_signoff.rst
-       from a global route of                     GDS
-       every net: 2,057 cells
+S22C   C4: D2 with the port step,    work tree    routed,     -354.8     -43,150     -55.7     0             0    same              slice_signoff.rst
+       from a global route of        (1b8c09c),   GDS
+       every net: 2,057 cells        becb95c
        (3.88%), B0 sign-off
 B12    B12 and its B0 ECO built      a1fbb07      routed,     +22.7      0.0         +5.4      GRT 0         0    53.48%            bank_signoff.rst
        again by the release run of                GDS

@@ -283,7 +283,10 @@ or run that covers the finding and its state in this repository.
        path (u_ingress/bank_req_opcode[0] to u_bank_0), and S19R, after
        the repair stage, at -331.3 ps on the same path; S22R, the top that
        ``make signoff`` builds, at -375.3 ps, from u_ingress/bank_req_addr[16]
-       to u_bank_0.
+       to u_bank_0. Those request paths fit their budget, and the reports
+       show them on the broadcast's repeaters and slew, so only the 51
+       endpoints from the far banks' valids into the egress arbiters are
+       the ones that the frozen RTL limits.
    * - 16
      - About 956 wires leave each side of the hub's column. At 28 usable
        tracks per um a 25 um band gives 700 tracks, and at 35 um a 7:1

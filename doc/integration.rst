@@ -238,7 +238,9 @@ cycle leaves after the uncertainty (Timing budgets in the specification).
 Closing it would take a registered copy of each bank's outputs at the
 column's edge and one more cycle of latency. The RTL is frozen, so the
 paths from the banks' outputs into the arbiters remain a setup miss of
-the top.
+the top. The top's other setup misses, among them the worst, are on the
+request broadcast into the far banks, whose budget fits, and the reports
+show them on the broadcast's repeaters and slew.
 
 The constraints anchor each port budget to one clock pin, the register
 clock pin nearest the mean arrival (``-reference_pin`` in the written
@@ -481,7 +483,7 @@ sign-off run reads:
 Item                        Figure on S22C                                   Kind
 ==========================  ===============================================  ====
 Setup                       -354.8 ps at the slow corner, 426 endpoints,     miss
-                            the same bank-to-hub paths as on S22R
+                            the same paths as on S22R
 Hold                        -55.7 ps at the slow corner (41 endpoints),      miss
                             -54.9 ps at the typical corner (93) and
                             -54.3 ps at the fast corner (410), worst from

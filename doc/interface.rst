@@ -36,7 +36,8 @@ Every input and output other than the clocks, resets and straps is sampled or
 driven on the rising edge of its clock. The mesh and LLC links are on
 ``core_clk``. The register port is on ``cfg_clk``.
 
-Both resets are released synchronously inside the slice. You must hold
+Both resets are released synchronously inside the slice, two cycles of
+their own clock after the pin rises (at once in test mode). You must hold
 ``core_rst_n`` low for at least 96 ``core_clk`` cycles, and ``cfg_rst_n`` low
 for at least 4 ``cfg_clk`` cycles, with both clocks running. The longer core
 figure lets the register port observe a core reset of minimum length, which
@@ -48,7 +49,7 @@ directly, on the banks two ``core_clk`` cycles later.
 The banks leave a core reset two ``core_clk`` cycles after the rest of the
 slice and then clear their tags, one set per cycle for 256 cycles, before
 they take requests. Requests that arrive in the meantime wait in the request
-buffer. ``STATUS`` bit 1 shows when the clear is done.
+buffer, but a rejected request is answered at once. ``STATUS`` bit 1 shows when the clear is done.
 
 Links
 -----
@@ -167,8 +168,6 @@ GetM           S                     invalidate the sharers other than the reque
                                      acks and the completion are in
 GetS, GetM     M, other owner        invalidate the owner, read to core after its      S or M
                                      ack, grant on completion                          {requester}
-GetS, GetM     M, same owner         read to core, grant on completion                 S or M
-                                                                                       {requester}
 PutS           S, sharer             remove the sharer, put ack                        S, or I when
                                                                                        none remain
 PutM           M, owner              put ack                                           I
@@ -218,8 +217,8 @@ These are the outcomes where requests meet:
   bypassed between requests. A bank also starts no lookup in a cycle in
   which the lookup that it started two cycles earlier writes its tags, so it
   starts at most two lookups in any four cycles.
-* Full set. Victim choice never takes a way that a transaction in flight
-  holds. A miss that finds every way of its set held waits in its pending
+* Full set. Victim choice never takes a way that another transaction in
+  flight holds. A miss that finds every way of its set held waits in its pending
   entry and is looked up again when a transaction of that set ends.
 * Uncorrectable way. A GetS or GetM that misses in a set with a way whose
   tag has an uncorrectable error receives a grant of type 3 (error) with
@@ -274,10 +273,11 @@ after the acknowledgement. Accesses to the addresses 0x000 to 0x00F, which
 hold ``ID``, ``CONFIG`` and ``STATUS``, are answered in the ``cfg_clk`` domain
 in 2 cycles, counting the cycle in which ``csr_req`` rises and the cycle of
 ``csr_ack``. All other addresses cross into the ``core_clk`` domain and take
-about 5 cycles at the nominal clock frequencies. The port takes the next access
+5 cycles at the nominal clock frequencies. The port takes the next access
 to the ``core_clk`` domain no earlier than the third cycle after the
 acknowledgement, because the handshake must first return to idle, so an
-access that directly follows another one there takes about 7 cycles.
+access there that starts in the cycle after the acknowledgement of another
+one takes 7 cycles.
 
 Reads of an address without a register return zero, and writes to it are
 ignored. The decode uses all 16 address bits, so an address that is not a
@@ -314,13 +314,15 @@ Address  Name                  Access  Fields
 The counters are 32 bits wide, wrap at the top, and are cleared by a core
 reset, as is every other core-domain register, ``ECC_INJECT`` included.
 ``REQUESTS`` counts every request flit received, rejected ones too.
-``LLC_ERRORS`` counts completions with a non-zero status, whose grants are
-sent as usual.
+``LLC_ERRORS`` counts every completion with a non-zero status, also one that
+names an entry of 22 or more. The grants of such completions are sent as
+usual.
 
 ``STATUS`` bit 1 is low while the core domain is in reset and until the
 banks have cleared their tags again. The two ``STATUS`` bits pass through
 separate synchronizers, so for up to one ``cfg_clk`` cycle shortly after a
-core reset is asserted both can read 1.
+core reset is asserted both can read 1. Each bit shows a change of the core
+domain within 3 ``cfg_clk`` cycles.
 
 Writing 1 to bit 31 of ``ECC_CAPTURE`` or ``REJECT_INFO`` clears the whole
 capture, so its fields read as zero, and ``REJECT_ADDRESS`` belongs to
@@ -345,6 +347,8 @@ uncorrectable double error, after which way 0 of that set stays out of use,
 and every GetS or GetM that misses in that set receives an error grant,
 until the next core reset. Bit 0 reads back as 1 until a
 request has taken the injection. A rejected request does not take it.
+Bits [31:5] read as zero. A request that takes the injection clears bit 0
+alone.
 
 Writing 0 to bit 0 disarms the injection. A write in the cycle in which a
 request takes the injection sets the register to the written value, and the
@@ -378,4 +382,19 @@ Integration requirements
 * Keep ``slice_id`` static while ``core_rst_n`` is high.
 * Send at most one merged ack per invalidation bit, and one completion per
   read to core.
+* Connect cores that follow these rules for every line:
+
+  * A core gives up a line that it holds in S only by PutS, and one that it
+    holds in M only by PutM after its write-back.
+  * It sends GetS only for a line that it does not hold, and GetM only for a
+    line that it does not hold in M.
+  * It sends a new request for a line only after the grant or put ack of its
+    last one.
+  * While it waits for a grant S, it acks an invalidation at once and uses
+    its fill once.
+  * While it waits for a grant M, it acks a sharer invalidation at once and
+    takes the data of its grant, and it holds an owner invalidation until
+    its grant.
+  * After it has sent PutM, it acks an invalidation at once.
+
 * Hold ``test_mode`` and ``scan_en`` low in function mode.

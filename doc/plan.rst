@@ -198,8 +198,8 @@ usual limit of a Hsiao code.
 
 A way hits when its state is S or M and its tag equals the request's. If no
 way hits, a request that needs a way (GetS or GetM) takes a victim: the
-lowest way in state I that no entry holds, otherwise the first way at or
-after the bank's rotating pointer that is held by no entry.
+lowest way in state I that no other entry holds, otherwise the first way at
+or after the bank's rotating pointer that is held by no other entry.
 The pointer moves to the way after the victim only when it chose the
 victim, and it moves even if the request then parks for lack of an entry.
 If no way can be taken, the request is parked in its entry until an entry
@@ -771,9 +771,7 @@ requests arrive faster than the hub's credit loop allows.
 
 Decisions that the protocol leaves open were made in the models as
 follows. The networks are unordered and the protocol needs no order on any
-link. A core that waits for a grant S acks an invalidation at once and uses
-its fill once. A core that waits for a grant M holds an owner invalidation
-until its grant. A core that has sent PutM acks an invalidation at once, and
-during an eviction write-back it acks after the LLC's acknowledgement and
-drops the PutM. A core takes a line only when it has both the data and the
+link. The cores follow the rules that the interface of dir_slice gives
+them (Integration requirements). During an eviction write-back a core acks
+after the LLC's acknowledgement and drops its PutM. A core takes a line only when it has both the data and the
 grant.

@@ -109,9 +109,9 @@ eco-bank-views:
 # is repaired, with the scan outputs' shift-mode hold check that the
 # repair stage has too, and the input ports' hold step at a setup floor of
 # 10 ps, as in the repair stage's trial S19T. The slew left over 80 ps,
-# setup (the bank-to-hub paths that the RTL limits) and the clock
-# transitions (whose repair made the hub registers' clock 131 ps later)
-# are reported, not repaired. Hold is repaired 10 ps over the B0
+# setup (whose repair took 1.59% of the cells in S22B, more than the cap
+# leaves) and the clock transitions (whose repair made the hub registers'
+# clock 131 ps later) are reported, not repaired. Hold is repaired 10 ps over the B0
 # uncertainty, as margin for routing every net again, from a global route
 # of every net (ECO_GLOBAL_ROUTE=full). The top's round runs on the route's
 # CPUs and thread count. The trials are in runs/slice_signoff.rst.

@@ -115,9 +115,8 @@ slice-final:
 # over the A0 uncertainty and slew 10% under the limit, as margin for the
 # new route, since the repair estimates the nets it changes from their
 # placement. The core chains' scan outputs get their shift-mode hold
-# check. Setup is reported and not repaired: its misses are the
-# bank-to-hub paths, which the repairs at placement, tree and global route
-# already worked on. The clock tree is left alone, since repairing its
+# check. Setup is reported and not repaired, since the repairs at
+# placement, tree and global route already worked on it. The clock tree is left alone, since repairing its
 # trunk's transitions made the hub registers' clock 131 ps later (setup
 # -494.0 ps), and test_mode's net is freed for the slew repair. The round
 # routes every signal net again from the guides (ECO_ROUTE_ALL), since the

@@ -42,17 +42,19 @@ hold repaired on the routed estimate, after the repair stage `make
 slice-repair`, which repairs hold and slew on the routed layout's
 extraction and routes every signal net again. It routes with no
 violation, in a 6.85:1 strip of 281,579 um2. Its misses are setup at SS
-(-375.3 ps, 425 endpoints) on the request broadcast from the hub into the
-far banks and on the far banks' valids into the egress arbiters, which
-the frozen RTL cannot close at 850 MHz (the output budget is 182 ps over
-the cycle; a registered valid would make the latency 11 cycles against
-10, Timing budgets in doc/plan.rst), hold at all three corners (-26.5 ps
+(-375.3 ps, 425 endpoints), hold at all three corners (-26.5 ps
 at FF on the port registers of the mesh and LLC inputs), slew (208 pins
 over 120 ps), the clock-pin slew at TT (6 pins, 66.7 ps), skew across the
 hierarchy, the SRAMs' clock advance at the fast corner, clock transition,
 and three tool rows (`wells`, and the DRC markers inside the banks, for
 which `make own-wells` and `make own-drc-lines` stand in). Each stands in
-signoff/pending with its cause. S19R, an earlier layout of the same
+signoff/pending with its cause. Of the setup misses, 241 endpoints and
+the worst path are the request broadcast from the hub into the far banks,
+whose budget leaves room, so the broadcast's repeaters and slew limit
+them. The 51 from the far banks' valids into the egress arbiters are
+what the frozen RTL cannot close at 850 MHz: their budget is 182 ps over
+the cycle, and a registered valid would make the latency 11 cycles
+against 10 (Timing budgets in doc/plan.rst). S19R, an earlier layout of the same
 floorplan and recipe, read better (setup -331.3 ps, hold -15.4 ps at FF
 only), but its placement was made in a scratch checkout on bank views that
 are no longer on the machine, so the repository cannot rebuild it, and it
@@ -82,7 +84,7 @@ their commits.
 
 | Target | Specification | A0 | B0 | Run | Commit |
 | --- | --- | --- | --- | --- | --- |
-| Throughput, spread traffic | at least 990 requests per 1000 cycles | 1000 | unchanged logic | bench `workload` | 7b2699e |
+| Throughput, spread traffic (requests that address the eight banks in turn) | at least 990 requests per 1000 cycles | 1000 | unchanged logic | bench `workload` | 7b2699e |
 | Invalidation latency, no contention | at most 10 cycles | 10 (9 with no write due) | unchanged logic | bench `latency` | 7b2699e |
 | Bank size | measured at synthesis | 24,572 cells (22 entries), 31,257 routed | 31,513 routed | B12, B0 ECO | 23235f9, 16eb457 |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (`signoff/dir_bank_b0.toml`) | B12, B0 ECO | 23235f9, ecb2921 |
@@ -187,7 +189,7 @@ signoff/pending and its best figure:
 
 | Item | Best figure (run) | What limits it |
 | --- | --- | --- |
-| Top setup | -331.3 ps at SS (S19R, not rebuilt by the repository); -375.3 ps in the release (S22R) | the request broadcast into the far banks and the far banks' valids into the egress arbiters; closing it needs a registered valid, 11 cycles of latency against 10 |
+| Top setup | -331.3 ps at SS (S19R, not rebuilt by the repository); -375.3 ps in the release (S22R) | the request broadcast into the far banks (241 endpoints and the worst path), limited by the broadcast's repeaters and slew within its budget; the far banks' valids into the egress arbiters (51), which need a registered valid, 11 cycles of latency against 10 |
 | Top hold | -15.4 ps at FF (S19R); -26.5 ps at FF, -15.2 ps at TT, -12.6 ps at SS (S22R) | the mesh and LLC input port registers, whose budgets hang on a branch of the tree about 1 ns from theirs |
 | Top slew | 208 pins over 120 ps, worst 352.2 ps (S22R) | egress entry inputs and the buses' repeaters, repaired on estimates that the routed wires exceed |
 | Top clock-pin slew at TT | 6 pins, worst 66.7 ps (S22R; S19R passed) | the egress entries' gated trees |

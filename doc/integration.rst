@@ -279,24 +279,29 @@ top, because the two drops add, with 3 mW assumed for each SRAM. The top's
 drop is counted from its M9 pins and the bank's from its own M5 supply
 pins.
 
-Sign-off reports the following power and drop for each level:
+Sign-off and the views' IR report (``LEVEL_ir.rpt``) analyse the drop from
+the same inputs: the level's supply pins as the feed points, the kit's
+extraction rules for the resistance of every metal layer, the activity of
+the workload that sign-off simulates, and, for each SRAM, the power of its
+Liberty view (2.42 mW at the workload) with the 3 mW of the budget added.
+An SRAM therefore counts 5.4 mW in both, more than the 3 mW that the
+budget assumes. The views' report also counts the resistance of each via
+cut that the platform gives (17.2 ohm on V1 to V3), which the technology
+LEF leaves out, and it reads sign-off's activity, so ``make handoff-bank``
+and ``make handoff-slice`` need the revision's sign-off run first.
 
-=======================  ========================  ========================  ====================
-Level                    Power, TT, workload       IR drop, VDD and VSS      Run
-=======================  ========================  ========================  ====================
-dir_bank                 36.02 mW                  0.502%, 0.490% (1%)       B12 sign-off
-dir_bank, B0             36.13 mW                  0.508%, 0.523% (1%)       B12-B0 sign-off
-dir_slice, banks in      298.4 mW                  1.76%, 1.76% (2%)         S22R sign-off
-=======================  ========================  ========================  ====================
+=================  ========  ==========================  ===================  ====================
+Level              Power,    IR drop, VDD and VSS,       IR drop, VDD and     Run
+                   sign-off  sign-off                    VSS, views' report
+=================  ========  ==========================  ===================  ====================
+dir_bank           36.02 mW  0.502%, 0.490% (1%)         0.43%, 0.42%         B12
+dir_bank, B0       36.13 mW  0.508%, 0.523% (1%)         not yet written      B12-B0
+dir_slice          298.4 mW  1.76%, 1.76% (2%)           not yet written      S22R
+=================  ========  ==========================  ===================  ====================
 
-The IR-drop report among the views is the flow's own analysis at the
-typical corner, with 3 mW per SRAM and the tool's default activity in
-place of the workload. It is not sign-off's analysis. On B12 it reads
-1.71% on VDD and 1.56% on VSS, close to the flow's own final report at the
-slow corner (1.67% and 1.52%) but three times sign-off's figures, and the
-cause of the difference has not been traced. On S22R it counts each bank
-as 35 mW and reads 2.50% on VDD and 2.55% on VSS (S19R: 2.93% and 3.03%),
-over the top's 2%, where sign-off finds 1.76%. Judge the budget on sign-off's figures above.
+Judge the budget on sign-off's figures, the higher of the two where both
+are written. The views of B12-B0, S22R and S22C are written again with
+this analysis once those layouts are rebuilt (Open items).
 
 Routing layers and keep-outs
 ----------------------------
@@ -393,12 +398,8 @@ File                                      View
 
 The list of the views written so far, with their sizes, worst slacks and
 drops, is kept in the runs (Hand-off views). Today it holds the A0 views
-of the bank from B12 and of the top from S22R, and the B0 views of the bank
-from B12-B0, the B0 ECO of B12, all written from the databases of the
-release run of release 1.0 (commit a1fbb07), and the B0 views of the top
-from S22C, written after the release. The views of S14 in
-build/handoff/dir_slice, written before the revisions had folders of their
-own, hold no timing or IR reports, and their SDC carries the B0 figures.
+of the bank from B12. The views of B12-B0, S22R and S22C are written
+again, with the IR analysis above, once those layouts are rebuilt.
 
 Open items
 ----------

@@ -252,9 +252,15 @@ HANDOFF_BANK_RUN ?= $(HANDOFF_BANK_RUN_$(HANDOFF_REVISION))
 HANDOFF_SLICE_RUN ?= $(HANDOFF_SLICE_RUN_$(HANDOFF_REVISION))
 
 # SLVT joins the Vt list so that a swap of the B0 ECO finds its Liberty.
-# The IR drop gives each SRAM the 3 mW that the IR budget assumes.
+# The IR drop adds to each SRAM the 3 mW that the IR budget assumes, and
+# reads the workload's activity from the revision's sign-off run.
 HANDOFF_VTS = LVT RVT SLVT
 HANDOFF_SRAM_MW = 3
+HANDOFF_SIGNOFF_A0_dir_bank ?= $(ROOT)/build/signoff/dir_bank
+HANDOFF_SIGNOFF_A0_dir_slice ?= $(ROOT)/build/signoff/dir_slice
+HANDOFF_SIGNOFF_B0_dir_bank ?= $(ROOT)/build/signoff/dir_bank_b0
+HANDOFF_SIGNOFF_B0_dir_slice ?= $(ROOT)/build/signoff/dir_slice_b0
+handoff_activity = $(HANDOFF_SIGNOFF_$(HANDOFF_REVISION)_$(1))/activity/activity.tcl
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 
@@ -277,6 +283,7 @@ define handoff_check
 	@case "$(HANDOFF_REVISION)" in A0|B0) ;; *) echo "handoff: HANDOFF_REVISION is $(HANDOFF_REVISION), not A0 or B0"; exit 1;; esac
 	@test -n "$(2)" || { echo "handoff $(1): name the run of $(HANDOFF_REVISION) (HANDOFF_BANK_RUN, HANDOFF_SLICE_RUN)"; exit 1; }
 	@test -s $(call handoff_results,$(1))/6_final.odb || { echo "handoff $(1): $(call handoff_results,$(1))/6_final.odb is missing, route $(HANDOFF_REVISION) first"; exit 1; }
+	@test -s $(call handoff_activity,$(1)) || { echo "handoff $(1): $(call handoff_activity,$(1)) is missing, run the revision's sign-off first"; exit 1; }
 	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
 	@rm -f $(HANDOFF_DIR)/$(1)/*
 endef
@@ -298,7 +305,7 @@ define handoff_sessions
 	      RUN_LOG_NAME_STEM=reports_$${mode}_$$corner HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
 	      HANDOFF_SDC=$(call handoff_sdc,$(1),$${mode}) HANDOFF_VIEWS=$(HANDOFF_DIR)/$(1) \
 	      HANDOFF_ODB=$(call handoff_results,$(1))/6_final.odb HANDOFF_SPEF=$(call handoff_results,$(1))/6_final.spef \
-	      HANDOFF_TYPICAL_MACROS=$(3) HANDOFF_SRAM_MW=$(HANDOFF_SRAM_MW) $(4) || exit 1; \
+	      HANDOFF_TYPICAL_MACROS=$(3) HANDOFF_SRAM_MW=$(HANDOFF_SRAM_MW) HANDOFF_ACTIVITY=$(call handoff_activity,$(1)) $(4) || exit 1; \
 	  done; \
 	done
 endef

@@ -411,3 +411,72 @@ In each of the four bank runs ``lock`` was not applicable, since the clone
 stood beside no copy of the locked limits. ``signoff lock`` in the clone,
 with them made visible beside it after the bank's runs, ended
 ``LOCK PASS``.
+
+The IR drop of B12: the views' analysis against sign-off's
+----------------------------------------------------------
+
+The IR report among B12's views read 1.71% on VDD and 1.56% on VSS,
+against sign-off's 0.502% and 0.490%, on the same layout. B12 was built
+again on a new machine (the same figures as recorded, ``SIGNOFF PASS``,
+29 checks), and OpenROAD's analysis was run on its final database and
+parasitics in the hand-off's typical session, one input changed at a
+time, at commit 715a610 with the trial scripts outside the repository:
+
+==================================================================  ==============  ==============
+Inputs of OpenROAD's analysis                                       VDD             VSS
+==================================================================  ==============  ==============
+as in the views: default activity, the platform's wire and via      1.71%           1.56%
+resistances, 3 mW given to each SRAM
+the extraction rules' resistance for every metal                    1.30%           1.23%
+and no via resistance                                               1.01%           1.12%
+no power given at all (1e-15 W to every instance)                   1.01%           1.12%
+sign-off's inputs: the workload's activity, the extraction          0.40%           0.38%
+rules, no via resistance, 3 mW given to each SRAM
+the same with the platform's via resistance (the views' report      0.43%           0.42%
+now)
+the same with each SRAM at 3 mW in all                              0.34%           0.30%
+sign-off                                                            0.502%          0.490%
+==================================================================  ==============  ==============
+
+Three inputs were wrong, and the feed points were right:
+
+* Power. ``set_pdnsim_inst_power`` adds the power that it is given to the
+  power that OpenSTA finds for the instance, which the analysis's own
+  "Total power" line does not show. On hold24090, OpenSTA gives 227.1 nW,
+  the flow gave 1.0 nW, and the current in the analysis's SPICE deck is
+  326 nA, 228.2 nW at 0.7 V. So with no activity given, every cell drew
+  its power at OpenSTA's default activity, 17.0 mW for the cells against
+  3.4 mW at the workload (sign-off's power/instances.tsv), and each SRAM
+  drew 2.42 mW of its Liberty's with the 3 mW on top, as in sign-off,
+  whose 36.02 mW are 3.41 mW of cells, 14.61 mW of the SRAMs' Liberty and
+  the 18 mW added. Giving every
+  instance nothing left the drop at 1.01%. The worst points lay in the
+  SRAM pin channels, whose row registers the default activity loads
+  most.
+* Wire resistance. The flow read the platform's setRC.tcl, fitted to
+  timing: M1 at 1.268 ohm per square against the extraction rules' 0.563,
+  M2 at 0.832 against 0.535, M3 0.654 against 0.563 and M4 0.487 against
+  0.433. M5 to M9 agree within 2%, and the values set by hand for M8 and
+  M9 equal the rules' within 0.5%.
+* Via resistance. The platform gives 17.2 ohm a cut on V1 to V3, 11.8 on
+  V4 and V5, 8.2 on V6 and V7 and 6.3 on V8; the technology LEF and the
+  extraction rules give none. It adds 0.03 to 0.04 points at the workload.
+* Feed points. The analysis takes a net's block pins as its sources
+  when it has them: the bank's 100 pins as a source file read the same,
+  and with the pins removed it placed a 140 um bump pattern and read
+  19.9% on the placed bank.
+
+With sign-off's inputs the two analyses agree within 0.11 points, sign-off
+the higher, so sign-off's figure stands and the grid meets the bank's 1%
+with room. The views' report now reads the workload's activity from the
+level's sign-off run, every metal from the extraction rules and the vias
+from the platform, and the final report's own drop analysis, the third
+figure (1.67% and 1.52% at the slow corner), is left out. An SRAM counts
+5.4 mW in both analyses, over the 3 mW that the budget assumes, since the
+fakeram Liberty carries power of its own; at 3 mW in all the drop would
+read 0.34% and 0.30%.
+
+``make handoff-bank`` then wrote B12's views again (runs/handoff_views.rst).
+The views of B12-B0 and of the top were not written again, since those
+layouts were not rebuilt in time; the top's earlier report (2.50% and
+2.55% on S22R, against sign-off's 1.76%) came from the same inputs.

@@ -128,9 +128,33 @@ foreach {check delay} {setup max hold min} {
 }
 
 # IR drop at the typical corner in function mode
-# The tool's default activity drives the cells. Each SRAM is given the
-# 3 mW that the IR budget assumes in place of its view's own power, and
-# each bank at the top the power that the bank's hand-off session used.
+# The cells switch at the workload's activity from sign-off's power run.
+# The drop analysis adds the power given to an instance to the power that
+# its Liberty gives it, so each SRAM draws its view's own power plus the
+# 3 mW of the IR budget, as in sign-off, and each bank at the top, whose
+# view carries no power, the power of the bank's own hand-off session.
+proc workload_activity {} {
+  set activity [setting HANDOFF_ACTIVITY]
+  if {![file readable $activity]} {
+    error "handoff_reports: cannot read $activity, run the level's sign-off first"
+  }
+  namespace eval ::so {}
+  source $activity
+  set pins 0
+  set annotated 0
+  foreach pin [get_pins -hierarchical *] {
+    if {[$pin is_pwr_gnd] || [$pin net] eq "NULL" || [[$pin instance] liberty_cell] eq "NULL"} continue
+    incr pins
+    if {[info exists ::so::activity([string map {\\ {} / .} [get_full_name $pin]])]} {
+      incr annotated
+    }
+  }
+  if {$pins == 0 || $annotated < 0.95 * $pins} {
+    error "handoff_reports: $activity gives the activity of $annotated of $pins pins"
+  }
+  return [list $activity $annotated $pins]
+}
+
 proc macro_powers {} {
   set powers {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -139,24 +163,35 @@ proc macro_powers {} {
       dir_bank { set milliwatts [setting HANDOFF_BANK_MW] }
       default { continue }
     }
+    set own [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]] 3]
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$milliwatts / 1000.0}]
-    lappend powers [$inst getName] $milliwatts
+    lappend powers [$inst getName] [expr {$own * 1000.0}] $milliwatts
   }
   return $powers
 }
 
 proc ir_drop {header views cell} {
-  # Give the supply layers the level's own resistances, as its final report does
-  if {[info exists ::env(PRE_FINAL_REPORT_TCL)] && $::env(PRE_FINAL_REPORT_TCL) ne ""} {
-    source $::env(PRE_FINAL_REPORT_TCL)
+  source $::env(ROOT)/flow/common/ir_rc.tcl
+  lassign [workload_activity] activity annotated pins
+  set cells 0.0
+  foreach inst [sta::network_leaf_instances] {
+    set cells [expr {$cells + [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]}]
   }
+  set macros [macro_powers]
 
   set report $views/${cell}_ir.rpt
   set file [open $report w]
-  puts $file "$header\nIR drop at the default activity, with these macros:"
-  foreach {name milliwatts} [macro_powers] {
-    puts $file "  $name $milliwatts mW"
+  puts $file $header
+  puts $file "IR drop at the workload's activity ($activity, $annotated of $pins pins)"
+  puts $file "metal resistance from the extraction rules, via resistance from the platform"
+  puts $file "Liberty power of every instance [format %.3f [expr {$cells * 1000.0}]] mW, macros with power added:"
+  set added 0.0
+  foreach {name own milliwatts} $macros {
+    puts $file "  $name [format %.3f $own] mW and $milliwatts mW"
+    set added [expr {$added + $milliwatts}]
   }
+  set total [expr {$cells * 1000.0 + $added}]
+  puts $file "power behind the drop [format %.3f $total] mW (the analysis's own total power counts each macro at its added power alone)"
   close $file
   foreach {net voltage} [list VDD $::env(TC_VOLTAGE) VSS 0.0] {
     set_pdnsim_net_voltage -net $net -voltage $voltage
@@ -167,13 +202,14 @@ proc ir_drop {header views cell} {
   set file [open $report]
   set text [read $file]
   close $file
-  if {[regexp -all {Percentage drop\s*:} $text] != 2 || ![regexp {Total power\s*:\s*(\S+) W} $text -> watts]} {
-    error "handoff_reports: $report lacks the drop or the power of VDD and VSS"
+  if {[regexp -all {Percentage drop\s*:} $text] != 2} {
+    error "handoff_reports: $report lacks the drop of VDD or VSS"
   }
   set file [open $views/${cell}_power.txt w]
-  puts $file "[format %.3f [expr {$watts * 1000.0}]] mW, the power behind $cell's IR drop (${cell}_ir.rpt)"
+  puts $file "[format %.3f $total] mW, the power behind $cell's IR drop (${cell}_ir.rpt)"
   close $file
-  foreach line [regexp -all -inline -line {^(?:Net|Total power|Percentage drop)\s*:.*$} $text] {
+  record "power behind the drop [format %.3f $total] mW"
+  foreach line [regexp -all -inline -line {^(?:Net|Percentage drop)\s*:.*$} $text] {
     record [regsub -all {\s+} $line " "]
   }
   record "wrote $report"

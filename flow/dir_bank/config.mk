@@ -138,3 +138,9 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # so that repair keeps 20 ps and 10 ps in hand
 export GRT_SETUP_SLACK_MARGIN = 20
 export GRT_HOLD_SLACK_MARGIN = 10
+
+# Reports
+# The final report's IR drop is left out: the hand-off's IR report is the
+# flow's only analysis of the drop (flow/common/handoff_reports.tcl).
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -50,7 +50,6 @@ export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/banks.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/after_floorplan.tcl
 export IO_CONSTRAINTS = $(SLICE_FLOW)/pins.tcl
 export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
-export PRE_FINAL_REPORT_TCL = $(SLICE_FLOW)/supply_rc.tcl
 
 # No rows in the channels, which carry wires only, nor on the south edge
 export MACRO_ROWS_HALO_X = 6.5
@@ -122,3 +121,9 @@ export GRT_HOLD_MAX_ITERATIONS = 1500
 # Bound the detailed router's rounds, so that a congested top ends with its
 # violations reported within the stage's time limit
 export DETAILED_ROUTE_END_ITERATION = 20
+
+# Reports
+# The final report's IR drop is left out: the hand-off's IR report is the
+# flow's only analysis of the drop (flow/common/handoff_reports.tcl).
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -92,7 +92,7 @@ their commits.
 | Bank slew | 120 ps (A0), 80 ps (B0) | none over, worst 99.1 ps at SS | none over 80 ps, worst 72.0 ps at SS | B12, B0 ECO | 23235f9, ecb2921 |
 | Bank clock transition | 70 ps (A0), 50 ps (B0) | 4 pins over 70 ps at every corner and mode, worst 92.8 ps at SS at the sharer row gates (missed, in signoff/pending) | none over 50 ps at any corner and mode, worst 46.9 ps at SS; clock-pin slew 42.3 ps at TT | B12, B0 ECO, `make own-transition-bank own-transition-bank-b0` | 179ae0a |
 | Bank B0 ECO size | at most 5% of cells | -- | 425 cells, 1.36% of 31,257 (256 added, 169 resized, none moved); no register or SRAM clock leaf changed | B12, `make eco-bank` | 16eb457 |
-| Bank DRC, LVS, IR drop | clean, clean, at most 1% | clean, clean, VDD 0.502%, VSS 0.490% | clean, clean, VDD 0.508%, VSS 0.523% | B12, B0 ECO | 23235f9, ecb2921 |
+| Bank DRC, LVS, IR drop | clean, clean, at most 1% | clean, clean, VDD 0.502%, VSS 0.490% (the views' IR report, from the same inputs: 0.43%, 0.42%) | clean, clean, VDD 0.508%, VSS 0.523% | B12, B0 ECO | 23235f9, ecb2921 |
 | Bank hold buffers, SLVT | under 10%; at most 28% | 3.85%; 0% | -- | B12 | 23235f9 |
 | Bank scan flush | every chain flushes | 2 chains, 2,941 flip-flops, pass | -- | B12 | 23235f9 |
 | Slice outline | 6.65 to 7.35:1, at most 285,000 um2 | 1,388.664 x 202.77 um, 6.85:1, 281,579 um2 | frozen | S18, `make check-outline` in CI | 6af7cb9 |
@@ -103,7 +103,7 @@ their commits.
 | Top slack | no negative slack | setup -375.3 ps at SS (425 endpoints) and -3.0 ps at TT (1); hold -12.6 ps at SS (4), -15.2 ps at TT (17), -26.5 ps at FF (60, all at the mesh and LLC input registers), the same in both modes (S19R: -331.3 ps; hold -15.4 ps at FF only) | setup -354.8 ps at SS (426 endpoints); hold -55.7 ps at SS (41), -54.9 ps at TT (93), -54.3 ps at FF (410), both modes, worst at the forward entries of bank 2's egress queue, with 10 ps of uncertainty | S22R sign-off, S22C sign-off | 86725d1, becb95c |
 | Top slew, capacitance, clock slew | 120 ps; Liberty; 60 ps at TT | 208 pins over at SS (137 at TT, 130 at FF), worst 352.2 ps at an ingress pin; passes; 6 egress entry clock pins over 60 ps at TT, worst 66.7 ps (S19R: 237 pins, worst 355.9 ps; passed; passed) | 6,012 pins over 80 ps at SS (2,700 at TT, 2,416 at FF), worst 368.7 ps at an egress entry input; passes; 2 egress entry clock pins over 50 ps at TT, worst 51.7 ps | S22R sign-off, S22C sign-off | 86725d1, becb95c |
 | Top DRC, LVS | clean | 92 M4.S.2 and 516 M4.W.3 markers, all inside the banks at the SRAMs' M4 stripe ends, where the top's run does not draw the SRAMs (tool rows; `make own-drc-lines` on the bank with the SRAM pins drawn: no marker on either line); LVS passes but for `wells` (tool row; `make own-wells`: 5,368 of 5,368 wells on a tap) | the same markers and wells (tool rows); `make own-drc-lines` on the B0 bank: no marker on either line; `make own-wells`: 5,368 of 5,368 wells on a tap | S22R and S22C sign-off, own checks | 86725d1, becb95c |
-| Top IR drop | at most 2% | VDD 1.76%, VSS 1.76%, 298.4 mW | passes, 299.3 mW | S22R sign-off, S22C sign-off | 86725d1, becb95c |
+| Top IR drop | at most 2% | VDD 1.76%, VSS 1.76%, 298.4 mW (the views' IR report not yet written with the current analysis) | passes, 299.3 mW | S22R sign-off, S22C sign-off | 86725d1, becb95c |
 | Top flat timing | no negative slack | setup -392.9 ps at SS, hold -29.8 ps at SS, -26.5 ps at FF (shift mode -28.2 ps), no unconstrained endpoint | not run | S22R, `make own-checks` | 86725d1 |
 | Skew across the hierarchy | 100 ps on flip-flop clock pins | 344.7 ps at SS, 217.8 ps at FF | not run | S22R, `make own-checks` | 86725d1 |
 | SRAM clock advance | 50 +/- 25 ps ahead of the bank's flip-flops | 30.2 to 42.4 ps at SS, 9.8 to 14.3 ps at FF | not run | S22R, `make own-checks` | 86725d1 |
@@ -139,7 +139,7 @@ package `rumur`).
 | `make bank-abstract slice-synth slice-floorplan slice-place` | the top's flow stages on the bank's views |
 | `make slice-cts slice-groute slice-droute slice-final` | the top's clock tree, global and detailed route, and GDS (`make slice-all` runs every stage, `make slice-repair` included) |
 | `make slice-repair` | the repair of the routed top: hold and slew repaired on its extraction against the A0 limits, every signal net routed again, into the variant `repaired`, whose database and GDS then stand for the top (about an hour on 12 threads) |
-| `make handoff-bank handoff-slice` | the hand-off views of a revision (`HANDOFF_REVISION=A0` or `B0`) in build/handoff: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, timing reports and IR drop, listed in runs/handoff_views.rst |
+| `make handoff-bank handoff-slice` | the hand-off views of a revision (`HANDOFF_REVISION=A0` or `B0`) in build/handoff: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, timing reports and IR drop, listed in runs/handoff_views.rst; the IR drop reads the workload's activity from the revision's sign-off run, which comes first |
 | `make check-outline slice-congestion` | the slice outline derived from the bank's abstract and held to its targets; the top's congested gcells by net class |
 | `make pin-order-test` | the recorded order of the top's link pins (flow/dir_slice/pin_order.txt, written by `scripts/pin_order.py write` from a LEF abstract of the top) against the RTL's ports, and a bad order, which must fail |
 | `make scan-flush-bank scan-flush-slice` | scan shift simulation of a level's netlist (placed by default, `SCAN_BANK_NETLIST` or `SCAN_SLICE_NETLIST` for a routed one) |
@@ -165,9 +165,9 @@ Release 1.0 is commit a1fbb07. Its release run, `make signoff` on a clean
 clone of that commit on a new machine, started on 2026-12-27 at 03:11 UTC.
 It rebuilt the bank as B12 and its B0 ECO, and the top as S22 and S22R,
 with the figures of the run of 86725d1 that first built them at every
-stage that both runs report (runs/README.rst), and the hand-off views in
-runs/handoff_views.rst were written again from its databases, with the
-same sizes, slacks and drops. This section was written at 09:17 UTC,
+stage that both runs report (runs/README.rst), and the hand-off views
+were written again from its databases, with the same sizes, slacks and
+drops as before. This section was written at 09:17 UTC,
 with the verdicts that the run had reached by then
 (build/signoff_steps of that run):
 
@@ -197,6 +197,7 @@ signoff/pending and its best figure:
 | Top clock transition | 56 pins over 70 ps, worst 105.2 ps (S22R) | the trunk, which the repair stage leaves alone |
 | Bank clock transition | 4 pins over 70 ps, worst 92.8 ps (B12); none over 50 ps in B0 | the sharer row gates; a clock repair (B12T) would mean a new bank and a new top |
 | Top B0 | delivered after the release as S22C, not signed off: 2,057 cells (3.88%), setup -354.8 ps, hold -55.7 ps, 6,012 pins over 80 ps | the full repair needs 12.71% of the cells or more; the ECO's new route moved hold at bank 2's egress entries |
+| IR reports among the views of B12-B0, S22R and S22C | not yet written with the current analysis (B12's: 0.43%, 0.42%, against sign-off's 0.502%, 0.490%) | those layouts are to be rebuilt, and each needs its revision's sign-off run first, whose workload activity the report reads |
 | Top DRC rows M4.S.2, M4.W.3 and LVS wells | tool rows, with `make own-drc-lines` and `make own-wells` passing in their place | the sign-off run's view of the hardened banks at the top |
 
 The earlier release run, of 86725d1 on 2026-12-26, ended with 22 of its

@@ -238,6 +238,10 @@ B12    B12 and its B0 ECO built      a1fbb07      routed,     +22.7      0.0    
        again by the release run of                GDS
        a1fbb07: sign-off as B12's
        and B12-B0's (+10.4, +2.1)
+B12    B12 built again at 715a610    715a610,     routed,     +22.7      0.0         +5.4      GRT 0         0    53.48%            bank_signoff.rst
+       on a new machine: sign-off    3ea9b9a      GDS
+       as B12's; IR trials, the
+       views written again
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 runs/signoff.csv holds the main sign-off figures of both levels, written

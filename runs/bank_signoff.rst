@@ -476,6 +476,11 @@ figure (1.67% and 1.52% at the slow corner), is left out. An SRAM counts
 fakeram Liberty carries power of its own; at 3 mW in all the drop would
 read 0.34% and 0.30%.
 
+Both new checks were seen to fail on a bad input: an activity file cut
+to its first 2,000 lines names 1,533 of B12's 107,924 pins and stops the
+session, and a copy of the extraction rules cut after M1 stops
+ir_rc.tcl at M2.
+
 ``make handoff-bank`` then wrote B12's views again (runs/handoff_views.rst).
 The views of B12-B0 and of the top were not written again, since those
 layouts were not rebuilt in time; the top's earlier report (2.50% and

@@ -10,7 +10,7 @@ each supply.
 A0, dir_bank (run B12)
 ----------------------
 
-Written from build/dir_bank/results/asap7/dir_bank/base/6_final.odb with the flow of a1fbb07.
+Written from build/dir_bank/results/asap7/dir_bank/base/6_final.odb with the flow of 3ea9b9a (work tree).
 
 ================================  ======================================  ========  ====================
 File                              View                                    Size      Result
@@ -26,115 +26,16 @@ dir_bank_func.sdc                 constraints, func mode                  123.1 
 dir_bank_shift.sdc                constraints, shift mode                 120.3 kB
 dir_bank_func_slow_setup.rpt      setup, func mode, slow corner           94.4 kB   +22.7 ps
 dir_bank_func_slow_hold.rpt       hold, func mode, slow corner            62.5 kB   +10.9 ps
-dir_bank_func_typical_setup.rpt   setup, func mode, typical corner        72.1 kB   +143.0 ps
-dir_bank_func_typical_hold.rpt    hold, func mode, typical corner         62.9 kB   +14.9 ps
-dir_bank_func_fast_setup.rpt      setup, func mode, fast corner           71.8 kB   +190.7 ps
+dir_bank_func_typical_setup.rpt   setup, func mode, typical corner        72.0 kB   +143.0 ps
+dir_bank_func_typical_hold.rpt    hold, func mode, typical corner         62.8 kB   +14.9 ps
+dir_bank_func_fast_setup.rpt      setup, func mode, fast corner           71.7 kB   +190.7 ps
 dir_bank_func_fast_hold.rpt       hold, func mode, fast corner            59.9 kB   +5.4 ps
 dir_bank_shift_slow_setup.rpt     setup, shift mode, slow corner          94.0 kB   +8846.7 ps
-dir_bank_shift_slow_hold.rpt      hold, shift mode, slow corner           63.8 kB   +26.8 ps
-dir_bank_shift_typical_setup.rpt  setup, shift mode, typical corner       72.4 kB   +8960.6 ps
+dir_bank_shift_slow_hold.rpt      hold, shift mode, slow corner           63.7 kB   +26.8 ps
+dir_bank_shift_typical_setup.rpt  setup, shift mode, typical corner       72.3 kB   +8960.6 ps
 dir_bank_shift_typical_hold.rpt   hold, shift mode, typical corner        63.6 kB   +21.9 ps
-dir_bank_shift_fast_setup.rpt     setup, shift mode, fast corner          72.4 kB   +9007.6 ps
+dir_bank_shift_fast_setup.rpt     setup, shift mode, fast corner          72.3 kB   +9007.6 ps
 dir_bank_shift_fast_hold.rpt      hold, shift mode, fast corner           63.6 kB   +13.9 ps
-dir_bank_ir.rpt                   IR drop of VDD and VSS, typical corner  1.4 kB    VDD 1.71%, VSS 1.56%
+dir_bank_ir.rpt                   IR drop of VDD and VSS, typical corner  1.7 kB    VDD 0.43%, VSS 0.42%
 dir_bank_power.txt                power behind the IR drop                65 B
 ================================  ======================================  ========  ====================
-
-A0, dir_slice (run S22R)
-------------------------
-
-Written from build/dir_slice/results/asap7/dir_slice/repaired/6_final.odb with the flow of a1fbb07.
-
-=================================  ======================================  ========  ====================
-File                               View                                    Size      Result
-=================================  ======================================  ========  ====================
-dir_slice.gds                      layout, GDS                             168.1 MB
-dir_slice.lef                      abstract, LEF                           110.9 kB
-dir_slice_slow.lib                 timing model, slow corner               392.2 kB
-dir_slice_typical.lib              timing model, typical corner            391.5 kB
-dir_slice_fast.lib                 timing model, fast corner               390.3 kB
-dir_slice.v                        netlist                                 7.3 MB
-dir_slice.spef                     parasitics, SPEF                        134.7 MB
-dir_slice_func.sdc                 constraints, func mode                  223.0 kB
-dir_slice_shift.sdc                constraints, shift mode                 216.2 kB
-dir_slice_func_slow_setup.rpt      setup, func mode, slow corner           339.9 kB  -375.3 ps
-dir_slice_func_slow_hold.rpt       hold, func mode, slow corner            235.9 kB  -12.6 ps
-dir_slice_func_typical_setup.rpt   setup, func mode, typical corner        312.1 kB  -3.0 ps
-dir_slice_func_typical_hold.rpt    hold, func mode, typical corner         245.6 kB  -15.2 ps
-dir_slice_func_fast_setup.rpt      setup, func mode, fast corner           315.2 kB  +0.0 ps
-dir_slice_func_fast_hold.rpt       hold, func mode, fast corner            253.5 kB  -26.5 ps
-dir_slice_shift_slow_setup.rpt     setup, shift mode, slow corner          242.6 kB  +329.4 ps
-dir_slice_shift_slow_hold.rpt      hold, shift mode, slow corner           234.0 kB  +16.8 ps
-dir_slice_shift_typical_setup.rpt  setup, shift mode, typical corner       242.6 kB  +502.5 ps
-dir_slice_shift_typical_hold.rpt   hold, shift mode, typical corner        235.3 kB  -13.7 ps
-dir_slice_shift_fast_setup.rpt     setup, shift mode, fast corner          242.6 kB  +617.4 ps
-dir_slice_shift_fast_hold.rpt      hold, shift mode, fast corner           239.8 kB  -28.2 ps
-dir_slice_ir.rpt                   IR drop of VDD and VSS, typical corner  1.3 kB    VDD 2.50%, VSS 2.55%
-dir_slice_power.txt                power behind the IR drop                68 B
-=================================  ======================================  ========  ====================
-
-B0, dir_bank (run B12-B0)
--------------------------
-
-Written from build/dir_bank_b0/results/asap7/dir_bank/b0/6_final.odb with the flow of a1fbb07.
-
-================================  ======================================  ========  ====================
-File                              View                                    Size      Result
-================================  ======================================  ========  ====================
-dir_bank.gds                      layout, GDS                             52.5 MB
-dir_bank.lef                      abstract, LEF                           60.5 kB
-dir_bank_slow.lib                 timing model, slow corner               278.2 kB
-dir_bank_typical.lib              timing model, typical corner            277.6 kB
-dir_bank_fast.lib                 timing model, fast corner               277.4 kB
-dir_bank.v                        netlist                                 5.8 MB
-dir_bank.spef                     parasitics, SPEF                        54.1 MB
-dir_bank_func.sdc                 constraints, func mode                  116.9 kB
-dir_bank_shift.sdc                constraints, shift mode                 126.5 kB
-dir_bank_func_slow_setup.rpt      setup, func mode, slow corner           103.3 kB  +10.4 ps
-dir_bank_func_slow_hold.rpt       hold, func mode, slow corner            67.4 kB   +18.3 ps
-dir_bank_func_typical_setup.rpt   setup, func mode, typical corner        76.2 kB   +127.2 ps
-dir_bank_func_typical_hold.rpt    hold, func mode, typical corner         67.5 kB   +11.1 ps
-dir_bank_func_fast_setup.rpt      setup, func mode, fast corner           77.5 kB   +180.4 ps
-dir_bank_func_fast_hold.rpt       hold, func mode, fast corner            67.1 kB   +2.1 ps
-dir_bank_shift_slow_setup.rpt     setup, shift mode, slow corner          106.4 kB  +8834.4 ps
-dir_bank_shift_slow_hold.rpt      hold, shift mode, slow corner           67.3 kB   +22.7 ps
-dir_bank_shift_typical_setup.rpt  setup, shift mode, typical corner       76.7 kB   +8961.6 ps
-dir_bank_shift_typical_hold.rpt   hold, shift mode, typical corner        67.0 kB   +15.1 ps
-dir_bank_shift_fast_setup.rpt     setup, shift mode, fast corner          76.6 kB   +9011.5 ps
-dir_bank_shift_fast_hold.rpt      hold, shift mode, fast corner           66.9 kB   +6.6 ps
-dir_bank_ir.rpt                   IR drop of VDD and VSS, typical corner  1.4 kB    VDD 1.71%, VSS 1.55%
-dir_bank_power.txt                power behind the IR drop                65 B
-================================  ======================================  ========  ====================
-
-B0, dir_slice (run S22C)
-------------------------
-
-Written from build/dir_slice_b0/results/asap7/dir_slice/b0/6_final.odb with the flow of becb95c (work tree).
-
-=================================  ======================================  ========  ====================
-File                               View                                    Size      Result
-=================================  ======================================  ========  ====================
-dir_slice.gds                      layout, GDS                             166.5 MB
-dir_slice.lef                      abstract, LEF                           110.9 kB
-dir_slice_slow.lib                 timing model, slow corner               392.2 kB
-dir_slice_typical.lib              timing model, typical corner            391.5 kB
-dir_slice_fast.lib                 timing model, fast corner               390.4 kB
-dir_slice.v                        netlist                                 7.3 MB
-dir_slice.spef                     parasitics, SPEF                        131.4 MB
-dir_slice_func.sdc                 constraints, func mode                  205.7 kB
-dir_slice_shift.sdc                constraints, shift mode                 219.2 kB
-dir_slice_func_slow_setup.rpt      setup, func mode, slow corner           350.9 kB  -354.8 ps
-dir_slice_func_slow_hold.rpt       hold, func mode, slow corner            238.6 kB  -55.7 ps
-dir_slice_func_typical_setup.rpt   setup, func mode, typical corner        313.3 kB  +0.0 ps
-dir_slice_func_typical_hold.rpt    hold, func mode, typical corner         244.5 kB  -54.9 ps
-dir_slice_func_fast_setup.rpt      setup, func mode, fast corner           316.3 kB  +0.0 ps
-dir_slice_func_fast_hold.rpt       hold, func mode, fast corner            276.1 kB  -54.3 ps
-dir_slice_shift_slow_setup.rpt     setup, shift mode, slow corner          244.0 kB  +360.6 ps
-dir_slice_shift_slow_hold.rpt      hold, shift mode, slow corner           226.1 kB  -2.2 ps
-dir_slice_shift_typical_setup.rpt  setup, shift mode, typical corner       242.0 kB  +540.2 ps
-dir_slice_shift_typical_hold.rpt   hold, shift mode, typical corner        226.5 kB  -19.5 ps
-dir_slice_shift_fast_setup.rpt     setup, shift mode, fast corner          242.0 kB  +655.2 ps
-dir_slice_shift_fast_hold.rpt      hold, shift mode, fast corner           230.7 kB  -25.7 ps
-dir_slice_ir.rpt                   IR drop of VDD and VSS, typical corner  1.3 kB    VDD 2.48%, VSS 2.54%
-dir_slice_power.txt                power behind the IR drop                68 B
-=================================  ======================================  ========  ====================

@@ -225,7 +225,8 @@ or run that covers the finding and its state in this repository.
      - The bank's IR run with those pins (at most 1%) and the top's (at most
        2%). State: the bank passes, with a static drop of 0.502% on VDD and
        0.490% on VSS at the workload's power (sign-off's ``ir`` check, run
-       B12; 0.498% and 0.456% on B11). The routed top passes its 2% with
+       B12; 0.498% and 0.456% on B11), and the views' own analysis of B12,
+       from the same inputs, reads 0.43% and 0.42% (runs/bank_signoff.rst). The routed top passes its 2% with
        1.82% on VDD and 1.99% on VSS, fed at its M9 pins (sign-off's ``ir``
        check on S13, in the limited run and again in the full run), S14
        with 1.85% and 1.98%, and S19, S19R and S22R with 1.76% on both. The bank's B0

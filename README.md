@@ -197,6 +197,7 @@ signoff/pending and its best figure:
 | Top clock transition | 56 pins over 70 ps, worst 105.2 ps (S22R) | the trunk, which the repair stage leaves alone |
 | Bank clock transition | 4 pins over 70 ps, worst 92.8 ps (B12); none over 50 ps in B0 | the sharer row gates; a clock repair (B12T) would mean a new bank and a new top |
 | Top B0 | delivered after the release as S22C, not signed off: 2,057 cells (3.88%), setup -354.8 ps, hold -55.7 ps, 6,012 pins over 80 ps | the full repair needs 12.71% of the cells or more; the ECO's new route moved hold at bank 2's egress entries |
+| SRAM power in the IR budget | each SRAM counts its Liberty's 2.42 mW and the 3 mW of the locked limits in sign-off and in the views' report (5.4 mW), where the requirements assume 3 mW; B12 at 3 mW in all: 0.34%, 0.30% | the limits take the fakeram models to carry no power (signoff/pending, `sram-power-limit`) |
 | IR reports among the views of B12-B0, S22R and S22C | not yet written with the current analysis (B12's: 0.43%, 0.42%, against sign-off's 0.502%, 0.490%) | those layouts are to be rebuilt, and each needs its revision's sign-off run first, whose workload activity the report reads |
 | Top DRC rows M4.S.2, M4.W.3 and LVS wells | tool rows, with `make own-drc-lines` and `make own-wells` passing in their place | the sign-off run's view of the hardened banks at the top |
 

@@ -281,7 +281,8 @@ pins.
 
 Sign-off and the views' IR report (``LEVEL_ir.rpt``) analyse the drop from
 the same inputs: the level's supply pins as the feed points, the kit's
-extraction rules for the resistance of every metal layer, the activity of
+resistance for every metal layer (in the views' report, the extraction
+rules' figures), the activity of
 the workload that sign-off simulates, and, for each SRAM, the power of its
 Liberty view (2.42 mW at the workload) with the 3 mW of the budget added.
 An SRAM therefore counts 5.4 mW in both, more than the 3 mW that the
@@ -301,7 +302,7 @@ dir_slice          298.4 mW  1.76%, 1.76% (2%)           not yet written      S2
 
 Judge the budget on sign-off's figures, the higher of the two where both
 are written. The views of B12-B0, S22R and S22C are written again with
-this analysis once those layouts are rebuilt (Open items).
+this analysis once those layouts are rebuilt.
 
 Routing layers and keep-outs
 ----------------------------

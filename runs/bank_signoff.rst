@@ -483,5 +483,6 @@ ir_rc.tcl at M2.
 
 ``make handoff-bank`` then wrote B12's views again (runs/handoff_views.rst).
 The views of B12-B0 and of the top were not written again, since those
-layouts were not rebuilt in time; the top's earlier report (2.50% and
-2.55% on S22R, against sign-off's 1.76%) came from the same inputs.
+layouts were not rebuilt yet. The top's earlier report (2.50% and 2.55%
+on S22R, against sign-off's 1.76%) was made with the same faulty inputs,
+and its figure under the corrected analysis is not measured.

@@ -438,7 +438,8 @@ the same with each SRAM at 3 mW in all                              0.34%       
 sign-off                                                            0.502%          0.490%
 ==================================================================  ==============  ==============
 
-Three inputs were wrong, and the feed points were right:
+Two inputs were wrong. The via resistance is kept, and the feed points
+were right:
 
 * Power. ``set_pdnsim_inst_power`` adds the power that it is given to the
   power that OpenSTA finds for the instance, which the analysis's own

@@ -230,7 +230,8 @@ or run that covers the finding and its state in this repository.
        1.82% on VDD and 1.99% on VSS, fed at its M9 pins (sign-off's ``ir``
        check on S13, in the limited run and again in the full run), S14
        with 1.85% and 1.98%, and S19, S19R and S22R with 1.76% on both. The bank's B0
-       stepping drops 0.508% and 0.523%. The drops of
+       stepping drops 0.508% and 0.523% (the views' analysis of B12-B0: 0.44%
+       on both). The drops of
        the two levels add to 2.49% at most, within the 3% of the
        requirements.
    * - 14

@@ -242,6 +242,10 @@ B12    B12 built again at 715a610    715a610,     routed,     +22.7      0.0    
        on a new machine: sign-off    3ea9b9a      GDS
        as B12's; IR trials, the
        views written again
+B12    B12-B0 built again at         e9b6534      routed,     +10.4      0.0         +2.1      --            0    same              bank_signoff.rst
+       e9b6534: sign-off as                       GDS
+       B12-B0's, the B0 views
+       written again
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 runs/signoff.csv holds the main sign-off figures of both levels, written

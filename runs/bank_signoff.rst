@@ -487,3 +487,31 @@ The views of B12-B0 and of the top were not written again, since those
 layouts were not rebuilt yet. The top's earlier report (2.50% and 2.55%
 on S22R, against sign-off's 1.76%) was made with the same faulty inputs,
 and its figure under the corrected analysis is not measured.
+
+B12-B0 built again, and its views with the corrected analysis
+-------------------------------------------------------------
+
+``make eco-bank`` ran on the rebuilt B12 from an empty B0 folder (commit
+e9b6534, six threads on CPUs 0 to 5) in 238 minutes, with the top's
+detailed route and repair on twelve threads of CPUs 3 to 14 beside it.
+Its rounds read as recorded above, to the digit: round 1 -0.9 ps setup at
+SS, +3.3 ps hold at FF, 79.1 ps and 49.5 ps slews; round 2 +7.1 ps, 72.4
+ps and one clock pin at 50.4 ps; round 3 +10.4 ps, +2.1 ps, 72.0 ps and
+46.9 ps. The change count gives 256 added and 169 resized cells, 1.36% of
+31,257.
+
+``make signoff-bank-b0 SIGNOFF_JOBS=6`` on it (CPUs 0 to 5, 48 minutes)
+ended::
+
+  SIGNOFF PASS dir_bank-b0: 30 passed; not applicable: antenna, rebuilt,
+  levels, faults
+
+with the recorded figures: setup +10.4 ps at SS, hold +2.1 ps at FF,
+36.13 mW, IR drop 0.50786% on VDD and 0.52271% on VSS. ``make
+handoff-bank HANDOFF_REVISION=B0 HANDOFF_BANK_RUN=B12-B0`` then wrote the
+B0 views with the analysis described in the section before: the
+workload's activity from that sign-off run (108,436 of 108,436 pins),
+every metal from the extraction rules and the platform's vias. Its IR
+report reads 0.44% on VDD and 0.44% on VSS at 35.70 mW, against
+sign-off's 0.508% and 0.523%; the timing reports' worst slacks equal
+sign-off's (runs/handoff_views.rst).

@@ -39,3 +39,36 @@ dir_bank_shift_fast_hold.rpt      hold, shift mode, fast corner           63.6 k
 dir_bank_ir.rpt                   IR drop of VDD and VSS, typical corner  1.7 kB    VDD 0.43%, VSS 0.42%
 dir_bank_power.txt                power behind the IR drop                65 B
 ================================  ======================================  ========  ====================
+
+B0, dir_bank (run B12-B0)
+-------------------------
+
+Written from build/dir_bank_b0/results/asap7/dir_bank/b0/6_final.odb with the flow of e9b6534.
+
+================================  ======================================  ========  ====================
+File                              View                                    Size      Result
+================================  ======================================  ========  ====================
+dir_bank.gds                      layout, GDS                             52.5 MB
+dir_bank.lef                      abstract, LEF                           60.5 kB
+dir_bank_slow.lib                 timing model, slow corner               278.2 kB
+dir_bank_typical.lib              timing model, typical corner            277.6 kB
+dir_bank_fast.lib                 timing model, fast corner               277.4 kB
+dir_bank.v                        netlist                                 5.8 MB
+dir_bank.spef                     parasitics, SPEF                        54.1 MB
+dir_bank_func.sdc                 constraints, func mode                  116.9 kB
+dir_bank_shift.sdc                constraints, shift mode                 126.5 kB
+dir_bank_func_slow_setup.rpt      setup, func mode, slow corner           103.2 kB  +10.4 ps
+dir_bank_func_slow_hold.rpt       hold, func mode, slow corner            67.3 kB   +18.3 ps
+dir_bank_func_typical_setup.rpt   setup, func mode, typical corner        76.2 kB   +127.2 ps
+dir_bank_func_typical_hold.rpt    hold, func mode, typical corner         67.5 kB   +11.1 ps
+dir_bank_func_fast_setup.rpt      setup, func mode, fast corner           77.5 kB   +180.4 ps
+dir_bank_func_fast_hold.rpt       hold, func mode, fast corner            67.0 kB   +2.1 ps
+dir_bank_shift_slow_setup.rpt     setup, shift mode, slow corner          106.3 kB  +8834.4 ps
+dir_bank_shift_slow_hold.rpt      hold, shift mode, slow corner           67.3 kB   +22.7 ps
+dir_bank_shift_typical_setup.rpt  setup, shift mode, typical corner       76.6 kB   +8961.6 ps
+dir_bank_shift_typical_hold.rpt   hold, shift mode, typical corner        66.9 kB   +15.1 ps
+dir_bank_shift_fast_setup.rpt     setup, shift mode, fast corner          76.6 kB   +9011.5 ps
+dir_bank_shift_fast_hold.rpt      hold, shift mode, fast corner           66.9 kB   +6.6 ps
+dir_bank_ir.rpt                   IR drop of VDD and VSS, typical corner  1.7 kB    VDD 0.44%, VSS 0.44%
+dir_bank_power.txt                power behind the IR drop                65 B
+================================  ======================================  ========  ====================

@@ -92,7 +92,7 @@ their commits.
 | Bank slew | 120 ps (A0), 80 ps (B0) | none over, worst 99.1 ps at SS | none over 80 ps, worst 72.0 ps at SS | B12, B0 ECO | 23235f9, ecb2921 |
 | Bank clock transition | 70 ps (A0), 50 ps (B0) | 4 pins over 70 ps at every corner and mode, worst 92.8 ps at SS at the sharer row gates (missed, in signoff/pending) | none over 50 ps at any corner and mode, worst 46.9 ps at SS; clock-pin slew 42.3 ps at TT | B12, B0 ECO, `make own-transition-bank own-transition-bank-b0` | 179ae0a |
 | Bank B0 ECO size | at most 5% of cells | -- | 425 cells, 1.36% of 31,257 (256 added, 169 resized, none moved); no register or SRAM clock leaf changed | B12, `make eco-bank` | 16eb457 |
-| Bank DRC, LVS, IR drop | clean, clean, at most 1% | clean, clean, VDD 0.502%, VSS 0.490% (the views' IR report, from the same inputs: 0.43%, 0.42%) | clean, clean, VDD 0.508%, VSS 0.523% | B12, B0 ECO | 23235f9, ecb2921 |
+| Bank DRC, LVS, IR drop | clean, clean, at most 1% | clean, clean, VDD 0.502%, VSS 0.490% (the views' IR report, from the same inputs: 0.43%, 0.42%) | clean, clean, VDD 0.508%, VSS 0.523% (the views' IR report: 0.44%, 0.44%) | B12, B0 ECO | 23235f9, ecb2921 |
 | Bank hold buffers, SLVT | under 10%; at most 28% | 3.85%; 0% | -- | B12 | 23235f9 |
 | Bank scan flush | every chain flushes | 2 chains, 2,941 flip-flops, pass | -- | B12 | 23235f9 |
 | Slice outline | 6.65 to 7.35:1, at most 285,000 um2 | 1,388.664 x 202.77 um, 6.85:1, 281,579 um2 | frozen | S18, `make check-outline` in CI | 6af7cb9 |
@@ -198,7 +198,7 @@ signoff/pending and its best figure:
 | Bank clock transition | 4 pins over 70 ps, worst 92.8 ps (B12); none over 50 ps in B0 | the sharer row gates; a clock repair (B12T) would mean a new bank and a new top |
 | Top B0 | delivered after the release as S22C, not signed off: 2,057 cells (3.88%), setup -354.8 ps, hold -55.7 ps, 6,012 pins over 80 ps | the full repair needs 12.71% of the cells or more; the ECO's new route moved hold at bank 2's egress entries |
 | SRAM power in the IR budget | each SRAM counts its Liberty's 2.42 mW and the 3 mW of the locked limits in sign-off and in the views' report (5.4 mW), where the requirements assume 3 mW; B12 at 3 mW in all: 0.34%, 0.30% | the limits take the fakeram models to carry no power (signoff/pending, `sram-power-limit`) |
-| IR reports among the views of B12-B0, S22R and S22C | not yet written with the current analysis (B12's: 0.43%, 0.42%, against sign-off's 0.502%, 0.490%) | those layouts are to be rebuilt, and each needs its revision's sign-off run first, whose workload activity the report reads |
+| IR reports among the views of S22R and S22C | not yet written with the current analysis (the bank's, from the same inputs as sign-off: 0.43%, 0.42% on B12 and 0.44%, 0.44% on B12-B0, against sign-off's 0.502%, 0.490% and 0.508%, 0.523%) | S22R is rebuilt with its recorded figures and its sign-off run is to be made again, whose workload activity the report reads; S22C is to be rebuilt |
 | Top DRC rows M4.S.2, M4.W.3 and LVS wells | tool rows, with `make own-drc-lines` and `make own-wells` passing in their place | the sign-off run's view of the hardened banks at the top |
 
 The earlier release run, of 86725d1 on 2026-12-26, ended with 22 of its

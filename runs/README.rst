@@ -246,6 +246,9 @@ B12    B12-B0 built again at         e9b6534      routed,     +10.4      0.0    
        e9b6534: sign-off as                       GDS
        B12-B0's, the B0 views
        written again
+S22R   S22 and S22R built again on   715a610,     routed,     -375.3     -48,671     -26.3     --            --   same              slice_signoff.rst
+       the new machine, figures as   e9b6534      GDS
+       S22's and S22R's
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 runs/signoff.csv holds the main sign-off figures of both levels, written

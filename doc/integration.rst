@@ -302,7 +302,9 @@ dir_slice          298.4 mW  1.76%, 1.76% (2%)           not yet written      S2
 
 Judge the budget on sign-off's figures, the higher of the two where both
 are written. The top's views are written again with this analysis once
-its sign-off runs are made again (Hand-off views, below).
+its sign-off runs are made again (Hand-off views, below). The same
+analysis of S22R, in a session of its own, reads 1.68% on VDD and 1.66%
+on VSS at 294.1 mW.
 
 Routing layers and keep-outs
 ----------------------------

@@ -40,6 +40,39 @@ dir_bank_ir.rpt                   IR drop of VDD and VSS, typical corner  1.7 kB
 dir_bank_power.txt                power behind the IR drop                65 B
 ================================  ======================================  ========  ====================
 
+A0, dir_slice (run S22R)
+------------------------
+
+Written from build/dir_slice/results/asap7/dir_slice/repaired/6_final.odb with the flow of 8801c80.
+
+=================================  ======================================  ========  ====================
+File                               View                                    Size      Result
+=================================  ======================================  ========  ====================
+dir_slice.gds                      layout, GDS                             168.1 MB
+dir_slice.lef                      abstract, LEF                           110.9 kB
+dir_slice_slow.lib                 timing model, slow corner               392.2 kB
+dir_slice_typical.lib              timing model, typical corner            391.5 kB
+dir_slice_fast.lib                 timing model, fast corner               390.3 kB
+dir_slice.v                        netlist                                 7.3 MB
+dir_slice.spef                     parasitics, SPEF                        134.7 MB
+dir_slice_func.sdc                 constraints, func mode                  223.0 kB
+dir_slice_shift.sdc                constraints, shift mode                 216.2 kB
+dir_slice_func_slow_setup.rpt      setup, func mode, slow corner           339.9 kB  -375.3 ps
+dir_slice_func_slow_hold.rpt       hold, func mode, slow corner            235.9 kB  -12.6 ps
+dir_slice_func_typical_setup.rpt   setup, func mode, typical corner        312.0 kB  -3.0 ps
+dir_slice_func_typical_hold.rpt    hold, func mode, typical corner         245.5 kB  -15.2 ps
+dir_slice_func_fast_setup.rpt      setup, func mode, fast corner           315.1 kB  +0.0 ps
+dir_slice_func_fast_hold.rpt       hold, func mode, fast corner            253.5 kB  -26.5 ps
+dir_slice_shift_slow_setup.rpt     setup, shift mode, slow corner          242.6 kB  +329.4 ps
+dir_slice_shift_slow_hold.rpt      hold, shift mode, slow corner           233.9 kB  +16.8 ps
+dir_slice_shift_typical_setup.rpt  setup, shift mode, typical corner       242.6 kB  +502.5 ps
+dir_slice_shift_typical_hold.rpt   hold, shift mode, typical corner        235.2 kB  -13.7 ps
+dir_slice_shift_fast_setup.rpt     setup, shift mode, fast corner          242.6 kB  +617.4 ps
+dir_slice_shift_fast_hold.rpt      hold, shift mode, fast corner           239.8 kB  -28.2 ps
+dir_slice_ir.rpt                   IR drop of VDD and VSS, typical corner  1.7 kB    VDD 1.68%, VSS 1.66%
+dir_slice_power.txt                power behind the IR drop                68 B
+=================================  ======================================  ========  ====================
+
 B0, dir_bank (run B12-B0)
 -------------------------
 

@@ -285,10 +285,17 @@ or run that covers the finding and its state in this repository.
        path (u_ingress/bank_req_opcode[0] to u_bank_0), and S19R, after
        the repair stage, at -331.3 ps on the same path; S22R, the top that
        ``make signoff`` builds, at -375.3 ps, from u_ingress/bank_req_addr[16]
-       to u_bank_0. Those request paths fit their budget, and the reports
-       show them on the broadcast's repeaters and slew, so only the 51
-       endpoints from the far banks' valids into the egress arbiters are
-       the ones that the frozen RTL limits.
+       to u_bank_0. Of S22R's 425 endpoints, 230 are on those request
+       paths, which fit their budget, and the reports show them on the
+       broadcast's repeaters and slew. The 51 endpoints from the far
+       banks' valids into the egress arbiters are limited by the frozen
+       RTL. The other 144, sorted by family in the run records, are the
+       credit returns and bank resets across the strip (11), the ingress's
+       accept decision into the egress, the ingress and the CSR (69), the
+       core reset into the egress arbiters (29), input ports behind hold
+       repair's delay cells (27), scan hops into the far banks (6) and two
+       paths inside the egress, and no remedy for them has been worked
+       out.
    * - 16
      - About 956 wires leave each side of the hub's column. At 28 usable
        tracks per um a 25 um band gives 700 tracks, and at 35 um a 7:1

@@ -238,9 +238,15 @@ cycle leaves after the uncertainty (Timing budgets in the specification).
 Closing it would take a registered copy of each bank's outputs at the
 column's edge and one more cycle of latency. The RTL is frozen, so the
 paths from the banks' outputs into the arbiters remain a setup miss of
-the top. The top's other setup misses, among them the worst, are on the
-request broadcast into the far banks, whose budget fits, and the reports
-show them on the broadcast's repeaters and slew.
+the top. Of the top's other 374 setup misses at SS on S22R, 241 end at
+the banks' inputs across the strip: 230 of them, among them the worst,
+are on the request broadcast into the far banks, whose budget fits, and
+the reports show them on the broadcast's repeaters and slew; 7 are the
+egress's credit returns and 4 the bank resets. The other 133 are the
+ingress's accept decision into the egress arbiters, the ingress and the
+CSR (69), the core reset's synchronizer into the egress arbiters (29),
+input ports behind hold repair's delay cells (27), scan hops into the far
+banks through their lockup latches (6) and two paths inside the egress.
 
 The constraints anchor each port budget to one clock pin, the register
 clock pin nearest the mean arrival (``-reference_pin`` in the written
@@ -422,10 +428,12 @@ tool cannot judge at the top, where an own check stands in.
 Item                        Figure on S22R (S19R)                            Kind
 ==========================  ===============================================  ====
 Setup                       -375.3 ps at the slow corner, 425 endpoints,     miss
-                            on the request broadcast into the far banks
-                            and on the paths from the far banks' valids
-                            into the egress arbiters, and -3.0 ps at the
-                            typical corner (-331.3 ps, 410 endpoints)
+                            230 of them and the worst on the request
+                            broadcast into the far banks and 51 on the
+                            paths from the far banks' valids into the
+                            egress arbiters, the others sorted under Port
+                            budgets above, and -3.0 ps at the typical
+                            corner (-331.3 ps, 410 endpoints)
 Hold                        -26.5 ps at the fast corner, 60 endpoints, all   miss
                             of them port registers of the mesh and LLC
                             inputs; -15.2 ps at the typical corner and

@@ -48,13 +48,20 @@ over 120 ps), the clock-pin slew at TT (6 pins, 66.7 ps), skew across the
 hierarchy, the SRAMs' clock advance at the fast corner, clock transition,
 and three tool rows (`wells`, and the DRC markers inside the banks, for
 which `make own-wells` and `make own-drc-lines` stand in). Each stands in
-signoff/pending with its cause. Of the setup misses, 241 endpoints and
-the worst path are the request broadcast from the hub into the far banks,
-whose budget leaves room, so the broadcast's repeaters and slew limit
-them. The 51 from the far banks' valids into the egress arbiters are
-what the frozen RTL cannot close at 850 MHz: their budget is 182 ps over
-the cycle, and a registered valid would make the latency 11 cycles
-against 10 (Timing budgets in doc/plan.rst). S19R, an earlier layout of the same
+signoff/pending with its cause. The setup misses are sorted by family
+in the run records. 241 endpoints end at the banks' inputs across the
+strip: 230 of them and the worst path are the request broadcast from the
+hub into the far banks, whose budget leaves room, so the broadcast's
+repeaters and slew limit them, and the rest are the egress's credit
+returns (7) and the bank resets (4). The 51 from the far banks' valids
+into the egress arbiters are what the frozen RTL cannot close at 850 MHz:
+their budget is 182 ps over the cycle, and a registered valid would make
+the latency 11 cycles against 10 (Timing budgets in doc/plan.rst). Of the
+other 133, 69 run through the ingress's accept decision into the egress
+arbiters, the ingress and the CSR, 29 from the core reset's synchronizer
+into the egress arbiters, 27 from input ports through hold repair's delay
+cells, 6 are scan hops into the far banks and 2 lie inside the egress;
+what would close them has not been worked out. S19R, an earlier layout of the same
 floorplan and recipe, read better (setup -331.3 ps, hold -15.4 ps at FF
 only), but its placement was made in a scratch checkout on bank views that
 are no longer on the machine, so the repository cannot rebuild it, and it
@@ -189,7 +196,7 @@ signoff/pending and its best figure:
 
 | Item | Best figure (run) | What limits it |
 | --- | --- | --- |
-| Top setup | -331.3 ps at SS (S19R, not rebuilt by the repository); -375.3 ps in the release (S22R) | the request broadcast into the far banks (241 endpoints and the worst path), limited by the broadcast's repeaters and slew within its budget; the far banks' valids into the egress arbiters (51), which need a registered valid, 11 cycles of latency against 10 |
+| Top setup | -331.3 ps at SS (S19R, not rebuilt by the repository); -375.3 ps in the release (S22R) | the request broadcast into the far banks (230 endpoints and the worst path), limited by the broadcast's repeaters and slew within its budget, with the credit returns and bank resets across the strip (11); the far banks' valids into the egress arbiters (51), which need a registered valid, 11 cycles of latency against 10; the ingress's accept decision into the egress, ingress and CSR (69), the core reset into the egress arbiters (29), input ports behind hold repair's delay cells (27), scan hops into the far banks (6) and two paths inside the egress, for which no remedy has been worked out |
 | Top hold | -15.4 ps at FF (S19R); -26.5 ps at FF, -15.2 ps at TT, -12.6 ps at SS (S22R) | the mesh and LLC input port registers, whose budgets hang on a branch of the tree about 1 ns from theirs |
 | Top slew | 208 pins over 120 ps, worst 352.2 ps (S22R) | egress entry inputs and the buses' repeaters, repaired on estimates that the routed wires exceed |
 | Top clock-pin slew at TT | 6 pins, worst 66.7 ps (S22R; S19R passed) | the egress entries' gated trees |

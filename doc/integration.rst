@@ -497,7 +497,8 @@ sign-off run reads:
 Item                        Figure on S22C                                   Kind
 ==========================  ===============================================  ====
 Setup                       -354.8 ps at the slow corner, 426 endpoints,     miss
-                            the same paths as on S22R
+                            worst on the request broadcast into the far
+                            banks, as on S22R; the others not sorted
 Hold                        -55.7 ps at the slow corner (41 endpoints),      miss
                             -54.9 ps at the typical corner (93) and
                             -54.3 ps at the fast corner (410), worst from

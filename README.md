@@ -75,7 +75,7 @@ route. On S22R it changes 2,057 cells (3.88%) and routes with no
 violation (run S22C). `signoff run signoff/dir_slice_b0.toml` on S22C
 ends SIGNOFF FAIL with 24 checks passed, equivalence to the unchanged RTL
 among them, and every failed item now stands in signoff/pending: setup
-(-354.8 ps at SS, the A0 paths), hold (-55.7 ps at SS and -54.3 ps at
+(-354.8 ps at SS, worst on the request broadcast as on S22R), hold (-55.7 ps at SS and -54.3 ps at
 FF, at bank 2's egress entries, whose paths the new route made faster), 6,012
 pins over 80 ps, 2 clock pins over 50 ps at TT, port skew (66.0 ps
 against 58.8 ps), the resized cells that legalization moved (frozen

@@ -303,14 +303,12 @@ Level              Power,    IR drop, VDD and VSS,       IR drop, VDD and     Ru
 =================  ========  ==========================  ===================  ====================
 dir_bank           36.02 mW  0.502%, 0.490% (1%)         0.43%, 0.42%         B12
 dir_bank, B0       36.13 mW  0.508%, 0.523% (1%)         0.44%, 0.44%         B12-B0
-dir_slice          298.4 mW  1.76%, 1.76% (2%)           not yet written      S22R
+dir_slice          298.4 mW  1.76%, 1.76% (2%)           1.68%, 1.66%         S22R
 =================  ========  ==========================  ===================  ====================
 
 Judge the budget on sign-off's figures, the higher of the two where both
-are written. The top's views are written again with this analysis once
-its sign-off runs are made again (Hand-off views, below). The same
-analysis of S22R, in a session of its own, reads 1.68% on VDD and 1.66%
-on VSS at 294.1 mW.
+are written. The top's B0 views are written again with this analysis
+once S22C is rebuilt and signed off (Hand-off views, below).
 
 Routing layers and keep-outs
 ----------------------------
@@ -407,10 +405,9 @@ File                                      View
 
 The list of the views written so far, with their sizes, worst slacks and
 drops, is kept in the runs (Hand-off views). Today it holds the A0 views
-of the bank from B12 and its B0 views from B12-B0. The top's views are
-written again, with the IR analysis above, from S22R once the top's
-sign-off has run on the rebuilt S22R, and from S22C once S22C is rebuilt
-and signed off.
+of the bank from B12 and of the top from S22R, and the bank's B0 views
+from B12-B0. The top's B0 views are written again, with the IR analysis
+above, from S22C once S22C is rebuilt and signed off.
 
 Open items
 ----------

@@ -308,7 +308,7 @@ dir_slice          298.4 mW  1.76%, 1.76% (2%)           1.68%, 1.66%         S2
 
 Judge the budget on sign-off's figures, the higher of the two where both
 are written. The top's B0 views are written again with this analysis
-once S22C is rebuilt and signed off (Hand-off views, below).
+once the rebuilt S22C's sign-off has run again (Hand-off views, below).
 
 Routing layers and keep-outs
 ----------------------------
@@ -407,7 +407,7 @@ The list of the views written so far, with their sizes, worst slacks and
 drops, is kept in the runs (Hand-off views). Today it holds the A0 views
 of the bank from B12 and of the top from S22R, and the bank's B0 views
 from B12-B0. The top's B0 views are written again, with the IR analysis
-above, from S22C once S22C is rebuilt and signed off.
+above, from S22C, which is rebuilt, once its sign-off has run again.
 
 Open items
 ----------

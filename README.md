@@ -205,7 +205,7 @@ signoff/pending and its best figure:
 | Bank clock transition | 4 pins over 70 ps, worst 92.8 ps (B12); none over 50 ps in B0 | the sharer row gates; a clock repair (B12T) would mean a new bank and a new top |
 | Top B0 | delivered after the release as S22C, not signed off: 2,057 cells (3.88%), setup -354.8 ps, hold -55.7 ps, 6,012 pins over 80 ps | the full repair needs 12.71% of the cells or more; the ECO's new route moved hold at bank 2's egress entries |
 | SRAM power in the IR budget | each SRAM counts its Liberty's 2.42 mW and the 3 mW of the locked limits in sign-off and in the views' report (5.4 mW), where the requirements assume 3 mW; B12 at 3 mW in all: 0.34%, 0.30% | the limits take the fakeram models to carry no power (signoff/pending, `sram-power-limit`) |
-| IR report among the views of S22C | not yet written with the current analysis (written for B12: 0.43%, 0.42%; B12-B0: 0.44%, 0.44%; S22R: 1.68%, 1.66%; against sign-off's 0.502%, 0.490%, 0.508%, 0.523% and 1.76%, 1.76%) | S22C is to be rebuilt by `make eco-slice`, signed off, and its views written again |
+| IR report among the views of S22C | not yet written with the current analysis (written for B12: 0.43%, 0.42%; B12-B0: 0.44%, 0.44%; S22R: 1.68%, 1.66%; against sign-off's 0.502%, 0.490%, 0.508%, 0.523% and 1.76%, 1.76%) | S22C is rebuilt by `make eco-slice` with every recorded figure (runs/slice_signoff.rst); `make signoff-slice-b0` on it and then `make handoff-bank handoff-slice HANDOFF_REVISION=B0 HANDOFF_BANK_RUN=B12-B0 HANDOFF_SLICE_RUN=S22C` are still to run |
 | Top DRC rows M4.S.2, M4.W.3 and LVS wells | tool rows, with `make own-drc-lines` and `make own-wells` passing in their place | the sign-off run's view of the hardened banks at the top |
 
 The earlier release run, of 86725d1 on 2026-12-26, ended with 22 of its

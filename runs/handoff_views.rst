@@ -105,3 +105,36 @@ dir_bank_shift_fast_hold.rpt      hold, shift mode, fast corner           66.9 k
 dir_bank_ir.rpt                   IR drop of VDD and VSS, typical corner  1.7 kB    VDD 0.44%, VSS 0.44%
 dir_bank_power.txt                power behind the IR drop                65 B
 ================================  ======================================  ========  ====================
+
+B0, dir_slice (run S22C)
+------------------------
+
+Written from build/dir_slice_b0/results/asap7/dir_slice/b0/6_final.odb with the flow of d8e1f49.
+
+=================================  ======================================  ========  ====================
+File                               View                                    Size      Result
+=================================  ======================================  ========  ====================
+dir_slice.gds                      layout, GDS                             166.5 MB
+dir_slice.lef                      abstract, LEF                           110.9 kB
+dir_slice_slow.lib                 timing model, slow corner               392.2 kB
+dir_slice_typical.lib              timing model, typical corner            391.5 kB
+dir_slice_fast.lib                 timing model, fast corner               390.4 kB
+dir_slice.v                        netlist                                 7.3 MB
+dir_slice.spef                     parasitics, SPEF                        131.4 MB
+dir_slice_func.sdc                 constraints, func mode                  205.7 kB
+dir_slice_shift.sdc                constraints, shift mode                 219.2 kB
+dir_slice_func_slow_setup.rpt      setup, func mode, slow corner           350.9 kB  -354.8 ps
+dir_slice_func_slow_hold.rpt       hold, func mode, slow corner            238.6 kB  -55.7 ps
+dir_slice_func_typical_setup.rpt   setup, func mode, typical corner        313.3 kB  +0.0 ps
+dir_slice_func_typical_hold.rpt    hold, func mode, typical corner         244.5 kB  -54.9 ps
+dir_slice_func_fast_setup.rpt      setup, func mode, fast corner           316.3 kB  +0.0 ps
+dir_slice_func_fast_hold.rpt       hold, func mode, fast corner            276.1 kB  -54.3 ps
+dir_slice_shift_slow_setup.rpt     setup, shift mode, slow corner          244.0 kB  +360.6 ps
+dir_slice_shift_slow_hold.rpt      hold, shift mode, slow corner           226.1 kB  -2.2 ps
+dir_slice_shift_typical_setup.rpt  setup, shift mode, typical corner       242.0 kB  +540.2 ps
+dir_slice_shift_typical_hold.rpt   hold, shift mode, typical corner        226.5 kB  -19.5 ps
+dir_slice_shift_fast_setup.rpt     setup, shift mode, fast corner          242.0 kB  +655.2 ps
+dir_slice_shift_fast_hold.rpt      hold, shift mode, fast corner           230.7 kB  -25.7 ps
+dir_slice_ir.rpt                   IR drop of VDD and VSS, typical corner  1.7 kB    VDD 1.68%, VSS 1.66%
+dir_slice_power.txt                power behind the IR drop                68 B
+=================================  ======================================  ========  ====================

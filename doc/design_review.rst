@@ -231,7 +231,8 @@ or run that covers the finding and its state in this repository.
        check on S13, in the limited run and again in the full run), S14
        with 1.85% and 1.98%, and S19, S19R and S22R with 1.76% on both. The bank's B0
        stepping drops 0.508% and 0.523% (the views' analysis of B12-B0: 0.44%
-       on both). The drops of
+       on both), and the top's, S22C, 1.77% on both (the views' analysis:
+       1.68% and 1.66%). The drops of
        the two levels add to 2.49% at most, within the 3% of the
        requirements.
    * - 14

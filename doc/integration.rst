@@ -304,11 +304,11 @@ Level              Power,    IR drop, VDD and VSS,       IR drop, VDD and     Ru
 dir_bank           36.02 mW  0.502%, 0.490% (1%)         0.43%, 0.42%         B12
 dir_bank, B0       36.13 mW  0.508%, 0.523% (1%)         0.44%, 0.44%         B12-B0
 dir_slice          298.4 mW  1.76%, 1.76% (2%)           1.68%, 1.66%         S22R
+dir_slice, B0      299.3 mW  1.77%, 1.77% (2%)           1.68%, 1.66%         S22C
 =================  ========  ==========================  ===================  ====================
 
 Judge the budget on sign-off's figures, the higher of the two where both
-are written. The top's B0 views are written again with this analysis
-once the rebuilt S22C's sign-off has run again (Hand-off views, below).
+are written.
 
 Routing layers and keep-outs
 ----------------------------
@@ -405,9 +405,8 @@ File                                      View
 
 The list of the views written so far, with their sizes, worst slacks and
 drops, is kept in the runs (Hand-off views). Today it holds the A0 views
-of the bank from B12 and of the top from S22R, and the bank's B0 views
-from B12-B0. The top's B0 views are written again, with the IR analysis
-above, from S22C, which is rebuilt, once its sign-off has run again.
+of the bank from B12 and of the top from S22R, and the B0 views of the
+bank from B12-B0 and of the top from S22C.
 
 Open items
 ----------
@@ -494,8 +493,12 @@ sign-off run reads:
 Item                        Figure on S22C                                   Kind
 ==========================  ===============================================  ====
 Setup                       -354.8 ps at the slow corner, 426 endpoints,     miss
-                            worst on the request broadcast into the far
-                            banks, as on S22R; the others not sorted
+                            sorted into S22R's families: the request
+                            broadcast (199, the worst), the far banks'
+                            valids (85), the accept decision (67), input
+                            ports behind hold cells (55), credit returns
+                            (9), bank resets (4), scan hops (4), the core
+                            reset (2) and one path inside the egress
 Hold                        -55.7 ps at the slow corner (41 endpoints),      miss
                             -54.9 ps at the typical corner (93) and
                             -54.3 ps at the fast corner (410), worst from

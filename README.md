@@ -75,7 +75,9 @@ route. On S22R it changes 2,057 cells (3.88%) and routes with no
 violation (run S22C). `signoff run signoff/dir_slice_b0.toml` on S22C
 ends SIGNOFF FAIL with 24 checks passed, equivalence to the unchanged RTL
 among them, and every failed item now stands in signoff/pending: setup
-(-354.8 ps at SS, worst on the request broadcast as on S22R), hold (-55.7 ps at SS and -54.3 ps at
+(-354.8 ps at SS at 426 endpoints, sorted into S22R's families in the run
+records: 199 on the request broadcast, the worst, 85 valids, 67 through
+the accept decision, 55 from input ports and 20 others), hold (-55.7 ps at SS and -54.3 ps at
 FF, at bank 2's egress entries, whose paths the new route made faster), 6,012
 pins over 80 ps, 2 clock pins over 50 ps at TT, port skew (66.0 ps
 against 58.8 ps), the resized cells that legalization moved (frozen
@@ -110,7 +112,7 @@ their commits.
 | Top slack | no negative slack | setup -375.3 ps at SS (425 endpoints) and -3.0 ps at TT (1); hold -12.6 ps at SS (4), -15.2 ps at TT (17), -26.5 ps at FF (60, all at the mesh and LLC input registers), the same in both modes (S19R: -331.3 ps; hold -15.4 ps at FF only) | setup -354.8 ps at SS (426 endpoints); hold -55.7 ps at SS (41), -54.9 ps at TT (93), -54.3 ps at FF (410), both modes, worst at the forward entries of bank 2's egress queue, with 10 ps of uncertainty | S22R sign-off, S22C sign-off | 86725d1, becb95c |
 | Top slew, capacitance, clock slew | 120 ps; Liberty; 60 ps at TT | 208 pins over at SS (137 at TT, 130 at FF), worst 352.2 ps at an ingress pin; passes; 6 egress entry clock pins over 60 ps at TT, worst 66.7 ps (S19R: 237 pins, worst 355.9 ps; passed; passed) | 6,012 pins over 80 ps at SS (2,700 at TT, 2,416 at FF), worst 368.7 ps at an egress entry input; passes; 2 egress entry clock pins over 50 ps at TT, worst 51.7 ps | S22R sign-off, S22C sign-off | 86725d1, becb95c |
 | Top DRC, LVS | clean | 92 M4.S.2 and 516 M4.W.3 markers, all inside the banks at the SRAMs' M4 stripe ends, where the top's run does not draw the SRAMs (tool rows; `make own-drc-lines` on the bank with the SRAM pins drawn: no marker on either line); LVS passes but for `wells` (tool row; `make own-wells`: 5,368 of 5,368 wells on a tap) | the same markers and wells (tool rows); `make own-drc-lines` on the B0 bank: no marker on either line; `make own-wells`: 5,368 of 5,368 wells on a tap | S22R and S22C sign-off, own checks | 86725d1, becb95c |
-| Top IR drop | at most 2% | VDD 1.76%, VSS 1.76%, 298.4 mW (the views' IR report, from the same inputs: 1.68%, 1.66%) | passes, 299.3 mW | S22R sign-off, S22C sign-off | 86725d1, becb95c |
+| Top IR drop | at most 2% | VDD 1.76%, VSS 1.76%, 298.4 mW (the views' IR report, from the same inputs: 1.68%, 1.66%) | VDD 1.77%, VSS 1.77%, 299.3 mW (the views' IR report: 1.68%, 1.66%) | S22R sign-off, S22C sign-off | 86725d1, d8e1f49 |
 | Top flat timing | no negative slack | setup -392.9 ps at SS, hold -29.8 ps at SS, -26.5 ps at FF (shift mode -28.2 ps), no unconstrained endpoint | not run | S22R, `make own-checks` | 86725d1 |
 | Skew across the hierarchy | 100 ps on flip-flop clock pins | 344.7 ps at SS, 217.8 ps at FF | not run | S22R, `make own-checks` | 86725d1 |
 | SRAM clock advance | 50 +/- 25 ps ahead of the bank's flip-flops | 30.2 to 42.4 ps at SS, 9.8 to 14.3 ps at FF | not run | S22R, `make own-checks` | 86725d1 |
@@ -205,7 +207,6 @@ signoff/pending and its best figure:
 | Bank clock transition | 4 pins over 70 ps, worst 92.8 ps (B12); none over 50 ps in B0 | the sharer row gates; a clock repair (B12T) would mean a new bank and a new top |
 | Top B0 | delivered after the release as S22C, not signed off: 2,057 cells (3.88%), setup -354.8 ps, hold -55.7 ps, 6,012 pins over 80 ps | the full repair needs 12.71% of the cells or more; the ECO's new route moved hold at bank 2's egress entries |
 | SRAM power in the IR budget | each SRAM counts its Liberty's 2.42 mW and the 3 mW of the locked limits in sign-off and in the views' report (5.4 mW), where the requirements assume 3 mW; B12 at 3 mW in all: 0.34%, 0.30% | the limits take the fakeram models to carry no power (signoff/pending, `sram-power-limit`) |
-| IR report among the views of S22C | not yet written with the current analysis (written for B12: 0.43%, 0.42%; B12-B0: 0.44%, 0.44%; S22R: 1.68%, 1.66%; against sign-off's 0.502%, 0.490%, 0.508%, 0.523% and 1.76%, 1.76%) | S22C is rebuilt by `make eco-slice` with every recorded figure (runs/slice_signoff.rst); `make signoff-slice-b0` on it and then `make handoff-bank handoff-slice HANDOFF_REVISION=B0 HANDOFF_BANK_RUN=B12-B0 HANDOFF_SLICE_RUN=S22C` are still to run |
 | Top DRC rows M4.S.2, M4.W.3 and LVS wells | tool rows, with `make own-drc-lines` and `make own-wells` passing in their place | the sign-off run's view of the hardened banks at the top |
 
 The earlier release run, of 86725d1 on 2026-12-26, ended with 22 of its

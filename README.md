@@ -73,8 +73,9 @@ cells, so the top's B0 ECO (`make eco-slice`) is one round capped at
 over 120 ps, repairs hold and routes every net again from a new global
 route. On S22R it changes 2,057 cells (3.88%) and routes with no
 violation (run S22C). `signoff run signoff/dir_slice_b0.toml` on S22C
-ends SIGNOFF FAIL with 24 checks passed, equivalence to the unchanged RTL
-among them, and every failed item now stands in signoff/pending: setup
+(`make signoff-slice-b0` at d8e1f49) ends SIGNOFF OPEN with 25 checks
+passed, equivalence to the unchanged RTL and the record among them, and
+every open item stands in signoff/pending: setup
 (-354.8 ps at SS at 426 endpoints, sorted into S22R's families in the run
 records: 199 on the request broadcast, the worst, 85 valids, 67 through
 the accept decision, 55 from input ports and 20 others), hold (-55.7 ps at SS and -54.3 ps at
@@ -108,7 +109,7 @@ their commits.
 | Top size | measured at synthesis | 19,272 cells without the banks; 53,056 routed after the repair stage, which added 804 | 53,172 routed (S22C) | S22R, S22C | 86725d1, becb95c |
 | Top global route | no overflow | 0 (S14: 563), setup -257.1 ps, hold -58.0 ps after hold repair (B0 uncertainty) | -- | S22 | 86725d1 |
 | Top detailed route | no violation | 0 (S22: 44.8 min, 12 threads; S22R, every signal net again after the repair: 0, in the repair stage's 70.5 min) | -- | S22, S22R | 86725d1 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN in the release run of release 1.0, 25 checks pass, among them routing, IR drop, power, equivalence, crossings, levels and record; slack, clocks, electrical, drc and lvs open, each item in signoff/pending (the run of 86725d1: SIGNOFF FAIL, before the TT clock-pin slew row and S22R's record) | SIGNOFF FAIL, 24 checks pass, among them equiv and rtl on the B0 netlist, routing, IR drop and power; slack, clocks, electrical, frozen (placement), drc and lvs failed, each item now in signoff/pending | S22R sign-off, S22C sign-off | a1fbb07, becb95c |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN in the release run of release 1.0, 25 checks pass, among them routing, IR drop, power, equivalence, crossings, levels and record; slack, clocks, electrical, drc and lvs open, each item in signoff/pending (the run of 86725d1: SIGNOFF FAIL, before the TT clock-pin slew row and S22R's record) | SIGNOFF OPEN, 25 checks pass, among them equiv and rtl on the B0 netlist, routing, IR drop, power and record; slack, clocks, electrical, frozen (placement), drc and lvs open, each item in signoff/pending | S22R sign-off, S22C sign-off | a1fbb07, d8e1f49 |
 | Top slack | no negative slack | setup -375.3 ps at SS (425 endpoints) and -3.0 ps at TT (1); hold -12.6 ps at SS (4), -15.2 ps at TT (17), -26.5 ps at FF (60, all at the mesh and LLC input registers), the same in both modes (S19R: -331.3 ps; hold -15.4 ps at FF only) | setup -354.8 ps at SS (426 endpoints); hold -55.7 ps at SS (41), -54.9 ps at TT (93), -54.3 ps at FF (410), both modes, worst at the forward entries of bank 2's egress queue, with 10 ps of uncertainty | S22R sign-off, S22C sign-off | 86725d1, becb95c |
 | Top slew, capacitance, clock slew | 120 ps; Liberty; 60 ps at TT | 208 pins over at SS (137 at TT, 130 at FF), worst 352.2 ps at an ingress pin; passes; 6 egress entry clock pins over 60 ps at TT, worst 66.7 ps (S19R: 237 pins, worst 355.9 ps; passed; passed) | 6,012 pins over 80 ps at SS (2,700 at TT, 2,416 at FF), worst 368.7 ps at an egress entry input; passes; 2 egress entry clock pins over 50 ps at TT, worst 51.7 ps | S22R sign-off, S22C sign-off | 86725d1, becb95c |
 | Top DRC, LVS | clean | 92 M4.S.2 and 516 M4.W.3 markers, all inside the banks at the SRAMs' M4 stripe ends, where the top's run does not draw the SRAMs (tool rows; `make own-drc-lines` on the bank with the SRAM pins drawn: no marker on either line); LVS passes but for `wells` (tool row; `make own-wells`: 5,368 of 5,368 wells on a tap) | the same markers and wells (tool rows); `make own-drc-lines` on the B0 bank: no marker on either line; `make own-wells`: 5,368 of 5,368 wells on a tap | S22R and S22C sign-off, own checks | 86725d1, becb95c |

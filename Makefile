@@ -48,6 +48,7 @@ bank-all:
 	$(MAKE) --no-print-directory bank-groute
 	$(MAKE) --no-print-directory bank-droute
 	$(MAKE) --no-print-directory bank-final
+	$(MAKE) --no-print-directory bank-clock
 
 # Both levels from a clean checkout to GDS, then sign-off and the own
 # checks of both, the B0 ECO of both and its sign-off, and the release bars

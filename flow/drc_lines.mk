@@ -2,7 +2,7 @@
 
 DRC_LINES_WORK ?= $(BUILD)/drc_lines
 DRC_LINES_GDS ?= $(BUILD)/dir_bank/final.gds
-DRC_LINES_DEF ?= $(BUILD)/dir_bank/results/asap7/dir_bank/base/6_final.def
+DRC_LINES_DEF ?= $(BUILD)/dir_bank/results/asap7/dir_bank/clock/6_final.def
 DRC_LINES_TIMEOUT ?= 1800
 # The flow's deck asks for eight threads itself, so the CPU list is what
 # keeps klayout to one CPU

@@ -7,8 +7,8 @@ ROOT ?= $(CURDIR)
 B0_WORK ?= $(ROOT)/build
 B0_CPUS ?= 0-5
 B0_THREADS ?= 6
-B0_BANK_ODB ?= $(ROOT)/build/dir_bank/results/asap7/dir_bank/base/6_final.odb
-B0_BANK_SPEF ?= $(ROOT)/build/dir_bank/results/asap7/dir_bank/base/6_final.spef
+B0_BANK_ODB ?= $(ROOT)/build/dir_bank/results/asap7/dir_bank/clock/6_final.odb
+B0_BANK_SPEF ?= $(ROOT)/build/dir_bank/results/asap7/dir_bank/clock/6_final.spef
 B0_SLICE_ODB ?= $(ROOT)/build/dir_slice/results/asap7/dir_slice/repaired/6_final.odb
 B0_SLICE_SPEF ?= $(ROOT)/build/dir_slice/results/asap7/dir_slice/repaired/6_final.spef
 # A stage can go on from a round's checkpoint, eco_roundN.odb with its

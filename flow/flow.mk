@@ -29,7 +29,7 @@ BANK_ORFS_CLOCKED = $(call bank_orfs,$(BANK_DONT_USE))
 BANK_STAGE ?= gpl
 BANK_ODB = $(BANK_WORK)/$(BANK_STAGE).odb
 
-.PHONY: bank-synth bank-floorplan bank-gpl bank-place bank-report bank-route bank-cts bank-groute bank-droute bank-final bank-eco check-placed check-floorplan check-floorplan-bad early-bank
+.PHONY: bank-synth bank-floorplan bank-gpl bank-place bank-report bank-route bank-cts bank-groute bank-droute bank-final bank-clock bank-eco check-placed check-floorplan check-floorplan-bad early-bank
 
 # Remove a stage's results after a change of its settings, so that make
 # restarts there: bank-clean-synth, bank-clean-floorplan, bank-clean-place
@@ -95,8 +95,43 @@ BANK_GDS_UNIQUIFY = $(PYTHON_EXE) $(ROOT)/scripts/gds_uniquify.py
 bank-final:
 	timeout 45m $(BANK_ORFS_CLOCKED) finish
 	cp $(BANK_RESULTS)/1_2_yosys.v $(BANK_WORK)/synth.v
-	cp $(BANK_RESULTS)/6_final.odb $(BANK_WORK)/final.odb
-	$(BANK_GDS_UNIQUIFY) $(BANK_RESULTS)/6_final.gds $(BANK_WORK)/final.gds dir_bank
+
+# Clock transition repair of the routed bank, against the A0 figures
+# The tree's split step (flow/common/clock_split.tcl) runs before the SRAMs
+# are hung on the tree (flow/dir_bank/post_cts.tcl), and the hook-up can
+# put SRAM delay buffers on a leaf net that the split has passed: routed,
+# such a net can be over the SDC's 70 ps on clock paths. This stage runs
+# the ECO script (flow/eco/eco.tcl) on the routed database with func.sdc
+# at the A0 figures (REPAIR_STEPPING empty) and repairs the tree's
+# transitions alone: no upsizing, no transition repair of data nets, no
+# setup repair, hold repair with no margin, and an incremental route of
+# the nets it touches, in up to three rounds, each extracted and timed. It
+# targets 2 ps under the limit on the placement estimate of the nets it
+# changes, and a round that leaves a pin over starts the next from its
+# extraction. Its database, in the flow variant clock, stands for the A0
+# bank: final.odb and final.gds, the top's views, the B0 ECO, the
+# hand-off views and the bank's own checks all read it.
+BANK_A0_RESULTS = $(BANK_WORK)/results/asap7/dir_bank/clock
+BANK_CLOCK = $(BANK_ORFS_CLOCKED) FLOW_VARIANT=clock REPAIR_STEPPING=
+BANK_CLOCK_BUDGET ?= 5
+BANK_CLOCK_SETTINGS = ECO_BUDGET=$(BANK_CLOCK_BUDGET) ECO_ROUNDS=3 ECO_SETUP_REPAIR=0 ECO_DESIGN_REPAIR=0 \
+  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=10 ECO_CLOCK_MARGIN=2 ECO_ROUTE_END_ITERATION=64 \
+  ECO_CHANGES=$(ROOT)/scripts/eco_changes.py ECO_CLOCK_PORT_BUFFER=BUFx16f_ASAP7_75t_L
+
+bank-clock:
+	@test -s $(BANK_RESULTS)/6_final.spef || { echo "bank-clock: no routed bank in $(BANK_RESULTS), run make bank-final"; exit 1; }
+	@mkdir -p $(BANK_A0_RESULTS)
+	rm -f $(BANK_A0_RESULTS)/6_1_fill.odb $(BANK_A0_RESULTS)/6_final.odb $(BANK_WORK)/final.odb $(BANK_WORK)/final.gds
+	timeout 90m $(BANK_CLOCK) run RUN_SCRIPT=$(ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_clock $(BANK_CLOCK_SETTINGS) \
+	  ECO_START_ODB=$(BANK_RESULTS)/6_final.odb ECO_INPUT_ODB=$(BANK_RESULTS)/6_final.odb \
+	  ECO_INPUT_SPEF=$(BANK_RESULTS)/6_final.spef ECO_SDC=$(ROOT)/constraints/dir_bank/func.sdc
+	timeout 30m $(BANK_CLOCK) do-6_report
+	timeout 30m $(BANK_CLOCK) do-gds
+	cp $(BANK_A0_RESULTS)/6_1_fill.sdc $(BANK_A0_RESULTS)/6_final.sdc
+	cp $(BANK_A0_RESULTS)/6_final.odb $(BANK_WORK)/final.odb
+	$(BANK_GDS_UNIQUIFY) $(BANK_A0_RESULTS)/6_final.gds $(BANK_WORK)/final.gds dir_bank
+	taskset -c $(BANK_CPUS) python3 $(ROOT)/scripts/eco_changes.py $(BANK_RESULTS)/6_final.odb $(BANK_A0_RESULTS)/6_final.odb \
+	  --budget $(BANK_CLOCK_BUDGET) --report $(BANK_WORK)/clock_changes.rpt
 
 # Slew ECO on the routed bank
 # Drivers of nets over the slew target are swapped for their faster-Vt twin

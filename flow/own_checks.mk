@@ -4,9 +4,9 @@ OWN_WORK ?= $(BUILD)/own_checks
 OWN_THREADS ?= 2
 OWN_CHECKS = python3 scripts/own_checks.py
 
-# Final results of both levels: the routed bank, and the routed top after
-# its repair (make slice-repair)
-OWN_BANK_RESULTS = $(BUILD)/dir_bank/results/asap7/dir_bank/base
+# Final results of both levels: the routed bank after its clock repair
+# (make bank-clock), and the routed top after its repair (make slice-repair)
+OWN_BANK_RESULTS = $(BUILD)/dir_bank/results/asap7/dir_bank/clock
 OWN_SLICE_RESULTS = $(BUILD)/dir_slice/results/asap7/dir_slice/repaired
 OWN_BANK_ODB ?= $(OWN_BANK_RESULTS)/6_final.odb
 OWN_BANK_NETLIST ?= $(OWN_BANK_RESULTS)/6_final.v

@@ -161,7 +161,7 @@ slice-all: slice-place
 # the placed database after its setup repair ahead of ORFS's own.
 SLICE_BANK_WORK = $(ROOT)/build/dir_bank
 SLICE_BANK_RESULTS = $(SLICE_BANK_WORK)/results/asap7/dir_bank/base
-SLICE_BANK_STAGES = 6:$(SLICE_BANK_RESULTS)/6_final.odb \
+SLICE_BANK_STAGES = 6:$(SLICE_BANK_WORK)/results/asap7/dir_bank/clock/6_final.odb 6:$(SLICE_BANK_RESULTS)/6_final.odb \
   5:$(SLICE_BANK_RESULTS)/5_route.odb 4:$(SLICE_BANK_RESULTS)/4_cts.odb \
   3:$(SLICE_BANK_WORK)/placed.odb 3:$(SLICE_BANK_RESULTS)/3_place.odb \
   3:$(SLICE_BANK_RESULTS)/3_3_place_gp.odb 2:$(SLICE_BANK_RESULTS)/2_floorplan.odb
@@ -237,7 +237,7 @@ HANDOFF_DIR = $(HANDOFF)/$(HANDOFF_REVISION)
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_SUFFIX_A0 =
 HANDOFF_SUFFIX_B0 = _b0
-HANDOFF_VARIANT_A0_dir_bank = base
+HANDOFF_VARIANT_A0_dir_bank = clock
 HANDOFF_VARIANT_A0_dir_slice = repaired
 HANDOFF_VARIANT_B0_dir_bank = b0
 HANDOFF_VARIANT_B0_dir_slice = b0
@@ -246,7 +246,7 @@ HANDOFF_THREADS ?= $(SLICE_THREADS)
 HANDOFF_LIST ?= $(ROOT)/runs/handoff_views.rst
 
 # Runs of the A0 views, B0's named on the command line
-HANDOFF_BANK_RUN_A0 = B12
+HANDOFF_BANK_RUN_A0 = B13
 HANDOFF_SLICE_RUN_A0 = S22R
 HANDOFF_BANK_RUN ?= $(HANDOFF_BANK_RUN_$(HANDOFF_REVISION))
 HANDOFF_SLICE_RUN ?= $(HANDOFF_SLICE_RUN_$(HANDOFF_REVISION))

@@ -71,6 +71,7 @@ lane_bank_build() {
     run_step bank-groute build $MK bank-groute &&
     run_step bank-droute build $MK bank-droute &&
     run_step bank-final build $MK bank-final &&
+    run_step bank-clock build $MK bank-clock &&
     run_step bank-abstract build $MK bank-abstract
 }
 
@@ -164,7 +165,7 @@ else
 fi
 
 # Every step of the run, with its verdict; a step that left none fails
-steps="bank-place bank-cts bank-groute bank-droute bank-final bank-abstract
+steps="bank-place bank-cts bank-groute bank-droute bank-final bank-clock bank-abstract
   slice-place slice-cts slice-groute slice-droute slice-final slice-repair
   eco-bank signoff-bank scan-flush-bank stepping-bank own-transition-bank own-drc-lines
   signoff-bank-release own-transition-bank-b0 signoff-bank-b0 signoff-bank-b0-release

@@ -53,7 +53,7 @@ clock_slew_ps = 50
 # detailed placement then moved to fit their new width, its other cells
 # being locked.
 [frozen]
-start = "build/dir_bank/results/asap7/dir_bank/base/6_final.odb"
+start = "build/dir_bank/results/asap7/dir_bank/clock/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "eco_clock_*", "clkbuf_split_5", "clkbuf_split_6",

@@ -116,7 +116,10 @@ or run that covers the finding and its state in this repository.
        the top. ``make stepping-bank`` on B12's routed bank
        finds 92 pins over 80 ps and 9 clock pins over 50 ps (37 drivers)
        and no hold miss at 10 ps of uncertainty, so a B0 ECO would change
-       37 cells, 0.12% of 31,257 (B11: 42 cells, B10: 45).
+       37 cells, 0.12% of 31,257 (B11: 42 cells, B10: 45); on B13, B12
+       with its clock repaired after routing, 92 pins over 80 ps, 4 clock
+       pins over 50 ps and one hold endpoint at -0.6 ps give 37 cells,
+       0.12% of 31,259.
        ``make stepping-slice`` on the routed top (S13) finds 8,746 pins
        over 80 ps, 696 clock pins over 50 ps and 3,855 hold endpoints
        below zero at FF, so a B0 ECO would change 8,424 cells, 18.73% of
@@ -175,7 +178,7 @@ or run that covers the finding and its state in this repository.
        gates cloned (S14) 119 pins are over 70 ps and 501 over 50 ps, the
        worst 132.7 ps. In the bank (B12), nine clock pins are over 50 ps
        at SS, the worst 92.8 ps at a clock gate's clock pin (``make
-       stepping-bank``). The top's
+       stepping-bank``); in B13, four, the worst 56.0 ps. The top's
        global route failed on S10: about 10,600 gcells and an overflow of
        184,489 tracks after 35 rounds, horizontal and in the hub's third of
        the 20 um band, at 2.2 times the capacity there. The band is now
@@ -192,10 +195,11 @@ or run that covers the finding and its state in this repository.
        on S22R 56 over 70 ps, the worst 105.2 ps at the register port's
        reject gate, and 201 over 50 ps.
        Read alone at every corner and mode (``make own-transition-bank``),
-       B12 has four clock pins over 70 ps, the worst 92.8 ps at SS at the
-       sharer row gates, so the bank misses the A0 figure too. The bank's
-       B0 ECO brings every bank clock pin under 50 ps at every corner and
-       mode, the worst 46.9 ps at SS (``make own-transition-bank-b0``).
+       B12 had four clock pins over 70 ps, the worst 92.8 ps at SS at the
+       sharer row gates. The bank's clock repair after routing (``make
+       bank-clock``) puts two repeaters in front of them, and B13, its
+       result, has none over 70 ps, the worst 56.0 ps at SS, 47.5 ps at TT
+       and 45.3 ps at FF. B0_TRANSITION
    * - 12
      - A bank has 828 SRAM inputs that need 50 ps of hold at every corner.
        About five hold buffers each would take about 12.6% of the bank's
@@ -204,11 +208,15 @@ or run that covers the finding and its state in this repository.
      - The SRAMs are clocked about 50 ps ahead of the bank's registers, with
        the reason in the constraints, and hold-delay cells are allowed.
      - Hold-buffer area script and fast-corner hold at the SRAM pins. State:
-       passes on B12's routed bank. The SRAMs lead the registers by 53.6 ps,
-       the area script (``make own-area-bank``) gives 1,633 hold buffers,
-       3.85% of the standard-cell area, and sign-off's worst fast-corner
-       hold is +5.4 ps, with no miss at an SRAM pin (run B12 in
-       runs/bank_signoff.rst; B11 had 3.63% and +8.9 ps). B9 had missed by 1.3 ps at one sharer SRAM's
+       passes on B13's routed bank, B12 with its clock repaired after
+       routing. After B12's tree the SRAMs led the registers by 53.6 ps;
+       routed, in B13, they lead by 32.6 to 50.0 ps at SS and 10.4 to
+       25.5 ps at FF (an OpenSTA session on the bank alone). The area
+       script (``make own-area-bank``) gives 1,633 hold buffers, 3.85% of
+       the standard-cell area, and sign-off's worst fast-corner hold is
+       +4.4 ps, with no miss at an SRAM pin (run B13 in
+       runs/bank_signoff.rst; B12 had 3.85% and +5.4 ps, B11 3.63% and
+       +8.9 ps). B9 had missed by 1.3 ps at one sharer SRAM's
        ``addr_in``. B7 and B8 had bought most of their hold buffers against
        an ideal SRAM clock that the flow had left in place after the tree.
        The routed top has 1,395 hold buffers, 1.51% of its standard-cell
@@ -223,10 +231,11 @@ or run that covers the finding and its state in this repository.
      - The bank's supply pins are short M5 shapes where the top's via rows
        land, at most 45 um apart and over the SRAMs too.
      - The bank's IR run with those pins (at most 1%) and the top's (at most
-       2%). State: the bank passes, with a static drop of 0.502% on VDD and
-       0.490% on VSS at the workload's power (sign-off's ``ir`` check, run
-       B12; 0.498% and 0.456% on B11), and the views' own analysis of B12,
-       from the same inputs, reads 0.43% and 0.42% (runs/bank_signoff.rst). The routed top passes its 2% with
+       2%). State: the bank passes, with a static drop of 0.558% on VDD and
+       0.564% on VSS at the workload's power (sign-off's ``ir`` check, run
+       B13; 0.502% and 0.490% on B12, 0.498% and 0.456% on B11), and the
+       views' own analysis of B12, from the same inputs, reads 0.43% and
+       0.42% (runs/bank_signoff.rst). The routed top passes its 2% with
        1.82% on VDD and 1.99% on VSS, fed at its M9 pins (sign-off's ``ir``
        check on S13, in the limited run and again in the full run), S14
        with 1.85% and 1.98%, and S19, S19R and S22R with 1.76% on both. The bank's B0

@@ -61,7 +61,7 @@ their edge.
 =====================  ==================  =============
 Figure                 Value               Run
 =====================  ==================  =============
-Bank outline           142.344 x 167.4 um  B12
+Bank outline           142.344 x 167.4 um  B13
 Bank pitch             154.224 um          S18, S19, S22
 Channel between banks  11.88 um            S18, S19, S22
 Hub column             178.632 um, from    S18, S19, S22
@@ -126,7 +126,8 @@ binary tree along the band feeds the eight bank clock pins, and another
 feeds the top's registers and clock gates in groups, each group behind a
 delay chain of its own that matches its mean insertion to that of the
 banks' registers. Each bank builds its own tree from its clock pin and
-clocks its SRAMs about 50 ps ahead of its registers (53.6 ps in B12).
+clocks its SRAMs about 50 ps ahead of its registers (in B13, routed, 32.6
+to 50.0 ps at the slow corner and 10.4 to 25.5 ps at the fast corner).
 ``cfg_clk`` clocks the register port only and has a tree of its own.
 
 In S22, after the tree and with placement parasitics at the slow corner
@@ -145,13 +146,17 @@ the rising edge:
 =============  ==========  ========================  ========================  ========================  ======
 Clock          Level       Slow                      Typical                   Fast                      Run
 =============  ==========  ========================  ========================  ========================  ======
+``core_clk``   dir_bank    203.2 to 292.0 ps         159.9 to 227.7 ps         135.3 to 190.9 ps         B13
 ``core_clk``   dir_bank    207.4 to 277.3 ps         166.3 to 217.5 ps         137.7 to 183.4 ps         B12
 ``core_clk``   dir_bank    265.7 to 346.7 ps         204.0 to 269.4 ps         168.4 to 225.3 ps         B12-B0
 ``core_clk``   dir_slice   1,017.2 to 1,614.9 ps     774.2 to 1,234.6 ps       628.6 to 1,007.2 ps       S22R
 ``cfg_clk``    dir_slice   883.9 to 966.2 ps         606.3 to 668.4 ps         449.2 to 499.1 ps         S22R
 =============  ==========  ========================  ========================  ========================  ======
 
-The slice's rows come from its A0 views, which model the banks with B12.
+The slice's rows come from its A0 views, which model the banks with B12;
+the top has not been built on the views of B13, whose range at the slow
+corner ends 14.7 ps later, since two repeaters in its tree now drive the
+sharer row gates.
 The repair stage leaves the tree's cells as the tree stage built them but
 routes its wires again. S22R's ``core_clk`` range starts 184.5 ps earlier
 than S19R's (1,201.7 to 1,623.0 ps at the slow corner); the pin that sets
@@ -228,7 +233,7 @@ Ports                                    Function mode        Shift mode (10 ns)
 Inside the slice, each bank port has a whole cycle of band wire to or from
 a register of the hub. The bank's constraints give the bank 770 ps of it
 on its inputs (35 ps minimum) and 730 ps on its outputs (0 ps minimum),
-counted from the same mean arrival inside the bank, and B12 was signed off
+counted from the same mean arrival inside the bank, and B13 was signed off
 with these figures. They were derived for the earlier floorplan. Derived
 again for the 1,388.7 um strip, the input side still fits, at about
 830 ps for the bank. The output side does not close. The farthest grant
@@ -278,7 +283,8 @@ Below M9 the slice carries its own grid down to the cell rails: M8, M7,
 M6 pairs over each bank's four via rows and in the band, M5 straps in the
 band, and M1 and M2 rails. Each bank is fed through stacked vias on the
 M6 tracks of its via rows onto its M5 supply pins, which lie only there
-(at 20.944, 62.8, 104.656 and 146.448 um above the bank's foot in B12).
+(at 20.944, 62.8, 104.656 and 146.448 um above the bank's foot in B12 and
+B13).
 
 The static IR-drop limit of 3% is shared as 1% inside a bank and 2% at the
 top, because the two drops add, with 3 mW assumed for each SRAM. The top's
@@ -464,10 +470,11 @@ B0 repair                   4,521 cells, 8.52% against 5% (8.61%), for       mis
                             the full repair to the B0 figures
 ==========================  ===============================================  ====
 
-The bank (B12) passes sign-off in both revisions, but read alone at every
-corner and mode its A0 layout has four clock-tree pins over 70 ps, the
-worst 92.8 ps at the slow corner at the sharer row gates' clock pins. Its
-B0 ECO has none over 50 ps.
+Read alone at every corner and mode, the bank's A0 layout (B13) has no
+clock-tree pin over 70 ps, the worst 56.0 ps at the slow corner. B13 is
+B12 with two repeaters added after routing in front of the sharer row
+gates and their SRAMs' delay buffers, whose leaf net routed at 92.8 ps
+in B12.
 
 The timing reports among S22R's views read the same hold misses at the
 input ports' registers, but in shift mode not the same as sign-off:

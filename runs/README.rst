@@ -249,10 +249,14 @@ B12    B12-B0 built again at         e9b6534      routed,     +10.4      0.0    
 S22R   S22 and S22R built again on   715a610,     routed,     -375.3     -48,671     -26.3     --            --   same              slice_signoff.rst
        the new machine, figures as   e9b6534      GDS
        S22's and S22R's
+B13    B12 built again at        279956d      routed,     +21.7      0.0         +4.4      --            0    53.48%            bank_signoff.rst
+       ed54778, its clock repaired                GDS
+       after routing (make
+       bank-clock): 2 repeaters
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 runs/signoff.csv holds the main sign-off figures of both levels, written
-by ``signoff run signoff/dir_bank.toml --record`` on B12,
+by ``signoff run signoff/dir_bank.toml --record`` on B13 (B12's before),
 ``signoff run signoff/dir_bank_b0.toml --record`` on B12's B0 ECO,
 ``signoff run signoff/dir_slice_b0.toml --record`` on S22C, the top's B0
 ECO, and ``signoff run signoff/dir_slice.toml --record`` on S22R (S19R's, S19's,
@@ -262,8 +266,9 @@ had renewed. Sign-off's ``record`` check compares later runs with it. The DRC co
 sign-off rows counts the deck's markers in rules that stock blocks do not
 break, on the fifth of the windows that the deck ran on.
 
-B11 and B12 are signed off (SIGNOFF PASS). B11's M3 pins have no access
-point for the top's router, so B12, with every pin on M5, is the bank's
+B11, B12 and B13 are signed off (SIGNOFF PASS). B11's M3 pins have no access
+point for the top's router, so B12, with every pin on M5, became the
+bank's layout, and B13, B12 with its clock repaired after routing, is its
 current layout. S11 is the top placed and clocked on the views of B12;
 S10, on those of B10, showed that the band cannot be routed.
 
@@ -275,5 +280,7 @@ The top's pin order). Since aacbf94 the pin order is S22R's, recorded
 in flow/dir_slice/pin_order.txt, and a repeat of S22's placement gave
 the same DEF. The release run of a1fbb07, on a new machine, built the
 bank and the top again from a clean clone with the same figures at every
-stage, so S22 and S22R are the layouts that the repository rebuilds.
+stage. S22 and S22R were built on the views of B12; the repository now
+builds the top on those of B13, whose clock latency range is longer
+(runs/bank_signoff.rst, B13), and has not built it on them yet.
 S19R's figures are the better ones.

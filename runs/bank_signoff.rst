@@ -344,9 +344,9 @@ routing::
   eco: round 1 placed: fast setup WNS 190.1 ps, worst hold 5.4 ps
   eco: round 1 placed: 0 clock pins over 70 ps, worst 56.0 ps
 
-It was not routed or adopted: the top's flow reads the bank's views from
-synthesis on, so a new bank means building the top again, and the release
-run rebuilds the recorded layouts B12 and S19R.
+The trial stopped before routing. ``make bank-clock`` now makes the same
+repair on the routed bank and routes it, and its result, B13, is the A0
+bank (B13, below).
 
 The release run: B12 and its B0 ECO built again
 -----------------------------------------------
@@ -515,3 +515,87 @@ every metal from the extraction rules and the platform's vias. Its IR
 report reads 0.44% on VDD and 0.44% on VSS at 35.70 mW, against
 sign-off's 0.508% and 0.523%; the timing reports' worst slacks equal
 sign-off's (runs/handoff_views.rst).
+
+B13: B12 with its clock repaired after routing (make bank-clock)
+----------------------------------------------------------------
+
+The tree's split step (flow/common/clock_split.tcl) runs before the SRAMs
+are hung on the tree (flow/dir_bank/post_cts.tcl), so the hook-up put the
+delay buffers of the sharer and tag SRAMs on the leaf net of
+clkbuf_leaf_8_core_clk beside the two sharer row gates, after the split
+had passed it. Routed, that net is over the SDC's 70 ps on clock paths at
+every corner and mode (B12, above). ``make bank-clock`` runs the ECO
+script on the routed bank against func.sdc at the A0 figures and repairs
+the tree's transitions alone: no upsizing, no data transition repair, no
+setup repair, hold repair with no margin, and an incremental route of the
+nets it touches, in up to three rounds. Its database, the flow variant
+``clock``, is the A0 bank: final.odb and final.gds, the top's views, the
+B0 ECO, the hand-off views and the bank's own checks read it.
+
+B13 is B12 built again with ``make bank-place`` to ``make bank-final`` at
+the flow of ed54778 (placed setup +8.9 ps, routed setup +22.7 ps, as
+recorded for B12), then ``make bank-clock`` at 279956d (eight threads on
+CPUs 0 to 7, 21 minutes, one round)::
+
+  eco: start: 4 clock pins over 70 ps, worst 92.8 ps
+  eco: clock: eco_clock_repeater_1 after clkbuf_leaf_8_core_clk for 2 loads, worst 92.8 ps
+  eco: clock: eco_clock_repeater_2 after clkbuf_leaf_8_core_clk for 2 loads, worst 92.8 ps
+  eco: round 1: routed with 0 violations and 0 antenna violations (1191 s)
+  eco: round 1 routed: slow setup WNS 21.7 ps, worst hold 11.8 ps
+  eco: round 1 routed: fast setup WNS 189.6 ps, worst hold 4.4 ps
+  eco: round 1 routed: 0 clock pins over 70 ps, worst 56.0 ps
+  eco_changes: PASS, 2 changed cells are 0.01% of 31257, within the 5% budget
+
+=============================  ==================  ==================
+Figure                         B12                 B13
+=============================  ==================  ==================
+Sign-off setup, SS             +22.7 ps            +21.7 ps
+Sign-off hold, FF              +5.4 ps             +4.4 ps
+Worst slew, SS                 99.1 ps             99.1 ps
+Clock-pin slew, TT             42.4 ps             42.4 ps
+Clock skew                     47.7 ps             59.1 ps
+IR drop, VDD and VSS           0.502%, 0.490%      0.558%, 0.564%
+Power on the workload, TT      36.02 mW            36.04 mW
+Routed cells                   31,257              31,259
+Clock-tree pins over 70 ps     4, worst 92.8 ps    0, worst 56.0 ps at
+(make own-transition-bank)     at SS, 87.5 ps at   SS, 47.5 ps at TT,
+                               TT and FF           45.3 ps at FF
+SRAMs ahead of the registers,  30.4 to 42.6 ps     32.6 to 50.0 ps
+SS, routed
+SRAMs ahead of the registers,  9.9 to 14.3 ps      10.4 to 25.5 ps
+FF, routed
+Hold buffers (own check)       3.85% (1,633)       3.85% (1,633)
+B0 ECO cells (stepping)        37 (0.12%)          37 (0.12%)
+=============================  ==================  ==================
+
+``make signoff-bank SIGNOFF_JOBS=8`` on B13 (CPUs 6 to 14, 17 minutes)
+ended::
+
+  SIGNOFF PASS dir_bank: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults
+
+with its ``record`` check passing against B12's recorded figures. The
+drop's worst point moved to clkbuf_split_6 (3.9 mV on VDD, 3.95 mV on
+VSS). ``make own-transition-bank`` passes in all six sessions (4,037 clock
+pins each), and ``make own-transition-bad``, B13 against the B0 figure,
+fails as it must: 3 clock pins over 50 ps at SS, worst 56.0 ps at
+clkbuf_0_core_clk/A. The scan flush of B13's routed netlist passes both
+chains (2,941 flip-flops), the own area check passes (53.48%, no SLVT,
+3.85% hold buffers), and ``make stepping-bank`` counts 37 cells (0.12%)
+for a B0 ECO. The SRAM advance rows were read in an OpenSTA session on
+each routed bank alone at SS and FF in func mode (the mean clock arrival
+at the 2,941 flip-flops against each SRAM's clock pin), outside the
+committed checks. Each repeater (BUFx24) drives one sharer row gate and
+the delay buffer of one sharer SRAM pair, which it makes later, and the
+tag SRAMs' delay buffer and the tag row gate, left on the lighter leaf,
+are reached sooner. The flat check of the top (``make own-clocks``) reads
+the same advance inside the top; it has not been run on B13.
+
+B13's views (``make bank-abstract``) have the same LEF as B12's. In the
+Liberty of each corner, the bank's clock latency range moved from 207.4
+to 277.3 ps to 203.2 to 292.0 ps at the slow corner (typical: 166.3 to
+217.5 ps before, 159.9 to 227.7 ps now; fast: 137.7 to 183.4 ps before,
+135.3 to 190.9 ps now), since the sharer row gates now hang behind a
+repeater and the tag SRAMs' delay buffer is reached sooner, and no
+port's timing arc moved by more than 2.2 ps. The top's recorded layouts S22R and S22C were placed and signed
+off on B12's views and GDS; the top has not been built on B13's.

@@ -44,28 +44,26 @@ reason = "scan chains are stitched after global placement; the RTL ties scan_out
 [limits]
 clock_slew_ps = 50
 
-# The ECO starts from the routed A0 bank and keeps its outline, pins, ports,
-# logic, macros and placement. Its own clock buffers (eco_clock_*: the
-# port buffer and the repeaters) stand above the leaves, as do the two tree
-# buffers that it resized. The next eleven keep their cell, place and
-# sinks, and are now fed by one of those buffers; no register's or SRAM's
-# leaf changes. The other names are cells that the ECO resized and
-# detailed placement then moved to fit their new width, its other cells
-# being locked.
+# The ECO starts from the routed A0 bank (after its clock repair, make
+# bank-clock) and keeps its outline, pins, ports, logic, macros and
+# placement. Its own clock buffers (eco_clock_*: the port buffer and the
+# repeaters, beside the two that the A0 clock repair added) stand above the
+# leaves, as do the two tree buffers that it resized. The next five keep
+# their cell, place and sinks, and are now fed by one of those buffers; no
+# register's or SRAM's leaf changes. The other names are cells that the ECO
+# resized and detailed placement then moved to fit their new width, its
+# other cells being locked.
 [frozen]
 start = "build/dir_bank/results/asap7/dir_bank/clock/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "eco_clock_*", "clkbuf_split_5", "clkbuf_split_6",
   "clkbuf_0_core_clk", "delaybuf_7_core_clk", "clkbuf_leaf_42_core_clk_regs",
-  "clkbuf_leaf_43_core_clk_regs", "clkbuf_leaf_45_core_clk_regs", "clkbuf_leaf_48_core_clk_regs",
-  "clkbuf_sram_sharer_01_delay_0", "clkbuf_sram_sharer_23_delay_0", "clkbuf_sram_tag_delay_0",
-  "u_sharer_array/g_write[0].u_row_gate/u_icg", "u_sharer_array/g_write[1].u_row_gate/u_icg",
+  "clkbuf_leaf_43_core_clk_regs", "clkbuf_leaf_45_core_clk_regs",
   "load_slew21753", "place12187", "u_pending_table/_25788_",
   "u_pending_table/place17271", "u_pending_table/place20889", "u_pipe/place19576",
-  "u_pipe/u_multicast/_1040_", "u_sharer_array/_5369_", "u_sharer_array/place17322",
-  "u_sharer_array/place17345", "u_sharer_array/place17381", "u_sharer_array/place17413",
+  "u_sharer_array/_5369_", "u_sharer_array/place17322", "u_sharer_array/place17413",
   "u_sharer_array/place17448", "u_sharer_array/place18073", "u_sharer_array/place18288",
-  "u_sharer_array/place20698", "u_tag_array/place16506"
+  "u_tag_array/place16506"
 ]
-reason = "eco_clock_* are the B0 ECO's clock buffers above the leaves, a buffer at the core_clk port and repeaters on the tree's long nets, added for the 50 ps clock transition; clkbuf_split_5 and clkbuf_split_6 drive only leaf buffers and were resized to BUFx24 for it; the eleven tree cells from clkbuf_0_core_clk to the two row gates are unchanged but fed by those new buffers; the 17 others were resized for transition or setup and moved by detailed placement to fit their new width"
+reason = "eco_clock_* are the clock buffers above the leaves, a buffer at the core_clk port and repeaters on the tree's long nets, added by the B0 ECO for the 50 ps clock transition (and the two repeaters of the A0 clock repair, which it leaves as they are); clkbuf_split_5 and clkbuf_split_6 drive only leaf buffers and were resized to BUFx24 for it; the five tree cells from clkbuf_0_core_clk to clkbuf_leaf_45_core_clk_regs are unchanged but fed by those new buffers; the 13 others were resized for transition or setup and moved by detailed placement to fit their new width"

@@ -18,8 +18,8 @@ port yellow), the bus repeaters in the band above the banks (magenta) and
 the clock trunk and trees (red), with the power grid hidden.
 runs/dir_slice_placed.png is S22 after its clock tree,
 runs/dir_slice_congestion.png its global route (no gcell over capacity),
-and runs/dir_bank_routed.png and runs/dir_bank_placed.png the bank of run
-B12. `make pictures` draws them.
+and runs/dir_bank_placed.png and runs/dir_bank_routed.png the bank of run
+B13, placed (as B12) and routed. `make pictures` draws them.
 
 ## State
 
@@ -28,13 +28,17 @@ signed off in both revisions and the top in A0 only, not signed off.
 Since then the top has a B0 layout too, S22C, made by a B0 ECO within
 its change budget, and its B0 views; it is not signed off.
 
-The bank is signed off in both revisions: `signoff run
-signoff/dir_bank.toml` ends SIGNOFF PASS on B12 (A0), and
-`signoff run signoff/dir_bank_b0.toml` ends SIGNOFF PASS on the B0 ECO of
-B12, which changes 425 cells (1.36%), also with the release bars
-(runs/bank_signoff.rst). The bank's own clock-transition check finds four
-clock pins of B12 over the A0 figure of 70 ps (worst 92.8 ps), a miss that
-sign-off's clock check does not cover; its B0 ECO has none over 50 ps.
+The bank is signed off in A0: `signoff run signoff/dir_bank.toml` ends
+SIGNOFF PASS on B13, also with the release bars (runs/bank_signoff.rst).
+B13 is B12, the bank of release 1.0, with its clock repaired after
+routing by `make bank-clock`: two repeaters take the leaf net of the
+sharer row gates and SRAM delay buffers, which was over the SDC's 70 ps on
+clock paths (92.8 ps at SS), to 56.0 ps or less, and the bank's own
+clock-transition check (`make own-transition-bank`), which stands for
+that limit since sign-off's clock check reads only the clock-pin slew at
+TT, passes at every corner and mode. B0_STATE
+The top's recorded layouts were built and signed off on B12's views and
+GDS, and have not been built on B13's.
 **The top is not signed off.** Its layout is S22R, the top that `make
 signoff` builds from a clean checkout (the release runs, Releases below):
 S22, the hub-column floorplan with slew repaired after the clock tree and
@@ -103,8 +107,8 @@ their commits.
 | Bank clock transition | 70 ps (A0), 50 ps (B0) | 4 pins over 70 ps at every corner and mode, worst 92.8 ps at SS at the sharer row gates (missed, in signoff/pending) | none over 50 ps at any corner and mode, worst 46.9 ps at SS; clock-pin slew 42.3 ps at TT | B12, B0 ECO, `make own-transition-bank own-transition-bank-b0` | 179ae0a |
 | Bank B0 ECO size | at most 5% of cells | -- | 425 cells, 1.36% of 31,257 (256 added, 169 resized, none moved); no register or SRAM clock leaf changed | B12, `make eco-bank` | 16eb457 |
 | Bank DRC, LVS, IR drop | clean, clean, at most 1% | clean, clean, VDD 0.502%, VSS 0.490% (the views' IR report, from the same inputs: 0.43%, 0.42%) | clean, clean, VDD 0.508%, VSS 0.523% (the views' IR report: 0.44%, 0.44%) | B12, B0 ECO | 23235f9, ecb2921 |
-| Bank hold buffers, SLVT | under 10%; at most 28% | 3.85%; 0% | -- | B12 | 23235f9 |
-| Bank scan flush | every chain flushes | 2 chains, 2,941 flip-flops, pass | -- | B12 | 23235f9 |
+| Bank hold buffers, SLVT | under 10%; at most 28% | 3.85%; 0% | -- | B13 | 279956d |
+| Bank scan flush | every chain flushes | 2 chains, 2,941 flip-flops, pass | -- | B13 | 279956d |
 | Slice outline | 6.65 to 7.35:1, at most 285,000 um2 | 1,388.664 x 202.77 um, 6.85:1, 281,579 um2 | frozen | S18, `make check-outline` in CI | 6af7cb9 |
 | Top size | measured at synthesis | 19,272 cells without the banks; 53,056 routed after the repair stage, which added 804 | 53,172 routed (S22C) | S22R, S22C | 86725d1, becb95c |
 | Top global route | no overflow | 0 (S14: 563), setup -257.1 ps, hold -58.0 ps after hold repair (B0 uncertainty) | -- | S22 | 86725d1 |
@@ -142,6 +146,7 @@ package `rumur`).
 | `make model` | both Murphi models (outside CI) |
 | `make bank-synth bank-floorplan bank-gpl bank-place bank-route` | the bank's flow stages through placement and a trial global route |
 | `make bank-cts bank-groute bank-droute bank-final` | the bank's clock tree, global and detailed route, and GDS (`make bank-all` runs every stage) |
+| `make bank-clock` | the clock repair of the routed bank against the A0 figures: the ECO script repairs the tree's transitions alone and routes the nets it touches, into the variant `clock`, whose database and GDS then stand for the A0 bank (about 20 minutes on 8 threads) |
 | `make signoff-bank signoff-slice` | a full sign-off run of one level |
 | `make signoff` | both levels from a clean checkout, then sign-off, the own checks, the scan flushes and the B0 stepping reports of both levels, the B0 ECO of both levels and its sign-off, the B0 top's clock transition and scan flush, and the release bars on the bank's two configurations, in lanes side by side (hours, outside CI). Each step's log and verdict go to build/signoff_steps, and the run, started again at the same commit, goes on from the step it stopped in |
 | `make bank-eco` | the earlier Vt-swap slew ECO trial on the routed bank (not part of `bank-all`) |
@@ -205,7 +210,7 @@ signoff/pending and its best figure:
 | Top clock-pin slew at TT | 6 pins, worst 66.7 ps (S22R; S19R passed) | the egress entries' gated trees |
 | Skew across the hierarchy, SRAM advance | 344.7 ps at SS, 217.8 ps at FF; SRAMs 9.8 to 14.3 ps ahead at FF (S22R) | separate branches of about 850 ps below the trunk; the bank's SRAM advance is built of buffer delay |
 | Top clock transition | 56 pins over 70 ps, worst 105.2 ps (S22R) | the trunk, which the repair stage leaves alone |
-| Bank clock transition | 4 pins over 70 ps, worst 92.8 ps (B12); none over 50 ps in B0 | the sharer row gates; a clock repair (B12T) would mean a new bank and a new top |
+| Bank clock transition | 4 pins over 70 ps, worst 92.8 ps (B12); none over 50 ps in B0 | the sharer row gates' leaf net; repaired after the release by `make bank-clock` (B13: none over 70 ps, worst 56.0 ps) |
 | Top B0 | delivered after the release as S22C, not signed off: 2,057 cells (3.88%), setup -354.8 ps, hold -55.7 ps, 6,012 pins over 80 ps | the full repair needs 12.71% of the cells or more; the ECO's new route moved hold at bank 2's egress entries |
 | SRAM power in the IR budget | each SRAM counts its Liberty's 2.42 mW and the 3 mW of the locked limits in sign-off and in the views' report (5.4 mW), where the requirements assume 3 mW; B12 at 3 mW in all: 0.34%, 0.30% | the limits take the fakeram models to carry no power (signoff/pending, `sram-power-limit`) |
 | Top DRC rows M4.S.2, M4.W.3 and LVS wells | tool rows, with `make own-drc-lines` and `make own-wells` passing in their place | the sign-off run's view of the hardened banks at the top |

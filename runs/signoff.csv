@@ -15,18 +15,18 @@ dir_bank,timed_endpoints,13916
 dir_bank,wire_length_um,246371
 dir_bank-b0,bench_invalidation_latency_cycles,10
 dir_bank-b0,bench_requests_per_kcycle,1000
-dir_bank-b0,cell_area_um2,4243.25
+dir_bank-b0,cell_area_um2,4239.48
 dir_bank-b0,core_area_um2,23828.4
 dir_bank-b0,die_area_um2,23828.4
 dir_bank-b0,excepted_endpoints,0
 dir_bank-b0,exceptions,2
-dir_bank-b0,hold_slack_ns,0.002106
+dir_bank-b0,hold_slack_ns,0.00361
 dir_bank-b0,period_ns,1.176
-dir_bank-b0,power_mw,36.1265
-dir_bank-b0,setup_slack_ns,0.010427
+dir_bank-b0,power_mw,36.094
+dir_bank-b0,setup_slack_ns,0.005756
 dir_bank-b0,synth_cells,24572
 dir_bank-b0,timed_endpoints,13916
-dir_bank-b0,wire_length_um,246440
+dir_bank-b0,wire_length_um,246396
 dir_slice,bench_invalidation_latency_cycles,10
 dir_slice,bench_requests_per_kcycle,1000
 dir_slice,cell_area_um2,10045.2

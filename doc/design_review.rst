@@ -135,8 +135,9 @@ or run that covers the finding and its state in this repository.
        on S22R, the top that ``make signoff`` builds from a clean checkout,
        7,349 pins over 80 ps, 153 clock pins over 50 ps and 69 hold
        endpoints give 4,521 cells, 8.52% of 53,056.
-       The B0 ECO itself (``make eco-bank``) changes 425 cells of B12,
-       1.36%, and the bank's B0 sign-off passes (runs/bank_signoff.rst);
+       The B0 ECO itself (``make eco-bank``) changes 339 cells of B13,
+       1.08% (425 of B12, 1.36%), and the bank's B0 sign-off passes
+       (runs/bank_signoff.rst);
        A full repair of the top stopped unrouted after upsizing, at
        13.56% on S19, 12.82% on S19R and 12.71% on S22R, so ``make
        eco-slice`` now runs one round capped at 4.6%. On S22R it changes
@@ -199,7 +200,9 @@ or run that covers the finding and its state in this repository.
        sharer row gates. The bank's clock repair after routing (``make
        bank-clock``) puts two repeaters in front of them, and B13, its
        result, has none over 70 ps, the worst 56.0 ps at SS, 47.5 ps at TT
-       and 45.3 ps at FF. B0_TRANSITION
+       and 45.3 ps at FF. The bank's B0 ECO of B13 brings every bank
+       clock pin under 50 ps at every corner and mode, the worst 48.4 ps
+       at SS (``make own-transition-bank-b0``).
    * - 12
      - A bank has 828 SRAM inputs that need 50 ps of hold at every corner.
        About five hold buffers each would take about 12.6% of the bank's
@@ -234,15 +237,16 @@ or run that covers the finding and its state in this repository.
        2%). State: the bank passes, with a static drop of 0.558% on VDD and
        0.564% on VSS at the workload's power (sign-off's ``ir`` check, run
        B13; 0.502% and 0.490% on B12, 0.498% and 0.456% on B11), and the
-       views' own analysis of B12, from the same inputs, reads 0.43% and
-       0.42% (runs/bank_signoff.rst). The routed top passes its 2% with
+       views' own analysis of B13, from the same inputs, reads 0.47% on
+       both (runs/bank_signoff.rst, runs/handoff_views.rst). The routed top passes its 2% with
        1.82% on VDD and 1.99% on VSS, fed at its M9 pins (sign-off's ``ir``
        check on S13, in the limited run and again in the full run), S14
        with 1.85% and 1.98%, and S19, S19R and S22R with 1.76% on both. The bank's B0
-       stepping drops 0.508% and 0.523% (the views' analysis of B12-B0: 0.44%
-       on both), and the top's, S22C, 1.77% on both (the views' analysis:
-       1.68% and 1.66%). The drops of
-       the two levels add to 2.49% at most, within the 3% of the
+       stepping, B13-B0, drops 0.472% and 0.515% (the views' analysis:
+       0.43% on both), and the top's, S22C, 1.77% on both (the views'
+       analysis: 1.68% and 1.66%). The drops of the current layouts add
+       to 2.32% at most (B13's 0.564% and S22R's 1.76% in A0, 2.29% in
+       B0; 2.49% with B12's and S13's), within the 3% of the
        requirements.
    * - 14
      - The SRAMs are clocked about 50 ps ahead by design, and the 48 SRAM

@@ -11,8 +11,9 @@ and the LLC slice to the south. Its ports, flits and registers are
 described in the interface description (Interface of dir_slice), and its
 design in the dolomite-dir specification.
 
-The bank is signed off in both revisions, A0 on run B12 and B0 on the
-ECO of B12 (run B12-B0). The top is not signed off. Its layout is run
+The bank is signed off in both revisions, A0 on run B13 (B12 with its
+clock repaired after routing) and B0 on the ECO of B13 (run B13-B0). The
+top is not signed off. Its layout is run
 S22R, the top that ``make signoff`` builds from a clean checkout, on the
 floorplan described below: S22, which repairs slew after the clock tree
 and hold on the routed estimate, after a repair of hold and slew on its
@@ -148,6 +149,7 @@ Clock          Level       Slow                      Typical                   F
 =============  ==========  ========================  ========================  ========================  ======
 ``core_clk``   dir_bank    203.2 to 292.0 ps         159.9 to 227.7 ps         135.3 to 190.9 ps         B13
 ``core_clk``   dir_bank    207.4 to 277.3 ps         166.3 to 217.5 ps         137.7 to 183.4 ps         B12
+``core_clk``   dir_bank    253.3 to 342.9 ps         197.3 to 265.6 ps         165.8 to 221.7 ps         B13-B0
 ``core_clk``   dir_bank    265.7 to 346.7 ps         204.0 to 269.4 ps         168.4 to 225.3 ps         B12-B0
 ``core_clk``   dir_slice   1,017.2 to 1,614.9 ps     774.2 to 1,234.6 ps       628.6 to 1,007.2 ps       S22R
 ``cfg_clk``    dir_slice   883.9 to 966.2 ps         606.3 to 668.4 ps         449.2 to 499.1 ps         S22R
@@ -161,9 +163,10 @@ The repair stage leaves the tree's cells as the tree stage built them but
 routes its wires again. S22R's ``core_clk`` range starts 184.5 ps earlier
 than S19R's (1,201.7 to 1,623.0 ps at the slow corner); the pin that sets
 the minimum was not traced.
-The B0 ECO of the bank puts a buffer on its clock port and eight repeaters
-in its tree, and the B0 bank's clock arrives 58 to 69 ps later than that
-of B12 at the slow corner.
+The B0 ECO of the bank puts a buffer on its clock port and three
+repeaters in its tree, and the B0 bank's clock arrives 50 to 51 ps later
+than that of B13 at the slow corner (B12-B0, with eight repeaters: 58 to
+69 ps later than B12).
 
 Skew across the hierarchy is measured flat, at the slow and the fast
 corner, on the flip-flop clock pins of both levels, and must be at most
@@ -307,8 +310,8 @@ and ``make handoff-slice`` need the revision's sign-off run first.
 Level              Power,    IR drop, VDD and VSS,       IR drop, VDD and     Run
                    sign-off  sign-off                    VSS, views' report
 =================  ========  ==========================  ===================  ====================
-dir_bank           36.02 mW  0.502%, 0.490% (1%)         0.43%, 0.42%         B12
-dir_bank, B0       36.13 mW  0.508%, 0.523% (1%)         0.44%, 0.44%         B12-B0
+dir_bank           36.04 mW  0.558%, 0.564% (1%)         0.47%, 0.47%         B13
+dir_bank, B0       36.09 mW  0.472%, 0.515% (1%)         0.43%, 0.43%         B13-B0
 dir_slice          298.4 mW  1.76%, 1.76% (2%)           1.68%, 1.66%         S22R
 dir_slice, B0      299.3 mW  1.77%, 1.77% (2%)           1.68%, 1.66%         S22C
 =================  ========  ==========================  ===================  ====================
@@ -411,14 +414,15 @@ File                                      View
 
 The list of the views written so far, with their sizes, worst slacks and
 drops, is kept in the runs (Hand-off views). Today it holds the A0 views
-of the bank from B12 and of the top from S22R, and the B0 views of the
-bank from B12-B0 and of the top from S22C.
+of the bank from B13 and of the top from S22R, and the B0 views of the
+bank from B13-B0 and of the top from S22C.
 
 Open items
 ----------
 
-The bank passed sign-off on B12 (SIGNOFF PASS, 29 checks) and on B12-B0
-(SIGNOFF PASS, 30 checks), both also with the release bars. S22R is S22
+The bank passes sign-off on B13 (SIGNOFF PASS, 29 checks) and on B13-B0
+(SIGNOFF PASS, 29 checks), both also with the release bars. The top's
+figures below were read with B12 in place of B13. S22R is S22
 after the repair stage of the routed top, which repairs hold and slew on
 its extraction and routes every signal net again. Its sign-off run in
 the release run of release 1.0 passed 25 checks and ended SIGNOFF OPEN,
@@ -484,8 +488,8 @@ also reads -28.2 ps there. On S19R the fast-corner difference was traced
 to the budgets' reference pin (Port budgets), which the views' shift-mode
 report took 8.4 ps earlier than sign-off's. On S22R it was not traced.
 
-The bank meets the B0 figures in B12-B0, which changes 425 cells (1.36%)
-of B12. No clock pin is over 50 ps (worst 46.9 ps), and hold is +2.1 ps at
+The bank meets the B0 figures in B13-B0, which changes 339 cells (1.08%)
+of B13. No clock pin is over 50 ps (worst 48.4 ps), and hold is +3.6 ps at
 the fast corner with 10 ps of uncertainty.
 
 The top's full repair to the B0 figures is over the budget (12.71% of

@@ -249,15 +249,18 @@ B12    B12-B0 built again at         e9b6534      routed,     +10.4      0.0    
 S22R   S22 and S22R built again on   715a610,     routed,     -375.3     -48,671     -26.3     --            --   same              slice_signoff.rst
        the new machine, figures as   e9b6534      GDS
        S22's and S22R's
-B13    B12 built again at        279956d      routed,     +21.7      0.0         +4.4      --            0    53.48%            bank_signoff.rst
+B13    B12 built again at            279956d      routed,     +21.7      0.0         +4.4      --            0    53.48%            bank_signoff.rst
        ed54778, its clock repaired                GDS
        after routing (make
        bank-clock): 2 repeaters
+B13    B13's B0 ECO, one routed      279956d,     routed,     +5.8       0.0         +3.6      --            0    53.56%            bank_signoff.rst
+       round (B13-B0): 339 cells     1cb36e6      GDS
+       (1.08%)
 =====  ============================  ===========  ==========  =========  ==========  ========  ============  ===  ================  ==========================
 
 runs/signoff.csv holds the main sign-off figures of both levels, written
 by ``signoff run signoff/dir_bank.toml --record`` on B13 (B12's before),
-``signoff run signoff/dir_bank_b0.toml --record`` on B12's B0 ECO,
+``signoff run signoff/dir_bank_b0.toml --record`` on B13's B0 ECO (B12's before),
 ``signoff run signoff/dir_slice_b0.toml --record`` on S22C, the top's B0
 ECO, and ``signoff run signoff/dir_slice.toml --record`` on S22R (S19R's, S19's,
 S14's and S13's before). The run on S22R was cut off after 29 of its

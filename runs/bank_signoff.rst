@@ -574,8 +574,10 @@ ended::
   SIGNOFF PASS dir_bank: 29 passed; not applicable: frozen, antenna,
   rebuilt, levels, faults
 
-with its ``record`` check passing against B12's recorded figures. The
-drop's worst point moved to clkbuf_split_6 (3.9 mV on VDD, 3.95 mV on
+with its ``record`` check passing against B12's recorded figures. A run
+with ``--record`` (28 passed, 16 minutes) then wrote B13's figures to
+runs/signoff.csv, and ``make signoff-bank-release SIGNOFF_JOBS=8`` ended
+SIGNOFF PASS with 29 checks against them. The drop's worst point moved to clkbuf_split_6 (3.9 mV on VDD, 3.95 mV on
 VSS). ``make own-transition-bank`` passes in all six sessions (4,037 clock
 pins each), and ``make own-transition-bad``, B13 against the B0 figure,
 fails as it must: 3 clock pins over 50 ps at SS, worst 56.0 ps at
@@ -597,5 +599,62 @@ to 277.3 ps to 203.2 to 292.0 ps at the slow corner (typical: 166.3 to
 217.5 ps before, 159.9 to 227.7 ps now; fast: 137.7 to 183.4 ps before,
 135.3 to 190.9 ps now), since the sharer row gates now hang behind a
 repeater and the tag SRAMs' delay buffer is reached sooner, and no
-port's timing arc moved by more than 2.2 ps. The top's recorded layouts S22R and S22C were placed and signed
-off on B12's views and GDS; the top has not been built on B13's.
+port's timing arc moved by more than 2.2 ps. The top's recorded layouts S22R and S22C were placed on B12's
+views, and their sign-off runs read B12's GDS; the top has not been built
+on B13's. ``make handoff-bank`` then wrote B13's hand-off views
+(runs/handoff_views.rst): their timing reports' worst slacks equal
+sign-off's, and their IR report reads 0.47% on VDD and VSS, against
+sign-off's 0.558% and 0.564%.
+
+B13-B0: the B0 ECO of B13
+-------------------------
+
+``make eco-bank`` ran on B13 at 279956d (six threads on CPUs 0 to 5, 34
+minutes with its views). One round met every B0 figure::
+
+  eco: start: slow setup WNS 21.7 ps, worst hold 6.8 ps
+  eco: start: fast setup WNS 189.6 ps, worst hold -0.6 ps
+  eco: start: 92 data pins over 80 ps, worst 99.1 ps
+  eco: start: 4 clock pins over 50 ps, worst 56.0 ps
+  eco: round 1: 7 clock changes, 0 clock pins over 48 ps left at leaves
+  eco: round 1: 339 cells added, resized or moved, 1052 more nets rewired (126 s)
+  eco: round 1: routed with 0 violations and 0 antenna violations (1812 s)
+  eco: round 1 routed: slow setup WNS 5.8 ps, worst hold 17.3 ps
+  eco: round 1 routed: fast setup WNS 177.5 ps, worst hold 3.6 ps
+  eco: round 1 routed: 0 data pins over 80 ps, worst 78.8 ps
+  eco: round 1 routed: 0 clock pins over 50 ps, worst 48.4 ps
+  eco_changes: PASS, 339 changed cells are 1.08% of 31259, within the 5% budget
+
+The 339 cells are 224 added (33 hold buffers among them) and 115 resized,
+none moved by the ECO itself. The clock changes are a BUFx24 at the
+core_clk port (added as BUFx16f and resized), three repeaters, one
+below that buffer and two below clkbuf_split_6, and clkbuf_split_5 and
+clkbuf_split_6 resized to BUFx24; the two repeaters of
+B13's clock repair are left as they are. Detailed placement moved 13 of
+the resized cells to fit their new width, and five tree cells are now fed
+by the new buffers; the frozen list of signoff/dir_bank_b0.toml names
+them, and sign-off's frozen check finds no other change.
+
+``signoff run signoff/dir_bank_b0.toml --record -j 8`` on it (CPUs 0 to
+7, 20 minutes) ended::
+
+  SIGNOFF PASS dir_bank-b0: 29 passed; not applicable: antenna, rebuilt,
+  levels, faults, record
+
+with setup +5.8 ps at SS, hold +3.6 ps at FF and +17.7 ps at SS with 10
+ps of uncertainty, no pin over 80 ps (worst 78.8 ps at SS), clock-pin
+slew 42.2 ps at TT against 50 ps, IR drop 0.472% on VDD and 0.515% on
+VSS, and 36.09 mW on the workload. ``make signoff-bank-b0-release
+SIGNOFF_JOBS=8`` (CPUs 0 to 7, 14 minutes) then ended ``SIGNOFF PASS
+dir_bank-b0: 30 passed``, its ``record`` check among them against the
+figures just written. ``make own-transition-bank-b0`` passes
+in all six sessions (4,045 clock pins), worst 48.4 ps at SS, 44.3 ps at
+TT and 43.3 ps at FF, at clkbuf_leaf_48_core_clk_regs/A. Against B12-B0
+(three rounds, 425 cells, 1.36%), setup is 4.6 ps lower and hold at FF
+1.5 ps higher. The B0 views' clock latency range is 253.3 to 342.9 ps at
+the slow corner (B12-B0: 265.7 to 346.7 ps), about 50 ps later than B13's.
+
+``make handoff-bank HANDOFF_REVISION=B0 HANDOFF_BANK_RUN=B13-B0`` wrote
+the B0 views from it (runs/handoff_views.rst): the timing reports' worst
+slacks equal sign-off's, and the IR report reads 0.43% on VDD and VSS,
+against sign-off's 0.472% and 0.515%.

@@ -7,10 +7,10 @@ not this list. Sizes are those of the files as written, and the
 results are the worst slack of each timing report and the drop of
 each supply.
 
-A0, dir_bank (run B12)
+A0, dir_bank (run B13)
 ----------------------
 
-Written from build/dir_bank/results/asap7/dir_bank/base/6_final.odb with the flow of 3ea9b9a (work tree).
+Written from build/dir_bank/results/asap7/dir_bank/clock/6_final.odb with the flow of 1cb36e6.
 
 ================================  ======================================  ========  ====================
 File                              View                                    Size      Result
@@ -22,21 +22,21 @@ dir_bank_typical.lib              timing model, typical corner            277.5 
 dir_bank_fast.lib                 timing model, fast corner               277.3 kB
 dir_bank.v                        netlist                                 5.7 MB
 dir_bank.spef                     parasitics, SPEF                        53.8 MB
-dir_bank_func.sdc                 constraints, func mode                  123.1 kB
-dir_bank_shift.sdc                constraints, shift mode                 120.3 kB
-dir_bank_func_slow_setup.rpt      setup, func mode, slow corner           94.4 kB   +22.7 ps
-dir_bank_func_slow_hold.rpt       hold, func mode, slow corner            62.5 kB   +10.9 ps
-dir_bank_func_typical_setup.rpt   setup, func mode, typical corner        72.0 kB   +143.0 ps
-dir_bank_func_typical_hold.rpt    hold, func mode, typical corner         62.8 kB   +14.9 ps
-dir_bank_func_fast_setup.rpt      setup, func mode, fast corner           71.7 kB   +190.7 ps
-dir_bank_func_fast_hold.rpt       hold, func mode, fast corner            59.9 kB   +5.4 ps
-dir_bank_shift_slow_setup.rpt     setup, shift mode, slow corner          94.0 kB   +8846.7 ps
-dir_bank_shift_slow_hold.rpt      hold, shift mode, slow corner           63.7 kB   +26.8 ps
-dir_bank_shift_typical_setup.rpt  setup, shift mode, typical corner       72.3 kB   +8960.6 ps
-dir_bank_shift_typical_hold.rpt   hold, shift mode, typical corner        63.6 kB   +21.9 ps
-dir_bank_shift_fast_setup.rpt     setup, shift mode, fast corner          72.3 kB   +9007.6 ps
+dir_bank_func.sdc                 constraints, func mode                  122.6 kB
+dir_bank_shift.sdc                constraints, shift mode                 126.0 kB
+dir_bank_func_slow_setup.rpt      setup, func mode, slow corner           94.9 kB   +21.7 ps
+dir_bank_func_slow_hold.rpt       hold, func mode, slow corner            62.5 kB   +11.9 ps
+dir_bank_func_typical_setup.rpt   setup, func mode, typical corner        70.8 kB   +142.8 ps
+dir_bank_func_typical_hold.rpt    hold, func mode, typical corner         61.6 kB   +14.9 ps
+dir_bank_func_fast_setup.rpt      setup, func mode, fast corner           70.9 kB   +189.5 ps
+dir_bank_func_fast_hold.rpt       hold, func mode, fast corner            61.1 kB   +4.4 ps
+dir_bank_shift_slow_setup.rpt     setup, shift mode, slow corner          94.0 kB   +8845.7 ps
+dir_bank_shift_slow_hold.rpt      hold, shift mode, slow corner           63.8 kB   +26.6 ps
+dir_bank_shift_typical_setup.rpt  setup, shift mode, typical corner       71.4 kB   +8960.4 ps
+dir_bank_shift_typical_hold.rpt   hold, shift mode, typical corner        63.6 kB   +21.8 ps
+dir_bank_shift_fast_setup.rpt     setup, shift mode, fast corner          72.3 kB   +9007.3 ps
 dir_bank_shift_fast_hold.rpt      hold, shift mode, fast corner           63.6 kB   +13.9 ps
-dir_bank_ir.rpt                   IR drop of VDD and VSS, typical corner  1.7 kB    VDD 0.43%, VSS 0.42%
+dir_bank_ir.rpt                   IR drop of VDD and VSS, typical corner  1.7 kB    VDD 0.47%, VSS 0.47%
 dir_bank_power.txt                power behind the IR drop                65 B
 ================================  ======================================  ========  ====================
 
@@ -73,10 +73,10 @@ dir_slice_ir.rpt                   IR drop of VDD and VSS, typical corner  1.7 k
 dir_slice_power.txt                power behind the IR drop                68 B
 =================================  ======================================  ========  ====================
 
-B0, dir_bank (run B12-B0)
+B0, dir_bank (run B13-B0)
 -------------------------
 
-Written from build/dir_bank_b0/results/asap7/dir_bank/b0/6_final.odb with the flow of e9b6534.
+Written from build/dir_bank_b0/results/asap7/dir_bank/b0/6_final.odb with the flow of 9416b48 (work tree).
 
 ================================  ======================================  ========  ====================
 File                              View                                    Size      Result
@@ -90,19 +90,19 @@ dir_bank.v                        netlist                                 5.8 MB
 dir_bank.spef                     parasitics, SPEF                        54.1 MB
 dir_bank_func.sdc                 constraints, func mode                  116.9 kB
 dir_bank_shift.sdc                constraints, shift mode                 126.5 kB
-dir_bank_func_slow_setup.rpt      setup, func mode, slow corner           103.2 kB  +10.4 ps
-dir_bank_func_slow_hold.rpt       hold, func mode, slow corner            67.3 kB   +18.3 ps
-dir_bank_func_typical_setup.rpt   setup, func mode, typical corner        76.2 kB   +127.2 ps
-dir_bank_func_typical_hold.rpt    hold, func mode, typical corner         67.5 kB   +11.1 ps
-dir_bank_func_fast_setup.rpt      setup, func mode, fast corner           77.5 kB   +180.4 ps
-dir_bank_func_fast_hold.rpt       hold, func mode, fast corner            67.0 kB   +2.1 ps
-dir_bank_shift_slow_setup.rpt     setup, shift mode, slow corner          106.3 kB  +8834.4 ps
-dir_bank_shift_slow_hold.rpt      hold, shift mode, slow corner           67.3 kB   +22.7 ps
-dir_bank_shift_typical_setup.rpt  setup, shift mode, typical corner       76.6 kB   +8961.6 ps
-dir_bank_shift_typical_hold.rpt   hold, shift mode, typical corner        66.9 kB   +15.1 ps
-dir_bank_shift_fast_setup.rpt     setup, shift mode, fast corner          76.6 kB   +9011.5 ps
-dir_bank_shift_fast_hold.rpt      hold, shift mode, fast corner           66.9 kB   +6.6 ps
-dir_bank_ir.rpt                   IR drop of VDD and VSS, typical corner  1.7 kB    VDD 0.44%, VSS 0.44%
+dir_bank_func_slow_setup.rpt      setup, func mode, slow corner           102.5 kB  +5.8 ps
+dir_bank_func_slow_hold.rpt       hold, func mode, slow corner            67.0 kB   +17.7 ps
+dir_bank_func_typical_setup.rpt   setup, func mode, typical corner        76.4 kB   +127.5 ps
+dir_bank_func_typical_hold.rpt    hold, func mode, typical corner         67.2 kB   +11.0 ps
+dir_bank_func_fast_setup.rpt      setup, func mode, fast corner           77.6 kB   +177.7 ps
+dir_bank_func_fast_hold.rpt       hold, func mode, fast corner            67.4 kB   +3.6 ps
+dir_bank_shift_slow_setup.rpt     setup, shift mode, slow corner          104.5 kB  +8829.8 ps
+dir_bank_shift_slow_hold.rpt      hold, shift mode, slow corner           67.3 kB   +22.5 ps
+dir_bank_shift_typical_setup.rpt  setup, shift mode, typical corner       76.3 kB   +8961.4 ps
+dir_bank_shift_typical_hold.rpt   hold, shift mode, typical corner        67.1 kB   +14.2 ps
+dir_bank_shift_fast_setup.rpt     setup, shift mode, fast corner          76.4 kB   +9008.4 ps
+dir_bank_shift_fast_hold.rpt      hold, shift mode, fast corner           66.9 kB   +5.8 ps
+dir_bank_ir.rpt                   IR drop of VDD and VSS, typical corner  1.7 kB    VDD 0.43%, VSS 0.43%
 dir_bank_power.txt                power behind the IR drop                65 B
 ================================  ======================================  ========  ====================
 

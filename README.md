@@ -26,7 +26,9 @@ B13, placed (as B12) and routed. `make pictures` draws them.
 Release 1.0 is commit a1fbb07 (Releases below). It delivers the bank
 signed off in both revisions and the top in A0 only, not signed off.
 Since then the top has a B0 layout too, S22C, made by a B0 ECO within
-its change budget, and its B0 views; it is not signed off.
+its change budget, and its B0 views; it is not signed off. The bank's
+clock is now repaired after routing, which makes a new A0 bank, B13, and
+its B0 ECO, B13-B0, both signed off.
 
 The bank is signed off in A0: `signoff run signoff/dir_bank.toml` ends
 SIGNOFF PASS on B13, also with the release bars (runs/bank_signoff.rst).
@@ -36,9 +38,13 @@ sharer row gates and SRAM delay buffers, which was over the SDC's 70 ps on
 clock paths (92.8 ps at SS), to 56.0 ps or less, and the bank's own
 clock-transition check (`make own-transition-bank`), which stands for
 that limit since sign-off's clock check reads only the clock-pin slew at
-TT, passes at every corner and mode. B0_STATE
-The top's recorded layouts were built and signed off on B12's views and
-GDS, and have not been built on B13's.
+TT, passes at every corner and mode. The bank is signed off in B0 too:
+`signoff run signoff/dir_bank_b0.toml` ends SIGNOFF PASS, also with the
+release bars, on B13-B0, the B0 ECO of B13, which changes 339 cells
+(1.08%) in one round.
+The top's recorded layouts, S22R and S22C, were built on B12's views, and
+their sign-off runs read B12's GDS; the top has not been built on B13's
+views, whose clock latency range at the slow corner ends 14.7 ps later.
 **The top is not signed off.** Its layout is S22R, the top that `make
 signoff` builds from a clean checkout (the release runs, Releases below):
 S22, the hub-column floorplan with slew repaired after the clock tree and
@@ -100,13 +106,13 @@ their commits.
 | --- | --- | --- | --- | --- | --- |
 | Throughput, spread traffic (requests that address the eight banks in turn) | at least 990 requests per 1000 cycles | 1000 | unchanged logic | bench `workload` | 7b2699e |
 | Invalidation latency, no contention | at most 10 cycles | 10 (9 with no write due) | unchanged logic | bench `latency` | 7b2699e |
-| Bank size | measured at synthesis | 24,572 cells (22 entries), 31,257 routed | 31,513 routed | B12, B0 ECO | 23235f9, 16eb457 |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (`signoff/dir_bank_b0.toml`) | B12, B0 ECO | 23235f9, ecb2921 |
-| Bank slack | no negative slack | setup +22.7 ps at SS, hold +5.4 ps at FF | setup +10.4 ps at SS, hold +18.3 ps at SS and +2.1 ps at FF, with 10 ps of hold uncertainty | B12, B0 ECO | 23235f9, ecb2921 |
-| Bank slew | 120 ps (A0), 80 ps (B0) | none over, worst 99.1 ps at SS | none over 80 ps, worst 72.0 ps at SS | B12, B0 ECO | 23235f9, ecb2921 |
-| Bank clock transition | 70 ps (A0), 50 ps (B0) | 4 pins over 70 ps at every corner and mode, worst 92.8 ps at SS at the sharer row gates (missed, in signoff/pending) | none over 50 ps at any corner and mode, worst 46.9 ps at SS; clock-pin slew 42.3 ps at TT | B12, B0 ECO, `make own-transition-bank own-transition-bank-b0` | 179ae0a |
-| Bank B0 ECO size | at most 5% of cells | -- | 425 cells, 1.36% of 31,257 (256 added, 169 resized, none moved); no register or SRAM clock leaf changed | B12, `make eco-bank` | 16eb457 |
-| Bank DRC, LVS, IR drop | clean, clean, at most 1% | clean, clean, VDD 0.502%, VSS 0.490% (the views' IR report, from the same inputs: 0.43%, 0.42%) | clean, clean, VDD 0.508%, VSS 0.523% (the views' IR report: 0.44%, 0.44%) | B12, B0 ECO | 23235f9, ecb2921 |
+| Bank size | measured at synthesis | 24,572 cells (22 entries), 31,259 routed | 31,483 routed | B13, B13-B0 | 279956d |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, and with the release bars | SIGNOFF PASS, 29 checks (`signoff/dir_bank_b0.toml`), and 30 with the release bars and the record | B13, B13-B0 | 279956d, 1cb36e6 |
+| Bank slack | no negative slack | setup +21.7 ps at SS, hold +4.4 ps at FF | setup +5.8 ps at SS, hold +17.7 ps at SS and +3.6 ps at FF, with 10 ps of hold uncertainty | B13, B13-B0 | 279956d, 1cb36e6 |
+| Bank slew | 120 ps (A0), 80 ps (B0) | none over, worst 99.1 ps at SS | none over 80 ps, worst 78.8 ps at SS | B13, B13-B0 | 279956d, 1cb36e6 |
+| Bank clock transition | 70 ps (A0), 50 ps (B0) | none over 70 ps at any corner and mode, worst 56.0 ps at SS, 47.5 ps at TT, 45.3 ps at FF (B12, before the clock repair: 4 pins over, worst 92.8 ps at the sharer row gates) | none over 50 ps at any corner and mode, worst 48.4 ps at SS; clock-pin slew 42.2 ps at TT | B13, B13-B0, `make own-transition-bank own-transition-bank-b0` | 279956d |
+| Bank B0 ECO size | at most 5% of cells | -- | 339 cells, 1.08% of 31,259 (224 added, 115 resized, none moved), one round; no register or SRAM clock leaf changed | B13, `make eco-bank` | 279956d |
+| Bank DRC, LVS, IR drop | clean, clean, at most 1% | clean, clean, VDD 0.558%, VSS 0.564% (the views' IR report, from the same inputs: 0.47%, 0.47%) | clean, clean, VDD 0.472%, VSS 0.515% (the views' IR report: 0.43%, 0.43%) | B13, B13-B0 | 279956d, 1cb36e6 |
 | Bank hold buffers, SLVT | under 10%; at most 28% | 3.85%; 0% | -- | B13 | 279956d |
 | Bank scan flush | every chain flushes | 2 chains, 2,941 flip-flops, pass | -- | B13 | 279956d |
 | Slice outline | 6.65 to 7.35:1, at most 285,000 um2 | 1,388.664 x 202.77 um, 6.85:1, 281,579 um2 | frozen | S18, `make check-outline` in CI | 6af7cb9 |
@@ -193,7 +199,7 @@ with the verdicts that the run had reached by then
 | signoff-bank, signoff-bank-release | SIGNOFF PASS, 28 checks each | `lock` not applicable, since the clone stood beside no copy of the locked limits; `signoff lock` in the clone then passed, and the top's run compared them |
 | signoff-bank-b0, signoff-bank-b0-release | SIGNOFF PASS, 29 checks each | `lock` as above |
 | scan-flush-bank, stepping-bank, own-drc-lines, own-transition-bank-b0 | passed | 2 chains; 37 cells (0.12%); no marker on either line; worst clock pin 46.9 ps |
-| own-transition-bank | failed | 4 clock pins of B12 over 70 ps, worst 92.8 ps (signoff/pending) |
+| own-transition-bank | failed | 4 clock pins of B12 over 70 ps, worst 92.8 ps (then in signoff/pending; B13 passes since `make bank-clock`) |
 | slice-place to slice-repair | passed, 3 h 52 min | S22 and S22R rebuilt, every recorded stage figure the same (runs/slice_signoff.rst) |
 | signoff-slice | SIGNOFF OPEN, 25 checks pass | every item that failed is in signoff/pending: slack (setup -375.3 ps at SS, hold -26.5 ps at FF), clocks (6 pins at TT, 66.7 ps), electrical (208 slew pins), drc (92 M4.S.2, 516 M4.W.3) and lvs `wells` (4,376); `record` passes against S22R's recorded figures, and `lock` passes |
 | own-checks, scan-flush-slice, stepping-slice, eco-slice, signoff-slice-b0 | no verdict yet: own-checks was still running | in the run of 86725d1, on the same layout: own-checks failed (flat setup -392.9 ps, hold -26.5 ps at FF, skew 344.7 ps, 56 clock pins over 70 ps), scan-flush-slice passed (17 chains), stepping-slice and eco-slice failed (8.52% counted; the ECO stops unrouted at 12.71%), and signoff-slice-b0 was not run |

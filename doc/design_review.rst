@@ -132,7 +132,7 @@ or run that covers the finding and its state in this repository.
        6,088 cells, 11.73% of 51,879; on S19R, S19 after the repair
        stage ``make slice-repair``, 7,586 pins over 80 ps, 129 clock pins
        over 50 ps and 68 hold endpoints give 4,564 cells, 8.61% of 52,992;
-       on S22R, the top that ``make signoff`` builds from a clean checkout,
+       on S22R, the top that ``make signoff`` built from a clean checkout,
        7,349 pins over 80 ps, 153 clock pins over 50 ps and 69 hold
        endpoints give 4,521 cells, 8.52% of 53,056.
        The B0 ECO itself (``make eco-bank``) changes 339 cells of B13,

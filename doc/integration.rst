@@ -14,7 +14,8 @@ design in the dolomite-dir specification.
 The bank is signed off in both revisions, A0 on run B13 (B12 with its
 clock repaired after routing) and B0 on the ECO of B13 (run B13-B0). The
 top is not signed off. Its layout is run
-S22R, the top that ``make signoff`` builds from a clean checkout, on the
+S22R, the top that ``make signoff`` built from a clean checkout on the
+views of B12, on the
 floorplan described below: S22, which repairs slew after the clock tree
 and hold on the routed estimate, after a repair of hold and slew on its
 routed layout. Its misses are listed under Open items. The earlier S19R,

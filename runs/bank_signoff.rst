@@ -583,8 +583,9 @@ pins each), and ``make own-transition-bad``, B13 against the B0 figure,
 fails as it must: 3 clock pins over 50 ps at SS, worst 56.0 ps at
 clkbuf_0_core_clk/A. The scan flush of B13's routed netlist passes both
 chains (2,941 flip-flops), the own area check passes (53.48%, no SLVT,
-3.85% hold buffers), and ``make stepping-bank`` counts 37 cells (0.12%)
-for a B0 ECO. The SRAM advance rows were read in an OpenSTA session on
+3.85% hold buffers), ``make stepping-bank`` counts 37 cells (0.12%)
+for a B0 ECO, and ``make own-drc-lines`` finds no M4.S.2 or M4.W.3
+marker of the bank on either SRAM stripe-end line of B13's GDS. The SRAM advance rows were read in an OpenSTA session on
 each routed bank alone at SS and FF in func mode (the mean clock arrival
 at the 2,941 flip-flops against each SRAM's clock pin), outside the
 committed checks. Each repeater (BUFx24) drives one sharer row gate and

@@ -76,7 +76,7 @@ dir_slice_power.txt                power behind the IR drop                68 B
 B0, dir_bank (run B13-B0)
 -------------------------
 
-Written from build/dir_bank_b0/results/asap7/dir_bank/b0/6_final.odb with the flow of 9416b48 (work tree).
+Written from build/dir_bank_b0/results/asap7/dir_bank/b0/6_final.odb with the flow of 151f361.
 
 ================================  ======================================  ========  ====================
 File                              View                                    Size      Result

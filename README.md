@@ -46,7 +46,8 @@ The top's recorded layouts, S22R and S22C, were built on B12's views, and
 their sign-off runs read B12's GDS; the top has not been built on B13's
 views, whose clock latency range at the slow corner ends 14.7 ps later.
 **The top is not signed off.** Its layout is S22R, the top that `make
-signoff` builds from a clean checkout (the release runs, Releases below):
+signoff` built from a clean checkout on B12's views (the release runs,
+Releases below):
 S22, the hub-column floorplan with slew repaired after the clock tree and
 hold repaired on the routed estimate, after the repair stage `make
 slice-repair`, which repairs hold and slew on the routed layout's
